@@ -223,7 +223,8 @@ Connection lookup
 ``connection_cam`` computes the 30-bit tag of the descriptor's tuple (CRC-32C with the hash key as its initial value,
 as the interface document gives) and compares it with the 256 tag entries at once. A hit gives the connection index.
 The tag entries are 30-bit registers with a valid bit, written only by the configuration engine, each entry behind
-its own clock gate. The tag and compare take two cycles, the encode and the context read request a third.
+its own clock gate. The tag takes one cycle. The compare and the encode of the matching entry take the second, so
+the hit and the index leave registers, and the context read request is made from them in the third.
 
 A CAM, rather than a hashed index into the context, is used so that any 256 connections can be registered: with a
 direct-mapped index, 256 random tuples reach only about 162 distinct contexts. The tag of 30 bits keeps false matches

@@ -9,7 +9,7 @@ module connection_cam
   // LOOKUP
   input  logic [295:0]           tuple,          // 37 bytes, byte 0 in bits 295:288
   output logic [29:0]            tag_q,          // tag of the tuple one cycle earlier
-  output logic                   hit,            // compare of the tuple two cycles earlier
+  output logic                   hit,            // lookup of the tuple two cycles earlier
   output logic [7:0]             hit_index,
 
   // TABLE WRITES
@@ -77,39 +77,46 @@ module connection_cam
   always_ff @(posedge clk)
     tag_q <= tag_next;
 
+  // ENTRY WRITE SELECT
+  // The index is decoded in two halves of 16 lines, and each entry gate ANDs one line of each. Reset opens
+  // every gate so that all valid bits clear.
+  logic [15:0] select_high;
+  logic [15:0] select_low;
+  logic        valid_next;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      select_high[k] = rst || (entry_we && (entry_index[7:4] == 4'(k)));
+      select_low[k] = rst || (entry_index[3:0] == 4'(k));
+    end
+  end
+
+  assign valid_next = entry_valid && !rst;
+
   // ENTRIES
-  // Every entry sits behind its own clock gate, which opens only for its write (and for reset).
-  logic [CONNECTIONS-1:0] match_q;
+  logic [CONNECTIONS-1:0] match;
 
   for (genvar i = 0; i < CONNECTIONS; i++) begin : gen_entry
-    logic        entry_write;
     logic        entry_clk;
     logic        valid_q;
-    logic [29:0] tag_entry_q;
-
-    assign entry_write = entry_we && (entry_index == i[7:0]);
+    logic [29:0] tag_entry_q;                   // no reset, its valid bit guards it
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (entry_write || rst),
+      .enable  (select_high[i / 16] && select_low[i % 16]),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (rst) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= entry_valid;
-        tag_entry_q <= entry_tag;
-      end
+      valid_q <= valid_next;
+      tag_entry_q <= entry_tag;
     end
 
     assign entry_valid_q[i] = valid_q;
 
     // COMPARE
-    always_ff @(posedge clk)
-      match_q[i] <= valid_q && (tag_entry_q == tag_q);
+    assign match[i] = valid_q && (tag_entry_q == tag_q);
   end
 
   always_ff @(posedge clk) begin
@@ -120,15 +127,29 @@ module connection_cam
   end
 
   // ENCODE
-  // Tags are unique among valid entries, so at most one bit of match_q is set and an OR per index bit
-  // is enough.
+  // Tags are unique among valid entries, so at most one match is set. A binary OR tree then gives the index:
+  // at each level a node takes the OR of its two children and adds one index bit, set when the upper child hit.
+  logic [CONNECTIONS-1:0]      tree_valid;
+  logic [CONNECTIONS-1:0][7:0] tree_index;
+
   always_comb begin
-    hit_index = '0;
-    for (int i = 0; i < CONNECTIONS; i++)
-      if (match_q[i])
-        hit_index = hit_index | i[7:0];
+    tree_valid = match;
+    tree_index = '0;
+    for (int level = 0; level < 8; level++) begin
+      for (int node = 0; node < (CONNECTIONS >> (level + 1)); node++) begin
+        tree_index[node] = tree_index[2 * node] | tree_index[2 * node + 1];
+        tree_index[node][level] = tree_valid[2 * node + 1];
+        tree_valid[node] = tree_valid[2 * node] | tree_valid[2 * node + 1];
+      end
+    end
   end
 
-  assign hit = |match_q;
+  always_ff @(posedge clk) begin
+    if (rst)
+      hit <= 1'b0;
+    else
+      hit <= tree_valid[0];
+    hit_index <= tree_index[0];
+  end
 
 endmodule
