@@ -48,26 +48,19 @@ module crc32c_check
     return state;
   endfunction
 
-  function automatic logic [31:0] block_serial(input logic [255:0] data);
-    logic [31:0] state;
-    state = 32'd0;
-    for (int lane = 0; lane < 32; lane++) begin
-      state = state ^ {24'd0, data[8*lane +: 8]};
-      for (int step = 0; step < 8; step++) begin
-        state = state[0] ? ((state >> 1) ^ POLY) : (state >> 1);
-      end
+  // bits of the byte in a lane that feed one bit of the CRC of a 32-byte row
+  function automatic logic [7:0] lane_subset(input int lane, input int out_bit);
+    logic [7:0] subset;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      logic [31:0] column;
+      column = advance(32'(1) << bit_index, 32 - lane);
+      subset[bit_index] = column[out_bit];
     end
-    return state;
+    return subset;
   endfunction
 
-  // columns: contribution of each data bit of a row, and of each state bit after 1 to 32 zero bytes
-  logic [255:0][31:0] block_column;
-  logic [5:0][31:0][31:0] advance_column;      // index k is 2^k zero bytes
-
-  for (genvar bit_index = 0; bit_index < 256; bit_index++) begin : g_block
-    localparam logic [31:0] COLUMN = block_serial(256'(1) << bit_index);
-    assign block_column[bit_index] = COLUMN;
-  end
+  // columns of each state bit after 2^k zero bytes
+  logic [5:0][31:0][31:0] advance_column;
 
   for (genvar power = 0; power < 6; power++) begin : g_power
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
@@ -77,27 +70,15 @@ module crc32c_check
   end
 
   // transposed, so that each output bit is one XOR reduction, which synthesis builds as a balanced tree
-  logic [31:0][255:0] block_row;
   logic [5:0][31:0][31:0] advance_row;
 
   for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_row
-    for (genvar bit_index = 0; bit_index < 256; bit_index++) begin : g_block_bit
-      assign block_row[out_bit][bit_index] = block_column[bit_index][out_bit];
-    end
     for (genvar power = 0; power < 6; power++) begin : g_power_row
       for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_power_bit
         assign advance_row[power][out_bit][bit_index] = advance_column[power][bit_index][out_bit];
       end
     end
   end
-
-  function automatic logic [31:0] block(input logic [255:0] data, input logic [31:0][255:0] rows);
-    logic [31:0] sum;
-    for (int out_bit = 0; out_bit < 32; out_bit++) begin
-      sum[out_bit] = ^(data & rows[out_bit]);
-    end
-    return sum;
-  endfunction
 
   function automatic logic [31:0] zero_bytes(input logic [31:0] value, input logic [31:0][31:0] rows);
     logic [31:0] sum;
@@ -164,8 +145,8 @@ module crc32c_check
   logic [31:0]  open_lanes;
   logic [31:0]  end_field;
   logic [31:0]  open_field;
-  logic [255:0] end_data;
-  logic [255:0] open_data;
+  logic [31:0]  end_take;
+  logic [31:0]  open_take;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
@@ -176,10 +157,40 @@ module crc32c_check
       open_lanes[lane] = pass_open_valid && (5'(lane) >= pass_open_lo_lane) && (5'(lane) <= pass_last_lane);
       end_field[lane] = (lane_signed >= end_field_first) && (lane_signed <= end_field_last);
       open_field[lane] = (lane_signed >= open_field_first) && (lane_signed <= open_field_last);
-      end_data[8*lane +: 8] = (end_lanes[lane] && !end_field[lane]) ? pass_data[8*lane +: 8] : 8'd0;
-      open_data[8*lane +: 8] = (open_lanes[lane] && !open_field[lane]) ? pass_data[8*lane +: 8] : 8'd0;
+      end_take[lane] = end_lanes[lane] && !end_field[lane];
+      open_take[lane] = open_lanes[lane] && !open_field[lane];
     end
   end
+
+  // LANE TERMS
+  // The CRC of a row is the XOR of one 32-bit term per lane, so both pieces share the terms and only select
+  // them. Each term bit is a parity of its lane byte, taken as the parity of a low and of a high nibble subset.
+  logic [31:0][31:0] lane_term;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    logic [15:0] low_parity;
+    logic [15:0] high_parity;
+
+    for (genvar subset = 0; subset < 16; subset++) begin : g_subset
+      assign low_parity[subset] = ^(pass_data[8*lane +: 4] & 4'(subset));
+      assign high_parity[subset] = ^(pass_data[8*lane+4 +: 4] & 4'(subset));
+    end
+
+    for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_term
+      localparam logic [7:0] SUBSET = lane_subset(lane, out_bit);
+      assign lane_term[lane][out_bit] = low_parity[SUBSET[3:0]] ^ high_parity[SUBSET[7:4]];
+    end
+  end
+
+  function automatic logic [31:0] lane_sum(input logic [31:0][31:0] terms, input logic [31:0] take,
+                                          input int first_lane);
+    logic [31:0] sum;
+    sum = 32'd0;
+    for (int lane = first_lane; lane < first_lane + 16; lane++) begin
+      sum = sum ^ (take[lane] ? terms[lane] : 32'd0);
+    end
+    return sum;
+  endfunction
 
   // CRC field bytes met in this row
   // Each field slot is met in one lane at most, so the bytes are gathered with OR trees.
@@ -286,10 +297,10 @@ module crc32c_check
     c1_snapshot_crc <= snapshot_crc;
     c1_snapshot_field <= snapshot_field;
     c1_snapshot_marker <= snapshot_field_marker;
-    c1_end_low <= block({128'd0, end_data[127:0]}, block_row);
-    c1_end_high <= block({end_data[255:128], 128'd0}, block_row);
-    c1_open_low <= block({128'd0, open_data[127:0]}, block_row);
-    c1_open_high <= block({open_data[255:128], 128'd0}, block_row);
+    c1_end_low <= lane_sum(lane_term, end_take, 0);
+    c1_end_high <= lane_sum(lane_term, end_take, 16);
+    c1_open_low <= lane_sum(lane_term, open_take, 0);
+    c1_open_high <= lane_sum(lane_term, open_take, 16);
     c1_row_done <= pass_row_done;
     c1_end_pos <= pass_end_pos;
     c1_end_here <= pass_end_here;
