@@ -191,6 +191,9 @@ foreach domain $domains {
   set height [expr {max($y_high - $y_low, 1)}]
   set bands [expr {max(1, round(sqrt([llength $domain_flops] * double($height) / (3.0 * $width))))}]
   set band_height [expr {double($height) / $bands}]
+  utl::info FLW 709 [format "%s: %d flops over %.0f x %.0f um, %d bands of %.2f um, %d chains" \
+    $domain [llength $domain_flops] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+    $bands [expr {$band_height / $dbu}] [dict get $chains_of $domain]]
 
   set records {}
   foreach flop $domain_flops {

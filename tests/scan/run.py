@@ -14,7 +14,7 @@ KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
 MACRO_MODELS = sorted((PROJECT / "tb/macros").glob("*.v"))
 
 PARSER = argparse.ArgumentParser(description="Shift simulation of the stitched scan chains")
-PARSER.add_argument("netlist", type=Path, help="stitched netlist of taconite_ddp")
+PARSER.add_argument("netlist", type=Path, help="stitched netlist or database of taconite_ddp")
 PARSER.add_argument("chains", type=Path, help="chain list written by scan_stitch.tcl")
 PARSER.add_argument("--work", type=Path, default=PROJECT / "build/scan_shift", help="build folder")
 PARSER.add_argument("--seed", type=int, default=1)
@@ -35,6 +35,17 @@ with open(ARGS.chains) as chain_file:
         lengths[chain] = int(order) + 1
         domains[chain] = domain
 
+# NETLIST
+# A database is written out as Verilog first.
+if ARGS.netlist.suffix == ".odb":
+    written = ARGS.work / "netlist.v"
+    script = ARGS.work / "write_netlist.tcl"
+    script.write_text(f"read_db {ARGS.netlist.resolve()}\nwrite_verilog {written}\n")
+    with open(ARGS.work / "netlist.log", "w") as log:
+        if subprocess.run(["openroad", "-no_init", "-exit", str(script)], stdout=log,
+                          stderr=subprocess.STDOUT).returncode != 0:
+            sys.exit(f"SCAN FAIL: no netlist written from {ARGS.netlist}")
+    ARGS.netlist = written
 netlist = ARGS.netlist.read_text()
 scan_flops = len(re.findall(r"^\s*SDFH\w+\s", netlist, re.MULTILINE))
 if scan_flops != sum(lengths.values()):
@@ -94,6 +105,6 @@ for line in run.stdout.splitlines():
         print(f"chain {match.group(1)} ({domains[int(match.group(1))]}): {match.group(2)}")
     elif line.startswith("SCAN "):
         verdict = line
-print(f"build {built - started:.0f} s, shift {time.time() - built:.0f} s")
+print(f"build {built - started:.0f} s, shift {time.time() - built:.1f} s")
 print(verdict)
 sys.exit(0 if verdict.startswith("SCAN PASS") and run.returncode == 0 else 1)
