@@ -593,6 +593,67 @@ crosses a domain: one chain for ``rx_clk``, one for ``rec_clk`` and six for ``co
 No chain ends on a synchronizer's first stage. In ``shift`` the only functional paths between trees are the
 synchronizer inputs, and they get hold buffers there.
 
+The swap leaves each flop's SI on its own QN. We stitch the chains in ``flow/scripts/scan_stitch.tcl`` right after
+the first global placement, which gives every cell a location before the pins are placed. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and the tie cells that held ``scan_out`` low in the RTL are removed.
+
+* A flop's domain is read from the database. Its CLK net is traced back through the clock gates and buffers to one
+  of the three root muxes, and the functional clock on that mux names the domain.
+* Every domain gets one chain, and each further chain goes to the domain whose chains are longest. Domains are
+  numbered west to east, so chain 0 is ``rx_clk``, chains 1 to 6 are ``core_clk`` and chain 7 is ``rec_clk``.
+* Within a domain the flops are walked over horizontal bands of their bounding box, from the south band up, west to
+  east in one band and east to west in the next. The walk is cut into consecutive chains whose lengths differ by one
+  flop at most.
+* A flop whose D comes from a port or from another domain's flop, through buffers and inverters only, never ends a
+  chain. These are the first stages of ``sync_cell`` and ``reset_sync`` and the capture port registers. When the walk
+  would end on one, the nearest flop before it that may end the chain is moved to the end.
+
+For n flops over a box of width W and height H, cut into b bands, the chain wire is about b W for the runs along the
+bands plus n H / 3b for the steps across them, which is least at b = sqrt(n H / 3W). For the ``core_clk`` flops
+(29,791 over 373 x 223 um) that gives 77 bands of 2.9 um, and 58 mm of chain wire against 538 mm for the same flops
+in the order of their names.
+
+SDFH has only QN, so every flop inverts the bit that it shifts. After its L-th edge a chain of L flops gives out the
+first bit shifted in, inverted when L is odd.
+
+On the placed database of the base run the chains came out as follows. The wire is the Manhattan distance between
+consecutive flops, without the runs to the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+     - Wire (um)
+   * - 0
+     - ``rx_clk``
+     - 881
+     - 1,931
+   * - 1 to 5
+     - ``core_clk``
+     - 4,965 each
+     - 8,556 to 9,619
+   * - 6
+     - ``core_clk``
+     - 4,966
+     - 13,903
+   * - 7
+     - ``rec_clk``
+     - 558
+     - 1,253
+
+Of the 31,230 flops, 398 may not end a chain: 42 ``sync_cell`` first stages, 3 ``reset_sync`` first stages and 353
+capture port registers. Chain 6 takes the northern bands, whose flops sit in the channels between the north macros,
+and has the longest wire.
+
+The shift test (``tests/scan/run.py``) simulates the stitched netlist in Verilator, with ``scan_mode`` and ``scan_en``
+at 1, ``scan_clk`` running, the functional clocks stopped and the resets released. Combinational cells use the kit's
+models, renamed for LVT and SLVT. The scan flops and clock gates get behavioral models, because Verilator reads no
+UDP tables. Every chain takes a random pattern for 256 edges beyond the longest chain, and it passes when each bit that
+reaches ``scan_out`` matches the bit shifted in L edges before, with the polarity above. The test also fails when the
+netlist and the chain list disagree on the number of scan flops.
+
 Rules at the edges
 ------------------
 

@@ -54,7 +54,7 @@ if scan_flops != sum(lengths.values()):
 # CELL MODELS
 # The kit ships RVT models only, and its LVT and SLVT cells have the same function under another
 # suffix. Its UDP tables are dropped because Verilator reads none, so the flops and clock gates
-# get the behavioural models below.
+# get the behavioral models below.
 kit_text = ""
 for name in KIT_FILES:
     text = (KIT_MODELS / name).read_text()
