@@ -467,6 +467,7 @@ module taconite_ddp_tb;
   int  rec_low_edges = 0;
   int  rec_high_edges = 100;
   bit  held_valid = 1'b0;
+  logic drive_tready = 1'b0;
   logic [127:0] held_data = '0;
 
   // Rising rec_clk edges since rec_rst_n rose, counted from the sampling edge so that no race with the release
@@ -526,11 +527,49 @@ module taconite_ddp_tb;
     if (monitor_on && rec_tvalid === 1'b1 && ready) take_record(rec_tdata);
     held_valid = monitor_on && rec_tvalid === 1'b1 && !ready;
     held_data = rec_tdata;
-    rec_tready = ready;
+    drive_tready = ready;
+  end
+
+  // rec_tready is held from a quarter period before each rising rec_clk edge until just after it, and is random
+  // for the rest of the cycle.
+  always @(negedge rec_clk) begin
+    #(rec_period / 4.0);
+    rec_tready = drive_tready;
+  end
+
+  always @(posedge rec_clk) begin
+    #(rec_period / 10.0);
+    rec_tready = $urandom_range(1);
   end
 
   // CAPTURE DRIVER
-  // Beats are driven on the falling edge of rx_clk so that a zero-delay netlist samples them cleanly.
+  // Beats are chosen on the falling edge of rx_clk and reach the port a quarter period before the rising edge.
+  // From just after that edge until then the port carries random values, with cap_tvalid among them, so a
+  // design that samples the capture port at any other time than the rising edge takes garbage.
+  logic         drive_tvalid = 1'b0;
+  logic [255:0] drive_tdata = '0;
+  logic [31:0]  drive_tkeep = '0;
+  logic         drive_tlast = 1'b0;
+  logic [63:0]  drive_tuser = '0;
+
+  always @(negedge rx_clk) begin
+    #(rx_period / 4.0);
+    cap_tvalid = drive_tvalid;
+    cap_tdata = drive_tdata;
+    cap_tkeep = drive_tkeep;
+    cap_tlast = drive_tlast;
+    cap_tuser = drive_tuser;
+  end
+
+  always @(posedge rx_clk) begin
+    #(rx_period / 10.0);
+    cap_tvalid = $urandom_range(1);
+    cap_tdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    cap_tkeep = $urandom;
+    cap_tlast = $urandom_range(1);
+    cap_tuser = {$urandom, $urandom};
+  end
+
   int beats_driven = 0;
   int frames_driven = 0;
   bit traffic_stop = 1'b0;
@@ -541,21 +580,21 @@ module taconite_ddp_tb;
 
   task automatic idle_cycle();
     @(negedge rx_clk);
-    cap_tvalid = 1'b0;
-    cap_tdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    cap_tkeep = $urandom;
-    cap_tlast = $urandom_range(1);
-    cap_tuser = {$urandom, $urandom};
+    drive_tvalid = 1'b0;
+    drive_tdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    drive_tkeep = $urandom;
+    drive_tlast = $urandom_range(1);
+    drive_tuser = {$urandom, $urandom};
   endtask
 
   task automatic drive_beat(beat_t beat);
     repeat (beat.gap) idle_cycle();
     @(negedge rx_clk);
-    cap_tvalid = 1'b1;
-    cap_tdata = beat.data;
-    cap_tkeep = beat.keep;
-    cap_tlast = beat.last;
-    cap_tuser = beat.user;
+    drive_tvalid = 1'b1;
+    drive_tdata = beat.data;
+    drive_tkeep = beat.keep;
+    drive_tlast = beat.last;
+    drive_tuser = beat.user;
     beats_driven++;
     if (beat.last) frames_driven++;
   endtask
