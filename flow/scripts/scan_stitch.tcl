@@ -309,4 +309,5 @@ close $chain_file
 if {$stitched != [llength $flops]} {
   utl::error FLW 707 "$stitched of [llength $flops] scan flops are on a chain"
 }
-utl::info FLW 708 "Stitched [llength $flops] flops into $chain_count chains, [dict size $sampling] kept off chain ends, $removed_ties tie cells removed"
+utl::info FLW 708 "Stitched [llength $flops] flops into $chain_count chains,\
+  [dict size $sampling] kept off chain ends, $removed_ties tie cells removed"

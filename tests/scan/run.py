@@ -83,9 +83,9 @@ cell_models.write_text("\n".join(models))
 # BUILD
 binary = ARGS.work / "obj/scan_shift_tb"
 command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_shift_tb",
-           "--Mdir", str(ARGS.work / "obj"), "-o", "scan_shift_tb", "--x-initial", "unique", "--timescale", "1ns/1ps",
+           "--Mdir", str(ARGS.work / "obj"), "-o", "scan_shift_tb", "--output-split", "20000", "-CFLAGS", "-O1",
+           "--x-initial", "unique", "--timescale", "1ns/1ps",
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
-           "-CFLAGS", "-O1", "--output-split", "20000",
            str(PROJECT / "tests/scan/scan_shift_tb.sv"), str(cell_models), str(ARGS.netlist),
            *map(str, MACRO_MODELS)]
 with open(ARGS.work / "build.log", "w") as log:
