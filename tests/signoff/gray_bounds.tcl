@@ -36,12 +36,12 @@ proc check_buses {mode corner} {
   set sdc_text [read $sdc_file]
   close $sdc_file
   dict for {bus width} $gray_buses {
-    set sync [lindex [split $bus .] end]
+    set sync [string map {. \\.} $bus]
     if {![regexp -line "^\\s*set_max_delay .*$sync" $sdc_text]} {
-      lappend failures "$bus: no set_max_delay names $sync in the $mode SDC"
+      lappend failures "$bus: no set_max_delay names it in the $mode SDC"
     }
     if {![regexp -line "^\\s*set_false_path -hold .*$sync" $sdc_text]} {
-      lappend failures "$bus: no set_false_path -hold names $sync in the $mode SDC"
+      lappend failures "$bus: no set_false_path -hold names it in the $mode SDC"
     }
   }
 
