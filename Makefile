@@ -15,7 +15,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-flow global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
+.PHONY: synth floorplan place place-flow cts global-route route finish global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -33,7 +33,18 @@ place: place-flow
 place-flow: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
 
-# Chains are stitched in the next pass, so none are expected yet.
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+global-route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" grt
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+finish: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
 # CI stops at global placement: the timing repair of the resize step takes over half an hour at this
 # size. The placed checks then run on the global placement in a session of their own.
 global-place: floorplan
@@ -44,14 +55,14 @@ global-place-checks: global-place
 	  RUN_LOG_NAME_STEM=3_3_place_checks
 
 check-floorplan-global:
-	openroad -python -exit tests/check_floorplan.py --config flow/config.mk --chains 0 \
+	openroad -python -exit tests/check_floorplan.py --config flow/config.mk --chains 8 \
 	  --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_3_place_gp.odb
 
 early-global:
 	signoff run signoff/taconite_ddp.toml --early $(RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
-	openroad -python -exit tests/check_floorplan.py --config flow/config.mk --chains 0 \
+	openroad -python -exit tests/check_floorplan.py --config flow/config.mk --chains 8 \
 	  --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_place.odb
 
 early:

@@ -61,6 +61,7 @@ export WEST_STRIP = 20
 export EAST_STRIP = 14
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_checks.tcl
 export PLACE_DENSITY = 0.62
@@ -69,6 +70,20 @@ export PLACE_DENSITY = 0.62
 # timing passes. On the full netlist (188,000 nets, scan_en on 31,000 SE pins) the first pass had
 # not finished after 20 minutes, so it runs once, in the resize step after placement.
 export GPL_TIMING_DRIVEN = 0
+
+# High-fanout nets get location-clustered buffer trees, flops keep their size and the test ports are
+# released from case analysis for repair_design.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_setup.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_finish.tcl
+
+# CLOCK TREES
+# Macro clock pins are hung on the register trees after the build, and timing is repaired only once
+# the SDC has been read again with the trees in place.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -231,6 +231,29 @@ check("routing layers", layers_ok,
       f"{sorted(pin_layers)}, supply pins on {sorted(supply_layers)}")
 
 # SCAN CHAINS
+# The resizer may put buffers or inverters between a flop's QN and the next SI, so each link is
+# followed through them.
+def chain_sinks(net):
+    sinks, outputs, nets, seen_nets = [], [], [net], set()
+    while nets:
+        current = nets.pop()
+        if current.getName() in seen_nets:
+            continue
+        seen_nets.add(current.getName())
+        outputs += [bterm for bterm in current.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster().getName()
+            if iterm.getMTerm().getName() == "SI":
+                sinks.append(iterm)
+            elif master.startswith(("BUF", "INV", "HB")):
+                output = [pin for pin in iterm.getInst().getITerms() if pin.isOutputSignal()]
+                if output and output[0].getNet() is not None:
+                    nets.append(output[0].getNet())
+    return sinks, outputs
+
+
 chains = 0
 for index in range(64):
     bterm = PLACED.findBTerm(f"scan_in[{index}]")
@@ -239,8 +262,8 @@ for index in range(64):
     net = bterm.getNet()
     seen = set()
     while net is not None:
-        sinks = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
-        if any(out.getName().startswith("scan_out") for out in net.getBTerms()):
+        sinks, outputs = chain_sinks(net)
+        if outputs:
             chains += 1
             break
         if len(sinks) != 1 or sinks[0].getInst().getName() in seen:

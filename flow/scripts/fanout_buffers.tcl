@@ -1,0 +1,83 @@
+# HIGH-FANOUT BUFFER TREES
+# The resizer's repair_design spends most of an hour on the few hundred nets with hundreds to tens of
+# thousands of sinks (scan_en, the synchronized resets, the pipeline hold enables). Those nets get a
+# buffer tree here instead, built bottom-up from location clusters of their sinks, so that repair_design
+# only sizes what is left. Clock, power and ground nets are left to the clock tree and the grid.
+set fanout_limit 128
+set cluster_size 24
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set block [ord::get_db_block]
+
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split sinks at the median of the wider side until each group fits one buffer.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+         [split_sinks [lrange $sorted $half end] $size]
+}
+
+set buffered_nets 0
+set buffer_count 0
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+  if {[llength $loads] > $fanout_limit} {
+    lappend candidates [list $net $loads]
+  }
+}
+
+foreach candidate $candidates {
+  lassign $candidate net loads
+  set sinks [lmap iterm $loads {sink_location $iterm}]
+  set level 0
+  while {[llength $sinks] > $cluster_size} {
+    set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+    set next_sinks {}
+    foreach group [split_sinks $sinks $cluster_size] {
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+
+      incr buffer_count
+      set buffer [odb::dbInst_create $block $master fanout_buffer_$buffer_count]
+      set branch [odb::dbNet_create $block fanout_net_$buffer_count]
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next_sinks [list [$buffer findITerm A] $x $y]
+    }
+    set sinks $next_sinks
+    incr level
+  }
+  incr buffered_nets
+}
+
+utl::info FLW 201 "Buffered $buffered_nets nets of more than $fanout_limit loads with $buffer_count buffers"
