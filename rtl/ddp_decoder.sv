@@ -141,16 +141,20 @@ module ddp_decoder
   end
 
   // FEED THE OPEN FPDU
+  // One shift of the row by the bytes already seen serves all sixteen header positions.
   logic [7:0]    fed_header [16];
   logic [4:0]    fed_count;
+  logic [127:0]  feed_shifted;
+  logic [6:0]    feed_limit;
+
+  assign feed_shifted = pass_cbyte[127:0] << {cur_count, 3'd0};
+  assign feed_limit = 7'(cur_count) + 7'(pass_cur_feed);
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      logic [5:0] source;
-      source = 6'(6'(position) - {1'b0, cur_count});
       fed_header[position] = cur_header[position];
-      if ((5'(position) >= cur_count) && (source < pass_cur_feed)) begin
-        fed_header[position] = pass_cbyte[8*source[4:0] +: 8];
+      if ((5'(position) >= cur_count) && (7'(position) < feed_limit)) begin
+        fed_header[position] = feed_shifted[8*position +: 8];
       end
     end
     fed_count = cur_count;
@@ -171,14 +175,14 @@ module ddp_decoder
   logic          new_complete;
   logic          new_wants;
   logic [5:0]    new_available;
+  logic [255:0]  new_rotated;
 
   assign new_available = 6'(pass_count - pass_start_index);
+  assign new_rotated = 256'({pass_cbyte, pass_cbyte} >> {pass_start_index[4:0], 3'd0});
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      logic [4:0] source;
-      source = 5'(pass_start_index[4:0] + 5'(position));
-      new_header[position] = (6'(position) < new_available) ? pass_cbyte[8*source +: 8] : 8'd0;
+      new_header[position] = (6'(position) < new_available) ? new_rotated[8*position +: 8] : 8'd0;
     end
     new_count = (new_available > 6'd20) ? 5'd20 : new_available[4:0];
   end
