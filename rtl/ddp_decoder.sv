@@ -290,13 +290,29 @@ module ddp_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      table_conn[touched] <= pass_conn;
+  // each table entry loads through its own clock gate instead of a hold multiplexer
+  for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_table
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (allocate && (touched == 3'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [7:0]  conn_q;
+    logic [95:0] bytes_q;
+
+    always_ff @(posedge entry_clk) begin
+      conn_q <= pass_conn;
       for (int position = 4; position < 16; position++) begin
-        table_bytes[touched][8*(15-position) +: 8] <= next_header[position];
+        bytes_q[8*(15-position) +: 8] <= next_header[position];
       end
     end
+
+    assign table_conn[entry] = conn_q;
+    assign table_bytes[entry] = bytes_q;
   end
 
   // LIVE HEADER STATE

@@ -4,6 +4,7 @@ module frame_parser
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en = 1'b0,
 
   input  logic                in_valid,
   input  ingress_word_t       in_word,
@@ -39,9 +40,10 @@ module frame_parser
     logic [255:0] data;
   } slot_t;
 
+  // Only the low 32 timestamp bits are used past the parser, so only they are carried.
   typedef struct packed {
     slot_t        slot;
-    logic [63:0]  timestamp;
+    logic [31:0]  timestamp;
     logic [15:0]  frame_seq;
   } entry_t;
 
@@ -57,7 +59,7 @@ module frame_parser
     logic [3:0]   ihl;
     logic [15:0]  ip_length;                // IPv4 total length or IPv6 payload length
     logic [4:0]   tcp_word;                 // TCP header starts at byte 4 * tcp_word + 2
-    logic [63:0]  timestamp;
+    logic [31:0]  timestamp;
     logic [15:0]  frame_seq;
   } head_t;
 
@@ -113,7 +115,7 @@ module frame_parser
       arriving.slot.keep[j] = !in_word.tlast || (6'(j) < in_word.nbytes);
     end
     arriving.slot.data = in_word.tdata;
-    arriving.timestamp = in_word.tuser;
+    arriving.timestamp = in_word.tuser[31:0];
     arriving.frame_seq = in_word.frame_seq;
   end
 
@@ -176,10 +178,17 @@ module frame_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid <= arriving;
-    end
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (!skid_valid),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= arriving;
   end
 
   // STAGE 1 DECODE, FIRST BEAT
@@ -254,14 +263,32 @@ module frame_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      s1 <= entering.slot;
-      s1.position <= entry_position;
-    end
-    if (move && entering_valid && entering.slot.first) begin
-      h1 <= head_next;
-    end
+  // STAGE CLOCK GATES
+  // The wide stage registers load through clock gates instead of hold multiplexers. Stages 1 and 2 share one.
+  logic stage_clk;
+  logic head_clk;
+
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (move),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (move && entering_valid && entering.slot.first),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    s1 <= entering.slot;
+    s1.position <= entry_position;
+  end
+
+  always_ff @(posedge head_clk) begin
+    h1 <= head_next;
   end
 
   // HEADER WINDOW
@@ -269,13 +296,29 @@ module frame_parser
   logic [255:112] window_first;
   logic [255:0]   window_second;
 
-  always_ff @(posedge clk) begin
-    if (move && s1_valid && s1.position[0]) begin
-      window_first <= s1.data[255:112];
-    end
-    if (move && s1_valid && s1.position[1]) begin
-      window_second <= s1.data;
-    end
+  logic window_first_clk;
+  logic window_second_clk;
+
+  clock_gate u_window_first_gate (
+    .clk     (clk),
+    .enable  (move && s1_valid && s1.position[0]),
+    .scan_en (scan_en),
+    .gclk    (window_first_clk)
+  );
+
+  clock_gate u_window_second_gate (
+    .clk     (clk),
+    .enable  (move && s1_valid && s1.position[1]),
+    .scan_en (scan_en),
+    .gclk    (window_second_clk)
+  );
+
+  always_ff @(posedge window_first_clk) begin
+    window_first <= s1.data[255:112];
+  end
+
+  always_ff @(posedge window_second_clk) begin
+    window_second <= s1.data;
   end
 
   logic [7:0]   window [96];
@@ -430,13 +473,32 @@ module frame_parser
     end
   end
 
+  logic frame_clk;
+  logic body_clk;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (move && s1_valid && s1.first),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  clock_gate u_body_gate (
+    .clk     (clk),
+    .enable  (tcp_capture || config_capture || short_config),
+    .scan_en (scan_en),
+    .gclk    (body_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    s2 <= s1;
+  end
+
+  always_ff @(posedge frame_clk) begin
+    f2 <= frame_next;
+  end
+
   always_ff @(posedge clk) begin
-    if (move) begin
-      s2 <= s1;
-    end
-    if (move && s1_valid && s1.first) begin
-      f2 <= frame_next;
-    end
     if (tcp_capture) begin
       d2.tcp_seq <= fields_next.tcp_seq;
       d2.payload_word <= fields_next.payload_word;
@@ -444,11 +506,10 @@ module frame_parser
       d2.syn <= fields_next.syn;
       d2.rst_flag <= fields_next.rst_flag;
     end
-    if (tcp_capture || config_capture) begin
-      d2.body <= fields_next.body;
-    end else if (short_config) begin
-      d2.body <= short_body;
-    end
+  end
+
+  always_ff @(posedge body_clk) begin
+    d2.body <= (tcp_capture || config_capture) ? fields_next.body : short_body;
   end
 
   // STAGE 3 FRAME CHECKS
@@ -540,7 +601,7 @@ module frame_parser
   typedef struct packed {
     frame_kind_t  kind;
     logic [15:0]  frame_seq;
-    logic [63:0]  timestamp;
+    logic [31:0]  timestamp;
     logic [31:0]  tcp_seq;
     logic [15:0]  payload_len;
     logic [7:0]   payload_offset;
@@ -603,17 +664,30 @@ module frame_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      beat <= beat_next;
-      seq_base <= commit ? d2.tcp_seq - {27'd0, payload_first} : seq_step;
-    end
+  logic emit_clk;
+  logic desc_clk;
+
+  clock_gate u_emit_gate (
+    .clk     (clk),
+    .enable  (emit),
+    .scan_en (scan_en),
+    .gclk    (emit_clk)
+  );
+
+  clock_gate u_desc_gate (
+    .clk     (clk),
+    .enable  (desc_emit),
+    .scan_en (scan_en),
+    .gclk    (desc_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    beat <= beat_next;
+    seq_base <= commit ? d2.tcp_seq - {27'd0, payload_first} : seq_step;
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_emit) begin
-      desc_header <= desc_next;
-    end
+  always_ff @(posedge desc_clk) begin
+    desc_header <= desc_next;
   end
 
   // The body is served from stage 2. Nothing moves while a descriptor waits, and the beat behind a descriptor's beat
@@ -621,7 +695,7 @@ module frame_parser
   always_comb begin
     desc.kind = desc_header.kind;
     desc.frame_seq = desc_header.frame_seq;
-    desc.timestamp = desc_header.timestamp;
+    desc.timestamp = {32'd0, desc_header.timestamp};
     desc.tcp_seq = desc_header.tcp_seq;
     desc.payload_len = desc_header.payload_len;
     desc.payload_offset = desc_header.payload_offset;

@@ -4,6 +4,7 @@ module payload_aligner
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en = 1'b0,
 
   input  logic          beat_valid,
   input  payload_beat_t beat,
@@ -65,13 +66,30 @@ module payload_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume || !current_valid) begin
-      current <= skid_valid ? skid : arriving;
-    end
-    if (!skid_valid) begin
-      skid <= arriving;
-    end
+  // The wide registers load through clock gates instead of hold multiplexers.
+  logic current_clk;
+  logic skid_clk;
+
+  clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (consume || !current_valid),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (!skid_valid),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= skid_valid ? skid : arriving;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= arriving;
   end
 
   // ROTATION
@@ -164,15 +182,31 @@ module payload_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step && extra) begin
-      row <= upper_row;
-    end else if (step) begin
-      row <= lower_row;
-      hold_data <= rotated;
-      hold_mask <= rotated_mask & upper_lanes;
-      hold_rseq <= current.low_empty ? current.rseq : current.rseq + 27'd1;
-    end
+  logic row_clk;
+  logic hold_clk;
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (step && !extra),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= extra ? upper_row : lower_row;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= rotated;
+    hold_mask <= rotated_mask & upper_lanes;
+    hold_rseq <= current.low_empty ? current.rseq : current.rseq + 27'd1;
   end
 
 endmodule
