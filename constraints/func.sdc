@@ -47,55 +47,57 @@ set_output_delay {*}$rec_arrival -max 500 [get_ports {rec_tvalid rec_tdata[*]}]
 # Every crossing is a register in one domain feeding the first stage of a sync_cell in the other,
 # with nothing between. Each bound is one period of the destination clock, so that the bits of a
 # Gray word, or a flush level, land in one sample window whatever the clock phase. Hold has no
-# meaning between asynchronous clocks, and the synchronizer absorbs an early arrival.
+# meaning between asynchronous clocks, and the synchronizer absorbs an early arrival. The bounds
+# name only the synchronizer inputs, because synthesis merges a Gray register's top bit with the
+# binary count's, and the surviving flop may carry either name.
 
 # Write pointer, Gray coded, rx_clk to core_clk.
-set_max_delay 1024 -ignore_clock_latency -from [get_cells u_ingress_fifo.write_gray_q*] -to [get_pins u_ingress_fifo.u_write_gray_sync.stage1_q*/D]
+set_max_delay 1024 -ignore_clock_latency -to [get_pins u_ingress_fifo.u_write_gray_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the write pointer crossing.
-set_false_path -hold -from [get_cells u_ingress_fifo.write_gray_q*] -to [get_pins u_ingress_fifo.u_write_gray_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_ingress_fifo.u_write_gray_sync.stage1_q*/D]
 
 # Overflow event count, Gray coded, rx_clk to core_clk.
-set_max_delay 1024 -ignore_clock_latency -from [get_cells u_ingress_fifo.overflow_gray_q*] -to [get_pins u_ingress_fifo.u_overflow_gray_sync.stage1_q*/D]
+set_max_delay 1024 -ignore_clock_latency -to [get_pins u_ingress_fifo.u_overflow_gray_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the overflow count crossing.
-set_false_path -hold -from [get_cells u_ingress_fifo.overflow_gray_q*] -to [get_pins u_ingress_fifo.u_overflow_gray_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_ingress_fifo.u_overflow_gray_sync.stage1_q*/D]
 
 # Flush request and acknowledge levels of the write side, rx_clk to core_clk.
-set_max_delay 1024 -ignore_clock_latency -from [get_cells {u_ingress_fifo.write_request_q* u_ingress_fifo.write_ack_q*}] -to [get_pins u_ingress_fifo.u_write_flush_sync.stage1_q*/D]
+set_max_delay 1024 -ignore_clock_latency -to [get_pins u_ingress_fifo.u_write_flush_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the write side flush levels.
-set_false_path -hold -from [get_cells {u_ingress_fifo.write_request_q* u_ingress_fifo.write_ack_q*}] -to [get_pins u_ingress_fifo.u_write_flush_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_ingress_fifo.u_write_flush_sync.stage1_q*/D]
 
 # Read pointer, Gray coded, core_clk to rx_clk.
-set_max_delay 1280 -ignore_clock_latency -from [get_cells u_ingress_fifo.read_gray_q*] -to [get_pins u_ingress_fifo.u_read_gray_sync.stage1_q*/D]
+set_max_delay 1280 -ignore_clock_latency -to [get_pins u_ingress_fifo.u_read_gray_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the read pointer crossing.
-set_false_path -hold -from [get_cells u_ingress_fifo.read_gray_q*] -to [get_pins u_ingress_fifo.u_read_gray_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_ingress_fifo.u_read_gray_sync.stage1_q*/D]
 
 # Flush request and acknowledge levels of the read side, core_clk to rx_clk.
-set_max_delay 1280 -ignore_clock_latency -from [get_cells {u_ingress_fifo.read_request_q* u_ingress_fifo.read_ack_q*}] -to [get_pins u_ingress_fifo.u_read_flush_sync.stage1_q*/D]
+set_max_delay 1280 -ignore_clock_latency -to [get_pins u_ingress_fifo.u_read_flush_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the read side flush levels.
-set_false_path -hold -from [get_cells {u_ingress_fifo.read_request_q* u_ingress_fifo.read_ack_q*}] -to [get_pins u_ingress_fifo.u_read_flush_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_ingress_fifo.u_read_flush_sync.stage1_q*/D]
 
 # EGRESS FIFO CROSSINGS
 # Same structure and reasoning as the ingress FIFO.
 
 # Write pointer, Gray coded, core_clk to rec_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_egress_fifo.write_gray_q*] -to [get_pins u_egress_fifo.u_write_gray_sync.stage1_q*/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_egress_fifo.u_write_gray_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the write pointer crossing.
-set_false_path -hold -from [get_cells u_egress_fifo.write_gray_q*] -to [get_pins u_egress_fifo.u_write_gray_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_egress_fifo.u_write_gray_sync.stage1_q*/D]
 
 # Flush request and acknowledge levels of the write side, core_clk to rec_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_egress_fifo.write_request_q* u_egress_fifo.write_ack_q*}] -to [get_pins u_egress_fifo.u_write_flush_sync.stage1_q*/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_egress_fifo.u_write_flush_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the write side flush levels.
-set_false_path -hold -from [get_cells {u_egress_fifo.write_request_q* u_egress_fifo.write_ack_q*}] -to [get_pins u_egress_fifo.u_write_flush_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_egress_fifo.u_write_flush_sync.stage1_q*/D]
 
 # Read pointer, Gray coded, rec_clk to core_clk.
-set_max_delay 1024 -ignore_clock_latency -from [get_cells u_egress_fifo.read_gray_q*] -to [get_pins u_egress_fifo.u_read_gray_sync.stage1_q*/D]
+set_max_delay 1024 -ignore_clock_latency -to [get_pins u_egress_fifo.u_read_gray_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the read pointer crossing.
-set_false_path -hold -from [get_cells u_egress_fifo.read_gray_q*] -to [get_pins u_egress_fifo.u_read_gray_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_egress_fifo.u_read_gray_sync.stage1_q*/D]
 
 # Flush request and acknowledge levels of the read side, rec_clk to core_clk.
-set_max_delay 1024 -ignore_clock_latency -from [get_cells {u_egress_fifo.read_request_q* u_egress_fifo.read_ack_q*}] -to [get_pins u_egress_fifo.u_read_flush_sync.stage1_q*/D]
+set_max_delay 1024 -ignore_clock_latency -to [get_pins u_egress_fifo.u_read_flush_sync.stage1_q*/D]
 # Asynchronous clocks: no hold check on the read side flush levels.
-set_false_path -hold -from [get_cells {u_egress_fifo.read_request_q* u_egress_fifo.read_ack_q*}] -to [get_pins u_egress_fifo.u_read_flush_sync.stage1_q*/D]
+set_false_path -hold -to [get_pins u_egress_fifo.u_read_flush_sync.stage1_q*/D]
 
 # RESETS
 # Each reset input is asynchronous and enters its own domain only through a three-flop reset_sync.

@@ -57,8 +57,9 @@ reason = "flops are swapped for SDFH and stitched into 8 chains in the layout; t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.write_gray_q*", "u_ingress_fifo.overflow_gray_q*", "u_ingress_fifo.read_gray_q*",
-        "u_egress_fifo.write_gray_q*", "u_egress_fifo.read_gray_q*"]
-reason = "Gray-coded FIFO pointers and overflow count, each bit through a two-flop sync_cell, bounded by one destination period"
+        "u_egress_fifo.write_gray_q*", "u_egress_fifo.read_gray_q*",
+        "u_ingress_fifo.write_pointer_q*", "u_ingress_fifo.overflow_count_q*", "u_egress_fifo.write_pointer_q*"]
+reason = "Gray-coded FIFO pointers and overflow count, each bit through a two-flop sync_cell, bounded by one destination period; synthesis merges the top Gray bit of a write-side count with the binary count's, so the source flop may carry the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
