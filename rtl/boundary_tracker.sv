@@ -212,11 +212,26 @@ module boundary_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wb_valid) begin
-      buffer_conn[write_entry] <= wb_conn;
-      buffer_data[write_entry] <= wb_ctx;
+  // each buffer entry loads through its own clock gate instead of a hold multiplexer
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
+    logic         entry_clk;
+    logic [7:0]   conn_q;
+    logic [127:0] data_q;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (wb_valid && (write_entry == 3'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      conn_q <= wb_conn;
+      data_q <= wb_ctx;
     end
+
+    assign buffer_conn[entry] = conn_q;
+    assign buffer_data[entry] = data_q;
   end
 
   // FETCHED CONTEXTS (read data may arrive while its row is held)
