@@ -166,6 +166,7 @@ module taconite_ddp
   frame_parser u_frame_parser (
     .clk            (core_clk_root),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .in_valid       (ingress_valid),
     .in_word        (ingress_word),
     .in_ready       (ingress_ready),
@@ -184,6 +185,7 @@ module taconite_ddp
   payload_aligner u_payload_aligner (
     .clk        (core_clk_root),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat       (beat),
     .beat_ready (beat_ready),
