@@ -326,16 +326,14 @@ module boundary_tracker
   assign s1_live = s1_owning && prev_valid && (prev_conn == s1_conn)
                    && (s1_cmd != CMD_INSTALL) && (s1_cmd != CMD_REMOVE);
 
+  // a connection has one buffer entry at most, so the match selects with an AND-OR
   always_comb begin
     s1_buffered = 128'd0;
-    s1_buffer_hit = 1'b0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       s1_match[entry] = buffer_valid[entry] && (buffer_conn[entry] == s1_conn);
-      if (s1_match[entry]) begin
-        s1_buffered = buffer_data[entry];
-        s1_buffer_hit = 1'b1;
-      end
+      s1_buffered = s1_buffered | (buffer_data[entry] & {128{s1_match[entry]}});
     end
+    s1_buffer_hit = (s1_match != '0);
     conflict = 1'b0;
     for (int stage = 0; stage < 7; stage++) begin
       if (flight_valid[stage] && (flight_conn[stage] == s1_conn)) begin

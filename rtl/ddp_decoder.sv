@@ -85,16 +85,21 @@ module ddp_decoder
   // TABLE LOOKUP BY CONNECTION
   logic          table_hit;
   logic [2:0]    table_index;
+  logic [TABLE_ENTRIES-1:0] table_match;
+  logic [95:0]   table_hit_bytes;
 
+  // a connection has one entry at most, so its bytes are selected with an AND-OR
   always_comb begin
-    table_hit = 1'b0;
     table_index = 3'd0;
+    table_hit_bytes = 96'd0;
     for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-      if (table_valid[entry] && (table_conn[entry] == pass_conn)) begin
-        table_hit = 1'b1;
+      table_match[entry] = table_valid[entry] && (table_conn[entry] == pass_conn);
+      if (table_match[entry]) begin
         table_index = 3'(entry);
       end
+      table_hit_bytes = table_hit_bytes | (table_bytes[entry] & {96{table_match[entry]}});
     end
+    table_hit = (table_match != '0);
   end
 
   // STATE AT THE START OF THE PASS
@@ -125,7 +130,7 @@ module ddp_decoder
       cur_header[2] = {snapshot.is_tagged, snapshot.last, 6'd1};
       cur_header[3] = {4'd4, snapshot.opcode};
       for (int position = 4; position < 16; position++) begin
-        cur_header[position] = table_bytes[table_index][8*(15-position) +: 8];
+        cur_header[position] = table_hit_bytes[8*(15-position) +: 8];
       end
       if ((is_open(snapshot.header_count, snapshot.is_tagged) || (snapshot.header_count == 5'd31))
           && !snapshot.header_lost
