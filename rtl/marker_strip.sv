@@ -365,14 +365,21 @@ module marker_strip
   end
 
   // PACK MARKER-FREE BYTES
+  // The bytes from the marker on move down by the marker length, in three steps of 1, 2 and 4 lanes.
   logic [255:0]  cbyte;
 
   always_comb begin
-    for (int k = 0; k < 32; k++) begin
-      int source;
-      source = (6'(k) >= s2_mk_rel) ? k + int'(s2_mk_len) : k;
-      cbyte[8*k +: 8] = (source < 32) ? s2_rot[8*source +: 8] : 8'd0;
+    logic [3:0][255:0] step;
+    step[0] = s2_rot;
+    for (int level = 0; level < 3; level++) begin
+      for (int k = 0; k < 32; k++) begin
+        step[level + 1][8*k +: 8] = step[level][8*k +: 8];
+        if (s2_mk_len[level] && (6'(k) >= s2_mk_rel)) begin
+          step[level + 1][8*k +: 8] = (k + (1 << level) < 32) ? step[level][8*(k + (1 << level)) +: 8] : 8'd0;
+        end
+      end
     end
+    cbyte = step[3];
   end
 
   // OUTPUT REGISTER
