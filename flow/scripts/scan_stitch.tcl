@@ -8,8 +8,9 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
 }
 
 # ROOT MUXES
-# Each load of scan_clk is a root mux. Its other clock input comes from a port that the SDC
-# declares as a clock, and that clock names the domain.
+# scan_clk reaches a root mux at each of its loads, or behind the port buffer once the ports are
+# buffered. The mux's other clock input comes from a port that the SDC declares as a clock, and
+# that clock names the domain.
 set clock_of_port [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -17,9 +18,34 @@ foreach clock [all_clocks] {
   }
 }
 
+set muxes {}
+set scan_clock_nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $scan_clock_nets] > 0} {
+  set scan_clock_nets [lassign $scan_clock_nets net]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    set inputs 0
+    set output_net "NULL"
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        incr inputs
+      } elseif {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$inputs == 1 && $output_net ne "NULL"} {
+      lappend scan_clock_nets $output_net
+    } else {
+      lappend muxes $cell
+    }
+  }
+}
+
 set domain_of_net [dict create]
-foreach scan_clock_pin [[[$block findBTerm scan_clk] getNet] getITerms] {
-  set mux [$scan_clock_pin getInst]
+foreach mux $muxes {
   set domain ""
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
@@ -237,48 +263,57 @@ foreach domain $domains {
 
 # RECONNECT
 # SI leaves the flop's own QN for the QN of the flop before it, or for scan_in at the head. The
-# tail's QN takes over scan_out from the tie cell that the RTL left on it.
-set tie_nets {}
+# tail's QN takes over scan_out from the tie cell that the RTL left on it. On a database that was
+# stitched before and has had its ports buffered, the chain is joined at the port buffers instead,
+# so the script can order the chains again after the final global placement. Buffers that repair
+# adds inside a chain are not followed, so it must not run after repair_design.
+set removed_ties 0
 for {set number 0} {$number < $chain_count} {incr number} {
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+  set port_loads [$net getITerms]
+  if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getMTerm] getName] ne "SI"} {
+    foreach iterm [[[lindex $port_loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+
   foreach flop [lindex $chains $number] {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
     set net [[$flop findITerm QN] getNet]
   }
+
   set scan_output [$block findBTerm "scan_out\[$number\]"]
   set old_net [$scan_output getNet]
-  $scan_output disconnect
-  $scan_output connect $net
-  if {$old_net ne "NULL" && $old_net ni $tie_nets} {
-    lappend tie_nets $old_net
-  }
-}
-
-# Tie cells that drove only scan_out are removed with their nets.
-set removed_ties 0
-foreach net $tie_nets {
-  if {[llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
+  set driver [$old_net getFirstOutput]
+  set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  set cell_inputs {}
+  if {$cell ne "NULL" && ![dict exists $domain_of_flop $cell]} {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend cell_inputs $iterm
+      }
     }
   }
-  if {$loads > 0} {
+  if {[llength $cell_inputs] == 1} {
+    set port_buffer_input [lindex $cell_inputs 0]
+    $port_buffer_input disconnect
+    $port_buffer_input connect $net
     continue
   }
-  foreach cell $drivers {
+  $scan_output disconnect
+  $scan_output connect $net
+
+  # A tie cell that drove only scan_out goes with its net.
+  if {$cell ne "NULL" && ![dict exists $domain_of_flop $cell] && [llength $cell_inputs] == 0 \
+      && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
     odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
     incr removed_ties
   }
-  odb::dbNet_destroy $net
 }
 
 # CHAIN LIST
