@@ -609,16 +609,22 @@ the first global placement, which gives every cell a location before the pins ar
   chain. These are the first stages of ``sync_cell`` and ``reset_sync`` and the capture port registers. When the walk
   would end on one, the nearest flop before it that may end the chain is moved to the end.
 
+The final global placement starts again from the netlist and moves the flops well away from the order of the first
+one, so the same script runs once more after it and orders the chains anew. By then the scan ports have buffers, and
+the chains are joined at them. It must not run after ``repair_design``, because it does not follow the buffers that
+repair puts inside a chain.
+
 For n flops over a box of width W and height H, cut into b bands, the chain wire is about b W for the runs along the
-bands plus n H / 3b for the steps across them, which is least at b = sqrt(n H / 3W). For the ``core_clk`` flops
-(29,791 over 373 x 223 um) that gives 77 bands of 2.9 um, and 58 mm of chain wire against 538 mm for the same flops
-in the order of their names.
+bands plus n H / 3b for the steps across them, which is least at b = sqrt(n H / 3W). For the ``core_clk`` flops at
+the first placement (29,791 over 373 x 223 um) that gives 77 bands of 2.9 um, and 58 mm of chain wire against 538 mm
+for the same flops in the order of their names.
 
 SDFH has only QN, so every flop inverts the bit that it shifts. After its L-th edge a chain of L flops gives out the
 first bit shifted in, inverted when L is odd.
 
-On the placed database of the base run the chains came out as follows. The wire is the Manhattan distance between
-consecutive flops, without the runs to the pins.
+On an earlier netlist of the slice, with 31,230 flops, the chains came out as below. The wire is the Manhattan
+distance between consecutive flops, without the runs to the pins. It is given at the first placement, at the final
+global placement in the order of the first, and at the final global placement after ordering again.
 
 .. list-table::
    :header-rows: 1
@@ -626,23 +632,63 @@ consecutive flops, without the runs to the pins.
    * - Chain
      - Domain
      - Flops
-     - Wire (um)
+     - First placement (um)
+     - Final, first order (um)
+     - Final, ordered again (um)
    * - 0
      - ``rx_clk``
      - 881
      - 1,931
-   * - 1 to 5
+     - 1,642
+     - 1,381
+   * - 1
      - ``core_clk``
-     - 4,965 each
-     - 8,556 to 9,619
+     - 4,965
+     - 8,556
+     - 11,989
+     - 9,743
+   * - 2
+     - ``core_clk``
+     - 4,965
+     - 8,756
+     - 15,309
+     - 8,287
+   * - 3
+     - ``core_clk``
+     - 4,965
+     - 9,619
+     - 16,423
+     - 7,890
+   * - 4
+     - ``core_clk``
+     - 4,965
+     - 8,651
+     - 12,996
+     - 8,084
+   * - 5
+     - ``core_clk``
+     - 4,965
+     - 8,935
+     - 11,398
+     - 8,510
    * - 6
      - ``core_clk``
      - 4,966
      - 13,903
+     - 25,764
+     - 12,435
    * - 7
      - ``rec_clk``
      - 558
      - 1,253
+     - 1,022
+     - 897
+   * - all
+     -
+     - 31,230
+     - 61,604
+     - 96,543
+     - 57,227
 
 Of the 31,230 flops, 398 may not end a chain: 42 ``sync_cell`` first stages, 3 ``reset_sync`` first stages and 353
 capture port registers. Chain 6 takes the northern bands, whose flops sit in the channels between the north macros,
