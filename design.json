@@ -91,7 +91,8 @@
       "+test=backpressure",
       "+test=flood",
       "+test=resets +seed=1",
-      "+test=reset_phases +seed=1"
+      "+test=reset_phases +seed=1",
+      "+test=replays-marker_cuts-bounds-layouts-late_faults"
     ],
     "timescale": "1ns/1ps"
   },

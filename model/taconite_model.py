@@ -199,12 +199,14 @@ class Beat:
     data: bytes
 
 
+# Only the first beat's cap_tuser is the frame's timestamp, so the later beats carry other values.
 def frame_beats(frame, user, gap=0):
     beats = []
     for start in range(0, len(frame), 32):
         chunk = frame[start:start + 32]
         keep = (1 << len(chunk)) - 1
-        beats.append(Beat(gap if start == 0 else 0, int(start + 32 >= len(frame)), keep, user,
+        beat_user = user if start == 0 else user ^ ((start * 0x9E3779B97F4A7C15) & 0xFFFFFFFFFFFFFFFF)
+        beats.append(Beat(gap if start == 0 else 0, int(start + 32 >= len(frame)), keep, beat_user,
                           bytes(chunk) + bytes(32 - len(chunk))))
     return beats
 

@@ -164,6 +164,16 @@ class Records(unittest.TestCase):
         records = fpdu_records(run_frames(frames))
         self.assertEqual([record["bounds_ok"] for record in records], [1, 0])
 
+    def test_timestamp_of_the_first_beat(self):
+        sender = model.MpaSender(0)
+        sender.add_fpdu(model.ddp_untagged(3, 0, 1, 0, bytes(100)))
+        beats = model.frame_beats(register_frame(1, model.FLAG_CRC, 0), 1)
+        frame_beats = model.frame_beats(segment_frame(0, bytes(sender.stream)), 0x1122_3344_5566_7788)
+        self.assertEqual(len({beat.user for beat in frame_beats}), len(frame_beats))
+        result = model.TaconiteModel()
+        result.run(beats + frame_beats)
+        self.assertEqual([record["timestamp"] for record in fpdu_records(result)], [0x5566_7788])
+
     def test_format_round_trip(self):
         beat = model.frame_beats(bytes(range(40)), 0x1122334455667788)[0]
         line = model.format_beat(beat)
@@ -312,6 +322,20 @@ class LateFaults(unittest.TestCase):
         result = self.run_beats(model.frame_beats(frame, 2))
         self.assertEqual([r["end_seq"] for r in fpdu_records(result)], [self.first, self.after])
         self.assertEqual(result.counters[model.COUNTER["bad_frames"]], 1)
+
+    def test_frame_over_the_limit_is_cut_at_beat_256(self):
+        sender = model.MpaSender(0x100)
+        ends = [sender.add_fpdu(model.ddp_untagged(3, 0, number, 0, bytes(200)))[1] for number in range(45)]
+        frame = segment_frame(0x100, sender.take(9000))
+        self.assertGreater(len(frame), 8192)
+        beats = model.frame_beats(register_frame(2, model.FLAG_CRC, 0x100), 1) + model.frame_beats(frame, 2)
+        result = model.TaconiteModel()
+        result.run(beats)
+        kept = 8192 - 54
+        self.assertEqual([r["end_seq"] for r in fpdu_records(result)],
+                         [end for end in ends if end - 0x100 <= kept])
+        self.assertEqual(result.counters[model.COUNTER["bad_frames"]], 1)
+        self.assertEqual(result.counters[model.COUNTER["resyncs"]], 1)
 
     def test_fault_in_the_padding_is_refused(self):
         beats = model.frame_beats(segment_frame(0x100, self.cut[:40]) + bytes(40), 2)

@@ -868,6 +868,7 @@ module taconite_ddp_tb;
   task automatic run_backpressure();
     bench_case item;
     int        minimum;
+    int        dropped;
     item = load_case("backpressure");
     hold_ready_beat = item.plan_int("ready_low_at_beat", 0);
     hold_ready_cycles = item.plan_int("ready_low_cycles", 200);
@@ -879,6 +880,14 @@ module taconite_ddp_tb;
                       records_skipped, minimum));
     end
     hold_ready_beat = -1;
+
+    // records_dropped is counter 14, the last of group 4
+    dropped = records_skipped;
+    barrier(3'd4, 1'b0);
+    if (barrier_seen && barrier_record[31:0] != 32'(dropped)) begin
+      error($sformatf("case backpressure: records_dropped is %0d, but %0d FPDU records were missing at the port",
+                      barrier_record[31:0], dropped));
+    end
   endtask
 
   // WORKLOAD

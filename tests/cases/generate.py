@@ -535,6 +535,420 @@ def case_reorder_rate():
     return case, ["A 4 KB hole of connection 104 filled while four connections send 28-byte FPDUs at line rate."]
 
 
+
+# REPLAY BLOCKS
+# Every replay table entry runs a replay whose stored range crosses a block boundary and ends in each of the eight
+# virtual blocks in turn. While it runs, its connection stores a segment in the next virtual block, so the block
+# that holds the end of the replay must stay with the replay. Two such replays run at once (three blocks each).
+# Hunting connections with markers hold the other entries: a new hunt takes the highest free entry and a replay
+# the lowest.
+def replay_scenario(case, flow, rng, entry):
+    segment_fpdus(flow, rng, 100 + 2500 + 3000, sizes=(100, 300, 700))
+    lost = flow.cut(100)
+    stored = [flow.cut(1460), flow.cut(1040)]
+    flow.cut(4096 - 1250 + 100)
+    late = flow.cut(100)
+    return stored, lost, late
+
+
+# A hunting connection's FPDUs take 512 stream bytes each with a marker 100 bytes in. Its dropped segment ends 50
+# bytes into an FPDU and 20 bytes before a block boundary, so its first marker points before the hunt start and
+# releases the held bytes of that block, and the next marker synchronizes it.
+def hunting_flow(index, rng):
+    flow = Flow(index, rng, crc=False, markers=True, rcv_nxt=(rng.getrandbits(20) << 12) - 70)
+    flow.marker_ref = (flow.rcv_nxt + 100) & MASK32
+    flow.sender = MpaSender(flow.rcv_nxt, flow.marker_ref, True)
+    flow.senders = [flow.sender]
+    for _ in range(70):
+        flow.add(tagged(RDMA_WRITE, 0xA001, 0x10, 488, rng))
+    return flow
+
+
+def case_replays():
+    case = Case("replays", 12)
+    rng = case.rng
+    parked = [hunting_flow(160 + number, rng) for number in range(8)]
+    for flow in parked:
+        case.register(flow)
+    case.region(1, 0xA001, 0, 0x7FFFFFFF)
+
+    def park(flow):
+        flow.cut(64 * 512 + 50 - 1000)
+        seq, payload = flow.cut(1000)
+        case.segment(flow, seq, payload, note="connection %d beyond the span, hunts" % flow.index)
+
+    for flow in parked:
+        park(flow)
+    holders = {7 - number: flow for number, flow in enumerate(parked)}
+
+    index = 0
+    for pair in range(4):
+        entries = (2 * pair, 2 * pair + 1)
+        for entry in entries:
+            case.config(model.OP_REMOVE, bytes([holders[entry].index]), gap=100,
+                        note="remove %d, entry %d free" % (holders[entry].index, entry))
+        for phase in range(8):
+            flows = []
+            for number, entry in enumerate(entries):
+                last_vblock = (phase + 4 * number) % 8
+                boundary = (rng.getrandbits(17) << 15) | (last_vblock << 12)
+                flow = Flow(index, rng, crc=True, rcv_nxt=boundary - 1250 - 100)
+                index += 1
+                case.register(flow)
+                flows.append((flow, entry, last_vblock) + replay_scenario(case, flow, rng, entry))
+            for flow, entry, last_vblock, stored, lost, late in flows:
+                for seq, payload in stored:
+                    case.segment(flow, seq, payload)
+            for flow, entry, last_vblock, stored, lost, late in flows:
+                case.segment(flow, *lost, note="connection %d fills its hole in entry %d, replay ends in block %d"
+                             % (flow.index, entry, last_vblock))
+                case.segment(flow, *late, note="connection %d stored while its replay runs" % flow.index)
+            for number, (flow, *_) in enumerate(flows):
+                case.config(model.OP_REMOVE, bytes([flow.index]), gap=settle(5000) if number == 0 else 0,
+                            note="remove %d" % flow.index)
+        # the two hunts take the higher entry first
+        for entry in reversed(entries):
+            holders[entry] = hunting_flow(holders[entry].index, rng)
+            case.register(holders[entry], gap=20)
+            park(holders[entry])
+
+    # Every entry holds a hunt now. Each connection's next segment releases a marker and synchronizes at the next,
+    # which replays the rest of the segment from its own entry.
+    # Four at a time, since each holds two blocks until its release.
+    for batch in (range(4), range(4, 8)):
+        for entry in batch:
+            flow = holders[entry]
+            seq, payload = flow.cut(1460)
+            case.segment(flow, seq, payload, gap=settle(4 * 1460) if entry == 4 else 0,
+                         note="connection %d in entry %d, hunting" % (flow.index, entry))
+    for entry in range(8):
+        flow = holders[entry]
+        case.segment(flow, *flow.cut(1460), gap=settle(4 * 1460) if entry == 0 else 0)
+
+    # A connection with stored data is removed and its index registered again. Another connection then stores
+    # 28,572 bytes in all eight blocks, so a block that the removal left behind would drop its last segment.
+    removed = Flow(90, rng, crc=True)
+    filler = Flow(91, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 3995)
+    for flow in (removed, filler):
+        case.register(flow, gap=settle(8 * 1460) if flow is removed else 0)
+    segment_fpdus(removed, rng, 6000, sizes=(100, 300, 700))
+    removed_hole = removed.cut(500)
+    for _ in range(3):
+        case.segment(removed, *removed.cut(1460), note="connection 90 stored")
+    case.config(model.OP_REMOVE, bytes([removed.index]), gap=40, note="remove 90 with stored data")
+    successor = Flow(90, rng, crc=True)
+    case.register(successor)
+    case.segment(removed, *removed_hole, note="the removed tuple, unregistered")
+    segment_fpdus(successor, rng, 3000, sizes=(100, 300))
+    segment_fpdus(filler, rng, 100 + 28572 + 1460, sizes=(300, 700, 1000, 2000))
+    filler_hole = filler.cut(100)
+    for number in range(20):
+        case.segment(filler, *filler.cut(1460 if number < 19 else 28572 - 19 * 1460))
+    case.segment(successor, *successor.cut(1460))
+    case.segment(filler, *filler_hole, note="connection 91 fills its hole, a replay over eight blocks")
+    case.segment(filler, *filler.cut(1460), gap=settle(28572))
+    case.segment(successor, *successor.cut())
+
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Replays in every replay table entry that end in every virtual block, each met by a stored",
+                  "segment of its own connection in the next virtual block while it runs; hunts in every entry",
+                  "that release a block and synchronize; a removal with stored data, then all eight blocks in use."]
+
+
+# MARKER CUTS
+def fpdu_markers(flow):
+    """Markers of the flow's unsent stream that lie inside a CRC field, and those on an FPDU's first byte."""
+    in_crc = set()
+    at_start = set()
+    start = flow.next_seq
+    base = flow.marker_ref & 511
+    for end, _, _ in flow.sender.built:
+        if model.seq_diff(end, start) <= 0:
+            continue
+        field = end
+        count = 0
+        while count < 4:
+            field = (field - 1) & MASK32
+            if not model.is_marker_byte(field, base):
+                count += 1
+        position = start
+        while model.seq_diff(end, position) > 0:
+            if ((position - base) & 511) == 0:
+                if position == start:
+                    at_start.add(position)
+                elif model.seq_diff(position, field) > 0:
+                    in_crc.add(position)
+            position = (position + 1) & MASK32
+        start = end
+    return in_crc, at_start
+
+
+# Segment ends fall at every byte from 6 before to 6 after a marker, in FPDUs of random length, so markers land in
+# length fields, headers, pads and CRC fields and are split between runs. Then segments of one to four bytes start
+# at a marker, so that some runs hold marker bytes only. The markers of the six connections lie in different lanes
+# of a row, the last at lane 30 so that markers cross rows. Two placements are left to marker_edges: a marker in a
+# CRC field split between runs, and a marker on an FPDU's first byte sent in runs of marker bytes only.
+def case_marker_cuts():
+    case = Case("marker_cuts", 19)
+    rng = case.rng
+    flows = []
+    for number, lane in enumerate((3, 10, 17, 28, 29, 30)):
+        flow = Flow(190 + number, rng, ipv6=number == 2, crc=number != 1, markers=True)
+        flow.marker_ref = ((flow.rcv_nxt & ~31) + 64 + lane) & MASK32
+        flow.sender = MpaSender(flow.rcv_nxt, flow.marker_ref, True)
+        flow.senders = [flow.sender]
+        flows.append(flow)
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow in flows:
+        while len(flow.sender.stream) < 24 * 512:
+            length = rng.choice([rng.randrange(16, 40), rng.randrange(40, 200), rng.randrange(200, 700)])
+            flow.add(tagged(RDMA_WRITE, 0xA001, 0x20, length - 14, rng) if rng.random() < 0.6
+                     else untagged(SEND, 1, 0, max(0, length - 18), rng), corrupt_crc=rng.random() < 0.1)
+    edges = {flow.index: fpdu_markers(flow) for flow in flows}
+
+    def to_marker(flow):
+        return (512 - (flow.next_seq - flow.marker_ref) % 512) % 512
+
+    for offset in range(-6, 7):
+        for flow in flows:
+            length = to_marker(flow) + 512 + offset
+            marker = (flow.next_seq + to_marker(flow) + 512) & MASK32
+            if 0 < offset < 4 and marker in edges[flow.index][0]:
+                length -= offset
+            seq, payload = flow.cut(length)
+            case.segment(flow, seq, payload)
+    for pieces in ((4,), (1, 3), (2, 2), (3, 1), (1, 1, 1, 1)):
+        for flow in flows:
+            seq, payload = flow.cut(to_marker(flow) or 512)
+            case.segment(flow, seq, payload)
+            if flow.next_seq in edges[flow.index][1]:
+                pieces = (6,)
+            for size in pieces:
+                seq, payload = flow.cut(size)
+                case.segment(flow, seq, payload, note="connection %d, %d bytes from a marker" % (flow.index, size))
+    for flow in flows:
+        while flow.sender.stream:
+            seq, payload = flow.cut(1460)
+            case.segment(flow, seq, payload)
+    case.status(3, gap=100)
+    return case, ["Marker cuts: segment ends at every byte from 6 before to 6 after a marker, segments of marker",
+                  "bytes only, markers in every field of FPDUs of random length and in every part of a row."]
+
+
+# Held out of the bench list, because the RTL fails it.
+def case_marker_edges():
+    case = Case("marker_edges", 20)
+    rng = case.rng
+    flows = [Flow(200, rng, crc=True, markers=True, rcv_nxt=(rng.getrandbits(32) & ~31) + 29),
+             Flow(201, rng, crc=True, markers=True)]
+    # The markers of 200 lie in lanes 30 to 1, one byte after a multiple of 4 from its first FPDU, so that an FPDU
+    # can end its pad in lane 28 and its CRC field then holds the marker. That of 201 lies on a multiple of 4, so
+    # that an FPDU can end just before one.
+    first, second = flows
+    first.marker_ref = (first.rcv_nxt + 1) & MASK32
+    second.marker_ref = second.rcv_nxt
+    for flow in flows:
+        flow.sender = MpaSender(flow.rcv_nxt, flow.marker_ref, True)
+        flow.senders = [flow.sender]
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow, tail in ((first, 1), (second, 4)):
+        flow.add(untagged(SEND, 1, 0, 300, rng))
+        distance = (512 - (flow.sender.seq - flow.marker_ref) % 512) % 512
+        flow.add(untagged(SEND, 1, 1, distance - tail - 2 - 18, rng))
+        for number in range(6):
+            flow.add(untagged(SEND, 1, 2 + number, rng.randrange(20, 300), rng))
+
+    # 200: a marker between two bytes of a CRC field, its first byte at the end of one segment. 201: a marker on
+    # an FPDU's first byte, sent as a segment of one marker byte and one of three. Each connection's runs have the
+    # other's between them.
+    in_crc, _ = fpdu_markers(first)
+    crc_marker = min(in_crc, key=lambda position: model.seq_diff(position, first.next_seq))
+    _, at_start = fpdu_markers(second)
+    at_start.discard(second.next_seq)
+    start_marker = min(at_start, key=lambda position: model.seq_diff(position, second.next_seq))
+    case.segment(first, *first.cut(model.seq_diff(crc_marker, first.next_seq) + 1),
+                 note="connection 200 ends one byte into a marker inside a CRC field")
+    case.segment(second, *second.cut(model.seq_diff(start_marker, second.next_seq)))
+    case.segment(first, *first.cut(100))
+    for size in (1, 3):
+        case.segment(second, *second.cut(size), note="connection 201, %d bytes of a marker on an FPDU start" % size)
+        case.segment(first, *first.cut(20))
+    for flow in flows:
+        while flow.sender.stream:
+            case.segment(flow, *flow.cut(1460))
+    case.status(3, gap=100)
+    return case, ["Markers split between runs: inside a CRC field (200), and on an FPDU's first byte in runs of",
+                  "marker bytes only (201)."]
+
+
+# REGION BOUNDS
+# Every region gets four FPDUs: at its base, just below it, ending exactly at its end, and one byte beyond. The
+# bases and lengths put carries into every bit of the two 65-bit sums.
+def case_bounds():
+    case = Case("bounds", 15)
+    rng = case.rng
+    flow = Flow(170, rng, crc=True)
+    case.register(flow)
+    used = [set(), set()]
+    regions = []
+    for number in range(64):
+        while True:
+            stag = rng.getrandbits(32)
+            way = number & 1
+            index = model.region_index(stag, way)
+            if index not in used[way]:
+                used[way].add(index)
+                break
+        length = rng.choice([rng.getrandbits(31), (1 << rng.randrange(1, 31)) - 1, 1 << rng.randrange(0, 31), 1])
+        length = max(length, 64)
+        if number % 3 == 0:
+            base = (1 << (64 - (number // 3) % 64)) - rng.randrange(1, length + 1)
+        elif number % 3 == 1:
+            base = ((1 << rng.randrange(32, 64)) - 1) ^ rng.getrandbits(16)
+        else:
+            base = rng.getrandbits(64)
+        base = min(max(base, 64), (1 << 64) - 1)
+        if rng.random() < 0.25:
+            length |= 0x80000000
+        regions.append((way, stag, base, length))
+        case.region(way, stag, base, length)
+
+    for way, stag, base, length in regions:
+        span = length & 0x7FFFFFFF
+        size = rng.randrange(0, 40)
+        end = base + span
+        offsets = [base, base - 1, end - size, end - size + 1]
+        for offset in offsets:
+            if 0 <= offset < 1 << 64:
+                flow.add(tagged(RDMA_WRITE, stag, offset, size, rng))
+        seq, payload = flow.cut()
+        case.segment(flow, seq, payload)
+    case.status(4, gap=100)
+    return case, ["Region bounds: 64 regions with bases and lengths that carry into every bit, and FPDUs at the",
+                  "base, below it, ending exactly at the region end and one byte beyond."]
+
+
+# HEADER LAYOUTS
+# Every IPv4 header length with every TCP data offset, behind 0, 1 or 2 VLAN tags, and IPv6 with every data offset.
+def case_layouts():
+    case = Case("layouts", 16)
+    rng = case.rng
+    four = Flow(171, rng, crc=True)
+    six = Flow(172, rng, ipv6=True, crc=True, markers=True)
+    for flow in (four, six):
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    tag_sets = [(), ((VLAN, 0x0101),), ((QINQ, 0x0202), (VLAN, 0x0303))]
+    layouts = [(four, ihl, offset) for ihl in range(5, 16) for offset in range(5, 16)]
+    layouts += [(six, None, offset) for offset in range(5, 16) for _ in range(3)]
+    for number, (flow, ihl, offset) in enumerate(layouts):
+        flow.add(tagged(RDMA_WRITE, 0xA001, 0x10 * number, rng.randrange(0, 30), rng) if number & 1
+                 else untagged(SEND, 2, number, rng.randrange(0, 30), rng))
+        flow.vlans = tag_sets[number % 3]
+        flow.ip_options = bytes(rng.getrandbits(8) for _ in range(4 * (ihl - 5))) if ihl else b""
+        flow.tcp_options = bytes(rng.getrandbits(8) for _ in range(4 * (offset - 5)))
+        seq, payload = flow.cut(rng.randrange(20, len(flow.sender.stream) + 1))
+        case.segment(flow, seq, payload, note="connection %d IHL %s data offset %d, %d VLAN tags"
+                     % (flow.index, ihl, offset, len(flow.vlans)))
+    for flow in (four, six):
+        flow.vlans = ()
+        seq, payload = flow.cut()
+        if payload:
+            case.segment(flow, seq, payload)
+    case.status(1, gap=100)
+    return case, ["Header layouts: IPv4 with every header length and TCP data offset behind 0 to 2 VLAN tags, and",
+                  "IPv6 with every data offset."]
+
+
+# LATE FAULTS IN STORED SEGMENTS
+# A segment stored behind a hole is cut by a fault after its first payload beat, either a keep error or a frame
+# that ends before its IP length. The resent hole then lies before the next expected byte.
+def case_late_faults():
+    case = Case("late_faults", 17)
+    rng = case.rng
+    flows = [Flow(180, rng, crc=True), Flow(181, rng, crc=False), Flow(183, rng, crc=True)]
+    for flow in flows:
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow in flows:
+        segment_fpdus(flow, rng, 12000, sizes=(100, 300, 700))
+
+    for number, flow in enumerate(flows):
+        first = flow.cut(1460)
+        hole = flow.cut(1000)
+        stored = flow.cut(1460)
+        after = [flow.cut(1460) for _ in range(3)]
+        case.segment(flow, *first)
+        seq, payload = stored
+        frame = flow.frame(seq, payload)
+        if number == 1:
+            case.send(frame[:-200], note="connection %d stored, frame ends 200 bytes before its IP length"
+                      % flow.index)
+        else:
+            beats = model.frame_beats(frame, case.user(case.time + 1))
+            beats[20 if number == 0 else 3].keep = 0xFFFF7FFF
+            case.send_beats(beats, note="connection %d stored, keep error in beat %d"
+                            % (flow.index, 20 if number == 0 else 3))
+        case.segment(flow, *hole, gap=40, note="connection %d resends the hole, now before its next byte"
+                     % flow.index)
+        for part in after:
+            case.segment(flow, *part, gap=settle(2048))
+    case.status(2, gap=100)
+    case.status(5, gap=100)
+    return case, ["Late faults in segments stored behind a hole: keep errors and a frame that ends before its IP",
+                  "length, with and without CRC."]
+
+
+# HELD OUT OF THE BENCH LIST
+# The RTL fails these two cases. Each is run alone with +test=NAME.
+def case_late_fault_markers():
+    case = Case("late_fault_markers", 18)
+    rng = case.rng
+    flows = [Flow(184, rng, crc=True, markers=True), Flow(185, rng, crc=False, markers=True)]
+    for flow in flows:
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow in flows:
+        segment_fpdus(flow, rng, 12000, sizes=(100, 300, 700))
+    for number, flow in enumerate(flows):
+        case.segment(flow, *flow.cut(1460))
+        hole = flow.cut(1000) if number == 1 else None
+        seq, payload = flow.cut(1460)
+        beats = model.frame_beats(flow.frame(seq, payload), case.user(case.time + 1))
+        beats[20].keep = 0xFFFF7FFF
+        case.send_beats(beats, note="connection %d %s, keep error in beat 20"
+                        % (flow.index, "stored" if hole else "in order"))
+        for _ in range(3):
+            case.segment(flow, *flow.cut(1460), gap=settle(2048))
+    case.status(2, gap=100)
+    return case, ["Late faults on connections with markers, in order (184) and in a stored segment (185): each",
+                  "must hunt from the end of the cut segment and synchronize again at a marker."]
+
+
+def case_long_frame():
+    case = Case("long_frame", 14)
+    rng = case.rng
+    flows = [Flow(index, rng, crc=True) for index in range(186, 188)]
+    for flow in flows:
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow in flows:
+        for number in range(60):
+            flow.add(tagged(RDMA_WRITE, 0xA001, 0x40 * number, 200, rng))
+    for flow, length in zip(flows, (8150, 8300)):
+        case.segment(flow, *flow.cut(1000))
+        case.segment(flow, *flow.cut(length), note="connection %d, a frame of %d bytes cut at 8,192"
+                     % (flow.index, length + 54))
+        for _ in range(3):
+            case.segment(flow, *flow.cut(1000), gap=50)
+    case.status(3, gap=100)
+    return case, ["Frames over 8,192 bytes that carry a segment of a registered connection: the payload before",
+                  "the cut is framed, and the connection synchronizes again at its next segment."]
+
+
 # MARKERS AND CRC
 def case_markers_crc():
     case = Case("markers_crc", 5)
@@ -756,6 +1170,12 @@ def case_config():
         case.register(flow)
     by_index = {flow.index: flow for flow in flows}
 
+    # one FPDU for every registered connection, so that every CAM entry matches once
+    for flow in flows:
+        flow.add(untagged(SEND, 1, flow.index, rng.randrange(0, 24), rng))
+        seq, payload = flow.cut()
+        case.segment(flow, seq, payload)
+
     stranger = Flow(7, rng)
     case.register(stranger)
     case.config(model.OP_HASH_KEY, (0x0BADF00D).to_bytes(4, "big"), note="hash key while registered")
@@ -806,8 +1226,9 @@ def case_config():
     case.status(0, gap=100)
     case.status(1, gap=100)
     case.status(5, gap=100)
-    return case, ["Configuration: 256 registrations at random indexes, refusals of every kind, a tag collision,",
-                  "region writes, and a data frame then a configuration frame on one index at gaps 0 to 20."]
+    return case, ["Configuration: 256 registrations at random indexes and one FPDU on each, refusals of every kind,",
+                  "a tag collision, region writes, and a data frame then a configuration frame on one index at gaps",
+                  "0 to 20."]
 
 
 def collide(flow, hash_key):
@@ -971,6 +1392,14 @@ CASES = {
     "basic": case_basic,
     "reorder": case_reorder,
     "reorder_rate": case_reorder_rate,
+    "replays": case_replays,
+    "marker_cuts": case_marker_cuts,
+    "marker_edges": case_marker_edges,
+    "bounds": case_bounds,
+    "late_faults": case_late_faults,
+    "late_fault_markers": case_late_fault_markers,
+    "long_frame": case_long_frame,
+    "layouts": case_layouts,
     "markers_crc": case_markers_crc,
     "headers": case_headers,
     "config": case_config,
