@@ -95,6 +95,7 @@ module reorder_manager
 
   // LOCAL TYPES
   typedef struct packed {
+    logic              pending;             // stage B has not written its decision yet
     logic              config_frame;
     logic              epoch;               // registration epoch after a configuration frame
     logic [7:0]        conn;
@@ -182,7 +183,8 @@ module reorder_manager
   logic         a5_valid_q;
   logic         a5_config_q;
   logic [4:0]   push_count_q;
-  logic         a_push;
+  logic [2:0]   push_slot;
+  logic         a_decided;
 
   assign block_valid = dir_valid_q;
   assign block_owner = dir_owner_q;
@@ -302,17 +304,11 @@ module reorder_manager
 
   logic           a_data;
   reorder_ctx_t   a_ctx;
-  logic [31:0]    a_rcv;
   logic           a_found;
   logic [2:0]     a_entry_id;
-  logic [31:0]    a_entry_start;
-  logic [31:0]    a_diff_start;
-  logic [31:0]    a_diff_end;
   logic           a_dup;
-  logic           a_trim;
   logic           a_at_rcv;
   logic [31:0]    a_first_seq;
-  logic [31:0]    a_span_room;
   logic           a_span_ok;
   logic [14:0]    a_low;
   logic [14:0]    a_high;
@@ -330,63 +326,101 @@ module reorder_manager
   assign a_data = s4_valid_q && !s4_config_q && s4_hit_q;
 
   // RCV_NXT CANDIDATES
-  // The offsets are computed against the read, forwarded and cut rcv_nxt at once and selected
-  // afterwards, so that only one carry chain lies between the context and the checks.
+  // The checks are made against the read, forwarded and cut rcv_nxt at once, and only their results
+  // are selected. The selects are and-or terms rather than multiplexers, because synthesis would
+  // otherwise merge the three subtractors into one behind a multiplexer on rcv_nxt.
+  typedef struct packed {
+    logic        dup;
+    logic        at_rcv;
+    logic        span_ok;                             // end within the span from rcv_nxt
+    logic        absorb;
+    logic        behind_cut;
+    logic [14:0] low;
+    logic [14:0] high;
+    logic [31:0] first_seq;
+  } view_t;
+
+  function automatic view_t position(input logic [31:0] seq, input logic [31:0] last, input logic [31:0] rcv,
+                                     input interval_t first, input logic [31:0] cut_end);
+    view_t       view;
+    logic [31:0] diff_start;
+    logic [31:0] diff_end;
+    diff_start = seq - rcv;
+    diff_end = last - rcv;
+    view.dup = diff_end == 32'd0 || diff_end[31];
+    view.at_rcv = diff_start[31] || diff_start == 32'd0;
+    view.span_ok = !diff_end[31] && diff_end <= SPAN;
+    view.low = view.at_rcv ? 15'd0 : diff_start[14:0];
+    view.high = diff_end[31:15] != 17'd0 ? 15'h7FFF : diff_end[14:0];
+    view.absorb = first.end_offset != 15'd0 && first.start_offset <= view.high;
+    view.behind_cut = before_seq(rcv, cut_end);
+    view.first_seq = diff_start[31] ? rcv : seq;
+    return view;
+  endfunction
+
+  function automatic logic span_from(input logic [31:0] last, input logic [31:0] start);
+    logic [31:0] room;
+    room = last - start;
+    return !room[31] && room <= SPAN;
+  endfunction
+
   /* verilator lint_off UNUSEDSIGNAL */
-  reorder_ctx_t read_ctx;                             // only rcv_nxt is used
+  reorder_ctx_t read_ctx;                             // rcv_nxt and the first interval are used
   reorder_ctx_t forward_ctx;
+  view_t        cut_view;                             // behind_cut is not used
+  view_t        a_view;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]  read_diff_start, forward_diff_start, cut_diff_start;
-  logic [31:0]  read_diff_end, forward_diff_end, cut_diff_end;
-  logic         behind_cut;
+  view_t        read_view;
+  view_t        forward_view;
   logic         use_cut_end;
+  logic         select_read;
+  logic         select_forward;
+  logic         select_cut;
+  logic         found_span_ok;
 
   assign read_ctx = ctx_read_data;
   assign forward_ctx = fwd_ctx_q;
-  assign read_diff_start = s4_seq_q - read_ctx.rcv_nxt;
-  assign forward_diff_start = s4_seq_q - forward_ctx.rcv_nxt;
-  assign cut_diff_start = s4_seq_q - cut_end_q;
-  assign read_diff_end = s4_end_q - read_ctx.rcv_nxt;
-  assign forward_diff_end = s4_end_q - forward_ctx.rcv_nxt;
-  assign cut_diff_end = s4_end_q - cut_end_q;
-  assign behind_cut = fwd_hit_q ? before_seq(forward_ctx.rcv_nxt, cut_end_q) : before_seq(read_ctx.rcv_nxt, cut_end_q);
-  assign use_cut_end = cut_valid_q && cut_conn_q == s4_conn_q && behind_cut;
+  assign read_view = position(s4_seq_q, s4_end_q, read_ctx.rcv_nxt, read_ctx.intervals[0], cut_end_q);
+  assign forward_view = position(s4_seq_q, s4_end_q, forward_ctx.rcv_nxt, forward_ctx.intervals[0], cut_end_q);
+  assign cut_view = position(s4_seq_q, s4_end_q, cut_end_q, '0, cut_end_q);
+
+  // The next decision after a cut segment starts from that segment's end with nothing stored.
+  assign a_cut = cut_valid_q && cut_conn_q == s4_conn_q;
+  assign use_cut_end = a_cut && ((fwd_hit_q && forward_view.behind_cut) || (!fwd_hit_q && read_view.behind_cut));
+  assign select_cut = use_cut_end;
+  assign select_forward = !use_cut_end && fwd_hit_q;
+  assign select_read = !use_cut_end && !fwd_hit_q;
+  assign a_view = ({$bits(view_t){select_read}} & read_view)
+                  | ({$bits(view_t){select_forward}} & forward_view)
+                  | ({$bits(view_t){select_cut}} & cut_view);
+  assign found_span_ok = (lastb_hit_q && span_from(s4_end_q, lastb_start_q))
+                         || (!lastb_hit_q && span_from(s4_end_q, s4_entry_start_q));
 
   always_comb begin
     a_ctx = fwd_hit_q ? fwd_ctx_q : ctx_read_data;
-    // The next decision after a cut segment starts from that segment's end with nothing stored.
-    a_cut = cut_valid_q && cut_conn_q == s4_conn_q;
     if (a_cut)
       a_ctx.intervals = '0;
     if (use_cut_end)
       a_ctx.rcv_nxt = cut_end_q;
-    a_rcv = a_ctx.rcv_nxt;
 
     if (lastb_hit_q) begin
       a_found = lastb_found_q;
       a_entry_id = lastb_entry_q;
-      a_entry_start = lastb_start_q;
     end else begin
       a_found = s4_found_q;
       a_entry_id = s4_entry_q;
-      a_entry_start = s4_entry_start_q;
     end
     a_cut_found = a_found && a_cut;
     if (a_cut)
       a_found = 1'b0;
 
-    a_diff_start = use_cut_end ? cut_diff_start : fwd_hit_q ? forward_diff_start : read_diff_start;
-    a_diff_end = use_cut_end ? cut_diff_end : fwd_hit_q ? forward_diff_end : read_diff_end;
-    a_dup = a_diff_end == 32'd0 || a_diff_end[31];
-    a_trim = a_diff_start[31];
-    a_at_rcv = a_trim || a_diff_start == 32'd0;
-    a_first_seq = a_trim ? a_rcv : s4_seq_q;
-    a_span_room = a_found ? s4_end_q - a_entry_start : a_diff_end;
-    a_span_ok = !a_span_room[31] && a_span_room <= SPAN;
-
-    a_low = a_at_rcv ? 15'd0 : a_diff_start[14:0];
-    a_high = a_diff_end[31:15] != 17'd0 ? 15'h7FFF : a_diff_end[14:0];
-    a_absorb = a_ctx.intervals[0].end_offset != 15'd0 && a_ctx.intervals[0].start_offset <= a_high;
+    a_dup = a_view.dup;
+    a_at_rcv = a_view.at_rcv;
+    a_first_seq = a_view.first_seq;
+    a_span_ok = a_found ? found_span_ok : a_view.span_ok;
+    a_low = a_view.low;
+    a_high = a_view.high;
+    a_absorb = a_view.absorb && !a_cut;
     a_lost = lost_q[s4_conn_q];
 
     a_slot_ok = 1'b0;
@@ -448,8 +482,9 @@ module reorder_manager
   logic         a5_cut_found_q;
   logic         a5_slot_ok_q;
   logic [2:0]   a5_slot_q;
-  logic         a5_pushed_q;
+  logic         a5_decided_q;
   logic [4:0]   a5_queue_index_q;
+  logic [2:0]   a5_queue_slot_q;
   pick_t [2:0]  a5_picks_q;
 
   always_ff @(posedge clk) begin
@@ -480,8 +515,9 @@ module reorder_manager
     a5_cut_found_q <= a_cut_found;
     a5_slot_ok_q <= a_slot_ok;
     a5_slot_q <= a_slot;
-    a5_pushed_q <= a_push;
+    a5_decided_q <= a_decided;
     a5_queue_index_q <= push_count_q;
+    a5_queue_slot_q <= push_slot;
     a5_picks_q <= a_picks;
   end
 
@@ -837,60 +873,66 @@ module reorder_manager
   queue_entry_t [QUEUE_DEPTH-1:0] queue_q;
   logic [3:0]   queue_count_q;
   logic [4:0]   pop_count_q;
-  logic         b_push;
-  queue_entry_t push_entry;
+  logic         b_patch;
+  queue_entry_t a_entry;
+  queue_entry_t b_entry;
   logic         cancel_valid;
   logic [7:0]   cancel_conn;
 
-  // Plain in-order, duplicate and unregistered segments are queued from stage A, the rest from stage
-  // B. With descriptors two cycles apart the two never push in one cycle and stay in order.
-  assign a_push = s4_valid_q && !s4_config_q && (!s4_hit_q || (a_dup && !a_cut) || a_forward_now);
-  assign b_push = b_config || (b_data && !a5_pushed_q);
+  // Every descriptor takes its queue entry at stage A, so the push and the count come from registers.
+  // Plain in-order, duplicate and unregistered segments are decided there. The rest are written as
+  // pending and completed in place by stage B one cycle later, and the row stage waits at a pending
+  // head. Descriptors are two cycles apart, so stage B never meets a stage A push of its own.
+  assign a_decided = !s4_config_q && (!s4_hit_q || (a_dup && !a_cut) || a_forward_now);
+  assign b_patch = b_config || (b_data && !a5_decided_q);
+  assign push_slot = 3'(queue_count_q - 4'(queue_pop));
 
   always_comb begin
-    push_entry = '0;
-    if (!b_push) begin
-      push_entry.conn = s4_conn_q;
-      push_entry.timestamp = s4_time_q;
-      push_entry.forward = s4_hit_q && !a_dup;
-      push_entry.seq = a_first_seq;
-      push_entry.segment_end = s4_end_q;
-    end else begin
-      push_entry.config_frame = b_config;
-      push_entry.epoch = epoch_q[config_index] ^ config_register;
-      push_entry.conn = a5_conn_q;
-      push_entry.timestamp = a5_time_q;
-      push_entry.seq = a5_first_seq_q;
-      push_entry.first_vblock = b_first_vblock;
-      push_entry.blocks = b_blocks;
-      push_entry.complete_end = b_reach;
-      push_entry.segment_end = a5_end_q;
-      case (b_decision)
-        DECIDE_IN_ORDER:
-          push_entry.forward = 1'b1;
-        DECIDE_HUNT_FORWARD: begin
-          push_entry.forward = 1'b1;
-          push_entry.store = 1'b1;
-          push_entry.hunt = 1'b1;
-          push_entry.complete = 1'b1;
-        end
-        DECIDE_HUNT_UNSTORED: begin
-          push_entry.forward = 1'b1;
-          push_entry.resync = 1'b1;
-        end
-        DECIDE_EXTEND: begin
-          push_entry.store = 1'b1;
-          push_entry.complete = 1'b1;
-        end
-        DECIDE_STORE:
-          push_entry.store = 1'b1;
-        DECIDE_DROP: begin
-          push_entry.resync = 1'b1;
-          push_entry.seq = b_rcv_next;
-        end
-        default: ;
-      endcase
-    end
+    a_entry = '0;
+    a_entry.pending = !a_decided;
+    a_entry.conn = s4_conn_q;
+    a_entry.timestamp = s4_time_q;
+    a_entry.forward = s4_hit_q && !a_dup;
+    a_entry.seq = a_first_seq;
+    a_entry.segment_end = s4_end_q;
+  end
+
+  always_comb begin
+    b_entry = '0;
+    b_entry.config_frame = b_config;
+    b_entry.epoch = epoch_q[config_index] ^ config_register;
+    b_entry.conn = a5_conn_q;
+    b_entry.timestamp = a5_time_q;
+    b_entry.seq = a5_first_seq_q;
+    b_entry.first_vblock = b_first_vblock;
+    b_entry.blocks = b_blocks;
+    b_entry.complete_end = b_reach;
+    b_entry.segment_end = a5_end_q;
+    case (b_decision)
+      DECIDE_IN_ORDER:
+        b_entry.forward = 1'b1;
+      DECIDE_HUNT_FORWARD: begin
+        b_entry.forward = 1'b1;
+        b_entry.store = 1'b1;
+        b_entry.hunt = 1'b1;
+        b_entry.complete = 1'b1;
+      end
+      DECIDE_HUNT_UNSTORED: begin
+        b_entry.forward = 1'b1;
+        b_entry.resync = 1'b1;
+      end
+      DECIDE_EXTEND: begin
+        b_entry.store = 1'b1;
+        b_entry.complete = 1'b1;
+      end
+      DECIDE_STORE:
+        b_entry.store = 1'b1;
+      DECIDE_DROP: begin
+        b_entry.resync = 1'b1;
+        b_entry.seq = b_rcv_next;
+      end
+      default: ;
+    endcase
   end
 
   assign cancel_valid = b_decision == DECIDE_DROP || (b_config && config_discard);
@@ -905,7 +947,6 @@ module reorder_manager
       queue_used_q <= '0;
     end else begin
       queue_entry_t [QUEUE_DEPTH-1:0] entries;
-      logic [2:0] fill;
 
       entries = queue_q;
       // A dropped or removed connection keeps none of the rows still waiting to be stored.
@@ -915,21 +956,23 @@ module reorder_manager
             entries[k].store = 1'b0;
             entries[k].complete = 1'b0;
           end
+      // The pending entry is completed before the shift, at the slot it was written to. It is never
+      // the head that pops in this cycle, because the row stage waits at a pending head.
+      if (b_patch)
+        entries[a5_queue_slot_q] = b_entry;
       if (queue_pop)
         for (int k = 0; k < QUEUE_DEPTH - 1; k++)
           entries[k] = entries[k + 1];
-      // The push entry is written to the first free slot in every cycle and only counted on a push,
-      // which keeps the late stage A push off the data path. A full queue is never pushed, because
-      // queue_used_q counts entries from the descriptor on, and is never written.
-      fill = 3'(queue_count_q - 4'(queue_pop));
+      // The stage A entry is written to the first free slot in every cycle and only counted on a push.
+      // A full queue is never pushed, because queue_used_q counts entries from the descriptor on.
       if (queue_count_q != 4'(QUEUE_DEPTH))
-        entries[fill] = push_entry;
-      if (a_push || b_push)
+        entries[push_slot] = a_entry;
+      if (s4_valid_q)
         push_count_q <= push_count_q + 5'd1;
       if (queue_pop)
         pop_count_q <= pop_count_q + 5'd1;
       queue_q <= entries;
-      queue_count_q <= queue_count_q + 4'((a_push || b_push)) - 4'(queue_pop);
+      queue_count_q <= queue_count_q + 4'(s4_valid_q) - 4'(queue_pop);
       queue_used_q <= queue_used_q + 5'(desc_take) - 5'(queue_pop);
     end
   end
@@ -998,7 +1041,7 @@ module reorder_manager
   end
 
   assign head = queue_q[0];
-  assign head_valid = queue_count_q != 4'd0;
+  assign head_valid = queue_count_q != 4'd0 && !head.pending;
   assign frow_free = !frow_valid || frow_ready;
   assign item_free = frow_free && !replay_run_q;
 
@@ -1213,7 +1256,7 @@ module reorder_manager
 
   assign replay_next_ready = replay_count_q >= 3'd2
                              || (replay_count_q == 3'd1 && meta1_q.valid && store_read_data_valid);
-  assign quiet_next = queue_count_q - 4'(queue_pop) + 4'(a_push || b_push) == 4'd0;
+  assign quiet_next = queue_count_q - 4'(queue_pop) + 4'(s4_valid_q) == 4'd0;
   assign replay_eos = !(replay_next_ready && quiet_next && !flush && !replay_orphan_q);
   assign replay_go = replay_count_q != 3'd0 && frow_free
                      && (replay_run_q || (!item_valid && !run_open && !flush));
@@ -1314,11 +1357,13 @@ module reorder_manager
   // FEEDBACK
   // ===========================================================================================
 
-  feedback_t [FEEDBACK_DEPTH-1:0] feedback_q;
-  logic [1:0] feedback_head_q;
-  logic [1:0] feedback_tail_q;
+  feedback_t [FEEDBACK_DEPTH-1:0] feedback_q;     // entry 0 is the head
+  logic [FEEDBACK_DEPTH-1:0] feedback_live_q;     // sent for the registration that is current
   logic [2:0] feedback_count_q;
-  feedback_t  fb;
+  logic       fb_live;
+  /* verilator lint_off UNUSEDSIGNAL */
+  feedback_t  fb;                                 // the epoch is checked on arrival
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       fb_valid;
   logic       fb_take;
   logic       fb_found;
@@ -1328,7 +1373,8 @@ module reorder_manager
   logic       fb_create_blocked;
   logic       fb_sync;
 
-  assign fb = feedback_q[feedback_head_q];
+  assign fb = feedback_q[0];
+  assign fb_live = feedback_live_q[0];
   assign fb_valid = feedback_count_q != 3'd0;
   assign fb_sync = fb.kind == FEEDBACK_SYNC;
 
@@ -1357,20 +1403,35 @@ module reorder_manager
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
   // cycle, so the two never touch the replay table together.
   assign fb_take = fb_valid && !a5_valid_q
-                   && (fb.kind != FEEDBACK_HUNT || fb_found || !cam_entry_valid[fb.conn] || !fb_create_blocked);
+                   && (fb.kind != FEEDBACK_HUNT || fb_found || !fb_live || !fb_create_blocked);
 
+  // Whether a feedback still belongs to the current registration of its index is found when it
+  // arrives and cleared by a later registration or removal of that index. The take then reads a
+  // flag instead of two 256-way selects. A configuration is never applied in a take cycle.
+  function automatic logic unregistered_now(input logic [7:0] conn);
+    return b_config && config_discard && config_index == conn;
+  endfunction
+
+  // The FIFO shifts towards entry 0, so that the replay table update starts from a register.
   always_ff @(posedge clk) begin
     if (rst) begin
-      feedback_head_q <= '0;
-      feedback_tail_q <= '0;
       feedback_count_q <= '0;
+      feedback_live_q <= '0;
     end else begin
-      if (feedback_valid) begin
-        feedback_q[feedback_tail_q] <= feedback;
-        feedback_tail_q <= feedback_tail_q + 2'd1;
+      logic [2:0] fill;
+      fill = feedback_count_q - 3'(fb_take);
+      for (int k = 0; k < FEEDBACK_DEPTH; k++) begin
+        if (feedback_valid && 3'(k) == fill) begin
+          feedback_q[k] <= feedback;
+          feedback_live_q[k] <= cam_entry_valid[feedback.conn] && feedback.epoch == epoch_q[feedback.conn]
+                                && !unregistered_now(feedback.conn);
+        end else if (fb_take && k < FEEDBACK_DEPTH - 1) begin
+          feedback_q[k] <= feedback_q[k + 1];
+          feedback_live_q[k] <= feedback_live_q[k + 1] && !unregistered_now(feedback_q[k + 1].conn);
+        end else begin
+          feedback_live_q[k] <= feedback_live_q[k] && !unregistered_now(feedback_q[k].conn);
+        end
       end
-      if (fb_take)
-        feedback_head_q <= feedback_head_q + 2'd1;
       feedback_count_q <= feedback_count_q + 3'(feedback_valid) - 3'(fb_take);
     end
   end
@@ -1507,7 +1568,7 @@ module reorder_manager
 
       // FEEDBACK
       // Feedback of an earlier registration of the index is dropped.
-      if (fb_take && cam_entry_valid[fb.conn] && fb.epoch == epoch_q[fb.conn]) begin
+      if (fb_take && fb_live) begin
         case (fb.kind)
           FEEDBACK_HUNT: begin
             if (fb_found) begin
@@ -1602,7 +1663,7 @@ module reorder_manager
             entries[a5_entry_q].next = a5_end_q;
             entries[a5_entry_q].stop = b_reach;
             entries[a5_entry_q].waiting = 1'b1;
-            entries[a5_entry_q].barrier = push_count_q + 5'd1;
+            entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
             entries[a5_entry_q].timestamp = a5_time_q;
           end
           DECIDE_HUNT_UNSTORED: begin
@@ -1612,7 +1673,7 @@ module reorder_manager
             entries[a5_entry_q].stop = b_reach;
             entries[a5_entry_q].written = b_reach;
             entries[a5_entry_q].waiting = 1'b1;
-            entries[a5_entry_q].barrier = push_count_q + 5'd1;
+            entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
             entries[a5_entry_q].timestamp = a5_time_q;
           end
           DECIDE_EXTEND:
