@@ -444,10 +444,9 @@ second FPDU of a row one more, which gives 22 cycles at most from the core input
 Timestamps
 ----------
 
-A row carries the low 32 timestamp bits of the frame that brought it. The parser keeps only these bits, so the upper
-half of a descriptor's timestamp is 0. A replay carries the timestamp of the newest segment whose arrival made its data
-ready to frame: the in-order segment that filled the hole, or for a hunt, the newest segment held while hunting. A
-record's timestamp is that of the row holding the FPDU's last byte.
+A row carries the low 32 timestamp bits of the frame that brought it. A replay carries the timestamp of the newest
+segment whose arrival made its data ready to frame: the in-order segment that filled the hole, or for a hunt, the
+newest segment held while hunting. A record's timestamp is that of the row holding the FPDU's last byte.
 
 Main sizes and margins
 ----------------------

@@ -40,10 +40,9 @@ module frame_parser
     logic [255:0] data;
   } slot_t;
 
-  // Only the low 32 timestamp bits are used past the parser, so only they are carried.
   typedef struct packed {
     slot_t        slot;
-    logic [31:0]  timestamp;
+    logic [63:0]  timestamp;
     logic [15:0]  frame_seq;
   } entry_t;
 
@@ -59,7 +58,7 @@ module frame_parser
     logic [3:0]   ihl;
     logic [15:0]  ip_length;                // IPv4 total length or IPv6 payload length
     logic [4:0]   tcp_word;                 // TCP header starts at byte 4 * tcp_word + 2
-    logic [31:0]  timestamp;
+    logic [63:0]  timestamp;
     logic [15:0]  frame_seq;
   } head_t;
 
@@ -115,7 +114,7 @@ module frame_parser
       arriving.slot.keep[j] = !in_word.tlast || (6'(j) < in_word.nbytes);
     end
     arriving.slot.data = in_word.tdata;
-    arriving.timestamp = in_word.tuser[31:0];
+    arriving.timestamp = in_word.tuser;
     arriving.frame_seq = in_word.frame_seq;
   end
 
@@ -379,6 +378,8 @@ module frame_parser
     end
   end
 
+  // The tuple reads the zero-filled bytes too, so that it shares the tag selects with configuration bodies. A data
+  // descriptor is only sent for a frame that holds its whole IP and TCP header, so no tuple byte is ever filled.
   always_comb begin
     for (int i = 0; i < 37; i++) begin
       tuple_byte[i] = 8'd0;
@@ -386,14 +387,14 @@ module frame_parser
     tuple_byte[0] = h1.ipv6 ? 8'd6 : 8'd4;
     for (int i = 0; i < 16; i++) begin
       case (h1.tags)
-        2'd1: tuple_byte[1 + i] = h1.ipv6 ? window[26 + i] : ((i >= 12) ? window[18 + i] : 8'd0);
-        2'd2: tuple_byte[1 + i] = h1.ipv6 ? window[30 + i] : ((i >= 12) ? window[22 + i] : 8'd0);
-        default: tuple_byte[1 + i] = h1.ipv6 ? window[22 + i] : ((i >= 12) ? window[14 + i] : 8'd0);
+        2'd1: tuple_byte[1 + i] = h1.ipv6 ? present[26 + i] : ((i >= 12) ? present[18 + i] : 8'd0);
+        2'd2: tuple_byte[1 + i] = h1.ipv6 ? present[30 + i] : ((i >= 12) ? present[22 + i] : 8'd0);
+        default: tuple_byte[1 + i] = h1.ipv6 ? present[22 + i] : ((i >= 12) ? present[14 + i] : 8'd0);
       endcase
       case (h1.tags)
-        2'd1: tuple_byte[17 + i] = h1.ipv6 ? window[42 + i] : ((i >= 12) ? window[22 + i] : 8'd0);
-        2'd2: tuple_byte[17 + i] = h1.ipv6 ? window[46 + i] : ((i >= 12) ? window[26 + i] : 8'd0);
-        default: tuple_byte[17 + i] = h1.ipv6 ? window[38 + i] : ((i >= 12) ? window[18 + i] : 8'd0);
+        2'd1: tuple_byte[17 + i] = h1.ipv6 ? present[42 + i] : ((i >= 12) ? present[22 + i] : 8'd0);
+        2'd2: tuple_byte[17 + i] = h1.ipv6 ? present[46 + i] : ((i >= 12) ? present[26 + i] : 8'd0);
+        default: tuple_byte[17 + i] = h1.ipv6 ? present[38 + i] : ((i >= 12) ? present[18 + i] : 8'd0);
       endcase
     end
     for (int i = 0; i < 4; i++) begin
@@ -601,7 +602,7 @@ module frame_parser
   typedef struct packed {
     frame_kind_t  kind;
     logic [15:0]  frame_seq;
-    logic [31:0]  timestamp;
+    logic [63:0]  timestamp;
     logic [31:0]  tcp_seq;
     logic [15:0]  payload_len;
     logic [7:0]   payload_offset;
@@ -695,7 +696,7 @@ module frame_parser
   always_comb begin
     desc.kind = desc_header.kind;
     desc.frame_seq = desc_header.frame_seq;
-    desc.timestamp = {32'd0, desc_header.timestamp};
+    desc.timestamp = desc_header.timestamp;
     desc.tcp_seq = desc_header.tcp_seq;
     desc.payload_len = desc_header.payload_len;
     desc.payload_offset = desc_header.payload_offset;
