@@ -665,11 +665,11 @@ module taconite_ddp_tb;
     end
   endtask
 
-  task automatic send_status_request(logic [15:0] seq, logic [2:0] group);
+  task automatic send_status_request(logic [15:0] seq, logic [2:0] group, bit one_beat = 1'b0);
     byte unsigned bytes[$];
     bytes = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02,
               ETHERTYPE_CONFIG[15:8], ETHERTYPE_CONFIG[7:0], 8'h01, OP_STATUS, seq[15:8], seq[7:0], 8'(group)};
-    while (bytes.size() < 64) bytes.push_back(8'h00);
+    while (!one_beat && bytes.size() < 64) bytes.push_back(8'h00);
     bench_frames++;
     drive_bytes(bytes, {32'h0, 16'hB0B0, seq});
   endtask
@@ -1055,11 +1055,11 @@ module taconite_ddp_tb;
     start_case = load_case(start_name);
     continue_case = load_case(continue_name);
 
-    // Two frames during the sweep are dropped and counted, and the status answer right after the
-    // sweep must show them.
+    // Two frames during the sweep, the second of one beat, are dropped and counted, and the status answer
+    // right after the sweep must show them.
     repeat (20) @(posedge core_clk);
     send_status_request(BENCH_SEQ_BASE + 16'h00F0, 3'd0);
-    send_status_request(BENCH_SEQ_BASE + 16'h00F1, 3'd0);
+    send_status_request(BENCH_SEQ_BASE + 16'h00F1, 3'd0, 1'b1);
     idle_cycle();
     check_mode = CHECK_OFF;
     wait_sweep();

@@ -896,10 +896,23 @@ def case_late_faults():
                      % flow.index)
         for part in after:
             case.segment(flow, *part, gap=settle(2048))
+    # An FPDU length of 65,535 would end the FPDU 65,544 bytes on, so connection 187 loses synchronization at its
+    # length field and finds it again at the next segment.
+    longest = Flow(187, rng, crc=True)
+    case.register(longest)
+    longest.add(untagged(SEND, 1, 0, 200, rng))
+    junk = b"\xff\xff" + bytes(rng.getrandbits(8) for _ in range(98))
+    longest.sender.stream += junk
+    longest.sender.seq = (longest.sender.seq + len(junk)) & MASK32
+    case.segment(longest, *longest.cut(), note="connection 187, an FPDU length of 65,535")
+    segment_fpdus(longest, rng, 3000, sizes=(100, 300, 700))
+    while longest.sender.stream:
+        case.segment(longest, *longest.cut(1460))
+
     case.status(2, gap=100)
     case.status(5, gap=100)
     return case, ["Late faults in segments stored behind a hole: keep errors and a frame that ends before its IP",
-                  "length, with and without CRC."]
+                  "length, with and without CRC; an FPDU length beyond the longest FPDU."]
 
 
 # HELD OUT OF THE BENCH LIST
@@ -1190,6 +1203,20 @@ def case_config():
     case.config(model.OP_STATUS, bytes([2]), version=2, note="version 2")
     case.config(model.OP_REGISTER, by_index[5].register_operands(), length=40, note="register, 40 bytes")
     case.config(model.OP_STATUS, bytes([6]), note="status group 6")
+
+    # configuration frames of one beat, without Ethernet padding
+    case.config(model.OP_STATUS, bytes([2]), length=5, note="status group 2, one beat")
+    case.config(model.OP_STATUS, bytes([3]), length=5, vlans=((VLAN, 0x0007),),
+                note="status group 3, one beat behind a VLAN tag")
+    case.config(model.OP_REMOVE, bytes([9]), length=5, note="remove 9, one beat")
+    case.config(model.OP_HASH_KEY, (0x0BADF00D).to_bytes(4, "big"), length=8, note="hash key, one beat")
+    case.config(model.OP_STATUS, bytes([4]), length=3, note="status request of 3 body bytes, one beat")
+
+    # bodies longer than the operands: the bytes after them are ignored
+    case.config(model.OP_STATUS, bytes([2]) + bytes(rng.getrandbits(8) for _ in range(95)),
+                note="status group 2, a body of 100 bytes")
+    case.config(model.OP_REMOVE, bytes([9]) + bytes(rng.getrandbits(8) for _ in range(60)),
+                note="remove 9, a body of 65 bytes")
     case.config(model.OP_AGE_LIMIT, bytes([3]), note="age limit 3")
 
     # region writes in both ways, and a clear
