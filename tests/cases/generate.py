@@ -1169,7 +1169,13 @@ def case_config():
     case = Case("config", 7)
     rng = case.rng
 
-    case.config(model.OP_HASH_KEY, (0x1234ABCD).to_bytes(4, "big"), note="hash key, no connection registered")
+    # A hash key frame right behind a registration is refused, and one right behind the removal of the last
+    # connection is taken, so the key check must wait for the frames before it.
+    early = Flow(5, rng)
+    case.register(early)
+    case.config(model.OP_HASH_KEY, (0x5555AAAA).to_bytes(4, "big"), note="hash key right behind a registration")
+    case.config(model.OP_REMOVE, bytes([early.index]), note="remove 5")
+    case.config(model.OP_HASH_KEY, (0x1234ABCD).to_bytes(4, "big"), note="hash key right behind the removal")
     hash_key = 0x1234ABCD
     flows = []
     tags = set()
