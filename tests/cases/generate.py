@@ -896,6 +896,27 @@ def case_late_faults():
                      % flow.index)
         for part in after:
             case.segment(flow, *part, gap=settle(2048))
+    # Two connections are cut one right after the other, each with data stored behind a hole.
+    pair = [Flow(188, rng, crc=True), Flow(189, rng, crc=False)]
+    for flow in pair:
+        case.register(flow)
+        segment_fpdus(flow, rng, 9000, sizes=(100, 300, 700))
+    holes = []
+    for flow in pair:
+        case.segment(flow, *flow.cut(1460))
+        holes.append(flow.cut(700))
+        case.segment(flow, *flow.cut(1460), note="connection %d stored" % flow.index)
+    for flow in pair:
+        seq, payload = flow.cut(1460)
+        beats = model.frame_beats(flow.frame(seq, payload), case.user(case.time + 1))
+        beats[10].keep = 0xFFFF7FFF
+        case.send_beats(beats, note="connection %d stored, keep error in beat 10" % flow.index)
+    for flow, hole in zip(pair, holes):
+        case.segment(flow, *hole, gap=40, note="connection %d resends its hole" % flow.index)
+    for _ in range(2):
+        for flow in pair:
+            case.segment(flow, *flow.cut(1460), gap=settle(2048))
+
     # An FPDU length of 65,535 would end the FPDU 65,544 bytes on, so connection 187 loses synchronization at its
     # length field and finds it again at the next segment.
     longest = Flow(187, rng, crc=True)
