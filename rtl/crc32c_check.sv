@@ -182,11 +182,10 @@ module crc32c_check
     end
   end
 
-  function automatic logic [31:0] lane_sum(input logic [31:0][31:0] terms, input logic [31:0] take,
-                                          input int first_lane);
+  function automatic logic [31:0] lane_sum(input logic [31:0][31:0] terms, input logic [31:0] take);
     logic [31:0] sum;
     sum = 32'd0;
-    for (int lane = first_lane; lane < first_lane + 16; lane++) begin
+    for (int lane = 0; lane < 32; lane++) begin
       sum = sum ^ (take[lane] ? terms[lane] : 32'd0);
     end
     return sum;
@@ -264,10 +263,8 @@ module crc32c_check
   logic [31:0]  c1_snapshot_crc;
   logic [23:0]  c1_snapshot_field;
   logic         c1_snapshot_marker;
-  logic [31:0]  c1_end_low;
-  logic [31:0]  c1_end_high;
-  logic [31:0]  c1_open_low;
-  logic [31:0]  c1_open_high;
+  logic [31:0]  c1_end_row;
+  logic [31:0]  c1_open_row;
   logic         c1_row_done;
   logic [5:0]   c1_end_pos;
   logic         c1_end_here;
@@ -297,10 +294,8 @@ module crc32c_check
     c1_snapshot_crc <= snapshot_crc;
     c1_snapshot_field <= snapshot_field;
     c1_snapshot_marker <= snapshot_field_marker;
-    c1_end_low <= lane_sum(lane_term, end_take, 0);
-    c1_end_high <= lane_sum(lane_term, end_take, 16);
-    c1_open_low <= lane_sum(lane_term, open_take, 0);
-    c1_open_high <= lane_sum(lane_term, open_take, 16);
+    c1_end_row <= lane_sum(lane_term, end_take);
+    c1_open_row <= lane_sum(lane_term, open_take);
     c1_row_done <= pass_row_done;
     c1_end_pos <= pass_end_pos;
     c1_end_here <= pass_end_here;
@@ -348,14 +343,14 @@ module crc32c_check
   always_comb begin
     logic [31:0] earlier;
     earlier = field_in;
-    end_sum = (c1_end_here ? init_at[c1_end_lo] : running_in) ^ c1_end_low ^ c1_end_high;
+    end_sum = (c1_end_here ? init_at[c1_end_lo] : running_in) ^ c1_end_row;
     for (int index = 0; index < 4; index++) begin
       received[8*(3-index) +: 8] = c1_end_bytes_valid[index] ? c1_end_bytes[8*(3-index) +: 8]
                                    : (c1_end_here ? 8'd0 : earlier[8*(3-index) +: 8]);
     end
     shift = 6'(6'd36 - c1_end_pos + {3'd0, c1_end_markers} + (c1_end_here ? 6'd0 : {3'd0, markers_in}));
 
-    open_sum = (c1_open_here ? init_at[c1_open_lo] : running_in) ^ c1_open_low ^ c1_open_high;
+    open_sum = (c1_open_here ? init_at[c1_open_lo] : running_in) ^ c1_open_row;
     open_next = (c1_last_lane == 5'd31) ? zero_bytes(open_sum, advance_row[5]) : open_sum;
     for (int index = 0; index < 4; index++) begin
       open_field_next[8*(3-index) +: 8] = c1_open_bytes_valid[index] ? c1_open_bytes[8*(3-index) +: 8]
