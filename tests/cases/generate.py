@@ -1348,6 +1348,55 @@ def case_aging():
                   "block that has passed the age limit; its old owner resynchronizes."]
 
 
+# A block that a hunting connection holds is never taken by age. Connection 96 hunts inside an FPDU of 6,000 bytes,
+# whose markers all point back before the hunt start, and holds one block. Once that block has passed the age limit,
+# seven connections take the other seven blocks, and connection 104 then finds no block it may take.
+def case_aging_hunt():
+    case = Case("aging_hunt", 21)
+    rng = case.rng
+    hunter = Flow(96, rng, crc=False, markers=True, rcv_nxt=(rng.getrandbits(20) << 12) + 200)
+    fillers = [Flow(97 + number, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100) for number in range(7)]
+    newcomer = Flow(104, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100)
+    for flow in [hunter] + fillers + [newcomer]:
+        case.register(flow)
+    case.config(model.OP_AGE_LIMIT, bytes([2]), note="age limit 2 (2,048 core cycles)")
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+
+    for number in range(60):
+        hunter.add(untagged(SEND, 1, number, 490, rng))
+    long_start = hunter.sender.seq
+    hunter.add(untagged(SEND, 1, 60, 6000, rng))
+    for number in range(8):
+        hunter.add(untagged(SEND, 1, 61 + number, 400, rng))
+    hunt_start = (long_start + 1500) & MASK32
+    if (hunt_start & 4095) + 1000 >= 4096:
+        hunt_start = (hunt_start + 1200) & MASK32
+    case.segment(hunter, *hunter.cut(400))
+    hunter.cut(model.seq_diff(hunt_start, hunter.next_seq) - 1000)
+    case.segment(hunter, *hunter.cut(1000), note="connection 96 beyond the span, hunts")
+    case.segment(hunter, *hunter.cut(1000), gap=40, note="connection 96 holds a block while hunting")
+
+    pieces = []
+    for flow in fillers + [newcomer]:
+        segment_fpdus(flow, rng, 3000, sizes=(100, 300))
+        pieces.append((flow.cut(200), flow.cut(1460), flow.cut()))
+    for number, (flow, (hole, stored, rest)) in enumerate(zip(fillers, pieces)):
+        case.segment(flow, *stored, gap=2300 if number == 0 else 0, note="connection %d takes a block" % flow.index)
+    newcomer_stored, newcomer_rest = pieces[-1][1:]
+    case.segment(newcomer, *newcomer_stored, note="connection 104 finds no block: the aged one is held by a hunt")
+    for flow, (hole, stored, rest) in zip(fillers, pieces):
+        case.segment(flow, *hole, note="connection %d fills its hole" % flow.index)
+    for flow, (hole, stored, rest) in zip(fillers, pieces):
+        case.segment(flow, *rest, gap=settle(7 * 1460) if flow is fillers[0] else 0)
+    case.segment(newcomer, *newcomer_rest, note="connection 104 after its drop")
+    while hunter.sender.stream:
+        case.segment(hunter, *hunter.cut(1460), gap=settle(2048))
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Block aging against a hunt: the only block past the age limit is held by a hunting connection, so",
+                  "a connection that needs a block is dropped."]
+
+
 # BACKPRESSURE
 def case_backpressure():
     case = Case("backpressure", 9)
@@ -1458,6 +1507,7 @@ CASES = {
     "headers": case_headers,
     "config": case_config,
     "aging": case_aging,
+    "aging_hunt": case_aging_hunt,
     "backpressure": case_backpressure,
     "reset_probe": case_reset_probe,
     "reset_start": case_reset_start,
