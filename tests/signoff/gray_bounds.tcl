@@ -94,7 +94,9 @@ proc check_buses {mode corner} {
         lappend arrivals $arrival
         if {$bound eq ""} {
           lappend failures "$capture from $start: no set_max_delay, timed as a [get_name [$path_end target_clk]] path"
-        } elseif {abs($bound - $period) > 0.5} {
+          continue
+        }
+        if {abs($bound - $period) > 0.5} {
           lappend failures "$capture from $start: bound [format %.1f $bound] ps, destination period $period ps"
         }
         if {$slack < 0} {
@@ -108,7 +110,7 @@ proc check_buses {mode corner} {
     }
     if {[llength $arrivals] > 0} {
       set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-      puts [format "%-46s spread of arrivals %.1f ps over %d paths" $bus $spread [llength $arrivals]]
+      puts [format "spread of arrivals on %s: %.1f ps over %d paths" $bus $spread [llength $arrivals]]
     }
   }
 
