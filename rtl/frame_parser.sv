@@ -253,6 +253,7 @@ module frame_parser
   logic         s1_valid;
   slot_t        s1;
   head_t        h1;
+  slot_t        s2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -263,15 +264,23 @@ module frame_parser
   end
 
   // STAGE CLOCK GATES
-  // The wide stage registers load through clock gates instead of hold multiplexers. Stages 1 and 2 share one.
-  logic stage_clk;
+  // The wide stage registers load through clock gates instead of hold multiplexers, and only with a valid entry.
+  logic s1_clk;
+  logic s2_clk;
   logic head_clk;
 
-  clock_gate u_stage_gate (
+  clock_gate u_s1_gate (
     .clk     (clk),
-    .enable  (move),
+    .enable  (move && entering_valid),
     .scan_en (scan_en),
-    .gclk    (stage_clk)
+    .gclk    (s1_clk)
+  );
+
+  clock_gate u_s2_gate (
+    .clk     (clk),
+    .enable  (move && s1_valid),
+    .scan_en (scan_en),
+    .gclk    (s2_clk)
   );
 
   clock_gate u_head_gate (
@@ -281,7 +290,7 @@ module frame_parser
     .gclk    (head_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge s1_clk) begin
     s1 <= entering.slot;
     s1.position <= entry_position;
   end
@@ -291,12 +300,12 @@ module frame_parser
   end
 
   // HEADER WINDOW
-  // Bytes 14 to 63 of the frame whose beat is in stage 1; bytes 0 to 13 are decoded at the first beat.
+  // Bytes 14 to 95 of the frame whose beat is in stage 1; bytes 0 to 13 are decoded at the first beat. Beat 1 is
+  // read from stage 2 while beat 2 is in stage 1, since both stages load only with valid entries and the beats of a
+  // frame follow each other there.
   logic [255:112] window_first;
-  logic [255:0]   window_second;
 
   logic window_first_clk;
-  logic window_second_clk;
 
   clock_gate u_window_first_gate (
     .clk     (clk),
@@ -305,19 +314,8 @@ module frame_parser
     .gclk    (window_first_clk)
   );
 
-  clock_gate u_window_second_gate (
-    .clk     (clk),
-    .enable  (move && s1_valid && s1.position[1]),
-    .scan_en (scan_en),
-    .gclk    (window_second_clk)
-  );
-
   always_ff @(posedge window_first_clk) begin
     window_first <= s1.data[255:112];
-  end
-
-  always_ff @(posedge window_second_clk) begin
-    window_second <= s1.data;
   end
 
   logic [7:0]   window [96];
@@ -331,7 +329,7 @@ module frame_parser
       window[j] = s1.position[0] ? s1.data[8*j +: 8] : window_first[8*j +: 8];
     end
     for (int j = 32; j < 64; j++) begin
-      window[j] = s1.position[1] ? s1.data[8*(j-32) +: 8] : window_second[8*(j-32) +: 8];
+      window[j] = s1.position[1] ? s1.data[8*(j-32) +: 8] : s2.data[8*(j-32) +: 8];
     end
     for (int j = 64; j < 96; j++) begin
       window[j] = s1.data[8*(j-64) +: 8];
@@ -446,7 +444,6 @@ module frame_parser
   logic         short_config;
   logic [399:0] short_body;
   logic         s2_valid;
-  slot_t        s2;
   frame_t       f2;
   fields_t      d2;
   logic         fields_seen;                // d2 holds the TCP fields of the frame in stage 2
@@ -491,7 +488,7 @@ module frame_parser
     .gclk    (body_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge s2_clk) begin
     s2 <= s1;
   end
 
