@@ -1171,6 +1171,7 @@ module reorder_manager
   replay_read_t  replay_out;
   framer_row_t   replay_item;
   logic          flush;
+  logic          flush_possible;
   logic [ENTRIES-1:0] pickable_q;
   logic          pick_valid;
   logic [2:0]    pick_id;
@@ -1239,7 +1240,7 @@ module reorder_manager
   end
 
   assign read_missing = read_more && read_room && !read_block_found;
-  assign store_read_valid = read_more && read_room && read_block_found && !flush;
+  assign store_read_valid = read_more && read_room && read_block_found && !flush_possible;
   assign store_read_conn = served.conn;
   assign store_read_block = read_block;
   assign store_read_row = read_seq_q[14:5];
@@ -1257,9 +1258,9 @@ module reorder_manager
   assign replay_next_ready = replay_count_q >= 3'd2
                              || (replay_count_q == 3'd1 && meta1_q.valid && store_read_data_valid);
   assign quiet_next = queue_count_q - 4'(queue_pop) + 4'(s4_valid_q) == 4'd0;
-  assign replay_eos = !(replay_next_ready && quiet_next && !flush && !replay_orphan_q);
+  assign replay_eos = !(replay_next_ready && quiet_next && !flush_possible && !replay_orphan_q);
   assign replay_go = replay_count_q != 3'd0 && frow_free
-                     && (replay_run_q || (!item_valid && !run_open && !flush));
+                     && (replay_run_q || (!item_valid && !run_open && !flush_possible));
 
   always_comb begin
     replay_item = '0;
@@ -1372,6 +1373,13 @@ module reorder_manager
   logic [2:0] fb_slot;
   logic       fb_create_blocked;
   logic       fb_sync;
+  logic [ENTRIES-1:0] fb_match;
+  logic [ENTRIES-1:0] fb_behind;                  // the feedback lies before the entry's start
+  logic       fb_row_here;                        // a replay row of the entry is sent in this cycle
+  logic       fb_row_moves_start;
+  logic [31:0] fb_entry_next;
+  logic [31:12] fb_entry_start;
+  logic       fb_stale;
 
   assign fb = feedback_q[0];
   assign fb_live = feedback_live_q[0];
@@ -1398,6 +1406,22 @@ module reorder_manager
     fb_create_blocked = (s3_valid_q && s3_hit_q && s3_conn_q == fb.conn)
                         || (s4_valid_q && s4_hit_q && s4_conn_q == fb.conn)
                         || (s4_valid_q && a_slot == fb_slot);
+  end
+
+  // ENTRY OF THE FEEDBACK
+  // The start compare is made against every entry and against the replay row sent in this cycle,
+  // and only the results are selected, so that no 32-bit compare follows the replay row decision.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      fb_match[i] = table_q[i].valid && table_q[i].conn == fb.conn;
+      fb_behind[i] = before_seq(fb.seq, table_q[i].start);
+    end
+    fb_row_here = replay_go && !replay_orphan_q && replay_out.entry == fb_entry;
+    fb_row_moves_start = fb_row_here && !replay_out.hunt;
+    fb_entry_next = fb_row_here ? replay_out.next_seq : table_q[fb_entry].next;
+    fb_entry_start = fb_row_moves_start ? replay_out.next_seq[31:12] : table_q[fb_entry].start[31:12];
+    fb_stale = (fb_row_moves_start && before_seq(fb.seq, replay_out.next_seq))
+               || (!fb_row_moves_start && |(fb_match & fb_behind));
   end
 
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
@@ -1497,6 +1521,13 @@ module reorder_manager
     end
   end
 
+  // Reads, run ends and run starts hold back whenever a flush may come, which is known from registers
+  // and keeps the stage B decision and the feedback take off those paths.
+  assign flush_possible = serving_q
+                          && ((a5_valid_q && (a5_config_q ? config_index : a5_conn_q) == served.conn)
+                              || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
+                              || read_missing);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < ENTRIES; i++)
@@ -1572,8 +1603,8 @@ module reorder_manager
         case (fb.kind)
           FEEDBACK_HUNT: begin
             if (fb_found) begin
-              if (!entries[fb_entry].hunt)
-                entries[fb_entry].start = entries[fb_entry].next;
+              if (!table_q[fb_entry].hunt)
+                entries[fb_entry].start = fb_entry_next;
               entries[fb_entry].hunt = 1'b1;
             end else if (fb_slot_ok) begin
               entries[fb_slot] = '0;
@@ -1591,9 +1622,9 @@ module reorder_manager
           end
           default: begin
             // A marker chosen before the start of the held run is stale and is ignored.
-            if (fb_found && entries[fb_entry].hunt && !before_seq(fb.seq, entries[fb_entry].start)) begin
+            if (fb_found && table_q[fb_entry].hunt && !fb_stale) begin
               logic [31:12] held_from;
-              held_from = entries[fb_entry].start[31:12];
+              held_from = fb_entry_start;
               entries[fb_entry].start = fb.seq;
               if (fb_sync) begin
                 entries[fb_entry].hunt = 1'b0;
