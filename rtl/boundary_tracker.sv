@@ -983,9 +983,13 @@ module boundary_tracker
     pass_open_field_lo <= open_field_lo;
     pass_wb <= (work_cmd == CMD_INSTALL) || (work_cmd == CMD_REMOVE) || (work_cmd == CMD_RESYNC)
                || (is_row && work_eos && !stay);
-    pass_ctx <= ctx_after;
     pass_lose <= lose;
   end
+
+  // The live context is loaded with the same value as the pass registers by every pass that owns a context. The
+  // record builder reads it one cycle later and ignores it for the other passes, and the verdict updates of live
+  // come five cycles after the pass, when it has been read.
+  assign pass_ctx = live;
 
   always_ff @(posedge take_clk) begin
     pass_mk_rel <= in_mk_rel;
