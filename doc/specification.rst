@@ -306,7 +306,9 @@ resynchronizes.
 
 The replay table has eight entries in flops, one for each connection that has data waiting to be framed from the
 store: connection, oldest byte not yet framed (``replay_start``), end of the data to frame (``replay_end``), and a hunt
-flag. At most eight connections can have an entry, because each holds at least one block.
+flag. At most eight connections can have an entry, because each holds at least one block. The positions of an entry
+lie within 32 KB of each other and of ``rcv_nxt``, so the entry keeps only the next byte to read in full and the other
+positions as their low 16 bits, compared modulo 2^16.
 
 Region table
 ~~~~~~~~~~~~

@@ -115,10 +115,10 @@ module reorder_manager
   typedef struct packed {
     logic              valid;
     logic [7:0]        conn;
-    logic [31:0]       start;               // oldest byte held
+    logic [15:0]       start;               // oldest byte held, low bits
     logic [31:0]       next;                // next byte to send
-    logic [31:0]       stop;                // end of the data decided for the replay
-    logic [31:0]       written;             // end of the data already in the store
+    logic [15:0]       stop;                // end of the data decided for the replay, low bits
+    logic [15:0]       written;             // end of the data already in the store, low bits
     logic              hunt;
     logic              waiting;             // held until the queue passes barrier
     logic [4:0]        barrier;
@@ -163,6 +163,12 @@ module reorder_manager
     return $signed(a - b) < 0;
   endfunction
 
+  // The positions of a replay entry lie within 32 KB of each other and of rcv_nxt, so the entry keeps
+  // only their low 16 bits and compares them modulo 2^16.
+  function automatic logic before_low(input logic [15:0] a, input logic [15:0] b);
+    return $signed(a - b) < 0;
+  endfunction
+
   // STATE
   replay_entry_t [ENTRIES-1:0] table_q;
   logic [BLOCKS-1:0]           dir_valid_q;
@@ -175,6 +181,7 @@ module reorder_manager
   logic [7:0]                  cut_conn_q;
   logic [31:0]                 cut_end_q;
   logic [9:0]                  tick_q;
+  logic [BLOCKS-1:0]           written_q;            // store writes of the last cycle, for the ages
 
   // SIGNALS USED AHEAD OF THEIR STAGE
   logic        s1_valid_q, s2_valid_q, s3_valid_q, s4_valid_q;
@@ -219,7 +226,7 @@ module reorder_manager
   logic [7:0]  s3_conn_q, s4_conn_q;
   logic        s4_found_q;
   logic [2:0]  s4_entry_q;
-  logic [31:0] s4_entry_start_q;                      // may lag the replay, which only moves it up
+  logic [15:0] s4_entry_start_q;                      // may lag the replay, which only moves it up
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -298,7 +305,7 @@ module reorder_manager
   logic [127:0] fwd_ctx_q;
   logic         lastb_found_q;                        // replay entry result of the decision one cycle ago
   logic [2:0]   lastb_entry_q;
-  logic [31:0]  lastb_start_q;
+  logic [15:0]  lastb_start_q;
   logic         fwd_hit_q;                            // fwd_* holds the connection of stage A
   logic         lastb_hit_q;                          // lastb_* holds the connection of stage A
 
@@ -333,6 +340,7 @@ module reorder_manager
     logic        dup;
     logic        at_rcv;
     logic        span_ok;                             // end within the span from rcv_nxt
+    logic        in_reach;                            // end less than 32 KB after rcv_nxt
     logic        absorb;
     logic        behind_cut;
     logic [14:0] low;
@@ -350,6 +358,7 @@ module reorder_manager
     view.dup = diff_end == 32'd0 || diff_end[31];
     view.at_rcv = diff_start[31] || diff_start == 32'd0;
     view.span_ok = !diff_end[31] && diff_end <= SPAN;
+    view.in_reach = diff_end[31:15] == 17'd0;
     view.low = view.at_rcv ? 15'd0 : diff_start[14:0];
     view.high = diff_end[31:15] != 17'd0 ? 15'h7FFF : diff_end[14:0];
     view.absorb = first.end_offset != 15'd0 && first.start_offset <= view.high;
@@ -358,10 +367,11 @@ module reorder_manager
     return view;
   endfunction
 
-  function automatic logic span_from(input logic [31:0] last, input logic [31:0] start);
-    logic [31:0] room;
+  // Only valid together with view.in_reach, which bounds the room below 64 KB.
+  function automatic logic span_from(input logic [15:0] last, input logic [15:0] start);
+    logic [15:0] room;
     room = last - start;
-    return !room[31] && room <= SPAN;
+    return room <= SPAN[15:0];
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -393,8 +403,8 @@ module reorder_manager
   assign a_view = ({$bits(view_t){select_read}} & read_view)
                   | ({$bits(view_t){select_forward}} & forward_view)
                   | ({$bits(view_t){select_cut}} & cut_view);
-  assign found_span_ok = (lastb_hit_q && span_from(s4_end_q, lastb_start_q))
-                         || (!lastb_hit_q && span_from(s4_end_q, s4_entry_start_q));
+  assign found_span_ok = (lastb_hit_q && span_from(s4_end_q[15:0], lastb_start_q))
+                         || (!lastb_hit_q && span_from(s4_end_q[15:0], s4_entry_start_q));
 
   always_comb begin
     a_ctx = fwd_hit_q ? fwd_ctx_q : ctx_read_data;
@@ -417,7 +427,7 @@ module reorder_manager
     a_dup = a_view.dup;
     a_at_rcv = a_view.at_rcv;
     a_first_seq = a_view.first_seq;
-    a_span_ok = a_found ? found_span_ok : a_view.span_ok;
+    a_span_ok = a_found ? found_span_ok && a_view.in_reach : a_view.span_ok;
     a_low = a_view.low;
     a_high = a_view.high;
     a_absorb = a_view.absorb && !a_cut;
@@ -682,7 +692,7 @@ module reorder_manager
     for (int i = 0; i < ENTRIES; i++) begin
       logic [2:0] held_last;
       held_last = 3'((table_q[i].stop[14:0] - 15'd1) >> 12);
-      entry_caught_up[i] = table_q[i].next == table_q[i].stop;
+      entry_caught_up[i] = table_q[i].next[15:0] == table_q[i].stop;
       entry_holds[i] = table_q[i].stop != table_q[i].start;
       entry_held_vblocks[i] = vblock_span(table_q[i].start[14:12], held_last);
     end
@@ -1123,7 +1133,7 @@ module reorder_manager
   assign store_write_conn = head.conn;
   assign store_write_block = head.blocks[store_slot];
   assign store_write_row = row.rseq[9:0];
-  assign store_write_mask = item.mask;
+  assign store_write_mask = row.mask & (row_started_q ? 32'hFFFF_FFFF : lanes_from(head.seq[4:0]));
   assign store_write_data = row.data;
 
   // A forwarded segment is one run, so nothing else enters the stream between its first and last row.
@@ -1179,7 +1189,7 @@ module reorder_manager
   /* verilator lint_on UNUSEDSIGNAL */
   logic          read_room;
   logic          read_more;
-  logic [31:0]   read_remaining;
+  logic [15:0]   read_remaining;
   logic [5:0]    read_to_row_end;
   logic [31:0]   read_next;
   logic [5:0]    read_end_lane;
@@ -1196,13 +1206,13 @@ module reorder_manager
       served <= table_q[serve_id_q];
   end
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
-  assign read_remaining = served.written - read_seq_q;
-  assign read_more = serving_q && served.valid && !served.waiting && !read_remaining[31] && read_remaining != 32'd0;
+  assign read_remaining = served.written - read_seq_q[15:0];
+  assign read_more = serving_q && served.valid && !served.waiting && !read_remaining[15] && read_remaining != 16'd0;
   assign read_to_row_end = 6'd32 - {1'b0, read_seq_q[4:0]};
 
   always_comb begin
-    if (read_remaining < {26'b0, read_to_row_end}) begin
-      read_next = served.written;
+    if (read_remaining < {10'b0, read_to_row_end}) begin
+      read_next = {read_seq_q[31:5], served.written[4:0]};
       read_end_lane = {1'b0, served.written[4:0]};
     end else begin
       read_next = {read_seq_q[31:5] + 27'd1, 5'b0};
@@ -1233,9 +1243,9 @@ module reorder_manager
   // with nothing to read, and the engine lets it go in the next cycle.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      logic [31:0] pending;
-      pending = table_q[i].written - table_q[i].next;
-      pickable_q[i] <= !rst && table_q[i].valid && !table_q[i].waiting && !pending[31] && pending != 32'd0;
+      logic [15:0] pending;
+      pending = table_q[i].written - table_q[i].next[15:0];
+      pickable_q[i] <= !rst && table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0;
     end
   end
 
@@ -1377,8 +1387,8 @@ module reorder_manager
   logic [ENTRIES-1:0] fb_behind;                  // the feedback lies before the entry's start
   logic       fb_row_here;                        // a replay row of the entry is sent in this cycle
   logic       fb_row_moves_start;
-  logic [31:0] fb_entry_next;
-  logic [31:12] fb_entry_start;
+  logic [15:0] fb_entry_next;
+  logic [15:12] fb_entry_start;
   logic       fb_stale;
 
   assign fb = feedback_q[0];
@@ -1414,13 +1424,13 @@ module reorder_manager
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       fb_match[i] = table_q[i].valid && table_q[i].conn == fb.conn;
-      fb_behind[i] = before_seq(fb.seq, table_q[i].start);
+      fb_behind[i] = before_low(fb.seq[15:0], table_q[i].start);
     end
     fb_row_here = replay_go && !replay_orphan_q && replay_out.entry == fb_entry;
     fb_row_moves_start = fb_row_here && !replay_out.hunt;
-    fb_entry_next = fb_row_here ? replay_out.next_seq : table_q[fb_entry].next;
-    fb_entry_start = fb_row_moves_start ? replay_out.next_seq[31:12] : table_q[fb_entry].start[31:12];
-    fb_stale = (fb_row_moves_start && before_seq(fb.seq, replay_out.next_seq))
+    fb_entry_next = fb_row_here ? replay_out.next_seq[15:0] : table_q[fb_entry].next[15:0];
+    fb_entry_start = fb_row_moves_start ? replay_out.next_seq[15:12] : table_q[fb_entry].start[15:12];
+    fb_stale = (fb_row_moves_start && before_low(fb.seq[15:0], replay_out.next_seq[15:0]))
                || (!fb_row_moves_start && |(fb_match & fb_behind));
   end
 
@@ -1469,7 +1479,7 @@ module reorder_manager
   logic [2:0]         completion_entry;
   logic               completion_q;                   // stored segment complete one cycle ago
   logic [7:0]         completion_conn_q;
-  logic [31:0]        completion_end_q;
+  logic [15:0]        completion_end_q;
 
   // The replay entry learns of a completed store one cycle late, which only delays its reads.
   always_ff @(posedge clk) begin
@@ -1478,7 +1488,7 @@ module reorder_manager
     else
       completion_q <= completion;
     completion_conn_q <= head.conn;
-    completion_end_q <= head.complete_end;
+    completion_end_q <= head.complete_end[15:0];
   end
 
   always_comb begin
@@ -1490,7 +1500,7 @@ module reorder_manager
              || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn)
              || (c_valid_q && c_conn_q == table_q[i].conn)
              || (fb_valid && fb.conn == table_q[i].conn);
-      entry_done[i] = table_q[i].valid && !table_q[i].hunt && table_q[i].next == table_q[i].stop
+      entry_done[i] = table_q[i].valid && !table_q[i].hunt && table_q[i].next[15:0] == table_q[i].stop
                       && table_q[i].written == table_q[i].stop && !busy;
     end
 
@@ -1537,6 +1547,7 @@ module reorder_manager
       epoch_q <= '0;
       cut_valid_q <= 1'b0;
       tick_q <= '0;
+      written_q <= '0;
     end else begin
       replay_entry_t [ENTRIES-1:0] entries;
       logic [BLOCKS-1:0] valid_next;
@@ -1544,10 +1555,11 @@ module reorder_manager
       entries = table_q;
       valid_next = dir_valid_q;
       tick_q <= tick_q + 10'd1;
+      written_q <= store_block_written;
 
       // AGES
       for (int b = 0; b < BLOCKS; b++) begin
-        if (store_block_written[b])
+        if (written_q[b])
           dir_age_q[b] <= '0;
         else if (tick_q == 10'd1023 && dir_age_q[b] != 8'hFF)
           dir_age_q[b] <= dir_age_q[b] + 8'd1;
@@ -1578,7 +1590,7 @@ module reorder_manager
       if (replay_go && !replay_orphan_q) begin
         entries[replay_out.entry].next = replay_out.next_seq;
         if (!replay_out.hunt) begin
-          entries[replay_out.entry].start = replay_out.next_seq;
+          entries[replay_out.entry].start = replay_out.next_seq[15:0];
           if (replay_out.next_seq[11:0] == 12'd0)
             for (int b = 0; b < BLOCKS; b++)
               if (dir_valid_q[b] && dir_owner_q[b] == replay_out.conn
@@ -1610,10 +1622,10 @@ module reorder_manager
               entries[fb_slot] = '0;
               entries[fb_slot].valid = 1'b1;
               entries[fb_slot].conn = fb.conn;
-              entries[fb_slot].start = fb.seq;
+              entries[fb_slot].start = fb.seq[15:0];
               entries[fb_slot].next = fb.seq;
-              entries[fb_slot].stop = fb.seq;
-              entries[fb_slot].written = fb.seq;
+              entries[fb_slot].stop = fb.seq[15:0];
+              entries[fb_slot].written = fb.seq[15:0];
               entries[fb_slot].hunt = 1'b1;
               entries[fb_slot].interval_vblocks = 8'hFF;
             end else begin
@@ -1623,14 +1635,14 @@ module reorder_manager
           default: begin
             // A marker chosen before the start of the held run is stale and is ignored.
             if (fb_found && table_q[fb_entry].hunt && !fb_stale) begin
-              logic [31:12] held_from;
+              logic [15:12] held_from;
               held_from = fb_entry_start;
-              entries[fb_entry].start = fb.seq;
+              entries[fb_entry].start = fb.seq[15:0];
               if (fb_sync) begin
                 entries[fb_entry].hunt = 1'b0;
                 entries[fb_entry].next = fb.seq;
               end
-              if (held_from != fb.seq[31:12]) begin
+              if (held_from != fb.seq[15:12]) begin
                 logic [7:0] released;
                 released = vblock_span(held_from[14:12], fb.seq[14:12] - 3'd1);
                 for (int b = 0; b < BLOCKS; b++)
@@ -1678,37 +1690,37 @@ module reorder_manager
               entries[a5_slot_q] = '0;
               entries[a5_slot_q].valid = 1'b1;
               entries[a5_slot_q].conn = a5_conn_q;
-              entries[a5_slot_q].start = a5_end_q;
+              entries[a5_slot_q].start = a5_end_q[15:0];
               entries[a5_slot_q].next = a5_end_q;
-              entries[a5_slot_q].stop = b_reach;
-              entries[a5_slot_q].written = b_reach;
+              entries[a5_slot_q].stop = b_reach[15:0];
+              entries[a5_slot_q].written = b_reach[15:0];
               entries[a5_slot_q].waiting = 1'b1;
               entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
               entries[a5_slot_q].interval_vblocks = 8'hFF;
               entries[a5_slot_q].timestamp = a5_time_q;
               lastb_found_q <= 1'b1;
               lastb_entry_q <= a5_slot_q;
-              lastb_start_q <= a5_end_q;
+              lastb_start_q <= a5_end_q[15:0];
             end
           DECIDE_HUNT_FORWARD: begin
             entries[a5_entry_q].next = a5_end_q;
-            entries[a5_entry_q].stop = b_reach;
+            entries[a5_entry_q].stop = b_reach[15:0];
             entries[a5_entry_q].waiting = 1'b1;
             entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
             entries[a5_entry_q].timestamp = a5_time_q;
           end
           DECIDE_HUNT_UNSTORED: begin
-            lastb_start_q <= a5_end_q;
-            entries[a5_entry_q].start = a5_end_q;
+            lastb_start_q <= a5_end_q[15:0];
+            entries[a5_entry_q].start = a5_end_q[15:0];
             entries[a5_entry_q].next = a5_end_q;
-            entries[a5_entry_q].stop = b_reach;
-            entries[a5_entry_q].written = b_reach;
+            entries[a5_entry_q].stop = b_reach[15:0];
+            entries[a5_entry_q].written = b_reach[15:0];
             entries[a5_entry_q].waiting = 1'b1;
             entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
             entries[a5_entry_q].timestamp = a5_time_q;
           end
           DECIDE_EXTEND:
-            entries[a5_entry_q].stop = b_reach;
+            entries[a5_entry_q].stop = b_reach[15:0];
           DECIDE_DROP:
             if (a5_found_q) begin
               entries[a5_entry_q].valid = 1'b0;
