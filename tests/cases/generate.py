@@ -784,6 +784,69 @@ def case_marker_edges():
                   "marker bytes only (201)."]
 
 
+# OPEN-HEADER ORDER
+# Connections 210 to 221 leave tagged headers open (16 bytes with the length field) and touch them again, so that the
+# least recently used entry is not the oldest one. One header completes and frees its entry before new ones open.
+def case_header_lru():
+    case = Case("header_lru", 22)
+    rng = case.rng
+    flows = {index: Flow(index, rng, crc=True) for index in range(210, 222)}
+    for flow in flows.values():
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow in flows.values():
+        for number in range(3):
+            flow.add(tagged(RDMA_WRITE, 0xA001, 0x100 * number, rng.randrange(40, 200), rng))
+    steps = [(index, 5) for index in range(210, 218)]
+    steps += [(210, 3), (212, 3), (218, 5), (213, 3), (219, 5), (216, 30), (220, 5), (221, 5), (217, 2),
+              (211, 4), (214, 2), (215, 6)]
+    for index, length in steps:
+        case.segment(flows[index], *flows[index].cut(length), note="connection %d, %d bytes" % (index, length))
+    for flow in flows.values():
+        case.segment(flow, *flow.cut())
+    case.status(4, gap=100)
+    return case, ["Open-header order: headers left open and touched again, one completed, and more opened than the",
+                  "table holds, so that the least recently used entry is evicted each time."]
+
+
+# HUNT STARTS
+# Twelve connections with markers drop a segment that ends from 6 bytes before to 5 bytes after a marker, in FPDUs of
+# 200 to 2,000 bytes, so that hunts start inside, just before and just after markers, and the markers they read have
+# pointers of different high bytes. Three connections hunt at a time, since each holds blocks until it synchronizes.
+def case_hunt_starts():
+    case = Case("hunt_starts", 23)
+    rng = case.rng
+    flows = [Flow(230 + number, rng, crc=number % 2 == 0, markers=True) for number in range(12)]
+    for flow in flows:
+        flow.marker_ref = (flow.rcv_nxt + rng.randrange(512)) & MASK32
+        flow.sender = MpaSender(flow.rcv_nxt, flow.marker_ref, True)
+        flow.senders = [flow.sender]
+        case.register(flow)
+        while len(flow.sender.stream) < 31000 + 5000:
+            length = rng.randrange(200, 2000)
+            flow.add(tagged(RDMA_WRITE, 0xA001, 0x40, length - 14, rng) if rng.random() < 0.5
+                     else untagged(SEND, 1, 0, length - 18, rng))
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for batch in range(4):
+        group = flows[3 * batch:3 * batch + 3]
+        for number, flow in enumerate(group):
+            case.segment(flow, *flow.cut(1460), gap=settle(2048) if batch and number == 0 else 0)
+        for number, flow in enumerate(group):
+            offset = 3 * batch + number - 6
+            skip = 30000 + (512 - (flow.next_seq + 30000 - flow.marker_ref) % 512) % 512 + offset
+            flow.cut(skip - 1000)
+            case.segment(flow, *flow.cut(1000), note="connection %d beyond the span, hunts %d bytes from a marker"
+                         % (flow.index, offset))
+        for round_number in range(3):
+            for number, flow in enumerate(group):
+                case.segment(flow, *flow.cut(1460), gap=(40 if round_number == 0 else settle(3 * 1460))
+                             if number == 0 else 0)
+    case.status(2, gap=settle(3 * 1460))
+    case.status(3, gap=100)
+    return case, ["Hunt starts from 6 bytes before to 5 bytes after a marker, in FPDUs of 200 to 2,000 bytes, three",
+                  "connections at a time."]
+
+
 # REGION BOUNDS
 # Every region gets four FPDUs: at its base, just below it, ending exactly at its end, and one byte beyond. The
 # bases and lengths put carries into every bit of the two 65-bit sums.
@@ -1498,6 +1561,8 @@ CASES = {
     "replays": case_replays,
     "marker_cuts": case_marker_cuts,
     "marker_edges": case_marker_edges,
+    "header_lru": case_header_lru,
+    "hunt_starts": case_hunt_starts,
     "bounds": case_bounds,
     "late_faults": case_late_faults,
     "late_fault_markers": case_late_fault_markers,
