@@ -103,6 +103,7 @@ module config_engine
     logic [29:0]  tag;
     logic [7:0]   result;
     logic         malformed;
+    logic         command;                       // a command goes ahead of the answer
   } plan_t;
 
   plan_t [DEPTH-1:0] plan_q;
@@ -110,6 +111,7 @@ module config_engine
   logic [1:0] check_q;                           // entry of the frame being checked
   logic [1:0] apply_q;
   logic [1:0] head_q;
+  logic       head_command_q;                    // the head frame sends a command ahead of its answer
   /* verilator lint_off UNUSEDSIGNAL */
   plan_t      checked;                           // the check reads the frame fields and the tag
   /* verilator lint_on UNUSEDSIGNAL */
@@ -190,9 +192,11 @@ module config_engine
   // PLAN UPDATES
   logic       check;
   logic       done;
+  logic       check_command;
 
   assign check = step_q[1];
   assign done = result == RES_DONE;
+  assign check_command = done && (opcode == OP_REGISTER || opcode == OP_REMOVE || opcode == OP_REGION);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,6 +224,7 @@ module config_engine
       if (check) begin
         plan_q[check_q].result <= result;
         plan_q[check_q].malformed <= malformed;
+        plan_q[check_q].command <= check_command;
         recent_q[1] <= recent_q[0];
         recent_q[0].registered <= done && opcode == OP_REGISTER;
         recent_q[0].removed <= done && opcode == OP_REMOVE;
@@ -232,6 +237,21 @@ module config_engine
       if (answer_sent)
         head_q <= next_slot(head_q);
     end
+  end
+
+  // The command flag of the head is kept in a register, so that the reorder row stage does not wait
+  // for the head select and the result decode. A frame can be the head before it is checked.
+  logic [1:0] head_next;
+
+  assign head_next = answer_sent ? next_slot(head_q) : head_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_command_q <= 1'b0;
+    else if (check && check_q == head_next)
+      head_command_q <= check_command;
+    else
+      head_command_q <= plan_q[head_next].command;
   end
 
   // APPLY
@@ -352,11 +372,9 @@ module config_engine
   region_entry_t region;
   logic          head_register;
   logic          head_remove;
-  logic          head_region;
 
   assign head_register = head_done && head_opcode == OP_REGISTER;
   assign head_remove = head_done && head_opcode == OP_REMOVE;
-  assign head_region = head_done && head_opcode == OP_REGION;
 
   always_comb begin
     framing = '0;
@@ -387,7 +405,7 @@ module config_engine
     end
   end
 
-  assign command_valid = head_register || head_remove || head_region;
+  assign command_valid = head_command_q;
 
   // ANSWER
   logic [8:0] target;
