@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Functional mode: the root muxes pass the functional clocks and every scan flop takes D.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The chip holds the scan inputs low outside test. scan_out needs no line here, because it is gated
+# by scan_mode in the layout.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -247,7 +247,7 @@ def chain_sinks(net):
             master = iterm.getInst().getMaster().getName()
             if iterm.getMTerm().getName() == "SI":
                 sinks.append(iterm)
-            elif master.startswith(("BUF", "INV", "HB")):
+            elif master.startswith(("BUF", "INV", "HB")) or iterm.getInst().getName().startswith("scan_out_gate"):
                 output = [pin for pin in iterm.getInst().getITerms() if pin.isOutputSignal()]
                 if output and output[0].getNet() is not None:
                     nets.append(output[0].getNet())
