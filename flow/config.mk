@@ -24,7 +24,7 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
-export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth_finish.tcl
 
 # MACROS
 MACRO_NAMES = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram_256x64
@@ -47,8 +47,9 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # At the floorplan there are no wires yet, and setup repair of the 7,900 failing endpoints there
-# ran past 30 minutes, even with TNS_END_PERCENT at 5. The synthesis buffers are removed instead,
-# and timing is repaired once the cells are placed.
+# ran past 30 minutes, even with TNS_END_PERCENT at 5. This setting skips that repair. The synthesis
+# buffers that it would remove are already gone (synth_finish.tcl), and timing is repaired once the
+# cells are placed.
 export REMOVE_ABC_BUFFERS = 1
 
 # No row under 14 um next to a macro gets a tap, so short rows are cut and the pair channels are

@@ -2,7 +2,7 @@ include = "signoff/taconite_ddp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/taconite_ddp/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/taconite_ddp/base/1_3_synth.v"
 odb = "build/flow/results/asap7/taconite_ddp/base/6_final.odb"
 gds = "build/flow/results/asap7/taconite_ddp/base/6_final.gds"
 

@@ -1,10 +1,11 @@
 # HIGH-FANOUT BUFFER TREES
-# The resizer's repair_design spends most of an hour on the few hundred nets with hundreds to tens of
-# thousands of sinks (scan_en, the synchronized resets, the pipeline hold enables). Those nets get a
-# buffer tree here instead, built bottom-up from location clusters of their sinks, so that repair_design
-# only sizes what is left. Clock, power and ground nets are left to the clock tree and the grid.
-set fanout_limit 128
-set cluster_size 24
+# Nets with more than a few dozen sinks (scan_en, the synchronized resets, the pipeline hold enables
+# and the row selects) get a buffer tree here, built bottom-up from location clusters of their sinks.
+# Left to repair_design, such a net became a chain of up to seven slew buffers in series, about 30 ps
+# each, on paths that were already too long. Clock, power and ground nets are left to the clock tree
+# and the grid.
+set fanout_limit 32
+set cluster_size 16
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set trunk_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set block [ord::get_db_block]
