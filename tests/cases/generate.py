@@ -687,8 +687,7 @@ def fpdu_markers(flow):
 # Segment ends fall at every byte from 6 before to 6 after a marker, in FPDUs of random length, so markers land in
 # length fields, headers, pads and CRC fields and are split between runs. Then segments of one to four bytes start
 # at a marker, so that some runs hold marker bytes only. The markers of the six connections lie in different lanes
-# of a row, the last at lane 30 so that markers cross rows. Two placements are left to marker_edges: a marker in a
-# CRC field split between runs, and a marker on an FPDU's first byte sent in runs of marker bytes only.
+# of a row, the last at lane 30 so that markers cross rows.
 def case_marker_cuts():
     case = Case("marker_cuts", 19)
     rng = case.rng
@@ -706,7 +705,6 @@ def case_marker_cuts():
             length = rng.choice([rng.randrange(16, 40), rng.randrange(40, 200), rng.randrange(200, 700)])
             flow.add(tagged(RDMA_WRITE, 0xA001, 0x20, length - 14, rng) if rng.random() < 0.6
                      else untagged(SEND, 1, 0, max(0, length - 18), rng), corrupt_crc=rng.random() < 0.1)
-    edges = {flow.index: fpdu_markers(flow) for flow in flows}
 
     def to_marker(flow):
         return (512 - (flow.next_seq - flow.marker_ref) % 512) % 512
@@ -715,16 +713,12 @@ def case_marker_cuts():
         for flow in flows:
             length = to_marker(flow) + 512 + offset
             marker = (flow.next_seq + to_marker(flow) + 512) & MASK32
-            if 0 < offset < 4 and marker in edges[flow.index][0]:
-                length -= offset
             seq, payload = flow.cut(length)
             case.segment(flow, seq, payload)
     for pieces in ((4,), (1, 3), (2, 2), (3, 1), (1, 1, 1, 1)):
         for flow in flows:
             seq, payload = flow.cut(to_marker(flow) or 512)
             case.segment(flow, seq, payload)
-            if flow.next_seq in edges[flow.index][1]:
-                pieces = (6,)
             for size in pieces:
                 seq, payload = flow.cut(size)
                 case.segment(flow, seq, payload, note="connection %d, %d bytes from a marker" % (flow.index, size))
@@ -737,7 +731,8 @@ def case_marker_cuts():
                   "bytes only, markers in every field of FPDUs of random length and in every part of a row."]
 
 
-# Held out of the bench list, because the RTL fails it.
+# The two placements that marker_cuts met first, each on its own: a marker in a CRC field split between runs, and
+# a marker on an FPDU's first byte sent in runs of marker bytes only.
 def case_marker_edges():
     case = Case("marker_edges", 20)
     rng = case.rng
