@@ -108,8 +108,8 @@ module reorder_manager
     logic [2:0]        first_vblock;
     logic [2:0][2:0]   blocks;              // blocks of first_vblock and the two after it
     logic              complete;            // at the last row the replay entry may read to complete_end
-    logic [31:0]       complete_end;
-    logic [31:0]       segment_end;         // CMD_RESYNC point when the segment turns out cut
+    logic [15:0]       complete_end;        // low bits, as the replay entry keeps them
+    logic [15:0]       segment_end;         // low bits of the CMD_RESYNC point when the segment turns out cut
   } queue_entry_t;
 
   typedef struct packed {
@@ -904,7 +904,7 @@ module reorder_manager
     a_entry.timestamp = s4_time_q;
     a_entry.forward = s4_hit_q && !a_dup;
     a_entry.seq = a_first_seq;
-    a_entry.segment_end = s4_end_q;
+    a_entry.segment_end = s4_end_q[15:0];
   end
 
   always_comb begin
@@ -916,8 +916,8 @@ module reorder_manager
     b_entry.seq = a5_first_seq_q;
     b_entry.first_vblock = b_first_vblock;
     b_entry.blocks = b_blocks;
-    b_entry.complete_end = b_reach;
-    b_entry.segment_end = a5_end_q;
+    b_entry.complete_end = b_reach[15:0];
+    b_entry.segment_end = a5_end_q[15:0];
     case (b_decision)
       DECIDE_IN_ORDER:
         b_entry.forward = 1'b1;
@@ -1085,10 +1085,10 @@ module reorder_manager
       item_valid = 1'b1;
       item.cmd = CMD_RESYNC;
       item.conn = head.conn;
-      item.rseq = head.segment_end[31:5];
-      item.mask = 32'd1 << head.segment_end[4:0];
+      item.rseq = cut_end_q[31:5];
+      item.mask = 32'd1 << cut_end_q[4:0];
       item.timestamp = head.timestamp;
-      item.data[31:0] = head.segment_end;
+      item.data[31:0] = cut_end_q;
       item_go = item_free;
       queue_pop = item_free;
     end else if (head_valid && head.resync && !resync_done_q) begin
@@ -1488,7 +1488,7 @@ module reorder_manager
     else
       completion_q <= completion;
     completion_conn_q <= head.conn;
-    completion_end_q <= head.complete_end[15:0];
+    completion_end_q <= head.complete_end;
   end
 
   always_comb begin
@@ -1745,10 +1745,12 @@ module reorder_manager
       // CUT SEGMENTS
       // One cut is kept at a time. A second cut before the first connection's next decision replaces
       // it, and the first connection then keeps its stored data.
+      // A segment ends less than 64 KB after its first kept byte, so the queue keeps only the low
+      // half of its end and the high half is found from the carry.
       if (row_pop && cut_seen) begin
         cut_valid_q <= 1'b1;
         cut_conn_q <= head.conn;
-        cut_end_q <= head.segment_end;
+        cut_end_q <= {head.seq[31:16] + 16'(head.segment_end < head.seq[15:0]), head.segment_end};
       end
 
       // DIRECTORY

@@ -50,11 +50,14 @@ module reorder_store (
   // WRITE SEQUENCER
   // A row with a partial mask is read, merged and written back, because the banks have no byte mask.
   write_state_t state_q;
-  logic [1:0]   merge_pair_q;
   logic [7:0]   merge_addr_q;
   logic [2:0]   merge_block_q;
   logic [31:0]  merge_mask_q;
   logic [255:0] merge_data_q;
+  // The pair of a merge is kept one-hot for each state, so that no wide select hangs on one register.
+  logic [3:0]   merge_read_q;
+  logic [3:0]   merge_write_q;
+  logic [3:0]   merge_busy_q;
 
   logic         write_take;
   logic         write_direct;
@@ -70,10 +73,20 @@ module reorder_store (
   assign write_merge_start = write_take && write_owner_ok && !(&write_mask);
 
   logic [255:0] pair_rdata [4];
+  logic [255:0] merge_rdata;
+
+  always_comb begin
+    merge_rdata = '0;
+    for (int p = 0; p < 4; p++)
+      merge_rdata = merge_rdata | ({256{merge_read_q[p]}} & pair_rdata[p]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= WRITE_IDLE;
+      merge_read_q <= '0;
+      merge_write_q <= '0;
+      merge_busy_q <= '0;
     end else begin
       case (state_q)
         WRITE_IDLE:
@@ -84,12 +97,16 @@ module reorder_store (
         default:
           state_q <= WRITE_IDLE;
       endcase
+      for (int p = 0; p < 4; p++) begin
+        merge_read_q[p] <= write_merge_start && write_pair == 2'(p);
+        merge_write_q[p] <= merge_read_q[p];
+        merge_busy_q[p] <= (write_merge_start && write_pair == 2'(p)) || merge_read_q[p];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_merge_start) begin
-      merge_pair_q <= write_pair;
       merge_addr_q <= write_addr;
       merge_block_q <= write_block;
       merge_mask_q <= write_mask;
@@ -97,7 +114,7 @@ module reorder_store (
     end else if (state_q == WRITE_MERGE_READ) begin
       for (int lane = 0; lane < 32; lane++)
         if (!merge_mask_q[lane])
-          merge_data_q[8 * lane +: 8] <= pair_rdata[merge_pair_q][8 * lane +: 8];
+          merge_data_q[8 * lane +: 8] <= merge_rdata[8 * lane +: 8];
     end
   end
 
@@ -122,8 +139,7 @@ module reorder_store (
     pair_busy = '0;
     if (write_hint_valid)
       pair_busy[write_hint_pair] = 1'b1;
-    if (state_q != WRITE_IDLE)
-      pair_busy[merge_pair_q] = 1'b1;
+    pair_busy = pair_busy | merge_busy_q;
   end
 
   assign read_grant = read_valid && !pair_busy[read_pair];
@@ -156,12 +172,13 @@ module reorder_store (
       pair_addr[write_pair] = write_addr;
     end
 
-    if (state_q == WRITE_MERGE_WRITE) begin
-      pair_ce[merge_pair_q] = 1'b1;
-      pair_we[merge_pair_q] = 1'b1;
-      pair_addr[merge_pair_q] = merge_addr_q;
-      pair_wdata[merge_pair_q] = merge_data_q;
-    end
+    for (int p = 0; p < 4; p++)
+      if (merge_write_q[p]) begin
+        pair_ce[p] = 1'b1;
+        pair_we[p] = 1'b1;
+        pair_addr[p] = merge_addr_q;
+        pair_wdata[p] = merge_data_q;
+      end
   end
 
   // BANKS
