@@ -597,7 +597,8 @@ synchronizer inputs, and they get hold buffers there.
 
 The swap leaves each flop's SI on its own QN. We stitch the chains in ``flow/scripts/scan_stitch.tcl`` right after
 the first global placement, which gives every cell a location before the pins are placed. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``, and the tie cells that held ``scan_out`` low in the RTL are removed.
+``scan_in[n]`` to ``scan_out[n]``, and the tie cells that held ``scan_out`` low in the RTL are removed. Each
+``scan_out`` is then driven through an AND with ``scan_mode``, so that it stays low in functional operation.
 
 * A flop's domain is read from the database. Its CLK net is traced back through the clock gates and buffers to one
   of the three root muxes, and the functional clock on that mux names the domain.
@@ -611,9 +612,9 @@ the first global placement, which gives every cell a location before the pins ar
   would end on one, the nearest flop before it that may end the chain is moved to the end.
 
 The final global placement starts again from the netlist and moves the flops well away from the order of the first
-one, so the same script runs once more after it and orders the chains anew. By then the scan ports have buffers, and
-the chains are joined at them. It must not run after ``repair_design``, because it does not follow the buffers that
-repair puts inside a chain.
+one, so the same script runs once more after it and orders the chains anew. By then the scan ports have buffers and
+``scan_out`` has its gate, and each new chain is joined where the old one met them. The script must not run after
+``repair_design``, because it does not follow the buffers that repair puts inside a chain.
 
 For n flops over a box of width W and height H, cut into b bands, the chain wire is about b W for the runs along the
 bands plus n H / 3b for the steps across them, which is least at b = sqrt(n H / 3W). For the ``core_clk`` flops at

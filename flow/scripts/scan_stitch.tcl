@@ -263,10 +263,9 @@ foreach domain $domains {
 
 # RECONNECT
 # SI leaves the flop's own QN for the QN of the flop before it, or for scan_in at the head. The
-# tail's QN takes over scan_out from the tie cell that the RTL left on it. On a database that was
-# stitched before and has had its ports buffered, the chain is joined at the port buffers instead,
-# so the script can order the chains again after the final global placement. Buffers that repair
-# adds inside a chain are not followed, so it must not run after repair_design.
+# same script orders the chains again after the final global placement, when the scan ports have
+# buffers and scan_out has its scan_mode gate, so each end is joined where the old chain met it.
+# Buffers that repair adds inside a chain are not followed, so it must not run after repair_design.
 set removed_ties 0
 for {set number 0} {$number < $chain_count} {incr number} {
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
@@ -286,32 +285,50 @@ for {set number 0} {$number < $chain_count} {incr number} {
     set net [[$flop findITerm QN] getNet]
   }
 
-  set scan_output [$block findBTerm "scan_out\[$number\]"]
-  set old_net [$scan_output getNet]
-  set driver [$old_net getFirstOutput]
-  set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-  set cell_inputs {}
-  if {$cell ne "NULL" && ![dict exists $domain_of_flop $cell]} {
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend cell_inputs $iterm
+  # The path from scan_out is walked back to the old tail or to the RTL's tie cell. At a gate the
+  # input that a scan flop drives is taken, and the new tail joins at the last pin passed.
+  set join [$block findBTerm "scan_out\[$number\]"]
+  set join_net [$join getNet]
+  set source "NULL"
+  set source_inputs {}
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [$join_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[dict exists $domain_of_flop $source]} {
+      break
+    }
+    set source_inputs {}
+    set next "NULL"
+    foreach iterm [$source getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend source_inputs $iterm
+      set input_driver [[$iterm getNet] getFirstOutput]
+      if {$input_driver ne "NULL" && [dict exists $domain_of_flop [$input_driver getInst]]} {
+        set next $iterm
       }
     }
+    if {$next eq "NULL" && [llength $source_inputs] == 1} {
+      set next [lindex $source_inputs 0]
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set join $next
+    set join_net [$next getNet]
   }
-  if {[llength $cell_inputs] == 1} {
-    set port_buffer_input [lindex $cell_inputs 0]
-    $port_buffer_input disconnect
-    $port_buffer_input connect $net
-    continue
-  }
-  $scan_output disconnect
-  $scan_output connect $net
+  $join disconnect
+  $join connect $net
 
   # A tie cell that drove only scan_out goes with its net.
-  if {$cell ne "NULL" && ![dict exists $domain_of_flop $cell] && [llength $cell_inputs] == 0 \
-      && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $old_net
+  if {$source ne "NULL" && ![dict exists $domain_of_flop $source] && [llength $source_inputs] == 0 \
+      && [llength [$join_net getITerms]] == 1 && [llength [$join_net getBTerms]] == 0} {
+    odb::dbInst_destroy $source
+    odb::dbNet_destroy $join_net
     incr removed_ties
   }
 }
