@@ -753,7 +753,8 @@ module boundary_tracker
                                                    && (in_fctx.remaining == 17'd0)) : begun;
   assign zero_row = framing && !half_eff && (n == 6'd0) && (d_eff == 18'd0);
 
-  // a marker in front of the length field already started the CRC of its FPDU
+  // a marker in front of the length field already started the CRC of its FPDU, also when that marker was split over
+  // runs that held nothing else
   always_comb begin
     open_here_next = here_start;
     open_lo_next = lo_start;
@@ -761,7 +762,7 @@ module boundary_tracker
       open_here_next = !begun_start;
       open_lo_next = start_lane;
     end else if (zero_row) begin
-      open_here_next = 1'b1;
+      open_here_next = !begun_start;
       open_lo_next = work_first;
     end else if (end_now && tail_marker) begin
       open_here_next = 1'b1;

@@ -332,6 +332,15 @@ module crc32c_check
     end
   end
 
+  // A CRC field and the marker inside it span 8 bytes at most, so they hold one marker. A run that ends inside that
+  // marker saves only that the field holds one, which restores as 4 bytes, so the sum is capped at 4 to avoid
+  // counting the rest of the marker twice in the next run.
+  function automatic logic [2:0] field_marker_bytes(input logic [2:0] in_row, input logic [2:0] in_earlier_rows);
+    logic [3:0] total;
+    total = {1'b0, in_row} + {1'b0, in_earlier_rows};
+    return (total > 4'd4) ? 3'd4 : total[2:0];
+  endfunction
+
   logic [31:0]  end_sum;
   logic [31:0]  received;
   logic [5:0]   shift;
@@ -348,7 +357,7 @@ module crc32c_check
       received[8*(3-index) +: 8] = c1_end_bytes_valid[index] ? c1_end_bytes[8*(3-index) +: 8]
                                    : (c1_end_here ? 8'd0 : earlier[8*(3-index) +: 8]);
     end
-    shift = 6'(6'd36 - c1_end_pos + {3'd0, c1_end_markers} + (c1_end_here ? 6'd0 : {3'd0, markers_in}));
+    shift = 6'(6'd36 - c1_end_pos + {3'd0, field_marker_bytes(c1_end_markers, c1_end_here ? 3'd0 : markers_in)});
 
     open_sum = (c1_open_here ? init_at[c1_open_lo] : running_in) ^ c1_open_row;
     open_next = (c1_last_lane == 5'd31) ? zero_bytes(open_sum, advance_row[5]) : open_sum;
@@ -356,7 +365,7 @@ module crc32c_check
       open_field_next[8*(3-index) +: 8] = c1_open_bytes_valid[index] ? c1_open_bytes[8*(3-index) +: 8]
                                           : (c1_open_here ? 8'd0 : earlier[8*(3-index) +: 8]);
     end
-    open_markers_next = c1_open_markers + (c1_open_here ? 3'd0 : markers_in);
+    open_markers_next = field_marker_bytes(c1_open_markers, c1_open_here ? 3'd0 : markers_in);
   end
 
   always_ff @(posedge clk) begin
