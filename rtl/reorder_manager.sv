@@ -326,6 +326,9 @@ module reorder_manager
   logic           a_slot_ok;
   logic [2:0]     a_slot;
   logic           a_forward_now;
+  logic           a_short;                            // at most 8 KB of kept bytes
+  logic [2:0]     a_held;                             // the connection holds the block of vblock k
+  logic [2:0][2:0] a_held_blocks;
   logic [BLOCKS-1:0] a_pending;
   logic [15:0]    a_candidates;
   pick_t [2:0]    a_picks;
@@ -338,7 +341,9 @@ module reorder_manager
   // otherwise merge the three subtractors into one behind a multiplexer on rcv_nxt.
   typedef struct packed {
     logic        dup;
+    logic        trim;
     logic        at_rcv;
+    logic        fits;                                // at most 8 KB from rcv_nxt to the end
     logic        span_ok;                             // end within the span from rcv_nxt
     logic        in_reach;                            // end less than 32 KB after rcv_nxt
     logic        absorb;
@@ -356,7 +361,9 @@ module reorder_manager
     diff_start = seq - rcv;
     diff_end = last - rcv;
     view.dup = diff_end == 32'd0 || diff_end[31];
+    view.trim = diff_start[31];
     view.at_rcv = diff_start[31] || diff_start == 32'd0;
+    view.fits = diff_end <= 32'd8192;
     view.span_ok = !diff_end[31] && diff_end <= SPAN;
     view.in_reach = diff_end[31:15] == 17'd0;
     view.low = view.at_rcv ? 15'd0 : diff_start[14:0];
@@ -444,6 +451,26 @@ module reorder_manager
     a_forward_now = a_data && !a_dup && a_at_rcv && !a_found && !a_absorb && !a_lost && !a_cut;
   end
 
+  // HELD BLOCKS
+  // The directory lookup of the segment's blocks is made here. No block is given out before stage B,
+  // so stage B only checks that a block found here has not been freed since.
+  logic length_short;
+
+  assign length_short = s4_end_q - s4_seq_q <= 32'd8192;
+  assign a_short = (a_view.trim && a_view.fits) || (!a_view.trim && length_short);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      a_held[k] = 1'b0;
+      a_held_blocks[k] = '0;
+      for (int b = 0; b < BLOCKS; b++)
+        if (dir_valid_q[b] && dir_owner_q[b] == s4_conn_q && dir_vblock_q[b] == a_first_seq[14:12] + 3'(k)) begin
+          a_held[k] = 1'b1;
+          a_held_blocks[k] = 3'(b);
+        end
+    end
+  end
+
   // BLOCK PICKS
   // Free blocks first, then aged blocks of other connections with nothing held for a replay or hunt.
   always_comb begin
@@ -492,6 +519,9 @@ module reorder_manager
   logic         a5_cut_found_q;
   logic         a5_slot_ok_q;
   logic [2:0]   a5_slot_q;
+  logic         a5_short_q;
+  logic [2:0]   a5_held_q;
+  logic [2:0][2:0] a5_held_blocks_q;
   logic         a5_decided_q;
   logic [4:0]   a5_queue_index_q;
   logic [2:0]   a5_queue_slot_q;
@@ -525,6 +555,9 @@ module reorder_manager
     a5_cut_found_q <= a_cut_found;
     a5_slot_ok_q <= a_slot_ok;
     a5_slot_q <= a_slot;
+    a5_short_q <= a_short;
+    a5_held_q <= a_held;
+    a5_held_blocks_q <= a_held_blocks;
     a5_decided_q <= a_decided;
     a5_queue_index_q <= push_count_q;
     a5_queue_slot_q <= push_slot;
@@ -647,7 +680,6 @@ module reorder_manager
 
   // BLOCKS OF THE SEGMENT
   always_comb begin
-    logic [2:0] vblock;
     logic [1:0] used;
     b_first_vblock = a5_first_seq_q[14:12];
     b_last_vblock = a5_last_vblock_q;
@@ -655,17 +687,13 @@ module reorder_manager
     b_blocks = '0;
     b_allocate = '0;
     used = '0;
-    b_alloc_ok = b_vblock_count <= 4'd3 && (a5_end_q - a5_first_seq_q) <= 32'd8192;
+    b_alloc_ok = b_vblock_count <= 4'd3 && a5_short_q;
     for (int k = 0; k < 3; k++) begin
       logic held;
-      vblock = b_first_vblock + 3'(k);
-      held = 1'b0;
+      held = a5_held_q[k] && dir_valid_q[a5_held_blocks_q[k]];
       b_pick_for[k] = '0;
-      for (int b = 0; b < BLOCKS; b++)
-        if (dir_valid_q[b] && dir_owner_q[b] == a5_conn_q && dir_vblock_q[b] == vblock) begin
-          held = 1'b1;
-          b_blocks[k] = 3'(b);
-        end
+      if (held)
+        b_blocks[k] = a5_held_blocks_q[k];
       if (4'(k) < b_vblock_count && !held) begin
         b_allocate[k] = 1'b1;
         b_pick_for[k] = used;
