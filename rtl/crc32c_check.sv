@@ -49,7 +49,7 @@ module crc32c_check
   endfunction
 
   // bits of the byte in a lane that feed one bit of the CRC of a 32-byte row
-  function automatic logic [7:0] lane_subset(input int lane, input int out_bit);
+  function automatic logic [7:0] lane_subset(input int lane, input logic [4:0] out_bit);
     logic [7:0] subset;
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
       logic [31:0] column;
@@ -145,8 +145,8 @@ module crc32c_check
   logic [31:0]  open_lanes;
   logic [31:0]  end_field;
   logic [31:0]  open_field;
-  logic [31:0]  end_take;
-  logic [31:0]  open_take;
+  logic [31:0]  end_sum_lanes;
+  logic [31:0]  open_sum_lanes;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
@@ -157,8 +157,8 @@ module crc32c_check
       open_lanes[lane] = pass_open_valid && (5'(lane) >= pass_open_lo_lane) && (5'(lane) <= pass_last_lane);
       end_field[lane] = (lane_signed >= end_field_first) && (lane_signed <= end_field_last);
       open_field[lane] = (lane_signed >= open_field_first) && (lane_signed <= open_field_last);
-      end_take[lane] = end_lanes[lane] && !end_field[lane];
-      open_take[lane] = open_lanes[lane] && !open_field[lane];
+      end_sum_lanes[lane] = end_lanes[lane] && !end_field[lane];
+      open_sum_lanes[lane] = open_lanes[lane] && !open_field[lane];
     end
   end
 
@@ -294,8 +294,8 @@ module crc32c_check
     c1_snapshot_crc <= snapshot_crc;
     c1_snapshot_field <= snapshot_field;
     c1_snapshot_marker <= snapshot_field_marker;
-    c1_end_row <= lane_sum(lane_term, end_take);
-    c1_open_row <= lane_sum(lane_term, open_take);
+    c1_end_row <= lane_sum(lane_term, end_sum_lanes);
+    c1_open_row <= lane_sum(lane_term, open_sum_lanes);
     c1_row_done <= pass_row_done;
     c1_end_pos <= pass_end_pos;
     c1_end_here <= pass_end_here;

@@ -77,6 +77,14 @@ module frame_parser
     logic [399:0] body;
   } fields_t;
 
+  typedef struct packed {
+    logic [31:0]  tcp_seq;
+    logic [5:0]   payload_word;
+    logic         doff_short;
+    logic         syn;
+    logic         rst_flag;
+  } tcp_fields_t;
+
   // CONTROL
   logic advance;
   logic move;
@@ -445,7 +453,8 @@ module frame_parser
   logic [399:0] short_body;
   logic         s2_valid;
   frame_t       f2;
-  fields_t      d2;
+  tcp_fields_t  d2;
+  logic [399:0] d2_body;                    // descriptor body, on its own clock gate
   logic         fields_seen;                // d2 holds the TCP fields of the frame in stage 2
   logic         tcp_capture;
   logic         config_capture;
@@ -507,7 +516,7 @@ module frame_parser
   end
 
   always_ff @(posedge body_clk) begin
-    d2.body <= (tcp_capture || config_capture) ? fields_next.body : short_body;
+    d2_body <= (tcp_capture || config_capture) ? fields_next.body : short_body;
   end
 
   // STAGE 3 FRAME CHECKS
@@ -698,7 +707,7 @@ module frame_parser
     desc.payload_len = desc_header.payload_len;
     desc.payload_offset = desc_header.payload_offset;
     desc.too_short = desc_header.too_short;
-    desc.body = d2.body;
+    desc.body = d2_body;
   end
 
   assign beat_valid = beat_valid_q && (!desc_valid || desc_ready);

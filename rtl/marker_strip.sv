@@ -366,21 +366,25 @@ module marker_strip
 
   // PACK MARKER-FREE BYTES
   // The bytes from the marker on move down by the marker length, in three steps of 1, 2 and 4 lanes.
-  logic [255:0]  cbyte;
-
-  always_comb begin
-    logic [3:0][255:0] step;
-    step[0] = s2_rot;
+  function automatic logic [255:0] pack(input logic [255:0] bytes, input logic [5:0] rel, input logic [2:0] len);
+    logic [255:0] packed_bytes;
+    logic [255:0] moved;
+    packed_bytes = bytes;
     for (int level = 0; level < 3; level++) begin
+      moved = packed_bytes;
       for (int k = 0; k < 32; k++) begin
-        step[level + 1][8*k +: 8] = step[level][8*k +: 8];
-        if (s2_mk_len[level] && (6'(k) >= s2_mk_rel)) begin
-          step[level + 1][8*k +: 8] = (k + (1 << level) < 32) ? step[level][8*(k + (1 << level)) +: 8] : 8'd0;
+        if (len[level] && (6'(k) >= rel)) begin
+          moved[8*k +: 8] = (k + (1 << level) < 32) ? packed_bytes[8*(k + (1 << level)) +: 8] : 8'd0;
         end
       end
+      packed_bytes = moved;
     end
-    cbyte = step[3];
-  end
+    return packed_bytes;
+  endfunction
+
+  logic [255:0]  cbyte;
+
+  assign cbyte = pack(s2_rot, s2_mk_rel, s2_mk_len);
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
