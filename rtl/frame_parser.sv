@@ -550,7 +550,7 @@ module frame_parser
     tcp_candidate = (f2.head.ipv4 || f2.head.ipv6) && !f2.head.version_bad && !f2.head.ihl_short && !f2.head.not_tcp;
     headers_bad = !f2.tcp_fits || !fields_seen || d2.doff_short || ({9'd0, payload_offset} > f2.ip_last + 17'd1);
     data_segment = tcp_candidate && !headers_bad && !f2.head.sweep && !d2.syn && !d2.rst_flag
-                   && ({9'd0, payload_offset} <= f2.ip_last) && (f2.ip_last[16:13] == 4'd0);
+                   && ({9'd0, payload_offset} <= f2.ip_last);
 
     frame_bad = s2.error || (frame_len < {7'd0, ip_start});
     if ((f2.head.ipv4 || f2.head.ipv6) && (f2.head.version_bad || f2.head.ihl_short || frame_len < {7'd0, tcp_start})) begin
@@ -592,7 +592,9 @@ module frame_parser
   assign commit = move && s2_valid && !s2.aborted && data_segment && s2.index == {5'd0, payload_beat} && !(s2.last && (s2.error || !ip_in_frame));
   assign continuing = move && s2_valid && seg_open;
   assign emit = commit || continuing;
-  assign emit_last = s2.index == end_beat;
+  // An IP length past 8,192 bytes never ends the segment by itself: the frame is cut at 8,192 bytes, and the cut
+  // ends the segment as a fault.
+  assign emit_last = (f2.ip_last[16:13] == 4'd0) && (s2.index == end_beat);
   assign fault = continuing && beat_bad;
   assign seq_step = {seq_base[31:5] + 27'd1, seq_base[4:0]};
 
