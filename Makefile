@@ -15,7 +15,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-flow cts global-route route finish global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
+.PHONY: synth floorplan place place-flow place-repair cts global-route route finish global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -32,6 +32,11 @@ place: place-flow
 
 place-flow: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+# Timing repair of the placement alone, for the placed timing figure; the clock tree starts from the
+# unrepaired placement and repairs after the tree.
+place-repair: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place_repair_timing
 
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts

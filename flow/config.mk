@@ -65,6 +65,7 @@ export EAST_STRIP = 14
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_checks.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_report.tcl
 export PLACE_DENSITY = 0.62
 
 # With timing-driven placement the resizer's repair_design runs inside each of the placer's two
@@ -85,6 +86,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+
+# TIMING REPAIR
+# The first placements start over a nanosecond short on 11,700 endpoints. The repair works on the
+# worst tenth, which moves WNS, and leaves the rest to the RTL. The stock metrics reports redo the
+# full timing at every stage (about five minutes each here); the flow's own reports replace them.
+export TNS_END_PERCENT = 10
+export SKIP_REPORT_METRICS = 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

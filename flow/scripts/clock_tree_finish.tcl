@@ -1,6 +1,7 @@
 # MACRO CLOCK PINS
 # Each macro clock pin goes on the input net of the nearest leaf buffer of its own tree, so that it is
-# clocked one buffer stage ahead of the flops beside it.
+# clocked one buffer stage ahead of the flops beside it. The tree builder's dummy loads are buffers
+# with no output net, and are passed over.
 set block [ord::get_db_block]
 
 proc tree_leaves {root} {
@@ -18,6 +19,9 @@ proc tree_leaves {root} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
         set drives_registers 0
         foreach sink [$output getITerms] {
           if {[[[$sink getInst] getMaster] isSequential]} {
