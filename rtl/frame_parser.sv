@@ -459,8 +459,15 @@ module frame_parser
   logic         tcp_capture;
   logic         config_capture;
 
-  assign tcp_capture = move && s1_valid && !s1.aborted && !h1.config_frame && s1.index == field_beat;
-  assign config_capture = move && s1_valid && h1.config_frame && (s1.position[1] || (s1.position[2] && h1.tags != 2'd0));
+  // The register inputs are chosen without move, which carries the downstream ready and the reset behind it, so
+  // that move reaches only the clock gate enables.
+  logic         tcp_field_beat;
+  logic         config_field_beat;
+
+  assign tcp_field_beat = s1_valid && !s1.aborted && !h1.config_frame && s1.index == field_beat;
+  assign config_field_beat = s1_valid && h1.config_frame && (s1.position[1] || (s1.position[2] && h1.tags != 2'd0));
+  assign tcp_capture = move && tcp_field_beat;
+  assign config_capture = move && config_field_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -516,7 +523,7 @@ module frame_parser
   end
 
   always_ff @(posedge body_clk) begin
-    d2_body <= (tcp_capture || config_capture) ? fields_next.body : short_body;
+    d2_body <= (tcp_field_beat || config_field_beat) ? fields_next.body : short_body;
   end
 
   // STAGE 3 FRAME CHECKS
@@ -589,13 +596,19 @@ module frame_parser
   logic [31:0]  seq_base;
   logic [31:0]  seq_step;
 
-  assign commit = move && s2_valid && !s2.aborted && data_segment && s2.index == {5'd0, payload_beat} && !(s2.last && (s2.error || !ip_in_frame));
+  logic         commit_here;
+  logic         fault_here;
+
+  assign commit_here = s2_valid && !s2.aborted && data_segment && s2.index == {5'd0, payload_beat}
+                       && !(s2.last && (s2.error || !ip_in_frame));
+  assign fault_here = s2_valid && seg_open && beat_bad;
+  assign commit = move && commit_here;
   assign continuing = move && s2_valid && seg_open;
   assign emit = commit || continuing;
   // An IP length past 8,192 bytes never ends the segment by itself: the frame is cut at 8,192 bytes, and the cut
   // ends the segment as a fault.
   assign emit_last = (f2.ip_last[16:13] == 4'd0) && (s2.index == end_beat);
-  assign fault = continuing && beat_bad;
+  assign fault = move && fault_here;
   assign seq_step = {seq_base[31:5] + 27'd1, seq_base[4:0]};
 
   always_ff @(posedge clk) begin
@@ -624,16 +637,16 @@ module frame_parser
 
   always_comb begin
     beat_next.data = s2.data;
-    beat_next.first_byte = commit ? payload_first : 5'd0;
+    beat_next.first_byte = commit_here ? payload_first : 5'd0;
     beat_next.end_byte = emit_last ? end_bytes : 6'd32;
-    beat_next.seq = commit ? d2.tcp_seq : seq_step;
-    beat_next.sos = commit;
-    beat_next.eos = emit_last || fault;
-    beat_next.cut = fault;
+    beat_next.seq = commit_here ? d2.tcp_seq : seq_step;
+    beat_next.sos = commit_here;
+    beat_next.eos = emit_last || fault_here;
+    beat_next.cut = fault_here;
 
     // A faulted beat ends the segment. Only the bytes that the frame really holds go on, and none of a beat that
     // was aborted or marked in error.
-    if (fault) begin
+    if (fault_here) begin
       beat_next.end_byte = (s2.aborted || s2.error) ? 6'd0 : s2.nbytes;
     end
   end
@@ -692,7 +705,7 @@ module frame_parser
 
   always_ff @(posedge emit_clk) begin
     beat <= beat_next;
-    seq_base <= commit ? d2.tcp_seq - {27'd0, payload_first} : seq_step;
+    seq_base <= commit_here ? d2.tcp_seq - {27'd0, payload_first} : seq_step;
   end
 
   always_ff @(posedge desc_clk) begin
