@@ -1455,6 +1455,39 @@ def case_aging_hunt():
                   "a connection that needs a block is dropped."]
 
 
+# A write that only merges a row counts as a write of its block. Connection 105 stores a segment, and after 2,300
+# idle cycles a 10-byte segment that shares the last row of it. Seven connections then take the other blocks, and
+# connection 113 finds no block: the block of 105 is not past the age limit, since the merge wrote it.
+def case_aging_merge():
+    case = Case("aging_merge", 25)
+    rng = case.rng
+    merged = Flow(105, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100)
+    fillers = [Flow(106 + number, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100) for number in range(7)]
+    newcomer = Flow(113, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100)
+    for flow in [merged] + fillers + [newcomer]:
+        case.register(flow)
+        segment_fpdus(flow, rng, 3000, sizes=(100, 300))
+    case.config(model.OP_AGE_LIMIT, bytes([2]), note="age limit 2 (2,048 core cycles)")
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+
+    merged_hole = merged.cut(200)
+    case.segment(merged, *merged.cut(1000), note="connection 105 takes a block")
+    case.segment(merged, *merged.cut(10), gap=2300, note="connection 105, 10 bytes merged into its last row")
+    pieces = [(flow.cut(200), flow.cut(1460)) for flow in fillers + [newcomer]]
+    for flow, (hole, stored) in zip(fillers + [newcomer], pieces):
+        case.segment(flow, *stored, note="connection %d takes a block" % flow.index if flow is not newcomer
+                     else "connection 113 finds no block")
+    case.segment(merged, *merged_hole, note="connection 105 fills its hole")
+    for flow, (hole, stored) in zip(fillers, pieces):
+        case.segment(flow, *hole, note="connection %d fills its hole" % flow.index)
+    for flow in [merged] + fillers + [newcomer]:
+        case.segment(flow, *flow.cut(), gap=settle(8 * 1460) if flow is merged else 0)
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Block aging after a merge: a block written last by a 10-byte segment that shares a row is not",
+                  "past the age limit, so a connection that needs a block is dropped."]
+
+
 # BACKPRESSURE
 def case_backpressure():
     case = Case("backpressure", 9)
@@ -1568,6 +1601,7 @@ CASES = {
     "config": case_config,
     "aging": case_aging,
     "aging_hunt": case_aging_hunt,
+    "aging_merge": case_aging_merge,
     "backpressure": case_backpressure,
     "reset_probe": case_reset_probe,
     "reset_start": case_reset_start,
