@@ -132,7 +132,9 @@ module boundary_tracker
   logic [7:0]                     buffer_conn [BUFFER_DEPTH];
   logic [127:0]                   buffer_data [BUFFER_DEPTH];
   logic [3:0]                     pending;      // runs accepted whose write-back has not arrived
-  logic [3:0]                     occupancy;
+  logic [3:0]                     occupancy;    // entries valid after this cycle
+  logic [BUFFER_DEPTH-1:0]        buffer_valid_next;
+  logic [3:0]                     pending_next;
   logic                           read_req;
   logic                           frow_start;
 
@@ -140,14 +142,11 @@ module boundary_tracker
                     : ((frow_cmd == CMD_INSTALL) || (frow_cmd == CMD_REMOVE) || (frow_cmd == CMD_RESYNC));
   assign read_req = frow_valid && frow_ready && (((frow_cmd == CMD_ROW) && frow_sos) || (frow_cmd == CMD_RESYNC));
 
-  always_comb begin
-    occupancy = 4'd0;
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      occupancy = occupancy + {3'd0, buffer_valid[entry]};
-    end
-  end
+  // The buffer count is registered as a full flag from the next state of the buffer, so that frow_hold, and the
+  // marker strip ready behind it, do not wait for the count.
+  logic                           buffer_full;
 
-  assign frow_hold = frow_valid && frow_start && ((occupancy + pending) >= 4'(BUFFER_DEPTH));
+  assign frow_hold = frow_valid && frow_start && buffer_full;
 
   // drain one entry in a cycle without a read, except one that a row in the first two stages may still need
   logic [BUFFER_DEPTH-1:0]        drain_ok;
@@ -197,18 +196,25 @@ module boundary_tracker
     end
   end
 
+  always_comb begin
+    occupancy = 4'd0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      buffer_valid_next[entry] = (buffer_valid[entry] && !(drain && (drain_entry == 3'(entry))))
+                                 || (wb_valid && (write_entry == 3'(entry)));
+      occupancy = occupancy + {3'd0, buffer_valid_next[entry]};
+    end
+    pending_next = pending + {3'd0, frow_valid && frow_ready && frow_start} - {3'd0, wb_valid};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_valid <= '0;
       pending <= 4'd0;
+      buffer_full <= 1'b0;
     end else begin
-      if (drain) begin
-        buffer_valid[drain_entry] <= 1'b0;
-      end
-      if (wb_valid) begin
-        buffer_valid[write_entry] <= 1'b1;
-      end
-      pending <= pending + {3'd0, frow_valid && frow_ready && frow_start} - {3'd0, wb_valid};
+      buffer_valid <= buffer_valid_next;
+      pending <= pending_next;
+      buffer_full <= (occupancy + pending_next) >= 4'(BUFFER_DEPTH);
     end
   end
 
