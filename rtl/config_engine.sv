@@ -111,6 +111,7 @@ module config_engine
   logic [1:0] check_q;                           // entry of the frame being checked
   logic [1:0] apply_q;
   logic [1:0] head_q;
+  logic [DEPTH-1:0] head_select_q;               // head_q one-hot, for the wide answer and command fields
   logic       head_command_q;                    // the head frame sends a command ahead of its answer
   /* verilator lint_off UNUSEDSIGNAL */
   plan_t      checked;                           // the check reads the frame fields and the tag
@@ -204,6 +205,7 @@ module config_engine
       check_q <= '0;
       apply_q <= '0;
       head_q <= '0;
+      head_select_q <= DEPTH'(1);
       for (int k = 0; k < 2; k++) begin
         recent_q[k].registered <= 1'b0;
         recent_q[k].removed <= 1'b0;
@@ -234,8 +236,10 @@ module config_engine
       end
       if (apply)
         apply_q <= next_slot(apply_q);
-      if (answer_sent)
+      if (answer_sent) begin
         head_q <= next_slot(head_q);
+        head_select_q <= {head_select_q[DEPTH-2:0], head_select_q[DEPTH-1]};
+      end
     end
   end
 
@@ -341,7 +345,11 @@ module config_engine
   logic [30:0]   region_length;                  // bit 31 of the length is reserved
   logic          head_done;
 
-  assign head = plan_q[head_q];
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < DEPTH; k++)
+      head = head | ({$bits(plan_t){head_select_q[k]}} & plan_q[k]);
+  end
   assign head_opcode = field_byte(head.bytes, 1);
   assign sequence_number = {field_byte(head.bytes, 2), field_byte(head.bytes, 3)};
   assign head_index = field_byte(head.bytes, 4);

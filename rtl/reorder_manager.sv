@@ -484,16 +484,18 @@ module reorder_manager
                                  && !a_pending[b] && dir_owner_q[b] != s4_conn_q;
     end
 
+    // Pick k is the candidate with exactly k candidates below it. The counts are made for every
+    // candidate at once instead of clearing one pick before the next.
     a_picks = '0;
-    for (int k = 0; k < 3; k++) begin
-      for (int j = 15; j >= 0; j--)
-        if (a_candidates[j]) begin
+    for (int j = 0; j < 16; j++) begin
+      logic [4:0] below;
+      below = 5'($countones(a_candidates & ((16'd1 << j) - 16'd1)));
+      for (int k = 0; k < 3; k++)
+        if (a_candidates[j] && below == 5'(k)) begin
           a_picks[k].valid = 1'b1;
           a_picks[k].id = 3'(j);
           a_picks[k].take = j >= BLOCKS;
         end
-      if (a_picks[k].valid)
-        a_candidates[{a_picks[k].take, a_picks[k].id}] = 1'b0;
     end
   end
 
@@ -1314,6 +1316,37 @@ module reorder_manager
     replay_item.data = replay_data_q[0];
   end
 
+  // The read state and the FIFO contents load without regard to a flush, which only clears the
+  // flags below. No read is issued in a flush cycle, and a flushed FIFO keeps no entry but the head.
+  always_ff @(posedge clk) begin
+    if (!serving_q) begin
+      if (pick_valid && replay_count_q == 3'd0 && !meta1_q.valid) begin
+        serve_id_q <= pick_id;
+        read_seq_q <= table_q[pick_id].next;
+      end
+    end else if (store_read_valid && store_read_grant) begin
+      meta1_q.entry <= serve_id_q;
+      meta1_q.conn <= served.conn;
+      meta1_q.rseq <= read_seq_q[31:5];
+      meta1_q.mask <= lanes_from(read_seq_q[4:0]) & lanes_below(read_end_lane);
+      meta1_q.next_seq <= read_next;
+      meta1_q.hunt <= served.hunt;
+      meta1_q.timestamp <= served.timestamp;
+      read_seq_q <= read_next;
+    end
+
+    // The FIFO shifts towards entry 0, which feeds the framer stream without a read select.
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      if (meta1_q.valid && store_read_data_valid && 3'(k) == replay_count_q - 3'(replay_go)) begin
+        replay_meta_q[k] <= meta1_q;
+        replay_data_q[k] <= store_read_data;
+      end else if (replay_go && k < REPLAY_DEPTH - 1) begin
+        replay_meta_q[k] <= replay_meta_q[k + 1];
+        replay_data_q[k] <= replay_data_q[k + 1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       serving_q <= 1'b0;
@@ -1326,37 +1359,15 @@ module reorder_manager
       replay_count_q <= 3'(replay_run_q && !replay_go);
     end else begin
       meta1_q.valid <= 1'b0;
-
       if (!serving_q) begin
         if (pick_valid && replay_count_q == 3'd0 && !meta1_q.valid) begin
           serving_q <= 1'b1;
-          serve_id_q <= pick_id;
-          read_seq_q <= table_q[pick_id].next;
           round_robin_q <= pick_id + 3'd1;
         end
       end else if (store_read_valid && store_read_grant) begin
         meta1_q.valid <= 1'b1;
-        meta1_q.entry <= serve_id_q;
-        meta1_q.conn <= served.conn;
-        meta1_q.rseq <= read_seq_q[31:5];
-        meta1_q.mask <= lanes_from(read_seq_q[4:0]) & lanes_below(read_end_lane);
-        meta1_q.next_seq <= read_next;
-        meta1_q.hunt <= served.hunt;
-        meta1_q.timestamp <= served.timestamp;
-        read_seq_q <= read_next;
       end else if (!read_more && replay_count_q == 3'd0 && !meta1_q.valid) begin
         serving_q <= 1'b0;
-      end
-
-      // The FIFO shifts towards entry 0, which feeds the framer stream without a read select.
-      for (int k = 0; k < REPLAY_DEPTH; k++) begin
-        if (meta1_q.valid && store_read_data_valid && 3'(k) == replay_count_q - 3'(replay_go)) begin
-          replay_meta_q[k] <= meta1_q;
-          replay_data_q[k] <= store_read_data;
-        end else if (replay_go && k < REPLAY_DEPTH - 1) begin
-          replay_meta_q[k] <= replay_meta_q[k + 1];
-          replay_data_q[k] <= replay_data_q[k + 1];
-        end
       end
       replay_count_q <= replay_count_q + 3'(meta1_q.valid && store_read_data_valid) - 3'(replay_go);
     end
