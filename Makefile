@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export PROJECT_DIR := $(CURDIR)
 export WORK_HOME := $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/asap7/taconite_ddp/base
+REPORTS = $(WORK_HOME)/reports/asap7/taconite_ddp/base
 LOGS = $(WORK_HOME)/logs/asap7/taconite_ddp/base
 NUM_CORES := 4
 
@@ -15,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-flow place-repair cts global-route route finish global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
+.PHONY: synth floorplan place place-flow place-repair scan-shift cts global-route route finish global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -58,6 +59,10 @@ global-place: floorplan
 global-place-checks: global-place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_place_checks.tcl \
 	  RUN_LOG_NAME_STEM=3_3_place_checks
+
+# Shift simulation through every chain of the placed database.
+scan-shift: global-place
+	python3 tests/scan/run.py $(RESULTS)/3_3_place_gp.odb $(REPORTS)/scan_chains.txt
 
 check-floorplan-global:
 	openroad -python -exit tests/check_floorplan.py --config flow/config.mk --chains 8 \

@@ -63,6 +63,9 @@ export EAST_STRIP = 14
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+# The final global placement starts over, so the chains are ordered again on it (96.5 mm of chain
+# wire from the first order, 57.2 mm ordered again).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_checks.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_report.tcl

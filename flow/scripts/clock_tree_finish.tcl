@@ -81,6 +81,9 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-repair_timing_helper
-detailed_placement
+# A trial run of the tree alone sets CTS_TIMING_REPAIR to 0.
+if {![info exists ::env(CTS_TIMING_REPAIR)] || $::env(CTS_TIMING_REPAIR)} {
+  repair_timing_helper
+  detailed_placement
+}
 check_placement -verbose
