@@ -92,7 +92,7 @@
       "+test=flood",
       "+test=resets +seed=1",
       "+test=reset_phases +seed=1",
-      "+test=replays-marker_cuts-marker_edges-hunt_starts-header_lru-bounds-layouts-late_faults-long_frame"
+      "+test=replays-marker_cuts-marker_edges-hunt_starts-header_lru-block_picks-bounds-layouts-late_faults-long_frame"
     ],
     "timescale": "1ns/1ps"
   },

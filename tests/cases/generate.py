@@ -842,6 +842,45 @@ def case_hunt_starts():
                   "connections at a time."]
 
 
+# BLOCK PICKS
+# Eight connections take the eight blocks in order, and the replays of every other one free its block, so that the
+# free blocks alternate with blocks that hold stored data. A segment of 4,116 bytes across two block boundaries then
+# takes three blocks at once, and the connections that kept their blocks fill their holes afterwards.
+def case_block_picks():
+    case = Case("block_picks", 26)
+    rng = case.rng
+    index = 120
+    for free_first in (0, 1, 0):
+        holders = [Flow(index + number, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100)
+                   for number in range(8)]
+        taker = Flow(index + 8, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 4096 - 10 - 200)
+        index += 9
+        for flow in holders + [taker]:
+            case.register(flow, gap=settle(8 * 1460) if flow is holders[0] and free_first != 0 or
+                          (flow is holders[0] and index > 129) else 0)
+            segment_fpdus(flow, rng, 6000, sizes=(100, 300, 700))
+        holes = [flow.cut(200) for flow in holders]
+        for flow in holders:
+            case.segment(flow, *flow.cut(1460), note="connection %d takes a block" % flow.index)
+        for number, flow in enumerate(holders):
+            if number % 2 == free_first:
+                case.segment(flow, *holes[number], note="connection %d fills its hole, its block is freed" % flow.index)
+        taker_hole = taker.cut(200)
+        case.segment(taker, *taker.cut(4116), gap=settle(4 * 1460),
+                     note="connection %d takes three blocks at once" % taker.index)
+        case.segment(taker, *taker_hole)
+        for number, flow in enumerate(holders):
+            if number % 2 != free_first:
+                case.segment(flow, *holes[number], note="connection %d fills its hole" % flow.index)
+        for flow in holders + [taker]:
+            case.segment(flow, *flow.cut(1460), gap=settle(4116 + 4 * 1460) if flow is holders[0] else 0)
+        for flow in holders + [taker]:
+            case.config(model.OP_REMOVE, bytes([flow.index]), gap=100 if flow is holders[0] else 0)
+    case.status(2, gap=100)
+    return case, ["Block picks: a segment takes three blocks at once while the free blocks alternate with blocks that",
+                  "hold stored data, with the even blocks free and then the odd ones."]
+
+
 # REGION BOUNDS
 # Every region gets four FPDUs: at its base, just below it, ending exactly at its end, and one byte beyond. The
 # bases and lengths put carries into every bit of the two 65-bit sums.
@@ -1591,6 +1630,7 @@ CASES = {
     "marker_edges": case_marker_edges,
     "header_lru": case_header_lru,
     "hunt_starts": case_hunt_starts,
+    "block_picks": case_block_picks,
     "bounds": case_bounds,
     "late_faults": case_late_faults,
     "late_fault_markers": case_late_fault_markers,
