@@ -279,7 +279,9 @@ the ``hunt`` bit, the registration ``epoch`` bit and spare bits that are written
 registration of the index and is copied into the framing half, and feedback carries it, so that the reorder manager
 discards feedback sent for an earlier registration of the same index. Intervals are kept in increasing order, disjoint and not
 touching. It is read once per data segment at the lookup and written back once at the reorder manager's write-back
-stage. Writes wait in a four-entry write buffer, which every read searches, so a read returns the newest value.
+stage. Writes wait in a two-entry write buffer, which every read searches, so a read returns the newest value. Reads
+and write-backs each come at most every other cycle, and the buffer writes to the macros in every cycle without a read,
+so it never holds more than two entries.
 
 The framing half (``framing_ctx_t``, 128 bits) holds the registration options (markers, CRC, marker base), the
 synchronized bit, the marker-free bytes remaining in the current FPDU, the running CRC, and the header state of the

@@ -20,7 +20,8 @@ module context_store (
   output logic [127:0] fctx_rdata               // two cycles after the request
 );
 
-  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 2;
+  localparam int SLOT_BITS = $clog2(BUFFER_DEPTH);
 
   // SWEEP
   logic       sweeping_q;
@@ -55,7 +56,7 @@ module context_store (
       logic [BUFFER_DEPTH-1:0] valid_next;
       logic [7:0]              index_next [BUFFER_DEPTH];
       logic [127:0]            data_next [BUFFER_DEPTH];
-      logic [1:0]              fill;
+      logic [SLOT_BITS-1:0]    fill;
 
       for (int k = 0; k < BUFFER_DEPTH; k++) begin
         valid_next[k] = buffer_valid_q[k];
@@ -75,10 +76,10 @@ module context_store (
       // Writes come at most every other cycle and reads too, so the buffer holds two entries at most.
       // A write to a full buffer replaces the newest entry instead of being lost.
       if (write_request) begin
-        fill = 2'(BUFFER_DEPTH - 1);
+        fill = SLOT_BITS'(BUFFER_DEPTH - 1);
         for (int k = BUFFER_DEPTH - 1; k >= 0; k--)
           if (!valid_next[k])
-            fill = 2'(k);
+            fill = SLOT_BITS'(k);
         valid_next[fill] = 1'b1;
         index_next[fill] = write_index;
         data_next[fill] = write_data;

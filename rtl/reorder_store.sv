@@ -256,16 +256,21 @@ module reorder_store (
   );
 
   // REPLAY READ DATA
-  logic [1:0] read_pair_q;
+  logic [3:0] read_select_q;                    // pair of the last read, one-hot
 
   always_ff @(posedge clk) begin
     if (rst)
       read_data_valid <= 1'b0;
     else
       read_data_valid <= read_grant && read_owner_ok;
-    read_pair_q <= read_pair;
+    for (int p = 0; p < 4; p++)
+      read_select_q[p] <= read_pair == 2'(p);
   end
 
-  assign read_data = pair_rdata[read_pair_q];
+  always_comb begin
+    read_data = '0;
+    for (int p = 0; p < 4; p++)
+      read_data = read_data | ({256{read_select_q[p]}} & pair_rdata[p]);
+  end
 
 endmodule
