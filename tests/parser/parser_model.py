@@ -168,7 +168,7 @@ def parse(frame, headers_only=False):
         info["class"] = "bad"
         return info
     flags = at(tcp_start + 13)
-    if ip_end > payload_offset and not flags & 0x06 and ip_end <= 8192:
+    if ip_end > payload_offset and not flags & 0x06:
         tuple_bytes = bytes([6 if ipv6 else 4])
         if ipv6:
             tuple_bytes += bytes(frame[start + 8:start + 40])

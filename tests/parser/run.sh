@@ -7,7 +7,8 @@ mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module tb_parser \
   -Mdir "$build/obj" -o tb_parser \
-  "$root/rtl/taconite_pkg.sv" "$root/rtl/frame_parser.sv" "$root/rtl/payload_aligner.sv" \
+  "$root/rtl/taconite_pkg.sv" "$root/rtl/frame_parser.sv" "$root/rtl/payload_aligner.sv" "$root/rtl/clock_gate.sv" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$root/tests/parser/tb_parser.sv" > "$build/verilator.log"
 
 # random traffic with idle input cycles and stalled outputs
