@@ -57,7 +57,10 @@ proc load_corner {corner} {
 
   source $platform_dir/setRC.tcl
   if {$spef_file eq "" || $spef_file eq "none"} {
-    puts "note: no SPEF given, parasitics are estimated from the placement"
+    # Clock wires are estimated on M5, as the flow builds the trees. The platform's clock wire of
+    # 51 ohm/um is 2.7 times M5's resistance.
+    puts "note: no SPEF given, parasitics are estimated from the placement, clock wires on M5"
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   } else {
     require_file $spef_file
