@@ -182,6 +182,8 @@ module reorder_manager
   logic [31:0]                 cut_end_q;
   logic [9:0]                  tick_q;
   logic [BLOCKS-1:0]           written_q;            // store writes of the last cycle, for the ages
+  logic [2:0]                  taken_q;              // owners of the blocks taken by the last decision
+  logic [2:0][7:0]             taken_conn_q;
 
   // SIGNALS USED AHEAD OF THEIR STAGE
   logic        s1_valid_q, s2_valid_q, s3_valid_q, s4_valid_q;
@@ -438,7 +440,11 @@ module reorder_manager
     a_low = a_view.low;
     a_high = a_view.high;
     a_absorb = a_view.absorb && !a_cut;
+    // An owner whose block was taken in the last cycle is marked in lost_q one cycle late.
     a_lost = lost_q[s4_conn_q];
+    for (int k = 0; k < 3; k++)
+      if (taken_q[k] && taken_conn_q[k] == s4_conn_q)
+        a_lost = 1'b1;
 
     a_slot_ok = 1'b0;
     a_slot = '0;
@@ -1573,7 +1579,7 @@ module reorder_manager
   // Reads, run ends and run starts hold back whenever a flush may come, which is known from registers
   // and keeps the stage B decision and the feedback take off those paths.
   assign flush_possible = serving_q
-                          && ((a5_valid_q && (a5_config_q ? config_index : a5_conn_q) == served.conn)
+                          && ((a5_valid_q && (a5_config_q || a5_conn_q == served.conn))
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
                               || read_missing);
 
@@ -1587,6 +1593,7 @@ module reorder_manager
       cut_valid_q <= 1'b0;
       tick_q <= '0;
       written_q <= '0;
+      taken_q <= '0;
     end else begin
       replay_entry_t [ENTRIES-1:0] entries;
       logic [BLOCKS-1:0] valid_next;
@@ -1693,6 +1700,12 @@ module reorder_manager
         endcase
       end
 
+      // BLOCKS TAKEN
+      for (int k = 0; k < 3; k++)
+        if (taken_q[k])
+          lost_q[taken_conn_q[k]] <= 1'b1;
+      taken_q <= '0;
+
       // DECISION
       lastb_found_q <= a5_found_q;
       lastb_entry_q <= a5_entry_q;
@@ -1716,8 +1729,10 @@ module reorder_manager
           if (b_storing && b_allocate[k]) begin
             logic [2:0] id;
             id = a5_picks_q[b_pick_for[k]].id;
-            if (a5_picks_q[b_pick_for[k]].take && dir_owner_q[id] != a5_conn_q)
-              lost_q[dir_owner_q[id]] <= 1'b1;
+            if (a5_picks_q[b_pick_for[k]].take && dir_owner_q[id] != a5_conn_q) begin
+              taken_q[k] <= 1'b1;
+              taken_conn_q[k] <= dir_owner_q[id];
+            end
             dir_owner_q[id] <= a5_conn_q;
             dir_vblock_q[id] <= b_first_vblock + 3'(k);
             dir_age_q[id] <= '0;
