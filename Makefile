@@ -16,7 +16,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-flow place-repair scan-shift cts global-route route finish global-place global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff clean-flow
+.PHONY: synth floorplan place place-flow place-repair scan-shift cts global-route route finish global-place \
+	global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff own-checks \
+	$(OWN_CHECKS) clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -83,11 +85,38 @@ ci-flow: global-place-checks early-global check-floorplan-global
 model:
 	bash model/run_models.sh
 
-# The flow ends at placement for now, so this target fails after the placed checks: clock tree,
-# routing, the hand-off views and the full sign-off run are not built yet.
-signoff: place early
-	@echo "make signoff: not signed off, the flow stops after placement"
-	@false
+# SIGN-OFF
+# signoff judges the final database and GDS; the own checks cover the targets that it does not
+# measure. Every check runs even after one fails, and the target fails if any did.
+OWN_CHECKS = scan-shift-final clock-tree-check hold-buffer-report vt-share-check utilization-check \
+	gray-bounds-check xcheck
+
+signoff: finish
+	status=0; signoff run signoff/taconite_ddp.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+scan-shift-final:
+	python3 tests/scan/run.py $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt --work build/scan_shift_final
+
+clock-tree-check:
+	openroad -exit -no_init tests/signoff/clock_tree.tcl
+
+hold-buffer-report:
+	openroad -exit -no_init tests/signoff/hold_buffers.tcl
+
+vt-share-check:
+	openroad -python -exit tests/signoff/vt_share.py
+
+utilization-check:
+	openroad -python -exit tests/signoff/utilization.py
+
+gray-bounds-check:
+	openroad -exit -no_init tests/signoff/gray_bounds.tcl
+
+xcheck:
+	tests/xcheck/run.sh $(RESULTS)/1_3_synth.v
 
 clean-flow:
 	rm -rf $(WORK_HOME)
