@@ -131,7 +131,7 @@ module reorder_manager
     logic [2:0]        entry;
     logic [7:0]        conn;
     logic [26:0]       rseq;
-    logic [31:0]       mask;
+    logic [4:0]        first_lane;          // the row's part runs from here to next_seq
     logic [31:0]       next_seq;            // first byte after the row's part
     logic              hunt;
     logic [31:0]       timestamp;
@@ -1228,7 +1228,6 @@ module reorder_manager
   logic [15:0]   read_remaining;
   logic [5:0]    read_to_row_end;
   logic [31:0]   read_next;
-  logic [5:0]    read_end_lane;
   logic          read_block_found;
   logic [2:0]    read_block;
   logic          read_missing;
@@ -1249,10 +1248,8 @@ module reorder_manager
   always_comb begin
     if (read_remaining < {10'b0, read_to_row_end}) begin
       read_next = {read_seq_q[31:5], served.written[4:0]};
-      read_end_lane = {1'b0, served.written[4:0]};
     end else begin
       read_next = {read_seq_q[31:5] + 27'd1, 5'b0};
-      read_end_lane = 6'd32;
     end
 
     read_block_found = 1'b0;
@@ -1313,7 +1310,8 @@ module reorder_manager
     replay_item.cmd = CMD_ROW;
     replay_item.conn = replay_out.conn;
     replay_item.rseq = replay_out.rseq;
-    replay_item.mask = replay_out.mask;
+    replay_item.mask = lanes_from(replay_out.first_lane)
+                       & lanes_below(replay_out.next_seq[4:0] == 5'd0 ? 6'd32 : {1'b0, replay_out.next_seq[4:0]});
     replay_item.sos = !replay_run_q;
     replay_item.eos = replay_eos;
     replay_item.replay = 1'b1;
@@ -1334,7 +1332,7 @@ module reorder_manager
       meta1_q.entry <= serve_id_q;
       meta1_q.conn <= served.conn;
       meta1_q.rseq <= read_seq_q[31:5];
-      meta1_q.mask <= lanes_from(read_seq_q[4:0]) & lanes_below(read_end_lane);
+      meta1_q.first_lane <= read_seq_q[4:0];
       meta1_q.next_seq <= read_next;
       meta1_q.hunt <= served.hunt;
       meta1_q.timestamp <= served.timestamp;
