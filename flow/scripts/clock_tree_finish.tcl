@@ -1,8 +1,11 @@
 # MACRO CLOCK PINS
-# Each macro clock pin goes on the input net of the nearest leaf buffer of its own tree, so that it is
-# clocked one buffer stage ahead of the flops beside it. The tree builder's dummy loads are buffers
-# with no output net, and are passed over.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the net that drives the
+# nearest leaf buffer of its own tree. The pin is then clocked about one buffer stage ahead of the
+# flops beside it, and its slew no longer depends on a wire of 25 to 40 um from the tree (over 360 ps
+# at the slow corner when the pins hung on the leaf nets directly). The tree builder's dummy loads
+# are buffers with no output net, and are passed over.
 set block [ord::get_db_block]
+set macro_clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 
 proc tree_leaves {root} {
   set leaves {}
@@ -41,6 +44,7 @@ proc tree_leaves {root} {
 }
 
 set leaves_of_root {}
+set macro_buffer_count 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
   set root_name [$root getName]
@@ -65,10 +69,20 @@ foreach entry $::macro_clock_pins {
       set nearest_distance $distance
     }
   }
-  $iterm connect [[$nearest findITerm A] getNet]
-  utl::info FLW 312 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on the input of [$nearest getName],\
+
+  incr macro_buffer_count
+  set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_buffer_$macro_buffer_count]
+  set branch [odb::dbNet_create $block macro_clock_net_$macro_buffer_count]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 312 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] buffered from the input of [$nearest getName],\
     [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
 }
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets are written against the mean clock arrival at the port registers, so the SDC is read

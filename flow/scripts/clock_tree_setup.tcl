@@ -23,3 +23,97 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 301 "Took [llength $::macro_clock_pins] macro clock pins off the clock nets"
+
+# CLOCK ROOTS
+# Placement leaves each root mux near the middle of its flops, up to 200 um from its clock pin, and
+# neither repair nor the tree builder buffers the clock nets ahead of it (a trial tree had slews of
+# 0.8 to 1.2 ns on the mux inputs). Each mux and its select inverter go beside the functional clock
+# pin, in SLVT, and scan_clk reaches the three muxes through a buffer at its pin and one at each mux.
+set db [ord::get_db]
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+set scan_root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] scan_clock_root]
+set scan_trunk [odb::dbNet_create $block scan_clock_trunk]
+$scan_trunk setSigType CLOCK
+set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+$scan_root setLocation [$scan_pin_box xMin] [expr {[$scan_pin_box yMax] + 1000}]
+$scan_root setPlacementStatus PLACED
+
+# The port buffer that placement put on scan_clk is passed through, and removed once the muxes
+# are fed from the new buffers.
+set mux_inputs {}
+set port_buffers {}
+set nets [list $scan_clock_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend mux_inputs $iterm
+    }
+  }
+}
+[$scan_root findITerm A] connect $scan_clock_net
+[$scan_root findITerm Y] connect $scan_trunk
+
+set mux_count 0
+foreach scan_input $mux_inputs {
+  set mux [$scan_input getInst]
+  set clock_pin ""
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] ne "scan_clk"} {
+        set clock_pin $bterm
+      }
+    }
+  }
+  if {$clock_pin eq ""} {
+    utl::error FLW 302 "[$mux getName] has no functional clock pin"
+  }
+  set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
+  set x [$pin_box xMin]
+  set y [expr {[$pin_box yMax] + 1000}]
+
+  # The mux and the cells of its wrapper, the select inverter among them
+  set prefix [join [lrange [split [$mux getName] .] 0 end-1] .]
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0} {
+      set slvt [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
+      if {$slvt ne "NULL"} {
+        $inst swapMaster $slvt
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  incr mux_count
+  set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] scan_clock_branch_$mux_count]
+  set branch [odb::dbNet_create $block scan_clock_branch_net_$mux_count]
+  $branch setSigType CLOCK
+  [$branch_buffer findITerm A] connect $scan_trunk
+  [$branch_buffer findITerm Y] connect $branch
+  $scan_input disconnect
+  $scan_input connect $branch
+  $branch_buffer setLocation $x $y
+  $branch_buffer setPlacementStatus PLACED
+  utl::info FLW 303 "[$mux getName] placed at its [$clock_pin getName] pin, scan_clk buffered to it"
+}
+
+foreach buffer $port_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
