@@ -97,6 +97,39 @@ foreach scan_input $mux_inputs {
     }
   }
 
+  # The select nets (scan_mode) now run a long way to the moved cells, so each gets a buffer there.
+  set select_nets {}
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] != 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || $iterm eq $scan_input} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string first "$prefix." [[$driver getInst] getName]] == 0} {
+        continue
+      }
+      dict lappend select_nets [$net getName] $iterm
+    }
+  }
+  set select_count 0
+  dict for {net_name iterms} $select_nets {
+    incr select_count
+    set select_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] ${prefix}_select_buffer_$select_count]
+    set select_net [odb::dbNet_create $block ${prefix}_select_$select_count]
+    [$select_buffer findITerm A] connect [$block findNet $net_name]
+    [$select_buffer findITerm Y] connect $select_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $select_net
+    }
+    $select_buffer setLocation $x $y
+    $select_buffer setPlacementStatus PLACED
+  }
+
   incr mux_count
   set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] scan_clock_branch_$mux_count]
   set branch [odb::dbNet_create $block scan_clock_branch_net_$mux_count]
