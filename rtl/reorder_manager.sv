@@ -907,10 +907,20 @@ module reorder_manager
   end
 
   // EVENTS
-  assign event_unregistered = a5_valid_q && a5_data_q && !a5_hit_q;
-  assign event_in_order = b_decision == DECIDE_IN_ORDER || b_decision == DECIDE_HUNT_UNSTORED;
-  assign event_stored = b_storing;
-  assign event_dropped = b_decision == DECIDE_DROP;
+  // The counters take the events one cycle late, which keeps the decision off their adders.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_unregistered <= 1'b0;
+      event_in_order <= 1'b0;
+      event_stored <= 1'b0;
+      event_dropped <= 1'b0;
+    end else begin
+      event_unregistered <= a5_valid_q && a5_data_q && !a5_hit_q;
+      event_in_order <= b_decision == DECIDE_IN_ORDER || b_decision == DECIDE_HUNT_UNSTORED;
+      event_stored <= b_storing;
+      event_dropped <= b_decision == DECIDE_DROP;
+    end
+  end
 
   // ===========================================================================================
   // DECISION QUEUE
