@@ -571,6 +571,17 @@ where a row would be too short for taps. Capture pins are on the west edge, reco
 resets and test pins on the south edge (``rx_clk`` south-west, ``core_clk`` and ``scan_clk`` south centre, ``rec_clk``
 south-east). Signals are routed on M1 to M7.
 
+Placement and repair
+--------------------
+
+Synthesis removes the buffers that ABC puts in, since they are sized for unplaced loads, and then swaps every flop
+for its scan twin. After global placement, every signal net of more than 32 loads gets a buffer tree built from
+location clusters of 16 sinks (``flow/scripts/fanout_buffers.tcl``). Left to ``repair_design``, such nets became
+chains of slew buffers in series, up to seven on nets of about 70 loads. During that repair the flops keep their
+synthesis size, because before the clock tree each root clock net carries over 20,000 clock pins and every flop resize
+made the delay calculator walk all of them. The flops are sized by the timing repair after the tree. ``scan_en`` and
+``scan_mode`` are released from case analysis for the repair, so that their nets are buffered too.
+
 Clock trees
 -----------
 
@@ -580,6 +591,19 @@ about 300 ps is planned for the core tree at the slow corner. SRAM clock pins ar
 corner (25 ps at the fast one), within the skew limit, because their 50 ps input hold would otherwise need buffers on
 most of the 2,816 SRAM input pins. Insertion and skew are measured by our own script, since signoff counts only
 registers.
+
+The trees are built by ORFS's tree builder between two hooks of our own:
+
+* Before the build, each root mux and its select inverter are placed beside their functional clock pin, in SLVT,
+  with a buffer on the select nets. ``scan_clk`` reaches the three muxes through a buffer at its pin and one beside
+  each mux. The macro clock pins are taken off the clock nets.
+* After the build, each macro clock pin gets a buffer of its own beside the pin, fed from the net ahead of the nearest
+  leaf buffer of its tree, which puts it about one buffer stage ahead of the flops around it. The SDC is then read
+  again, so that the port budgets follow the built trees, and only then are setup and hold repaired.
+
+The core tree does not meet its targets yet. On a trial placement its sinks spanned 278 to 625 ps at the slow corner.
+The latest sinks are behind clock gates, whose subtrees the tree builder does not balance against the ungated flops,
+so the core tree needs a trunk of its own with the gates at its leaf level.
 
 Power grid
 ----------

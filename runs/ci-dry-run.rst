@@ -16,3 +16,20 @@ The first step ends SIGNOFF PARTIAL with the mutants open (24 of 30 caught over 
 in ``signoff/pending``). The early sign-off passed lock, taps, sdc, constrained and exceptions in both modes on the
 global placement, and the floorplan check passed its 8 items. The run is about twice CI's 20-minute aim, most of it in
 synthesis (13 minutes) and global placement.
+
+Second dry run, commit a5da70d
+------------------------------
+
+The same way, on a clean clone of a5da70d, after the flow changes of this pass (buffer removal in synthesis, scan
+stitching with output gates, the 20% routing reserve). It took 28 minutes and passed all four steps:
+
+.. code-block:: text
+
+   === signoff lock, design, bench and mutants: passed in 423 s
+   === flow through global placement and its checks: passed in 1069 s
+   === signoff early on the placed database: passed in 197 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed
+
+The bench passed its 12 runs and 18 items in 142 s of the check. The mutants stay open at 80% (24 of 30, 2 proved
+equivalent; 18 of 20 in control logic), and the floorplan check found all 8 chains on the global placement.

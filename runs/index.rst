@@ -57,3 +57,53 @@ not reached.
      - -
      - -
      - ci-dry-run
+   * - resize step on the first netlist, own sessions rd2 to rd7
+     - 942f80e
+     - resize (repair_design)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - resize-942f80e
+   * - run1: placement, trial clock tree, global route
+     - ffa30db
+     - global route (failed on congestion)
+     - -1,654.5 (placed, before repair)
+     - -
+     - -17.0 (FF, placed)
+     - 6 gcells (GRT, 25% reserve); 2.03% of tiles (placer)
+     - -
+     - 46,965 (placed design area)
+     - run1-ffa30db
+   * - run2: placement with the committed flow
+     - 0a3e02b
+     - placement
+     - -1,165.3 (placed, before repair)
+     - -
+     - -17.1 (FF, placed)
+     - 2.03% of tiles (placer)
+     - -
+     - 24,711 cells at the floorplan
+     - run3-a5da70d
+   * - run3: placement, early sign-off and shift simulation
+     - a5da70d
+     - placement
+     - -1,164.3 (placed, before repair)
+     - -
+     - -17.2 (FF, placed)
+     - 1.49% of tiles (placer)
+     - -
+     - 24,344 cells at the floorplan
+     - run3-a5da70d
+   * - CI script on a clean clone (``.ci/run``, 28 minutes, 4 of 4 steps passed)
+     - a5da70d
+     - global placement and its checks, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-dry-run

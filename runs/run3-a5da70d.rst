@@ -1,0 +1,71 @@
+Runs 2 and 3: placement with the committed flow
+================================================
+
+Run 2 placed commit 0a3e02b and run 3 commit a5da70d, both with the committed flow from a clean copy of the tree at 8
+threads: buffer removal in synthesis, scan stitching and ordering after each global placement, scan output gates,
+buffer trees on every net of more than 32 loads, and flops held at their size during ``repair_design``. Between the
+two the reorder cluster's RTL changed (its cluster estimate went from about -680 to -290 ps) and the global routing
+reserve went from 25% to 20%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 2 (0a3e02b)
+     - run 3 (a5da70d)
+   * - synthesized cells, signoff's count (buffers and ties aside)
+     - 157,785 (flow count)
+     - 154,260
+   * - flops
+     - 31,380
+     - 31,035
+   * - standard cells at the floorplan (um2)
+     - 24,711
+     - 24,344
+   * - core (um), utilization
+     - 362.56 x 226.53, 53.03%
+     - 360.83 x 225.72, 53.02%
+   * - global placement, overflowed tiles (placer estimate)
+     - 2.03%, 363 s
+     - 1.49%, 251 s
+   * - buffer trees, repair_design
+     - 659 nets, 10,687 buffers; 72 s
+     - 670 nets, 10,425 buffers; 60 s
+   * - core_clk setup before timing repair, slow corner (ps)
+     - -1,165.3
+     - -1,164.3
+   * - rx_clk, rec_clk setup (ps)
+     - +433.9, +133.0
+     - +444.0, +150.2
+   * - floorplan and scan check
+     - 8 of 8
+     - 8 of 8
+   * - ``signoff run --early`` on 3_place.odb
+     - not run
+     - passed (129,590 timed endpoints, 35 exceptions)
+   * - shift simulation (``make scan-shift``)
+     - not run
+     - 8 chains, 5,188 shifts, SCAN PASS
+
+Run 1 (ffa30db) had been at -1,654 ps with 11,495 failing core_clk endpoints; run 3 has 10,153. The reorder
+manager's own worst group moved from -1,664 to -873 ps (``fb`` to ``table_q``), but the worst path is now the
+backward ready chain, unchanged between runs 2 and 3:
+
+.. code-block:: text
+
+   GROUP2    861   -1164.3 u_boundary_tracker.busy -> u_reorder_manager.queue_q
+   GROUP2     42   -1091.6 u_boundary_tracker.busy -> u_boundary_tracker.pass_ctx
+   GROUP2    752    -948.4 u_boundary_tracker.pass_fresh -> u_ddp_decoder.g_table
+   GROUP2    381    -866.1 u_reorder_manager.block_valid -> u_reorder_manager.table_q
+   GROUP2     32    -831.6 u_marker_strip.s1_conn -> u_marker_strip.s2_marker_mask
+   GROUP2    362    -816.5 u_boundary_tracker.busy -> u_reorder_manager.frow
+
+The tracker's ``busy`` runs through the marker strip's ready into the reorder manager's row and queue registers in one
+cycle. It needs a registered ready at one of those boundaries; a skid register tried on the framer stream passed every
+test but put 459 loads on its valid flop, and was not kept. Placed timing within 5% of the periods is therefore not
+met on core_clk; rx_clk and rec_clk meet theirs before any repair.
+
+Run 2 went on to the placement timing repair (``make place-repair``, the worst tenth of 10,792 failing endpoints). It
+printed no progress without ``-verbose`` and had not finished after more than two hours; it is not counted. The
+picture ``place-a5da70d.png`` shows run 3's placement: macros in blue, cells in orange, with the logic packed towards
+the west and a free area in the south-east, as the routability-driven placer left it at a target density of 0.62.
