@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place place-flow place-repair scan-shift cts global-route route finish global-place \
 	global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff own-checks \
-	$(OWN_CHECKS) clean-flow
+	$(OWN_CHECKS) handoff clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -117,6 +117,21 @@ gray-bounds-check:
 
 xcheck:
 	tests/xcheck/run.sh $(RESULTS)/1_3_synth.v
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, because with several corners loaded
+# the fast view takes the slow clock-to-output. The hold-buffer report per corner goes with them.
+HANDOFF = build/handoff
+
+handoff: finish
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	  $(RESULTS)/taconite_ddp.lef $(RESULTS)/taconite_ddp_slow.lib $(RESULTS)/taconite_ddp_fast.lib \
+	  constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	openroad -exit -no_init tests/signoff/hold_buffers.tcl > $(HANDOFF)/hold_buffers.txt
 
 clean-flow:
 	rm -rf $(WORK_HOME)

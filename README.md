@@ -54,6 +54,7 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
   the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
   utilization, Gray bounds, four-state reset simulation). It has not completed yet: routing waits for timing.
+- `make handoff`: the hand-off views from the final database into `build/handoff/` (not run yet).
 - `make model`: the two Murphi models (`model/run_models.sh`), outside CI.
 - `tests/latency/run.sh`, `tests/parser/run.sh`, `tests/cdc/run.sh`: the core pipeline latency test and unit tests.
 - `python3 tests/cases/generate.py`: regenerates the test cases from the reference model.
@@ -82,5 +83,6 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
   `signoff/pending`).
 - Clock trees: the core tree spans 278 to 625 ps on a trial; it needs its own trunk with the clock gates at the leaf
   level. Hold repair, detailed routing, GDS, power, IR drop and the full sign-off are not done.
-- Hand-off views (LEF, Liberty per corner, SPEF) have no make target yet.
+- `make handoff` (GDS, netlist, LEF, Liberty per corner, SPEF, SDC and the hold-buffer report) has not run yet,
+  since there is no final database; the views are written without the input driving cells still to be handled.
 - RTL freeze has not been declared.
