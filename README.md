@@ -84,5 +84,6 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 - Clock trees: the core tree spans 278 to 625 ps on a trial; it needs its own trunk with the clock gates at the leaf
   level. Hold repair, detailed routing, GDS, power, IR drop and the full sign-off are not done.
 - `make handoff` (GDS, netlist, LEF, Liberty per corner, SPEF, SDC and the hold-buffer report) has not run yet,
-  since there is no final database; the views are written without the input driving cells still to be handled.
+  since there is no final database. Its Liberty views are still written from the SDC with its input driving cells,
+  which adds the driver's delay to every input arc.
 - RTL freeze has not been declared.
