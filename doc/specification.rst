@@ -149,6 +149,21 @@ Internal streams
 Units pass data with valid and ready. A transfer happens in a cycle where both are 1. Up to the boundary tracker the
 core pipeline stalls by holding ready low. Nothing after the boundary tracker stalls.
 
+The boundary tracker stalls the marker strip when a row takes it more than one cycle, and the marker strip
+ready follows in the same cycle. To keep that ready chain out of the reorder manager's row, queue and table logic,
+the framer stream leaves the reorder manager through its output register (``frow``) with a skid register
+(``frow_skid_q``) behind it:
+
+* Inside the reorder manager, the marker strip ready (``frow_ready``) reaches only the clock gate of ``frow`` and
+  three flops (``frow_valid``, ``frow_skid_valid_q`` and ``frow_room_q``).
+* The row stage and the replay engine send an item only while the skid register is empty. They see this as
+  ``frow_room_q`` and ``frow_skid_valid_q``, two flops of opposite sense that split the load.
+* An item sent in a cycle where the marker strip stalls is placed in the skid register. When ready returns, it
+  moves to ``frow`` and the row stage waits that one cycle.
+
+The stream therefore carries one row per cycle while nothing stalls. The skid register loads in every cycle where
+it is empty, so its clock gate enable is a flop.
+
 .. list-table::
    :header-rows: 1
 
@@ -444,6 +459,10 @@ Pipeline and latency
 
 With 26-byte FPDUs, 3 rows in 13 hold two boundaries, so a row can meet up to 3 stall cycles on its way and the
 second FPDU of a row one more, which gives 22 cycles at most from the core input register to the egress FIFO write.
+
+The framer stream skid register adds no cycle to these figures. An item that waits in it during a stall enters
+``frow`` in the cycle where the marker strip takes the row ahead of it, which is the cycle where the row stage
+would otherwise have sent it.
 
 Timestamps
 ----------

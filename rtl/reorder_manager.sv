@@ -4,6 +4,7 @@ module reorder_manager
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en = 1'b0,
   input  logic                sweep_busy,
 
   // DESCRIPTORS
@@ -1074,7 +1075,9 @@ module reorder_manager
   logic         command_done_q;                       // the command ahead of the answer has passed
   logic         cut_done_q;                           // last row of a cut segment passed, CMD_RESYNC to send
   logic         cut_seen;
-  logic         frow_free;
+  logic         frow_free;                            // the framer stream register can load
+  logic         frow_skid_valid_q;                    // a row waits in the skid register
+  logic         frow_room_q;                          // !frow_skid_valid_q, a second flop for the row stage loads
   logic         item_free;                            // the stream is free and no replay run is open
   logic         replay_run_q;                         // a replay run has started and not yet ended
   logic         item_valid;
@@ -1098,8 +1101,7 @@ module reorder_manager
 
   assign head = queue_q[0];
   assign head_valid = queue_count_q != 4'd0 && !head.pending;
-  assign frow_free = !frow_valid || frow_ready;
-  assign item_free = frow_free && !replay_run_q;
+  assign item_free = frow_room_q && !replay_run_q;
 
   always_comb begin
     item_valid = 1'b0;
@@ -1312,7 +1314,7 @@ module reorder_manager
                              || (replay_count_q == 3'd1 && meta1_q.valid && store_read_data_valid);
   assign quiet_next = queue_count_q - 4'(queue_pop) + 4'(s4_valid_q) == 4'd0;
   assign replay_eos = !(replay_next_ready && quiet_next && !flush_possible && !replay_orphan_q);
-  assign replay_go = replay_count_q != 3'd0 && frow_free
+  assign replay_go = replay_count_q != 3'd0 && !frow_skid_valid_q
                      && (replay_run_q || (!item_valid && !run_open && !flush_possible));
 
   always_comb begin
@@ -1405,16 +1407,54 @@ module reorder_manager
   // FRAMER STREAM OUTPUT
   // ===========================================================================================
 
+  // The framer's ready stops at this register and the skid register behind it. A row taken while the
+  // framer stalls waits in the skid register, and the row stage sees only registered room.
+  framer_row_t  frow_next;
+  framer_row_t  frow_skid_q;
+  logic         frow_take;
+
+  assign frow_next = item_go ? item : replay_item;
+  assign frow_take = item_go || replay_go;
+  assign frow_free = !frow_valid || frow_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frow_valid <= 1'b0;
-    end else if (frow_free) begin
-      frow_valid <= item_go || replay_go;
-      if (item_go)
-        frow <= item;
-      else if (replay_go)
-        frow <= replay_item;
+      frow_skid_valid_q <= 1'b0;
+      frow_room_q <= 1'b1;
+    end else begin
+      if (frow_free)
+        frow_valid <= frow_skid_valid_q || frow_take;
+      frow_skid_valid_q <= !frow_free && (frow_skid_valid_q || frow_take);
+      frow_room_q <= frow_free || !(frow_skid_valid_q || frow_take);
     end
+  end
+
+  // Both row registers load through clock gates, so the late frow_free reaches one enable pin instead of
+  // about 300 multiplexers. The skid register loads whenever it is empty.
+  logic         frow_clk;
+  logic         frow_skid_clk;
+
+  clock_gate u_frow_gate (
+    .clk     (clk),
+    .enable  (frow_free),
+    .scan_en (scan_en),
+    .gclk    (frow_clk)
+  );
+
+  clock_gate u_frow_skid_gate (
+    .clk     (clk),
+    .enable  (!frow_skid_valid_q),
+    .scan_en (scan_en),
+    .gclk    (frow_skid_clk)
+  );
+
+  always_ff @(posedge frow_skid_clk) begin
+    frow_skid_q <= frow_next;
+  end
+
+  always_ff @(posedge frow_clk) begin
+    frow <= frow_skid_valid_q ? frow_skid_q : frow_next;
   end
 
   // ===========================================================================================
