@@ -157,12 +157,18 @@ the framer stream leaves the reorder manager through its output register (``frow
 * Inside the reorder manager, the marker strip ready (``frow_ready``) reaches only the clock gate of ``frow`` and
   three flops (``frow_valid``, ``frow_skid_valid_q`` and ``frow_room_q``).
 * The row stage and the replay engine send an item only while the skid register is empty. They see this as
-  ``frow_room_q`` and ``frow_skid_valid_q``, two flops of opposite sense that split the load.
+  ``frow_room_q``, a flop of its own. Its complement ``frow_skid_valid_q`` drives the wide select in front of
+  ``frow`` and is kept off the row stage.
 * An item sent in a cycle where the marker strip stalls is placed in the skid register. When ready returns, it
   moves to ``frow`` and the row stage waits that one cycle.
 
 The stream therefore carries one row per cycle while nothing stalls. The skid register loads in every cycle where
 it is empty, so its clock gate enable is a flop.
+
+In the boundary tracker, the take handshake with the marker strip (``in_take``) and the stall test of the second
+marker strip stage use ``idle``, a flop that is 1 while the tracker is neither busy with a row nor waiting for a
+verdict. The tracker's own row logic uses ``busy``, which has several hundred loads, so those loads stay off the
+ready chain.
 
 .. list-table::
    :header-rows: 1

@@ -313,6 +313,7 @@ module boundary_tracker
   logic [7:0]    flight_conn [7];
   logic          busy;
   logic [2:0]    wait_count;
+  logic          idle;                           // !busy && (wait_count == 0), a flop of its own
   logic          held_owning;
   framing_ctx_t  live;
 
@@ -346,7 +347,7 @@ module boundary_tracker
         conflict = 1'b1;
       end
     end
-    if ((busy || (wait_count != 3'd0)) && held_owning && (pass_conn == s1_conn)) begin
+    if (!idle && held_owning && (pass_conn == s1_conn)) begin
       conflict = 1'b1;
     end
     if (in_valid && in_owning && (in_conn == s1_conn)) begin
@@ -407,7 +408,9 @@ module boundary_tracker
   logic          wait_stay;
   logic          wait_apply;
 
-  assign in_take = in_valid && !busy && (wait_count == 3'd0);
+  // The marker strip handshake takes idle, and the tracker's own row logic takes busy, to keep the
+  // wide loads of busy off the ready chain into the marker strip and the reorder manager.
+  assign in_take = in_valid && idle;
   assign wait_apply = (wait_count == 3'd1);
 
   // WORKING ROW
@@ -423,8 +426,8 @@ module boundary_tracker
   logic [5:0]    work_mk_rel;
   logic [2:0]    work_mk_len;
 
-  assign first_pass = in_take;
-  assign work_valid = in_take || (busy && (wait_count == 3'd0));
+  assign first_pass = in_valid && !busy && (wait_count == 3'd0);
+  assign work_valid = first_pass || (busy && (wait_count == 3'd0));
   // busy alone selects the row, so the wide multiplexers hang off one register
   assign work_cmd = busy ? pass_cmd : in_cmd;
   assign work_conn = busy ? pass_conn : in_conn;
@@ -879,6 +882,7 @@ module boundary_tracker
     if (rst) begin
       pass_valid <= 1'b0;
       busy <= 1'b0;
+      idle <= 1'b1;
       wait_count <= 3'd0;
       wait_stay <= 1'b0;
       last_valid <= 1'b0;
@@ -904,6 +908,7 @@ module boundary_tracker
 
       if (wait_count != 3'd0) begin
         wait_count <= wait_count - 3'd1;
+        idle <= wait_apply && !(wait_stay && verdict_ok);
         if (wait_apply) begin
           busy <= wait_stay && verdict_ok;
           live.synced <= verdict_ok;
@@ -917,6 +922,7 @@ module boundary_tracker
         end
       end else if (work_valid) begin
         busy <= stay;
+        idle <= !stay && !candidate_end;
         if (candidate_end) begin
           wait_count <= 3'd5;
           wait_stay <= stay;
@@ -956,7 +962,7 @@ module boundary_tracker
 
   clock_gate u_take_gate (
     .clk     (clk),
-    .enable  (in_take),
+    .enable  (first_pass),
     .scan_en (scan_en),
     .gclk    (take_clk)
   );
@@ -1017,7 +1023,7 @@ module boundary_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
+    if (first_pass) begin
       pass_fresh <= in_fresh;
     end else if (work_valid) begin
       pass_fresh <= 1'b0;

@@ -1077,7 +1077,7 @@ module reorder_manager
   logic         cut_seen;
   logic         frow_free;                            // the framer stream register can load
   logic         frow_skid_valid_q;                    // a row waits in the skid register
-  logic         frow_room_q;                          // !frow_skid_valid_q, a second flop for the row stage loads
+  logic         frow_room_q;                          // !frow_skid_valid_q, kept apart from the wide select of frow
   logic         item_free;                            // the stream is free and no replay run is open
   logic         replay_run_q;                         // a replay run has started and not yet ended
   logic         item_valid;
@@ -1314,7 +1314,7 @@ module reorder_manager
                              || (replay_count_q == 3'd1 && meta1_q.valid && store_read_data_valid);
   assign quiet_next = queue_count_q - 4'(queue_pop) + 4'(s4_valid_q) == 4'd0;
   assign replay_eos = !(replay_next_ready && quiet_next && !flush_possible && !replay_orphan_q);
-  assign replay_go = replay_count_q != 3'd0 && !frow_skid_valid_q
+  assign replay_go = replay_count_q != 3'd0 && frow_room_q
                      && (replay_run_q || (!item_valid && !run_open && !flush_possible));
 
   always_comb begin
