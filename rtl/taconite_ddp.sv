@@ -339,6 +339,7 @@ module taconite_ddp
   reorder_manager u_reorder_manager (
     .clk                   (core_clk_root),
     .rst                   (core_rst),
+    .scan_en               (scan_en),
     .sweep_busy            (sweep_busy_context),
     .desc_valid            (desc_valid),
     .desc                  (desc),
