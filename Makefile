@@ -39,7 +39,8 @@ place-flow: floorplan
 # Timing repair of the placement alone, for the placed timing figure; the clock tree starts from the
 # unrepaired placement and repairs after the tree.
 place-repair: place
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place_repair_timing
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_repair.tcl \
+	  RUN_LOG_NAME_STEM=3_6_place_repair
 
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts

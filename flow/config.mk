@@ -68,7 +68,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_checks.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_report.tcl
 export PLACE_DENSITY = 0.62
 
 # With timing-driven placement the resizer's repair_design runs inside each of the placer's two
