@@ -89,9 +89,9 @@ not reached.
      - run3-a5da70d
    * - run3: placement, early sign-off and shift simulation
      - a5da70d
-     - placement
-     - -1,164.3 (placed, before repair)
-     - -
+     - placement and setup repair
+     - -1,164.3 before repair, -384.5 after
+     - -1,624.9 after repair
      - -17.2 (FF, placed)
      - 1.49% of tiles (placer)
      - -

@@ -61,11 +61,29 @@ backward ready chain, unchanged between runs 2 and 3:
    GROUP2    362    -816.5 u_boundary_tracker.busy -> u_reorder_manager.frow
 
 The tracker's ``busy`` runs through the marker strip's ready into the reorder manager's row and queue registers in one
-cycle. It needs a registered ready at one of those boundaries; a skid register tried on the framer stream passed every
-test but put 459 loads on its valid flop, and was not kept. Placed timing within 5% of the periods is therefore not
+cycle. It needs a registered ready at one of those boundaries; a skid register on the framer stream was added after this
+run (commit 3733f0e) and is measured by run 4. Placed timing within 5% of the periods is therefore not
 met on core_clk; rx_clk and rec_clk meet theirs before any repair.
 
-Run 2 went on to the placement timing repair (``make place-repair``, the worst tenth of 10,792 failing endpoints). It
-printed no progress without ``-verbose`` and had not finished after more than two hours; it is not counted. The
-picture ``place-a5da70d.png`` shows run 3's placement: macros in blue, cells in orange, with the logic packed towards
+Run 2 went on to the stock placement timing repair (``repair_timing`` of setup and hold, the worst tenth of 10,792
+failing endpoints). It printed no progress lines and had not finished after 80 minutes, and was stopped. On run 3 a
+setup-only repair with progress lines (the commands of ``flow/scripts/place_repair.tcl``, run in a session of its own)
+took 25 minutes:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -1164.344 |  -871105.9 | -5086360.0 |  10153 |
+   890* |       3 |     777 |      103 |     13 |    49 |    +0.0% | -416.221 |  -433903.5 | -2331402.5 |  10153 | u
+   final |      15 |    3328 |      249 |     21 |   104 |    +0.1% | -379.912 |  -332310.9 | -1624924.9 |   8956 | u
+   SLACK core_clk -384.527618
+   SLACK rx_clk 443.372437
+   SLACK rec_clk 149.325058
+
+After legalization core_clk stands at -385 ps, against the -51 ps that 5% of its period allows; rx_clk and rec_clk
+meet their bounds. The sizing recovered most of the ready chain's wire and fanout delay; the worst endpoints left
+are the CRC check's open-row register (``c1_open_row``) and the reorder manager's block directory ages
+(``dir_age_q``). The cell area rose by 0.1%.
+
+The picture ``place-a5da70d.png`` shows run 3's placement: macros in blue, cells in orange, with the logic packed towards
 the west and a free area in the south-east, as the routability-driven placer left it at a target density of 0.62.
