@@ -1444,7 +1444,7 @@ module reorder_manager
 
   clock_gate u_frow_skid_gate (
     .clk     (clk),
-    .enable  (!frow_skid_valid_q),
+    .enable  (frow_room_q),
     .scan_en (scan_en),
     .gclk    (frow_skid_clk)
   );
