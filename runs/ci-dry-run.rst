@@ -33,3 +33,18 @@ stitching with output gates, the 20% routing reserve). It took 28 minutes and pa
 
 The bench passed its 12 runs and 18 items in 142 s of the check. The mutants stay open at 80% (24 of 30, 2 proved
 equivalent; 18 of 20 in control logic), and the floorplan check found all 8 chains on the global placement.
+
+Third dry run, commit bd48ac9
+-----------------------------
+
+After the skid register on the framer stream, the same way, in 25 minutes:
+
+.. code-block:: text
+
+   === signoff lock, design, bench and mutants: passed in 414 s
+   === flow through global placement and its checks: passed in 943 s
+   === signoff early on the placed database: passed in 141 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed
+
+The mutants stay open at 80% (24 of 30, 2 proved equivalent), with the same six survivors.

@@ -107,3 +107,13 @@ not reached.
      - -
      - -
      - ci-dry-run
+   * - CI script on a clean clone (``.ci/run``, 4 of 4 steps passed)
+     - bd48ac9
+     - global placement and its checks, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-dry-run
