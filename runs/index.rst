@@ -117,3 +117,13 @@ not reached.
      - -
      - -
      - ci-dry-run
+   * - run4: placement and setup repair after the framer stream skid register
+     - bc1e8e6
+     - placement and setup repair
+     - -1,109.5 before repair, -331.8 after
+     - -1,185.6 after repair
+     - -16.8 (FF, placed)
+     - 1.83% of tiles (placer)
+     - -
+     - -
+     - run3-a5da70d

@@ -87,3 +87,24 @@ are the CRC check's open-row register (``c1_open_row``) and the reorder manager'
 
 The picture ``place-a5da70d.png`` shows run 3's placement: macros in blue, cells in orange, with the logic packed towards
 the west and a free area in the south-east, as the routability-driven placer left it at a target density of 0.62.
+
+Run 4 (bc1e8e6)
+---------------
+
+Run 4 placed commit bc1e8e6, which adds the skid register on the framer stream, and then ran the committed
+placement repair (``make place-repair``'s script, ``flow/scripts/place_repair.tcl``), with 31,400 flops and the
+placer's overflow estimate at 1.83% of tiles. The floorplan and scan check passed 8 of 8.
+
+.. code-block:: text
+
+   slow core_clk setup -1109.5          (placed, before repair)
+   final |       4 |    2961 |      206 |     21 |    81 |    +0.1% | -326.609 |  -292211.6 | -1185601.5 |   8743 |
+   slow core_clk setup -331.8           (after repair and legalization, 3_6_clock_slack.rpt)
+   slow rx_clk setup 449.3
+   slow rec_clk setup 126.0
+   fast core_clk hold -16.8
+
+The skid register took 55 ps off the unrepaired worst slack and 53 ps off the repaired one. Core_clk is still 281 ps
+beyond the -51 ps that 5% of the period allows, so placed timing within 5% is not shown. The ready chain's remaining
+part (the marker strip's compares into the tracker's write buffer and the context store address) and the CRC check's
+open-row register are the next RTL work.

@@ -29,7 +29,7 @@ sign-off have not, because core_clk is over a nanosecond short after placement. 
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 438cc79 |
 | Placed cells | about 50,000 (size bar 150,000) | 154,260 synthesized | `signoff --only size` on run 3, commit a5da70d |
 | Floorplan | 1.6:1 at 53% | 1.599:1 at 53.02% | `tests/check_floorplan.py`, run 3 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -385 ps, rx_clk +443 ps, rec_clk +149 ps after the placement repair (-1,164 ps before) | run 3 (`runs/run3-a5da70d.rst`) |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -332 ps, rx_clk +449 ps, rec_clk +126 ps after the placement repair (-1,110 ps before) | run 4, commit bc1e8e6 (`runs/run3-a5da70d.rst`) |
 | Hold at SS, TT and FF | 0 ps slack | not repaired yet (-17 ps at FF, placed) | run 3 |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 278 to 625 ps on a trial tree | run 1 (`runs/run1-ffa30db.rst`) |
 | Global route | no overflow | 6 gcells at 25% reserve, 29% of resources used | run 1 |
@@ -73,7 +73,7 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 
 ## Open
 
-- Placed timing: core_clk is 385 ps short after the placement repair (1,164 ps before; run 3). Before repair the worst
+- Placed timing: core_clk is 332 ps short after the placement repair (1,110 ps before; run 4, bc1e8e6). Before repair the worst
   paths were the backward ready chain from the boundary tracker through the marker strip into the reorder manager
   (since cut by a skid register), the tracker's `pass_fresh` into the DDP decoder and the reorder manager's replay
   table updates; after repair the CRC check's open-row register and the block directory ages. No cycle of latency
