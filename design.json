@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=reorder",
+      "+test=reorder-replay_ranges",
       "+test=reorder_rate",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config",
@@ -92,7 +92,7 @@
       "+test=flood",
       "+test=resets +seed=1",
       "+test=reset_phases +seed=1",
-      "+test=replays-marker_cuts-marker_edges-hunt_starts-header_lru-block_picks-bounds-layouts-late_faults-long_frame"
+      "+test=replays-marker_cuts-marker_edges-hunt_starts-header_lru-block_picks-bounds-layouts-late_faults-long_frame-late_fault_markers"
     ],
     "timescale": "1ns/1ps"
   },

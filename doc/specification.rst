@@ -231,7 +231,10 @@ frame's 50 bytes after the EtherType go into the descriptor's body, and its beat
 A data descriptor leaves with the segment's first payload beat, so a fault found in a later beat cannot withdraw it.
 The parser then ends the segment at the fault with ``cut`` set on its last beat, and the aligner sets ``cut`` on the
 last row. The reorder manager treats a cut segment as a dropped one (Reorder rules, last item), after its rows have
-gone on.
+gone on. It sends the ``CMD_RESYNC`` at the segment's end behind the last row, and the connection's stored data and
+replay entry are discarded at its next decision. A ``FEEDBACK_HUNT`` that the framer sends for that ``CMD_RESYNC``
+before the next decision sets up a fresh hunt entry at the segment's end, which the decision keeps, so a connection
+with markers hunts from there.
 
 The payload aligner rotates each payload beat by (seq - first_byte) mod 32 and cuts the bytes into rows, so that byte
 of sequence number s lies in lane s mod 32 of row s div 32. A segment of n bytes at s gives

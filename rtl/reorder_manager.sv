@@ -180,6 +180,7 @@ module reorder_manager
   logic [CONNECTIONS-1:0]      epoch_q;              // registration epoch of each index
   logic                        cut_valid_q;          // a segment was cut: stored data goes at the next decision
   logic [7:0]                  cut_conn_q;
+  logic                        cut_hunt_q;           // the hunt after the cut has begun, its entry stays
   logic [31:0]                 cut_end_q;
   logic [9:0]                  tick_q;
   logic [BLOCKS-1:0]           written_q;            // store writes of the last cycle, for the ages
@@ -326,6 +327,7 @@ module reorder_manager
   logic           a_lost;
   logic           a_cut;                              // stored data of the connection is dropped now
   logic           a_cut_found;                        // and so is its replay entry
+  logic           a_cut_discard;
   logic           a_slot_ok;
   logic [2:0]     a_slot;
   logic           a_forward_now;
@@ -406,6 +408,7 @@ module reorder_manager
 
   // The next decision after a cut segment starts from that segment's end with nothing stored.
   assign a_cut = cut_valid_q && cut_conn_q == s4_conn_q;
+  assign a_cut_discard = a_cut && !cut_hunt_q;
   assign use_cut_end = a_cut && ((fwd_hit_q && forward_view.behind_cut) || (!fwd_hit_q && read_view.behind_cut));
   assign select_cut = use_cut_end;
   assign select_forward = !use_cut_end && fwd_hit_q;
@@ -430,8 +433,8 @@ module reorder_manager
       a_found = s4_found_q;
       a_entry_id = s4_entry_q;
     end
-    a_cut_found = a_found && a_cut;
-    if (a_cut)
+    a_cut_found = a_found && a_cut_discard;
+    if (a_cut_discard)
       a_found = 1'b0;
 
     a_dup = a_view.dup;
@@ -1475,6 +1478,7 @@ module reorder_manager
   logic       fb_slot_ok;
   logic [2:0] fb_slot;
   logic       fb_create_blocked;
+  logic       fb_after_cut;                       // a cut of the connection awaits its next decision
   logic       fb_sync;
   logic [ENTRIES-1:0] fb_match;
   logic [ENTRIES-1:0] fb_behind;                  // the feedback lies before the entry's start
@@ -1509,6 +1513,7 @@ module reorder_manager
     fb_create_blocked = (s3_valid_q && s3_hit_q && s3_conn_q == fb.conn)
                         || (s4_valid_q && s4_hit_q && s4_conn_q == fb.conn)
                         || (s4_valid_q && a_slot == fb_slot);
+    fb_after_cut = cut_valid_q && cut_conn_q == fb.conn;
   end
 
   // ENTRY OF THE FEEDBACK
@@ -1530,7 +1535,7 @@ module reorder_manager
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
   // cycle, so the two never touch the replay table together.
   assign fb_take = fb_valid && !a5_valid_q
-                   && (fb.kind != FEEDBACK_HUNT || fb_found || !fb_live || !fb_create_blocked);
+                   && (fb.kind != FEEDBACK_HUNT || (fb_found && !fb_after_cut) || !fb_live || !fb_create_blocked);
 
   // Whether a feedback still belongs to the current registration of its index is found when it
   // arrives and cleared by a later registration or removal of that index. The take then reads a
@@ -1639,6 +1644,7 @@ module reorder_manager
       lost_q <= '0;
       epoch_q <= '0;
       cut_valid_q <= 1'b0;
+      cut_hunt_q <= 1'b0;
       tick_q <= '0;
       written_q <= '0;
       taken_q <= '0;
@@ -1708,20 +1714,26 @@ module reorder_manager
       if (fb_take && fb_live) begin
         case (fb.kind)
           FEEDBACK_HUNT: begin
-            if (fb_found) begin
+            // The hunt that answers a cut starts afresh at the cut end. The connection's next decision
+            // then discards only what was stored before the cut and keeps this entry.
+            if (fb_found && !fb_after_cut) begin
               if (!table_q[fb_entry].hunt)
                 entries[fb_entry].start = fb_entry_next;
               entries[fb_entry].hunt = 1'b1;
-            end else if (fb_slot_ok) begin
-              entries[fb_slot] = '0;
-              entries[fb_slot].valid = 1'b1;
-              entries[fb_slot].conn = fb.conn;
-              entries[fb_slot].start = fb.seq[15:0];
-              entries[fb_slot].next = fb.seq;
-              entries[fb_slot].stop = fb.seq[15:0];
-              entries[fb_slot].written = fb.seq[15:0];
-              entries[fb_slot].hunt = 1'b1;
-              entries[fb_slot].interval_vblocks = 8'hFF;
+            end else if (fb_found || fb_slot_ok) begin
+              logic [2:0] id;
+              id = fb_found ? fb_entry : fb_slot;
+              entries[id] = '0;
+              entries[id].valid = 1'b1;
+              entries[id].conn = fb.conn;
+              entries[id].start = fb.seq[15:0];
+              entries[id].next = fb.seq;
+              entries[id].stop = fb.seq[15:0];
+              entries[id].written = fb.seq[15:0];
+              entries[id].hunt = 1'b1;
+              entries[id].interval_vblocks = 8'hFF;
+              if (fb_after_cut)
+                cut_hunt_q <= 1'b1;
             end else begin
               lost_q[fb.conn] <= 1'b1;
             end
@@ -1851,6 +1863,7 @@ module reorder_manager
       // half of its end and the high half is found from the carry.
       if (row_pop && cut_seen) begin
         cut_valid_q <= 1'b1;
+        cut_hunt_q <= 1'b0;
         cut_conn_q <= head.conn;
         cut_end_q <= {head.seq[31:16] + 16'(head.segment_end < head.seq[15:0]), head.segment_end};
       end
