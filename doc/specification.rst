@@ -248,7 +248,10 @@ Connection lookup
 as the interface document gives) and compares it with the 256 tag entries at once. A hit gives the connection index.
 The tag entries are 30-bit registers with a valid bit, written only by the configuration engine, each entry behind
 its own clock gate. The tag takes one cycle. The compare and the encode of the matching entry take the second, so
-the hit and the index leave registers, and the context read request is made from them in the third.
+the hit and the index leave registers, and the context read request is made from them in the third. A core reset
+clears the valid bits through a flop of its own (``clear_q``) that follows the reset one cycle late, so that the
+reset tree ends at that flop. No entry is written in the cycle after a reset, because the tables are swept for 256
+cycles then.
 
 A CAM, rather than a hashed index into the context, is used so that any 256 connections can be registered: with a
 direct-mapped index, 256 random tuples reach only about 162 distinct contexts. The tag of 30 bits keeps false matches
@@ -293,6 +296,12 @@ Memories
 
 Every SRAM read is registered in the cycle after it is issued, because the fakeram model reads X when its chip
 enable is low. The fakeram write port has no byte mask, so partial writes are made by read, merge and write.
+
+The capture input writes each beat into the ingress FIFO from its port registers, in the cycle where it decides to
+take the beat. The write pointer enters its Gray register one cycle after the write, so the core side sees a beat
+at the same point as it would behind a separate write register. We keep that phase because the stall pattern of the
+core pipeline, and with it the in-order latency, depends on it. The output and skid registers of both two-clock
+FIFOs, and of ``record_output``, load through clock gates.
 
 Connection context
 ~~~~~~~~~~~~~~~~~~

@@ -54,10 +54,13 @@ module capture_input
   assign keep_contiguous = beat_keep_q[0] & ~|(beat_keep_q[31:1] & ~beat_keep_q[30:0]);
   assign keep_error = beat_last_q ? ~keep_contiguous : ~keep_full;
 
+  // A beat without a keep error has a run of ones from bit 0, so its byte count is read off that run
+  // instead of adding up 32 bits.
   always_comb begin
-    keep_count = '0;
-    for (int i = 0; i < 32; i++)
-      keep_count = keep_count + {5'd0, beat_keep_q[i]};
+    keep_count = {beat_keep_q[31], 5'd0};
+    for (int k = 0; k < 5; k++)
+      for (int m = 0; (m + 1) * (2 << k) - 1 <= 31; m++)
+        keep_count[k] = keep_count[k] | (beat_keep_q[m * (2 << k) + (1 << k) - 1] & ~beat_keep_q[(m + 1) * (2 << k) - 1]);
   end
 
   // BEAT DECISION
@@ -98,9 +101,8 @@ module capture_input
   assign cut_bad = ~beat_last_q & (keep_error | too_long);
   assign closes_frame = beat_last_q | cut_bad;
 
-  // The word held in wr_word this cycle is not yet counted in wr_free. One entry is kept for the
-  // beat that cuts a frame, so a frame in the FIFO always ends with tlast.
-  assign room = wr_free - {6'd0, wr_valid};
+  // One entry is kept for the beat that cuts a frame, so a frame in the FIFO always ends with tlast.
+  assign room = wr_free;
   assign room_none = room == 7'd0;
   assign room_last = room == 7'd1;
   assign write_beat = beat_taken & ~room_none;
@@ -136,28 +138,23 @@ module capture_input
     end
   end
 
-  // FIFO WRITE REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_valid <= 1'b0;
-      overflow_pulse <= 1'b0;
-    end else begin
-      wr_valid <= write_beat;
-      overflow_pulse <= cut_overflow | drop_overflow;
-    end
-  end
+  // FIFO WRITE
+  // The word goes to the register files straight from the port registers, because rx_clk has the
+  // slack for it and a register stage here would only copy the beat.
+  assign wr_valid = write_beat;
+  assign overflow_pulse = cut_overflow | drop_overflow;
 
   // An overflow cut is marked with nbytes 0, a value no captured beat has, so that the parser can
   // count it apart from a bad frame. A beat with a keep error gets 32.
-  always_ff @(posedge clk) begin
-    wr_word.frame_seq <= frame_start ? frame_seq_q + 16'd1 : frame_seq_q;
-    wr_word.beat_index <= beat_index;
-    wr_word.nbytes <= cut_overflow ? 6'd0 : keep_error ? 6'd32 : keep_count;
-    wr_word.error <= keep_error | too_long | cut_overflow;
-    wr_word.tuser <= frame_start ? beat_user_q : frame_user_q;
-    wr_word.tlast <= closes_frame | cut_overflow;
-    wr_word.tkeep <= beat_keep_q;
-    wr_word.tdata <= beat_data_q;
+  always_comb begin
+    wr_word.frame_seq = frame_start ? frame_seq_q + 16'd1 : frame_seq_q;
+    wr_word.beat_index = beat_index;
+    wr_word.nbytes = cut_overflow ? 6'd0 : keep_error ? 6'd32 : keep_count;
+    wr_word.error = keep_error | too_long | cut_overflow;
+    wr_word.tuser = frame_start ? beat_user_q : frame_user_q;
+    wr_word.tlast = closes_frame | cut_overflow;
+    wr_word.tkeep = beat_keep_q;
+    wr_word.tdata = beat_data_q;
   end
 
 endmodule

@@ -78,20 +78,26 @@ module connection_cam
     tag_q <= tag_next;
 
   // ENTRY WRITE SELECT
-  // The index is decoded in two halves of 16 lines, and each entry gate ANDs one line of each. Reset opens
-  // every gate so that all valid bits clear.
+  // The index is decoded in two halves of 16 lines, and each entry gate ANDs one line of each. The clear
+  // opens every gate so that all valid bits clear. It is the reset one cycle late, from a flop of its own,
+  // so that the core reset tree ends here and not at 256 gates and valid bits. No entry is written in the
+  // cycle after a reset, because the tables are swept for 256 cycles then.
+  logic        clear_q;
   logic [15:0] select_high;
   logic [15:0] select_low;
   logic        valid_next;
 
+  always_ff @(posedge clk)
+    clear_q <= rst;
+
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      select_high[k] = rst || (entry_we && (entry_index[7:4] == 4'(k)));
-      select_low[k] = rst || (entry_index[3:0] == 4'(k));
+      select_high[k] = clear_q || (entry_we && (entry_index[7:4] == 4'(k)));
+      select_low[k] = clear_q || (entry_index[3:0] == 4'(k));
     end
   end
 
-  assign valid_next = entry_valid && !rst;
+  assign valid_next = entry_valid && !clear_q;
 
   // ENTRIES
   logic [CONNECTIONS-1:0] match;

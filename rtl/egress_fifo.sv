@@ -9,7 +9,8 @@ module egress_fifo (
   input  logic         rrst,
   output logic         rd_valid,
   output logic [127:0] rd_data,
-  input  logic         rd_ready
+  input  logic         rd_ready,
+  input  logic         scan_en = 1'b0
 );
 
   // GRAY CODE
@@ -211,12 +212,28 @@ module egress_fifo (
   assign out_load = (~out_valid_q | pop) & (skid_valid_q | fetch_valid_q);
   assign skid_load = fetch_valid_q & (out_valid_q & ~pop | skid_valid_q);
 
-  always_ff @(posedge rclk) begin
-    if (out_load)
-      out_data_q <= skid_valid_q ? skid_data_q : fetch_data;
-    if (skid_load)
-      skid_data_q <= fetch_data;
-  end
+  logic out_clk;
+  logic skid_clk;
+
+  clock_gate u_out_gate (
+    .clk     (rclk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (rclk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    out_data_q <= skid_valid_q ? skid_data_q : fetch_data;
+
+  always_ff @(posedge skid_clk)
+    skid_data_q <= fetch_data;
 
   assign rd_valid = out_valid_q;
   assign rd_data = out_data_q;

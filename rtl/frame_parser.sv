@@ -262,6 +262,7 @@ module frame_parser
   slot_t        s1;
   head_t        h1;
   slot_t        s2;
+  slot_t        s2_n;                       // complement of s2
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -504,22 +505,33 @@ module frame_parser
     .gclk    (body_clk)
   );
 
+  // Stage 2 keeps the complement of stage 1. The ASAP7 flops have only QN, so a register that copies
+  // another register costs an inverter per bit, and one that copies its complement costs none.
   always_ff @(posedge s2_clk) begin
-    s2 <= s1;
+    s2_n <= ~s1;
   end
+
+  assign s2 = ~s2_n;
 
   always_ff @(posedge frame_clk) begin
     f2 <= frame_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (tcp_capture) begin
-      d2.tcp_seq <= fields_next.tcp_seq;
-      d2.payload_word <= fields_next.payload_word;
-      d2.doff_short <= fields_next.doff_short;
-      d2.syn <= fields_next.syn;
-      d2.rst_flag <= fields_next.rst_flag;
-    end
+  logic tcp_clk;
+
+  clock_gate u_tcp_gate (
+    .clk     (clk),
+    .enable  (tcp_capture),
+    .scan_en (scan_en),
+    .gclk    (tcp_clk)
+  );
+
+  always_ff @(posedge tcp_clk) begin
+    d2.tcp_seq <= fields_next.tcp_seq;
+    d2.payload_word <= fields_next.payload_word;
+    d2.doff_short <= fields_next.doff_short;
+    d2.syn <= fields_next.syn;
+    d2.rst_flag <= fields_next.rst_flag;
   end
 
   always_ff @(posedge body_clk) begin

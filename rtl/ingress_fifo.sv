@@ -15,7 +15,8 @@ module ingress_fifo
   output ingress_word_t rd_word,
   input  logic          rd_ready,
   output logic          rd_abort,
-  output logic          overflow_event
+  output logic          overflow_event,
+  input  logic          scan_en = 1'b0
 );
 
   // GRAY CODE
@@ -141,11 +142,14 @@ module ingress_fifo
     end
   end
 
+  // The capture input writes a beat in the cycle that it decides on it, and the pointers cross one cycle
+  // later, so a beat reaches the core side when it did with the capture write register in place. The
+  // core-side stall pattern, and with it the in-order latency, depends on that phase.
   always_ff @(posedge wclk) begin
     write_pointer_q <= write_pointer_next;
-    write_gray_q <= binary_to_gray(write_pointer_next);
+    write_gray_q <= binary_to_gray(write_pointer_q);
     overflow_count_q <= overflow_count_next;
-    overflow_gray_q <= count_to_gray(overflow_count_next);
+    overflow_gray_q <= count_to_gray(overflow_count_q);
     write_running_q <= write_running_next;
     write_request_q <= wrst | (write_request_q & ~read_ack_sync);
     write_ack_q <= ~write_running_q & (read_request_sync | (write_ack_q & (read_pointer_at_write != 7'd0)));
@@ -302,12 +306,28 @@ module ingress_fifo
   assign out_load = (~out_valid_q | pop) & (skid_valid_q | fetch_valid_q);
   assign skid_load = fetch_valid_q & (out_valid_q & ~pop | skid_valid_q);
 
-  always_ff @(posedge rclk) begin
-    if (out_load)
-      out_word_q <= skid_valid_q ? skid_word_q : fetch_bits;
-    if (skid_load)
-      skid_word_q <= fetch_bits;
-  end
+  logic out_clk;
+  logic skid_clk;
+
+  clock_gate u_out_gate (
+    .clk     (rclk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (rclk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    out_word_q <= skid_valid_q ? skid_word_q : fetch_bits;
+
+  always_ff @(posedge skid_clk)
+    skid_word_q <= fetch_bits;
 
   assign rd_valid = out_valid_q;
   assign rd_word = out_word_q;

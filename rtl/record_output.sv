@@ -7,7 +7,8 @@ module record_output (
   output logic         fifo_ready,
   output logic         rec_tvalid,
   output logic [127:0] rec_tdata,
-  input  logic         rec_tready
+  input  logic         rec_tready,
+  input  logic         scan_en = 1'b0
 );
 
   // PORT AND SKID REGISTERS
@@ -37,12 +38,28 @@ module record_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free && (skid_valid_q || accept))
-      out_data_q <= skid_valid_q ? skid_data_q : fifo_data;
-    if (!port_free && accept)
-      skid_data_q <= fifo_data;
-  end
+  logic out_clk;
+  logic skid_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (port_free && (skid_valid_q || accept)),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (!port_free && accept),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    out_data_q <= skid_valid_q ? skid_data_q : fifo_data;
+
+  always_ff @(posedge skid_clk)
+    skid_data_q <= fifo_data;
 
   assign rec_tvalid = out_valid_q;
   assign rec_tdata = out_data_q;
