@@ -116,6 +116,8 @@ module config_engine
   /* verilator lint_off UNUSEDSIGNAL */
   plan_t      checked;                           // the check reads the frame fields and the tag
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] inflight_q;
+  logic       tail_free;
 
   assign checked = plan_q[check_q];
 
@@ -199,7 +201,27 @@ module config_engine
   assign done = result == RES_DONE;
   assign check_command = done && (opcode == OP_REGISTER || opcode == OP_REMOVE || opcode == OP_REGION);
 
+  // The free tail entry loads the incoming body in every cycle, so that neither accept nor reset
+  // reaches the enable of its 208 flops. Only an accept moves the tail on.
+  assign tail_free = inflight_q < 3'(DEPTH);
+
   always_ff @(posedge clk) begin
+    if (tail_free) begin
+      plan_q[tail_q].bytes <= body[399 -: 176];
+      plan_q[tail_q].timestamp <= timestamp;
+    end
+    if (step_q[0])
+      plan_q[check_q].tag <= tag;
+    if (check) begin
+      plan_q[check_q].result <= result;
+      plan_q[check_q].malformed <= malformed;
+      plan_q[check_q].command <= check_command;
+      recent_q[0].index <= index;
+      recent_q[0].tag <= checked.tag;
+      recent_q[1].index <= recent_q[0].index;
+      recent_q[1].tag <= recent_q[0].tag;
+    end
+
     if (rst) begin
       tail_q <= '0;
       check_q <= '0;
@@ -216,22 +238,15 @@ module config_engine
         if (recent_q[k].age != 3'd7)
           recent_q[k].age <= recent_q[k].age + 3'd1;
       if (accept) begin
-        plan_q[tail_q].bytes <= body[399 -: 176];
-        plan_q[tail_q].timestamp <= timestamp;
         check_q <= tail_q;
         tail_q <= next_slot(tail_q);
       end
-      if (step_q[0])
-        plan_q[check_q].tag <= tag;
       if (check) begin
-        plan_q[check_q].result <= result;
-        plan_q[check_q].malformed <= malformed;
-        plan_q[check_q].command <= check_command;
-        recent_q[1] <= recent_q[0];
+        recent_q[1].registered <= recent_q[0].registered;
+        recent_q[1].removed <= recent_q[0].removed;
+        recent_q[1].age <= recent_q[0].age;
         recent_q[0].registered <= done && opcode == OP_REGISTER;
         recent_q[0].removed <= done && opcode == OP_REMOVE;
-        recent_q[0].index <= index;
-        recent_q[0].tag <= checked.tag;
         recent_q[0].age <= 3'd0;
       end
       if (apply)
@@ -264,26 +279,10 @@ module config_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic        applied_done;
   logic [7:0]  applied_opcode;
-  logic        apply_register;
-  logic        apply_remove;
 
   assign applied = plan_q[apply_q];
   assign applied_done = applied.result == RES_DONE;
   assign applied_opcode = field_byte(applied.bytes, 1);
-  assign apply_register = applied_done && applied_opcode == OP_REGISTER;
-  assign apply_remove = applied_done && applied_opcode == OP_REMOVE;
-
-  always_comb begin
-    reorder_ctx_t fresh;
-    fresh = '0;
-    fresh.rcv_nxt = applied.bytes[175 - 8 * 6 -: 32];
-    context_data = fresh;
-  end
-
-  assign context_index = field_byte(applied.bytes, 4);
-  assign context_we = apply_register || apply_remove;
-  assign context_discard = apply_register || apply_remove;
-  assign context_register = apply_register;
 
   // CAM WRITE FIELDS
   // The CAM write inputs fan out to every entry, so they come straight from flops that hold the fields
@@ -294,11 +293,14 @@ module config_engine
   logic [7:0]   upcoming_result;
   logic         upcoming_register_q;
   logic         upcoming_remove_q;
+  logic         upcoming_done_q;
   logic [7:0]   upcoming_index_q;
   logic [29:0]  upcoming_tag_q;
+  logic [31:0]  upcoming_rcv_nxt_q;
 
+  // A free tail entry that apply takes next is read from the body that it loads in this cycle.
   assign apply_next = apply ? next_slot(apply_q) : apply_q;
-  assign upcoming_bytes = accept && tail_q == apply_next ? body[399 -: 176] : plan_q[apply_next].bytes;
+  assign upcoming_bytes = tail_free && tail_q == apply_next ? body[399 -: 176] : plan_q[apply_next].bytes;
   assign upcoming_tag = step_q[0] && check_q == apply_next ? tag : plan_q[apply_next].tag;
   assign upcoming_result = check && check_q == apply_next ? result : plan_q[apply_next].result;
 
@@ -306,13 +308,29 @@ module config_engine
     if (rst) begin
       upcoming_register_q <= 1'b0;
       upcoming_remove_q <= 1'b0;
+      upcoming_done_q <= 1'b0;
     end else begin
       upcoming_register_q <= upcoming_result == RES_DONE && field_byte(upcoming_bytes, 1) == OP_REGISTER;
       upcoming_remove_q <= upcoming_result == RES_DONE && field_byte(upcoming_bytes, 1) == OP_REMOVE;
+      upcoming_done_q <= upcoming_result == RES_DONE;
     end
     upcoming_index_q <= field_byte(upcoming_bytes, 4);
     upcoming_tag_q <= upcoming_tag;
+    upcoming_rcv_nxt_q <= upcoming_bytes[175 - 8 * 6 -: 32];
   end
+
+  // CONTEXT WRITE
+  always_comb begin
+    reorder_ctx_t fresh;
+    fresh = '0;
+    fresh.rcv_nxt = upcoming_rcv_nxt_q;
+    context_data = fresh;
+  end
+
+  assign context_index = upcoming_index_q;
+  assign context_we = upcoming_register_q || upcoming_remove_q;
+  assign context_discard = upcoming_register_q || upcoming_remove_q;
+  assign context_register = upcoming_register_q;
 
   assign entry_we = apply && (upcoming_register_q || upcoming_remove_q);
   assign entry_index = upcoming_index_q;
@@ -444,7 +462,6 @@ module config_engine
   // taken alone, so that the tags after it use the new key and its refusal sees the table as applied.
   logic [3:0] outstanding_q;
   logic [7:0] answer_room;
-  logic [2:0] inflight_q;
   logic [2:0] removes_q;
   logic       key_inflight_q;
   logic       head_is_key;
@@ -477,6 +494,6 @@ module config_engine
 
   // EVENTS
   assign event_frame = apply;
-  assign event_refusal = apply && !applied_done;
+  assign event_refusal = apply && !upcoming_done_q;
 
 endmodule

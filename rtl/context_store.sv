@@ -49,48 +49,48 @@ module context_store (
 
   assign drain = !sweeping_q && !read_request && buffer_valid_q[0];
 
+  // Only the valid bits take the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      buffer_valid_q <= '0;
-    end else begin
-      logic [BUFFER_DEPTH-1:0] valid_next;
-      logic [7:0]              index_next [BUFFER_DEPTH];
-      logic [127:0]            data_next [BUFFER_DEPTH];
-      logic [SLOT_BITS-1:0]    fill;
+    logic [BUFFER_DEPTH-1:0] valid_next;
+    logic [7:0]              index_next [BUFFER_DEPTH];
+    logic [127:0]            data_next [BUFFER_DEPTH];
+    logic [SLOT_BITS-1:0]    fill;
 
-      for (int k = 0; k < BUFFER_DEPTH; k++) begin
-        valid_next[k] = buffer_valid_q[k];
-        index_next[k] = buffer_index_q[k];
-        data_next[k] = buffer_data_q[k];
-      end
-
-      if (drain) begin
-        for (int k = 0; k < BUFFER_DEPTH - 1; k++) begin
-          valid_next[k] = buffer_valid_q[k + 1];
-          index_next[k] = buffer_index_q[k + 1];
-          data_next[k] = buffer_data_q[k + 1];
-        end
-        valid_next[BUFFER_DEPTH - 1] = 1'b0;
-      end
-
-      // Writes come at most every other cycle and reads too, so the buffer holds two entries at most.
-      // A write to a full buffer replaces the newest entry instead of being lost.
-      if (write_request) begin
-        fill = SLOT_BITS'(BUFFER_DEPTH - 1);
-        for (int k = BUFFER_DEPTH - 1; k >= 0; k--)
-          if (!valid_next[k])
-            fill = SLOT_BITS'(k);
-        valid_next[fill] = 1'b1;
-        index_next[fill] = write_index;
-        data_next[fill] = write_data;
-      end
-
-      for (int k = 0; k < BUFFER_DEPTH; k++) begin
-        buffer_valid_q[k] <= valid_next[k];
-        buffer_index_q[k] <= index_next[k];
-        buffer_data_q[k] <= data_next[k];
-      end
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      valid_next[k] = buffer_valid_q[k];
+      index_next[k] = buffer_index_q[k];
+      data_next[k] = buffer_data_q[k];
     end
+
+    if (drain) begin
+      for (int k = 0; k < BUFFER_DEPTH - 1; k++) begin
+        valid_next[k] = buffer_valid_q[k + 1];
+        index_next[k] = buffer_index_q[k + 1];
+        data_next[k] = buffer_data_q[k + 1];
+      end
+      valid_next[BUFFER_DEPTH - 1] = 1'b0;
+    end
+
+    // Writes come at most every other cycle and reads too, so the buffer holds two entries at most.
+    // A write to a full buffer replaces the newest entry instead of being lost.
+    if (write_request) begin
+      fill = SLOT_BITS'(BUFFER_DEPTH - 1);
+      for (int k = BUFFER_DEPTH - 1; k >= 0; k--)
+        if (!valid_next[k])
+          fill = SLOT_BITS'(k);
+      valid_next[fill] = 1'b1;
+      index_next[fill] = write_index;
+      data_next[fill] = write_data;
+    end
+
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      buffer_valid_q[k] <= valid_next[k];
+      buffer_index_q[k] <= index_next[k];
+      buffer_data_q[k] <= data_next[k];
+    end
+
+    if (rst)
+      buffer_valid_q <= '0;
   end
 
   // REORDER HALF PORT

@@ -849,10 +849,11 @@ module reorder_manager
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       fwd_valid_q <= 1'b0;
-    end else if (ctx_write_request) begin
+    else if (ctx_write_request)
       fwd_valid_q <= 1'b1;
+    if (ctx_write_request) begin
       fwd_index_q <= ctx_write_index;
       fwd_ctx_q <= ctx_write_data;
     end
@@ -999,39 +1000,41 @@ module reorder_manager
   assign cancel_conn = b_config ? config_index : a5_conn_q;
 
   // The queue shifts towards entry 0 on a pop, so that the row stage reads its head from a register.
+  // The entries take no reset, so that it stays off their wide load logic. Only the counts are cleared.
   always_ff @(posedge clk) begin
+    queue_entry_t [QUEUE_DEPTH-1:0] entries;
+
+    entries = queue_q;
+    // A dropped or removed connection keeps none of the rows still waiting to be stored.
+    if (cancel_valid)
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        if (entries[k].conn == cancel_conn && !entries[k].config_frame) begin
+          entries[k].store = 1'b0;
+          entries[k].complete = 1'b0;
+        end
+    // The pending entry is completed before the shift, at the slot it was written to. It is never
+    // the head that pops in this cycle, because the row stage waits at a pending head.
+    if (b_patch)
+      entries[a5_queue_slot_q] = b_entry;
+    if (queue_pop)
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++)
+        entries[k] = entries[k + 1];
+    // The stage A entry is written to the first free slot in every cycle and only counted on a push.
+    // A full queue is never pushed, because queue_used_q counts entries from the descriptor on.
+    if (queue_count_q != 4'(QUEUE_DEPTH))
+      entries[push_slot] = a_entry;
+    queue_q <= entries;
+
     if (rst) begin
       queue_count_q <= '0;
       push_count_q <= '0;
       pop_count_q <= '0;
       queue_used_q <= '0;
     end else begin
-      queue_entry_t [QUEUE_DEPTH-1:0] entries;
-
-      entries = queue_q;
-      // A dropped or removed connection keeps none of the rows still waiting to be stored.
-      if (cancel_valid)
-        for (int k = 0; k < QUEUE_DEPTH; k++)
-          if (entries[k].conn == cancel_conn && !entries[k].config_frame) begin
-            entries[k].store = 1'b0;
-            entries[k].complete = 1'b0;
-          end
-      // The pending entry is completed before the shift, at the slot it was written to. It is never
-      // the head that pops in this cycle, because the row stage waits at a pending head.
-      if (b_patch)
-        entries[a5_queue_slot_q] = b_entry;
-      if (queue_pop)
-        for (int k = 0; k < QUEUE_DEPTH - 1; k++)
-          entries[k] = entries[k + 1];
-      // The stage A entry is written to the first free slot in every cycle and only counted on a push.
-      // A full queue is never pushed, because queue_used_q counts entries from the descriptor on.
-      if (queue_count_q != 4'(QUEUE_DEPTH))
-        entries[push_slot] = a_entry;
       if (s4_valid_q)
         push_count_q <= push_count_q + 5'd1;
       if (queue_pop)
         pop_count_q <= pop_count_q + 5'd1;
-      queue_q <= entries;
       queue_count_q <= queue_count_q + 4'(s4_valid_q) - 4'(queue_pop);
       queue_used_q <= queue_used_q + 5'(desc_take) - 5'(queue_pop);
     end
@@ -1044,27 +1047,30 @@ module reorder_manager
   aligned_row_t [ROW_DEPTH-1:0] rows_q;             // entry 0 is the head
   logic [2:0] row_count_q;
   logic       row_pop;
+  logic       row_room;
   /* verilator lint_off UNUSEDSIGNAL */
   aligned_row_t row;                                  // sos is implied by the queue entry
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign arow_ready = !rst && row_count_q < 3'(ROW_DEPTH);
+  // The rows load without regard to reset, which clears only the count.
+  assign row_room = row_count_q < 3'(ROW_DEPTH);
+  assign arow_ready = !rst && row_room;
   assign row = rows_q[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      row_count_q <= '0;
-    end else begin
-      logic [2:0] fill;
-      fill = row_count_q - 3'(row_pop);
-      for (int k = 0; k < ROW_DEPTH; k++) begin
-        if (arow_valid && arow_ready && 3'(k) == fill)
-          rows_q[k] <= arow;
-        else if (row_pop && k < ROW_DEPTH - 1)
-          rows_q[k] <= rows_q[k + 1];
-      end
-      row_count_q <= row_count_q + 3'(arow_valid && arow_ready) - 3'(row_pop);
+    logic [2:0] fill;
+    fill = row_count_q - 3'(row_pop);
+    for (int k = 0; k < ROW_DEPTH; k++) begin
+      if (arow_valid && row_room && 3'(k) == fill)
+        rows_q[k] <= arow;
+      else if (row_pop && k < ROW_DEPTH - 1)
+        rows_q[k] <= rows_q[k + 1];
     end
+
+    if (rst)
+      row_count_q <= '0;
+    else
+      row_count_q <= row_count_q + 3'(arow_valid && row_room) - 3'(row_pop);
   end
 
   // ===========================================================================================
@@ -1546,24 +1552,25 @@ module reorder_manager
 
   // The FIFO shifts towards entry 0, so that the replay table update starts from a register.
   always_ff @(posedge clk) begin
+    logic [2:0] fill;
+    fill = feedback_count_q - 3'(fb_take);
+    for (int k = 0; k < FEEDBACK_DEPTH; k++) begin
+      if (feedback_valid && 3'(k) == fill) begin
+        feedback_q[k] <= feedback;
+        feedback_live_q[k] <= cam_entry_valid[feedback.conn] && feedback.epoch == epoch_q[feedback.conn]
+                              && !unregistered_now(feedback.conn);
+      end else if (fb_take && k < FEEDBACK_DEPTH - 1) begin
+        feedback_q[k] <= feedback_q[k + 1];
+        feedback_live_q[k] <= feedback_live_q[k + 1] && !unregistered_now(feedback_q[k + 1].conn);
+      end else begin
+        feedback_live_q[k] <= feedback_live_q[k] && !unregistered_now(feedback_q[k].conn);
+      end
+    end
+
     if (rst) begin
       feedback_count_q <= '0;
       feedback_live_q <= '0;
     end else begin
-      logic [2:0] fill;
-      fill = feedback_count_q - 3'(fb_take);
-      for (int k = 0; k < FEEDBACK_DEPTH; k++) begin
-        if (feedback_valid && 3'(k) == fill) begin
-          feedback_q[k] <= feedback;
-          feedback_live_q[k] <= cam_entry_valid[feedback.conn] && feedback.epoch == epoch_q[feedback.conn]
-                                && !unregistered_now(feedback.conn);
-        end else if (fb_take && k < FEEDBACK_DEPTH - 1) begin
-          feedback_q[k] <= feedback_q[k + 1];
-          feedback_live_q[k] <= feedback_live_q[k + 1] && !unregistered_now(feedback_q[k + 1].conn);
-        end else begin
-          feedback_live_q[k] <= feedback_live_q[k] && !unregistered_now(feedback_q[k].conn);
-        end
-      end
       feedback_count_q <= feedback_count_q + 3'(feedback_valid) - 3'(fb_take);
     end
   end
@@ -1636,7 +1643,240 @@ module reorder_manager
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
                               || read_missing);
 
+  // Reset clears only the valid bits, flags and counters at the end of the block. The entry fields,
+  // owners and ages load without it, so that it stays off their load logic.
   always_ff @(posedge clk) begin
+    replay_entry_t [ENTRIES-1:0] entries;
+    logic [BLOCKS-1:0] valid_next;
+
+    entries = table_q;
+    valid_next = dir_valid_q;
+    tick_q <= tick_q + 10'd1;
+    written_q <= store_block_written;
+
+    // AGES
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (written_q[b])
+        dir_age_q[b] <= '0;
+      else if (tick_q == 10'd1023 && dir_age_q[b] != 8'hFF)
+        dir_age_q[b] <= dir_age_q[b] + 8'd1;
+    end
+
+    // FINISHED ENTRIES
+    for (int i = 0; i < ENTRIES; i++)
+      if (entry_done[i]) begin
+        entries[i].valid = 1'b0;
+        for (int b = 0; b < BLOCKS; b++)
+          if (dir_valid_q[b] && dir_owner_q[b] == table_q[i].conn
+              && !table_q[i].interval_vblocks[dir_vblock_q[b]])
+            valid_next[b] = 1'b0;
+      end
+
+    // INTERVAL BLOCKS
+    if (c_valid_q)
+      for (int i = 0; i < ENTRIES; i++)
+        if (entries[i].valid && entries[i].conn == c_conn_q)
+          entries[i].interval_vblocks = c_interval_vblocks;
+
+    // BARRIERS
+    for (int i = 0; i < ENTRIES; i++)
+      if (entries[i].waiting && pop_count_q == entries[i].barrier)
+        entries[i].waiting = 1'b0;
+
+    // REPLAY ROW SENT
+    if (replay_go && !replay_orphan_q) begin
+      entries[replay_out.entry].next = replay_out.next_seq;
+      if (!replay_out.hunt) begin
+        entries[replay_out.entry].start = replay_out.next_seq[15:0];
+        if (replay_out.next_seq[11:0] == 12'd0)
+          for (int b = 0; b < BLOCKS; b++)
+            if (dir_valid_q[b] && dir_owner_q[b] == replay_out.conn
+                && dir_vblock_q[b] == replay_out.rseq[9:7])
+              valid_next[b] = 1'b0;
+      end
+    end
+
+    // BLOCK MISSING UNDER A REPLAY
+    if (read_missing) begin
+      entries[serve_id_q].valid = 1'b0;
+      lost_q[served.conn] <= 1'b1;
+    end
+
+    // STORED SEGMENT COMPLETE
+    if (completion_q && completion_found)
+      entries[completion_entry].written = completion_end_q;
+
+    // FEEDBACK
+    // Feedback of an earlier registration of the index is dropped.
+    if (fb_take && fb_live) begin
+      case (fb.kind)
+        FEEDBACK_HUNT: begin
+          // The hunt that answers a cut starts afresh at the cut end. The connection's next decision
+          // then discards only what was stored before the cut and keeps this entry.
+          if (fb_found && !fb_after_cut) begin
+            if (!table_q[fb_entry].hunt)
+              entries[fb_entry].start = fb_entry_next;
+            entries[fb_entry].hunt = 1'b1;
+          end else if (fb_found || fb_slot_ok) begin
+            logic [2:0] id;
+            id = fb_found ? fb_entry : fb_slot;
+            entries[id] = '0;
+            entries[id].valid = 1'b1;
+            entries[id].conn = fb.conn;
+            entries[id].start = fb.seq[15:0];
+            entries[id].next = fb.seq;
+            entries[id].stop = fb.seq[15:0];
+            entries[id].written = fb.seq[15:0];
+            entries[id].hunt = 1'b1;
+            entries[id].interval_vblocks = 8'hFF;
+            if (fb_after_cut)
+              cut_hunt_q <= 1'b1;
+          end else begin
+            lost_q[fb.conn] <= 1'b1;
+          end
+        end
+        default: begin
+          // A marker chosen before the start of the held run is stale and is ignored.
+          if (fb_found && table_q[fb_entry].hunt && !fb_stale) begin
+            logic [15:12] held_from;
+            held_from = fb_entry_start;
+            entries[fb_entry].start = fb.seq[15:0];
+            if (fb_sync) begin
+              entries[fb_entry].hunt = 1'b0;
+              entries[fb_entry].next = fb.seq;
+            end
+            if (held_from != fb.seq[15:12]) begin
+              logic [7:0] released;
+              released = vblock_span(held_from[14:12], fb.seq[14:12] - 3'd1);
+              for (int b = 0; b < BLOCKS; b++)
+                if (dir_valid_q[b] && dir_owner_q[b] == fb.conn && released[dir_vblock_q[b]])
+                  valid_next[b] = 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+
+    // BLOCKS TAKEN
+    for (int k = 0; k < 3; k++)
+      if (taken_q[k])
+        lost_q[taken_conn_q[k]] <= 1'b1;
+    taken_q <= '0;
+
+    // DECISION
+    lastb_found_q <= a5_found_q;
+    lastb_entry_q <= a5_entry_q;
+    lastb_start_q <= table_q[a5_entry_q].start;
+
+    if (b_data) begin
+      if (b_decision == DECIDE_DROP)
+        lost_q[a5_conn_q] <= 1'b0;
+      if (a5_cut_q && !(row_pop && cut_seen))
+        cut_valid_q <= 1'b0;
+      if (a5_cut_found_q)
+        entries[a5_entry_q].valid = 1'b0;
+
+      // A block that the segment stores into counts as written from the decision on, so that it
+      // cannot age out while the rows are still on their way.
+      for (int k = 0; k < 3; k++)
+        if (b_storing && !b_allocate[k] && 4'(k) < b_vblock_count)
+          dir_age_q[b_blocks[k]] <= '0;
+
+      for (int k = 0; k < 3; k++)
+        if (b_storing && b_allocate[k]) begin
+          logic [2:0] id;
+          id = a5_picks_q[b_pick_for[k]].id;
+          if (a5_picks_q[b_pick_for[k]].take && dir_owner_q[id] != a5_conn_q) begin
+            taken_q[k] <= 1'b1;
+            taken_conn_q[k] <= dir_owner_q[id];
+          end
+          dir_owner_q[id] <= a5_conn_q;
+          dir_vblock_q[id] <= b_first_vblock + 3'(k);
+          dir_age_q[id] <= '0;
+        end
+
+      case (b_decision)
+        DECIDE_IN_ORDER:
+          if (b_end_select != 2'd0) begin
+            entries[a5_slot_q] = '0;
+            entries[a5_slot_q].valid = 1'b1;
+            entries[a5_slot_q].conn = a5_conn_q;
+            entries[a5_slot_q].start = a5_end_q[15:0];
+            entries[a5_slot_q].next = a5_end_q;
+            entries[a5_slot_q].stop = b_reach[15:0];
+            entries[a5_slot_q].written = b_reach[15:0];
+            entries[a5_slot_q].waiting = 1'b1;
+            entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
+            entries[a5_slot_q].interval_vblocks = 8'hFF;
+            entries[a5_slot_q].timestamp = a5_time_q;
+            lastb_found_q <= 1'b1;
+            lastb_entry_q <= a5_slot_q;
+            lastb_start_q <= a5_end_q[15:0];
+          end
+        DECIDE_HUNT_FORWARD: begin
+          entries[a5_entry_q].next = a5_end_q;
+          entries[a5_entry_q].stop = b_reach[15:0];
+          entries[a5_entry_q].waiting = 1'b1;
+          entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
+          entries[a5_entry_q].timestamp = a5_time_q;
+        end
+        DECIDE_HUNT_UNSTORED: begin
+          lastb_start_q <= a5_end_q[15:0];
+          entries[a5_entry_q].start = a5_end_q[15:0];
+          entries[a5_entry_q].next = a5_end_q;
+          entries[a5_entry_q].stop = b_reach[15:0];
+          entries[a5_entry_q].written = b_reach[15:0];
+          entries[a5_entry_q].waiting = 1'b1;
+          entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
+          entries[a5_entry_q].timestamp = a5_time_q;
+        end
+        DECIDE_EXTEND:
+          entries[a5_entry_q].stop = b_reach[15:0];
+        DECIDE_DROP:
+          if (a5_found_q) begin
+            entries[a5_entry_q].valid = 1'b0;
+            lastb_found_q <= 1'b0;
+          end
+        default: ;
+      endcase
+    end
+
+    // CONFIGURATION
+    if (b_config && config_register)
+      epoch_q[config_index] <= !epoch_q[config_index];
+    if (b_config && config_discard) begin
+      lost_q[config_index] <= 1'b0;
+      if (cut_conn_q == config_index)
+        cut_valid_q <= 1'b0;
+      for (int i = 0; i < ENTRIES; i++)
+        if (entries[i].valid && entries[i].conn == config_index)
+          entries[i].valid = 1'b0;
+    end
+
+    // CUT SEGMENTS
+    // One cut is kept at a time. A second cut before the first connection's next decision replaces
+    // it, and the first connection then keeps its stored data.
+    // A segment ends less than 64 KB after its first kept byte, so the queue keeps only the low
+    // half of its end and the high half is found from the carry.
+    if (row_pop && cut_seen) begin
+      cut_valid_q <= 1'b1;
+      cut_hunt_q <= 1'b0;
+      cut_conn_q <= head.conn;
+      cut_end_q <= {head.seq[31:16] + 16'(head.segment_end < head.seq[15:0]), head.segment_end};
+    end
+
+    // DIRECTORY
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (b_free[b] || c_free[b])
+        valid_next[b] = 1'b0;
+    end
+    for (int k = 0; k < 3; k++)
+      if (b_storing && b_allocate[k])
+        valid_next[a5_picks_q[b_pick_for[k]].id] = 1'b1;
+
+    dir_valid_q <= valid_next;
+    table_q <= entries;
+
     if (rst) begin
       for (int i = 0; i < ENTRIES; i++)
         table_q[i].valid <= 1'b0;
@@ -1648,237 +1888,6 @@ module reorder_manager
       tick_q <= '0;
       written_q <= '0;
       taken_q <= '0;
-    end else begin
-      replay_entry_t [ENTRIES-1:0] entries;
-      logic [BLOCKS-1:0] valid_next;
-
-      entries = table_q;
-      valid_next = dir_valid_q;
-      tick_q <= tick_q + 10'd1;
-      written_q <= store_block_written;
-
-      // AGES
-      for (int b = 0; b < BLOCKS; b++) begin
-        if (written_q[b])
-          dir_age_q[b] <= '0;
-        else if (tick_q == 10'd1023 && dir_age_q[b] != 8'hFF)
-          dir_age_q[b] <= dir_age_q[b] + 8'd1;
-      end
-
-      // FINISHED ENTRIES
-      for (int i = 0; i < ENTRIES; i++)
-        if (entry_done[i]) begin
-          entries[i].valid = 1'b0;
-          for (int b = 0; b < BLOCKS; b++)
-            if (dir_valid_q[b] && dir_owner_q[b] == table_q[i].conn
-                && !table_q[i].interval_vblocks[dir_vblock_q[b]])
-              valid_next[b] = 1'b0;
-        end
-
-      // INTERVAL BLOCKS
-      if (c_valid_q)
-        for (int i = 0; i < ENTRIES; i++)
-          if (entries[i].valid && entries[i].conn == c_conn_q)
-            entries[i].interval_vblocks = c_interval_vblocks;
-
-      // BARRIERS
-      for (int i = 0; i < ENTRIES; i++)
-        if (entries[i].waiting && pop_count_q == entries[i].barrier)
-          entries[i].waiting = 1'b0;
-
-      // REPLAY ROW SENT
-      if (replay_go && !replay_orphan_q) begin
-        entries[replay_out.entry].next = replay_out.next_seq;
-        if (!replay_out.hunt) begin
-          entries[replay_out.entry].start = replay_out.next_seq[15:0];
-          if (replay_out.next_seq[11:0] == 12'd0)
-            for (int b = 0; b < BLOCKS; b++)
-              if (dir_valid_q[b] && dir_owner_q[b] == replay_out.conn
-                  && dir_vblock_q[b] == replay_out.rseq[9:7])
-                valid_next[b] = 1'b0;
-        end
-      end
-
-      // BLOCK MISSING UNDER A REPLAY
-      if (read_missing) begin
-        entries[serve_id_q].valid = 1'b0;
-        lost_q[served.conn] <= 1'b1;
-      end
-
-      // STORED SEGMENT COMPLETE
-      if (completion_q && completion_found)
-        entries[completion_entry].written = completion_end_q;
-
-      // FEEDBACK
-      // Feedback of an earlier registration of the index is dropped.
-      if (fb_take && fb_live) begin
-        case (fb.kind)
-          FEEDBACK_HUNT: begin
-            // The hunt that answers a cut starts afresh at the cut end. The connection's next decision
-            // then discards only what was stored before the cut and keeps this entry.
-            if (fb_found && !fb_after_cut) begin
-              if (!table_q[fb_entry].hunt)
-                entries[fb_entry].start = fb_entry_next;
-              entries[fb_entry].hunt = 1'b1;
-            end else if (fb_found || fb_slot_ok) begin
-              logic [2:0] id;
-              id = fb_found ? fb_entry : fb_slot;
-              entries[id] = '0;
-              entries[id].valid = 1'b1;
-              entries[id].conn = fb.conn;
-              entries[id].start = fb.seq[15:0];
-              entries[id].next = fb.seq;
-              entries[id].stop = fb.seq[15:0];
-              entries[id].written = fb.seq[15:0];
-              entries[id].hunt = 1'b1;
-              entries[id].interval_vblocks = 8'hFF;
-              if (fb_after_cut)
-                cut_hunt_q <= 1'b1;
-            end else begin
-              lost_q[fb.conn] <= 1'b1;
-            end
-          end
-          default: begin
-            // A marker chosen before the start of the held run is stale and is ignored.
-            if (fb_found && table_q[fb_entry].hunt && !fb_stale) begin
-              logic [15:12] held_from;
-              held_from = fb_entry_start;
-              entries[fb_entry].start = fb.seq[15:0];
-              if (fb_sync) begin
-                entries[fb_entry].hunt = 1'b0;
-                entries[fb_entry].next = fb.seq;
-              end
-              if (held_from != fb.seq[15:12]) begin
-                logic [7:0] released;
-                released = vblock_span(held_from[14:12], fb.seq[14:12] - 3'd1);
-                for (int b = 0; b < BLOCKS; b++)
-                  if (dir_valid_q[b] && dir_owner_q[b] == fb.conn && released[dir_vblock_q[b]])
-                    valid_next[b] = 1'b0;
-              end
-            end
-          end
-        endcase
-      end
-
-      // BLOCKS TAKEN
-      for (int k = 0; k < 3; k++)
-        if (taken_q[k])
-          lost_q[taken_conn_q[k]] <= 1'b1;
-      taken_q <= '0;
-
-      // DECISION
-      lastb_found_q <= a5_found_q;
-      lastb_entry_q <= a5_entry_q;
-      lastb_start_q <= table_q[a5_entry_q].start;
-
-      if (b_data) begin
-        if (b_decision == DECIDE_DROP)
-          lost_q[a5_conn_q] <= 1'b0;
-        if (a5_cut_q && !(row_pop && cut_seen))
-          cut_valid_q <= 1'b0;
-        if (a5_cut_found_q)
-          entries[a5_entry_q].valid = 1'b0;
-
-        // A block that the segment stores into counts as written from the decision on, so that it
-        // cannot age out while the rows are still on their way.
-        for (int k = 0; k < 3; k++)
-          if (b_storing && !b_allocate[k] && 4'(k) < b_vblock_count)
-            dir_age_q[b_blocks[k]] <= '0;
-
-        for (int k = 0; k < 3; k++)
-          if (b_storing && b_allocate[k]) begin
-            logic [2:0] id;
-            id = a5_picks_q[b_pick_for[k]].id;
-            if (a5_picks_q[b_pick_for[k]].take && dir_owner_q[id] != a5_conn_q) begin
-              taken_q[k] <= 1'b1;
-              taken_conn_q[k] <= dir_owner_q[id];
-            end
-            dir_owner_q[id] <= a5_conn_q;
-            dir_vblock_q[id] <= b_first_vblock + 3'(k);
-            dir_age_q[id] <= '0;
-          end
-
-        case (b_decision)
-          DECIDE_IN_ORDER:
-            if (b_end_select != 2'd0) begin
-              entries[a5_slot_q] = '0;
-              entries[a5_slot_q].valid = 1'b1;
-              entries[a5_slot_q].conn = a5_conn_q;
-              entries[a5_slot_q].start = a5_end_q[15:0];
-              entries[a5_slot_q].next = a5_end_q;
-              entries[a5_slot_q].stop = b_reach[15:0];
-              entries[a5_slot_q].written = b_reach[15:0];
-              entries[a5_slot_q].waiting = 1'b1;
-              entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
-              entries[a5_slot_q].interval_vblocks = 8'hFF;
-              entries[a5_slot_q].timestamp = a5_time_q;
-              lastb_found_q <= 1'b1;
-              lastb_entry_q <= a5_slot_q;
-              lastb_start_q <= a5_end_q[15:0];
-            end
-          DECIDE_HUNT_FORWARD: begin
-            entries[a5_entry_q].next = a5_end_q;
-            entries[a5_entry_q].stop = b_reach[15:0];
-            entries[a5_entry_q].waiting = 1'b1;
-            entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
-            entries[a5_entry_q].timestamp = a5_time_q;
-          end
-          DECIDE_HUNT_UNSTORED: begin
-            lastb_start_q <= a5_end_q[15:0];
-            entries[a5_entry_q].start = a5_end_q[15:0];
-            entries[a5_entry_q].next = a5_end_q;
-            entries[a5_entry_q].stop = b_reach[15:0];
-            entries[a5_entry_q].written = b_reach[15:0];
-            entries[a5_entry_q].waiting = 1'b1;
-            entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
-            entries[a5_entry_q].timestamp = a5_time_q;
-          end
-          DECIDE_EXTEND:
-            entries[a5_entry_q].stop = b_reach[15:0];
-          DECIDE_DROP:
-            if (a5_found_q) begin
-              entries[a5_entry_q].valid = 1'b0;
-              lastb_found_q <= 1'b0;
-            end
-          default: ;
-        endcase
-      end
-
-      // CONFIGURATION
-      if (b_config && config_register)
-        epoch_q[config_index] <= !epoch_q[config_index];
-      if (b_config && config_discard) begin
-        lost_q[config_index] <= 1'b0;
-        if (cut_conn_q == config_index)
-          cut_valid_q <= 1'b0;
-        for (int i = 0; i < ENTRIES; i++)
-          if (entries[i].valid && entries[i].conn == config_index)
-            entries[i].valid = 1'b0;
-      end
-
-      // CUT SEGMENTS
-      // One cut is kept at a time. A second cut before the first connection's next decision replaces
-      // it, and the first connection then keeps its stored data.
-      // A segment ends less than 64 KB after its first kept byte, so the queue keeps only the low
-      // half of its end and the high half is found from the carry.
-      if (row_pop && cut_seen) begin
-        cut_valid_q <= 1'b1;
-        cut_hunt_q <= 1'b0;
-        cut_conn_q <= head.conn;
-        cut_end_q <= {head.seq[31:16] + 16'(head.segment_end < head.seq[15:0]), head.segment_end};
-      end
-
-      // DIRECTORY
-      for (int b = 0; b < BLOCKS; b++) begin
-        if (b_free[b] || c_free[b])
-          valid_next[b] = 1'b0;
-      end
-      for (int k = 0; k < 3; k++)
-        if (b_storing && b_allocate[k])
-          valid_next[a5_picks_q[b_pick_for[k]].id] = 1'b1;
-
-      dir_valid_q <= valid_next;
-      table_q <= entries;
     end
   end
 
