@@ -239,7 +239,9 @@ with markers hunts from there.
 The payload aligner rotates each payload beat by (seq - first_byte) mod 32 and cuts the bytes into rows, so that byte
 of sequence number s lies in lane s mod 32 of row s div 32. A segment of n bytes at s gives
 (s + n - 1) div 32 - s div 32 + 1 rows, which can be one more than its beats, so the aligner can hold its input for
-one cycle at the end of a segment.
+one cycle at the end of a segment. The aligner has a single input register and no skid register: its ready is
+computed from that register and the row stream's ready, and the beat waits in the parser's output register for that
+cycle. This costs no cycle, because a beat taken into a skid register would have left it in the same cycle.
 
 Connection lookup
 -----------------
@@ -431,7 +433,9 @@ A row with two FPDU boundaries takes two cycles, so the tracker holds its input 
 checks each marker's pointer and sends ``FEEDBACK_SYNC`` or ``FEEDBACK_RELEASE``.
 
 ``crc32c_check`` folds 32 bytes per cycle, with the bytes outside the current FPDU masked, in three stages beside the
-tracker, and gives the CRC result at each FPDU end.
+tracker, and gives the CRC result at each FPDU end. For an FPDU that ends in the row, the tracker passes the lane of
+the first byte of its CRC field (a marker just in front of that byte counts as part of the field). The field then
+runs to the end of the FPDU, so the lane masks of the first stage are compares of each lane with registers.
 
 ``ddp_decoder`` collects the 14 or 18 header bytes after each FPDU start. When a run ends inside a header, the bytes
 seen so far are kept in an eight-entry open-header table in flops, by connection; the header count, ULPDU length and
@@ -439,7 +443,10 @@ control bytes are in the framing half. If the table is full, its least recently 
 record gets the header-lost bit, with a count; its framing is not affected.
 
 ``region_lookup`` reads both ways at h0 and h1 of the STag, compares, and checks the bounds, in four stages. The
-region result is kept in the framing half when the FPDU continues into a later run.
+region result is kept in the framing half when the FPDU continues into a later run. The FPDU end (tagged offset +
+ULPDU length - 14, in 66 bits) is summed in the second stage, beside the macro read. The third stage compares the STag
+with both ways and checks both bounds of each way, the upper one as a carry-save step and a sign, so that the fourth
+stage only chooses the way.
 
 Records
 -------
@@ -447,6 +454,11 @@ Records
 ``record_builder`` writes one FPDU record at each FPDU end of a synchronized connection and one answer per
 ``CMD_ANSWER``, in stream order, two stages after the CRC and region results meet. It sets the drop flag on the first
 record written after a drop.
+
+``status_counters`` registers the sum of each counter's event pulses and adds it one cycle later. To keep a status
+answer exact, the record builder writes the answer's counter values in the cycle of its egress write, from the counters
+as they stand then. They hold every event up to the cycle before the answer left the record builder's last stage,
+which includes the events of an FPDU record written right ahead of it.
 
 Pipeline and latency
 --------------------

@@ -102,7 +102,7 @@ module boundary_tracker
   output logic         pass_end_candidate,
   output logic [31:0]  pass_end_timestamp,
   output logic         pass_end_replay,
-  output logic [6:0]   pass_end_field_lo,         // marker-free index of the CRC field, two's complement
+  output logic [6:0]   pass_end_field_lo,         // lane of the first CRC field byte, two's complement
   output logic         pass_start_valid,
   output logic [5:0]   pass_start_index,
   output logic [5:0]   pass_cur_feed,
@@ -736,7 +736,28 @@ module boundary_tracker
   assign end_lane = lane_of(6'(d_low - 6'd1), work_first, work_mk_rel, work_mk_len);
   assign end_pos = end_deferred ? 6'd0 : {1'b0, end_lane} + 6'd1;
   assign start_lane = (d_eff == 18'd0) ? work_first : 5'(end_lane + 5'd1);
-  assign end_field_lo = 7'(d_low) - 7'd4;
+
+  // The CRC check takes the end field as a lane, so that its lane masks need no adder. A marker in front of the
+  // field's first byte counts as part of the field. The lane is found for each source of the boundary and the row,
+  // and chosen after, to keep it off the resume decision.
+  function automatic logic [6:0] field_lane(input logic [5:0] boundary_low, input logic [4:0] first,
+                                            input logic [5:0] rel, input logic [2:0] mlen);
+    logic [6:0] field_index;
+    field_index = 7'(boundary_low) - 7'd4;
+    return 7'({2'd0, first}) + field_index + (($signed(field_index) > $signed({1'b0, rel})) ? {4'd0, mlen} : 7'd0);
+  endfunction
+
+  always_comb begin
+    if (resume) begin
+      end_field_lo = field_lane(6'd0, in_first_lane, in_mk_rel, in_mk_len);
+    end else if (busy) begin
+      end_field_lo = field_lane(boundary[5:0], pass_first_lane, pass_mk_rel, pass_mk_len);
+    end else if (in_fresh) begin
+      end_field_lo = field_lane(in_fctx.remaining[5:0], in_first_lane, in_mk_rel, in_mk_len);
+    end else begin
+      end_field_lo = field_lane(boundary[5:0], in_first_lane, in_mk_rel, in_mk_len);
+    end
+  end
 
   always_comb begin
     logic [18:0] field;
@@ -948,9 +969,11 @@ module boundary_tracker
           open_lo <= open_lo_next;
           candidate <= cand_next;
         end
-        if (!stay && is_row) begin
-          prev_timestamp <= first_pass ? in_timestamp : row_timestamp;
-          prev_replay <= first_pass ? in_replay : row_replay;
+        // Every row pass loads these, not only the last pass of a row, to keep the loop off their enable. Only the
+        // first pass of the next row reads them, and a second pass of a row never ends an FPDU at its first byte.
+        if (is_row) begin
+          prev_timestamp <= busy ? row_timestamp : in_timestamp;
+          prev_replay <= busy ? row_replay : in_replay;
         end
       end
     end

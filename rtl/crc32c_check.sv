@@ -22,7 +22,7 @@ module crc32c_check
   input  logic [5:0]   pass_end_pos,
   input  logic         pass_end_here,
   input  logic [4:0]   pass_end_lo_lane,
-  input  logic [6:0]   pass_end_field_lo,
+  input  logic [6:0]   pass_end_field_lo,         // lane of the first CRC field byte, two's complement
   input  logic         pass_open_valid,
   input  logic         pass_open_here,
   input  logic [4:0]   pass_open_lo_lane,
@@ -96,13 +96,13 @@ module crc32c_check
   end
 
   // FIELD LANES
-  // Each piece's CRC field is turned into a first and last lane once per pass, so that no lane needs its own
-  // marker-free index. Marker lanes share the index of the byte after the marker, as the field rule expects.
+  // The open piece's CRC field is turned into a first and last lane once per pass, so that no lane needs its own
+  // marker-free index. Marker lanes share the index of the byte after the marker, as the field rule expects. The end
+  // piece's field comes as its first lane and runs to the end of the piece.
   logic signed [8:0] first_signed;
   logic signed [8:0] rel_signed;
   logic signed [8:0] len_signed;
   logic signed [8:0] end_field_first;
-  logic signed [8:0] end_field_last;
   logic signed [8:0] open_field_first;
   logic signed [8:0] open_field_last;
   logic [6:0]   after_marker;                   // first lane after the marker
@@ -110,6 +110,7 @@ module crc32c_check
   logic [1:0]   end_slot_after;
   logic [1:0]   open_slot_base;
   logic [1:0]   open_slot_after;
+  logic         marker_behind_end_field;        // the marker lies at or after the end field's first lane
 
   assign first_signed = $signed({4'd0, pass_first_lane});
   assign rel_signed = $signed({3'd0, pass_mk_rel});
@@ -124,19 +125,17 @@ module crc32c_check
   endfunction
 
   always_comb begin
-    logic signed [8:0] end_low;
     logic signed [8:0] open_low;
-    end_low = 9'(signed'(pass_end_field_lo));
     open_low = 9'(signed'(pass_open_field_lo));
-    end_field_first = lane_from(end_low);
-    end_field_last = lane_to(end_low + 9'sd3);
+    end_field_first = 9'(signed'(pass_end_field_lo));
     open_field_first = lane_from(open_low);
     open_field_last = lane_to(open_low + 9'sd3);
   end
 
   assign after_marker = {2'd0, pass_first_lane} + {1'b0, pass_mk_rel};
-  assign end_slot_base = 2'(pass_first_lane[1:0] + pass_end_field_lo[1:0]);
-  assign end_slot_after = 2'(end_slot_base + pass_mk_len[1:0]);
+  assign marker_behind_end_field = ($signed({2'd0, after_marker}) >= end_field_first);
+  assign end_slot_base = pass_end_field_lo[1:0];
+  assign end_slot_after = 2'(end_slot_base + (marker_behind_end_field ? pass_mk_len[1:0] : 2'd0));
   assign open_slot_base = 2'(pass_first_lane[1:0] + pass_open_field_lo[1:0]);
   assign open_slot_after = 2'(open_slot_base + pass_mk_len[1:0]);
 
@@ -155,7 +154,7 @@ module crc32c_check
       end_lanes[lane] = pass_end_valid && (5'(lane) >= (pass_end_here ? pass_end_lo_lane : pass_first_lane))
                         && (6'(lane) < pass_end_pos);
       open_lanes[lane] = pass_open_valid && (5'(lane) >= pass_open_lo_lane) && (5'(lane) <= pass_last_lane);
-      end_field[lane] = (lane_signed >= end_field_first) && (lane_signed <= end_field_last);
+      end_field[lane] = (lane_signed >= end_field_first);
       open_field[lane] = (lane_signed >= open_field_first) && (lane_signed <= open_field_last);
       end_sum_lanes[lane] = end_lanes[lane] && !end_field[lane];
       open_sum_lanes[lane] = open_lanes[lane] && !open_field[lane];
@@ -218,7 +217,7 @@ module crc32c_check
 
   assign marker_first = {1'b0, 5'(pass_first_lane + pass_mk_rel[4:0])};
   assign marker_last = 6'(marker_first + {3'd0, pass_mk_len} - 6'd1);
-  assign marker_in_end_field = (pass_mk_len != 3'd0) && (7'({1'b0, pass_mk_rel} - pass_end_field_lo) < 7'd4);
+  assign marker_in_end_field = (pass_mk_len != 3'd0) && marker_behind_end_field && (after_marker < 7'(pass_end_pos));
   assign marker_in_open_field = (pass_mk_len != 3'd0) && (7'({1'b0, pass_mk_rel} - pass_open_field_lo) < 7'd4);
 
   always_comb begin

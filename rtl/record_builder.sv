@@ -314,15 +314,8 @@ module record_builder
     fpdu_record[31:0] = now.end_timestamp;
   end
 
-  assign status_group = now.payload[106:104];
-
   // bits 81 to 32 of an answer are 0 in both formats, so they are not carried down the delay line
-  always_comb begin
-    answer_record = {now.payload[127:82], 50'd0, now.payload[31:0]};
-    if (now.payload[127:124] == REC_STATUS) begin
-      answer_record[95:0] = status_values;
-    end
-  end
+  assign answer_record = {now.payload[127:82], 50'd0, now.payload[31:0]};
 
   // EGRESS WRITE
   logic          is_answer;
@@ -338,14 +331,19 @@ module record_builder
   assign drop_fpdu = produce && !write_fpdu;
   assign write_answer = is_answer && (free_now != 8'd0);
 
+  logic          status_write;
+  logic [127:0]  record_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       egress_wr_valid <= 1'b0;
       answer_written <= 1'b0;
       drop_pending <= 1'b0;
+      status_write <= 1'b0;
     end else begin
       egress_wr_valid <= write_fpdu || write_answer;
       answer_written <= write_answer;
+      status_write <= write_answer && (now.payload[127:124] == REC_STATUS);
       if (write_fpdu || write_answer) begin
         drop_pending <= 1'b0;
       end else if (drop_fpdu) begin
@@ -355,11 +353,16 @@ module record_builder
   end
 
   always_ff @(posedge clk) begin
-    egress_wr_data <= write_answer ? answer_record : fpdu_record;
-    egress_wr_data[123] <= drop_pending;
+    record_q <= write_answer ? answer_record : fpdu_record;
+    record_q[123] <= drop_pending;
+    status_group <= now.payload[106:104];
   end
 
-  // events are not registered, so a status answer right behind an FPDU record already counts it
+  // STATUS VALUES
+  // The counters take each event one cycle after it, so a status answer reads them in the cycle of its egress write.
+  // They then hold every event up to the cycle before the answer, which includes an FPDU record right ahead of it.
+  assign egress_wr_data = status_write ? {record_q[127:96], status_values} : record_q;
+
   assign event_fpdu = produce;
   assign event_crc_error = produce && crc_on && !verdict_ok;
   assign event_region_miss = produce && header.end_tagged && !header.end_lost && !record_hit;

@@ -119,11 +119,11 @@ module region_lookup
     l2_h1 <= lookup_h1;
   end
 
-  // STAGE 2: REGISTER THE WAYS
+  // STAGE 2: REGISTER THE WAYS AND SUM THE FPDU END
   logic          l3_valid;
   logic [31:0]   l3_stag;
   logic [63:0]   l3_offset;
-  logic [16:0]   l3_extent;                     // L - 14, signed
+  logic [65:0]   l3_end;                        // TO + L - 14, signed
   logic [7:0]    l3_h0;
   logic [7:0]    l3_h1;
   region_entry_t l3_way_0;
@@ -137,10 +137,31 @@ module region_lookup
     end
   end
 
+  // TO + L - 14 in 66 bits, so that it neither wraps nor loses the sign of an L below 14
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [66:0]   end_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [65:0]   end_save;
+  logic [65:0]   end_carry;
+
+  always_comb begin
+    logic [65:0] offset_term;
+    logic [65:0] length_term;
+    logic [65:0] minus_14;
+    offset_term = {2'b00, l2_offset};
+    length_term = {50'd0, l2_length};
+    minus_14 = 66'(-66'sd14);
+    end_save = offset_term ^ length_term ^ minus_14;
+    end_carry = {(offset_term[64:0] & length_term[64:0]) | (offset_term[64:0] & minus_14[64:0])
+                 | (length_term[64:0] & minus_14[64:0]), 1'b0};
+  end
+
+  assign end_sum = prefix_add(end_save, end_carry, 1'b0);
+
   always_ff @(posedge clk) begin
     l3_stag <= l2_stag;
     l3_offset <= l2_offset;
-    l3_extent <= {1'b0, l2_length} - 17'd14;
+    l3_end <= end_sum[65:0];
     l3_h0 <= l2_h0;
     l3_h1 <= l2_h1;
   end
@@ -160,15 +181,12 @@ module region_lookup
     l3_way_1 <= region_entry_t'(rdata_1);
   end
 
-  // STAGE 3: COMPARE AND SUMS
+  // STAGE 3: COMPARE AND BOUNDS
   logic          l4_valid;
   logic          l4_hit_0;
   logic          l4_hit_1;
-  logic          l4_low_ok_0;
-  logic          l4_low_ok_1;
-  logic [65:0]   l4_end;
-  logic [65:0]   l4_limit_0;
-  logic [65:0]   l4_limit_1;
+  logic          l4_bounds_ok_0;
+  logic          l4_bounds_ok_1;
   logic [7:0]    l4_h0;
   logic [7:0]    l4_h1;
 
@@ -180,53 +198,44 @@ module region_lookup
     end
   end
 
-  // TO + (L - 14) and base + length in 66 bits, so neither wraps and L below 14 stays signed
+  // TO >= base when TO - base carries out. end <= base + length when base + length - end does not borrow, which is
+  // taken as one carry-save step and a sign, all in 66-bit two's complement.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [66:0]   low_0;
-  logic [66:0]   low_1;
-  logic [66:0]   end_sum;
-  logic [66:0]   limit_0;
-  logic [66:0]   limit_1;
+  function automatic logic bounds_ok(input logic [63:0] base, input logic [30:0] length, input logic [63:0] offset,
+                                     input logic [65:0] end_value);
+    logic [66:0] low;
+    logic [66:0] high;
+    logic [65:0] base_term;
+    logic [65:0] length_term;
+    logic [65:0] end_term;
+    logic [65:0] save;
+    logic [65:0] carry;
+    base_term = {2'b00, base};
+    length_term = {35'd0, length};
+    end_term = ~end_value;
+    save = base_term ^ length_term ^ end_term;
+    carry = {(base_term[64:0] & length_term[64:0]) | (base_term[64:0] & end_term[64:0])
+             | (length_term[64:0] & end_term[64:0]), 1'b0};
+    low = prefix_add({2'b00, offset}, ~base_term, 1'b1);
+    high = prefix_add(save, carry, 1'b1);
+    return !low[65] && !high[65];
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  // TO - base carries out when TO >= base; L - 14 is added as one signed term
-  assign low_0 = prefix_add({2'b00, l3_offset}, ~{2'b00, l3_way_0.base}, 1'b1);
-  assign low_1 = prefix_add({2'b00, l3_offset}, ~{2'b00, l3_way_1.base}, 1'b1);
-  assign end_sum = prefix_add({2'b00, l3_offset}, {{49{l3_extent[16]}}, l3_extent}, 1'b0);
-  assign limit_0 = prefix_add({2'b00, l3_way_0.base}, {35'd0, l3_way_0.length}, 1'b0);
-  assign limit_1 = prefix_add({2'b00, l3_way_1.base}, {35'd0, l3_way_1.length}, 1'b0);
 
   always_ff @(posedge clk) begin
     l4_hit_0 <= l3_way_0.valid && (l3_way_0.stag == l3_stag);
     l4_hit_1 <= l3_way_1.valid && (l3_way_1.stag == l3_stag);
-    l4_low_ok_0 <= !low_0[65];
-    l4_low_ok_1 <= !low_1[65];
-    l4_end <= end_sum[65:0];
-    l4_limit_0 <= limit_0[65:0];
-    l4_limit_1 <= limit_1[65:0];
+    l4_bounds_ok_0 <= bounds_ok(l3_way_0.base, l3_way_0.length, l3_offset, l3_end);
+    l4_bounds_ok_1 <= bounds_ok(l3_way_1.base, l3_way_1.length, l3_offset, l3_end);
     l4_h0 <= l3_h0;
     l4_h1 <= l3_h1;
   end
 
-  // STAGE 4: BOUNDS AND WAY CHOICE
-  logic          high_ok_0;
-  logic          high_ok_1;
-
-  // end <= limit when limit - end does not borrow; both are 66-bit two's complement values
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [66:0]   high_0;
-  logic [66:0]   high_1;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign high_0 = prefix_add(l4_limit_0, ~l4_end, 1'b1);
-  assign high_1 = prefix_add(l4_limit_1, ~l4_end, 1'b1);
-  assign high_ok_0 = !high_0[65];
-  assign high_ok_1 = !high_1[65];
-
+  // STAGE 4: WAY CHOICE
   // the record builder registers the result
   assign result_valid = l4_valid;
   assign result_hit = l4_hit_0 || l4_hit_1;
   assign result_region = l4_hit_0 ? {1'b0, l4_h0} : {1'b1, l4_h1};
-  assign result_bounds_ok = l4_hit_0 ? (l4_low_ok_0 && high_ok_0) : (l4_hit_1 && l4_low_ok_1 && high_ok_1);
+  assign result_bounds_ok = l4_hit_0 ? l4_bounds_ok_0 : (l4_hit_1 && l4_bounds_ok_1);
 
 endmodule

@@ -33,16 +33,17 @@ module status_counters
     return half_sum ^ {generate_bits[30:0], 1'b0};
   endfunction
 
-  // a counter can get a pulse from each source in one cycle, so the pulses are added
+  // A counter can get a pulse from each source in one cycle, so the pulses are added. The sum is registered to keep
+  // the event logic of the sources out of the counter adders, and every count lands one cycle after its event.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [1:0] step;
 
-    assign step = {1'b0, events_front[index]} + {1'b0, events_reorder[index]} + {1'b0, events_framer[index]};
-
     always_ff @(posedge clk) begin
       if (rst) begin
+        step <= 2'd0;
         count[index] <= 32'd0;
       end else begin
+        step <= {1'b0, events_front[index]} + {1'b0, events_reorder[index]} + {1'b0, events_framer[index]};
         count[index] <= prefix_add(count[index], {30'd0, step});
       end
     end
