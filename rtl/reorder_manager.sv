@@ -1089,7 +1089,7 @@ module reorder_manager
   logic         frow_room_q;                          // !frow_skid_valid_q, kept apart from the wide select of frow
   logic         item_free;                            // the stream is free and no replay run is open
   logic         replay_run_q;                         // a replay run has started and not yet ended
-  logic         item_valid;
+  logic         item_waiting;                         // a head item may go, without the row trim compare
   logic         item_go;
   framer_row_t  item;
   logic         run_open;
@@ -1113,7 +1113,6 @@ module reorder_manager
   assign item_free = frow_room_q && !replay_run_q;
 
   always_comb begin
-    item_valid = 1'b0;
     item_go = 1'b0;
     item = '0;
     queue_pop = 1'b0;
@@ -1127,7 +1126,6 @@ module reorder_manager
     cut_seen = 1'b0;
 
     if (head_valid && head.config_frame) begin
-      item_valid = 1'b1;
       item = (config_command_valid && !command_done_q) ? config_command : config_answer;
       if (config_command_valid && !command_done_q && config_command.cmd == CMD_INSTALL)
         item.data[127:0] = install_ctx;
@@ -1139,7 +1137,6 @@ module reorder_manager
     end else if (head_valid && cut_done_q) begin
       // A segment cut short by a late frame fault ends with a resynchronization at its end, because
       // the bytes after the fault will not come again.
-      item_valid = 1'b1;
       item.cmd = CMD_RESYNC;
       item.conn = head.conn;
       item.rseq = cut_end_q[31:5];
@@ -1149,7 +1146,6 @@ module reorder_manager
       item_go = item_free;
       queue_pop = item_free;
     end else if (head_valid && head.resync && !resync_done_q) begin
-      item_valid = 1'b1;
       item.cmd = CMD_RESYNC;
       item.conn = head.conn;
       item.rseq = head.seq[31:5];
@@ -1162,7 +1158,6 @@ module reorder_manager
       cut_seen = row.eos && row.cut && (head.forward || head.store) && !head.resync;
       need_frow = keep && head.forward;
       need_store = keep && head.store;
-      item_valid = need_frow;
       item.cmd = CMD_ROW;
       item.conn = head.conn;
       item.rseq = row.rseq;
@@ -1192,6 +1187,11 @@ module reorder_manager
   assign store_write_row = row.rseq[9:0];
   assign store_write_mask = row.mask & (row_started_q ? 32'hFFFF_FFFF : lanes_from(head.seq[4:0]));
   assign store_write_data = row.data;
+
+  // The replay engine and the stream select see a head item as waiting from registers alone. A row
+  // that turns out to be trimmed holds a replay row back for one cycle.
+  assign item_waiting = head_valid && (head.config_frame || cut_done_q || (head.resync && !resync_done_q)
+                                       || (row_count_q != 3'd0 && head.forward));
 
   // A forwarded segment is one run, so nothing else enters the stream between its first and last row.
   assign run_open = head_valid && !head.config_frame && head.forward && row_started_q;
@@ -1252,6 +1252,7 @@ module reorder_manager
   logic          read_block_found;
   logic [2:0]    read_block;
   logic          read_missing;
+  logic          read_missing_q;                      // the block of the last read was gone
 
   // The engine reads from a copy of its entry taken one cycle earlier. The copy can only lag behind:
   // written grows, and a discard, hunt or move of the entry flushes the engine in the cycle it happens.
@@ -1304,6 +1305,15 @@ module reorder_manager
   end
 
   assign read_missing = read_more && read_room && !read_block_found;
+
+  // A missing block is acted on one cycle later, so that the directory lookup stays off the flush and
+  // the replay row logic. No read is issued meanwhile, and the served entry cannot change.
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_missing_q <= 1'b0;
+    else
+      read_missing_q <= read_missing && !flush;
+  end
   assign store_read_valid = read_more && read_room && read_block_found && !flush_possible;
   assign store_read_conn = served.conn;
   assign store_read_block = read_block;
@@ -1324,7 +1334,7 @@ module reorder_manager
   assign quiet_next = queue_count_q - 4'(queue_pop) + 4'(s4_valid_q) == 4'd0;
   assign replay_eos = !(replay_next_ready && quiet_next && !flush_possible && !replay_orphan_q);
   assign replay_go = replay_count_q != 3'd0 && frow_room_q
-                     && (replay_run_q || (!item_valid && !run_open && !flush_possible));
+                     && (replay_run_q || (!item_waiting && !run_open && !flush_possible));
 
   always_comb begin
     replay_item = '0;
@@ -1422,7 +1432,8 @@ module reorder_manager
   framer_row_t  frow_skid_q;
   logic         frow_take;
 
-  assign frow_next = item_go ? item : replay_item;
+  // The select uses only registers, and it is right whenever either side sends.
+  assign frow_next = (replay_run_q || !item_waiting) ? replay_item : item;
   assign frow_take = item_go || replay_go;
   assign frow_free = !frow_valid || frow_ready;
 
@@ -1631,7 +1642,7 @@ module reorder_manager
         flush = 1'b1;
       if (fb_take && fb_found && fb_entry == serve_id_q && fb.kind != FEEDBACK_RELEASE)
         flush = 1'b1;
-      if (read_missing)
+      if (read_missing_q)
         flush = 1'b1;
     end
   end
@@ -1641,7 +1652,7 @@ module reorder_manager
   assign flush_possible = serving_q
                           && ((a5_valid_q && (a5_config_q || a5_conn_q == served.conn))
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
-                              || read_missing);
+                              || read_missing_q);
 
   // Reset clears only the valid bits, flags and counters at the end of the block. The entry fields,
   // owners and ages load without it, so that it stays off their load logic.
@@ -1697,7 +1708,7 @@ module reorder_manager
     end
 
     // BLOCK MISSING UNDER A REPLAY
-    if (read_missing) begin
+    if (read_missing_q) begin
       entries[serve_id_q].valid = 1'b0;
       lost_q[served.conn] <= 1'b1;
     end
