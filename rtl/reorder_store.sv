@@ -105,8 +105,10 @@ module reorder_store (
     end
   end
 
+  // The merge registers load in every idle cycle, which keeps the write decision off their enables.
+  // Their contents are used only once a merge has started.
   always_ff @(posedge clk) begin
-    if (write_merge_start) begin
+    if (state_q == WRITE_IDLE) begin
       merge_addr_q <= write_addr;
       merge_block_q <= write_block;
       merge_mask_q <= write_mask;
@@ -150,12 +152,16 @@ module reorder_store (
   logic [7:0]   pair_addr [4];
   logic [255:0] pair_wdata [4];
 
+  // The address of a pair is chosen from registers. A read is never granted on the pair of the waiting
+  // row, so that pair takes the row's address whether or not the row is written.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       pair_ce[p] = 1'b0;
       pair_we[p] = 1'b0;
       pair_addr[p] = {read_block, read_row[6:2]};
       pair_wdata[p] = write_data;
+      if (write_hint_valid && write_hint_pair == 2'(p))
+        pair_addr[p] = write_addr;
     end
 
     if (read_grant && read_owner_ok)
@@ -164,13 +170,10 @@ module reorder_store (
     if (write_direct) begin
       pair_ce[write_pair] = 1'b1;
       pair_we[write_pair] = 1'b1;
-      pair_addr[write_pair] = write_addr;
     end
 
-    if (write_merge_start) begin
+    if (write_merge_start)
       pair_ce[write_pair] = 1'b1;
-      pair_addr[write_pair] = write_addr;
-    end
 
     for (int p = 0; p < 4; p++)
       if (merge_write_q[p]) begin
