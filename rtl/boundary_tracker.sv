@@ -330,14 +330,45 @@ module boundary_tracker
                                   || (s2_cmd == CMD_RESYNC));
   assign prev_valid = s2_owning || (in_valid && in_owning) || last_valid;
   assign prev_conn = s2_owning ? s2_conn : ((in_valid && in_owning) ? in_conn : last_conn);
-  assign s1_live = s1_owning && prev_valid && (prev_conn == s1_conn)
-                   && (s1_cmd != CMD_INSTALL) && (s1_cmd != CMD_REMOVE);
+
+  // SECOND STAGE COMPARES, ONE CYCLE AHEAD
+  // The connection compares of the second stage are made while its row is still in the first stage, so that the
+  // context select starts from flops. s1_same: the owning item ahead of the row has its connection. s1_match: the
+  // write buffer entry that holds its connection, after this cycle's write-back and drain.
+  logic          s1_load;
+  logic          s1_same;
+  logic          wb_is_s0;
+  logic          wb_is_s1;
+
+  assign s1_load = !s1_valid || s1_moving;
+  assign wb_is_s0 = (wb_conn == s0_conn);
+  assign wb_is_s1 = (wb_conn == s1_conn);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_same <= 1'b0;
+      s1_match <= '0;
+    end else begin
+      if (s1_load) begin
+        s1_same <= (s1_valid && s1_owning) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
+      end
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        if (wb_valid && (write_entry == 3'(entry))) begin
+          s1_match[entry] <= buffer_valid_next[entry] && (s1_load ? wb_is_s0 : wb_is_s1);
+        end else begin
+          s1_match[entry] <= buffer_valid_next[entry]
+                             && (buffer_conn[entry] == (s1_load ? s0_conn : s1_conn));
+        end
+      end
+    end
+  end
+
+  assign s1_live = s1_owning && s1_same && (s1_cmd != CMD_INSTALL) && (s1_cmd != CMD_REMOVE);
 
   // a connection has one buffer entry at most, so the match selects with an AND-OR
   always_comb begin
     s1_buffered = 128'd0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      s1_match[entry] = buffer_valid[entry] && (buffer_conn[entry] == s1_conn);
       s1_buffered = s1_buffered | (buffer_data[entry] & {128{s1_match[entry]}});
     end
     s1_buffer_hit = (s1_match != '0);

@@ -91,7 +91,10 @@ module marker_strip
   logic [31:0]   s2_marker_mask;
   logic          s2_ptr_valid;
   logic [31:0]   s2_marker_seq;
-  logic [15:0]   s2_ptr;
+  logic          s2_high_here;
+  logic          s2_keep_high;
+  logic [4:0]    s2_high_lane;
+  logic [4:0]    s2_low_lane;
   logic [255:0]  s2_rot;
 
   logic          s1_move;
@@ -273,13 +276,14 @@ module marker_strip
 
   // MARKER POINTER
   // The pointer bytes of a marker can be split over rows and over runs, so the first byte is kept with its
-  // connection and marker number until the second arrives.
+  // connection and marker number until the second arrives. The second stage finds where the bytes are. The bytes
+  // themselves are taken in the third stage, from lanes registered there, to keep the byte selects off the late
+  // marker base of the context.
   logic          pending_valid;
   logic [7:0]    pending_conn;
   logic [31:0]   pending_seq;
   logic [7:0]    pending_high;
   logic          ptr_valid;
-  logic [15:0]   ptr;
   logic [31:0]   marker_seq;
   logic [4:0]    high_lane;
   logic [4:0]    low_lane;
@@ -293,7 +297,6 @@ module marker_strip
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign previous_row = prefix_add({39'd0, s1_row.rseq}, {39'd0, 27'h7FFFFFF}, 1'b0);
-  assign target_sum = prefix_add({34'd0, s2_marker_seq}, {50'h3FFFFFFFFFFFF, ~s2_ptr}, 1'b1);
 
   always_comb begin
     marker_seq = marker_starts ? {s1_row.rseq, marker_lane} : {previous_row[26:0], marker_lane};
@@ -307,7 +310,6 @@ module marker_strip
       low_here = marker_tail && s1_row.mask[low_lane];
     end
     high_from_pending = pending_valid && (pending_conn == s1_row.conn) && (pending_seq == marker_seq);
-    ptr = {high_here ? s1_row.data[8*high_lane +: 8] : pending_high, s1_row.data[8*low_lane +: 8]};
     ptr_valid = low_here && (high_here || high_from_pending);
     keep_high = high_here && !low_here;
   end
@@ -326,7 +328,6 @@ module marker_strip
     if (s1_move && keep_high) begin
       pending_conn <= s1_row.conn;
       pending_seq <= marker_seq;
-      pending_high <= s1_row.data[8*high_lane +: 8];
     end
   end
 
@@ -354,7 +355,26 @@ module marker_strip
     s2_marker_mask <= marker_mask;
     s2_ptr_valid <= ptr_valid;
     s2_marker_seq <= marker_seq;
-    s2_ptr <= ptr;
+    s2_high_here <= high_here;
+    s2_keep_high <= keep_high;
+    s2_high_lane <= high_lane;
+    s2_low_lane <= low_lane;
+  end
+
+  // POINTER BYTES
+  // A first byte waiting for its second is loaded when its row leaves this stage, which is no later than the row
+  // with the second byte enters it.
+  logic [7:0]    high_byte;
+  logic [15:0]   ptr;
+
+  assign high_byte = s2_row.data[8*s2_high_lane +: 8];
+  assign ptr = {s2_high_here ? high_byte : pending_high, s2_row.data[8*s2_low_lane +: 8]};
+  assign target_sum = prefix_add({34'd0, s2_marker_seq}, {50'h3FFFFFFFFFFFF, ~ptr}, 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (s2_move && s2_keep_high) begin
+      pending_high <= high_byte;
+    end
   end
 
   // ROTATE TO THE FIRST LANE
