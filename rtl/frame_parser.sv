@@ -36,7 +36,6 @@ module frame_parser
     logic [7:0]   index;                    // beat number within the frame
     logic [2:0]   position;                 // index is 0, 1 or 2, one hot
     logic [5:0]   nbytes;
-    logic [31:0]  keep;                     // bytes of the beat inside the frame
     logic [255:0] data;
   } slot_t;
 
@@ -118,9 +117,6 @@ module frame_parser
     arriving.slot.index = frame_open ? beat_count : 8'd0;
     arriving.slot.position = '0;
     arriving.slot.nbytes = in_word.nbytes;
-    for (int j = 0; j < 32; j++) begin
-      arriving.slot.keep[j] = !in_word.tlast || (6'(j) < in_word.nbytes);
-    end
     arriving.slot.data = in_word.tdata;
     arriving.timestamp = in_word.tuser;
     arriving.frame_seq = in_word.frame_seq;
@@ -156,13 +152,17 @@ module frame_parser
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open <= 1'b0;
-      beat_count <= 8'd0;
     end else if (in_abort) begin
       frame_open <= 1'b0;
     end else if (take) begin
       frame_open <= !in_word.tlast;
-      beat_count <= (arriving.slot.index == 8'hFF) ? 8'hFF : arriving.slot.index + 8'd1;
     end
+  end
+
+  // The count is read only while frame_open is set, and the take that sets frame_open also loads it.
+  always_ff @(posedge clk) begin
+    if (take && !in_abort)
+      beat_count <= (arriving.slot.index == 8'hFF) ? 8'hFF : arriving.slot.index + 8'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -197,6 +197,12 @@ module frame_parser
   always_ff @(posedge skid_clk) begin
     skid <= arriving;
   end
+
+  // Byte j of a beat lies inside its frame. It is found from nbytes where it is needed, rather than carried
+  // as a mask through the stages.
+  function automatic logic in_frame(input slot_t slot, input int j);
+    return !slot.last || (6'(j) < slot.nbytes);
+  endfunction
 
   // STAGE 1 DECODE, FIRST BEAT
   function automatic logic is_tag(input logic [15:0] tpid);
@@ -352,12 +358,12 @@ module frame_parser
       present[j] = window[j];
     end
     for (int j = 32; j < 64; j++) begin
-      if (s1.position[1] && !s1.keep[j - 32]) begin
+      if (s1.position[1] && !in_frame(s1, j - 32)) begin
         present[j] = 8'd0;
       end
     end
     for (int j = 64; j < 96; j++) begin
-      if (!s1.position[2] || !s1.keep[j - 64]) begin
+      if (!s1.position[2] || !in_frame(s1, j - 64)) begin
         present[j] = 8'd0;
       end
     end
@@ -592,7 +598,7 @@ module frame_parser
     for (int i = 0; i < 18; i++) begin
       for (int t = 0; t < 3; t++) begin
         if (f2.head.tags == 2'(t) && 14 + 4*t + i < 32) begin
-          short_body[399 - 8*i -: 8] = s2.keep[14 + 4*t + i] ? s2.data[8*(14 + 4*t + i) +: 8] : 8'd0;
+          short_body[399 - 8*i -: 8] = in_frame(s2, 14 + 4*t + i) ? s2.data[8*(14 + 4*t + i) +: 8] : 8'd0;
         end
       end
     end

@@ -28,16 +28,16 @@ module payload_aligner
     logic         cut;
   } entry_t;
 
-  // INPUT BUFFER
+  // INPUT REGISTER
+  // The parser's beat register waits while a last beat gives its second row, so no skid register is kept
+  // here. beat_ready follows arow_ready and current_valid only.
   entry_t arriving;
   entry_t current;
-  entry_t skid;
   logic   current_valid;
-  logic   skid_valid;
   logic   take;
   logic   consume;
 
-  assign beat_ready = !skid_valid;
+  assign beat_ready = !current_valid || consume;
   assign take = beat_valid && beat_ready;
 
   always_comb begin
@@ -55,41 +55,23 @@ module payload_aligner
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       current_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (consume || !current_valid) begin
-      current_valid <= skid_valid || take;
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
-    end
+    else if (beat_ready)
+      current_valid <= beat_valid;
   end
 
-  // The wide registers load through clock gates instead of hold multiplexers.
   logic current_clk;
-  logic skid_clk;
 
   clock_gate u_current_gate (
     .clk     (clk),
-    .enable  (consume || !current_valid),
+    .enable  (take),
     .scan_en (scan_en),
     .gclk    (current_clk)
   );
 
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (!skid_valid),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
   always_ff @(posedge current_clk) begin
-    current <= skid_valid ? skid : arriving;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid <= arriving;
+    current <= arriving;
   end
 
   // ROTATION
