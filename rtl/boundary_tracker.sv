@@ -309,8 +309,8 @@ module boundary_tracker
   logic [BUFFER_DEPTH-1:0] s1_match;
   logic [127:0]  s1_buffered;
   logic          s1_buffer_hit;
-  logic [6:0]    flight_valid;
-  logic [7:0]    flight_conn [7];
+  logic [5:0]    flight_valid;
+  logic [7:0]    flight_conn [6];
   logic          busy;
   logic [2:0]    wait_count;
   logic          idle;                           // !busy && (wait_count == 0), a flop of its own
@@ -339,6 +339,9 @@ module boundary_tracker
   logic          s1_same;
   logic          wb_is_s0;
   logic          wb_is_s1;
+  logic          flight_hit;                     // a context owner in flight behind the tracker
+  logic          pass_same;                      // the tracker's row
+  logic          in_same;                        // the marker strip output
 
   assign s1_load = !s1_valid || s1_moving;
   assign wb_is_s0 = (wb_conn == s0_conn);
@@ -372,20 +375,9 @@ module boundary_tracker
       s1_buffered = s1_buffered | (buffer_data[entry] & {128{s1_match[entry]}});
     end
     s1_buffer_hit = (s1_match != '0);
-    conflict = 1'b0;
-    for (int stage = 0; stage < 7; stage++) begin
-      if (flight_valid[stage] && (flight_conn[stage] == s1_conn)) begin
-        conflict = 1'b1;
-      end
-    end
-    if (!idle && held_owning && (pass_conn == s1_conn)) begin
-      conflict = 1'b1;
-    end
-    if (in_valid && in_owning && (in_conn == s1_conn)) begin
-      conflict = 1'b1;
-    end
   end
 
+  assign conflict = flight_hit || (!idle && held_owning && pass_same) || (in_valid && in_owning && in_same);
   assign s1_go = !(s1_valid && s1_reads && !s1_live && conflict);
   assign s1_fresh = s1_start && !s1_live;
   assign fetch_pop = s1_moving && s1_reads;
@@ -1085,19 +1077,51 @@ module boundary_tracker
   end
 
   // ROWS IN FLIGHT BEHIND THE TRACKER
+  logic          flight_enter;
+
+  assign flight_enter = work_valid && (wait_count == 3'd0) && (work_cmd != CMD_REGION) && (work_cmd != CMD_ANSWER);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flight_valid <= 7'd0;
+      flight_valid <= 6'd0;
     end else begin
-      flight_valid <= {flight_valid[5:0], work_valid && (wait_count == 3'd0) && (work_cmd != CMD_REGION)
-                                          && (work_cmd != CMD_ANSWER)};
+      flight_valid <= {flight_valid[4:0], flight_enter};
     end
   end
 
   always_ff @(posedge clk) begin
     flight_conn[0] <= work_conn;
-    for (int stage = 1; stage < 7; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       flight_conn[stage] <= flight_conn[stage-1];
+    end
+  end
+
+  // CONFLICT COMPARES, ONE CYCLE AHEAD
+  // The second-stage row of the next cycle is compared with the flight line, the tracker's row and the marker strip
+  // output as they will stand then, so that s1_go, and the marker strip ready behind it, start from flops. The hold
+  // covers seven passes behind the tracker: the entering pass and the six in the flight line.
+  logic [7:0]    next_s1_conn;
+  logic [7:0]    next_pass_conn;
+  logic [7:0]    next_in_conn;
+
+  assign next_s1_conn = s1_load ? s0_conn : s1_conn;
+  assign next_pass_conn = first_pass ? in_conn : pass_conn;
+  assign next_in_conn = (!in_valid || in_take) ? s2_conn : in_conn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_hit <= 1'b0;
+      pass_same <= 1'b0;
+      in_same <= 1'b0;
+    end else begin
+      flight_hit <= flight_enter && (work_conn == next_s1_conn);
+      for (int stage = 0; stage < 6; stage++) begin
+        if (flight_valid[stage] && (flight_conn[stage] == next_s1_conn)) begin
+          flight_hit <= 1'b1;
+        end
+      end
+      pass_same <= (next_pass_conn == next_s1_conn);
+      in_same <= (next_in_conn == next_s1_conn);
     end
   end
 

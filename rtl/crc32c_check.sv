@@ -279,16 +279,19 @@ module crc32c_check
   logic [3:0]   c1_open_bytes_valid;
   logic [2:0]   c1_open_markers;
 
+  // Region and answer passes leave the running state as it is, and only a pass with an FPDU end has its verdict
+  // read, so these three flops can drop the other passes. That keeps them apart from the record builder's copies of
+  // the same pass bits, which synthesis would otherwise merge into one flop placed between the two units.
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid <= 1'b0;
     end else begin
-      c1_valid <= pass_valid;
+      c1_valid <= pass_valid && (pass_cmd != CMD_REGION) && (pass_cmd != CMD_ANSWER);
     end
   end
 
   always_ff @(posedge clk) begin
-    c1_fresh <= pass_fresh;
+    c1_fresh <= pass_valid && pass_fresh;
     c1_command <= (pass_cmd != CMD_ROW);
     c1_snapshot_crc <= snapshot_crc;
     c1_snapshot_field <= snapshot_field;
@@ -296,7 +299,7 @@ module crc32c_check
     c1_end_row <= lane_sum(lane_term, end_sum_lanes);
     c1_open_row <= lane_sum(lane_term, open_sum_lanes);
     c1_row_done <= pass_row_done;
-    c1_end_pos <= pass_end_pos;
+    c1_end_pos <= pass_end_valid ? pass_end_pos : 6'd0;
     c1_end_here <= pass_end_here;
     c1_end_lo <= pass_end_lo_lane;
     c1_open_valid <= pass_open_valid;

@@ -29,8 +29,8 @@ module ddp_decoder
   output logic [31:0]  lookup_stag,
   output logic [63:0]  lookup_offset,
   output logic [15:0]  lookup_length,
-  output logic [7:0]   lookup_h0,
-  output logic [7:0]   lookup_h1,
+  output logic [7:0]   lookup_h0,                 // way 0 index of a region write
+  output logic [7:0]   lookup_h1,                 // way 1 index of a region write
 
   // region write, in stream order
   output logic         region_write,
@@ -368,8 +368,8 @@ module ddp_decoder
     lookup_offset <= {issue_header[8], issue_header[9], issue_header[10], issue_header[11],
                       issue_header[12], issue_header[13], issue_header[14], issue_header[15]};
     lookup_length <= {issue_header[0], issue_header[1]};
-    lookup_h0 <= pass_cmd == CMD_REGION ? region_hash(pass_data[126:95], 1'b0) : region_hash(stag, 1'b0);
-    lookup_h1 <= pass_cmd == CMD_REGION ? region_hash(pass_data[126:95], 1'b1) : region_hash(stag, 1'b1);
+    lookup_h0 <= region_hash(pass_data[126:95], 1'b0);
+    lookup_h1 <= region_hash(pass_data[126:95], 1'b1);
     region_way <= pass_data[128];
     region_entry <= pass_data[127:0];
     end_tagged <= !cur_lost && (fed_count >= 5'd3) && fed_header[2][7];

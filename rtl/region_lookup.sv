@@ -10,8 +10,8 @@ module region_lookup
   input  logic [31:0]  lookup_stag,
   input  logic [63:0]  lookup_offset,
   input  logic [15:0]  lookup_length,
-  input  logic [7:0]   lookup_h0,                 // also the write index of way 0
-  input  logic [7:0]   lookup_h1,                 // also the write index of way 1
+  input  logic [7:0]   lookup_h0,                 // way 0 index of a region write
+  input  logic [7:0]   lookup_h1,                 // way 1 index of a region write
 
   input  logic         region_write,
   input  logic         region_way,
@@ -60,6 +60,28 @@ module region_lookup
   end
 
   // STAGE 1: MACRO ACCESS
+  // The lookup indexes are hashed here from the registered STag, so that the decoder's byte rotation does not run
+  // into the hash.
+  function automatic logic [7:0] region_hash(input logic [31:0] tag, input logic way);
+    logic [7:0] t0;
+    logic [7:0] t1;
+    logic [7:0] t2;
+    logic [7:0] t3;
+    t0 = tag[7:0];
+    t1 = tag[15:8];
+    t2 = tag[23:16];
+    t3 = tag[31:24];
+    if (!way) begin
+      return t0 ^ t1 ^ t2 ^ t3;
+    end
+    return t0 ^ {t1[6:0], t1[7]} ^ {t2[4:0], t2[7:5]} ^ {t3[2:0], t3[7:3]};
+  endfunction
+
+  logic [7:0]    index_0;
+  logic [7:0]    index_1;
+
+  assign index_0 = region_write ? lookup_h0 : region_hash(lookup_stag, 1'b0);
+  assign index_1 = region_write ? lookup_h1 : region_hash(lookup_stag, 1'b1);
   logic          ce_0;
   logic          ce_1;
   logic          we_0;
@@ -74,8 +96,8 @@ module region_lookup
   assign we_1 = sweep_busy_region || (region_write && region_way);
   assign ce_0 = we_0 || lookup_valid;
   assign ce_1 = we_1 || lookup_valid;
-  assign addr_0 = sweep_busy_region ? sweep_addr : lookup_h0;
-  assign addr_1 = sweep_busy_region ? sweep_addr : lookup_h1;
+  assign addr_0 = sweep_busy_region ? sweep_addr : index_0;
+  assign addr_1 = sweep_busy_region ? sweep_addr : index_1;
   assign wdata = sweep_busy_region ? 128'd0 : region_entry;
 
   sram_256x128 u_way_0 (
@@ -115,8 +137,8 @@ module region_lookup
     l2_stag <= lookup_stag;
     l2_offset <= lookup_offset;
     l2_length <= lookup_length;
-    l2_h0 <= lookup_h0;
-    l2_h1 <= lookup_h1;
+    l2_h0 <= index_0;
+    l2_h1 <= index_1;
   end
 
   // STAGE 2: REGISTER THE WAYS AND SUM THE FPDU END
