@@ -1499,9 +1499,11 @@ module reorder_manager
   logic       fb_sync;
   logic [ENTRIES-1:0] fb_match;
   logic [ENTRIES-1:0] fb_behind;                  // the feedback lies before the entry's start
-  logic       fb_row_here;                        // a replay row of the entry is sent in this cycle
-  logic       fb_row_moves_start;
-  logic [15:0] fb_entry_next;
+  logic [ENTRIES-1:0] fb_row_here;                // a replay row of the entry is sent in this cycle
+  logic [ENTRIES-1:0] fb_row_moves_start;
+  logic [ENTRIES-1:0][15:0] fb_next;              // next byte of each entry after this cycle's row
+  logic [ENTRIES-1:0] fb_stale_at;                // the feedback lies before each entry's held run
+  logic [ENTRIES-1:0] fb_fresh_at;                // a fresh hunt entry is set up here
   logic [15:12] fb_entry_start;
   logic       fb_stale;
 
@@ -1534,19 +1536,23 @@ module reorder_manager
   end
 
   // ENTRY OF THE FEEDBACK
-  // The start compare is made against every entry and against the replay row sent in this cycle,
-  // and only the results are selected, so that no 32-bit compare follows the replay row decision.
+  // Every entry works out its own update from its own match, so the table write needs no encoded
+  // entry number. The start compares are made against every entry and against the replay row sent
+  // in this cycle, and only the results are selected.
   always_comb begin
+    logic behind_row;
+    behind_row = before_low(fb.seq[15:0], replay_out.next_seq[15:0]);
     for (int i = 0; i < ENTRIES; i++) begin
       fb_match[i] = table_q[i].valid && table_q[i].conn == fb.conn;
       fb_behind[i] = before_low(fb.seq[15:0], table_q[i].start);
+      fb_row_here[i] = replay_go && !replay_orphan_q && replay_out.entry == 3'(i);
+      fb_row_moves_start[i] = fb_row_here[i] && !replay_out.hunt;
+      fb_next[i] = fb_row_here[i] ? replay_out.next_seq[15:0] : table_q[i].next[15:0];
+      fb_stale_at[i] = fb_row_moves_start[i] ? behind_row : fb_behind[i];
+      fb_fresh_at[i] = fb_found ? fb_after_cut && fb_match[i] : fb_slot_ok && fb_slot == 3'(i);
     end
-    fb_row_here = replay_go && !replay_orphan_q && replay_out.entry == fb_entry;
-    fb_row_moves_start = fb_row_here && !replay_out.hunt;
-    fb_entry_next = fb_row_here ? replay_out.next_seq[15:0] : table_q[fb_entry].next[15:0];
-    fb_entry_start = fb_row_moves_start ? replay_out.next_seq[15:12] : table_q[fb_entry].start[15:12];
-    fb_stale = (fb_row_moves_start && before_low(fb.seq[15:0], replay_out.next_seq[15:0]))
-               || (!fb_row_moves_start && |(fb_match & fb_behind));
+    fb_entry_start = fb_row_moves_start[fb_entry] ? replay_out.next_seq[15:12] : table_q[fb_entry].start[15:12];
+    fb_stale = |(fb_match & fb_stale_at);
   end
 
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
@@ -1640,7 +1646,7 @@ module reorder_manager
         flush = 1'b1;
       if (b_data && a5_cut_found_q && a5_entry_q == serve_id_q)
         flush = 1'b1;
-      if (fb_take && fb_found && fb_entry == serve_id_q && fb.kind != FEEDBACK_RELEASE)
+      if (fb_take && fb_match[serve_id_q] && fb.kind != FEEDBACK_RELEASE)
         flush = 1'b1;
       if (read_missing_q)
         flush = 1'b1;
@@ -1724,38 +1730,41 @@ module reorder_manager
         FEEDBACK_HUNT: begin
           // The hunt that answers a cut starts afresh at the cut end. The connection's next decision
           // then discards only what was stored before the cut and keeps this entry.
-          if (fb_found && !fb_after_cut) begin
-            if (!table_q[fb_entry].hunt)
-              entries[fb_entry].start = fb_entry_next;
-            entries[fb_entry].hunt = 1'b1;
-          end else if (fb_found || fb_slot_ok) begin
-            logic [2:0] id;
-            id = fb_found ? fb_entry : fb_slot;
-            entries[id] = '0;
-            entries[id].valid = 1'b1;
-            entries[id].conn = fb.conn;
-            entries[id].start = fb.seq[15:0];
-            entries[id].next = fb.seq;
-            entries[id].stop = fb.seq[15:0];
-            entries[id].written = fb.seq[15:0];
-            entries[id].hunt = 1'b1;
-            entries[id].interval_vblocks = 8'hFF;
-            if (fb_after_cut)
-              cut_hunt_q <= 1'b1;
-          end else begin
-            lost_q[fb.conn] <= 1'b1;
+          for (int i = 0; i < ENTRIES; i++) begin
+            if (fb_match[i] && !fb_after_cut) begin
+              if (!table_q[i].hunt)
+                entries[i].start = fb_next[i];
+              entries[i].hunt = 1'b1;
+            end else if (fb_fresh_at[i]) begin
+              entries[i] = '0;
+              entries[i].valid = 1'b1;
+              entries[i].conn = fb.conn;
+              entries[i].start = fb.seq[15:0];
+              entries[i].next = fb.seq;
+              entries[i].stop = fb.seq[15:0];
+              entries[i].written = fb.seq[15:0];
+              entries[i].hunt = 1'b1;
+              entries[i].interval_vblocks = 8'hFF;
+            end
           end
+          if (fb_after_cut && (fb_found || fb_slot_ok))
+            cut_hunt_q <= 1'b1;
+          if (!fb_found && !fb_slot_ok)
+            lost_q[fb.conn] <= 1'b1;
         end
         default: begin
           // A marker chosen before the start of the held run is stale and is ignored.
+          for (int i = 0; i < ENTRIES; i++)
+            if (fb_match[i] && table_q[i].hunt && !fb_stale_at[i]) begin
+              entries[i].start = fb.seq[15:0];
+              if (fb_sync) begin
+                entries[i].hunt = 1'b0;
+                entries[i].next = fb.seq;
+              end
+            end
           if (fb_found && table_q[fb_entry].hunt && !fb_stale) begin
             logic [15:12] held_from;
             held_from = fb_entry_start;
-            entries[fb_entry].start = fb.seq[15:0];
-            if (fb_sync) begin
-              entries[fb_entry].hunt = 1'b0;
-              entries[fb_entry].next = fb.seq;
-            end
             if (held_from != fb.seq[15:12]) begin
               logic [7:0] released;
               released = vblock_span(held_from[14:12], fb.seq[14:12] - 3'd1);
