@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=reorder",
+      "+test=reorder-replay_ranges",
       "+test=reorder_rate",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config",

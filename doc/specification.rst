@@ -435,7 +435,8 @@ checks each marker's pointer and sends ``FEEDBACK_SYNC`` or ``FEEDBACK_RELEASE``
 ``crc32c_check`` folds 32 bytes per cycle, with the bytes outside the current FPDU masked, in three stages beside the
 tracker, and gives the CRC result at each FPDU end. For an FPDU that ends in the row, the tracker passes the lane of
 the first byte of its CRC field (a marker just in front of that byte counts as part of the field). The field then
-runs to the end of the FPDU, so the lane masks of the first stage are compares of each lane with registers.
+runs to the end of the FPDU, so the lane masks of the first stage are compares of each lane with registers. The field
+of the FPDU still open at the end of the row runs past the row, so it too needs only the lane of its first byte.
 
 ``ddp_decoder`` collects the 14 or 18 header bytes after each FPDU start. When a run ends inside a header, the bytes
 seen so far are kept in an eight-entry open-header table in flops, by connection; the header count, ULPDU length and

@@ -96,15 +96,15 @@ module crc32c_check
   end
 
   // FIELD LANES
-  // The open piece's CRC field is turned into a first and last lane once per pass, so that no lane needs its own
-  // marker-free index. Marker lanes share the index of the byte after the marker, as the field rule expects. The end
-  // piece's field comes as its first lane and runs to the end of the piece.
+  // Each piece's CRC field is turned into its first lane once per pass, so that no lane needs its own marker-free
+  // index. Marker lanes share the index of the byte after the marker, as the field rule expects. A field runs to the
+  // end of its piece: the end piece stops at the FPDU end, and the open FPDU ends after the row. The end field comes
+  // as a lane. The open field's lane is summed both with and without the marker in front of it, and chosen after.
   logic signed [8:0] first_signed;
   logic signed [8:0] rel_signed;
   logic signed [8:0] len_signed;
   logic signed [8:0] end_field_first;
   logic signed [8:0] open_field_first;
-  logic signed [8:0] open_field_last;
   logic [6:0]   after_marker;                   // first lane after the marker
   logic [1:0]   end_slot_base;
   logic [1:0]   end_slot_after;
@@ -116,20 +116,11 @@ module crc32c_check
   assign rel_signed = $signed({3'd0, pass_mk_rel});
   assign len_signed = $signed({6'd0, pass_mk_len});
 
-  function automatic logic signed [8:0] lane_from(input logic signed [8:0] index);
-    return first_signed + index + ((index > rel_signed) ? len_signed : 9'sd0);
-  endfunction
-
-  function automatic logic signed [8:0] lane_to(input logic signed [8:0] index);
-    return first_signed + index + ((index >= rel_signed) ? len_signed : 9'sd0);
-  endfunction
-
   always_comb begin
     logic signed [8:0] open_low;
     open_low = 9'(signed'(pass_open_field_lo));
     end_field_first = 9'(signed'(pass_end_field_lo));
-    open_field_first = lane_from(open_low);
-    open_field_last = lane_to(open_low + 9'sd3);
+    open_field_first = (open_low > rel_signed) ? (first_signed + open_low + len_signed) : (first_signed + open_low);
   end
 
   assign after_marker = {2'd0, pass_first_lane} + {1'b0, pass_mk_rel};
@@ -155,7 +146,7 @@ module crc32c_check
                         && (6'(lane) < pass_end_pos);
       open_lanes[lane] = pass_open_valid && (5'(lane) >= pass_open_lo_lane) && (5'(lane) <= pass_last_lane);
       end_field[lane] = (lane_signed >= end_field_first);
-      open_field[lane] = (lane_signed >= open_field_first) && (lane_signed <= open_field_last);
+      open_field[lane] = (lane_signed >= open_field_first);
       end_sum_lanes[lane] = end_lanes[lane] && !end_field[lane];
       open_sum_lanes[lane] = open_lanes[lane] && !open_field[lane];
     end

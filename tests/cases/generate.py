@@ -881,6 +881,45 @@ def case_block_picks():
                   "hold stored data, with the even blocks free and then the odd ones."]
 
 
+
+# REPLAY RANGES
+# A replay over six virtual blocks is met at its start by an in-order segment of its own connection, whose decision
+# must keep every block of the replay range. Another connection then stores into the two free blocks. A block of the
+# range freed by that decision would be the lowest free one, so the other connection would overwrite data that the
+# replay has not read yet. The range starts in each virtual block in turn.
+def case_replay_ranges():
+    case = Case("replay_ranges", 27)
+    rng = case.rng
+    index = 132
+    for first_vblock in range(8):
+        holder = Flow(index, rng, crc=True, rcv_nxt=(rng.getrandbits(17) << 15) + (first_vblock << 12) + 2000)
+        taker = Flow(index + 1, rng, crc=True, rcv_nxt=rng.getrandbits(20) << 12)
+        index += 2
+        for flow in (holder, taker):
+            case.register(flow, gap=settle(1460 * 15) if flow is holder and first_vblock else 0)
+        segment_fpdus(holder, rng, 100 + 1460 * 17, sizes=(100, 300, 700))
+        segment_fpdus(taker, rng, 100 + 1460 * 5, sizes=(100, 300, 700))
+        lost = holder.cut(100)
+        taker_lost = taker.cut(100)
+        for _ in range(14):
+            case.segment(holder, *holder.cut(1460))
+        stamp = case.segment(holder, *lost, note="connection %d fills its hole, a replay over six blocks starts"
+                             % holder.index)
+        case.segment(holder, *holder.cut(1460), user=stamp, note="connection %d in order behind its replay"
+                     % holder.index)
+        for _ in range(3):
+            case.segment(taker, *taker.cut(1460), note="connection %d stored in the free blocks" % taker.index)
+        case.segment(holder, *holder.cut(1460), gap=settle(1460 * 15))
+        case.segment(taker, *taker_lost, note="connection %d fills its hole" % taker.index)
+        case.segment(taker, *taker.cut(), gap=settle(1460 * 3))
+        for flow in (holder, taker):
+            case.config(model.OP_REMOVE, bytes([flow.index]), gap=100 if flow is holder else 0)
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Replays over six virtual blocks, starting in each virtual block in turn, met by an in-order segment",
+                  "of their own connection while another connection stores into the free blocks."]
+
+
 # REGION BOUNDS
 # Every region gets four FPDUs: at its base, just below it, ending exactly at its end, and one byte beyond. The
 # bases and lengths put carries into every bit of the two 65-bit sums.
@@ -1631,6 +1670,7 @@ CASES = {
     "header_lru": case_header_lru,
     "hunt_starts": case_hunt_starts,
     "block_picks": case_block_picks,
+    "replay_ranges": case_replay_ranges,
     "bounds": case_bounds,
     "late_faults": case_late_faults,
     "late_fault_markers": case_late_fault_markers,
