@@ -391,30 +391,9 @@ module frame_parser
     end
   end
 
-  // The tuple reads the zero-filled bytes too, so that it shares the tag selects with configuration bodies. A data
-  // descriptor is only sent for a frame that holds its whole IP and TCP header, so no tuple byte is ever filled.
-  always_comb begin
-    for (int i = 0; i < 37; i++) begin
-      tuple_byte[i] = 8'd0;
-    end
-    tuple_byte[0] = h1.ipv6 ? 8'd6 : 8'd4;
-    for (int i = 0; i < 16; i++) begin
-      case (h1.tags)
-        2'd1: tuple_byte[1 + i] = h1.ipv6 ? present[26 + i] : ((i >= 12) ? present[18 + i] : 8'd0);
-        2'd2: tuple_byte[1 + i] = h1.ipv6 ? present[30 + i] : ((i >= 12) ? present[22 + i] : 8'd0);
-        default: tuple_byte[1 + i] = h1.ipv6 ? present[22 + i] : ((i >= 12) ? present[14 + i] : 8'd0);
-      endcase
-      case (h1.tags)
-        2'd1: tuple_byte[17 + i] = h1.ipv6 ? present[42 + i] : ((i >= 12) ? present[22 + i] : 8'd0);
-        2'd2: tuple_byte[17 + i] = h1.ipv6 ? present[46 + i] : ((i >= 12) ? present[26 + i] : 8'd0);
-        default: tuple_byte[17 + i] = h1.ipv6 ? present[38 + i] : ((i >= 12) ? present[18 + i] : 8'd0);
-      endcase
-    end
-    for (int i = 0; i < 4; i++) begin
-      tuple_byte[33 + i] = tcp_byte[i];
-    end
-  end
-
+  // The tuple and the configuration body read the same bytes after the VLAN tags, so the tuple is taken from
+  // config_byte. It reads the zero-filled bytes too. A data descriptor is only sent for a frame that holds its
+  // whole IP and TCP header, so no tuple byte is ever filled.
   always_comb begin
     for (int i = 0; i < 50; i++) begin
       case (h1.tags)
@@ -422,6 +401,20 @@ module frame_parser
         2'd2: config_byte[i] = present[22 + i];
         default: config_byte[i] = present[14 + i];
       endcase
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 37; i++) begin
+      tuple_byte[i] = 8'd0;
+    end
+    tuple_byte[0] = h1.ipv6 ? 8'd6 : 8'd4;
+    for (int i = 0; i < 16; i++) begin
+      tuple_byte[1 + i] = h1.ipv6 ? config_byte[8 + i] : ((i >= 12) ? config_byte[i] : 8'd0);
+      tuple_byte[17 + i] = h1.ipv6 ? config_byte[24 + i] : ((i >= 12) ? config_byte[4 + i] : 8'd0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      tuple_byte[33 + i] = tcp_byte[i];
     end
   end
 
