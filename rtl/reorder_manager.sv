@@ -231,6 +231,8 @@ module reorder_manager
   logic        s4_found_q;
   logic [2:0]  s4_entry_q;
   logic [15:0] s4_entry_start_q;                      // may lag the replay, which only moves it up
+  logic        s4_cut_match_q;                        // the connection is that of the cut, as of stage A
+  logic [7:0]  cut_conn_next;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -282,6 +284,7 @@ module reorder_manager
     s4_found_q <= lookup_found;
     s4_entry_q <= lookup_entry;
     s4_entry_start_q <= table_q[lookup_entry].start;
+    s4_cut_match_q <= s3_conn_q == cut_conn_next;
   end
 
   // CONTEXT READ
@@ -407,7 +410,7 @@ module reorder_manager
   assign cut_view = position(s4_seq_q, s4_end_q, cut_end_q, '0, cut_end_q);
 
   // The next decision after a cut segment starts from that segment's end with nothing stored.
-  assign a_cut = cut_valid_q && cut_conn_q == s4_conn_q;
+  assign a_cut = cut_valid_q && s4_cut_match_q;
   assign a_cut_discard = a_cut && !cut_hunt_q;
   assign use_cut_end = a_cut && ((fwd_hit_q && forward_view.behind_cut) || (!fwd_hit_q && read_view.behind_cut));
   assign select_cut = use_cut_end;
@@ -469,16 +472,57 @@ module reorder_manager
   assign length_short = s4_end_q - s4_seq_q <= 32'd8192;
   assign a_short = (a_view.trim && a_view.fits) || (!a_view.trim && length_short);
 
-  always_comb begin
+  // The blocks that the connection holds are listed by virtual block first, and the three after each
+  // candidate first byte (the segment start and each view's rcv_nxt) are read from that list. Only the
+  // trim results then pick a candidate, so no lookup follows the rcv_nxt subtractors.
+  typedef struct packed {
+    logic [2:0]      held;
+    logic [2:0][2:0] blocks;
+  } held_t;
+
+  logic [7:0]          owned;                         // the connection holds the block of vblock v
+  logic [7:0][2:0]     owned_block;
+  held_t               held_seq;
+  held_t               held_read;
+  held_t               held_forward;
+  held_t               held_cut;
+  logic                from_read;
+  logic                from_forward;
+  logic                from_cut;
+  logic                from_seq;
+
+  function automatic held_t held_after(input logic [2:0] first, input logic [7:0] list,
+                                       input logic [7:0][2:0] list_block);
+    held_t found;
     for (int k = 0; k < 3; k++) begin
-      a_held[k] = 1'b0;
-      a_held_blocks[k] = '0;
-      for (int b = 0; b < BLOCKS; b++)
-        if (dir_valid_q[b] && dir_owner_q[b] == s4_conn_q && dir_vblock_q[b] == a_first_seq[14:12] + 3'(k)) begin
-          a_held[k] = 1'b1;
-          a_held_blocks[k] = 3'(b);
-        end
+      found.held[k] = list[first + 3'(k)];
+      found.blocks[k] = found.held[k] ? list_block[first + 3'(k)] : 3'd0;
     end
+    return found;
+  endfunction
+
+  always_comb begin
+    owned = '0;
+    owned_block = '0;
+    for (int b = 0; b < BLOCKS; b++)
+      if (dir_valid_q[b] && dir_owner_q[b] == s4_conn_q) begin
+        owned[dir_vblock_q[b]] = 1'b1;
+        owned_block[dir_vblock_q[b]] = 3'(b);
+      end
+
+    held_seq = held_after(s4_seq_q[14:12], owned, owned_block);
+    held_read = held_after(read_ctx.rcv_nxt[14:12], owned, owned_block);
+    held_forward = held_after(forward_ctx.rcv_nxt[14:12], owned, owned_block);
+    held_cut = held_after(cut_end_q[14:12], owned, owned_block);
+
+    from_read = select_read && read_view.trim;
+    from_forward = select_forward && forward_view.trim;
+    from_cut = select_cut && cut_view.trim;
+    from_seq = !(from_read || from_forward || from_cut);
+    {a_held, a_held_blocks} = ({$bits(held_t){from_seq}} & held_seq)
+                              | ({$bits(held_t){from_read}} & held_read)
+                              | ({$bits(held_t){from_forward}} & held_forward)
+                              | ({$bits(held_t){from_cut}} & held_cut);
   end
 
   // BLOCK PICKS
@@ -1193,6 +1237,8 @@ module reorder_manager
   assign item_waiting = head_valid && (head.config_frame || cut_done_q || (head.resync && !resync_done_q)
                                        || (row_count_q != 3'd0 && head.forward));
 
+  assign cut_conn_next = (row_pop && cut_seen) ? head.conn : cut_conn_q;
+
   // A forwarded segment is one run, so nothing else enters the stream between its first and last row.
   assign run_open = head_valid && !head.config_frame && head.forward && row_started_q;
 
@@ -1881,7 +1927,7 @@ module reorder_manager
     if (row_pop && cut_seen) begin
       cut_valid_q <= 1'b1;
       cut_hunt_q <= 1'b0;
-      cut_conn_q <= head.conn;
+      cut_conn_q <= cut_conn_next;
       cut_end_q <= {head.seq[31:16] + 16'(head.segment_end < head.seq[15:0]), head.segment_end};
     end
 
