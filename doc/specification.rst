@@ -248,12 +248,14 @@ Connection lookup
 
 ``connection_cam`` computes the 30-bit tag of the descriptor's tuple (CRC-32C with the hash key as its initial value,
 as the interface document gives) and compares it with the 256 tag entries at once. A hit gives the connection index.
-The tag entries are 30-bit registers with a valid bit, written only by the configuration engine, each entry behind
-its own clock gate. The tag takes one cycle. The compare and the encode of the matching entry take the second, so
-the hit and the index leave registers, and the context read request is made from them in the third. A core reset
-clears the valid bits through a flop of its own (``clear_q``) that follows the reset one cycle late, so that the
-reset tree ends at that flop. No entry is written in the cycle after a reset, because the tables are swept for 256
-cycles then.
+The tag entries are 30-bit registers with a valid bit, written only by the configuration engine, each entry behind its
+own clock gate. The tag takes one cycle. The compare takes the second, which ends in registers that hold, for each
+group of 16 entries, whether one of them matched and its index within the group, and for each quarter of the entries
+whether one of them matched. In the third cycle the hit is the OR of the four quarter registers and the index is
+summed over the groups, and the context read request is made from them. The read address has several hundred ps to
+spare in that cycle, so the wide part of the encode is placed there. A core reset clears the valid bits through a flop
+of its own (``clear_q``) that follows the reset one cycle late, so that the reset tree ends at that flop. No entry is
+written in the cycle after a reset, because the tables are swept for 256 cycles then.
 
 A CAM, rather than a hashed index into the context, is used so that any 256 connections can be registered: with a
 direct-mapped index, 256 random tuples reach only about 162 distinct contexts. The tag of 30 bits keeps false matches

@@ -989,7 +989,9 @@ module reorder_manager
   // pending and completed in place by stage B one cycle later, and the row stage waits at a pending
   // head. Descriptors are two cycles apart, so stage B never meets a stage A push of its own.
   assign a_decided = !s4_config_q && (!s4_hit_q || (a_dup && !a_cut) || a_forward_now);
-  assign b_patch = b_config || (b_data && !a5_decided_q);
+  // Every undecided entry is a configuration frame or a registered segment that stage B decides, so
+  // the patch enable needs no more than these two flops.
+  assign b_patch = a5_valid_q && !a5_decided_q;
   assign push_slot = 3'(queue_count_q - 4'(queue_pop));
 
   always_comb begin
