@@ -9,7 +9,7 @@ module connection_cam
   // LOOKUP
   input  logic [295:0]           tuple,          // 37 bytes, byte 0 in bits 295:288
   output logic [29:0]            tag_q,          // tag of the tuple one cycle earlier
-  output logic                   hit,            // lookup of the tuple two cycles earlier
+  output logic                   hit,            // lookup of the tuple two cycles earlier, from registers
   output logic [7:0]             hit_index,
 
   // TABLE WRITES
@@ -132,30 +132,50 @@ module connection_cam
       any_valid_q <= |entry_valid_q;
   end
 
-  // ENCODE
-  // Tags are unique among valid entries, so at most one match is set. A binary OR tree then gives the index:
-  // at each level a node takes the OR of its two children and adds one index bit, set when the upper child hit.
-  logic [CONNECTIONS-1:0]      tree_valid;
-  logic [CONNECTIONS-1:0][7:0] tree_index;
+  // GROUP ENCODE
+  // Tags are unique among valid entries, so at most one match is set. The second cycle ORs the matches of
+  // each group of 16 entries, with their index within the group, and of each quarter. The third cycle
+  // makes the sums over the groups in front of the context read, whose address path has several hundred
+  // ps to spare, while hit keeps only an OR of the four quarters.
+  localparam int GROUPS = CONNECTIONS / 16;
+
+  logic [GROUPS-1:0]      group_hit;
+  logic [GROUPS-1:0][3:0] group_index;
+  logic [3:0]             quarter_hit;
+  logic [GROUPS-1:0]      group_hit_q;
+  logic [GROUPS-1:0][3:0] group_index_q;
+  logic [3:0]             quarter_hit_q;
 
   always_comb begin
-    tree_valid = match;
-    tree_index = '0;
-    for (int level = 0; level < 8; level++) begin
-      for (int node = 0; node < (CONNECTIONS >> (level + 1)); node++) begin
-        tree_index[node] = tree_index[2 * node] | tree_index[2 * node + 1];
-        tree_index[node][level] = tree_valid[2 * node + 1];
-        tree_valid[node] = tree_valid[2 * node] | tree_valid[2 * node + 1];
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hit[g] = |match[16 * g +: 16];
+      group_index[g] = '0;
+      for (int j = 0; j < 16; j++)
+        if (match[16 * g + j])
+          group_index[g] = group_index[g] | 4'(j);
     end
+    for (int q = 0; q < 4; q++)
+      quarter_hit[q] = |match[64 * q +: 64];
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      hit <= 1'b0;
+      quarter_hit_q <= '0;
     else
-      hit <= tree_valid[0];
-    hit_index <= tree_index[0];
+      quarter_hit_q <= quarter_hit;
+    group_hit_q <= group_hit;
+    group_index_q <= group_index;
+  end
+
+  // SUMS
+  always_comb begin
+    hit = |quarter_hit_q;
+    hit_index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_hit_q[g])
+        hit_index[7:4] = hit_index[7:4] | 4'(g);
+      hit_index[3:0] = hit_index[3:0] | group_index_q[g];
+    end
   end
 
 endmodule

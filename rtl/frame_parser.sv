@@ -212,55 +212,73 @@ module frame_parser
   logic [7:0]   entry_byte [32];
   logic [15:0]  ethertype;
   logic [7:0]   ip_byte [10];
+  head_t        head_arriving;
+  head_t        skid_head;                // decoded fields only
   head_t        head_next;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      entry_byte[j] = entering.slot.data[8*j +: 8];
+      entry_byte[j] = arriving.slot.data[8*j +: 8];
     end
   end
 
   always_comb begin
-    head_next.tags = 2'd0;
+    head_arriving.tags = 2'd0;
     if (is_tag({entry_byte[12], entry_byte[13]})) begin
-      head_next.tags = is_tag({entry_byte[16], entry_byte[17]}) ? 2'd2 : 2'd1;
+      head_arriving.tags = is_tag({entry_byte[16], entry_byte[17]}) ? 2'd2 : 2'd1;
     end
 
-    case (head_next.tags)
+    case (head_arriving.tags)
       2'd1: ethertype = {entry_byte[16], entry_byte[17]};
       2'd2: ethertype = {entry_byte[20], entry_byte[21]};
       default: ethertype = {entry_byte[12], entry_byte[13]};
     endcase
 
     for (int i = 0; i < 10; i++) begin
-      case (head_next.tags)
+      case (head_arriving.tags)
         2'd1: ip_byte[i] = entry_byte[18 + i];
         2'd2: ip_byte[i] = entry_byte[22 + i];
         default: ip_byte[i] = entry_byte[14 + i];
       endcase
     end
 
-    head_next.sweep = entering.slot.sweep;
-    head_next.ipv4 = ethertype == 16'h0800;
-    head_next.ipv6 = ethertype == 16'h86DD;
-    head_next.config_frame = ethertype == ETHERTYPE_CONFIG;
-    head_next.ihl = ip_byte[0][3:0];
-    head_next.ihl_short = head_next.ipv4 && (ip_byte[0][3:0] < 4'd5);
+    head_arriving.sweep = arriving.slot.sweep;
+    head_arriving.ipv4 = ethertype == 16'h0800;
+    head_arriving.ipv6 = ethertype == 16'h86DD;
+    head_arriving.config_frame = ethertype == ETHERTYPE_CONFIG;
+    head_arriving.ihl = ip_byte[0][3:0];
+    head_arriving.ihl_short = head_arriving.ipv4 && (ip_byte[0][3:0] < 4'd5);
 
-    if (head_next.ipv6) begin
-      head_next.version_bad = ip_byte[0][7:4] != 4'd6;
-      head_next.not_tcp = ip_byte[6] != 8'd6;
-      head_next.ip_length = {ip_byte[4], ip_byte[5]};
-      head_next.tcp_word = 5'd13 + {3'd0, head_next.tags};
+    if (head_arriving.ipv6) begin
+      head_arriving.version_bad = ip_byte[0][7:4] != 4'd6;
+      head_arriving.not_tcp = ip_byte[6] != 8'd6;
+      head_arriving.ip_length = {ip_byte[4], ip_byte[5]};
+      head_arriving.tcp_word = 5'd13 + {3'd0, head_arriving.tags};
     end else begin
-      head_next.version_bad = ip_byte[0][7:4] != 4'd4;
-      head_next.not_tcp = ip_byte[6][5] || ({ip_byte[6][4:0], ip_byte[7]} != 13'd0) || (ip_byte[9] != 8'd6);
-      head_next.ip_length = {ip_byte[2], ip_byte[3]};
-      head_next.tcp_word = {1'b0, ip_byte[0][3:0]} + {3'd0, head_next.tags} + 5'd3;
+      head_arriving.version_bad = ip_byte[0][7:4] != 4'd4;
+      head_arriving.not_tcp = ip_byte[6][5] || ({ip_byte[6][4:0], ip_byte[7]} != 13'd0) || (ip_byte[9] != 8'd6);
+      head_arriving.ip_length = {ip_byte[2], ip_byte[3]};
+      head_arriving.tcp_word = {1'b0, ip_byte[0][3:0]} + {3'd0, head_arriving.tags} + 5'd3;
     end
 
-    head_next.timestamp = entering.timestamp;
-    head_next.frame_seq = entering.frame_seq;
+    head_arriving.timestamp = arriving.timestamp;
+    head_arriving.frame_seq = arriving.frame_seq;
+  end
+
+  // The skid register keeps the decoded head of its beat beside it, so that skid_valid selects a
+  // finished head instead of the bytes that the decode starts from.
+  always_ff @(posedge skid_clk) begin
+    skid_head <= head_arriving;
+  end
+
+  always_comb begin
+    head_next = head_arriving;
+    if (skid_valid) begin
+      head_next = skid_head;
+      head_next.sweep = skid.slot.sweep;
+      head_next.timestamp = skid.timestamp;
+      head_next.frame_seq = skid.frame_seq;
+    end
   end
 
   // STAGE 1 REGISTERS
