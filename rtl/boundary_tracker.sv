@@ -566,8 +566,29 @@ module boundary_tracker
     end
   end
 
-  // 2 + L + pad + 4 is (L + 9) with the two low bits cleared, which passes 65,543 only for L = 65,535
-  assign overflow = (length == 16'hFFFF);
+  // 2 + L + pad + 4 is (L + 9) with the two low bits cleared, which passes 65,543 only for L = 65,535. The test is a
+  // bit select of the lanes that hold 8'hFF, made beside the length select, so that the loss decision behind it does
+  // not wait for the length.
+  logic [31:0]   byte_ones;
+  logic [31:0]   pair_ones;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      byte_ones[lane] = &work_cbyte[8*lane +: 8];
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      pair_ones[lane] = byte_ones[lane] && byte_ones[(lane + 1) % 32];
+    end
+    if (half_eff) begin
+      overflow = (&half_byte_start) && byte_ones[0];
+    end else if (resume) begin
+      overflow = pair_ones[0];
+    end else if (fresh_load) begin
+      overflow = pair_ones[in_fctx.remaining[4:0]];
+    end else begin
+      overflow = pair_ones[boundary[4:0]];
+    end
+  end
 
   assign at_boundary = framing && !half_eff && d_small && (d_low < n);
   assign start_now = at_boundary;
