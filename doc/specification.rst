@@ -244,7 +244,9 @@ of sequence number s lies in lane s mod 32 of row s div 32. A segment of n bytes
 (s + n - 1) div 32 - s div 32 + 1 rows, which can be one more than its beats, so the aligner can hold its input for
 one cycle at the end of a segment. The aligner has a single input register and no skid register: its ready is
 computed from that register and the row stream's ready, and the beat waits in the parser's output register for that
-cycle. This costs no cycle, because a beat taken into a skid register would have left it in the same cycle.
+cycle. This costs no cycle, because a beat taken into a skid register would have left it in the same cycle. The
+rows are formed from the input register and the hold register of the upper lanes, with no output register, so the
+reorder manager's row FIFO takes a row in the cycle after the parser hands over its beat.
 
 Connection lookup
 -----------------

@@ -110,7 +110,6 @@ module payload_aligner
   logic [26:0]  hold_rseq;
   logic         started;                  // a row of this segment has been sent
   logic         extra;                    // the upper row of the last beat is due
-  logic         out_free;
   logic         step;
   logic [31:0]  held_mask;
   logic [31:0]  low_mask;
@@ -118,8 +117,11 @@ module payload_aligner
   aligned_row_t lower_row;
   aligned_row_t upper_row;
 
-  assign out_free = !row_valid || row_ready;
-  assign step = out_free && current_valid;
+  // The row is formed from the input and hold registers without a register of its own, so the item in
+  // the input register steps when its row is taken or when it gives no row.
+  assign row_valid = current_valid && (extra || lower_sent);
+  assign row = extra ? upper_row : lower_row;
+  assign step = current_valid && (!row_valid || row_ready);
   assign consume = step && (extra || !(current.eos && current.spill));
 
   always_comb begin
@@ -146,33 +148,20 @@ module payload_aligner
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_valid <= 1'b0;
       extra <= 1'b0;
       started <= 1'b0;
     end else if (step) begin
       if (extra) begin
-        row_valid <= 1'b1;
         extra <= 1'b0;
         started <= 1'b0;
       end else begin
-        row_valid <= lower_sent;
         extra <= current.eos && current.spill;
         started <= (started && !current.sos) || lower_sent;
       end
-    end else if (row_ready) begin
-      row_valid <= 1'b0;
     end
   end
 
-  logic row_clk;
   logic hold_clk;
-
-  clock_gate u_row_gate (
-    .clk     (clk),
-    .enable  (step),
-    .scan_en (scan_en),
-    .gclk    (row_clk)
-  );
 
   clock_gate u_hold_gate (
     .clk     (clk),
@@ -180,10 +169,6 @@ module payload_aligner
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
-
-  always_ff @(posedge row_clk) begin
-    row <= extra ? upper_row : lower_row;
-  end
 
   always_ff @(posedge hold_clk) begin
     hold_data <= rotated;
