@@ -810,25 +810,30 @@ module reorder_manager
   end
 
   // NEW CONTEXT
+  // Short of a drop, a segment that is not a duplicate rewrites the intervals, and one at rcv_nxt also
+  // moves rcv_nxt. Both follow from flops, so only the drop select waits for the decision.
+  logic b_drop;
+  logic b_merge;
+  logic b_advance;
+
+  assign b_drop = b_decision == DECIDE_DROP;
+  assign b_merge = b_data && !a5_dup_q;
+  assign b_advance = b_merge && a5_at_rcv_q;
+
   always_comb begin
     b_ctx = a5_ctx_q;
-    b_rcv_next = a5_ctx_q.rcv_nxt;
-    case (b_decision)
-      DECIDE_IN_ORDER, DECIDE_HUNT_FORWARD, DECIDE_HUNT_UNSTORED, DECIDE_EXTEND: begin
-        b_rcv_next = b_reach;
+    if (b_drop) begin
+      b_ctx.rcv_nxt = a5_dup_q ? a5_ctx_q.rcv_nxt : a5_end_q;
+      b_ctx.intervals = '0;
+    end else begin
+      if (b_advance)
+        b_ctx.rcv_nxt = b_reach;
+      if (b_merge)
         b_ctx.intervals = b_intervals;
-      end
-      DECIDE_STORE:
-        b_ctx.intervals = b_intervals;
-      DECIDE_DROP: begin
-        b_rcv_next = a5_dup_q ? a5_ctx_q.rcv_nxt : a5_end_q;
-        b_ctx.intervals = '0;
-      end
-      default: ;
-    endcase
-    b_ctx.rcv_nxt = b_rcv_next;
+    end
     b_ctx.spare = '0;
-    b_ctx.hunt = a5_found_q && b_entry_hunt && b_decision != DECIDE_DROP;
+    b_ctx.hunt = a5_found_q && b_entry_hunt && !b_drop;
+    b_rcv_next = b_ctx.rcv_nxt;
   end
 
   // LIVE BLOCKS
@@ -871,7 +876,7 @@ module reorder_manager
     if (b_config) begin
       written = config_context;
       written.epoch = epoch_q[config_index] ^ config_register;
-    end else if (a5_dup_q && b_decision != DECIDE_DROP) begin
+    end else if (a5_dup_q && !a5_lost_q) begin
       written = a5_ctx_q;
     end else begin
       written = b_ctx;
