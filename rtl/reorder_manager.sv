@@ -669,9 +669,30 @@ module reorder_manager
   assign b_config = a5_valid_q && a5_config_q;
 
   // INTERVAL MERGE
+  // An interval after the merged one moves down by the merged end, which is the segment end or the end
+  // of an interval before it. Every such difference is formed at once and only the result is selected,
+  // with and-or terms so that synthesis does not share one subtractor behind a multiplexer.
+  logic [SLOTS-1:0][SLOTS:0][14:0] moved_start;
+  logic [SLOTS-1:0][SLOTS:0][14:0] moved_end;
+
+  always_comb begin
+    moved_start = '0;
+    moved_end = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      moved_start[k][0] = a5_ctx_q.intervals[k].start_offset - a5_high_q;
+      moved_end[k][0] = a5_ctx_q.intervals[k].end_offset - a5_high_q;
+      for (int i = 0; i < k; i++) begin
+        moved_start[k][i + 1] = a5_ctx_q.intervals[k].start_offset - a5_ctx_q.intervals[i].end_offset;
+        moved_end[k][i + 1] = a5_ctx_q.intervals[k].end_offset - a5_ctx_q.intervals[i].end_offset;
+      end
+    end
+  end
+
   always_comb begin
     int k;
+    logic pick;
     k = 0;
+    pick = 1'b0;
     b_count_before = '0;
     b_count_touch = '0;
     b_count_after = '0;
@@ -703,13 +724,13 @@ module reorder_manager
     b_intervals = '0;
     if (a5_at_rcv_q) begin
       // The merged interval starts at rcv_nxt and is absorbed. Those after it move down by its end.
-      for (int j = 0; j < SLOTS; j++) begin
-        k = j + int'(b_count_touch);
-        if (k < SLOTS && b_after[k]) begin
-          b_intervals[j].start_offset = a5_ctx_q.intervals[k].start_offset - b_merged_end;
-          b_intervals[j].end_offset = a5_ctx_q.intervals[k].end_offset - b_merged_end;
-        end
-      end
+      for (int j = 0; j < SLOTS; j++)
+        for (int m = j; m < SLOTS; m++)
+          for (int e = 0; e <= m; e++) begin
+            pick = m == j + int'(b_count_touch) && b_after[m] && int'(b_end_select) == e;
+            b_intervals[j].start_offset = b_intervals[j].start_offset | ({15{pick}} & moved_start[m][e]);
+            b_intervals[j].end_offset = b_intervals[j].end_offset | ({15{pick}} & moved_end[m][e]);
+          end
     end else begin
       for (int j = 0; j < SLOTS; j++) begin
         k = j - 1 + int'(b_count_touch);
