@@ -490,6 +490,7 @@ module reorder_manager
   logic                from_forward;
   logic                from_cut;
   logic                from_seq;
+  logic [3:0]          a_vblock_count;              // virtual blocks from the first kept byte to the last
 
   function automatic held_t held_after(input logic [2:0] first, input logic [7:0] list,
                                        input logic [7:0][2:0] list_block);
@@ -523,6 +524,10 @@ module reorder_manager
                               | ({$bits(held_t){from_read}} & held_read)
                               | ({$bits(held_t){from_forward}} & held_forward)
                               | ({$bits(held_t){from_cut}} & held_cut);
+    a_vblock_count = ({4{from_seq}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
+                     | ({4{from_read}} & ({1'b0, s4_last_q - read_ctx.rcv_nxt[14:12]} + 4'd1))
+                     | ({4{from_forward}} & ({1'b0, s4_last_q - forward_ctx.rcv_nxt[14:12]} + 4'd1))
+                     | ({4{from_cut}} & ({1'b0, s4_last_q - cut_end_q[14:12]} + 4'd1));
   end
 
   // BLOCK PICKS
@@ -560,6 +565,7 @@ module reorder_manager
   logic [31:0]  a5_time_q;
   logic [31:0]  a5_end_q;
   logic [2:0]   a5_last_vblock_q;
+  logic [3:0]   a5_vblock_count_q;
   reorder_ctx_t a5_ctx_q;
   logic         a5_found_q;
   logic [2:0]   a5_entry_q;
@@ -596,6 +602,7 @@ module reorder_manager
     a5_time_q <= s4_time_q;
     a5_end_q <= s4_end_q;
     a5_last_vblock_q <= s4_last_q;
+    a5_vblock_count_q <= a_vblock_count;
     a5_ctx_q <= a_ctx;
     a5_found_q <= a_found;
     a5_entry_q <= a_entry_id;
@@ -760,7 +767,7 @@ module reorder_manager
     logic [1:0] used;
     b_first_vblock = a5_first_seq_q[14:12];
     b_last_vblock = a5_last_vblock_q;
-    b_vblock_count = {1'b0, b_last_vblock - b_first_vblock} + 4'd1;
+    b_vblock_count = a5_vblock_count_q;
     b_blocks = '0;
     b_allocate = '0;
     used = '0;
@@ -1938,12 +1945,14 @@ module reorder_manager
     // CONFIGURATION
     if (b_config && config_register)
       epoch_q[config_index] <= !epoch_q[config_index];
+    // No decision or feedback writes the table in a configuration cycle, so the match is made on
+    // table_q and stays off their logic.
     if (b_config && config_discard) begin
       lost_q[config_index] <= 1'b0;
       if (cut_conn_q == config_index)
         cut_valid_q <= 1'b0;
       for (int i = 0; i < ENTRIES; i++)
-        if (entries[i].valid && entries[i].conn == config_index)
+        if (table_q[i].valid && table_q[i].conn == config_index)
           entries[i].valid = 1'b0;
     end
 
