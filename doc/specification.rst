@@ -429,7 +429,10 @@ run (``sos`` to ``eos``) is one connection's contiguous bytes.
 
 ``marker_strip`` computes, for a connection with markers, which lanes of each row hold marker bytes (sequence numbers
 m to m + 3 with (m - ``marker_base``) mod 512 = 0), and takes out each marker's 16-bit pointer. The marker-free
-bytes go to the boundary tracker's count; all bytes go to the CRC.
+bytes go to the boundary tracker's count; all bytes go to the CRC. The marker lanes are found in the second stage,
+where the row's framing context is known, from two differences of the marker lane with the row's first and last
+lane. The pointer bytes, and the first byte of a pointer split over rows, are taken in the third stage from the
+registered marker base.
 
 ``boundary_tracker`` reads the framing half at the start of each run (its read is issued as the run's first row
 enters ``marker_strip``, and state still in flight for the same connection is forwarded) and writes it back at the

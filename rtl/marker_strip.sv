@@ -77,9 +77,7 @@ module marker_strip
   logic [5:0]    s1_present;
 
   logic          s2v;
-  /* verilator lint_off UNUSEDSIGNAL */
-  framer_row_t   s2_row;                         // the mask is not needed past the second stage
-  /* verilator lint_on UNUSEDSIGNAL */
+  framer_row_t   s2_row;
   logic [4:0]    s2_first;
   logic [4:0]    s2_last;
   logic          s2_fresh;
@@ -89,12 +87,9 @@ module marker_strip
   logic [2:0]    s2_mk_len;
   logic [5:0]    s2_count;
   logic [31:0]   s2_marker_mask;
-  logic          s2_ptr_valid;
-  logic [31:0]   s2_marker_seq;
-  logic          s2_high_here;
-  logic          s2_keep_high;
-  logic [4:0]    s2_high_lane;
-  logic [4:0]    s2_low_lane;
+  logic [26:0]   s2_previous_rseq;
+  logic          s2_marker_starts;
+  logic          s2_marker_tail;
   logic [255:0]  s2_rot;
 
   logic          s1_move;
@@ -215,14 +210,14 @@ module marker_strip
 
 
   // MARKER LANES
+  // The marker bytes of a row are found from two differences of the marker lane with the first and last lane of the
+  // row, and each result is chosen among values that are ready beside those differences. The marker base, which
+  // arrives late with the context, then passes one subtraction and a select instead of compares, selects and
+  // subtractions in series. The mask is a window of up to four lanes from a decoder, cut to the lanes of the row.
   logic [4:0]    marker_lane;
   logic          marker_starts;
   logic          marker_tail;
-  logic [5:0]    marker_lo;
-  logic [5:0]    marker_hi;
-  logic [5:0]    present_lo;
-  logic [5:0]    present_hi;
-  logic          marker_present;
+  logic [31:0]   row_lanes;
   logic [5:0]    mk_rel;
   logic [2:0]    mk_len;
   logic [5:0]    count;
@@ -234,23 +229,71 @@ module marker_strip
                        && (s1_row.rseq[3:0] == 4'(s1_marker_base[8:5] + 4'd1));
 
   always_comb begin
-    marker_lo = 6'd0;
-    marker_hi = 6'd0;
-    if (marker_starts) begin
-      marker_lo = {1'b0, marker_lane};
-      marker_hi = (marker_lane > 5'd28) ? 6'd31 : 6'({1'b0, marker_lane} + 6'd3);
-    end else if (marker_tail) begin
-      marker_lo = 6'd0;
-      marker_hi = 6'({1'b0, marker_lane} + 6'd3 - 6'd32);
-    end
-    present_lo = (marker_lo > {1'b0, s1_first}) ? marker_lo : {1'b0, s1_first};
-    present_hi = (marker_hi < {1'b0, s1_last}) ? marker_hi : {1'b0, s1_last};
-    marker_present = (marker_starts || marker_tail) && (s1_present != 6'd0) && (present_lo <= present_hi);
-    mk_rel = marker_present ? 6'(present_lo - {1'b0, s1_first}) : 6'd32;
-    mk_len = marker_present ? 3'(present_hi - present_lo + 6'd1) : 3'd0;
-    count = 6'(s1_present - {3'd0, mk_len});
     for (int lane = 0; lane < 32; lane++) begin
-      marker_mask[lane] = marker_present && (6'(lane) >= present_lo) && (6'(lane) <= present_hi);
+      row_lanes[lane] = (s1_present != 6'd0) && (5'(lane) >= s1_first) && (5'(lane) <= s1_last);
+    end
+  end
+
+  always_comb begin
+    logic signed [6:0] from_first;              // marker lane - first lane
+    logic signed [6:0] to_last;                 // last lane - marker lane
+    logic              after_first;
+    logic              before_last;             // all four marker bytes end before the last lane
+    logic              start_meets_row;
+    logic [2:0]        start_len;
+    logic [5:0]        start_count;
+    logic [31:0]       at_lane;
+    logic [31:0]       start_window;
+    logic [2:0]        tail_bytes;
+    logic [2:0]        tail_len;
+
+    from_first = $signed({2'b00, marker_lane}) - $signed({2'b00, s1_first});
+    to_last = $signed({2'b00, s1_last}) - $signed({2'b00, marker_lane});
+    after_first = (from_first > 7'sd0);
+    before_last = (to_last >= 7'sd3);
+    start_meets_row = (s1_present != 6'd0) && (to_last >= 7'sd0) && (from_first >= -7'sd3);
+    case ({after_first, before_last})
+      2'b11: begin
+        start_len = 3'd4;
+        start_count = 6'(s1_present - 6'd4);
+      end
+      2'b10: begin
+        start_len = 3'(to_last + 7'sd1);
+        start_count = 6'(from_first);
+      end
+      2'b01: begin
+        start_len = 3'(from_first + 7'sd4);
+        start_count = 6'(to_last - 7'sd3);
+      end
+      default: begin
+        start_len = 3'(s1_present);
+        start_count = 6'd0;
+      end
+    endcase
+
+    at_lane = 32'd1 << marker_lane;
+    for (int lane = 0; lane < 32; lane++) begin
+      start_window[lane] = at_lane[lane] || ((lane >= 1) && at_lane[(lane + 31) % 32])
+                           || ((lane >= 2) && at_lane[(lane + 30) % 32]) || ((lane >= 3) && at_lane[(lane + 29) % 32]);
+    end
+    tail_bytes = {marker_lane == 5'd31, marker_lane >= 5'd30, 1'b1} & row_lanes[2:0];
+    tail_len = 3'({2'd0, tail_bytes[0]} + {2'd0, tail_bytes[1]} + {2'd0, tail_bytes[2]});
+
+    if (marker_starts && start_meets_row) begin
+      mk_len = start_len;
+      mk_rel = after_first ? 6'(from_first) : 6'd0;
+      count = start_count;
+      marker_mask = start_window & row_lanes;
+    end else if (marker_tail && (tail_len != 3'd0)) begin
+      mk_len = tail_len;
+      mk_rel = 6'd0;
+      count = 6'(s1_present - {3'd0, tail_len});
+      marker_mask = {29'd0, tail_bytes};
+    end else begin
+      mk_len = 3'd0;
+      mk_rel = 6'd32;
+      count = s1_present;
+      marker_mask = 32'd0;
     end
   end
 
@@ -276,60 +319,20 @@ module marker_strip
 
   // MARKER POINTER
   // The pointer bytes of a marker can be split over rows and over runs, so the first byte is kept with its
-  // connection and marker number until the second arrives. The second stage finds where the bytes are. The bytes
-  // themselves are taken in the third stage, from lanes registered there, to keep the byte selects off the late
-  // marker base of the context.
+  // connection and marker number until the second arrives. The third stage finds the marker number and takes the
+  // pointer bytes, from the registered marker base, which keeps these loads off the late marker base of the context.
+  // A first byte waiting for its second is kept when its row leaves the third stage, which is no later than the row
+  // with the second byte enters it.
   logic          pending_valid;
   logic [7:0]    pending_conn;
   logic [31:0]   pending_seq;
   logic [7:0]    pending_high;
-  logic          ptr_valid;
-  logic [31:0]   marker_seq;
-  logic [4:0]    high_lane;
-  logic [4:0]    low_lane;
-  logic          high_here;
-  logic          low_here;
-  logic          high_from_pending;
-  logic          keep_high;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [66:0]   previous_row;
   logic [66:0]   target_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign previous_row = prefix_add({39'd0, s1_row.rseq}, {39'd0, 27'h7FFFFFF}, 1'b0);
-
-  always_comb begin
-    marker_seq = marker_starts ? {s1_row.rseq, marker_lane} : {previous_row[26:0], marker_lane};
-    high_lane = 5'(marker_lane + 5'd2);
-    low_lane = 5'(marker_lane + 5'd3);
-    if (marker_starts) begin
-      high_here = (marker_lane <= 5'd29) && s1_row.mask[high_lane];
-      low_here = (marker_lane <= 5'd28) && s1_row.mask[low_lane];
-    end else begin
-      high_here = marker_tail && (marker_lane >= 5'd30) && s1_row.mask[high_lane];
-      low_here = marker_tail && s1_row.mask[low_lane];
-    end
-    high_from_pending = pending_valid && (pending_conn == s1_row.conn) && (pending_seq == marker_seq);
-    ptr_valid = low_here && (high_here || high_from_pending);
-    keep_high = high_here && !low_here;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_valid <= 1'b0;
-    end else if (s1_move && keep_high) begin
-      pending_valid <= 1'b1;
-    end else if (s1_move && ptr_valid && high_from_pending) begin
-      pending_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s1_move && keep_high) begin
-      pending_conn <= s1_row.conn;
-      pending_seq <= marker_seq;
-    end
-  end
 
   // THIRD STAGE REGISTER
   always_ff @(posedge clk) begin
@@ -353,26 +356,60 @@ module marker_strip
     s2_mk_len <= mk_len;
     s2_count <= count;
     s2_marker_mask <= marker_mask;
-    s2_ptr_valid <= ptr_valid;
-    s2_marker_seq <= marker_seq;
-    s2_high_here <= high_here;
-    s2_keep_high <= keep_high;
-    s2_high_lane <= high_lane;
-    s2_low_lane <= low_lane;
+    s2_previous_rseq <= previous_row[26:0];
+    s2_marker_starts <= marker_starts;
+    s2_marker_tail <= marker_tail;
   end
 
   // POINTER BYTES
-  // A first byte waiting for its second is loaded when its row leaves this stage, which is no later than the row
-  // with the second byte enters it.
+  logic [4:0]    s2_lane;
+  logic [31:0]   marker_seq;
+  logic [4:0]    high_lane;
+  logic [4:0]    low_lane;
+  logic          high_here;
+  logic          low_here;
+  logic          high_from_pending;
+  logic          ptr_valid;
+  logic          keep_high;
   logic [7:0]    high_byte;
   logic [15:0]   ptr;
 
-  assign high_byte = s2_row.data[8*s2_high_lane +: 8];
-  assign ptr = {s2_high_here ? high_byte : pending_high, s2_row.data[8*s2_low_lane +: 8]};
-  assign target_sum = prefix_add({34'd0, s2_marker_seq}, {50'h3FFFFFFFFFFFF, ~ptr}, 1'b1);
+  assign s2_lane = s2_marker_base[4:0];
+  assign marker_seq = {s2_marker_starts ? s2_row.rseq : s2_previous_rseq, s2_lane};
+  assign high_lane = 5'(s2_lane + 5'd2);
+  assign low_lane = 5'(s2_lane + 5'd3);
+
+  always_comb begin
+    if (s2_marker_starts) begin
+      high_here = (s2_lane <= 5'd29) && s2_row.mask[high_lane];
+      low_here = (s2_lane <= 5'd28) && s2_row.mask[low_lane];
+    end else begin
+      high_here = s2_marker_tail && (s2_lane >= 5'd30) && s2_row.mask[high_lane];
+      low_here = s2_marker_tail && s2_row.mask[low_lane];
+    end
+    high_from_pending = pending_valid && (pending_conn == s2_row.conn) && (pending_seq == marker_seq);
+    ptr_valid = low_here && (high_here || high_from_pending);
+    keep_high = high_here && !low_here;
+  end
+
+  assign high_byte = s2_row.data[8*high_lane +: 8];
+  assign ptr = {high_here ? high_byte : pending_high, s2_row.data[8*low_lane +: 8]};
+  assign target_sum = prefix_add({34'd0, marker_seq}, {50'h3FFFFFFFFFFFF, ~ptr}, 1'b1);
 
   always_ff @(posedge clk) begin
-    if (s2_move && s2_keep_high) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else if (s2_move && keep_high) begin
+      pending_valid <= 1'b1;
+    end else if (s2_move && ptr_valid && high_from_pending) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_move && keep_high) begin
+      pending_conn <= s2_row.conn;
+      pending_seq <= marker_seq;
       pending_high <= high_byte;
     end
   end
@@ -437,8 +474,8 @@ module marker_strip
     out_mk_rel <= s2_mk_rel;
     out_mk_len <= s2_mk_len;
     out_marker_mask <= s2_marker_mask;
-    out_ptr_valid <= s2_ptr_valid;
-    out_marker_seq <= s2_marker_seq;
+    out_ptr_valid <= ptr_valid;
+    out_marker_seq <= marker_seq;
     out_marker_target <= target_sum[31:0];
   end
 
