@@ -87,7 +87,7 @@
       "+test=reorder_rate",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config",
-      "+test=aging-aging_hunt-aging_merge",
+      "+test=aging-aging_hunt-aging_merge-aging_holds",
       "+test=backpressure",
       "+test=flood",
       "+test=resets +seed=1",

@@ -920,6 +920,7 @@ def case_replay_ranges():
                   "of their own connection while another connection stores into the free blocks."]
 
 
+
 # REGION BOUNDS
 # Every region gets four FPDUs: at its base, just below it, ending exactly at its end, and one byte beyond. The
 # bases and lengths put carries into every bit of the two 65-bit sums.
@@ -1566,6 +1567,59 @@ def case_aging_merge():
                   "past the age limit, so a connection that needs a block is dropped."]
 
 
+# Eight connections with markers start hunting, one after another, so that they take the replay table entries from
+# 7 down to 0, and each then holds one block with a segment that lies inside a long FPDU, so that the hunt goes on.
+# After the age limit every block is past it, and all are held by hunts, so a connection that needs a block is
+# dropped. The order of the held segments turns by one each round, so over eight rounds every entry holds every
+# block.
+def hunt_holder(index, rng):
+    flow = Flow(index, rng, crc=False, markers=True, rcv_nxt=(rng.getrandbits(20) << 12) + 200)
+    for number in range(60):
+        flow.add(untagged(SEND, 1, number, 490, rng))
+    long_start = flow.sender.seq
+    flow.add(untagged(SEND, 1, 60, 6000, rng))
+    for number in range(4):
+        flow.add(untagged(SEND, 1, 61 + number, 400, rng))
+    hunt_start = (long_start + 1500) & MASK32
+    if (hunt_start & 4095) + 1000 >= 4096:
+        hunt_start = (hunt_start + 1200) & MASK32
+    return flow, hunt_start
+
+
+def case_aging_holds():
+    case = Case("aging_holds", 29)
+    rng = case.rng
+    rounds = []
+    for round_number in range(8):
+        holders = [hunt_holder(64 + 8 * round_number + number, rng) for number in range(8)]
+        taker = Flow(128 + round_number, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100)
+        rounds.append((holders, taker))
+        for flow, _ in holders:
+            case.register(flow)
+        case.register(taker)
+    case.config(model.OP_AGE_LIMIT, bytes([2]), note="age limit 2 (2,048 core cycles)")
+    for round_number, (holders, taker) in enumerate(rounds):
+        for number, (flow, hunt_start) in enumerate(holders):
+            case.segment(flow, *flow.cut(400), gap=200 if number == 0 else 0)
+            flow.cut(model.seq_diff(hunt_start, flow.next_seq) - 1000)
+            case.segment(flow, *flow.cut(1000), note="connection %d beyond the span, hunts" % flow.index)
+        for position in range(8):
+            flow, _ = holders[(position - round_number) % 8]
+            case.segment(flow, *flow.cut(1000), gap=40 if position == 0 else 0,
+                         note="connection %d holds a block while hunting" % flow.index)
+        segment_fpdus(taker, rng, 3000, sizes=(100, 300))
+        taker.cut(200)
+        case.segment(taker, *taker.cut(1460), gap=2300,
+                     note="connection %d finds no block: every aged block is held by a hunt" % taker.index)
+        for number, (flow, _) in enumerate(holders):
+            case.config(model.OP_REMOVE, bytes([flow.index]), gap=20 if number == 0 else 0,
+                        note="remove %d" % flow.index)
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Block aging against hunts in every replay table entry: every block is past the age limit and held",
+                  "by a hunt, so a connection that needs a block is dropped, with each entry holding each block."]
+
+
 # BACKPRESSURE
 def case_backpressure():
     case = Case("backpressure", 9)
@@ -1682,6 +1736,7 @@ CASES = {
     "aging": case_aging,
     "aging_hunt": case_aging_hunt,
     "aging_merge": case_aging_merge,
+    "aging_holds": case_aging_holds,
     "backpressure": case_backpressure,
     "reset_probe": case_reset_probe,
     "reset_start": case_reset_start,
