@@ -132,7 +132,6 @@ module boundary_tracker
   logic [7:0]                     buffer_conn [BUFFER_DEPTH];
   logic [127:0]                   buffer_data [BUFFER_DEPTH];
   logic [3:0]                     pending;      // runs accepted whose write-back has not arrived
-  logic [3:0]                     occupancy;    // entries valid after this cycle
   logic [BUFFER_DEPTH-1:0]        buffer_valid_next;
   logic [3:0]                     pending_next;
   logic                           read_req;
@@ -197,13 +196,38 @@ module boundary_tracker
   end
 
   always_comb begin
-    occupancy = 4'd0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       buffer_valid_next[entry] = (buffer_valid[entry] && !(drain && (drain_entry == 3'(entry))))
                                  || (wb_valid && (write_entry == 3'(entry)));
-      occupancy = occupancy + {3'd0, buffer_valid_next[entry]};
     end
     pending_next = pending + {3'd0, frow_valid && frow_ready && frow_start} - {3'd0, wb_valid};
+  end
+
+  // The full flag counts the entries and pending runs after this cycle for both values of the marker strip ready,
+  // which comes late, and the ready only chooses between the two. A drain waits while a run start reads a context,
+  // and a write-back without an entry of its own takes a free or a drained entry.
+  logic                           full_if_idle;
+  logic                           full_if_taken;
+
+  always_comb begin
+    logic [4:0] held;
+    logic       drain_idle;
+    logic       drain_taken;
+    logic       any_free;
+    logic       new_entry;
+    held = 5'({1'b0, pending} + {4'd0, !wb_valid}) - 5'd1;
+    any_free = 1'b0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      held = held + {4'd0, buffer_valid[entry]};
+      any_free = any_free || !buffer_valid[entry];
+    end
+    new_entry = wb_valid && (buffer_match == '0);
+    drain_idle = (drain_ok != '0);
+    drain_taken = drain_idle && !(frow_valid && (((frow_cmd == CMD_ROW) && frow_sos) || (frow_cmd == CMD_RESYNC)));
+    full_if_idle = 5'(held - {4'd0, drain_idle} + {4'd0, new_entry && (any_free || drain_idle)})
+                   >= 5'(BUFFER_DEPTH);
+    full_if_taken = 5'(held - {4'd0, drain_taken} + {4'd0, new_entry && (any_free || drain_taken)}
+                       + {4'd0, frow_valid && frow_start}) >= 5'(BUFFER_DEPTH);
   end
 
   always_ff @(posedge clk) begin
@@ -214,7 +238,7 @@ module boundary_tracker
     end else begin
       buffer_valid <= buffer_valid_next;
       pending <= pending_next;
-      buffer_full <= (occupancy + pending_next) >= 4'(BUFFER_DEPTH);
+      buffer_full <= frow_ready ? full_if_taken : full_if_idle;
     end
   end
 
