@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-flow place-repair scan-shift cts global-route route finish global-place \
+.PHONY: synth floorplan place place-flow scan-shift cts global-route route finish global-place \
 	global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff own-checks \
 	$(OWN_CHECKS) handoff clean-flow
 
@@ -35,12 +35,6 @@ place: place-flow
 
 place-flow: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
-
-# Timing repair of the placement alone, for the placed timing figure; the clock tree starts from the
-# unrepaired placement and repairs after the tree.
-place-repair: place
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_repair.tcl \
-	  RUN_LOG_NAME_STEM=3_6_place_repair
 
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts

@@ -640,7 +640,9 @@ location clusters of 16 sinks (``flow/scripts/fanout_buffers.tcl``). Left to ``r
 chains of slew buffers in series, up to seven on nets of about 70 loads. During that repair the flops keep their
 synthesis size, because before the clock tree each root clock net carries over 20,000 clock pins and every flop resize
 made the delay calculator walk all of them. The flops are sized by the timing repair after the tree. ``scan_en`` and
-``scan_mode`` are released from case analysis for the repair, so that their nets are buffered too.
+``scan_mode`` are released from case analysis for the repair, so that their nets are buffered too. After detailed
+placement, setup alone is repaired (``flow/scripts/place_repair.tcl``) and the placed timing figure is read, so that
+the clock tree starts from a repaired placement.
 
 Clock trees
 -----------
@@ -652,18 +654,31 @@ corner (25 ps at the fast one), within the skew limit, because their 50 ps input
 most of the 2,816 SRAM input pins. Insertion and skew are measured by our own script, since signoff counts only
 registers.
 
-The trees are built by ORFS's tree builder between two hooks of our own:
+The ``core_clk`` tree is built by our own script (``flow/scripts/clock_tree_core.tcl``), and ORFS's tree builder
+makes only the ``rx_clk`` and ``rec_clk`` trees. Before either:
 
-* Before the build, each root mux and its select inverter are placed beside their functional clock pin, in SLVT,
-  with a buffer on the select nets. ``scan_clk`` reaches the three muxes through a buffer at its pin and one beside
-  each mux. The macro clock pins are taken off the clock nets.
-* After the build, each macro clock pin gets a buffer of its own beside the pin, fed from the net ahead of the nearest
-  leaf buffer of its tree, which puts it about one buffer stage ahead of the flops around it. The SDC is then read
-  again, so that the port budgets follow the built trees, and only then are setup and hold repaired.
+* Each root mux and its select inverter are placed beside their functional clock pin, in SLVT, and held there,
+  because the tree builder moves every cell that it takes for a clock gate to the middle of its loads. A buffer goes on
+  the select nets. ``scan_clk`` reaches the three muxes through a buffer at its pin and one beside each mux. The macro
+  clock pins are taken off the clock nets.
+* The core tree is built from the leaves up. Location clusters of at most 32 flops get an SLVT leaf buffer each, and
+  the buffers are grouped by location, eight to an SLVT branch buffer, level by level, up to a centre buffer at the
+  middle of the top branches. A root buffer beside the mux feeds the centre buffer, so that every sink shares the one
+  wire from the south edge. Every ungated flop is so the same number of stages below the mux.
+* A clock gate takes about as long as two buffer stages (about 70 ps against 35 ps a stage at the slow corner), so
+  it stands in the place of two levels. Its own flops get leaf and branch buffers in the same way, and the gate joins
+  the main tree two levels above the top of its own subtree. Gates are not copied, because each copy loads the enable
+  net, which comes from the pipeline's hold logic (a trial with a copy for every 32 flops lost 400 ps of setup slack on
+  the enables).
 
-The core tree does not meet its targets yet. On a trial placement its sinks spanned 278 to 625 ps at the slow corner.
-The latest sinks are behind clock gates, whose subtrees the tree builder does not balance against the ungated flops,
-so the core tree needs a trunk of its own with the gates at its leaf level.
+After the build, each macro clock pin gets a buffer of its own beside the pin, fed from the net ahead of the nearest
+leaf buffer of its tree, which puts it about one buffer stage ahead of the flops around it. The SDC is then read again,
+so that the port budgets follow the built trees, and only then are setup and hold repaired.
+
+On the placement of run4, with estimated parasitics at the slow corner, the tree builder alone gave ``core_clk`` 539
+to 654 ps, and our own tree 291 to 384 ps (the register sinks; runs/ has the record). That misses both the 350 ps
+insertion and the 80 ps skew, by 34 and 13 ps. The spread comes mostly from the top two branch levels, whose wires
+run up to 130 um. ``rx_clk`` took 273 to 291 ps and ``rec_clk`` 222 to 234 ps.
 
 Power grid
 ----------

@@ -67,7 +67,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 # wire from the first order, 57.2 mm ordered again).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_checks.tcl
+# After detailed placement the flow's checks run, then the setup repair of the placement
+# (place_repair.tcl), so that the clock tree starts from a repaired placement.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY = 0.62
 
 # With timing-driven placement the resizer's repair_design runs inside each of the placer's two
@@ -86,7 +88,9 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_finish.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_setup.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# core_clk gets its own tree before the tree builder runs (clock_tree_core.tcl), so the builder
+# makes only the rx_clk and rec_clk trees.
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L -clk_nets {rx_clk_root rec_clk_root}
 export HOLD_SLACK_MARGIN = 10
 
 # TIMING REPAIR

@@ -63,6 +63,7 @@ while {[llength $nets]} {
 [$scan_root findITerm Y] connect $scan_trunk
 
 set mux_count 0
+set root_cells {}
 foreach scan_input $mux_inputs {
   set mux [$scan_input getInst]
   set clock_pin ""
@@ -94,6 +95,7 @@ foreach scan_input $mux_inputs {
       }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      lappend root_cells $inst
     }
   }
 
@@ -150,3 +152,13 @@ foreach buffer $port_buffers {
     odb::dbNet_destroy $output
   }
 }
+
+# The tree builder moves every cell that it takes for a clock gate to the middle of its loads, the
+# root muxes too, which left 105 um of wire from core_clk to its mux without a buffer. The moved
+# cells are legalized here and then held where they are.
+detailed_placement
+foreach inst $root_cells {
+  $inst setPlacementStatus FIRM
+}
+
+source [file join [file dirname [info script]] clock_tree_core.tcl]

@@ -10,26 +10,7 @@ set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set trunk_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set block [ord::get_db_block]
 
-proc sink_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Split sinks at the median of the wider side until each group fits one buffer.
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-         [split_sinks [lrange $sorted $half end] $size]
-}
+source [file join [file dirname [info script]] location_clusters.tcl]
 
 set buffered_nets 0
 set buffer_count 0
@@ -52,14 +33,7 @@ foreach candidate $candidates {
     set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
     set next_sinks {}
     foreach group [split_sinks $sinks $cluster_size] {
-      set x 0
-      set y 0
-      foreach sink $group {
-        set x [expr {$x + [lindex $sink 1]}]
-        set y [expr {$y + [lindex $sink 2]}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
+      lassign [group_centre $group] x y
 
       incr buffer_count
       set buffer [odb::dbInst_create $block $master fanout_buffer_$buffer_count]

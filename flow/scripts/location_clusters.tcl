@@ -1,0 +1,32 @@
+# LOCATION CLUSTERS
+# Each sink is a list of an iterm and the x and y of its cell's centre.
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split sinks at the median of the wider side until each group fits one driver.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+         [split_sinks [lrange $sorted $half end] $size]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}

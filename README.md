@@ -48,8 +48,8 @@ unconstrained endpoints, supply pins, macro legality), the early sign-off on the
 and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 
 - `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`,
-  `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`.
-- `make place-repair`: the placement timing repair, for the placed timing figure.
+  `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place` ends
+  with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
   the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
