@@ -42,6 +42,7 @@ module capture_input
   logic        dropping_q;                      // frame was cut: drop beats up to its tlast
   logic [7:0]  beat_index_q;
   logic [15:0] frame_seq_q;
+  logic [63:0] frame_user_q;                    // timestamp of the first beat
 
   // KEEP CHECKS
   logic       keep_full;
@@ -130,8 +131,11 @@ module capture_input
   end
 
   always_ff @(posedge clk) begin
-    if (beat_taken)
+    if (beat_taken) begin
       beat_index_q <= (beat_index == 8'd255) ? 8'd255 : beat_index + 8'd1;
+      if (frame_start)
+        frame_user_q <= beat_user_q;
+    end
   end
 
   // FIFO WRITE
@@ -141,14 +145,13 @@ module capture_input
   assign overflow_pulse = cut_overflow | drop_overflow;
 
   // An overflow cut is marked with nbytes 0, a value no captured beat has, so that the parser can
-  // count it apart from a bad frame. A beat with a keep error gets 32. Each beat carries its own tuser,
-  // and the parser takes the timestamp from the first beat.
+  // count it apart from a bad frame. A beat with a keep error gets 32.
   always_comb begin
     wr_word.frame_seq = frame_start ? frame_seq_q + 16'd1 : frame_seq_q;
     wr_word.beat_index = beat_index;
     wr_word.nbytes = cut_overflow ? 6'd0 : keep_error ? 6'd32 : keep_count;
     wr_word.error = keep_error | too_long | cut_overflow;
-    wr_word.tuser = beat_user_q;
+    wr_word.tuser = frame_start ? beat_user_q : frame_user_q;
     wr_word.tlast = closes_frame | cut_overflow;
     wr_word.tkeep = beat_keep_q;
     wr_word.tdata = beat_data_q;
