@@ -149,6 +149,7 @@ module taconite_ddp
     .wr_free        (capture_wr_free),
     .wr_enable      (capture_wr_enable),
     .overflow_pulse (capture_overflow),
+    .scan_en        (scan_en),
     .rclk           (core_clk_root),
     .rrst           (core_rst),
     .rd_valid       (ingress_valid),
@@ -918,7 +919,8 @@ module taconite_ddp
     .rrst     (rec_rst),
     .rd_valid (egress_rd_valid),
     .rd_data  (egress_rd_data),
-    .rd_ready (egress_rd_ready)
+    .rd_ready (egress_rd_ready),
+    .scan_en  (scan_en)
   );
 
   record_output u_record_output (
@@ -929,7 +931,8 @@ module taconite_ddp
     .fifo_ready (egress_rd_ready),
     .rec_tvalid (rec_tvalid),
     .rec_tdata  (rec_tdata),
-    .rec_tready (rec_tready)
+    .rec_tready (rec_tready),
+    .scan_en    (scan_en)
   );
 
   // SCAN
