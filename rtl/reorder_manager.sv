@@ -366,6 +366,10 @@ module reorder_manager
     view_t       view;
     logic [31:0] diff_start;
     logic [31:0] diff_end;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] rest;                                // last - rcv - start over the low 15 bits, sign bits used
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        wrapped;                             // the low 15 bits of last lie below those of rcv
     diff_start = seq - rcv;
     diff_end = last - rcv;
     view.dup = diff_end == 32'd0 || diff_end[31];
@@ -376,7 +380,12 @@ module reorder_manager
     view.in_reach = diff_end[31:15] == 17'd0;
     view.low = view.at_rcv ? 15'd0 : diff_start[14:0];
     view.high = diff_end[31:15] != 17'd0 ? 15'h7FFF : diff_end[14:0];
-    view.absorb = first.end_offset != 15'd0 && first.start_offset <= view.high;
+    // The start compare is folded into one three-input sum over the low 15 bits, so that it does not
+    // wait for the saturated end offset.
+    rest = {2'b0, last[14:0]} - {2'b0, rcv[14:0]} - {2'b0, first.start_offset};
+    wrapped = last[14:0] < rcv[14:0];
+    view.absorb = first.end_offset != 15'd0
+                  && (diff_end[31:15] != 17'd0 || (wrapped ? rest[16:15] != 2'b10 : !rest[16]));
     view.behind_cut = before_seq(rcv, cut_end);
     view.first_seq = diff_start[31] ? rcv : seq;
     return view;
