@@ -84,7 +84,7 @@
       "+test=workload",
       "+test=basic",
       "+test=reorder-replay_ranges",
-      "+test=reorder_rate",
+      "+test=reorder_rate-short_runs",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config",
       "+test=aging-aging_hunt-aging_merge-aging_holds",

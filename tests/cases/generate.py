@@ -536,6 +536,48 @@ def case_reorder_rate():
 
 
 
+# SHORT RUNS
+# Six connections send segments of 1 to 10 bytes in frames of two beats, nearly back to back, while a seventh
+# replays a hole of 17,520 bytes beside them. Every segment is a run of one row, so framing contexts are read and
+# written back at close to one run per cycle, and a connection's next run often starts while its last write-back
+# still waits to be written. The four parts use connection indexes whose bits differ.
+SHORT_RUN_INDEXES = ((0x79, 0x7A, 0x7B, 0x7C, 0x7D, 0x7E), (0x81, 0x82, 0x83, 0x84, 0x85, 0x86),
+                     (0x0F, 0xF0, 0x33, 0xCC, 0x55, 0xAA), (0x3C, 0xC3, 0x66, 0x99, 0x5A, 0xA5))
+
+
+def case_short_runs():
+    case = Case("short_runs", 41)
+    rng = case.rng
+    parts = []
+    for number, indexes in enumerate(SHORT_RUN_INDEXES):
+        flows = [Flow(index, rng, crc=True) for index in indexes]
+        replayer = Flow(0x90 + number, rng, crc=True)
+        parts.append((flows, replayer))
+        for flow in flows + [replayer]:
+            case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flows, replayer in parts:
+        segment_fpdus(replayer, rng, 1460 * 14, sizes=(28, 60, 100, 300))
+        segments = cut_segments(replayer, 13)
+        for number, (seq, payload) in enumerate(segments[1:]):
+            case.segment(replayer, seq, payload, gap=settle(1460 * 13) if number == 0 else 0)
+        for flow in flows:
+            while len(flow.sender.stream) < 1000:
+                flow.add(tagged(RDMA_WRITE, 0xA001, 0x20, rng.randrange(20, 41), rng))
+        case.segment(replayer, *segments[0], note="connection %d fills its hole, a replay beside short runs"
+                     % replayer.index)
+        for number in range(500):
+            flow = flows[number % len(flows)] if rng.random() < 0.7 else rng.choice(flows)
+            case.segment(flow, *flow.cut(rng.randrange(1, 11)), gap=rng.choice((0, 0, 1)))
+        for flow in flows:
+            case.segment(flow, *flow.cut(), gap=400 if flow is flows[0] else 0)
+    case.status(0, gap=2000)
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Short runs: segments of 1 to 10 bytes of six connections nearly back to back, beside a replay of a",
+                  "seventh, in four parts with different connection indexes."]
+
+
 # REPLAY BLOCKS
 # Every replay table entry runs a replay whose stored range crosses a block boundary and ends in each of the eight
 # virtual blocks in turn. While it runs, its connection stores a segment in the next virtual block, so the block
@@ -1725,6 +1767,7 @@ CASES = {
     "hunt_starts": case_hunt_starts,
     "block_picks": case_block_picks,
     "replay_ranges": case_replay_ranges,
+    "short_runs": case_short_runs,
     "bounds": case_bounds,
     "late_faults": case_late_faults,
     "late_fault_markers": case_late_fault_markers,
