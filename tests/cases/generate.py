@@ -963,6 +963,39 @@ def case_replay_ranges():
 
 
 
+# SHARED ROWS
+# Two stored intervals of one connection share a row: the first ends in it and the second starts in it behind a hole
+# of two bytes. The replay of the first reads that row, and the bytes of the second in it must still be there when
+# the second hole is filled. The shared row lies in each bank pair in turn, with the second interval starting in
+# lane 4 or lane 16.
+def case_shared_rows():
+    case = Case("shared_rows", 43)
+    rng = case.rng
+    scenarios = []
+    for number in range(8):
+        flow = Flow(200 + number, rng, crc=True, rcv_nxt=(rng.getrandbits(17) << 15) + 64)
+        scenarios.append((flow, number // 2, number % 2))
+        case.register(flow)
+    for flow, pair, upper in scenarios:
+        segment_fpdus(flow, rng, 6000, sizes=(100, 300, 700))
+        row_start = (flow.rcv_nxt & ~31) + 32 * (12 + pair - ((flow.rcv_nxt >> 5) & 3))
+        split = row_start + (14 if upper else 2)
+        hole = flow.cut(100)
+        first = flow.cut(model.seq_diff(split, flow.next_seq))
+        gap = flow.cut(2)
+        second = flow.cut(1400)
+        case.segment(flow, *second, note="connection %d stored, starts in lane %d of a row of pair %d"
+                     % (flow.index, (split + 2) & 31, pair))
+        case.segment(flow, *first, note="connection %d stored, ends in the same row" % flow.index)
+        case.segment(flow, *hole, note="connection %d fills its first hole" % flow.index)
+        case.segment(flow, *gap, gap=settle(len(first[1])), note="connection %d fills its second hole" % flow.index)
+        case.segment(flow, *flow.cut(1460), gap=settle(1400))
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Two stored intervals that share a row, replayed one after the other, with the row in each bank",
+                  "pair and the second interval starting in either half of it."]
+
+
 # REGION BOUNDS
 # Every region gets four FPDUs: at its base, just below it, ending exactly at its end, and one byte beyond. The
 # bases and lengths put carries into every bit of the two 65-bit sums.
@@ -1768,6 +1801,7 @@ CASES = {
     "block_picks": case_block_picks,
     "replay_ranges": case_replay_ranges,
     "short_runs": case_short_runs,
+    "shared_rows": case_shared_rows,
     "bounds": case_bounds,
     "late_faults": case_late_faults,
     "late_fault_markers": case_late_fault_markers,
