@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=reorder-replay_ranges",
+      "+test=reorder-replay_ranges-replay_entries",
       "+test=reorder_rate-short_runs",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config-shared_rows",

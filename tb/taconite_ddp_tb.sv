@@ -1140,6 +1140,22 @@ module taconite_ddp_tb;
     $display("[%t] probe after a core reset in traffic", $time);
     run_case(probe, CHECK_EXACT);
 
+    // BACK-TO-BACK FLUSHES OF THE EGRESS FIFO
+    // No record is written between the two resets of a pair, so the second flush starts while both egress
+    // pointers are still zero from the first. The read side must then restart once more and deliver the probe.
+    for (int order = 0; order < 2; order++) begin
+      string pair;
+      pair = order == 0 ? "a rec reset and then a core reset" : "a core reset and then a rec reset";
+      pulse_resets(1'b0, order == 1, order == 0);
+      settle_after_reset({"after the first reset of ", pair});
+      #($urandom_range(1000) / 1000.0);
+      pulse_resets(1'b0, order == 0, order == 1);
+      settle_after_reset({"after ", pair});
+      wait_sweep();
+      $display("[%t] probe after %s", $time, pair);
+      run_case(probe, CHECK_EXACT);
+    end
+
     // CONTINUING STATE
     // The start case registers connections and reads its counters, so it must follow an idle core reset.
     // The continuation is checked after an rx or rec reset alone in the traffic of other connections.

@@ -963,6 +963,42 @@ def case_replay_ranges():
 
 
 
+# REPLAY ENTRIES
+# Eight connections each store one block behind a hole, which fills the store, and then fill their holes back to
+# back, so that a replay is pending in every replay table entry at once. Each fill is followed by an in-order segment
+# that joins its replay, and every connection's next segment comes after the replays. The second round fills the
+# holes in the opposite order.
+def case_replay_entries():
+    case = Case("replay_entries", 28)
+    rng = case.rng
+    index = 150
+    for round_number in range(2):
+        flows = [Flow(index + number, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100)
+                 for number in range(8)]
+        index += 8
+        for flow in flows:
+            case.register(flow, gap=settle(8 * 4000) if flow is flows[0] and round_number else 0)
+            segment_fpdus(flow, rng, 100 + 3800 + 3 * 1460, sizes=(100, 300, 700))
+        holes = [flow.cut(100) for flow in flows]
+        for flow in flows:
+            case.segment(flow, *flow.cut(1460))
+            case.segment(flow, *flow.cut(1460))
+            case.segment(flow, *flow.cut(3800 - 2920), note="connection %d holds one block" % flow.index)
+        order = range(8) if round_number == 0 else range(7, -1, -1)
+        for number in order:
+            flow = flows[number]
+            stamp = case.segment(flow, *holes[number], note="connection %d fills its hole" % flow.index)
+            case.segment(flow, *flow.cut(90), user=stamp, note="connection %d in order behind its replay" % flow.index)
+        for flow in flows:
+            case.segment(flow, *flow.cut(1460), gap=settle(8 * 4000) if flow is flows[0] else 0)
+        for flow in flows:
+            case.config(model.OP_REMOVE, bytes([flow.index]), gap=100 if flow is flows[0] else 0)
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["Replays pending in all eight replay table entries at once, each met by an in-order segment of its",
+                  "own connection, with the holes filled in one order and then the other."]
+
+
 # SHARED ROWS
 # Two stored intervals of one connection share a row: the first ends in it and the second starts in it behind a hole
 # of two bytes. The replay of the first reads that row, and the bytes of the second in it must still be there when
@@ -1800,6 +1836,7 @@ CASES = {
     "hunt_starts": case_hunt_starts,
     "block_picks": case_block_picks,
     "replay_ranges": case_replay_ranges,
+    "replay_entries": case_replay_entries,
     "short_runs": case_short_runs,
     "shared_rows": case_shared_rows,
     "bounds": case_bounds,
