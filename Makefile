@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place place-flow scan-shift cts global-route route finish global-place \
 	global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff own-checks \
-	$(OWN_CHECKS) handoff clean-flow
+	$(OWN_CHECKS) feed-points handoff clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -86,11 +86,18 @@ model:
 OWN_CHECKS = scan-shift-final clock-tree-check hold-buffer-report vt-share-check utilization-check \
 	gray-bounds-check xcheck
 
+# The feed points of the drop analysis stand in the sign-off configuration and follow the final
+# database's M7 straps: make feed-points writes them, and the sign-off fails while they are stale.
 signoff: finish
-	status=0; signoff run signoff/taconite_ddp.toml || status=1; \
+	status=0; openroad -python -exit flow/scripts/feed_points.py $(RESULTS)/6_final.odb --check \
+	  signoff/taconite_ddp.toml || status=1; \
+	signoff run signoff/taconite_ddp.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+feed-points:
+	openroad -python -exit flow/scripts/feed_points.py $(RESULTS)/6_final.odb signoff/taconite_ddp.toml
 
 scan-shift-final:
 	python3 tests/scan/run.py $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt --work build/scan_shift_final

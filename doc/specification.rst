@@ -685,7 +685,10 @@ Power grid
 
 M1 and M2 follow the rows. M5 and M6 straps carry the core, M5 straps cross each macro's M4 pins, and M7 straps are the
 block's supply pins. The feed points given to signoff are where the chip's M8 straps cross our M7 straps, and the static
-drop must stay within 3% on each rail. For analysis the macros dissipate 4.0 mW per ``fakeram_256x128``, 2.5 mW per
+drop must stay within 3% on each rail. We take the chip's M8 straps at a pitch of 21.6 um for each rail (two of our M7
+pitches), VDD 5.4 um above the die's lower edge and VSS half a pitch above it. ``flow/scripts/feed_points.py`` writes
+the crossings of the final database into the sign-off configuration (``make feed-points``), and ``make signoff``
+fails while they do not match the database. For analysis the macros dissipate 4.0 mW per ``fakeram_256x128``, 2.5 mW per
 ``fakeram_256x64`` and 1.5 mW per regfile, 62 mW in all.
 
 Test
