@@ -95,6 +95,12 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Shift paths run from each flop's scan output to the next flop's scan input within one tree, so
+# scan_en is released from case analysis for the repair and those paths get their hold buffers here,
+# timed on the functional trees that scan_clk also drives. The SDC written after this step, which the
+# later stages read, keeps scan_en free.
+unset_case_analysis [get_ports scan_en]
+
 # A trial run of the tree alone sets CTS_TIMING_REPAIR to 0.
 if {![info exists ::env(CTS_TIMING_REPAIR)] || $::env(CTS_TIMING_REPAIR)} {
   repair_timing_helper
