@@ -34,11 +34,9 @@ module payload_aligner
   entry_t arriving;
   entry_t current;
   logic   current_valid;
-  logic   take;
   logic   consume;
 
   assign beat_ready = !current_valid || consume;
-  assign take = beat_valid && beat_ready;
 
   always_comb begin
     arriving.data = beat.data;
@@ -63,9 +61,11 @@ module payload_aligner
 
   logic current_clk;
 
+  // The register loads whenever it is ready, valid beat or not, so that the parser's beat_valid, which
+  // waits on the reorder manager's desc_ready, reaches only current_valid and not the gate.
   clock_gate u_current_gate (
     .clk     (clk),
-    .enable  (take),
+    .enable  (beat_ready),
     .scan_en (scan_en),
     .gclk    (current_clk)
   );
