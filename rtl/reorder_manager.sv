@@ -1104,13 +1104,14 @@ module reorder_manager
     // the head that pops in this cycle, because the row stage waits at a pending head.
     if (b_patch)
       entries[a5_queue_slot_q] = b_entry;
+    // The stage A entry is written to the first free slot in every cycle and only counted on a push.
+    // It goes in ahead of the shift, so that the late pop only selects between neighbours. A full
+    // queue is never pushed, because queue_used_q counts entries from the descriptor on.
+    if (queue_count_q != 4'(QUEUE_DEPTH))
+      entries[queue_count_q[2:0]] = a_entry;
     if (queue_pop)
       for (int k = 0; k < QUEUE_DEPTH - 1; k++)
         entries[k] = entries[k + 1];
-    // The stage A entry is written to the first free slot in every cycle and only counted on a push.
-    // A full queue is never pushed, because queue_used_q counts entries from the descriptor on.
-    if (queue_count_q != 4'(QUEUE_DEPTH))
-      entries[push_slot] = a_entry;
     queue_q <= entries;
 
     if (rst) begin
