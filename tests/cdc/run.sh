@@ -12,15 +12,16 @@ cd "$work"
 # BUILD
 # tb_sync_cell.sv stands in for rtl/sync_cell.sv and gives each bit its own wire delay.
 vl="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
+gate="$rtl/clock_gate.sv $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 for side in INGRESS EGRESS; do
   $vl -D$side --top-module tb_fifo -Mdir obj_$side -o tb \
     $rtl/taconite_pkg.sv $here/tb_sync_cell.sv $rtl/regfile_64x64.sv $rtl/regfile_128x64.sv \
     $macros/fakeregfile_64x64.v $macros/fakeregfile_128x64.v $rtl/ingress_fifo.sv $rtl/egress_fifo.sv \
-    $here/tb_fifo.sv > build_$side.log 2>&1
+    $gate $here/tb_fifo.sv > build_$side.log 2>&1
 done
 $vl --top-module tb_capture -Mdir obj_capture -o tb \
   $rtl/taconite_pkg.sv $here/tb_sync_cell.sv $rtl/regfile_64x64.sv $macros/fakeregfile_64x64.v \
-  $rtl/ingress_fifo.sv $rtl/capture_input.sv $here/tb_capture.sv > build_capture.log 2>&1
+  $rtl/ingress_fifo.sv $rtl/capture_input.sv $gate $here/tb_capture.sv > build_capture.log 2>&1
 
 # RUNS
 failed=0
