@@ -36,7 +36,7 @@ module tb_capture;
 
   // SENT FRAMES
   // tdata carries the frame id and beat number; tuser of every beat is random.
-  typedef struct { int len; logic [63:0] user[$]; logic [31:0] keep[$]; } frame_t;
+  typedef struct { int len; logic [63:0] user[$]; logic [31:0] keep[$]; bit open[$]; } frame_t;
   frame_t sent[int];
   int next_id = 0;
   bit sending = 1;
@@ -53,6 +53,7 @@ module tb_capture;
       if (($urandom % 400) == 0) keep = $urandom;
       f.keep.push_back(keep);
       f.user.push_back({$urandom, $urandom});
+      f.open.push_back(0);
     end
     sent[next_id] = f;
     for (int b = 0; b < len; b++) begin
@@ -75,6 +76,27 @@ module tb_capture;
     while (sending) send_frame();
   end
 
+  // PORT OPENING
+  // rx_rst stands for the reset synchronizer output, which falls three edges after rx_rst_n rises, so the
+  // port takes beats from the 9th rising edge of rx_clk after rx_rst falls. Beats before that are dropped
+  // uncounted, and a short frame can be lost whole.
+  localparam int OPEN_EDGE = 9;
+  int rx_edges = 0;
+  bit first_open_seen = 0;
+  int first_open_id, first_open_beat;
+  always @(posedge rx_clk) begin
+    if (rx_rst) rx_edges = 0;
+    else if (rx_edges < OPEN_EDGE) rx_edges++;
+    if (cap_tvalid && rx_edges == OPEN_EDGE) begin
+      sent[cap_tdata[31:0]].open[cap_tdata[47:32]] = 1;
+      if (!first_open_seen) begin
+        first_open_id = cap_tdata[31:0];
+        first_open_beat = cap_tdata[47:32];
+        first_open_seen = 1;
+      end
+    end
+  end
+
   // OVERFLOW COUNT
   int pulses = 0, events = 0;
   always @(posedge rx_clk) if (overflow_pulse) pulses++;
@@ -87,6 +109,7 @@ module tb_capture;
   int cur_id, cur_start, cur_index;
   logic [15:0] cur_seq;
   bit seen[int];
+  bit first_read = 1;
   int frames_ok = 0, frames_cut_overflow = 0, frames_bad = 0, tails = 0;
   always @(posedge core_clk) begin
     if (rd_valid && rd_ready) begin
@@ -99,6 +122,11 @@ module tb_capture;
       if (!sent.exists(id)) fail($sformatf("unknown frame id %0d", id));
       else begin
         seen[id] = 1;
+        if (!sent[id].open[beat]) fail($sformatf("frame %0d beat %0d sampled before the port opened", id, beat));
+        if (first_read && (id != first_open_id || beat != first_open_beat))
+          fail($sformatf("first beat read is frame %0d beat %0d, first beat at the open port is frame %0d beat %0d",
+                         id, beat, first_open_id, first_open_beat));
+        first_read = 0;
         if (!in_frame) begin
           if (i != 0) fail($sformatf("frame starts at beat_index %0d", i));
           if (beat != 0 && !expect_tail_ok) fail($sformatf("frame starts inside sent frame %0d at beat %0d", id, beat));
@@ -152,6 +180,7 @@ module tb_capture;
 
   // RESETS
   int n_rx = 0, n_core = 0;
+  int closed = 0;
   initial begin
     repeat (10) @(negedge rx_clk);
     rx_rst <= 0;
@@ -175,11 +204,15 @@ module tb_capture;
     sending = 0;
     stall = 0;
     repeat (2000) @(posedge core_clk);
+
+    // Every missing frame is one that overflow dropped whole or one that never met an open port.
+    foreach (sent[id]) if (!(1 inside {sent[id].open})) closed++;
     if (p_reset == 0 && events != pulses) fail($sformatf("overflow pulses %0d events %0d", pulses, events));
-    if (p_reset == 0 && next_id - seen.num() != pulses - frames_cut_overflow)
-      fail($sformatf("frames missing %0d, pulses %0d, overflow cuts %0d", next_id - seen.num(), pulses, frames_cut_overflow));
-    $display("sent %0d frames: ok %0d bad %0d overflow cut %0d, pulses %0d events %0d, tails %0d, resets rx %0d core %0d, errors %0d",
-             next_id, frames_ok, frames_bad, frames_cut_overflow, pulses, events, tails, n_rx, n_core, errors);
+    if (p_reset == 0 && next_id - seen.num() != pulses - frames_cut_overflow + closed)
+      fail($sformatf("frames missing %0d, pulses %0d, overflow cuts %0d, frames at a closed port %0d",
+                     next_id - seen.num(), pulses, frames_cut_overflow, closed));
+    $display("sent %0d frames: ok %0d bad %0d overflow cut %0d closed %0d, pulses %0d events %0d, tails %0d, resets rx %0d core %0d, errors %0d",
+             next_id, frames_ok, frames_bad, frames_cut_overflow, closed, pulses, events, tails, n_rx, n_core, errors);
     if (errors == 0) $display("PASS"); else $display("FAIL");
     $finish;
   end
