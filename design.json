@@ -86,7 +86,7 @@
       "+test=reorder-replay_ranges-replay_entries",
       "+test=reorder_rate-short_runs",
       "+test=markers_crc-headers +stall=30 +seed=2",
-      "+test=config-shared_rows",
+      "+test=config-shared_rows-frame_ends",
       "+test=aging-aging_hunt-aging_merge-aging_holds",
       "+test=backpressure",
       "+test=flood",

@@ -1079,6 +1079,53 @@ def case_bounds():
                   "base, below it, ending exactly at the region end and one byte beyond."]
 
 
+# FRAME ENDS
+# Data frames end on every lane of their last beat with the IP length ending exactly at the frame end, so a byte
+# count of the last beat that comes out short cuts the segment. Configuration frames without Ethernet padding end at
+# the last byte of their operands or one byte before it, behind 0, 1 or 2 VLAN tags, and status requests with 0 to
+# 31 ignored bytes after the operand end on every lane.
+VLAN_SETS = ((), ((VLAN, 5),), ((QINQ, 6), (VLAN, 7)))
+
+
+def case_frame_ends():
+    case = Case("frame_ends", 45)
+    rng = case.rng
+    flows = [Flow(230 + number, rng, crc=True, vlans=VLAN_SETS[number]) for number in range(3)]
+    for flow in flows:
+        case.register(flow)
+    case.region(0, 0xA001, 0, 0x7FFFFFFF)
+    for flow in flows:
+        for _ in range(30):
+            flow.add(tagged(RDMA_WRITE, 0xA001, 0x40, 20, rng))
+    for length in range(1, 97):
+        flow = flows[length % 3]
+        case.segment(flow, *flow.cut(length))
+
+    operands = {model.OP_REMOVE: bytes([250]), model.OP_STATUS: bytes([2]), model.OP_AGE_LIMIT: bytes([0]),
+                model.OP_HASH_KEY: bytes(4), model.OP_REGION: model.region_operands(1, 1, 0xB00F, 0x100, 0x100)}
+    for vlans in VLAN_SETS:
+        for opcode, body in operands.items():
+            for short in (1, 0):
+                length = 4 + len(body) - short
+                case.config(opcode, body, vlans=vlans, length=length, gap=20,
+                            note="opcode %d with %d body bytes" % (opcode, length))
+    for extra in range(32):
+        case.config(model.OP_STATUS, bytes([1]) + bytes(extra), length=5 + extra, gap=100,
+                    note="status request with %d bytes after its operand" % extra)
+
+    newcomer = Flow(240, rng, crc=True)
+    for vlans in VLAN_SETS:
+        for short in (1, 0):
+            body = newcomer.register_operands()
+            case.config(model.OP_REGISTER, body, vlans=vlans, length=4 + len(body) - short, gap=20)
+            if not short:
+                case.config(model.OP_REMOVE, bytes([newcomer.index]), gap=20)
+    case.status(3, gap=100)
+    case.status(5, gap=100)
+    return case, ["Frame ends: data frames that end on every lane of their last beat, and configuration frames that",
+                  "end at their last operand byte or one byte before it."]
+
+
 # HEADER LAYOUTS
 # Every IPv4 header length with every TCP data offset, behind 0, 1 or 2 VLAN tags, and IPv6 with every data offset.
 def case_layouts():
@@ -1839,6 +1886,7 @@ CASES = {
     "replay_entries": case_replay_entries,
     "short_runs": case_short_runs,
     "shared_rows": case_shared_rows,
+    "frame_ends": case_frame_ends,
     "bounds": case_bounds,
     "late_faults": case_late_faults,
     "late_fault_markers": case_late_fault_markers,
