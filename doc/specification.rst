@@ -451,7 +451,10 @@ of the FPDU still open at the end of the row runs past the row, so it too needs 
 ``ddp_decoder`` collects the 14 or 18 header bytes after each FPDU start. When a run ends inside a header, the bytes
 seen so far are kept in an eight-entry open-header table in flops, by connection; the header count, ULPDU length and
 control bytes are in the framing half. If the table is full, its least recently used entry is dropped and that FPDU's
-record gets the header-lost bit, with a count; its framing is not affected.
+record gets the header-lost bit, with a count; its framing is not affected. An entry's header bytes are written
+one cycle after the entry is taken, from the decoder's header register, so that the header logic ends at one
+register. No pass reads the entry in that cycle, because the tracker holds a fresh read of a connection while the
+connection is in flight.
 
 ``region_lookup`` reads both ways at h0 and h1 of the STag, compares, and checks the bounds, in four stages. The
 region result is kept in the framing half when the FPDU continues into a later run. The FPDU end (tagged offset +

@@ -295,9 +295,28 @@ module ddp_decoder
     end
   end
 
-  // each table entry loads through its own clock gate instead of a hold multiplexer
+  // An entry's bytes are written one cycle after its allocation, from the header register, so that the wide
+  // header logic ends at one register. The tracker holds a fresh pass of a connection while the connection is
+  // in flight, so no pass reads the entry in that cycle. The connection is written at once to avoid a stale match.
+  logic          bytes_pending;
+  logic [2:0]    bytes_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bytes_pending <= 1'b0;
+    end else begin
+      bytes_pending <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bytes_entry <= touched;
+  end
+
+  // each table entry loads through its own clock gates instead of hold multiplexers
   for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_table
     logic entry_clk;
+    logic bytes_clk;
 
     clock_gate u_entry_gate (
       .clk     (clk),
@@ -306,13 +325,23 @@ module ddp_decoder
       .gclk    (entry_clk)
     );
 
+    clock_gate u_bytes_gate (
+      .clk     (clk),
+      .enable  (bytes_pending && (bytes_entry == 3'(entry))),
+      .scan_en (scan_en),
+      .gclk    (bytes_clk)
+    );
+
     logic [7:0]  conn_q;
     logic [95:0] bytes_q;
 
     always_ff @(posedge entry_clk) begin
       conn_q <= pass_conn;
+    end
+
+    always_ff @(posedge bytes_clk) begin
       for (int position = 4; position < 16; position++) begin
-        bytes_q[8*(15-position) +: 8] <= next_header[position];
+        bytes_q[8*(15-position) +: 8] <= header[position];
       end
     end
 

@@ -106,13 +106,26 @@ module egress_fifo (
       write_pointer_next = write_pointer_q + {7'd0, write_accept};
   end
 
+  // The reset reaches only the last gate of the free count, because it arrives late on its long net. A side that
+  // starts running has both pointers at zero, so it starts with all 128 entries free.
+  logic [7:0] write_free_next;
+
+  always_comb begin
+    if (!write_running_next)
+      write_free_next = 8'd0;
+    else if (!write_running_q)
+      write_free_next = 8'd128;
+    else
+      write_free_next = 8'd128 - (write_pointer_q + {7'd0, wr_valid} - read_pointer_at_write);
+  end
+
   always_ff @(posedge wclk) begin
     write_pointer_q <= write_pointer_next;
     write_gray_q <= binary_to_gray(write_pointer_next);
     write_running_q <= write_running_next;
     write_request_q <= wrst | (write_request_q & ~read_ack_sync);
     write_ack_q <= ~write_running_q & (read_request_sync | (write_ack_q & (read_pointer_at_write != 8'd0)));
-    write_free_q <= write_running_next ? 8'd128 - (write_pointer_next - read_pointer_at_write) : 8'd0;
+    write_free_q <= write_free_next;
   end
 
   assign wr_free = write_free_q;

@@ -35,15 +35,18 @@ module status_counters
 
   // A counter can get a pulse from each source in one cycle, so the pulses are added. The sum is registered to keep
   // the event logic of the sources out of the counter adders, and every count lands one cycle after its event.
+  // The step register takes no reset, because every source holds its pulses low in reset.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [1:0] step;
 
     always_ff @(posedge clk) begin
+      step <= {1'b0, events_front[index]} + {1'b0, events_reorder[index]} + {1'b0, events_framer[index]};
+    end
+
+    always_ff @(posedge clk) begin
       if (rst) begin
-        step <= 2'd0;
         count[index] <= 32'd0;
       end else begin
-        step <= {1'b0, events_front[index]} + {1'b0, events_reorder[index]} + {1'b0, events_framer[index]};
         count[index] <= prefix_add(count[index], {30'd0, step});
       end
     end
