@@ -149,6 +149,11 @@ Internal streams
 Units pass data with valid and ready. A transfer happens in a cycle where both are 1. Up to the boundary tracker the
 core pipeline stalls by holding ready low. Nothing after the boundary tracker stalls.
 
+The core reset does not reach the reorder manager's ready outputs, so that its tree does not run on into the parser
+and the aligner. The context sweep holds ``desc_ready`` low from the first reset edge on, and the aligner offers no
+row while it is reset. A transfer in the first reset cycle is harmless, because the registers on both sides that
+would count it are cleared at the same edge.
+
 The boundary tracker stalls the marker strip when a row takes it more than one cycle, and the marker strip
 ready follows in the same cycle. To keep that ready chain out of the reorder manager's row, queue and table logic,
 the framer stream leaves the reorder manager through its output register (``frow``) with a skid register
@@ -416,6 +421,13 @@ are applied and answered in order from its head. Each check takes account of the
 which the CAM does not show yet. A hash key frame is taken only when no other frame is in flight, a registration is
 not taken while a removal waits for its answer, and data descriptors wait until every earlier configuration frame has
 been applied.
+
+The check starts from flops. The frame's fields are decoded from its plan entry in the cycle before the check, and
+the CAM valid bit of its index is sampled in that cycle too. That bit can miss a write that the CAM shows one cycle
+later, so the outcome of each of the two frames checked before is forwarded for four cycles after its own check,
+for the index as for the tag. A frame is applied five cycles after it is taken, and the engine gives its index and
+registration flag from the cycle before the apply on. The reorder manager decodes the epoch flip from them in that
+cycle (``epoch_flip_high_q`` and ``epoch_flip_low_q``), so the 256-way decode stays off the epoch flops.
 
 A configuration frame is applied only when its answer is sure of an egress entry: the engine counts answers issued
 and not yet written (``answer_written`` returns them) and waits while that count is not below min(``egress_free``,

@@ -113,30 +113,67 @@ module config_engine
   logic [1:0] head_q;
   logic [DEPTH-1:0] head_select_q;               // head_q one-hot, for the wide answer and command fields
   logic       head_command_q;                    // the head frame sends a command ahead of its answer
-  /* verilator lint_off UNUSEDSIGNAL */
-  plan_t      checked;                           // the check reads the frame fields and the tag
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] inflight_q;
   logic       tail_free;
 
-  assign checked = plan_q[check_q];
-
   // FIELDS AT THE CHECK
-  logic [7:0]  version;
-  logic [7:0]  opcode;
-  logic [7:0]  index;
-  logic [7:0]  group;
+  // The frame is in its plan entry from the cycle after accept, so its fields are decoded there and
+  // reach the check as flops, together with the valid bit of its index.
+  /* verilator lint_off UNUSEDSIGNAL */
+  plan_t      early;                             // the decode reads the frame fields only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0] early_version;
+  logic [7:0] early_opcode;
+  logic [7:0] early_index;
+  logic [5:0] needed;
+  logic       known;
 
-  assign version = field_byte(checked.bytes, 0);
-  assign opcode = field_byte(checked.bytes, 1);
-  assign index = field_byte(checked.bytes, 4);
-  assign group = field_byte(checked.bytes, 4);
+  assign early = plan_q[check_q];
+  assign early_version = field_byte(early.bytes, 0);
+  assign early_opcode = field_byte(early.bytes, 1);
+  assign early_index = field_byte(early.bytes, 4);
+
+  always_comb begin
+    known = 1'b1;
+    needed = 6'd4;
+    case (early_opcode)
+      OP_REGISTER:  needed = 6'd50;
+      OP_REMOVE:    needed = 6'd5;
+      OP_REGION:    needed = 6'd22;
+      OP_HASH_KEY:  needed = 6'd8;
+      OP_STATUS:    needed = 6'd5;
+      OP_AGE_LIMIT: needed = 6'd5;
+      default:      known = 1'b0;
+    endcase
+  end
+
+  logic       malformed_q;
+  logic       opcode_register_q;
+  logic       opcode_remove_q;
+  logic       opcode_region_q;
+  logic       opcode_key_q;
+  logic [7:0] index_q;
+  logic       index_valid_q;                     // entry_valid one cycle before the check
+  logic [29:0] tag_q;
+
+  always_ff @(posedge clk) begin
+    malformed_q <= early_version != 8'd1 || !known || length_q < needed
+                   || (early_opcode == OP_STATUS && early_index > 8'd5);
+    opcode_register_q <= early_opcode == OP_REGISTER;
+    opcode_remove_q <= early_opcode == OP_REMOVE;
+    opcode_region_q <= early_opcode == OP_REGION;
+    opcode_key_q <= early_opcode == OP_HASH_KEY;
+    index_q <= early_index;
+    index_valid_q <= entry_valid[early_index];
+    tag_q <= tag;
+  end
 
   // RECENT FRAMES
   // The CAM shows a table write one cycle after its apply and the compare one cycle later, so the two
   // frames checked before this one may not be visible yet. Their outcome is forwarded while age_q says
-  // so (index up to age 2, tag up to age 3). A register is never taken while a remove waits, because
-  // the compare gives no way to tell that its hit was removed.
+  // so, up to age 3 for both. The index needs that extra cycle because its valid bit is sampled one
+  // cycle before the check. A register is never taken while a remove waits, because the compare gives
+  // no way to tell that its hit was removed.
   typedef struct packed {
     logic        registered;
     logic        removed;
@@ -148,47 +185,33 @@ module config_engine
   recent_t [1:0] recent_q;
 
   // CHECKS
-  logic [5:0] needed;
-  logic       known;
   logic       malformed;
   logic       index_busy;
   logic       tag_busy;
   logic [7:0] result;
 
   always_comb begin
-    known = 1'b1;
-    needed = 6'd4;
-    case (opcode)
-      OP_REGISTER:  needed = 6'd50;
-      OP_REMOVE:    needed = 6'd5;
-      OP_REGION:    needed = 6'd22;
-      OP_HASH_KEY:  needed = 6'd8;
-      OP_STATUS:    needed = 6'd5;
-      OP_AGE_LIMIT: needed = 6'd5;
-      default:      known = 1'b0;
-    endcase
+    malformed = malformed_q;
 
-    malformed = version != 8'd1 || !known || length_q < needed || (opcode == OP_STATUS && group > 8'd5);
-
-    index_busy = entry_valid[index];
+    index_busy = index_valid_q;
     tag_busy = tag_hit;
     for (int k = 1; k >= 0; k--) begin
-      if (recent_q[k].age <= 3'd2 && (recent_q[k].registered || recent_q[k].removed) && recent_q[k].index == index)
+      if (recent_q[k].age <= 3'd3 && (recent_q[k].registered || recent_q[k].removed) && recent_q[k].index == index_q)
         index_busy = recent_q[k].registered;
-      if (recent_q[k].age <= 3'd3 && recent_q[k].registered && recent_q[k].tag == checked.tag)
+      if (recent_q[k].age <= 3'd3 && recent_q[k].registered && recent_q[k].tag == tag_q)
         tag_busy = 1'b1;
     end
 
     result = RES_DONE;
     if (malformed)
       result = RES_MALFORMED;
-    else if (opcode == OP_REGISTER && index_busy)
+    else if (opcode_register_q && index_busy)
       result = RES_INDEX_BUSY;
-    else if (opcode == OP_REGISTER && tag_busy)
+    else if (opcode_register_q && tag_busy)
       result = RES_TAG_BUSY;
-    else if (opcode == OP_REMOVE && !index_busy)
+    else if (opcode_remove_q && !index_busy)
       result = RES_NOT_REGISTERED;
-    else if (opcode == OP_HASH_KEY && any_valid)
+    else if (opcode_key_q && any_valid)
       result = RES_KEY_REFUSED;
   end
 
@@ -199,7 +222,7 @@ module config_engine
 
   assign check = step_q[1];
   assign done = result == RES_DONE;
-  assign check_command = done && (opcode == OP_REGISTER || opcode == OP_REMOVE || opcode == OP_REGION);
+  assign check_command = done && (opcode_register_q || opcode_remove_q || opcode_region_q);
 
   // The free tail entry loads the incoming body in every cycle, so that neither accept nor reset
   // reaches the enable of its 208 flops. Only an accept moves the tail on.
@@ -216,8 +239,8 @@ module config_engine
       plan_q[check_q].result <= result;
       plan_q[check_q].malformed <= malformed;
       plan_q[check_q].command <= check_command;
-      recent_q[0].index <= index;
-      recent_q[0].tag <= checked.tag;
+      recent_q[0].index <= index_q;
+      recent_q[0].tag <= tag_q;
       recent_q[1].index <= recent_q[0].index;
       recent_q[1].tag <= recent_q[0].tag;
     end
@@ -245,8 +268,8 @@ module config_engine
         recent_q[1].registered <= recent_q[0].registered;
         recent_q[1].removed <= recent_q[0].removed;
         recent_q[1].age <= recent_q[0].age;
-        recent_q[0].registered <= done && opcode == OP_REGISTER;
-        recent_q[0].removed <= done && opcode == OP_REMOVE;
+        recent_q[0].registered <= done && opcode_register_q;
+        recent_q[0].removed <= done && opcode_remove_q;
         recent_q[0].age <= 3'd0;
       end
       if (apply)

@@ -214,7 +214,9 @@ module reorder_manager
   // before it through fwd_*. Frames are at least two beats, so this costs no throughput. A data
   // descriptor waits until every configuration frame before it has been applied, so that its CAM
   // compare and context read see the new tables. Configuration frames follow each other at full rate.
-  assign desc_ready = !rst && !sweep_busy && !s1_valid_q
+  // The reset stays off both ready outputs. The context sweep holds desc_ready low from the first reset
+  // edge on, and a transfer in the first reset cycle is cleared on both sides at that edge.
+  assign desc_ready = !sweep_busy && !s1_valid_q
                       && queue_used_q < 5'(QUEUE_DEPTH)
                       && (desc.kind == FRAME_DATA ? config_pending_q == 3'd0 : config_ready);
   assign desc_take = desc_valid && desc_ready;
@@ -1036,13 +1038,17 @@ module reorder_manager
   assign b_patch = a5_valid_q && !a5_decided_q;
   assign push_slot = 3'(queue_count_q - 4'(queue_pop));
 
+  // The first byte of the entry matters only for an in-order segment decided here, since stage B
+  // rewrites a pending entry and no other decided entry keeps rows. That segment starts at or before
+  // rcv_nxt and is never behind a cut, so its first byte is the rcv_nxt read or forwarded, and neither
+  // the position subtractors nor the cut select reach the queue.
   always_comb begin
     a_entry = '0;
     a_entry.pending = !a_decided;
     a_entry.conn = s4_conn_q;
     a_entry.timestamp = s4_time_q;
     a_entry.forward = s4_hit_q && !a_dup;
-    a_entry.seq = a_first_seq;
+    a_entry.seq = fwd_hit_q ? forward_ctx.rcv_nxt : read_ctx.rcv_nxt;
     a_entry.segment_end = s4_end_q[15:0];
   end
 
@@ -1143,7 +1149,7 @@ module reorder_manager
 
   // The rows load without regard to reset, which clears only the count.
   assign row_room = row_count_q < 3'(ROW_DEPTH);
-  assign arow_ready = !rst && row_room;
+  assign arow_ready = row_room;
   assign row = rows_q[0];
 
   always_ff @(posedge clk) begin
@@ -1751,6 +1757,20 @@ module reorder_manager
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
                               || read_missing_q);
 
+  // EPOCH FLIP SELECT
+  // The configuration engine gives a frame's index and registration flag from the cycle before its
+  // apply on, so the flip of epoch_q is decoded one cycle early into two one-hot halves. This keeps
+  // the 256-way decode of config_index off the epoch flops.
+  logic [15:0] epoch_flip_high_q;                     // index bits 7:4, set only for a registration
+  logic [15:0] epoch_flip_low_q;                      // index bits 3:0
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 16; h++)
+      epoch_flip_high_q[h] <= s4_valid_q && s4_config_q && config_register && config_index[7:4] == 4'(h);
+    for (int l = 0; l < 16; l++)
+      epoch_flip_low_q[l] <= config_index[3:0] == 4'(l);
+  end
+
   // Reset clears only the valid bits, flags and counters at the end of the block. The entry fields,
   // owners and ages load without it, so that it stays off their load logic.
   always_ff @(posedge clk) begin
@@ -1953,8 +1973,9 @@ module reorder_manager
     end
 
     // CONFIGURATION
-    if (b_config && config_register)
-      epoch_q[config_index] <= !epoch_q[config_index];
+    for (int i = 0; i < CONNECTIONS; i++)
+      if (epoch_flip_high_q[i / 16] && epoch_flip_low_q[i % 16])
+        epoch_q[i] <= !epoch_q[i];
     // No decision or feedback writes the table in a configuration cycle, so the match is made on
     // table_q and stays off their logic.
     if (b_config && config_discard) begin
