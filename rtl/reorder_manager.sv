@@ -234,6 +234,7 @@ module reorder_manager
   logic [2:0]  s4_entry_q;
   logic [15:0] s4_entry_start_q;                      // may lag the replay, which only moves it up
   logic        s4_cut_match_q;                        // the connection is that of the cut, as of stage A
+  logic [BLOCKS-1:0] s4_owner_other_q;                // block b belongs to another connection
   logic [7:0]  cut_conn_next;
 
   always_ff @(posedge clk) begin
@@ -287,6 +288,10 @@ module reorder_manager
     s4_entry_q <= lookup_entry;
     s4_entry_start_q <= table_q[lookup_entry].start;
     s4_cut_match_q <= s3_conn_q == cut_conn_next;
+    // A block given out at this edge also has its age cleared, so it is no aged candidate at stage A
+    // and its former owner may be compared here.
+    for (int b = 0; b < BLOCKS; b++)
+      s4_owner_other_q[b] <= dir_owner_q[b] != s3_conn_q;
   end
 
   // CONTEXT READ
@@ -551,7 +556,7 @@ module reorder_manager
           a_pending[b] = 1'b1;
       a_candidates[b] = !dir_valid_q[b];
       a_candidates[BLOCKS + b] = dir_valid_q[b] && age_limit != 8'd0 && dir_age_q[b] >= age_limit
-                                 && !a_pending[b] && dir_owner_q[b] != s4_conn_q;
+                                 && !a_pending[b] && s4_owner_other_q[b];
     end
 
     // Pick k is the candidate with exactly k candidates below it. The counts are made for every
@@ -1324,6 +1329,8 @@ module reorder_manager
 
   logic          serving_q;
   logic [2:0]    serve_id_q;
+  logic [ENTRIES-1:0] serve_select_q;                 // serve_id_q one-hot, for the served copy and the entry tests
+  logic [ENTRIES-1:0] pick_select;
   logic [31:0]   read_seq_q;
   logic [2:0]    round_robin_q;
   replay_read_t  meta1_q;                             // read issued, data at the macro output
@@ -1353,11 +1360,14 @@ module reorder_manager
 
   // The engine reads from a copy of its entry taken one cycle earlier. The copy can only lag behind:
   // written grows, and a discard, hunt or move of the entry flushes the engine in the cycle it happens.
+  // The copy is selected with one-hot and-or terms, so that serve_id_q does not drive its 136 multiplexers.
   always_ff @(posedge clk) begin
-    if (!serving_q)
-      served <= table_q[pick_id];
-    else
-      served <= table_q[serve_id_q];
+    replay_entry_t copy;
+    copy = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (serving_q ? serve_select_q[i] : pick_select[i])
+        copy = copy | table_q[i];
+    served <= copy;
   end
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
   assign read_remaining = served.written - read_seq_q[15:0];
@@ -1388,6 +1398,14 @@ module reorder_manager
         pick_valid = 1'b1;
         pick_id = i;
       end
+    end
+    // The same pick, one-hot and straight from the flags: entry i goes when no pickable entry lies
+    // between round_robin_q and i.
+    for (int i = 0; i < ENTRIES; i++) begin
+      pick_select[i] = pickable_q[i];
+      for (int j = 0; j < ENTRIES; j++)
+        if (j != i && 3'(j) - round_robin_q < 3'(i) - round_robin_q && pickable_q[j])
+          pick_select[i] = 1'b0;
     end
   end
 
@@ -1454,6 +1472,7 @@ module reorder_manager
     if (!serving_q) begin
       if (pick_valid && replay_count_q == 3'd0 && !meta1_q.valid) begin
         serve_id_q <= pick_id;
+        serve_select_q <= pick_select;
         read_seq_q <= table_q[pick_id].next;
       end
     end else if (store_read_valid && store_read_grant) begin
@@ -1713,7 +1732,7 @@ module reorder_manager
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic busy;
-      busy = (serving_q && serve_id_q == 3'(i) && (replay_count_q != 3'd0 || meta1_q.valid))
+      busy = (serving_q && serve_select_q[i] && (replay_count_q != 3'd0 || meta1_q.valid))
              || (s3_valid_q && s3_hit_q && s3_conn_q == table_q[i].conn)
              || (s4_valid_q && s4_hit_q && s4_conn_q == table_q[i].conn)
              || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn)
@@ -1739,11 +1758,11 @@ module reorder_manager
     if (serving_q) begin
       if (cancel_valid && served.conn == cancel_conn)
         flush = 1'b1;
-      if ((b_decision == DECIDE_HUNT_FORWARD || b_decision == DECIDE_HUNT_UNSTORED) && a5_entry_q == serve_id_q)
+      if ((b_decision == DECIDE_HUNT_FORWARD || b_decision == DECIDE_HUNT_UNSTORED) && serve_select_q[a5_entry_q])
         flush = 1'b1;
-      if (b_data && a5_cut_found_q && a5_entry_q == serve_id_q)
+      if (b_data && a5_cut_found_q && serve_select_q[a5_entry_q])
         flush = 1'b1;
-      if (fb_take && fb_match[serve_id_q] && fb.kind != FEEDBACK_RELEASE)
+      if (fb_take && |(fb_match & serve_select_q) && fb.kind != FEEDBACK_RELEASE)
         flush = 1'b1;
       if (read_missing_q)
         flush = 1'b1;
@@ -1826,7 +1845,9 @@ module reorder_manager
 
     // BLOCK MISSING UNDER A REPLAY
     if (read_missing_q) begin
-      entries[serve_id_q].valid = 1'b0;
+      for (int i = 0; i < ENTRIES; i++)
+        if (serve_select_q[i])
+          entries[i].valid = 1'b0;
       lost_q[served.conn] <= 1'b1;
     end
 
