@@ -459,6 +459,8 @@ tracker, and gives the CRC result at each FPDU end. For an FPDU that ends in the
 the first byte of its CRC field (a marker just in front of that byte counts as part of the field). The field then
 runs to the end of the FPDU, so the lane masks of the first stage are compares of each lane with registers. The field
 of the FPDU still open at the end of the row runs past the row, so it too needs only the lane of its first byte.
+The field bytes of a piece lie in four lanes at most, one of each residue modulo 4, because a marker between two of
+them in one row is whole. They are gathered for each residue first and then placed in their slots.
 
 ``ddp_decoder`` collects the 14 or 18 header bytes after each FPDU start. When a run ends inside a header, the bytes
 seen so far are kept in an eight-entry open-header table in flops, by connection; the header count, ULPDU length and

@@ -211,33 +211,60 @@ module crc32c_check
   assign marker_in_end_field = (pass_mk_len != 3'd0) && marker_behind_end_field && (after_marker < 7'(pass_end_pos));
   assign marker_in_open_field = (pass_mk_len != 3'd0) && (7'({1'b0, pass_mk_rel} - pass_open_field_lo) < 7'd4);
 
+  // The field bytes of a piece lie in four lanes at most, one of each residue modulo 4, because the only marker
+  // that can lie between two of them in a row is whole. The bytes are gathered for each residue first, and each
+  // residue then goes to its slot, instead of every lane going to every slot.
   always_comb begin
+    logic [3:0][7:0] end_residue_byte;
+    logic [3:0][7:0] open_residue_byte;
+    logic [3:0]      end_residue_taken;
+    logic [3:0]      open_residue_taken;
+    logic [3:0]      end_residue_after;
+    logic [3:0]      open_residue_after;
+    end_residue_byte = '0;
+    open_residue_byte = '0;
+    end_residue_taken = '0;
+    open_residue_taken = '0;
+    end_residue_after = '0;
+    open_residue_after = '0;
+    for (int lane = 0; lane < 32; lane++) begin
+      logic end_take;
+      logic open_take;
+      logic after;
+      after = (7'(lane) >= after_marker);
+      end_take = end_lanes[lane] && end_field[lane] && !pass_marker_mask[lane];
+      open_take = open_lanes[lane] && open_field[lane] && !pass_marker_mask[lane];
+      end_residue_byte[lane % 4] = end_residue_byte[lane % 4] | (pass_data[8*lane +: 8] & {8{end_take}});
+      open_residue_byte[lane % 4] = open_residue_byte[lane % 4] | (pass_data[8*lane +: 8] & {8{open_take}});
+      end_residue_taken[lane % 4] = end_residue_taken[lane % 4] | end_take;
+      open_residue_taken[lane % 4] = open_residue_taken[lane % 4] | open_take;
+      end_residue_after[lane % 4] = end_residue_after[lane % 4] | (end_take && after);
+      open_residue_after[lane % 4] = open_residue_after[lane % 4] | (open_take && after);
+    end
+
     end_bytes = 32'd0;
     end_bytes_valid = 4'd0;
     open_bytes = 32'd0;
     open_bytes_valid = 4'd0;
-    for (int lane = 0; lane < 32; lane++) begin
+    for (int residue = 0; residue < 4; residue++) begin
       logic [1:0] end_index;
       logic [1:0] open_index;
-      logic       end_take;
-      logic       open_take;
-      logic       after;
-      after = (7'(lane) >= after_marker);
-      end_index = 2'(2'(lane) - (after ? end_slot_after : end_slot_base));
-      open_index = 2'(2'(lane) - (after ? open_slot_after : open_slot_base));
-      end_take = end_lanes[lane] && end_field[lane] && !pass_marker_mask[lane];
-      open_take = open_lanes[lane] && open_field[lane] && !pass_marker_mask[lane];
+      end_index = 2'(2'(residue) - (end_residue_after[residue] ? end_slot_after : end_slot_base));
+      open_index = 2'(2'(residue) - (open_residue_after[residue] ? open_slot_after : open_slot_base));
       for (int slot = 0; slot < 4; slot++) begin
-        if (end_take && (end_index == 2'(slot))) begin
-          end_bytes[8*(3-slot) +: 8] = end_bytes[8*(3-slot) +: 8] | pass_data[8*lane +: 8];
+        if (end_residue_taken[residue] && (end_index == 2'(slot))) begin
+          end_bytes[8*(3-slot) +: 8] = end_bytes[8*(3-slot) +: 8] | end_residue_byte[residue];
           end_bytes_valid[slot] = 1'b1;
         end
-        if (open_take && (open_index == 2'(slot))) begin
-          open_bytes[8*(3-slot) +: 8] = open_bytes[8*(3-slot) +: 8] | pass_data[8*lane +: 8];
+        if (open_residue_taken[residue] && (open_index == 2'(slot))) begin
+          open_bytes[8*(3-slot) +: 8] = open_bytes[8*(3-slot) +: 8] | open_residue_byte[residue];
           open_bytes_valid[slot] = 1'b1;
         end
       end
     end
+  end
+
+  always_comb begin
     end_markers = (pass_end_valid && marker_in_end_field)
                   ? overlap(marker_first, marker_last, {1'b0, pass_end_here ? pass_end_lo_lane : pass_first_lane},
                             6'(pass_end_pos - 6'd1))
