@@ -253,6 +253,12 @@ cycle. This costs no cycle, because a beat taken into a skid register would have
 rows are formed from the input register and the hold register of the upper lanes, with no output register, so the
 reorder manager's row FIFO takes a row in the cycle after the parser hands over its beat.
 
+The reorder manager's row FIFO holds four rows and shifts towards its head. Each of its registers loads through a
+clock gate of its own, on a pop or while it is empty, and an empty register takes the row on the stream whether or
+not it is valid. The select between the incoming row and the register behind is a flop per register
+(``row_take_q``), so the row stage's pop reaches only four clock gate enables and the count, and ``arow_valid``
+reaches only the count and those flops.
+
 Connection lookup
 -----------------
 
@@ -684,9 +690,12 @@ makes only the ``rx_clk`` and ``rec_clk`` trees. Before either:
   wire from the south edge. Every ungated flop is so the same number of stages below the mux.
 * A clock gate takes about as long as two buffer stages (about 70 ps against 35 ps a stage at the slow corner), so
   it stands in the place of two levels. Its own flops get leaf and branch buffers in the same way, and the gate joins
-  the main tree two levels above the top of its own subtree. Gates are not copied, because each copy loads the enable
-  net, which comes from the pipeline's hold logic (a trial with a copy for every 32 flops lost 400 ps of setup slack on
-  the enables).
+  the main tree two levels above the top of its own subtree. The core gates are not copied: on run6's placement a copy
+  for every 32 flops left the worst enable path where it was (-343 against -335 ps, the DDP decoder's table gates) and
+  widened the core skew from 100 to 156 ps.
+* The ``rx_clk`` and ``rec_clk`` gates are copied once for every location cluster of 32 flops, and each copy drives its
+  flops directly, because the tree builder makes no tree under a gate whose net it is not given. The enable nets that
+  then exceed 32 loads get buffer trees.
 
 After the build, each macro clock pin gets a buffer of its own beside the pin, fed from the net ahead of the nearest
 leaf buffer of its tree, which puts it about one buffer stage ahead of the flops around it. The SDC is then read again,

@@ -1152,25 +1152,48 @@ module reorder_manager
   aligned_row_t row;                                  // sos is implied by the queue entry
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The rows load without regard to reset, which clears only the count.
   assign row_room = row_count_q < 3'(ROW_DEPTH);
   assign arow_ready = row_room;
   assign row = rows_q[0];
 
-  always_ff @(posedge clk) begin
-    logic [2:0] fill;
-    fill = row_count_q - 3'(row_pop);
-    for (int k = 0; k < ROW_DEPTH; k++) begin
-      if (arow_valid && row_room && 3'(k) == fill)
-        rows_q[k] <= arow;
-      else if (row_pop && k < ROW_DEPTH - 1)
-        rows_q[k] <= rows_q[k + 1];
-    end
+  // Each row register loads through a clock gate of its own, on a pop or while it is empty, so the late
+  // row_pop reaches four enable pins instead of about 1,200 multiplexers, and arow_valid reaches none.
+  // An empty register takes the incoming row whether or not one is offered, because nothing reads it
+  // until the count covers it. The rows load without regard to reset, which clears only the count.
+  logic [2:0]           row_count_next;
+  logic [ROW_DEPTH-2:0] row_take_q;                   // register k takes the incoming row rather than k + 1
+  logic [ROW_DEPTH-1:0] row_load;
+  logic [ROW_DEPTH-1:0] row_clk;
 
+  assign row_count_next = row_count_q + 3'(arow_valid && row_room) - 3'(row_pop);
+
+  for (genvar k = 0; k < ROW_DEPTH; k++) begin : g_row
+    assign row_load[k] = row_pop || row_count_q <= 3'(k);
+
+    clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (row_load[k]),
+      .scan_en (scan_en),
+      .gclk    (row_clk[k])
+    );
+
+    if (k == ROW_DEPTH - 1) begin : g_last
+      always_ff @(posedge row_clk[k])
+        rows_q[k] <= arow;
+    end else begin : g_shift
+      always_ff @(posedge clk)
+        row_take_q[k] <= row_count_next <= 3'(k + 1);
+
+      always_ff @(posedge row_clk[k])
+        rows_q[k] <= row_take_q[k] ? arow : rows_q[k + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst)
       row_count_q <= '0;
     else
-      row_count_q <= row_count_q + 3'(arow_valid && row_room) - 3'(row_pop);
+      row_count_q <= row_count_next;
   end
 
   // ===========================================================================================
