@@ -161,4 +161,5 @@ foreach inst $root_cells {
   $inst setPlacementStatus FIRM
 }
 
+source [file join [file dirname [info script]] clock_gate_copies.tcl]
 source [file join [file dirname [info script]] clock_tree_core.tcl]

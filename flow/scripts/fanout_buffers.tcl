@@ -5,6 +5,10 @@
 # each, on paths that were already too long. Clock, power and ground nets are left to the clock tree
 # and the grid.
 set fanout_limit 32
+# A second pass, after the clock gate copies, names its cells apart from the first.
+if {![info exists fanout_name]} {
+  set fanout_name fanout
+}
 set cluster_size 16
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set trunk_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -36,8 +40,8 @@ foreach candidate $candidates {
       lassign [group_centre $group] x y
 
       incr buffer_count
-      set buffer [odb::dbInst_create $block $master fanout_buffer_$buffer_count]
-      set branch [odb::dbNet_create $block fanout_net_$buffer_count]
+      set buffer [odb::dbInst_create $block $master ${fanout_name}_buffer_$buffer_count]
+      set branch [odb::dbNet_create $block ${fanout_name}_net_$buffer_count]
       foreach sink $group {
         set iterm [lindex $sink 0]
         $iterm disconnect
