@@ -87,6 +87,9 @@ module connection_cam
   logic [15:0] select_low;
   logic        valid_next;
 
+  // The flop is kept, because synthesis would otherwise merge it with any other flop that registers the core
+  // reset, and place the copy between the units.
+  (* keep *)
   always_ff @(posedge clk)
     clear_q <= rst;
 
