@@ -127,3 +127,53 @@ not reached.
      - -
      - -
      - run3-a5da70d
+   * - clock tree trials on run4's placement (13 builds, own core_clk tree from t5 on)
+     - bc1e8e6, d4f7949
+     - clock tree (no repair)
+     - -472 to -969 with the trees, before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cts-bc1e8e6
+   * - run5: placement and setup repair
+     - 890e8cf
+     - placement and setup repair
+     - -831.4 before repair, -328.3 after
+     - -952.9 after repair
+     - -16.4 (FF, placed)
+     - -
+     - -
+     - 45,430 (design area)
+     - run6-dec9edc
+   * - run5c: run5's placement, own core_clk tree, stock repair, global route
+     - 890e8cf (flow of d4f7949)
+     - global route, repair after it running
+     - -203.3 after the tree's repair; -377.0 at global route before its repair
+     - -
+     - -388.9 (SS shift) with 14,712 hold buffers
+     - 0 (26.46% of resources)
+     - -
+     - -
+     - run6-dec9edc
+   * - run6: placement with setup repair, tree, global route
+     - dec9edc
+     - global route, repair after it running
+     - -822.0 before the placement repair, -172.1 after; -334.8 at global route
+     - -
+     - -632.8 (record output, rec_clk gates without a tree)
+     - 0 (25.91% of resources)
+     - -
+     - 44,742 (design area, 151,020 synthesized cells)
+     - run6-dec9edc
+   * - clock tree trials on run6's placement (4 builds)
+     - dec9edc, 7d4bba8
+     - clock tree and repair_design
+     - -335 to -343 before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cts-dec9edc

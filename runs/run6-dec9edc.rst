@@ -1,0 +1,126 @@
+Runs 5 and 6: placement repair, own core clock tree, global route
+==================================================================
+
+Run 5 placed commit 890e8cf with the flow of that commit (8 threads) and repaired setup after placement. Run 5c took
+its repaired placement through the clock tree of d4f7949 (own ``core_clk`` tree, the tree builder for ``rx_clk`` and
+``rec_clk``), the stock repair of setup and hold after the tree, and global route. Run 6 placed commit dec9edc, which
+carries this session's RTL changes of the reorder cluster, the framer and the front units, with the setup repair now
+in the detailed placement step, and went on through the tree and global route.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - core_clk before repair (ps)
+     - core_clk after repair (ps)
+     - endpoints below -51 ps
+     - rx_clk, rec_clk (ps)
+     - synthesized cells
+   * - run4
+     - bc1e8e6
+     - -1,109.5
+     - -331.8
+     - 7,327
+     - +449.3, +126.0
+     - -
+   * - run5
+     - 890e8cf
+     - -831.4
+     - -328.3
+     - not counted
+     - +437.3, +143.4
+     - -
+   * - run6
+     - dec9edc
+     - -822.0
+     - -172.1
+     - 2,130
+     - +356.3, +303.7
+     - 151,020
+
+Slow corner, estimated parasitics, from ``3_clock_slack.rpt`` and ``3_6_clock_slack.rpt``; the cell count is
+``signoff --only size`` on run6's synthesis (buffers and ties aside). Run6's floorplan check passed 8 of 8 (53.03%,
+1.601:1, 8 chains). Run6's worst groups after repair (``paths_run6``, 2,130 endpoints below -51 ps):
+
+.. code-block:: text
+
+   GROUP    -172.1     31 u_boundary_tracker.pass_first_lane -> u_crc32c_check.c1_open_row
+   GROUP    -171.5      5 u_core_rst_sync.stage3_q -> u_egress_fifo.wr_free
+   GROUP    -165.9    582 u_boundary_tracker.pass_fresh -> u_ddp_decoder.g_table
+   GROUP    -161.4      7 u_reorder_manager.table_q -> u_reorder_manager.block_valid
+   GROUP    -158.6     41 u_boundary_tracker.busy -> u_boundary_tracker.pass_ctx
+   GROUP    -120.2    184 u_reorder_manager.store_write_hint_pair -> u_reorder_manager.rows_q
+
+By end unit: reorder_manager 920, ddp_decoder 741, boundary_tracker 153, marker_strip 108, context_store 97,
+crc32c_check 66. The RTL commits after dec9edc (reorder cluster, DDP decoder, CRC check, egress FIFO, status counters)
+went after these groups; no placement of them has run yet.
+
+Clock tree and hold (run 5c)
+----------------------------
+
+``tests/signoff/clock_tree.tcl`` on run 5c's tree database (estimated parasitics):
+
+.. code-block:: text
+
+   mode func, corner slow     core_clk 277.6 to 380.5 ps (103.0)   rx_clk 277.2 to 295.5 (18.2)   rec_clk 218.0 to 230.4 (12.4)
+   mode func, corner fast     core_clk 186.8 to 272.2 ps (85.4)    rx_clk 164.6 to 176.6 (11.9)   rec_clk 127.5 to 136.2 (8.7)
+   mode shift, corner slow    core_clk tree 344.1 to 447.0 ps      rx_clk tree 387.1 to 405.4     rec_clk tree 341.4 to 353.8
+
+In shift the scan_clk buffers ahead of each mux add 67 ps on the core tree and 110 ps on the rx tree, so all three
+trees miss 350 ps there. The stock repair after the tree ran for 1 hour 53 minutes: setup ended at -203.3 ps and
+14,712 hold buffers went in (3.86% of the standard-cell area, ``tests/signoff/hold_buffers.tcl``), yet hold still
+failed (RSZ-0064):
+
+.. code-block:: text
+
+   corner   mode       worst ps     total ps  endpoints  buffers     area um2    share
+   slow     func         -245.8     -92621.8        838    14712      1072.50    3.86%
+   slow     shift        -388.9    -162434.5        633    14712      1072.50    3.86%
+   fast     func         -159.7     -78295.4       2206    14712      1072.50    3.86%
+   fast     shift        -269.4    -117993.1       1037    14712      1072.50    3.86%
+
+The flow repairs hold in func only, so the shift paths between trees (the synchronizer inputs and the two-clock
+macros, with up to 100 ps between the trees' insertions in shift) are not repaired at all; the func misses are at the
+core macros, whose clock pins come after most flops (up to 407 ps in the trials of ``cts-dec9edc``) where the plan wants
+them 45 ps early. Both are open.
+
+Run 6's tree was built with the rec_clk clock gates left without a tree (``cts-dec9edc``): the stock repair took 49
+minutes, ended at -299.3 ps of setup with 16,814 hold buffers, and left -632.8 ps of hold at the record output.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Resources used
+     - Wire length
+     - Routed nets
+     - Global route time
+     - Setup at the start of the repair after global route
+   * - run5c
+     - 0
+     - 26.46%
+     - 2,032,050 um
+     - 188,844
+     - 11 min
+     - -377.0 ps (7,265 endpoints)
+   * - run6
+     - 0
+     - 25.91%
+     - 1,949,502 um
+     - 187,696
+     - 6.5 min
+     - -334.8 ps (3,688 endpoints)
+
+Both routed globally without overflow at a 20% layer reserve (run1 had 6 overflowed gcells at 25%). The stock repair
+after global route was still running when this record was written; its progress is in the last section.
+Detailed routing did not start: timing is not nearly met.
+
+Not run: detailed route, GDS, the full sign-off, power and IR drop.

@@ -8,34 +8,34 @@ attribution record per FPDU on an AXI4-Stream output. In-band configuration fram
 the record stream. The block is one flat ASAP7 level with 22 SRAM macros and four clocks (`core_clk` 976.5625 MHz,
 `rx_clk` 781.25 MHz, `rec_clk` 1 GHz, `scan_clk` 100 MHz).
 
-![Placed slice: macros in blue, standard cells in orange](runs/place-a5da70d.png)
+![Placed slice: macros in blue, standard cells in orange](runs/place-dec9edc.png)
 
-The picture is the slice after detailed placement (commit a5da70d, `runs/run3-a5da70d.rst`): the ingress regfiles
-in the west column, the reorder store and region table along the north edge, the context macros on the south edge,
-the egress regfiles in the east.
+The picture is the slice after placement and its setup repair (commit dec9edc, run 6, `runs/run6-dec9edc.rst`): the
+ingress regfiles in the west column, the reorder store and region table along the north edge, the context macros on
+the south edge, the egress regfiles in the east.
 
 **Status: not signed off.** The design is complete at full size, passes its twelve bench runs, and is placed on its
-floorplan with 8 scan chains. A trial clock tree and global route have run; detailed routing, GDS and the full
-sign-off have not, because core_clk is over a nanosecond short after placement. What is open is listed below and in
-`signoff/pending`.
+floorplan with 8 scan chains. Its clock trees are built (our own `core_clk` tree) and global routing has no overflow.
+Detailed routing, GDS and the full sign-off have not run, because `core_clk` is still 172 ps short after placement.
+What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
-| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of a5da70d |
-| Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 90% (18 of 20) | `signoff --only mutants`, CI dry run of a5da70d |
-| Line and branch coverage | 90% at RTL freeze | 98.8% and 97.9% | `signoff --only coverage`, commit 6409d00 |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 438cc79 |
-| Placed cells | about 50,000 (size bar 150,000) | 154,260 synthesized | `signoff --only size` on run 3, commit a5da70d |
-| Floorplan | 1.6:1 at 53% | 1.599:1 at 53.02% | `tests/check_floorplan.py`, run 3 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -332 ps, rx_clk +449 ps, rec_clk +126 ps after the placement repair (-1,110 ps before) | run 4, commit bc1e8e6 (`runs/run3-a5da70d.rst`) |
-| Hold at SS, TT and FF | 0 ps slack | not repaired yet (-17 ps at FF, placed) | run 3 |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 278 to 625 ps on a trial tree | run 1 (`runs/run1-ffa30db.rst`) |
-| Global route | no overflow | 6 gcells at 25% reserve, 29% of resources used | run 1 |
-| Hold buffers | under 10% of cell area | no final database | |
-| SLVT share | at most 28% of cells | 0.82% on the trial tree | run 1 |
-| Static IR drop | 3% per rail | no routed database | |
+| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
+| Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, commit 09a1c64 and CI dry run of 7d4bba8 |
+| Line and branch coverage | 90% at RTL freeze | 98.6% and 97.5% | `signoff --only coverage`, commit 09a1c64 |
+| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, every RTL commit of this session up to 58f44e1 |
+| Placed cells | about 50,000 (size bar 150,000) | 151,020 synthesized | `signoff --only size` on run 6, commit dec9edc |
+| Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% | `tests/check_floorplan.py`, run 6 |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -172.1 ps, rx_clk +356.3 ps, rec_clk +303.7 ps after the placement repair (-822.0 ps before) | run 6, commit dec9edc (`runs/run6-dec9edc.rst`) |
+| Hold at SS, TT and FF | 0 ps slack | -245.8 ps (SS, func) and -388.9 ps (SS, shift) after the repair after the tree | run 5c (`tests/signoff/hold_buffers.tcl`) |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 277.6 to 380.5 ps (103.0 ps skew) at SS; rx_clk 18.2 ps and rec_clk 12.4 ps of skew; shift 344 to 447 ps | run 5c (`tests/signoff/clock_tree.tcl`, estimated parasitics) |
+| Global route | no overflow | 0 overflow, 25.91% of resources used | run 6 |
+| Hold buffers | under 10% of cell area | 3.86% (14,712 buffers), hold not yet met | run 5c |
+| SLVT share | at most 28% of cells | 4.29% | run 5c, after the tree (`tests/signoff/vt_share.py`) |
+| Static IR drop | 3% per rail | no routed database; feed points are written by `make feed-points` | |
 
 ## Use
 
@@ -73,19 +73,19 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 
 ## Open
 
-- Placed timing: core_clk is 332 ps short after the placement repair (1,110 ps before; run 4, bc1e8e6). Before repair the worst
-  paths were the backward ready chain from the boundary tracker through the marker strip into the reorder manager
-  (since cut by a skid register), the tracker's `pass_fresh` into the DDP decoder and the reorder manager's replay
-  table updates; after repair the CRC check's open-row register and the block directory ages. No cycle of latency
-  is left.
-- Size: 154,260 synthesized cells against the size bar of 150,000 and the planned 50,000. The connection CAM and the
-  reorder manager are the largest units.
-- Mutants: 80% over all modules against 85%; the six survivors are listed in `signoff/pending`.
-- The generated case `late_fault_markers` fails on the RTL and is kept out of the bench runs (listed in
+- Placed timing: `core_clk` is 172 ps short after the placement repair (run 6, dec9edc), with 2,130 endpoints below
+  -51 ps. The worst groups run from the boundary tracker into the DDP decoder and the CRC check, around the tracker's
+  own loop, and inside the reorder manager (replay table, block directory, row FIFO). The RTL commits after dec9edc
+  went after these groups and have not been placed yet. No cycle of latency is left.
+- Size: 151,020 synthesized cells at dec9edc against the size bar of 150,000 and the planned 50,000.
+- Mutants: 80% of the default draw against 85%; the six survivors were traced and changed no port behaviour (listed in
   `signoff/pending`).
-- Clock trees: the core tree spans 278 to 625 ps on a trial; it needs its own trunk with the clock gates at the leaf
-  level. Hold repair, detailed routing, GDS, power, IR drop and the full sign-off are not done.
-- `make handoff` (GDS, netlist, LEF, Liberty per corner, SPEF, SDC and the hold-buffer report) has not run yet,
-  since there is no final database. Its Liberty views are still written from the SDC with its input driving cells,
+- Clock trees: our own `core_clk` tree spans 277.6 to 380.5 ps at SS (run 5c), against 350 ps of insertion and 80 ps of
+  skew, and all three trees miss 350 ps in shift, where the scan_clk buffers ahead of each mux add 67 to 110 ps. The
+  core macro clock pins are clocked after most flops instead of 45 ps ahead.
+- Hold: the flow repairs hold in the functional mode only. After the repair that follows the tree, hold misses by
+  246 ps (SS, func, at the core macros) and 389 ps (SS, shift, between trees) on run 5c.
+- Detailed routing, GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not completed.
+  `make handoff` has not run either; its Liberty views are still written from the SDC with its input driving cells,
   which adds the driver's delay to every input arc.
 - RTL freeze has not been declared.
