@@ -79,9 +79,12 @@ proc macro_masters {} {
   return [lsort -unique $names]
 }
 
+# The checks read a layout whose trees are built, so the port budgets are taken against the mean clock
+# arrival at the port registers, as the SDC does once the flow has set clock_tree_built.
 proc read_mode {mode} {
   set sdc [dict get $::mode_sdc $mode]
   require_file $sdc
+  set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
