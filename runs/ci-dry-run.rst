@@ -48,3 +48,20 @@ After the skid register on the framer stream, the same way, in 25 minutes:
    4 passed, 0 failed
 
 The mutants stay open at 80% (24 of 30, 2 proved equivalent), with the same six survivors.
+
+Fourth dry run, commit 7d4bba8
+------------------------------
+
+After this session's RTL changes up to 58f44e1 and the clock tree scripts, on a clean clone with an empty
+environment, in 23 minutes (run while two flow runs and two RTL engineers shared the machine):
+
+.. code-block:: text
+
+   === signoff lock, design, bench and mutants: passed in 405 s
+   === flow through global placement and its checks: passed in 844 s
+   === signoff early on the placed database: passed in 139 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed
+
+The bench passed 18 of 18 items in 124 s. The mutants stay open at 80% (24 of 30, 2 proved equivalent) with 17 of 20
+in control logic.

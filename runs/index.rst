@@ -152,7 +152,7 @@ not reached.
      - global route, repair after it running
      - -203.3 after the tree's repair; -377.0 at global route before its repair
      - -
-     - -388.9 (SS shift) with 14,712 hold buffers
+     - -54.2 (FF shift) with 14,712 hold buffers
      - 0 (26.46% of resources)
      - -
      - -
@@ -177,3 +177,13 @@ not reached.
      - -
      - -
      - cts-dec9edc
+   * - CI script on a clean clone (``.ci/run``, 23 minutes, 4 of 4 steps passed)
+     - 7d4bba8
+     - global placement and its checks, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-dry-run

@@ -72,21 +72,25 @@ Clock tree and hold (run 5c)
 
 In shift the scan_clk buffers ahead of each mux add 67 ps on the core tree and 110 ps on the rx tree, so all three
 trees miss 350 ps there. The stock repair after the tree ran for 1 hour 53 minutes: setup ended at -203.3 ps and
-14,712 hold buffers went in (3.86% of the standard-cell area, ``tests/signoff/hold_buffers.tcl``), yet hold still
-failed (RSZ-0064):
+14,712 hold buffers went in (3.86% of the standard-cell area, ``tests/signoff/hold_buffers.tcl``), and hold still
+failed (RSZ-0064). Read with ``tests/signoff/hold_buffers.tcl`` of a06d244 (port budgets against the mean clock
+arrival, as in the flow; the first reading without it showed the rx tree's insertion as a 246 ps hold miss on every
+capture input):
 
 .. code-block:: text
 
    corner   mode       worst ps     total ps  endpoints  buffers     area um2    share
-   slow     func         -245.8     -92621.8        838    14712      1072.50    3.86%
-   slow     shift        -388.9    -162434.5        633    14712      1072.50    3.86%
-   fast     func         -159.7     -78295.4       2206    14712      1072.50    3.86%
-   fast     shift        -269.4    -117993.1       1037    14712      1072.50    3.86%
+   slow     func          -30.1      -2081.9        228    14712      1072.50    3.86%
+   slow     shift         -47.6      -2679.8        324    14712      1072.50    3.86%
+   typical  func          -33.8      -6743.7        775    14712      1072.50    3.86%
+   typical  shift         -45.1      -1995.0        304    14712      1072.50    3.86%
+   fast     func          -38.3     -17230.9       1876    14712      1072.50    3.86%
+   fast     shift         -54.2      -3753.3        600    14712      1072.50    3.86%
 
-The flow repairs hold in func only, so the shift paths between trees (the synchronizer inputs and the two-clock
-macros, with up to 100 ps between the trees' insertions in shift) are not repaired at all; the func misses are at the
-core macros, whose clock pins come after most flops (up to 407 ps in the trials of ``cts-dec9edc``) where the plan wants
-them 45 ps early. Both are open.
+The func misses are on the scan inputs from flop to flop (``u_boundary_tracker.feedback[13]/SI`` -30.1 ps at SS),
+which the functional SDC held untimed during the repair; scan_en now leaves case analysis for it (31da9d7). The shift
+misses are there too and at the synchronizer inputs between trees (``u_egress_fifo.u_read_flush_sync.stage1_q[1]/D``
+-35.3 ps), which the flow never times, because it repairs the functional mode only. Both are open.
 
 Run 6's tree was built with the rec_clk clock gates left without a tree (``cts-dec9edc``): the stock repair took 49
 minutes, ended at -299.3 ps of setup with 16,814 hold buffers, and left -632.8 ps of hold at the record output.

@@ -24,13 +24,13 @@ What is open is listed below and in `signoff/pending`.
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
-| Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, commit 09a1c64 and CI dry run of 7d4bba8 |
+| Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, CI dry run of 7d4bba8 |
 | Line and branch coverage | 90% at RTL freeze | 98.6% and 97.5% | `signoff --only coverage`, commit 09a1c64 |
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, every RTL commit of this session up to 58f44e1 |
 | Placed cells | about 50,000 (size bar 150,000) | 151,020 synthesized | `signoff --only size` on run 6, commit dec9edc |
 | Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% | `tests/check_floorplan.py`, run 6 |
 | Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -172.1 ps, rx_clk +356.3 ps, rec_clk +303.7 ps after the placement repair (-822.0 ps before) | run 6, commit dec9edc (`runs/run6-dec9edc.rst`) |
-| Hold at SS, TT and FF | 0 ps slack | -245.8 ps (SS, func) and -388.9 ps (SS, shift) after the repair after the tree | run 5c (`tests/signoff/hold_buffers.tcl`) |
+| Hold at SS, TT and FF | 0 ps slack | -30.1 / -33.8 / -38.3 ps (func) and -47.6 / -45.1 / -54.2 ps (shift) at SS / TT / FF after the repair after the tree | run 5c (`tests/signoff/hold_buffers.tcl` of a06d244) |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 277.6 to 380.5 ps (103.0 ps skew) at SS; rx_clk 18.2 ps and rec_clk 12.4 ps of skew; shift 344 to 447 ps | run 5c (`tests/signoff/clock_tree.tcl`, estimated parasitics) |
 | Global route | no overflow | 0 overflow, 25.91% of resources used | run 6 |
 | Hold buffers | under 10% of cell area | 3.86% (14,712 buffers), hold not yet met | run 5c |
@@ -83,8 +83,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 - Clock trees: our own `core_clk` tree spans 277.6 to 380.5 ps at SS (run 5c), against 350 ps of insertion and 80 ps of
   skew, and all three trees miss 350 ps in shift, where the scan_clk buffers ahead of each mux add 67 to 110 ps. The
   core macro clock pins are clocked after most flops instead of 45 ps ahead.
-- Hold: the flow repairs hold in the functional mode only. After the repair that follows the tree, hold misses by
-  246 ps (SS, func, at the core macros) and 389 ps (SS, shift, between trees) on run 5c.
+- Hold: after the repair that follows the tree, hold misses by up to 38 ps in func, on the scan paths from flop to
+  flop, which the flow left untimed until 31da9d7, and by up to 54 ps in shift, where the synchronizer inputs between
+  trees are not repaired, because the flow repairs the functional mode only (run 5c).
 - Detailed routing, GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not completed.
   `make handoff` has not run either; its Liberty views are still written from the SDC with its input driving cells,
   which adds the driver's delay to every input arc.
