@@ -1354,9 +1354,7 @@ module reorder_manager
   logic [2:0]    serve_id_q;
   logic [ENTRIES-1:0] serve_select_q;                 // serve_id_q one-hot, for the served copy and the entry tests
   logic [ENTRIES-1:0] pick_select;
-  logic [31:0]   pick_next;                           // next byte of the picked entry
   logic [31:0]   read_seq_q;
-  logic [26:0]   read_row_next_q;                     // read_seq_q[31:5] + 1
   logic [2:0]    round_robin_q;
   replay_read_t  meta1_q;                             // read issued, data at the macro output
   replay_read_t [REPLAY_DEPTH-1:0] replay_meta_q;
@@ -1376,6 +1374,7 @@ module reorder_manager
   logic          read_room;
   logic          read_more;
   logic [15:0]   read_remaining;
+  logic [5:0]    read_to_row_end;
   logic [31:0]   read_next;
   logic          read_block_found;
   logic [2:0]    read_block;
@@ -1396,14 +1395,13 @@ module reorder_manager
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
   assign read_remaining = served.written - read_seq_q[15:0];
   assign read_more = serving_q && served.valid && !served.waiting && !read_remaining[15] && read_remaining != 16'd0;
+  assign read_to_row_end = 6'd32 - {1'b0, read_seq_q[4:0]};
 
   always_comb begin
-    // With data left to read, the written end lies less than 32 KB ahead, so it falls in the row being
-    // read exactly when its row bits equal those of read_seq_q.
-    if (served.written[15:5] == read_seq_q[15:5]) begin
+    if (read_remaining < {10'b0, read_to_row_end}) begin
       read_next = {read_seq_q[31:5], served.written[4:0]};
     end else begin
-      read_next = {read_row_next_q, 5'b0};
+      read_next = {read_seq_q[31:5] + 27'd1, 5'b0};
     end
 
     read_block_found = 1'b0;
@@ -1432,10 +1430,6 @@ module reorder_manager
         if (j != i && 3'(j) - round_robin_q < 3'(i) - round_robin_q && pickable_q[j])
           pick_select[i] = 1'b0;
     end
-    pick_next = '0;
-    for (int i = 0; i < ENTRIES; i++)
-      if (pick_select[i])
-        pick_next = pick_next | table_q[i].next;
   end
 
   // An entry with data to send is flagged one cycle late. A flag that is stale by then picks an entry
@@ -1502,24 +1496,18 @@ module reorder_manager
       if (pick_valid && replay_count_q == 3'd0 && !meta1_q.valid) begin
         serve_id_q <= pick_id;
         serve_select_q <= pick_select;
-        read_seq_q <= pick_next;
-        read_row_next_q <= pick_next[31:5] + 27'd1;
+        read_seq_q <= table_q[pick_id].next;
       end
     end else if (store_read_valid && store_read_grant) begin
+      meta1_q.entry <= serve_id_q;
+      meta1_q.conn <= served.conn;
+      meta1_q.rseq <= read_seq_q[31:5];
+      meta1_q.first_lane <= read_seq_q[4:0];
+      meta1_q.next_seq <= read_next;
+      meta1_q.hunt <= served.hunt;
+      meta1_q.timestamp <= served.timestamp;
       read_seq_q <= read_next;
-      if (served.written[15:5] != read_seq_q[15:5])
-        read_row_next_q <= read_row_next_q + 27'd1;
     end
-
-    // The read fields load in every cycle and are used only in the cycle after a grant, when
-    // meta1_q.valid is set, so the grant stays off their enables.
-    meta1_q.entry <= serve_id_q;
-    meta1_q.conn <= served.conn;
-    meta1_q.rseq <= read_seq_q[31:5];
-    meta1_q.first_lane <= read_seq_q[4:0];
-    meta1_q.next_seq <= read_next;
-    meta1_q.hunt <= served.hunt;
-    meta1_q.timestamp <= served.timestamp;
 
     // The FIFO shifts towards entry 0, which feeds the framer stream without a read select.
     for (int k = 0; k < REPLAY_DEPTH; k++) begin
