@@ -26,8 +26,8 @@ What is open is listed below and in `signoff/pending`.
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
 | Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, CI dry run of 7d4bba8 |
 | Line and branch coverage | 90% at RTL freeze | 98.6% and 97.5% | `signoff --only coverage`, commit 09a1c64 |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, every RTL commit of this session up to 58f44e1 |
-| Placed cells | about 50,000 (size bar 150,000) | 151,020 synthesized | `signoff --only size` on run 6, commit dec9edc |
+| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit a6ffdb0 |
+| Placed cells | about 50,000 (size bar 150,000) | 146,644 synthesized (passes the bar, misses the plan) | `signoff --only size` on run 7, commit 7b22414 |
 | Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% | `tests/check_floorplan.py`, run 6 |
 | Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -172.1 ps, rx_clk +356.3 ps, rec_clk +303.7 ps after the placement repair (-822.0 ps before) | run 6, commit dec9edc (`runs/run6-dec9edc.rst`) |
 | Hold at SS, TT and FF | 0 ps slack | -30.1 / -33.8 / -38.3 ps (func) and -47.6 / -45.1 / -54.2 ps (shift) at SS / TT / FF after the repair after the tree | run 5c (`tests/signoff/hold_buffers.tcl` of a06d244) |
@@ -77,7 +77,7 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
   -51 ps. The worst groups run from the boundary tracker into the DDP decoder and the CRC check, around the tracker's
   own loop, and inside the reorder manager (replay table, block directory, row FIFO). The RTL commits after dec9edc
   went after these groups and have not been placed yet. No cycle of latency is left.
-- Size: 151,020 synthesized cells at dec9edc against the size bar of 150,000 and the planned 50,000.
+- Size: 146,644 synthesized cells at 7b22414, under the size bar of 150,000 but nearly three times the planned 50,000.
 - Mutants: 80% of the default draw against 85%; the six survivors were traced and changed no port behaviour (listed in
   `signoff/pending`).
 - Clock trees: our own `core_clk` tree spans 277.6 to 380.5 ps at SS (run 5c), against 350 ps of insertion and 80 ps of
