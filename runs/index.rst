@@ -187,3 +187,13 @@ not reached.
      - -
      - -
      - ci-dry-run
+   * - run7: placement and setup repair with the session's later RTL
+     - 7b22414
+     - placement and setup repair
+     - -784.8 before repair, -168.1 after
+     - -127.9 after repair
+     - -8.1 (FF, placed)
+     - -
+     - -
+     - 44,085 (design area, 146,644 synthesized cells)
+     - run6-dec9edc

@@ -128,3 +128,27 @@ after global route was still running when this record was written; its progress 
 Detailed routing did not start: timing is not nearly met.
 
 Not run: detailed route, GDS, the full sign-off, power and IR drop.
+
+Repair after global route
+-------------------------
+
+The stock repair after global route (``repair_design``, then setup and hold) read as follows when the runs were
+stopped for the landing:
+
+.. code-block:: text
+
+   run5c  setup   final | ... | -143.267 |  -84623.9 | -236463.5 |   5145 | u_config_engine.recent_...
+   run5c  hold          360 |  0 | 88 | 0 | +0.2% | -365.589 | -42273.105 | u_reorder_manager.rows_q[857]/SI  (running)
+   run6   setup   final | ... | -334.411 |   -5011.2 |   -7049.5 |    481 | u_record_outp...
+   run6   hold          440 |  0 | 1028 | 0 | +0.3% | -622.583 | -124367.844 | u_record_output.rec_tdata[50]/SI  (stopped)
+
+On run5c global routing parasitics brought the worst setup slack from -203.3 ps after the tree to -377.0 ps, and the
+repair took it to -143.3 ps. Run6's repair was held at -334.4 ps by the record output, whose clock gates had no tree
+(fixed in 7d4bba8), and was stopped during its hold repair. The hold figures of these repairs include the scan paths,
+which the SDC written after the tree left case-analysed (fixed in 31da9d7).
+
+Run 7 placed 7b22414 (this session's last RTL but a6ffdb0, which reverts one replay-read change) for the placed
+figure: -784.8 ps before the placement repair (6,389 failing endpoints, against -822.0 and 8,221 on run6). After the repair it gave -168.1 ps
+(``3_6_clock_slack.rpt``; the repair's last line read -165.2 ps with 2,455 endpoints below zero, the worst in the DDP
+decoder), rx_clk +333.7 ps and rec_clk +298.0 ps, TNS -127.9 ns, 146,644 synthesized cells, and the floorplan check
+passed 8 of 8 (53.02%, 1.601:1). Its endpoints were not grouped by unit for lack of time.

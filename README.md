@@ -16,7 +16,7 @@ the south edge, the egress regfiles in the east.
 
 **Status: not signed off.** The design is complete at full size, passes its twelve bench runs, and is placed on its
 floorplan with 8 scan chains. Its clock trees are built (our own `core_clk` tree) and global routing has no overflow.
-Detailed routing, GDS and the full sign-off have not run, because `core_clk` is still 172 ps short after placement.
+Detailed routing, GDS and the full sign-off have not run, because `core_clk` is still 168 ps short after placement.
 What is open is listed below and in `signoff/pending`.
 
 ## Targets
@@ -29,7 +29,7 @@ What is open is listed below and in `signoff/pending`.
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit a6ffdb0 |
 | Placed cells | about 50,000 (size bar 150,000) | 146,644 synthesized (passes the bar, misses the plan) | `signoff --only size` on run 7, commit 7b22414 |
 | Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% | `tests/check_floorplan.py`, run 6 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -172.1 ps, rx_clk +356.3 ps, rec_clk +303.7 ps after the placement repair (-822.0 ps before) | run 6, commit dec9edc (`runs/run6-dec9edc.rst`) |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -168.1 ps, rx_clk +333.7 ps, rec_clk +298.0 ps after the placement repair (-784.8 ps before); -143.3 ps after global route and its repair on run 5c | run 7, commit 7b22414; run 5c, 890e8cf (`runs/run6-dec9edc.rst`) |
 | Hold at SS, TT and FF | 0 ps slack | -30.1 / -33.8 / -38.3 ps (func) and -47.6 / -45.1 / -54.2 ps (shift) at SS / TT / FF after the repair after the tree | run 5c (`tests/signoff/hold_buffers.tcl` of a06d244) |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 277.6 to 380.5 ps (103.0 ps skew) at SS; rx_clk 18.2 ps and rec_clk 12.4 ps of skew; shift 344 to 447 ps | run 5c (`tests/signoff/clock_tree.tcl`, estimated parasitics) |
 | Global route | no overflow | 0 overflow, 25.91% of resources used | run 6 |
@@ -73,10 +73,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 
 ## Open
 
-- Placed timing: `core_clk` is 172 ps short after the placement repair (run 6, dec9edc), with 2,130 endpoints below
-  -51 ps. The worst groups run from the boundary tracker into the DDP decoder and the CRC check, around the tracker's
+- Placed timing: `core_clk` is 168 ps short after the placement repair (run 7, 7b22414; run 6 at dec9edc had 2,130
+  endpoints below -51 ps). The worst groups run from the boundary tracker into the DDP decoder and the CRC check, around the tracker's
   own loop, and inside the reorder manager (replay table, block directory, row FIFO). The RTL commits after dec9edc
-  went after these groups and have not been placed yet. No cycle of latency is left.
+  went after these groups; run 7 placed them, with -784.8 ps before the repair against -822.0 ps. No cycle of latency is
+  left.
 - Size: 146,644 synthesized cells at 7b22414, under the size bar of 150,000 but nearly three times the planned 50,000.
 - Mutants: 80% of the default draw against 85%; the six survivors were traced and changed no port behaviour (listed in
   `signoff/pending`).
