@@ -38,6 +38,14 @@ place-flow: floorplan
 
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_2_shift_hold.done
+
+# Hold in shift mode is repaired in a session of its own on the database after the tree, which it
+# rewrites. The stamp follows the tree builder's own output, so the step runs once for each tree.
+$(RESULTS)/4_2_shift_hold.done: $(RESULTS)/4_1_cts.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
+	touch $@
 
 global-route: cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" grt

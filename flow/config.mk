@@ -11,6 +11,7 @@ export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/taconite_pkg.sv \
                         $(filter-out $(PROJECT_DIR)/rtl/taconite_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_setup.tcl
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
@@ -104,3 +105,9 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# The stock repair after global route takes setup and hold together with no bound on its moves, and
+# ran for over an hour on run5c. global_route_repair.tcl replaces it with the bounded calls of the
+# earlier stages.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl

@@ -1,0 +1,26 @@
+# SHIFT MODE HOLD
+# In shift every tree runs from scan_clk through its root mux, so paths between trees (the
+# synchronizer inputs) see the whole difference of their insertion as hold. The functional repair
+# cannot see them, so the database after the tree is loaded again with the shift constraints and
+# their hold is repaired here. Setup in shift has a 10 ns period and needs no repair.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+read_sdc $::env(SHIFT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
