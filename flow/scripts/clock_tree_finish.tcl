@@ -102,11 +102,11 @@ report_clock_skew -hold
 unset_case_analysis [get_ports scan_en]
 
 # A trial run of the tree alone sets CTS_TIMING_REPAIR to 0.
-# Setup is repaired on the worst tenth of the failing endpoints and for at most 300 moves, because
-# the stock call ran for over 90 minutes on run5 with its worst slack held at -203 ps, and a trial on
-# run7's placement took about 8 s a move. Hold is repaired after it at both corners.
+# Setup is repaired as after placement, on the worst tenth of the failing endpoints and for at most
+# 1,000 moves, because the stock call ran for over 90 minutes on run5 with its worst slack held at
+# -203 ps. Hold is repaired after it at both corners.
 if {![info exists ::env(CTS_TIMING_REPAIR)] || $::env(CTS_TIMING_REPAIR)} {
-  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
 }
