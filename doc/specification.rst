@@ -460,6 +460,12 @@ lanes), adds the pad and the 6 bytes of length field and CRC, and compares the r
 A row with two FPDU boundaries takes two cycles, so the tracker holds its input for one cycle. While hunting, it
 checks each marker's pointer and sends ``FEEDBACK_SYNC`` or ``FEEDBACK_RELEASE``.
 
+The write-backs wait in a six-entry buffer in the tracker, which every run start searches and which writes one entry
+to the macros in each cycle without a read. An entry stays while a row that may still need it is in the first two
+``marker_strip`` stages or while its next write-back arrives. The entry to write is chosen one cycle ahead, so the
+macro address and data start from flops. An entry written in the current cycle can therefore be drained one cycle
+later at the earliest.
+
 ``crc32c_check`` folds 32 bytes per cycle, with the bytes outside the current FPDU masked, in three stages beside the
 tracker, and gives the CRC result at each FPDU end. For an FPDU that ends in the row, the tracker passes the lane of
 the first byte of its CRC field (a marker just in front of that byte counts as part of the field). The field then

@@ -147,58 +147,63 @@ module boundary_tracker
 
   assign frow_hold = frow_valid && frow_start && buffer_full;
 
-  // drain one entry in a cycle without a read, except one that a row in the first two stages may still need
-  logic [BUFFER_DEPTH-1:0]        drain_ok;
+  // DRAIN PLAN
+  // The entry to drain is chosen one cycle ahead, so that the framing port address and data start from flops. An
+  // entry is left in place while a row that may still need it is in the first two marker strip stages, and while its
+  // write-back arrives. The plan covers the rows and the write-back of the next cycle, and only entries that are
+  // valid now, so an entry written in this cycle waits one cycle longer.
+  logic [BUFFER_DEPTH-1:0]        drain_select;          // one-hot, for the port address and the buffer upkeep
+  (* keep *) logic [BUFFER_DEPTH-1:0] drain_data_select; // copy for the 128-bit data select
+  logic                           drain_ready;
   logic                           drain;
-  logic [2:0]                     drain_entry;
+  logic                           frow_reads;
+
+  assign frow_reads = frow_valid && (((frow_cmd == CMD_ROW) && frow_sos) || (frow_cmd == CMD_RESYNC));
+  assign drain = !read_req && drain_ready;
 
   always_comb begin
+    logic [7:0] drain_conn;
+    drain_conn = 8'd0;
+    fctx_wdata = 128'd0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      drain_ok[entry] = buffer_valid[entry]
-                        && !(s0_reads && (s0_conn == buffer_conn[entry]))
-                        && !(s1_valid && (buffer_conn[entry] == s1_conn)
-                             && (((s1_cmd == CMD_ROW) && s1_sos) || (s1_cmd == CMD_RESYNC)))
-                        && !(wb_valid && (wb_conn == buffer_conn[entry]));
+      drain_conn = drain_conn | (buffer_conn[entry] & {8{drain_select[entry]}});
+      fctx_wdata = fctx_wdata | (buffer_data[entry] & {128{drain_data_select[entry]}});
     end
-    drain_entry = 3'd0;
-    for (int entry = BUFFER_DEPTH - 1; entry >= 0; entry--) begin
-      if (drain_ok[entry]) begin
-        drain_entry = 3'(entry);
-      end
-    end
-    drain = !read_req && (drain_ok != '0);
+    fctx_addr = read_req ? frow_conn : drain_conn;
   end
 
   assign fctx_req = read_req || drain;
-  assign fctx_we = !read_req && drain;
-  assign fctx_addr = read_req ? frow_conn : buffer_conn[drain_entry];
-  assign fctx_wdata = buffer_data[drain_entry];
+  assign fctx_we = drain;
 
-  // write-back lands on the entry of its connection, or on a free one
+  // A write-back lands on the entry of its connection, or on a free one. The free entry is found with and without
+  // this cycle's drain, and the drain, which waits for the marker strip ready, only chooses between the two.
   logic [BUFFER_DEPTH-1:0]        buffer_match;
-  logic [2:0]                     write_entry;
+  logic [BUFFER_DEPTH-1:0]        write_if_kept;
+  logic [BUFFER_DEPTH-1:0]        write_if_drained;
+  logic [BUFFER_DEPTH-1:0]        write_select;          // one-hot
 
   always_comb begin
-    write_entry = 3'd0;
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+    write_if_kept = '0;
+    write_if_drained = '0;
+    for (int entry = BUFFER_DEPTH - 1; entry >= 0; entry--) begin
       buffer_match[entry] = buffer_valid[entry] && (buffer_conn[entry] == wb_conn);
-    end
-    for (int entry = BUFFER_DEPTH - 1; entry >= 0; entry--) begin
-      if (!buffer_valid[entry] || (drain && (drain_entry == 3'(entry)))) begin
-        write_entry = 3'(entry);
+      if (!buffer_valid[entry]) begin
+        write_if_kept = BUFFER_DEPTH'(1) << entry;
+      end
+      if (!buffer_valid[entry] || drain_select[entry]) begin
+        write_if_drained = BUFFER_DEPTH'(1) << entry;
       end
     end
-    for (int entry = BUFFER_DEPTH - 1; entry >= 0; entry--) begin
-      if (buffer_match[entry]) begin
-        write_entry = 3'(entry);
-      end
+    if (buffer_match != '0) begin
+      write_if_kept = buffer_match;
+      write_if_drained = buffer_match;
     end
+    write_select = {BUFFER_DEPTH{wb_valid}} & (drain ? write_if_drained : write_if_kept);
   end
 
   always_comb begin
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      buffer_valid_next[entry] = (buffer_valid[entry] && !(drain && (drain_entry == 3'(entry))))
-                                 || (wb_valid && (write_entry == 3'(entry)));
+      buffer_valid_next[entry] = (buffer_valid[entry] && !(drain && drain_select[entry])) || write_select[entry];
     end
     pending_next = pending + {3'd0, frow_valid && frow_ready && frow_start} - {3'd0, wb_valid};
   end
@@ -222,8 +227,8 @@ module boundary_tracker
       any_free = any_free || !buffer_valid[entry];
     end
     new_entry = wb_valid && (buffer_match == '0);
-    drain_idle = (drain_ok != '0);
-    drain_taken = drain_idle && !(frow_valid && (((frow_cmd == CMD_ROW) && frow_sos) || (frow_cmd == CMD_RESYNC)));
+    drain_idle = drain_ready;
+    drain_taken = drain_ready && !frow_reads;
     full_if_idle = 5'(held - {4'd0, drain_idle} + {4'd0, new_entry && (any_free || drain_idle)})
                    >= 5'(BUFFER_DEPTH);
     full_if_taken = 5'(held - {4'd0, drain_taken} + {4'd0, new_entry && (any_free || drain_taken)}
@@ -250,7 +255,7 @@ module boundary_tracker
 
     clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (wb_valid && (write_entry == 3'(entry))),
+      .enable  (write_select[entry]),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -380,10 +385,10 @@ module boundary_tracker
         s1_same <= (s1_valid && s1_owning) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
       end
       for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-        if (wb_valid && (write_entry == 3'(entry))) begin
-          s1_match[entry] <= buffer_valid_next[entry] && (s1_load ? wb_is_s0 : wb_is_s1);
+        if (write_select[entry]) begin
+          s1_match[entry] <= s1_load ? wb_is_s0 : wb_is_s1;
         end else begin
-          s1_match[entry] <= buffer_valid_next[entry]
+          s1_match[entry] <= buffer_valid[entry] && !(drain && drain_select[entry])
                              && (buffer_conn[entry] == (s1_load ? s0_conn : s1_conn));
         end
       end
@@ -1168,6 +1173,59 @@ module boundary_tracker
       pass_same <= (next_pass_conn == next_s1_conn);
       in_same <= (next_in_conn == next_s1_conn);
     end
+  end
+
+  // WRITE-BACK LINE
+  // The record builder returns a pass's context six cycles after the pass, so the write-back of the next cycle is
+  // the pass in stage 4 of the flight line when it carries one.
+  logic [4:1]    wb_line;
+
+  always_ff @(posedge clk) begin
+    wb_line <= {wb_line[3:1], pass_wb};
+  end
+
+  // NEXT DRAIN
+  // Both values of the marker strip ready are planned for, and the ready chooses. A row that enters the first stage
+  // with it reads its context, and this cycle's drain waits for any read.
+  logic [BUFFER_DEPTH-1:0] drainable_if_idle;
+  logic [BUFFER_DEPTH-1:0] drainable_if_taken;
+  logic [BUFFER_DEPTH-1:0] select_if_idle;
+  logic [BUFFER_DEPTH-1:0] select_if_taken;
+
+  always_comb begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      logic needed;
+      needed = (s0_reads && (buffer_conn[entry] == s0_conn))
+               || (s1_valid && s1_reads && !s1_moving && (buffer_conn[entry] == s1_conn))
+               || (flight_valid[4] && wb_line[4] && (buffer_conn[entry] == flight_conn[4]));
+      drainable_if_idle[entry] = buffer_valid[entry] && !needed && !(drain_ready && drain_select[entry]);
+      drainable_if_taken[entry] = buffer_valid[entry] && !needed
+                              && !(frow_reads && (buffer_conn[entry] == frow_conn))
+                              && !(drain_ready && !frow_reads && drain_select[entry]);
+    end
+    select_if_idle = '0;
+    select_if_taken = '0;
+    for (int entry = BUFFER_DEPTH - 1; entry >= 0; entry--) begin
+      if (drainable_if_idle[entry]) begin
+        select_if_idle = BUFFER_DEPTH'(1) << entry;
+      end
+      if (drainable_if_taken[entry]) begin
+        select_if_taken = BUFFER_DEPTH'(1) << entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_ready <= 1'b0;
+    end else begin
+      drain_ready <= frow_ready ? (drainable_if_taken != '0) : (drainable_if_idle != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_select <= frow_ready ? select_if_taken : select_if_idle;
+    drain_data_select <= frow_ready ? select_if_taken : select_if_idle;
   end
 
 endmodule

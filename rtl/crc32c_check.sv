@@ -69,8 +69,23 @@ module crc32c_check
     end
   end
 
+  // three zero bytes, so that stage 3 takes its two low shift bits as one select of four sums
+  logic [31:0][31:0] advance_three_column;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_three
+    localparam logic [31:0] COLUMN = advance(32'(1) << bit_index, 3);
+    assign advance_three_column[bit_index] = COLUMN;
+  end
+
   // transposed, so that each output bit is one XOR reduction, which synthesis builds as a balanced tree
   logic [5:0][31:0][31:0] advance_row;
+  logic [31:0][31:0] advance_three_row;
+
+  for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_three_row
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_three_bit
+      assign advance_three_row[out_bit][bit_index] = advance_three_column[bit_index][out_bit];
+    end
+  end
 
   for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_row
     for (genvar power = 0; power < 6; power++) begin : g_power_row
@@ -276,6 +291,8 @@ module crc32c_check
 
   logic         c1_valid;
   logic         c1_fresh;
+  logic         c1_fresh_field;                 // copies, so the wide selects of stage 2 start from their own flop
+  logic         c1_fresh_shift;
   logic         c1_command;
   logic [31:0]  c1_snapshot_crc;
   logic [23:0]  c1_snapshot_field;
@@ -308,8 +325,22 @@ module crc32c_check
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    c1_fresh_field <= pass_valid && pass_fresh;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    c1_fresh_shift <= pass_valid && pass_fresh;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     c1_fresh <= pass_valid && pass_fresh;
+  end
+
+  always_ff @(posedge clk) begin
     c1_command <= (pass_cmd != CMD_ROW);
     c1_snapshot_crc <= snapshot_crc;
     c1_snapshot_field <= snapshot_field;
@@ -341,15 +372,9 @@ module crc32c_check
   logic [2:0]   markers_in;
 
   always_comb begin
-    if (c1_fresh) begin
-      running_in = c1_snapshot_crc;
-      field_in = {c1_snapshot_field, 8'd0};
-      markers_in = c1_snapshot_marker ? 3'd4 : 3'd0;
-    end else begin
-      running_in = running;
-      field_in = field_seen;
-      markers_in = field_markers;
-    end
+    running_in = c1_fresh ? c1_snapshot_crc : running;
+    field_in = c1_fresh_field ? {c1_snapshot_field, 8'd0} : field_seen;
+    markers_in = c1_fresh ? (c1_snapshot_marker ? 3'd4 : 3'd0) : field_markers;
   end
 
   // A CRC field and the marker inside it span 8 bytes at most, so they hold one marker. A run that ends inside that
@@ -360,6 +385,17 @@ module crc32c_check
     total = {1'b0, in_row} + {1'b0, in_earlier_rows};
     return (total > 4'd4) ? 3'd4 : total[2:0];
   endfunction
+
+  // The marker bytes of the end field are summed for both sources of the earlier rows, and the fresh flag chooses.
+  logic [2:0]   end_marker_bytes;
+
+  always_comb begin
+    logic [2:0] if_fresh;
+    logic [2:0] if_running;
+    if_fresh = field_marker_bytes(c1_end_markers, (c1_end_here || !c1_snapshot_marker) ? 3'd0 : 3'd4);
+    if_running = field_marker_bytes(c1_end_markers, c1_end_here ? 3'd0 : field_markers);
+    end_marker_bytes = c1_fresh_shift ? if_fresh : if_running;
+  end
 
   logic [31:0]  end_sum;
   logic [31:0]  received;
@@ -377,7 +413,7 @@ module crc32c_check
       received[8*(3-index) +: 8] = c1_end_bytes_valid[index] ? c1_end_bytes[8*(3-index) +: 8]
                                    : (c1_end_here ? 8'd0 : earlier[8*(3-index) +: 8]);
     end
-    shift = 6'(6'd36 - c1_end_pos + {3'd0, field_marker_bytes(c1_end_markers, c1_end_here ? 3'd0 : markers_in)});
+    shift = 6'(6'd36 - c1_end_pos + {3'd0, end_marker_bytes});
 
     open_sum = (c1_open_here ? init_at[c1_open_lo] : running_in) ^ c1_open_row;
     open_next = (c1_last_lane == 5'd31) ? zero_bytes(open_sum, advance_row[5]) : open_sum;
@@ -427,13 +463,12 @@ module crc32c_check
   always_ff @(posedge clk) begin
     logic [31:0] value;
     value = received ^ 32'hFFFFFFFF;
-    if (shift[0]) begin
-      value = zero_bytes(value, advance_row[0]);
-    end
-    if (shift[1]) begin
-      value = zero_bytes(value, advance_row[1]);
-    end
-    g2_value <= value;
+    case (shift[1:0])
+      2'd1: g2_value <= zero_bytes(value, advance_row[0]);
+      2'd2: g2_value <= zero_bytes(value, advance_row[1]);
+      2'd3: g2_value <= zero_bytes(value, advance_three_row);
+      default: g2_value <= value;
+    endcase
     g2_shift <= shift[5:2];
     g2_sum <= end_sum;
   end
