@@ -353,6 +353,12 @@ s[4:0] of the block that the directory gives for (connection, s[14:12]). Row r o
 {b, r[6:2]} of bank pair r[1:0]; a pair is two ``sram_256x128`` side by side (lanes 0 to 15 and 16 to 31). Consecutive
 rows therefore go to different pairs.
 
+A store write is taken into the merge registers of the reorder store and goes to its pair in the next cycle, so the
+address, enables and data reach the banks in the north row from flops near them. A row with a partial mask is read in
+that cycle and written back merged two cycles later, and no other write is taken meanwhile. A replay read is granted
+only on a pair that neither the held write nor a merge uses. A replay reads a row only after the completion of its
+segment has reached the replay table, which is after the write of its last row has gone out.
+
 The block directory has eight entries in flops: valid, owner connection, virtual block number (s[14:12]), replay
 pending, and age. Every store access checks the owner. An age counter of a block counts 1,024-cycle ticks since its
 last write; a block whose age reaches the configured limit may be given to another connection, but never while a
@@ -428,12 +434,16 @@ which the CAM does not show yet. A hash key frame is taken only when no other fr
 not taken while a removal waits for its answer, and data descriptors wait until every earlier configuration frame has
 been applied.
 
-The check starts from flops. The frame's fields are decoded from its plan entry in the cycle before the check, and
-the CAM valid bit of its index is sampled in that cycle too. That bit can miss a write that the CAM shows one cycle
+The check starts from flops. The version, opcode and index bytes of the body are copied in every cycle, so in the
+cycle before the check they hold the frame's own without a select of its plan entry. They are decoded there, and the
+CAM valid bit of the index is sampled in that cycle too. That bit can miss a write that the CAM shows one cycle
 later, so the outcome of each of the two frames checked before is forwarded for four cycles after its own check,
-for the index as for the tag. A frame is applied five cycles after it is taken, and the engine gives its index and
-registration flag from the cycle before the apply on. The reorder manager decodes the epoch flip from them in that
-cycle (``epoch_flip_high_q`` and ``epoch_flip_low_q``), so the 256-way decode stays off the epoch flops.
+for the index as for the tag. A frame is applied exactly five cycles after it is taken, because the reorder pipeline
+does not stall between the descriptor and the write-back stage. The engine therefore follows the entry to apply next
+from its own record of the frames taken, one cycle ahead of the apply, and the reorder manager's apply reaches none
+of the flops that hold the table write fields. The engine gives the index and registration flag from the cycle before
+the apply on. The reorder manager decodes the epoch flip from them in that cycle (``epoch_flip_high_q`` and
+``epoch_flip_low_q``), so the 256-way decode stays off the epoch flops.
 
 A configuration frame is applied only when its answer is sure of an egress entry: the engine counts answers issued
 and not yet written (``answer_written`` returns them) and waits while that count is not below min(``egress_free``,

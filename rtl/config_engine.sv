@@ -21,7 +21,7 @@ module config_engine
   input  logic                   tag_hit,          // two cycles after accept
 
   // APPLY
-  input  logic                   apply,            // at the reorder write-back stage, three or more cycles after accept
+  input  logic                   apply,            // at the reorder write-back stage, five cycles after accept
   output logic                   entry_we,
   output logic [7:0]             entry_index,
   output logic                   entry_valid_new,
@@ -58,13 +58,13 @@ module config_engine
   // A frame is written to its plan entry when it is taken and checked there two cycles later, which is
   // as long as descriptors are apart.
   logic [5:0]   length_q;
-  logic [1:0]   step_q;                          // one-hot age of the frame in cycles since accept
+  logic [3:0]   step_q;                          // accept one to four cycles ago
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step_q <= '0;
     end else begin
-      step_q <= {step_q[0], accept};
+      step_q <= {step_q[2:0], accept};
     end
     if (accept) begin
       if (!too_short)
@@ -117,21 +117,20 @@ module config_engine
   logic       tail_free;
 
   // FIELDS AT THE CHECK
-  // The frame is in its plan entry from the cycle after accept, so its fields are decoded there and
-  // reach the check as flops, together with the valid bit of its index.
-  /* verilator lint_off UNUSEDSIGNAL */
-  plan_t      early;                             // the decode reads the frame fields only
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The version, opcode and index bytes are copied from the body in every cycle, so in the cycle after
+  // accept they hold the frame's own without a select on check_q. They are decoded there and reach the
+  // check as flops, together with the valid bit of the index.
   logic [7:0] early_version;
   logic [7:0] early_opcode;
   logic [7:0] early_index;
   logic [5:0] needed;
   logic       known;
 
-  assign early = plan_q[check_q];
-  assign early_version = field_byte(early.bytes, 0);
-  assign early_opcode = field_byte(early.bytes, 1);
-  assign early_index = field_byte(early.bytes, 4);
+  always_ff @(posedge clk) begin
+    early_version <= body[399 -: 8];
+    early_opcode <= body[399 - 8 -: 8];
+    early_index <= body[399 - 8 * 4 -: 8];
+  end
 
   always_comb begin
     known = 1'b1;
@@ -310,7 +309,11 @@ module config_engine
   // CAM WRITE FIELDS
   // The CAM write inputs fan out to every entry, so they come straight from flops that hold the fields
   // of the entry that apply will take next. Each flop loads from the next state of that entry.
+  // A frame is applied exactly five cycles after accept, because the reorder pipeline in front of the
+  // apply never stalls. The entry taken next is therefore followed here from step_q, one cycle ahead
+  // of apply_q, so that the apply from the reorder manager stays off these flops.
   logic [1:0]   apply_next;
+  logic [1:0]   apply_next_q;
   logic [175:0] upcoming_bytes;
   logic [29:0]  upcoming_tag;
   logic [7:0]   upcoming_result;
@@ -321,8 +324,15 @@ module config_engine
   logic [29:0]  upcoming_tag_q;
   logic [31:0]  upcoming_rcv_nxt_q;
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      apply_next_q <= '0;
+    else if (step_q[3])
+      apply_next_q <= next_slot(apply_next_q);
+  end
+
   // A free tail entry that apply takes next is read from the body that it loads in this cycle.
-  assign apply_next = apply ? next_slot(apply_q) : apply_q;
+  assign apply_next = apply_next_q;
   assign upcoming_bytes = tail_free && tail_q == apply_next ? body[399 -: 176] : plan_q[apply_next].bytes;
   assign upcoming_tag = step_q[0] && check_q == apply_next ? tag : plan_q[apply_next].tag;
   assign upcoming_result = check && check_q == apply_next ? result : plan_q[apply_next].result;

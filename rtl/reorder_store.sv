@@ -11,8 +11,10 @@ module reorder_store (
   // STORE WRITES
   input  logic             write_valid,
   output logic             write_ready,
-  input  logic             write_hint_valid,  // a row that may be written next is waiting
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             write_hint_valid,  // a row that may be written next is waiting (not needed here)
   input  logic [1:0]       write_hint_pair,   // its pair, the same as write_row[1:0] of that write
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]       write_conn,
   input  logic [2:0]       write_block,
   input  logic [9:0]       write_row,         // sequence bits 14 to 5
@@ -36,20 +38,18 @@ module reorder_store (
     WRITE_MERGE_WRITE
   } write_state_t;
 
-  // OWNER CHECKS
-  // A row goes to or comes from a block only while the directory still gives it to that connection
-  // and virtual block. A refused write is dropped, and a refused read returns no data.
-  logic write_owner_ok;
-  logic read_owner_ok;
-
-  assign write_owner_ok = block_valid[write_block] && block_owner[write_block] == write_conn
-                          && block_vblock[write_block] == write_row[9:7];
-  assign read_owner_ok = block_valid[read_block] && block_owner[read_block] == read_conn
-                         && block_vblock[read_block] == read_row[9:7];
-
-  // WRITE SEQUENCER
-  // A row with a partial mask is read, merged and written back, because the banks have no byte mask.
+  // WRITE REGISTER
+  // A write is taken into the merge registers and goes to the banks in the next cycle, from registers
+  // alone. The banks stand in the north row and the reorder manager in the south band, so the row
+  // stage's address, enable and data selects would otherwise cross the core in the cycle of the take.
+  // Writes stay in order, and a replay reads a row only after the completion of its segment has reached
+  // the replay table, which is after the held write of its last row has gone out.
   write_state_t state_q;
+  logic         held_q;                       // a taken write waits in the merge registers
+  logic         held_full_q;                  // its mask covers every lane
+  logic [3:0]   held_pair_q;                  // its pair, one-hot
+  logic [7:0]   merge_conn_q;
+  logic [2:0]   merge_vblock_q;
   logic [7:0]   merge_addr_q;
   logic [2:0]   merge_block_q;
   logic [31:0]  merge_mask_q;
@@ -62,15 +62,26 @@ module reorder_store (
   logic         write_take;
   logic         write_direct;
   logic         write_merge_start;
-  logic [1:0]   write_pair;
-  logic [7:0]   write_addr;
 
-  assign write_ready = state_q == WRITE_IDLE;
+  // OWNER CHECKS
+  // A row goes to or comes from a block only while the directory still gives it to that connection
+  // and virtual block. A refused write is dropped, and a refused read returns no data.
+  logic write_owner_ok;
+  logic read_owner_ok;
+
+  assign write_owner_ok = block_valid[merge_block_q] && block_owner[merge_block_q] == merge_conn_q
+                          && block_vblock[merge_block_q] == merge_vblock_q;
+  assign read_owner_ok = block_valid[read_block] && block_owner[read_block] == read_conn
+                         && block_vblock[read_block] == read_row[9:7];
+
+  // WRITE SEQUENCER
+  // A row with a partial mask is read, merged and written back, because the banks have no byte mask.
+  // The merge registers load whenever they are free in the next cycle: while idle with no merge about to
+  // start, and in the last cycle of a merge, whose write uses them up at that edge.
+  assign write_ready = (state_q == WRITE_IDLE && !(held_q && !held_full_q)) || state_q == WRITE_MERGE_WRITE;
   assign write_take = write_valid && write_ready;
-  assign write_pair = write_row[1:0];
-  assign write_addr = {write_block, write_row[6:2]};
-  assign write_direct = write_take && write_owner_ok && (&write_mask);
-  assign write_merge_start = write_take && write_owner_ok && !(&write_mask);
+  assign write_direct = held_q && write_owner_ok && held_full_q;
+  assign write_merge_start = held_q && write_owner_ok && !held_full_q;
 
   logic [255:0] pair_rdata [4];
   logic [255:0] merge_rdata;
@@ -84,10 +95,12 @@ module reorder_store (
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= WRITE_IDLE;
+      held_q <= 1'b0;
       merge_read_q <= '0;
       merge_write_q <= '0;
       merge_busy_q <= '0;
     end else begin
+      held_q <= write_take;
       case (state_q)
         WRITE_IDLE:
           if (write_merge_start)
@@ -98,18 +111,22 @@ module reorder_store (
           state_q <= WRITE_IDLE;
       endcase
       for (int p = 0; p < 4; p++) begin
-        merge_read_q[p] <= write_merge_start && write_pair == 2'(p);
+        merge_read_q[p] <= write_merge_start && held_pair_q[p];
         merge_write_q[p] <= merge_read_q[p];
-        merge_busy_q[p] <= (write_merge_start && write_pair == 2'(p)) || merge_read_q[p];
+        merge_busy_q[p] <= (write_merge_start && held_pair_q[p]) || merge_read_q[p];
       end
     end
   end
 
-  // The merge registers load in every idle cycle, which keeps the write decision off their enables.
-  // Their contents are used only once a merge has started.
+  // The merge registers load whenever a write may be taken, so the row decision reaches only held_q.
   always_ff @(posedge clk) begin
-    if (state_q == WRITE_IDLE) begin
-      merge_addr_q <= write_addr;
+    if (write_ready) begin
+      held_full_q <= &write_mask;
+      for (int p = 0; p < 4; p++)
+        held_pair_q[p] <= write_row[1:0] == 2'(p);
+      merge_conn_q <= write_conn;
+      merge_vblock_q <= write_row[9:7];
+      merge_addr_q <= {write_block, write_row[6:2]};
       merge_block_q <= write_block;
       merge_mask_q <= write_mask;
       merge_data_q <= write_data;
@@ -122,27 +139,19 @@ module reorder_store (
 
   always_comb begin
     block_written = '0;
-    if (write_direct)
-      block_written[write_block] = 1'b1;
-    if (state_q == WRITE_MERGE_WRITE)
+    if (write_direct || state_q == WRITE_MERGE_WRITE)
       block_written[merge_block_q] = 1'b1;
   end
 
   // PAIR SCHEDULE
-  // The store write side owns a pair from the cycle it is taken until its merge is written. A replay
-  // read keeps off the pair of the next waiting row whether or not that row is stored, because the
-  // hint comes from registers and keeps the grant off the row decision path.
+  // The write side owns a pair from the cycle its held write goes out until its merge is written. A
+  // held write is refused on the owner check only in its own cycle, so its pair is kept off the replay
+  // reads whether or not it is written.
   logic [3:0] pair_busy;
   logic [1:0] read_pair;
 
   assign read_pair = read_row[1:0];
-
-  always_comb begin
-    pair_busy = '0;
-    if (write_hint_valid)
-      pair_busy[write_hint_pair] = 1'b1;
-    pair_busy = pair_busy | merge_busy_q;
-  end
+  assign pair_busy = ({4{held_q}} & held_pair_q) | merge_busy_q;
 
   assign read_grant = read_valid && !pair_busy[read_pair];
 
@@ -152,36 +161,31 @@ module reorder_store (
   logic [7:0]   pair_addr [4];
   logic [255:0] pair_wdata [4];
 
-  // The address of a pair is chosen from registers. A read is never granted on the pair of the waiting
-  // row, so that pair takes the row's address whether or not the row is written.
+  // The address of a pair is chosen from registers. A read is never granted on the pair of the held
+  // write or of a merge, so that pair takes the merge address whether or not the write goes out.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       pair_ce[p] = 1'b0;
       pair_we[p] = 1'b0;
       pair_addr[p] = {read_block, read_row[6:2]};
-      pair_wdata[p] = write_data;
-      if (write_hint_valid && write_hint_pair == 2'(p))
-        pair_addr[p] = write_addr;
+      pair_wdata[p] = merge_data_q;
+      if ((held_q && held_pair_q[p]) || merge_write_q[p])
+        pair_addr[p] = merge_addr_q;
     end
 
     if (read_grant && read_owner_ok)
       pair_ce[read_pair] = 1'b1;
 
-    if (write_direct) begin
-      pair_ce[write_pair] = 1'b1;
-      pair_we[write_pair] = 1'b1;
-    end
-
-    if (write_merge_start)
-      pair_ce[write_pair] = 1'b1;
-
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
+      if (held_pair_q[p] && (write_direct || write_merge_start))
+        pair_ce[p] = 1'b1;
+      if (held_pair_q[p] && write_direct)
+        pair_we[p] = 1'b1;
       if (merge_write_q[p]) begin
         pair_ce[p] = 1'b1;
         pair_we[p] = 1'b1;
-        pair_addr[p] = merge_addr_q;
-        pair_wdata[p] = merge_data_q;
       end
+    end
   end
 
   // BANKS
