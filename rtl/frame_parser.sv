@@ -328,8 +328,39 @@ module frame_parser
     s1.position <= entry_position;
   end
 
+  // The bytes past the frame end are found as the beat enters stage 1, and the window select of beat 1 has copies
+  // of its position bit, so that the wide body logic starts from flops with few loads.
+  logic [31:0]  s1_cut_mid;                 // window byte 32 + k lies past the end of beat 1
+  logic [31:0]  s1_cut_high;                // window byte 64 + k is not a byte of beat 2
+  logic [3:0]   s1_beat_one;                // copies of s1.position[1], one per eight window bytes
+
+  always_ff @(posedge s1_clk) begin
+    for (int k = 0; k < 32; k++) begin
+      s1_cut_mid[k] <= entry_position[1] && entering.slot.last && !(6'(k) < entering.slot.nbytes);
+      s1_cut_high[k] <= !entry_position[2] || (entering.slot.last && !(6'(k) < entering.slot.nbytes));
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_beat_one
+    (* keep *)
+    always_ff @(posedge s1_clk) begin
+      s1_beat_one[copy] <= entry_position[1];
+    end
+  end
+
   always_ff @(posedge head_clk) begin
     h1 <= head_next;
+  end
+
+  // copies of the header fields that place the IP header, for the IP end sum, since h1.tags and h1.ipv6 also drive
+  // the wide body selects
+  logic [1:0]   h1_offset_tags;
+  logic         h1_offset_ipv6;
+
+  (* keep *)
+  always_ff @(posedge head_clk) begin
+    h1_offset_tags <= head_next.tags;
+    h1_offset_ipv6 <= head_next.ipv6;
   end
 
   // HEADER WINDOW
@@ -362,7 +393,7 @@ module frame_parser
       window[j] = s1.position[0] ? s1.data[8*j +: 8] : window_first[8*j +: 8];
     end
     for (int j = 32; j < 64; j++) begin
-      window[j] = s1.position[1] ? s1.data[8*(j-32) +: 8] : s2.data[8*(j-32) +: 8];
+      window[j] = s1_beat_one[(j-32)/8] ? s1.data[8*(j-32) +: 8] : s2.data[8*(j-32) +: 8];
     end
     for (int j = 64; j < 96; j++) begin
       window[j] = s1.data[8*(j-64) +: 8];
@@ -376,12 +407,12 @@ module frame_parser
       present[j] = window[j];
     end
     for (int j = 32; j < 64; j++) begin
-      if (s1.position[1] && !in_frame(s1, j - 32)) begin
+      if (s1_cut_mid[j - 32]) begin
         present[j] = 8'd0;
       end
     end
     for (int j = 64; j < 96; j++) begin
-      if (!s1.position[2] || !in_frame(s1, j - 64)) begin
+      if (s1_cut_high[j - 64]) begin
         present[j] = 8'd0;
       end
     end
@@ -448,7 +479,7 @@ module frame_parser
   end
 
   always_comb begin
-    ip_offset = h1.ipv6 ? 7'd53 + {3'd0, h1.tags, 2'b00} : 7'd13 + {3'd0, h1.tags, 2'b00};
+    ip_offset = h1_offset_ipv6 ? 7'd53 + {3'd0, h1_offset_tags, 2'b00} : 7'd13 + {3'd0, h1_offset_tags, 2'b00};
     frame_next.head = h1;
     frame_next.ip_last = {1'b0, h1.ip_length} + {10'd0, ip_offset};
     tcp_room = {1'b0, h1.ip_length} - {11'd0, h1.ihl, 2'b00};
@@ -768,12 +799,21 @@ module frame_parser
     events_next[CNT_BAD_FRAMES] = frame_end && frame_bad && !f2.head.sweep && !s2.cut;
   end
 
+  // The events are cleared on their way out by a reset flop of their own, so that the reset tree ends at that flop
+  // and not at the far end of the wire from the parser to the counters. The output equals a register with a
+  // synchronous reset in every cycle.
+  logic [COUNTERS-1:0] events_raw;
+  logic                events_clear;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      events <= '0;
-    end else begin
-      events <= events_next;
-    end
+    events_raw <= events_next;
   end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    events_clear <= rst;
+  end
+
+  assign events = events_raw & {COUNTERS{!events_clear}};
 
 endmodule
