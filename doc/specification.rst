@@ -490,7 +490,9 @@ control bytes are in the framing half. If the table is full, its least recently 
 record gets the header-lost bit, with a count; its framing is not affected. An entry's header bytes are written
 one cycle after the entry is taken, from the decoder's header register, so that the header logic ends at one
 register. No pass reads the entry in that cycle, because the tracker holds a fresh read of a connection while the
-connection is in flight.
+connection is in flight. The decoder takes the fresh flag of a pass from the top bit of the context snapshot, where
+the tracker places a copy of it. That bit holds the hunting flag, which no reader of the snapshot needs, and the copy
+gives the decoder's wide fresh select a flop of its own.
 
 ``region_lookup`` reads both ways at h0 and h1 of the STag, compares, and checks the bounds, in four stages. The
 region result is kept in the framing half when the FPDU continues into a later run. The FPDU end (tagged offset +

@@ -80,7 +80,7 @@ module boundary_tracker
   output framer_cmd_t  pass_cmd,
   output logic [7:0]   pass_conn,
   output logic         pass_fresh,
-  output logic [127:0] pass_snapshot,
+  output logic [127:0] pass_snapshot,             // bit 127 is a copy of pass_fresh, see below
   output logic [255:0] pass_data,
   output logic [255:0] pass_cbyte,
   output logic [5:0]   pass_mk_rel,
@@ -153,7 +153,7 @@ module boundary_tracker
   // write-back arrives. The plan covers the rows and the write-back of the next cycle, and only entries that are
   // valid now, so an entry written in this cycle waits one cycle longer.
   logic [BUFFER_DEPTH-1:0]        drain_select;          // one-hot, for the port address and the buffer upkeep
-  (* keep *) logic [BUFFER_DEPTH-1:0] drain_data_select; // copy for the 128-bit data select
+  logic [BUFFER_DEPTH-1:0]        drain_data_select;     // copy for the 128-bit data select
   logic                           drain_ready;
   logic                           drain;
   logic                           frow_reads;
@@ -277,7 +277,18 @@ module boundary_tracker
   logic          fetch_pop;
   logic [127:0]  fetched_head;
 
+  logic [1:0]    fetched_next;
+  logic          fetched_none;                   // copy of fetched_count == 0 for the marker fields
+
   assign fetched_head = (fetched_count == 2'd0) ? fctx_rdata : fetched_first;
+
+  always_comb begin
+    case ({read_delay[1], fetch_pop})
+      2'b10: fetched_next = fetched_count + 2'd1;
+      2'b01: fetched_next = fetched_count - 2'd1;
+      default: fetched_next = fetched_count;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,11 +296,16 @@ module boundary_tracker
       fetched_count <= 2'd0;
     end else begin
       read_delay <= {read_delay[0], read_req};
-      case ({read_delay[1], fetch_pop})
-        2'b10: fetched_count <= fetched_count + 2'd1;
-        2'b01: fetched_count <= fetched_count - 2'd1;
-        default: fetched_count <= fetched_count;
-      endcase
+      fetched_count <= fetched_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched_none <= 1'b1;
+    end else begin
+      fetched_none <= (fetched_next == 2'd0);
     end
   end
 
@@ -341,6 +357,7 @@ module boundary_tracker
   logic [5:0]    flight_valid;
   logic [7:0]    flight_conn [6];
   logic          busy;
+  logic          busy_bytes;                     // copy of busy for the row byte select
   logic [2:0]    wait_count;
   logic          idle;                           // !busy && (wait_count == 0), a flop of its own
   logic          held_owning;
@@ -376,22 +393,43 @@ module boundary_tracker
   assign wb_is_s0 = (wb_conn == s0_conn);
   assign wb_is_s1 = (wb_conn == s1_conn);
 
+  logic [BUFFER_DEPTH-1:0] s1_match_next;
+  logic [BUFFER_DEPTH-1:0] s1_match_marker;     // copy for the marker fields
+
+  always_comb begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (write_select[entry]) begin
+        s1_match_next[entry] = s1_load ? wb_is_s0 : wb_is_s1;
+      end else begin
+        s1_match_next[entry] = buffer_valid[entry] && !(drain && drain_select[entry])
+                               && (buffer_conn[entry] == (s1_load ? s0_conn : s1_conn));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_same <= 1'b0;
+    end else if (s1_load) begin
+      s1_same <= (s1_valid && s1_owning) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
       s1_match <= '0;
     end else begin
-      if (s1_load) begin
-        s1_same <= (s1_valid && s1_owning) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
-      end
-      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-        if (write_select[entry]) begin
-          s1_match[entry] <= s1_load ? wb_is_s0 : wb_is_s1;
-        end else begin
-          s1_match[entry] <= buffer_valid[entry] && !(drain && drain_select[entry])
-                             && (buffer_conn[entry] == (s1_load ? s0_conn : s1_conn));
-        end
-      end
+      s1_match <= s1_match_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_match_marker <= '0;
+    end else begin
+      s1_match_marker <= s1_match_next;
     end
   end
 
@@ -430,10 +468,33 @@ module boundary_tracker
   assign s1_candidate = !s1_fctx.synced && !s1_fctx.spare[SPARE_HUNTING] && !s1_fctx.spare[SPARE_SYNC_WAIT]
                         && ((s1_fctx.remaining != 17'd0) || (s1_fctx.header_count != 5'd0));
 
+  // The marker lanes of the second stage wait for the marker base, so the marker fields of the context have a
+  // narrow select of their own, from the flop copies, and the 128-bit select stays off that path.
+  /* verilator lint_off UNUSEDSIGNAL */
+  framing_ctx_t  s1_marker_ctx;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    logic [127:0] buffered;
+    buffered = 128'd0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      buffered[10:0] = buffered[10:0] | (buffer_data[entry][10:0] & {11{s1_match_marker[entry]}});
+    end
+    if (s1_cmd == CMD_INSTALL) begin
+      s1_marker_ctx = framing_ctx_t'({117'd0, s1_data[10:0]});
+    end else if (s1_cmd == CMD_REMOVE) begin
+      s1_marker_ctx = '0;
+    end else if (s1_match_marker != '0) begin
+      s1_marker_ctx = framing_ctx_t'(buffered);
+    end else begin
+      s1_marker_ctx = framing_ctx_t'({117'd0, fetched_none ? fctx_rdata[10:0] : fetched_first[10:0]});
+    end
+  end
+
   always_comb begin
     if (s1_fresh) begin
-      s1_markers_on = s1_fctx.markers_on;
-      s1_marker_base = s1_fctx.marker_base;
+      s1_markers_on = s1_marker_ctx.markers_on;
+      s1_marker_base = s1_marker_ctx.marker_base;
     end else if (s2_owning) begin
       s1_markers_on = s2_markers_on;
       s1_marker_base = s2_marker_base;
@@ -466,6 +527,10 @@ module boundary_tracker
   assign wait_apply = (wait_count == 3'd1);
 
   // WORKING ROW
+  logic [5:0]    row_mk_rel;                     // copies of the pass lane fields for the second pass
+  logic [2:0]    row_mk_len;
+  logic [4:0]    row_first_lane;
+  logic [5:0]    row_count;
   logic          first_pass;
   logic          work_valid;
   framer_cmd_t   work_cmd;
@@ -485,11 +550,11 @@ module boundary_tracker
   assign work_conn = busy ? pass_conn : in_conn;
   assign work_rseq = busy ? pass_rseq : in_rseq;
   assign work_eos = busy ? pass_eos : in_eos;
-  assign work_count = busy ? pass_count : in_count;
-  assign work_cbyte = busy ? pass_cbyte : in_cbyte;
-  assign work_first = busy ? pass_first_lane : in_first_lane;
-  assign work_mk_rel = busy ? pass_mk_rel : in_mk_rel;
-  assign work_mk_len = busy ? pass_mk_len : in_mk_len;
+  assign work_count = busy ? row_count : in_count;
+  assign work_cbyte = busy_bytes ? pass_cbyte : in_cbyte;
+  assign work_first = busy ? row_first_lane : in_first_lane;
+  assign work_mk_rel = busy ? row_mk_rel : in_mk_rel;
+  assign work_mk_len = busy ? row_mk_len : in_mk_len;
 
   // PASS START STATE
   logic          fresh_load;
@@ -824,7 +889,7 @@ module boundary_tracker
     if (resume) begin
       end_field_lo = field_lane(6'd0, in_first_lane, in_mk_rel, in_mk_len);
     end else if (busy) begin
-      end_field_lo = field_lane(boundary[5:0], pass_first_lane, pass_mk_rel, pass_mk_len);
+      end_field_lo = field_lane(boundary[5:0], row_first_lane, row_mk_rel, row_mk_len);
     end else if (in_fresh) begin
       end_field_lo = field_lane(in_fctx.remaining[5:0], in_first_lane, in_mk_rel, in_mk_len);
     end else begin
@@ -975,7 +1040,6 @@ module boundary_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_valid <= 1'b0;
-      busy <= 1'b0;
       idle <= 1'b1;
       wait_count <= 3'd0;
       wait_stay <= 1'b0;
@@ -1004,7 +1068,6 @@ module boundary_tracker
         wait_count <= wait_count - 3'd1;
         idle <= wait_apply && !(wait_stay && verdict_ok);
         if (wait_apply) begin
-          busy <= wait_stay && verdict_ok;
           live.synced <= verdict_ok;
           candidate <= 1'b0;
           if (!verdict_ok) begin
@@ -1015,12 +1078,10 @@ module boundary_tracker
           end
         end
       end else if (work_valid) begin
-        busy <= stay;
         idle <= !stay && !candidate_end;
         if (candidate_end) begin
           wait_count <= 3'd5;
           wait_stay <= stay;
-          busy <= 1'b0;
         end
         if (first_pass && in_owning) begin
           last_valid <= 1'b1;
@@ -1052,7 +1113,42 @@ module boundary_tracker
     end
   end
 
+  // BUSY COPIES
+  // The byte select of the row has a copy of busy of its own, so the loop logic hangs off a smaller tree.
+  logic          busy_next;
+
+  always_comb begin
+    busy_next = busy;
+    if (wait_count != 3'd0) begin
+      if (wait_apply) begin
+        busy_next = wait_stay && verdict_ok;
+      end
+    end else if (work_valid) begin
+      busy_next = stay && !candidate_end;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_bytes <= 1'b0;
+    end else begin
+      busy_bytes <= busy_next;
+    end
+  end
+
   // PASS REGISTERS
+  logic [126:0]  snapshot_q;
+  logic          snapshot_fresh;
   logic          take_clk;
   logic          work_clk;
 
@@ -1100,12 +1196,23 @@ module boundary_tracker
   // come five cycles after the pass, when it has been read.
   assign pass_ctx = live;
 
+  // The lane fields of the row have a copy for the tracker's own second pass, so the pass outputs drive only the CRC
+  // check and the decoder. Both blocks are kept, because synthesis merges flops with the same input.
+  (* keep *)
+  always_ff @(posedge take_clk) begin
+    row_mk_rel <= in_mk_rel;
+    row_mk_len <= in_mk_len;
+    row_first_lane <= in_first_lane;
+    row_count <= in_count;
+  end
+
+  (* keep *)
   always_ff @(posedge take_clk) begin
     pass_mk_rel <= in_mk_rel;
     pass_mk_len <= in_mk_len;
     pass_cmd <= in_cmd;
     pass_conn <= in_conn;
-    pass_snapshot <= in_ctx;
+    snapshot_q <= in_ctx[126:0];
     pass_data <= in_data;
     pass_cbyte <= in_cbyte;
     pass_marker_mask <= in_marker_mask;
@@ -1118,6 +1225,7 @@ module boundary_tracker
     pass_eos <= in_eos;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (first_pass) begin
       pass_fresh <= in_fresh;
@@ -1125,6 +1233,19 @@ module boundary_tracker
       pass_fresh <= 1'b0;
     end
   end
+
+  // The snapshot's top bit is the hunting flag, which no reader of the snapshot uses. It carries a kept copy of
+  // pass_fresh instead, so that the decoder's wide fresh select has a flop of its own near the decoder.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (first_pass) begin
+      snapshot_fresh <= in_fresh;
+    end else if (work_valid) begin
+      snapshot_fresh <= 1'b0;
+    end
+  end
+
+  assign pass_snapshot = {snapshot_fresh, snapshot_q};
 
   // ROWS IN FLIGHT BEHIND THE TRACKER
   logic          flight_enter;
@@ -1223,8 +1344,13 @@ module boundary_tracker
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     drain_select <= frow_ready ? select_if_taken : select_if_idle;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     drain_data_select <= frow_ready ? select_if_taken : select_if_idle;
   end
 

@@ -9,8 +9,10 @@ module ddp_decoder
   input  logic         pass_valid,
   input  framer_cmd_t  pass_cmd,
   input  logic [7:0]   pass_conn,
-  input  logic         pass_fresh,
-  input  logic [127:0] pass_snapshot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         pass_fresh,                // the copy in pass_snapshot[127] is used instead
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [127:0] pass_snapshot,             // bit 127: the tracker's copy of pass_fresh
   input  logic [128:0] pass_data,                 // region command: {way, entry}
   input  logic [255:0] pass_cbyte,
   input  logic [5:0]   pass_count,
@@ -73,6 +75,11 @@ module ddp_decoder
   /* verilator lint_on UNUSEDSIGNAL */
   assign snapshot = framing_ctx_t'(pass_snapshot);
 
+  // The tracker sends a copy of pass_fresh in the snapshot's hunting bit, which the decoder does not read. The
+  // copy's flop drives only the decoder, whose fresh select reaches about 140 gates.
+  logic          fresh;
+  assign fresh = pass_snapshot[127];
+
   // header end, counted from the MPA length field
   function automatic logic [4:0] size_of(input logic with_tag);
     return with_tag ? 5'd16 : 5'd20;
@@ -121,7 +128,7 @@ module ddp_decoder
     cur_count = count;
     cur_lost = lost;
     cur_looked = looked;
-    if (pass_fresh) begin
+    if (fresh) begin
       cur_count = (snapshot.header_count == 5'd31) ? 5'd16 : snapshot.header_count;
       cur_lost = snapshot.header_lost;
       cur_looked = (snapshot.header_count >= size_of(snapshot.is_tagged)) && (snapshot.header_count != 5'd31);
