@@ -15,13 +15,27 @@ module status_counters
 
   logic [31:0] count [COUNTERS];
 
+  // prefix adder: the carry tree is written out, because synthesis maps a plain + to a ripple chain
+  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int bit_index = 31; bit_index >= distance; bit_index--) begin
+        generate_bits[bit_index] = generate_bits[bit_index]
+                                   | (propagate_bits[bit_index] & generate_bits[bit_index-distance]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index-distance];
+      end
+    end
+    return half_sum ^ {generate_bits[30:0], 1'b0};
+  endfunction
+
   // A counter can get a pulse from each source in one cycle, so the pulses are added. The sum is registered to keep
   // the event logic of the sources out of the counter adders, and every count lands one cycle after its event.
   // The step register takes no reset, because every source holds its pulses low in reset.
-  //
-  // The step of 0 to 3 is added to the two low bits, and their carry increments the upper bits. The carry into each
-  // upper bit needs the lower bits to be ones, which is found from kept groups of four bits and kept pairs of groups.
-  // Without them the flat mapping chained the carry through 18 OR gates, since the counters have slack before wires.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [1:0] step;
 
@@ -29,46 +43,11 @@ module status_counters
       step <= {1'b0, events_front[index]} + {1'b0, events_reorder[index]} + {1'b0, events_framer[index]};
     end
 
-    (* keep *) logic [6:0] quad_ones;           // bits 4j+2 to 4j+5
-    (* keep *) logic [2:0] pair_ones;           // quads 2j and 2j+1
-    logic [31:2] ones_below;                    // bits 2 to k-1 are all ones
-    logic [2:0]  low_sum;
-
-    always_comb begin
-      for (int quad = 0; quad < 7; quad++) begin
-        quad_ones[quad] = &count[index][4*quad+2 +: 4];
-      end
-      for (int pair = 0; pair < 3; pair++) begin
-        pair_ones[pair] = quad_ones[2*pair] && quad_ones[2*pair+1];
-      end
-      for (int k = 2; k < 32; k++) begin
-        logic below;
-        below = 1'b1;
-        for (int pair = 0; pair < 3; pair++) begin
-          if (k >= 8*pair + 10) begin
-            below = below && pair_ones[pair];
-          end
-        end
-        for (int quad = 0; quad < 7; quad++) begin
-          if ((k >= 4*quad + 6) && !((quad % 2 == 0) && (k >= 4*quad + 10)) && !((quad % 2 == 1) && (k >= 4*quad + 6))) begin
-            below = below && quad_ones[quad];
-          end
-        end
-        for (int bit_index = 2; bit_index < k; bit_index++) begin
-          if (bit_index >= 2 + 4 * ((k - 2) / 4)) begin
-            below = below && count[index][bit_index];
-          end
-        end
-        ones_below[k] = below;
-      end
-      low_sum = {1'b0, count[index][1:0]} + {1'b0, step};
-    end
-
     always_ff @(posedge clk) begin
       if (rst) begin
         count[index] <= 32'd0;
       end else begin
-        count[index] <= {count[index][31:2] ^ (ones_below & {30{low_sum[2]}}), low_sum[1:0]};
+        count[index] <= prefix_add(count[index], {30'd0, step});
       end
     end
   end
