@@ -330,6 +330,7 @@ module marker_strip
   /* verilator lint_off UNUSEDSIGNAL */
   logic [66:0]   previous_row;
   logic [66:0]   target_sum;
+  logic [31:0]   marker_target;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign previous_row = prefix_add({39'd0, s1_row.rseq}, {39'd0, 27'h7FFFFFF}, 1'b0);
@@ -394,7 +395,14 @@ module marker_strip
 
   assign high_byte = s2_row.data[8*high_lane +: 8];
   assign ptr = {high_here ? high_byte : pending_high, s2_row.data[8*low_lane +: 8]};
-  assign target_sum = prefix_add({34'd0, marker_seq}, {50'h3FFFFFFFFFFFF, ~ptr}, 1'b1);
+
+  // The pointer is 16 bits, so only the low half is subtracted, and its borrow chooses the upper half or the upper
+  // half minus one, which is formed beside it from flops.
+  logic [15:0]   marker_seq_high_less;
+
+  assign marker_seq_high_less = 16'(marker_seq[31:16] - 16'd1);
+  assign target_sum = prefix_add({50'd0, marker_seq[15:0]}, {50'h3FFFFFFFFFFFF, ~ptr}, 1'b1);
+  assign marker_target = {target_sum[16] ? marker_seq_high_less : marker_seq[31:16], target_sum[15:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -476,7 +484,7 @@ module marker_strip
     out_marker_mask <= s2_marker_mask;
     out_ptr_valid <= ptr_valid;
     out_marker_seq <= marker_seq;
-    out_marker_target <= target_sum[31:0];
+    out_marker_target <= marker_target;
   end
 
 endmodule
