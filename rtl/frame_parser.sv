@@ -323,6 +323,8 @@ module frame_parser
     .gclk    (head_clk)
   );
 
+  // kept, so that synthesis does not merge it with the copies of its bits below
+  (* keep *)
   always_ff @(posedge s1_clk) begin
     s1 <= entering.slot;
     s1.position <= entry_position;
@@ -348,6 +350,7 @@ module frame_parser
     end
   end
 
+  (* keep *)
   always_ff @(posedge head_clk) begin
     h1 <= head_next;
   end
