@@ -358,6 +358,7 @@ module boundary_tracker
   logic [7:0]    flight_conn [6];
   logic          busy;
   logic          busy_bytes;                     // copy of busy for the row byte select
+  logic          busy_row;                       // copy of busy for the sequence, connection and timestamp
   logic [2:0]    wait_count;
   logic          idle;                           // !busy && (wait_count == 0), a flop of its own
   logic          held_owning;
@@ -547,8 +548,8 @@ module boundary_tracker
   assign work_valid = first_pass || (busy && (wait_count == 3'd0));
   // busy alone selects the row, so the wide multiplexers hang off one register
   assign work_cmd = busy ? pass_cmd : in_cmd;
-  assign work_conn = busy ? pass_conn : in_conn;
-  assign work_rseq = busy ? pass_rseq : in_rseq;
+  assign work_conn = busy_row ? pass_conn : in_conn;
+  assign work_rseq = busy_row ? pass_rseq : in_rseq;
   assign work_eos = busy ? pass_eos : in_eos;
   assign work_count = busy ? row_count : in_count;
   assign work_cbyte = busy_bytes ? pass_cbyte : in_cbyte;
@@ -1106,15 +1107,16 @@ module boundary_tracker
         // Every row pass loads these, not only the last pass of a row, to keep the loop off their enable. Only the
         // first pass of the next row reads them, and a second pass of a row never ends an FPDU at its first byte.
         if (is_row) begin
-          prev_timestamp <= busy ? row_timestamp : in_timestamp;
-          prev_replay <= busy ? row_replay : in_replay;
+          prev_timestamp <= busy_row ? row_timestamp : in_timestamp;
+          prev_replay <= busy_row ? row_replay : in_replay;
         end
       end
     end
   end
 
   // BUSY COPIES
-  // The byte select of the row has a copy of busy of its own, so the loop logic hangs off a smaller tree.
+  // The byte select of the row and the wide row fields have copies of busy of their own, so the loop logic hangs
+  // off a smaller tree.
   logic          busy_next;
 
   always_comb begin
@@ -1143,6 +1145,15 @@ module boundary_tracker
       busy_bytes <= 1'b0;
     end else begin
       busy_bytes <= busy_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_row <= 1'b0;
+    end else begin
+      busy_row <= busy_next;
     end
   end
 
