@@ -172,8 +172,9 @@ it is empty, so its clock gate enable is a flop.
 
 In the boundary tracker, the take handshake with the marker strip (``in_take``) and the stall test of the second
 marker strip stage use ``idle``, a flop that is 1 while the tracker is neither busy with a row nor waiting for a
-verdict. The tracker's own row logic uses ``busy``, which has several hundred loads, so those loads stay off the
-ready chain. The connection compares behind that stall test, and those that choose the context of the second marker
+verdict. The tracker's own row logic uses ``busy`` and two flop copies of it (``busy_bytes`` for the 256-bit row
+bytes, ``busy_row`` for the connection, sequence and timestamp), which have several hundred loads together, so those
+loads stay off the ready chain. The connection compares behind that stall test, and those that choose the context of the second marker
 strip stage (whether the item ahead has the same connection, and which write-buffer entry holds it), are made one
 cycle ahead for the row that will then be in that stage. They reach the stage as flops (``flight_hit``,
 ``pass_same``, ``in_same``, ``s1_same`` and ``s1_match``).
