@@ -15,39 +15,54 @@ module status_counters
 
   logic [31:0] count [COUNTERS];
 
-  // prefix adder: the carry tree is written out, because synthesis maps a plain + to a ripple chain
-  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    logic [31:0] half_sum;
-    half_sum = a ^ b;
-    generate_bits = a & b;
-    propagate_bits = half_sum;
-    for (int distance = 1; distance < 32; distance = distance * 2) begin
-      for (int bit_index = 31; bit_index >= distance; bit_index--) begin
-        generate_bits[bit_index] = generate_bits[bit_index]
-                                   | (propagate_bits[bit_index] & generate_bits[bit_index-distance]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index-distance];
-      end
-    end
-    return half_sum ^ {generate_bits[30:0], 1'b0};
-  endfunction
-
   // A counter can get a pulse from each source in one cycle, so the pulses are added. The sum is registered to keep
   // the event logic of the sources out of the counter adders, and every count lands one cycle after its event.
   // The step register takes no reset, because every source holds its pulses low in reset.
+  //
+  // The step of 0 to 3 is added to the two low bits, and their carry increments the upper bits in groups of four.
+  // Each group keeps a flag that all its bits are ones, registered beside the count, so the carry into a group is an
+  // AND of flags. The flat mapping had chained that carry through 18 OR gates, since the counters have slack before
+  // wires.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [1:0] step;
+    logic [7:0] group_ones;                     // bits 4g+2 to 4g+5 (to 31 for g = 7) are all ones
+    logic [31:0] count_next;
+    logic [7:0] group_ones_next;
 
     always_ff @(posedge clk) begin
       step <= {1'b0, events_front[index]} + {1'b0, events_reorder[index]} + {1'b0, events_framer[index]};
     end
 
+    always_comb begin
+      logic [2:0] low_sum;
+      logic       carry;
+      low_sum = {1'b0, count[index][1:0]} + {1'b0, step};
+      count_next[1:0] = low_sum[1:0];
+      carry = low_sum[2];
+      for (int group = 0; group < 8; group++) begin
+        logic [3:0] bits;
+        logic [3:0] width_mask;
+        logic [3:0] bits_next;
+        width_mask = (group == 7) ? 4'b0011 : 4'b1111;
+        bits = (group == 7) ? {2'b00, count[index][31:30]} : count[index][4*group+2 +: 4];
+        bits_next = (bits + {3'd0, carry}) & width_mask;
+        if (group == 7) begin
+          count_next[31:30] = bits_next[1:0];
+        end else begin
+          count_next[4*group+2 +: 4] = bits_next;
+        end
+        group_ones_next[group] = (bits_next == width_mask);
+        carry = carry && group_ones[group];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         count[index] <= 32'd0;
+        group_ones <= 8'd0;
       end else begin
-        count[index] <= prefix_add(count[index], {30'd0, step});
+        count[index] <= count_next;
+        group_ones <= group_ones_next;
       end
     end
   end
