@@ -335,7 +335,8 @@ discards feedback sent for an earlier registration of the same index. Intervals 
 touching. It is read once per data segment at the lookup and written back once at the reorder manager's write-back
 stage. Writes wait in a two-entry write buffer, which every read searches, so a read returns the newest value. Reads
 and write-backs each come at most every other cycle, and the buffer writes to the macros in every cycle without a read,
-so it never holds more than two entries.
+so it never holds more than two entries. Its entries do not move, and the entry that a write takes is chosen from
+flops, so the read request, which stops the drain, stays off the data enables.
 
 The framing half (``framing_ctx_t``, 128 bits) holds the registration options (markers, CRC, marker base), the
 synchronized bit, the marker-free bytes remaining in the current FPDU, the running CRC, and the header state of the

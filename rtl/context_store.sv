@@ -21,7 +21,6 @@ module context_store (
 );
 
   localparam int BUFFER_DEPTH = 2;
-  localparam int SLOT_BITS = $clog2(BUFFER_DEPTH);
 
   // SWEEP
   logic       sweeping_q;
@@ -41,56 +40,38 @@ module context_store (
   assign sweep_busy = sweeping_q;
 
   // WRITE BUFFER
-  // Entry 0 is the oldest and drains first. A read searches every entry and takes the newest match.
+  // Two entries that never move: oldest_q points at the older one, which drains first. A write goes
+  // to the entry that oldest_q does not hold, so its data enable follows from flops and the read
+  // request from the connection lookup stays off the 136 data flops of each entry. Writes come at
+  // most every other cycle and reads too, so no more than one entry is ever held after a cycle. A
+  // write to a full buffer replaces the newest entry.
   logic [BUFFER_DEPTH-1:0] buffer_valid_q;
+  logic                    oldest_q;
   logic [7:0]              buffer_index_q [BUFFER_DEPTH];
   logic [127:0]            buffer_data_q [BUFFER_DEPTH];
   logic                    drain;
+  logic                    fill;
 
-  assign drain = !sweeping_q && !read_request && buffer_valid_q[0];
+  assign drain = !sweeping_q && !read_request && buffer_valid_q[oldest_q];
+  assign fill = buffer_valid_q[oldest_q] ? !oldest_q : oldest_q;
 
-  // Only the valid bits take the reset.
+  // Only the valid bits and the pointer take the reset.
   always_ff @(posedge clk) begin
-    logic [BUFFER_DEPTH-1:0] valid_next;
-    logic [7:0]              index_next [BUFFER_DEPTH];
-    logic [127:0]            data_next [BUFFER_DEPTH];
-    logic [SLOT_BITS-1:0]    fill;
-
-    for (int k = 0; k < BUFFER_DEPTH; k++) begin
-      valid_next[k] = buffer_valid_q[k];
-      index_next[k] = buffer_index_q[k];
-      data_next[k] = buffer_data_q[k];
-    end
-
-    if (drain) begin
-      for (int k = 0; k < BUFFER_DEPTH - 1; k++) begin
-        valid_next[k] = buffer_valid_q[k + 1];
-        index_next[k] = buffer_index_q[k + 1];
-        data_next[k] = buffer_data_q[k + 1];
+    for (int k = 0; k < BUFFER_DEPTH; k++)
+      if (write_request && fill == 1'(k)) begin
+        buffer_index_q[k] <= write_index;
+        buffer_data_q[k] <= write_data;
       end
-      valid_next[BUFFER_DEPTH - 1] = 1'b0;
-    end
 
-    // Writes come at most every other cycle and reads too, so the buffer holds two entries at most.
-    // A write to a full buffer replaces the newest entry instead of being lost.
-    if (write_request) begin
-      fill = SLOT_BITS'(BUFFER_DEPTH - 1);
-      for (int k = BUFFER_DEPTH - 1; k >= 0; k--)
-        if (!valid_next[k])
-          fill = SLOT_BITS'(k);
-      valid_next[fill] = 1'b1;
-      index_next[fill] = write_index;
-      data_next[fill] = write_data;
-    end
+    for (int k = 0; k < BUFFER_DEPTH; k++)
+      buffer_valid_q[k] <= (buffer_valid_q[k] && !(drain && oldest_q == 1'(k))) || (write_request && fill == 1'(k));
+    if (drain)
+      oldest_q <= !oldest_q;
 
-    for (int k = 0; k < BUFFER_DEPTH; k++) begin
-      buffer_valid_q[k] <= valid_next[k];
-      buffer_index_q[k] <= index_next[k];
-      buffer_data_q[k] <= data_next[k];
-    end
-
-    if (rst)
+    if (rst) begin
       buffer_valid_q <= '0;
+      oldest_q <= 1'b0;
+    end
   end
 
   // REORDER HALF PORT
@@ -104,7 +85,7 @@ module context_store (
     reorder_ce = 1'b0;
     reorder_we = 1'b0;
     reorder_addr = read_index;
-    reorder_wdata = buffer_data_q[0];
+    reorder_wdata = buffer_data_q[oldest_q];
     if (sweeping_q) begin
       reorder_ce = 1'b1;
       reorder_we = 1'b1;
@@ -115,7 +96,7 @@ module context_store (
     end else if (drain) begin
       reorder_ce = 1'b1;
       reorder_we = 1'b1;
-      reorder_addr = buffer_index_q[0];
+      reorder_addr = buffer_index_q[oldest_q];
     end
   end
 
@@ -155,9 +136,10 @@ module context_store (
     if (read_pending_q) begin
       logic [127:0] newest;
       newest = reorder_rdata;
-      for (int k = 0; k < BUFFER_DEPTH; k++)
-        if (buffer_valid_q[k] && buffer_index_q[k] == read_index_q)
-          newest = buffer_data_q[k];
+      if (buffer_valid_q[oldest_q] && buffer_index_q[oldest_q] == read_index_q)
+        newest = buffer_data_q[oldest_q];
+      if (buffer_valid_q[!oldest_q] && buffer_index_q[!oldest_q] == read_index_q)
+        newest = buffer_data_q[!oldest_q];
       read_data <= newest;
     end
   end

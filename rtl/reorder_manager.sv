@@ -187,6 +187,14 @@ module reorder_manager
   logic [2:0]                  taken_q;              // owners of the blocks taken by the last decision
   logic [2:0][7:0]             taken_conn_q;
 
+  // The 256-way decodes that set and clear lost_q read copies of their connection registers, so that
+  // the compares on those registers keep few loads.
+  logic [7:0]                  lost_set_served_q;
+  logic [7:0]                  lost_set_feedback_q;
+  logic [2:0][7:0]             lost_set_taken_q;     // loaded in every cycle, used with taken_q
+  logic [7:0]                  lost_clear_conn_q;
+  logic [7:0]                  lost_clear_index_q;   // config_index holds from the cycle before the apply
+
   // SIGNALS USED AHEAD OF THEIR STAGE
   logic        s1_valid_q, s2_valid_q, s3_valid_q, s4_valid_q;
   logic       lookup_found;
@@ -196,6 +204,7 @@ module reorder_manager
   logic [4:0]   push_count_q;
   logic [2:0]   push_slot;
   logic         a_decided;
+  logic         config_epoch_q;                      // epoch_q of config_index, read a cycle ahead
 
   assign block_valid = dir_valid_q;
   assign block_owner = dir_owner_q;
@@ -227,14 +236,17 @@ module reorder_manager
   logic [31:0] s1_seq_q, s2_seq_q, s3_seq_q, s4_seq_q;
   logic [31:0] s1_end_q, s2_end_q, s3_end_q, s4_end_q;
   logic [2:0]  s1_last_q, s2_last_q, s3_last_q, s4_last_q;   // virtual block of the last byte
+  logic        s1_short_q, s2_short_q, s3_short_q, s4_short_q;   // at most 8 KB of payload
   logic [31:0] s1_time_q, s2_time_q, s3_time_q, s4_time_q;
   logic        s3_hit_q, s4_hit_q;
   logic [7:0]  s3_conn_q, s4_conn_q;
+  logic [7:0]  s3_lost_conn_q;                        // copy of s3_conn_q for the 256-way lost_q select
   logic        s4_found_q;
   logic [2:0]  s4_entry_q;
   logic [15:0] s4_entry_start_q;                      // may lag the replay, which only moves it up
   logic        s4_cut_match_q;                        // the connection is that of the cut, as of stage A
   logic [BLOCKS-1:0] s4_owner_other_q;                // block b belongs to another connection
+  logic        s4_lost_q;                             // lost_q of the connection, as of stage A
   logic [7:0]  cut_conn_next;
 
   always_ff @(posedge clk) begin
@@ -261,26 +273,29 @@ module reorder_manager
     s1_seq_q <= desc.tcp_seq;
     s1_end_q <= desc.tcp_seq + {16'b0, desc.payload_len};
     s1_last_q <= 3'((desc.tcp_seq[14:0] + desc.payload_len[14:0] - 15'd1) >> 12);
+    s1_short_q <= desc.payload_len <= 16'd8192;
     s1_time_q <= desc.timestamp[31:0];
 
     s2_config_q <= s1_config_q;
     s2_seq_q <= s1_seq_q;
     s2_end_q <= s1_end_q;
     s2_last_q <= s1_last_q;
+    s2_short_q <= s1_short_q;
     s2_time_q <= s1_time_q;
 
     s3_config_q <= s2_config_q;
     s3_seq_q <= s2_seq_q;
     s3_end_q <= s2_end_q;
     s3_last_q <= s2_last_q;
+    s3_short_q <= s2_short_q;
     s3_time_q <= s2_time_q;
     s3_hit_q <= cam_hit && !s2_config_q;
-    s3_conn_q <= cam_index;
 
     s4_config_q <= s3_config_q;
     s4_seq_q <= s3_seq_q;
     s4_end_q <= s3_end_q;
     s4_last_q <= s3_last_q;
+    s4_short_q <= s3_short_q;
     s4_time_q <= s3_time_q;
     s4_hit_q <= s3_hit_q;
     s4_conn_q <= s3_conn_q;
@@ -292,6 +307,14 @@ module reorder_manager
     // and its former owner may be compared here.
     for (int b = 0; b < BLOCKS; b++)
       s4_owner_other_q[b] <= dir_owner_q[b] != s3_conn_q;
+  end
+
+  // The 256-way lost_q select has a copy of the connection register of its own, which keeps its 255
+  // loads off s3_conn_q. Both are kept, because synthesis would merge flops with the same input.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    s3_conn_q <= cam_index;
+    s3_lost_conn_q <= cam_index;
   end
 
   // CONTEXT READ
@@ -321,6 +344,8 @@ module reorder_manager
   logic [2:0]   lastb_entry_q;
   logic [15:0]  lastb_start_q;
   logic         fwd_hit_q;                            // fwd_* holds the connection of stage A
+  logic         fwd_hit_ctx_q;                        // copy for the context and first byte selects
+  logic         fwd_hit_base_q;                       // copy for the interval sums
   logic         lastb_hit_q;                          // lastb_* holds the connection of stage A
 
   logic           a_data;
@@ -341,6 +366,10 @@ module reorder_manager
   logic           a_slot_ok;
   logic [2:0]     a_slot;
   logic           a_forward_now;
+  logic           plain_dup;                          // the tests against the read or forwarded view alone
+  logic           plain_at_rcv;
+  logic           plain_absorb;
+  logic           plain_found;
   logic           a_short;                            // at most 8 KB of kept bytes
   logic [2:0]     a_held;                             // the connection holds the block of vblock k
   logic [2:0][2:0] a_held_blocks;
@@ -371,17 +400,18 @@ module reorder_manager
   function automatic view_t position(input logic [31:0] seq, input logic [31:0] last, input logic [31:0] rcv,
                                      input interval_t first, input logic [31:0] cut_end);
     view_t       view;
-    logic [31:0] diff_start;
     logic [31:0] diff_end;
     /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] diff_start;                          // the sign and the low bits are used
     logic [16:0] rest;                                // last - rcv - start over the low 15 bits, sign bits used
     /* verilator lint_on UNUSEDSIGNAL */
     logic        wrapped;                             // the low 15 bits of last lie below those of rcv
     diff_start = seq - rcv;
     diff_end = last - rcv;
-    view.dup = diff_end == 32'd0 || diff_end[31];
+    // The equalities are compared on the operands, so that they do not wait for the differences.
+    view.dup = last == rcv || diff_end[31];
     view.trim = diff_start[31];
-    view.at_rcv = diff_start[31] || diff_start == 32'd0;
+    view.at_rcv = diff_start[31] || seq == rcv;
     view.fits = diff_end <= 32'd8192;
     view.span_ok = !diff_end[31] && diff_end <= SPAN;
     view.in_reach = diff_end[31:15] == 17'd0;
@@ -439,7 +469,7 @@ module reorder_manager
                          || (!lastb_hit_q && span_from(s4_end_q[15:0], s4_entry_start_q));
 
   always_comb begin
-    a_ctx = fwd_hit_q ? fwd_ctx_q : ctx_read_data;
+    a_ctx = fwd_hit_ctx_q ? fwd_ctx_q : ctx_read_data;
     if (a_cut)
       a_ctx.intervals = '0;
     if (use_cut_end)
@@ -464,7 +494,7 @@ module reorder_manager
     a_high = a_view.high;
     a_absorb = a_view.absorb && !a_cut;
     // An owner whose block was taken in the last cycle is marked in lost_q one cycle late.
-    a_lost = lost_q[s4_conn_q];
+    a_lost = s4_lost_q;
     for (int k = 0; k < 3; k++)
       if (taken_q[k] && taken_conn_q[k] == s4_conn_q)
         a_lost = 1'b1;
@@ -477,16 +507,19 @@ module reorder_manager
         a_slot = 3'(i);
       end
 
-    a_forward_now = a_data && !a_dup && a_at_rcv && !a_found && !a_absorb && !a_lost && !a_cut;
+    // A segment is forwarded here only when no cut is pending for its connection, so this test reads
+    // the read or forwarded view alone and the cut select stays off the queue.
+    plain_dup = fwd_hit_q ? forward_view.dup : read_view.dup;
+    plain_at_rcv = fwd_hit_q ? forward_view.at_rcv : read_view.at_rcv;
+    plain_absorb = fwd_hit_q ? forward_view.absorb : read_view.absorb;
+    plain_found = lastb_hit_q ? lastb_found_q : s4_found_q;
+    a_forward_now = a_data && !a_cut && !plain_dup && plain_at_rcv && !plain_found && !plain_absorb && !a_lost;
   end
 
   // HELD BLOCKS
   // The directory lookup of the segment's blocks is made here. No block is given out before stage B,
   // so stage B only checks that a block found here has not been freed since.
-  logic length_short;
-
-  assign length_short = s4_end_q - s4_seq_q <= 32'd8192;
-  assign a_short = (a_view.trim && a_view.fits) || (!a_view.trim && length_short);
+  assign a_short = (a_view.trim && a_view.fits) || (!a_view.trim && s4_short_q);
 
   // The blocks that the connection holds are listed by virtual block first, and the three after each
   // candidate first byte (the segment start and each view's rcv_nxt) are read from that list. Only the
@@ -546,6 +579,55 @@ module reorder_manager
                      | ({4{from_cut}} & ({1'b0, s4_last_q - cut_end_q[14:12]} + 4'd1));
   end
 
+  // INTERVAL ORDER
+  // The compares of each stored interval with the segment's first and last byte are made here for the
+  // read and the forwarded context, from the low bits of the positions, and stage B starts from their
+  // results. A cut clears the intervals, so the cut view needs none.
+  typedef struct packed {
+    logic [SLOTS-1:0] end_below;                      // the interval ends before the first kept byte
+    logic [SLOTS-1:0] start_below;                    // it starts before that byte
+    logic [SLOTS-1:0] start_above;                    // it starts after the segment's end
+    logic [SLOTS-1:0] end_above;                      // it ends after the segment's end
+  } order_t;
+
+  function automatic order_t interval_order(input logic [14:0] rcv, input interval_t [SLOTS-1:0] intervals,
+                                            input logic at_rcv, input logic in_reach);
+    order_t      order;
+    logic [14:0] low;
+    logic [14:0] high;
+    low = s4_seq_q[14:0] - rcv;
+    high = s4_end_q[14:0] - rcv;
+    for (int i = 0; i < SLOTS; i++) begin
+      order.end_below[i] = !at_rcv && intervals[i].end_offset < low;
+      order.start_below[i] = !at_rcv && intervals[i].start_offset < low;
+      order.start_above[i] = in_reach && intervals[i].start_offset > high;
+      order.end_above[i] = in_reach && intervals[i].end_offset > high;
+    end
+    return order;
+  endfunction
+
+  order_t read_order;
+  order_t forward_order;
+
+  assign read_order = interval_order(read_ctx.rcv_nxt[14:0], read_ctx.intervals, read_view.at_rcv,
+                                     read_view.in_reach);
+  assign forward_order = interval_order(forward_ctx.rcv_nxt[14:0], forward_ctx.intervals, forward_view.at_rcv,
+                                        forward_view.in_reach);
+
+  // INTERVAL ENDS
+  // The sequence number at the end of each interval is formed here for the read and the forwarded
+  // context, so that stage B selects instead of adding. The sums are made ahead of the select, because
+  // the forward hit reaches several hundred loads. A cut clears the intervals, so these are never
+  // needed against the cut rcv_nxt.
+  logic [SLOTS-1:0][31:0] read_reach;
+  logic [SLOTS-1:0][31:0] forward_reach;
+
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      read_reach[i] = read_ctx.rcv_nxt + {17'b0, read_ctx.intervals[i].end_offset};
+      forward_reach[i] = forward_ctx.rcv_nxt + {17'b0, forward_ctx.intervals[i].end_offset};
+    end
+
   // BLOCK PICKS
   // Free blocks first, then aged blocks of other connections with nothing held for a replay or hunt.
   always_comb begin
@@ -580,11 +662,13 @@ module reorder_manager
   logic [7:0]   a5_conn_q;
   logic [31:0]  a5_time_q;
   logic [31:0]  a5_end_q;
-  logic [2:0]   a5_last_vblock_q;
   logic [3:0]   a5_vblock_count_q;
+  logic [SLOTS-1:0][31:0] a5_reach_q;           // rcv_nxt plus the end offset of each interval
+  order_t       a5_order_q;
   reorder_ctx_t a5_ctx_q;
   logic         a5_found_q;
   logic [2:0]   a5_entry_q;
+  logic [ENTRIES-1:0] a5_entry_select_q;        // a5_entry_q one-hot, for the table reads and writes
   logic         a5_dup_q;
   logic         a5_at_rcv_q;
   logic [31:0]  a5_first_seq_q;
@@ -614,14 +698,16 @@ module reorder_manager
     a5_config_q <= s4_config_q;
     a5_data_q <= s4_valid_q && !s4_config_q;
     a5_hit_q <= s4_hit_q;
-    a5_conn_q <= s4_conn_q;
     a5_time_q <= s4_time_q;
     a5_end_q <= s4_end_q;
-    a5_last_vblock_q <= s4_last_q;
     a5_vblock_count_q <= a_vblock_count;
+    a5_reach_q <= fwd_hit_base_q ? forward_reach : read_reach;
+    a5_order_q <= fwd_hit_base_q ? forward_order : read_order;
     a5_ctx_q <= a_ctx;
     a5_found_q <= a_found;
     a5_entry_q <= a_entry_id;
+    for (int i = 0; i < ENTRIES; i++)
+      a5_entry_select_q[i] <= a_entry_id == 3'(i);
     a5_dup_q <= a_dup;
     a5_at_rcv_q <= a_at_rcv;
     a5_first_seq_q <= a_first_seq;
@@ -641,6 +727,12 @@ module reorder_manager
     a5_queue_index_q <= push_count_q;
     a5_queue_slot_q <= push_slot;
     a5_picks_q <= a_picks;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    a5_conn_q <= s4_conn_q;
+    lost_clear_conn_q <= s4_conn_q;
   end
 
   // ===========================================================================================
@@ -676,13 +768,11 @@ module reorder_manager
   logic [1:0]         b_count_touch;
   logic [1:0]         b_count_after;
   logic [2:0]         b_first_vblock;
-  logic [2:0]         b_last_vblock;
   logic [3:0]         b_vblock_count;
   logic [2:0][2:0]    b_blocks;
   logic [2:0]         b_allocate;             // blocks taken from a5_picks_q for vblock k
   logic [1:0]         b_pick_for [3];
   logic               b_alloc_ok;
-  logic [7:0]         b_live;
   logic               b_storing;
   logic [BLOCKS-1:0]  b_free;
 
@@ -721,8 +811,8 @@ module reorder_manager
     b_count_after = '0;
     for (int i = 0; i < SLOTS; i++) begin
       b_valid[i] = a5_ctx_q.intervals[i].end_offset != 15'd0;
-      b_before[i] = b_valid[i] && a5_ctx_q.intervals[i].end_offset < a5_low_q;
-      b_after[i] = b_valid[i] && a5_ctx_q.intervals[i].start_offset > a5_high_q;
+      b_before[i] = b_valid[i] && a5_order_q.end_below[i];
+      b_after[i] = b_valid[i] && a5_order_q.start_above[i];
       b_touch[i] = b_valid[i] && !b_before[i] && !b_after[i];
       b_count_before = b_count_before + 2'(b_before[i]);
       b_count_touch = b_count_touch + 2'(b_touch[i]);
@@ -731,13 +821,13 @@ module reorder_manager
 
     b_merged_start = a5_low_q;
     for (int i = SLOTS - 1; i >= 0; i--)
-      if (b_touch[i] && a5_ctx_q.intervals[i].start_offset < a5_low_q)
+      if (b_touch[i] && a5_order_q.start_below[i])
         b_merged_start = a5_ctx_q.intervals[i].start_offset;
 
     b_merged_end = a5_high_q;
     b_end_select = 2'd0;
     for (int i = 0; i < SLOTS; i++)
-      if (b_touch[i] && a5_ctx_q.intervals[i].end_offset > a5_high_q) begin
+      if (b_touch[i] && a5_order_q.end_above[i]) begin
         b_merged_end = a5_ctx_q.intervals[i].end_offset;
         b_end_select = 2'(i + 1);
       end
@@ -775,14 +865,13 @@ module reorder_manager
     b_reach = a5_end_q;
     for (int i = 0; i < SLOTS; i++)
       if (b_end_select == 2'(i + 1))
-        b_reach = a5_ctx_q.rcv_nxt + {17'b0, a5_ctx_q.intervals[i].end_offset};
+        b_reach = a5_reach_q[i];
   end
 
   // BLOCKS OF THE SEGMENT
   always_comb begin
     logic [1:0] used;
     b_first_vblock = a5_first_seq_q[14:12];
-    b_last_vblock = a5_last_vblock_q;
     b_vblock_count = a5_vblock_count_q;
     b_blocks = '0;
     b_allocate = '0;
@@ -807,29 +896,24 @@ module reorder_manager
 
   // ENTRY FLAGS
   // The comparisons on the replay entry are made for every entry straight from table_q and only the
-  // results are selected by a5_entry_q, which keeps the entry select out of the 32-bit compares.
+  // results are selected by the one-hot a5_entry_select_q, which keeps the entry select out of the
+  // compares.
   logic [ENTRIES-1:0]        entry_caught_up;         // next has reached stop
-  logic [ENTRIES-1:0]        entry_holds;             // data is held between start and stop
-  logic [ENTRIES-1:0][7:0]   entry_held_vblocks;
   logic                      b_entry_hunt;
   logic                      b_entry_caught_up;
-  logic                      b_entry_holds;
-  logic [7:0]                b_entry_held_vblocks;
+  logic [15:0]               b_entry_start;
 
   always_comb begin
+    b_entry_hunt = 1'b0;
+    b_entry_caught_up = 1'b0;
+    b_entry_start = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      logic [2:0] held_last;
-      held_last = 3'((table_q[i].stop[14:0] - 15'd1) >> 12);
       entry_caught_up[i] = table_q[i].next[15:0] == table_q[i].stop;
-      entry_holds[i] = table_q[i].stop != table_q[i].start;
-      entry_held_vblocks[i] = vblock_span(table_q[i].start[14:12], held_last);
+      b_entry_hunt = b_entry_hunt | (a5_entry_select_q[i] && table_q[i].hunt);
+      b_entry_caught_up = b_entry_caught_up | (a5_entry_select_q[i] && entry_caught_up[i]);
+      b_entry_start = b_entry_start | ({16{a5_entry_select_q[i]}} & table_q[i].start);
     end
   end
-
-  assign b_entry_hunt = table_q[a5_entry_q].hunt;
-  assign b_entry_caught_up = entry_caught_up[a5_entry_q];
-  assign b_entry_holds = entry_holds[a5_entry_q];
-  assign b_entry_held_vblocks = entry_held_vblocks[a5_entry_q];
 
   // DECISION
   always_comb begin
@@ -880,30 +964,14 @@ module reorder_manager
     b_rcv_next = b_ctx.rcv_nxt;
   end
 
-  // LIVE BLOCKS
-  // A block of the connection stays while any interval, the replay range or this segment still needs
-  // it. The rest were left behind by a finished replay and are freed here.
-  logic [SLOTS-1:0][14:0] live_first;
-  logic [SLOTS-1:0][14:0] live_last;
-
+  // BLOCKS FREED BY THE DECISION
+  // A dropped segment frees every block of its connection. Blocks that a finished replay left behind
+  // are freed at stage D, from the context that this decision writes.
   always_comb begin
-    b_live = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      live_first[i] = a5_ctx_q.rcv_nxt[14:0] + a5_ctx_q.intervals[i].start_offset;
-      live_last[i] = a5_ctx_q.rcv_nxt[14:0] + a5_ctx_q.intervals[i].end_offset - 15'd1;
-      if (b_valid[i])
-        b_live = b_live | vblock_span(live_first[i][14:12], live_last[i][14:12]);
-    end
-    if (a5_found_q && b_entry_holds)
-      b_live = b_live | b_entry_held_vblocks;
-    if (b_storing)
-      b_live = b_live | vblock_span(b_first_vblock, b_last_vblock);
-
     b_free = '0;
-    if (b_data)
+    if (b_drop)
       for (int b = 0; b < BLOCKS; b++)
-        if (dir_valid_q[b] && dir_owner_q[b] == a5_conn_q
-            && (b_decision == DECIDE_DROP || !b_live[dir_vblock_q[b]]))
+        if (dir_valid_q[b] && dir_owner_q[b] == a5_conn_q)
           b_free[b] = 1'b1;
     if (b_config && config_discard)
       for (int b = 0; b < BLOCKS; b++)
@@ -919,7 +987,7 @@ module reorder_manager
     reorder_ctx_t written;
     if (b_config) begin
       written = config_context;
-      written.epoch = epoch_q[config_index] ^ config_register;
+      written.epoch = config_epoch_q ^ config_register;
     end else if (a5_dup_q && !a5_lost_q) begin
       written = a5_ctx_q;
     end else begin
@@ -930,14 +998,30 @@ module reorder_manager
 
   // FORWARD MATCHES
   // The connection compares against the two write-backs ahead are made while the descriptor is at
-  // s3, so that stage A starts from a register.
+  // s3, so that stage A starts from a register. The forward hit selects several hundred bits at stage
+  // A, so it is registered three times, one copy for each group of selects.
+  logic fwd_hit_next;
+
+  assign fwd_hit_next = ctx_write_request ? ctx_write_index == s3_conn_q : fwd_valid_q && fwd_index_q == s3_conn_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lastb_hit_q <= 1'b0;
+    else
+      lastb_hit_q <= b_data && a5_conn_q == s3_conn_q;
+  end
+
+  // Synthesis would merge flops with the same input, so each copy is kept.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       fwd_hit_q <= 1'b0;
-      lastb_hit_q <= 1'b0;
+      fwd_hit_ctx_q <= 1'b0;
+      fwd_hit_base_q <= 1'b0;
     end else begin
-      fwd_hit_q <= ctx_write_request ? ctx_write_index == s3_conn_q : fwd_valid_q && fwd_index_q == s3_conn_q;
-      lastb_hit_q <= b_data && a5_conn_q == s3_conn_q;
+      fwd_hit_q <= fwd_hit_next;
+      fwd_hit_ctx_q <= fwd_hit_next;
+      fwd_hit_base_q <= fwd_hit_next;
     end
   end
 
@@ -973,9 +1057,6 @@ module reorder_manager
 
   logic [SLOTS-1:0][2:0] c_first_vblock;
   logic [SLOTS-1:0][2:0] c_last_vblock;
-  logic [7:0]      c_needed;
-  logic [2:0]      c_held_last;
-  logic [BLOCKS-1:0] c_free;
 
   always_comb begin
     c_interval_vblocks = '0;
@@ -985,23 +1066,43 @@ module reorder_manager
       if (c_ctx_q.intervals[i].end_offset != 15'd0)
         c_interval_vblocks = c_interval_vblocks | vblock_span(c_first_vblock[i], c_last_vblock[i]);
     end
+  end
 
-    // Blocks that neither the intervals nor the replay range need any more are freed at once. A
-    // decision of the same connection at stage B in this cycle may be storing into one of them, so
-    // then they wait for that decision's own check.
-    c_needed = c_interval_vblocks;
+  // STAGE D: BLOCKS NO LONGER NEEDED
+  // Blocks that neither the intervals nor the replay range need any more are freed here, one cycle
+  // after stage C, so that the interval sums stay off the directory. The replay range is read from
+  // the table as it stands now. A decision of the same connection at stage B in this cycle may be
+  // storing into one of the blocks, so then they wait for that decision's own check.
+  logic              d_valid_q;
+  logic [7:0]        d_conn_q;
+  logic [7:0]        d_interval_vblocks_q;
+  logic [7:0]        d_needed;
+  logic [2:0]        d_held_last;
+  logic [BLOCKS-1:0] d_free;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      d_valid_q <= 1'b0;
+    else
+      d_valid_q <= c_valid_q;
+    d_conn_q <= c_conn_q;
+    d_interval_vblocks_q <= c_interval_vblocks;
+  end
+
+  always_comb begin
+    d_needed = d_interval_vblocks_q;
     for (int i = 0; i < ENTRIES; i++) begin
-      c_held_last = 3'((table_q[i].stop[14:0] - 15'd1) >> 12);
-      if (table_q[i].valid && table_q[i].conn == c_conn_q && table_q[i].stop != table_q[i].start)
-        c_needed = c_needed | vblock_span(table_q[i].start[14:12], c_held_last);
-      if (table_q[i].valid && table_q[i].conn == c_conn_q && table_q[i].waiting)
-        c_needed = 8'hFF;
+      d_held_last = 3'((table_q[i].stop[14:0] - 15'd1) >> 12);
+      if (table_q[i].valid && table_q[i].conn == d_conn_q && table_q[i].stop != table_q[i].start)
+        d_needed = d_needed | vblock_span(table_q[i].start[14:12], d_held_last);
+      if (table_q[i].valid && table_q[i].conn == d_conn_q && table_q[i].waiting)
+        d_needed = 8'hFF;
     end
-    c_free = '0;
+    d_free = '0;
     for (int b = 0; b < BLOCKS; b++)
-      if (c_valid_q && !(b_data && a5_conn_q == c_conn_q) && dir_valid_q[b] && dir_owner_q[b] == c_conn_q
-          && !c_needed[dir_vblock_q[b]])
-        c_free[b] = 1'b1;
+      if (d_valid_q && !(b_data && a5_conn_q == d_conn_q) && dir_valid_q[b] && dir_owner_q[b] == d_conn_q
+          && !d_needed[dir_vblock_q[b]])
+        d_free[b] = 1'b1;
   end
 
   // EVENTS
@@ -1030,14 +1131,14 @@ module reorder_manager
   logic         b_patch;
   queue_entry_t a_entry;
   queue_entry_t b_entry;
-  logic         cancel_valid;
-  logic [7:0]   cancel_conn;
+  logic         cancel_drop;
+  logic         cancel_remove;
 
   // Every descriptor takes its queue entry at stage A, so the push and the count come from registers.
   // Plain in-order, duplicate and unregistered segments are decided there. The rest are written as
   // pending and completed in place by stage B one cycle later, and the row stage waits at a pending
   // head. Descriptors are two cycles apart, so stage B never meets a stage A push of its own.
-  assign a_decided = !s4_config_q && (!s4_hit_q || (a_dup && !a_cut) || a_forward_now);
+  assign a_decided = !s4_config_q && (!s4_hit_q || (plain_dup && !a_cut) || a_forward_now);
   // Every undecided entry is a configuration frame or a registered segment that stage B decides, so
   // the patch enable needs no more than these two flops.
   assign b_patch = a5_valid_q && !a5_decided_q;
@@ -1052,15 +1153,15 @@ module reorder_manager
     a_entry.pending = !a_decided;
     a_entry.conn = s4_conn_q;
     a_entry.timestamp = s4_time_q;
-    a_entry.forward = s4_hit_q && !a_dup;
-    a_entry.seq = fwd_hit_q ? forward_ctx.rcv_nxt : read_ctx.rcv_nxt;
+    a_entry.forward = s4_hit_q && !plain_dup;
+    a_entry.seq = fwd_hit_ctx_q ? forward_ctx.rcv_nxt : read_ctx.rcv_nxt;
     a_entry.segment_end = s4_end_q[15:0];
   end
 
   always_comb begin
     b_entry = '0;
     b_entry.config_frame = b_config;
-    b_entry.epoch = epoch_q[config_index] ^ config_register;
+    b_entry.epoch = config_epoch_q ^ config_register;
     b_entry.conn = a5_conn_q;
     b_entry.timestamp = a5_time_q;
     b_entry.seq = a5_first_seq_q;
@@ -1095,8 +1196,10 @@ module reorder_manager
     endcase
   end
 
-  assign cancel_valid = b_decision == DECIDE_DROP || (b_config && config_discard);
-  assign cancel_conn = b_config ? config_index : a5_conn_q;
+  // The drop and the removal are tested against their own connection, so the late decision meets no
+  // select in front of the compares.
+  assign cancel_drop = b_decision == DECIDE_DROP;
+  assign cancel_remove = b_config && config_discard;
 
   // The queue shifts towards entry 0 on a pop, so that the row stage reads its head from a register.
   // The entries take no reset, so that it stays off their wide load logic. Only the counts are cleared.
@@ -1105,12 +1208,12 @@ module reorder_manager
 
     entries = queue_q;
     // A dropped or removed connection keeps none of the rows still waiting to be stored.
-    if (cancel_valid)
-      for (int k = 0; k < QUEUE_DEPTH; k++)
-        if (entries[k].conn == cancel_conn && !entries[k].config_frame) begin
-          entries[k].store = 1'b0;
-          entries[k].complete = 1'b0;
-        end
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      if (((cancel_drop && entries[k].conn == a5_conn_q) || (cancel_remove && entries[k].conn == config_index))
+          && !entries[k].config_frame) begin
+        entries[k].store = 1'b0;
+        entries[k].complete = 1'b0;
+      end
     // The pending entry is completed before the shift, at the slot it was written to. It is never
     // the head that pops in this cycle, because the row stage waits at a pending head.
     if (b_patch)
@@ -1384,6 +1487,7 @@ module reorder_manager
   // The engine reads from a copy of its entry taken one cycle earlier. The copy can only lag behind:
   // written grows, and a discard, hunt or move of the entry flushes the engine in the cycle it happens.
   // The copy is selected with one-hot and-or terms, so that serve_id_q does not drive its 136 multiplexers.
+  (* keep *)
   always_ff @(posedge clk) begin
     replay_entry_t copy;
     copy = '0;
@@ -1391,6 +1495,7 @@ module reorder_manager
       if (serving_q ? serve_select_q[i] : pick_select[i])
         copy = copy | table_q[i];
     served <= copy;
+    lost_set_served_q <= copy.conn;
   end
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
   assign read_remaining = served.written - read_seq_q[15:0];
@@ -1629,8 +1734,9 @@ module reorder_manager
   /* verilator lint_on UNUSEDSIGNAL */
   logic       fb_valid;
   logic       fb_take;
+  logic       fb_apply;                           // a live feedback is applied to the table in this cycle
+  logic       fb_create;                          // and may set up a fresh hunt entry
   logic       fb_found;
-  logic [2:0] fb_entry;
   logic       fb_slot_ok;
   logic [2:0] fb_slot;
   logic       fb_create_blocked;
@@ -1643,8 +1749,9 @@ module reorder_manager
   logic [ENTRIES-1:0][15:0] fb_next;              // next byte of each entry after this cycle's row
   logic [ENTRIES-1:0] fb_stale_at;                // the feedback lies before each entry's held run
   logic [ENTRIES-1:0] fb_fresh_at;                // a fresh hunt entry is set up here
-  logic [15:12] fb_entry_start;
-  logic       fb_stale;
+  logic [ENTRIES-1:0] fb_release_at;              // the held run of the entry moves up to the feedback
+  logic [15:12] fb_release_from;
+  logic       fb_release;
 
   assign fb = feedback_q[0];
   assign fb_live = feedback_live_q[0];
@@ -1653,14 +1760,11 @@ module reorder_manager
 
   always_comb begin
     fb_found = 1'b0;
-    fb_entry = '0;
     fb_slot_ok = 1'b0;
     fb_slot = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (table_q[i].valid && table_q[i].conn == fb.conn) begin
+      if (table_q[i].valid && table_q[i].conn == fb.conn)
         fb_found = 1'b1;
-        fb_entry = 3'(i);
-      end
       if (!table_q[i].valid) begin
         fb_slot_ok = 1'b1;
         fb_slot = 3'(i);
@@ -1677,10 +1781,12 @@ module reorder_manager
   // ENTRY OF THE FEEDBACK
   // Every entry works out its own update from its own match, so the table write needs no encoded
   // entry number. The start compares are made against every entry and against the replay row sent
-  // in this cycle, and only the results are selected.
+  // in this cycle, and only the results are selected. A connection has one entry at most, so the
+  // release start is picked with and-or terms on the match.
   always_comb begin
     logic behind_row;
     behind_row = before_low(fb.seq[15:0], replay_out.next_seq[15:0]);
+    fb_release_from = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       fb_match[i] = table_q[i].valid && table_q[i].conn == fb.conn;
       fb_behind[i] = before_low(fb.seq[15:0], table_q[i].start);
@@ -1689,15 +1795,23 @@ module reorder_manager
       fb_next[i] = fb_row_here[i] ? replay_out.next_seq[15:0] : table_q[i].next[15:0];
       fb_stale_at[i] = fb_row_moves_start[i] ? behind_row : fb_behind[i];
       fb_fresh_at[i] = fb_found ? fb_after_cut && fb_match[i] : fb_slot_ok && fb_slot == 3'(i);
+      fb_release_at[i] = fb_match[i] && table_q[i].hunt && !fb_stale_at[i];
+      fb_release_from = fb_release_from
+                        | ({4{fb_match[i]}} & (fb_row_moves_start[i] ? replay_out.next_seq[15:12]
+                                                                      : table_q[i].start[15:12]));
     end
-    fb_entry_start = fb_row_moves_start[fb_entry] ? replay_out.next_seq[15:12] : table_q[fb_entry].start[15:12];
-    fb_stale = |(fb_match & fb_stale_at);
+    fb_release = |fb_release_at && fb_release_from != fb.seq[15:12];
   end
 
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
   // cycle, so the two never touch the replay table together.
   assign fb_take = fb_valid && !a5_valid_q
                    && (fb.kind != FEEDBACK_HUNT || (fb_found && !fb_after_cut) || !fb_live || !fb_create_blocked);
+
+  // The table writes follow from flops and the entry's own match. Only a fresh hunt entry waits for
+  // the block test, because an entry that matches the feedback always lets it be taken.
+  assign fb_apply = fb_valid && !a5_valid_q && fb_live;
+  assign fb_create = fb_apply && !fb_create_blocked;
 
   // Whether a feedback still belongs to the current registration of its index is found when it
   // arrives and cleared by a later registration or removal of that index. The take then reads a
@@ -1706,17 +1820,23 @@ module reorder_manager
     return b_config && config_discard && config_index == conn;
   endfunction
 
-  // The FIFO shifts towards entry 0, so that the replay table update starts from a register.
+  // The FIFO shifts towards entry 0, so that the replay table update starts from a register. The head's
+  // connection is copied for the lost_q decode, and both are kept.
+  (* keep *)
   always_ff @(posedge clk) begin
     logic [2:0] fill;
     fill = feedback_count_q - 3'(fb_take);
     for (int k = 0; k < FEEDBACK_DEPTH; k++) begin
       if (feedback_valid && 3'(k) == fill) begin
         feedback_q[k] <= feedback;
+        if (k == 0)
+          lost_set_feedback_q <= feedback.conn;
         feedback_live_q[k] <= cam_entry_valid[feedback.conn] && feedback.epoch == epoch_q[feedback.conn]
                               && !unregistered_now(feedback.conn);
       end else if (fb_take && k < FEEDBACK_DEPTH - 1) begin
         feedback_q[k] <= feedback_q[k + 1];
+        if (k == 0)
+          lost_set_feedback_q <= feedback_q[1].conn;
         feedback_live_q[k] <= feedback_live_q[k + 1] && !unregistered_now(feedback_q[k + 1].conn);
       end else begin
         feedback_live_q[k] <= feedback_live_q[k] && !unregistered_now(feedback_q[k].conn);
@@ -1779,11 +1899,12 @@ module reorder_manager
   always_comb begin
     flush = 1'b0;
     if (serving_q) begin
-      if (cancel_valid && served.conn == cancel_conn)
+      if ((cancel_drop && served.conn == a5_conn_q) || (cancel_remove && served.conn == config_index))
         flush = 1'b1;
-      if ((b_decision == DECIDE_HUNT_FORWARD || b_decision == DECIDE_HUNT_UNSTORED) && serve_select_q[a5_entry_q])
+      if ((b_decision == DECIDE_HUNT_FORWARD || b_decision == DECIDE_HUNT_UNSTORED)
+          && |(serve_select_q & a5_entry_select_q))
         flush = 1'b1;
-      if (b_data && a5_cut_found_q && serve_select_q[a5_entry_q])
+      if (b_data && a5_cut_found_q && |(serve_select_q & a5_entry_select_q))
         flush = 1'b1;
       if (fb_take && |(fb_match & serve_select_q) && fb.kind != FEEDBACK_RELEASE)
         flush = 1'b1;
@@ -1799,14 +1920,46 @@ module reorder_manager
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
                               || read_missing_q);
 
+  // LOST FLAG AHEAD OF STAGE A
+  // The flag of the connection at s3 is read with this cycle's updates of lost_q, clears after sets as
+  // there, so that stage A reads a flop instead of a 256-way select on s4_conn_q.
+  logic s3_lost;
+
+  always_comb begin
+    s3_lost = lost_q[s3_lost_conn_q];
+    if (read_missing_q && served.conn == s3_conn_q)
+      s3_lost = 1'b1;
+    if (fb_create && fb.kind == FEEDBACK_HUNT && !fb_found && !fb_slot_ok && fb.conn == s3_conn_q)
+      s3_lost = 1'b1;
+    for (int k = 0; k < 3; k++)
+      if (taken_q[k] && taken_conn_q[k] == s3_conn_q)
+        s3_lost = 1'b1;
+    if (b_data && b_decision == DECIDE_DROP && a5_conn_q == s3_conn_q)
+      s3_lost = 1'b0;
+    if (b_config && config_discard && config_index == s3_conn_q)
+      s3_lost = 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    s4_lost_q <= s3_lost;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++)
+      lost_set_taken_q[k] <= dir_owner_q[a5_picks_q[b_pick_for[k]].id];
+    lost_clear_index_q <= config_index;
+  end
+
   // EPOCH FLIP SELECT
   // The configuration engine gives a frame's index and registration flag from the cycle before its
-  // apply on, so the flip of epoch_q is decoded one cycle early into two one-hot halves. This keeps
-  // the 256-way decode of config_index off the epoch flops.
+  // apply on, so the flip of epoch_q is decoded one cycle early into two one-hot halves, and the
+  // index's epoch is read then as well. This keeps the 256-way decode and select of config_index off
+  // the epoch flops and the write-back. No epoch flips in the cycle before an apply, because frames
+  // are applied at least two cycles apart.
   logic [15:0] epoch_flip_high_q;                     // index bits 7:4, set only for a registration
   logic [15:0] epoch_flip_low_q;                      // index bits 3:0
 
   always_ff @(posedge clk) begin
+    config_epoch_q <= epoch_q[config_index];
     for (int h = 0; h < 16; h++)
       epoch_flip_high_q[h] <= s4_valid_q && s4_config_q && config_register && config_index[7:4] == 4'(h);
     for (int l = 0; l < 16; l++)
@@ -1871,7 +2024,7 @@ module reorder_manager
       for (int i = 0; i < ENTRIES; i++)
         if (serve_select_q[i])
           entries[i].valid = 1'b0;
-      lost_q[served.conn] <= 1'b1;
+      lost_q[lost_set_served_q] <= 1'b1;
     end
 
     // STORED SEGMENT COMPLETE
@@ -1880,7 +2033,7 @@ module reorder_manager
 
     // FEEDBACK
     // Feedback of an earlier registration of the index is dropped.
-    if (fb_take && fb_live) begin
+    if (fb_apply) begin
       case (fb.kind)
         FEEDBACK_HUNT: begin
           // The hunt that answers a cut starts afresh at the cut end. The connection's next decision
@@ -1890,7 +2043,7 @@ module reorder_manager
               if (!table_q[i].hunt)
                 entries[i].start = fb_next[i];
               entries[i].hunt = 1'b1;
-            end else if (fb_fresh_at[i]) begin
+            end else if (fb_fresh_at[i] && fb_create) begin
               entries[i] = '0;
               entries[i].valid = 1'b1;
               entries[i].conn = fb.conn;
@@ -1902,10 +2055,10 @@ module reorder_manager
               entries[i].interval_vblocks = 8'hFF;
             end
           end
-          if (fb_after_cut && (fb_found || fb_slot_ok))
+          if (fb_create && fb_after_cut && (fb_found || fb_slot_ok))
             cut_hunt_q <= 1'b1;
-          if (!fb_found && !fb_slot_ok)
-            lost_q[fb.conn] <= 1'b1;
+          if (fb_create && !fb_found && !fb_slot_ok)
+            lost_q[lost_set_feedback_q] <= 1'b1;
         end
         default: begin
           // A marker chosen before the start of the held run is stale and is ignored.
@@ -1917,16 +2070,12 @@ module reorder_manager
                 entries[i].next = fb.seq;
               end
             end
-          if (fb_found && table_q[fb_entry].hunt && !fb_stale) begin
-            logic [15:12] held_from;
-            held_from = fb_entry_start;
-            if (held_from != fb.seq[15:12]) begin
-              logic [7:0] released;
-              released = vblock_span(held_from[14:12], fb.seq[14:12] - 3'd1);
-              for (int b = 0; b < BLOCKS; b++)
-                if (dir_valid_q[b] && dir_owner_q[b] == fb.conn && released[dir_vblock_q[b]])
-                  valid_next[b] = 1'b0;
-            end
+          if (fb_release) begin
+            logic [7:0] released;
+            released = vblock_span(fb_release_from[14:12], fb.seq[14:12] - 3'd1);
+            for (int b = 0; b < BLOCKS; b++)
+              if (dir_valid_q[b] && dir_owner_q[b] == fb.conn && released[dir_vblock_q[b]])
+                valid_next[b] = 1'b0;
           end
         end
       endcase
@@ -1935,21 +2084,23 @@ module reorder_manager
     // BLOCKS TAKEN
     for (int k = 0; k < 3; k++)
       if (taken_q[k])
-        lost_q[taken_conn_q[k]] <= 1'b1;
+        lost_q[lost_set_taken_q[k]] <= 1'b1;
     taken_q <= '0;
 
     // DECISION
     lastb_found_q <= a5_found_q;
     lastb_entry_q <= a5_entry_q;
-    lastb_start_q <= table_q[a5_entry_q].start;
+    lastb_start_q <= b_entry_start;
 
     if (b_data) begin
       if (b_decision == DECIDE_DROP)
-        lost_q[a5_conn_q] <= 1'b0;
+        lost_q[lost_clear_conn_q] <= 1'b0;
       if (a5_cut_q && !(row_pop && cut_seen))
         cut_valid_q <= 1'b0;
       if (a5_cut_found_q)
-        entries[a5_entry_q].valid = 1'b0;
+        for (int i = 0; i < ENTRIES; i++)
+          if (a5_entry_select_q[i])
+            entries[i].valid = 1'b0;
 
       // A block that the segment stores into counts as written from the decision on, so that it
       // cannot age out while the rows are still on their way.
@@ -1988,32 +2139,40 @@ module reorder_manager
             lastb_entry_q <= a5_slot_q;
             lastb_start_q <= a5_end_q[15:0];
           end
-        DECIDE_HUNT_FORWARD: begin
-          entries[a5_entry_q].next = a5_end_q;
-          entries[a5_entry_q].stop = b_reach[15:0];
-          entries[a5_entry_q].waiting = 1'b1;
-          entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
-          entries[a5_entry_q].timestamp = a5_time_q;
-        end
-        DECIDE_HUNT_UNSTORED: begin
+        DECIDE_HUNT_UNSTORED:
           lastb_start_q <= a5_end_q[15:0];
-          entries[a5_entry_q].start = a5_end_q[15:0];
-          entries[a5_entry_q].next = a5_end_q;
-          entries[a5_entry_q].stop = b_reach[15:0];
-          entries[a5_entry_q].written = b_reach[15:0];
-          entries[a5_entry_q].waiting = 1'b1;
-          entries[a5_entry_q].barrier = a5_queue_index_q + 5'd1;
-          entries[a5_entry_q].timestamp = a5_time_q;
-        end
-        DECIDE_EXTEND:
-          entries[a5_entry_q].stop = b_reach[15:0];
         DECIDE_DROP:
-          if (a5_found_q) begin
-            entries[a5_entry_q].valid = 1'b0;
+          if (a5_found_q)
             lastb_found_q <= 1'b0;
-          end
         default: ;
       endcase
+
+      for (int i = 0; i < ENTRIES; i++)
+        if (a5_entry_select_q[i])
+          case (b_decision)
+            DECIDE_HUNT_FORWARD: begin
+              entries[i].next = a5_end_q;
+              entries[i].stop = b_reach[15:0];
+              entries[i].waiting = 1'b1;
+              entries[i].barrier = a5_queue_index_q + 5'd1;
+              entries[i].timestamp = a5_time_q;
+            end
+            DECIDE_HUNT_UNSTORED: begin
+              entries[i].start = a5_end_q[15:0];
+              entries[i].next = a5_end_q;
+              entries[i].stop = b_reach[15:0];
+              entries[i].written = b_reach[15:0];
+              entries[i].waiting = 1'b1;
+              entries[i].barrier = a5_queue_index_q + 5'd1;
+              entries[i].timestamp = a5_time_q;
+            end
+            DECIDE_EXTEND:
+              entries[i].stop = b_reach[15:0];
+            DECIDE_DROP:
+              if (a5_found_q)
+                entries[i].valid = 1'b0;
+            default: ;
+          endcase
     end
 
     // CONFIGURATION
@@ -2023,7 +2182,7 @@ module reorder_manager
     // No decision or feedback writes the table in a configuration cycle, so the match is made on
     // table_q and stays off their logic.
     if (b_config && config_discard) begin
-      lost_q[config_index] <= 1'b0;
+      lost_q[lost_clear_index_q] <= 1'b0;
       if (cut_conn_q == config_index)
         cut_valid_q <= 1'b0;
       for (int i = 0; i < ENTRIES; i++)
@@ -2045,7 +2204,7 @@ module reorder_manager
 
     // DIRECTORY
     for (int b = 0; b < BLOCKS; b++) begin
-      if (b_free[b] || c_free[b])
+      if (b_free[b] || d_free[b])
         valid_next[b] = 1'b0;
     end
     for (int k = 0; k < 3; k++)

@@ -25,9 +25,11 @@ module reorder_store (
   // REPLAY READS
   input  logic             read_valid,
   output logic             read_grant,
-  input  logic [7:0]       read_conn,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]       read_conn,         // owner and virtual block are checked by the manager's lookup
   input  logic [2:0]       read_block,
   input  logic [9:0]       read_row,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             read_data_valid,   // the cycle after the grant
   output logic [255:0]     read_data          // macro output with read_data_valid, to be registered
 );
@@ -63,16 +65,14 @@ module reorder_store (
   logic         write_direct;
   logic         write_merge_start;
 
-  // OWNER CHECKS
-  // A row goes to or comes from a block only while the directory still gives it to that connection
-  // and virtual block. A refused write is dropped, and a refused read returns no data.
+  // OWNER CHECK
+  // A row is written to a block only while the directory still gives it to that connection and
+  // virtual block, and a refused write is dropped. A read needs no check here, because the reorder
+  // manager asks only for the block that its directory lookup of the same cycle gave.
   logic write_owner_ok;
-  logic read_owner_ok;
 
   assign write_owner_ok = block_valid[merge_block_q] && block_owner[merge_block_q] == merge_conn_q
                           && block_vblock[merge_block_q] == merge_vblock_q;
-  assign read_owner_ok = block_valid[read_block] && block_owner[read_block] == read_conn
-                         && block_vblock[read_block] == read_row[9:7];
 
   // WRITE SEQUENCER
   // A row with a partial mask is read, merged and written back, because the banks have no byte mask.
@@ -173,7 +173,7 @@ module reorder_store (
         pair_addr[p] = merge_addr_q;
     end
 
-    if (read_grant && read_owner_ok)
+    if (read_grant)
       pair_ce[read_pair] = 1'b1;
 
     for (int p = 0; p < 4; p++) begin
@@ -269,7 +269,7 @@ module reorder_store (
     if (rst)
       read_data_valid <= 1'b0;
     else
-      read_data_valid <= read_grant && read_owner_ok;
+      read_data_valid <= read_grant;
     for (int p = 0; p < 4; p++)
       read_select_q[p] <= read_pair == 2'(p);
   end
