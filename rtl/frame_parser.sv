@@ -366,6 +366,26 @@ module frame_parser
     h1_offset_ipv6 <= head_next.ipv6;
   end
 
+  // copies of the header fields that steer the 400-bit body, one per quarter of it
+  logic [3:0][1:0] h1_body_tags;
+  logic [3:0]   h1_body_config;
+  logic [1:0]   h1_body_ipv6;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_body_head
+    (* keep *)
+    always_ff @(posedge head_clk) begin
+      h1_body_tags[copy] <= head_next.tags;
+      h1_body_config[copy] <= head_next.config_frame;
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_tuple_head
+    (* keep *)
+    always_ff @(posedge head_clk) begin
+      h1_body_ipv6[copy] <= head_next.ipv6;
+    end
+  end
+
   // HEADER WINDOW
   // Bytes 14 to 95 of the frame whose beat is in stage 1; bytes 0 to 13 are decoded at the first beat. Beat 1 is
   // read from stage 2 while beat 2 is in stage 1, since both stages load only with valid entries and the beats of a
@@ -448,7 +468,7 @@ module frame_parser
   // whole IP and TCP header, so no tuple byte is ever filled.
   always_comb begin
     for (int i = 0; i < 50; i++) begin
-      case (h1.tags)
+      case (h1_body_tags[i/13])
         2'd1: config_byte[i] = present[18 + i];
         2'd2: config_byte[i] = present[22 + i];
         default: config_byte[i] = present[14 + i];
@@ -460,10 +480,10 @@ module frame_parser
     for (int i = 0; i < 37; i++) begin
       tuple_byte[i] = 8'd0;
     end
-    tuple_byte[0] = h1.ipv6 ? 8'd6 : 8'd4;
+    tuple_byte[0] = h1_body_ipv6[0] ? 8'd6 : 8'd4;
     for (int i = 0; i < 16; i++) begin
-      tuple_byte[1 + i] = h1.ipv6 ? config_byte[8 + i] : ((i >= 12) ? config_byte[i] : 8'd0);
-      tuple_byte[17 + i] = h1.ipv6 ? config_byte[24 + i] : ((i >= 12) ? config_byte[4 + i] : 8'd0);
+      tuple_byte[1 + i] = h1_body_ipv6[0] ? config_byte[8 + i] : ((i >= 12) ? config_byte[i] : 8'd0);
+      tuple_byte[17 + i] = h1_body_ipv6[1] ? config_byte[24 + i] : ((i >= 12) ? config_byte[4 + i] : 8'd0);
     end
     for (int i = 0; i < 4; i++) begin
       tuple_byte[33 + i] = tcp_byte[i];
@@ -473,7 +493,7 @@ module frame_parser
   always_comb begin
     body_next = '0;
     for (int i = 0; i < 50; i++) begin
-      if (h1.config_frame) begin
+      if (h1_body_config[i/13]) begin
         body_next[399 - 8*i -: 8] = config_byte[i];
       end else if (i < 37) begin
         body_next[399 - 8*i -: 8] = tuple_byte[i];
@@ -516,8 +536,43 @@ module frame_parser
   logic         tcp_field_beat;
   logic         config_field_beat;
 
-  assign tcp_field_beat = s1_valid && !s1.aborted && !h1.config_frame && s1.index == field_beat;
-  assign config_field_beat = s1_valid && h1.config_frame && (s1.position[1] || (s1.position[2] && h1.tags != 2'd0));
+  // The field beats are found as the beat enters stage 1. A beat that enters with the frame's first beat is never a
+  // field beat, and h1 holds the frame's header for every later beat, so the flags equal the tests on stage 1. The
+  // body select has copies of its own, one per quarter of the body.
+  logic         s1_tcp_beat;
+  logic         s1_config_beat;
+  logic [3:0]   s1_body_beat;
+  logic         tcp_beat_next;
+  logic         config_beat_next;
+
+  assign tcp_beat_next = entering_valid && !entering.slot.aborted && !h1.config_frame
+                         && (entering.slot.index == field_beat);
+  assign config_beat_next = entering_valid && h1.config_frame
+                            && (entry_position[1] || (entry_position[2] && h1.tags != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_tcp_beat <= 1'b0;
+      s1_config_beat <= 1'b0;
+    end else if (move) begin
+      s1_tcp_beat <= tcp_beat_next;
+      s1_config_beat <= config_beat_next;
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_body_beat
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s1_body_beat[copy] <= 1'b0;
+      end else if (move) begin
+        s1_body_beat[copy] <= tcp_beat_next || config_beat_next;
+      end
+    end
+  end
+
+  assign tcp_field_beat = s1_tcp_beat;
+  assign config_field_beat = s1_config_beat;
   assign tcp_capture = move && tcp_field_beat;
   assign config_capture = move && config_field_beat;
 
@@ -586,7 +641,10 @@ module frame_parser
   end
 
   always_ff @(posedge body_clk) begin
-    d2_body <= (tcp_field_beat || config_field_beat) ? fields_next.body : short_body;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      d2_body[100*quarter +: 100] <= s1_body_beat[quarter] ? fields_next.body[100*quarter +: 100]
+                                                           : short_body[100*quarter +: 100];
+    end
   end
 
   // STAGE 3 FRAME CHECKS
