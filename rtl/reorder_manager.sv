@@ -1820,6 +1820,19 @@ module reorder_manager
     return b_config && config_discard && config_index == conn;
   endfunction
 
+  // Feedback is registered as it arrives, so that those selects start from a flop here and not from
+  // the boundary tracker. Tables written by an apply in that cycle are current when it enters the FIFO.
+  logic      feedback_in_valid_q;
+  feedback_t feedback_in_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      feedback_in_valid_q <= 1'b0;
+    else
+      feedback_in_valid_q <= feedback_valid;
+    feedback_in_q <= feedback;
+  end
+
   // The FIFO shifts towards entry 0, so that the replay table update starts from a register. The head's
   // connection is copied for the lost_q decode, and both are kept.
   (* keep *)
@@ -1827,12 +1840,13 @@ module reorder_manager
     logic [2:0] fill;
     fill = feedback_count_q - 3'(fb_take);
     for (int k = 0; k < FEEDBACK_DEPTH; k++) begin
-      if (feedback_valid && 3'(k) == fill) begin
-        feedback_q[k] <= feedback;
+      if (feedback_in_valid_q && 3'(k) == fill) begin
+        feedback_q[k] <= feedback_in_q;
         if (k == 0)
-          lost_set_feedback_q <= feedback.conn;
-        feedback_live_q[k] <= cam_entry_valid[feedback.conn] && feedback.epoch == epoch_q[feedback.conn]
-                              && !unregistered_now(feedback.conn);
+          lost_set_feedback_q <= feedback_in_q.conn;
+        feedback_live_q[k] <= cam_entry_valid[feedback_in_q.conn]
+                              && feedback_in_q.epoch == epoch_q[feedback_in_q.conn]
+                              && !unregistered_now(feedback_in_q.conn);
       end else if (fb_take && k < FEEDBACK_DEPTH - 1) begin
         feedback_q[k] <= feedback_q[k + 1];
         if (k == 0)
@@ -1847,7 +1861,7 @@ module reorder_manager
       feedback_count_q <= '0;
       feedback_live_q <= '0;
     end else begin
-      feedback_count_q <= feedback_count_q + 3'(feedback_valid) - 3'(fb_take);
+      feedback_count_q <= feedback_count_q + 3'(feedback_in_valid_q) - 3'(fb_take);
     end
   end
 
