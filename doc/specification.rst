@@ -512,7 +512,9 @@ record written after a drop.
 ``status_counters`` registers the sum of each counter's event pulses and adds it one cycle later. To keep a status
 answer exact, the record builder writes the answer's counter values in the cycle of its egress write, from the counters
 as they stand then. They hold every event up to the cycle before the answer left the record builder's last stage,
-which includes the events of an FPDU record written right ahead of it.
+which includes the events of an FPDU record written right ahead of it. Each group of four count bits keeps a
+registered flag that all its bits are ones, so the carry of a sum into the upper bits is an AND of flags and not a
+chain through every bit.
 
 Pipeline and latency
 --------------------
