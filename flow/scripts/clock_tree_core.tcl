@@ -1,31 +1,28 @@
 # CORE CLOCK TREE
-# The tree builder gave core_clk 9 levels under its root and up to 140 ps of balancing buffers, 500
-# to 650 ps of insertion in all. This tree is built here instead, from the leaves up. Location
-# clusters of at most 24 flops get a leaf buffer each, and leaf buffers are grouped by location,
-# eight to a branch buffer, level by level, up to a centre buffer fed from a root buffer beside the
-# mux. Every ungated flop is so the same number of stages below the centre.
-#
-# A clock gate takes about as long from clock to gated clock as two buffer stages (a trial tree
-# gave about 70 ps against 35 ps a stage at the slow corner), so it stands in the place of two
-# levels. Its own flops get leaf and branch buffers in the same way, and the gate joins the main
-# tree two levels above the top of its own subtree.
+# The tree builder gave core_clk 9 levels under its root and 500 to 650 ps of insertion, and a tree
+# grown from the leaves up by location clusters left the top levels as stars of long wires, whose far
+# ends came up to 97 ps after their near ones. This tree is built in two parts instead. Below, leaf
+# buffers of at most 32 flops and the clock gates are grouped by location under branch buffers.
+# Above, the sinks are cut into 16 regions of equal count, and each region's tap is fed through a
+# tree of fanout four whose every node sits at the middle of its four children, so that the wires
+# from a node to its children are about as long as each other.
 source [file join [file dirname [info script]] location_clusters.tcl]
 
 set leaf_size 32
 set branch_size 8
-set top_size 16
 set db [ord::get_db]
 set block [ord::get_db_block]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set gate_size 16
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set root_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set node_master [$db findMaster BUFx24_ASAP7_75t_SL]
 
 set mux [$block findInst u_core_clk_mux.u_mux]
 set root_net [[$mux findITerm Y] getNet]
 set ::core_clock_buffer_count 0
 
-# Each group gets a buffer at its centre, fed from source_net until the next level is built.
+# Each group gets a buffer at its centre, fed from source_net until the level above is built.
 proc drive_groups {groups master source_net} {
   set block [ord::get_db_block]
   set inputs {}
@@ -49,21 +46,6 @@ proc drive_groups {groups master source_net} {
   return $inputs
 }
 
-# Leaf buffers, then branch buffers until at most size items are left. Returns the items and the
-# number of buffer levels built.
-proc build_levels {sinks source_net size leaf_size leaf_master branch_size branch_master} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks 0]
-  }
-  set items [drive_groups [split_sinks $sinks $leaf_size] $leaf_master $source_net]
-  set levels 1
-  while {[llength $items] > $size} {
-    set items [drive_groups [split_sinks $items $branch_size] $branch_master $source_net]
-    incr levels
-  }
-  return [list $items $levels]
-}
-
 # SINKS
 set flops {}
 set gates {}
@@ -78,67 +60,100 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# GATED SUBTREES
-# A gate with up to 32 flops drives them directly; larger ones get leaf buffers and, over 192
-# flops, branch buffers too. joins holds the gate inputs by the main tree level that drives them.
-set joins {}
+# GATED FLOPS
+# Every clock gate is copied for each location cluster of at most 16 of its flops, which it drives
+# without a buffer, so that a gate stands in the place of a leaf buffer. An ICGx3 over 32 flops took
+# 64 to 78 ps against about 30 ps for a leaf buffer, and an ICGx5 over 16 about 45 ps. The copies
+# share the gate's enable and clock nets, and enable nets over 32 loads then get buffer trees.
+set region_items [drive_groups [split_even $flops $leaf_size] $leaf_master $root_net]
+set leaf_count [llength $region_items]
+set copy_count 0
 foreach gate_pin $gates {
   set gate [$gate_pin getInst]
   $gate swapMaster $gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
   set gated_sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? [sink_location $iterm] : [continue]}}]
-  if {[llength $gated_sinks] <= 32} {
-    set items $gated_sinks
-    set levels 0
-  } else {
-    lassign [build_levels $gated_sinks $gated_net $branch_size $leaf_size $leaf_master $branch_size $branch_master] \
-      items levels
+  set copy_index 0
+  foreach group [split_even $gated_sinks $gate_size] {
+    if {$copy_index == 0} {
+      set copy $gate
+    } else {
+      incr copy_count
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy_$copy_index]
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$copy_index]
+      $copy_net setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    lassign [group_centre $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend region_items [sink_location [$copy findITerm CLK]]
+    incr copy_index
   }
-  lassign [group_centre $items] x y
-  $gate setLocation $x $y
-  dict lappend joins [expr {$levels + 2}] [sink_location $gate_pin]
+}
+utl::info FLW 321 "core_clk: [llength $flops] flops under $leaf_count leaf buffers, [llength $gates] clock gates\
+  with $copy_count copies"
+set fanout_name core_gate_enable
+source [file join [file dirname [info script]] fanout_buffers.tcl]
+
+# REGIONS
+# Leaf buffers and gates are cut into 16 regions of equal count. Each region gets branch buffers of
+# at most eight items and a tap at their middle.
+set tap_inputs {}
+foreach region [split_into $region_items 16] {
+  set branches [drive_groups [split_even $region $branch_size] $branch_master $root_net]
+  lappend tap_inputs {*}[drive_groups [list $branches] $node_master $root_net]
 }
 
-# MAIN TREE
-# Level numbers count buffer stages above the flops, so a gate over one level of leaf buffers
-# joins the inputs of the level 3 buffers.
-set items [drive_groups [split_sinks $flops $leaf_size] $leaf_master $root_net]
-set level 1
-set top_join [tcl::mathfunc::max 0 {*}[dict keys $joins]]
-utl::info FLW 321 "core_clk: [llength $flops] flops under [llength $items] leaf buffers, [llength $gates] clock gates"
-while {[llength $items] > $top_size || $top_join > $level} {
-  set items [drive_groups [split_sinks $items $branch_size] $branch_master $root_net]
+# UPPER TREE
+# The taps are taken four at a time in the order of the cuts, which keeps each four together.
+proc middle_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+set items $tap_inputs
+set level 0
+while {[llength $items] > 1} {
+  set nodes {}
+  for {set index 0} {$index < [llength $items]} {incr index 4} {
+    set group [lrange $items $index [expr {$index + 3}]]
+    set node [lindex [drive_groups [list $group] $node_master $root_net] 0]
+    set buffer [[lindex $node 0] getInst]
+    lassign [middle_of $group] x y
+    $buffer setLocation $x $y
+    lappend nodes [sink_location [lindex $node 0]]
+  }
+  set items $nodes
   incr level
-  if {[dict exists $joins $level]} {
-    set items [concat $items [dict get $joins $level]]
-  }
-  utl::info FLW 322 "core_clk: [llength $items] items at level $level"
+  utl::info FLW 322 "core_clk: [llength $items] nodes at upper level $level"
 }
 
-# CENTRE AND ROOT
-# The mux is held at the core_clk pin on the south edge. One wire runs from the root buffer beside
-# it to the centre buffer, which sits at the middle of the top branch buffers, so that every sink
-# shares that wire.
-set centre [odb::dbInst_create $block $root_master core_clock_centre]
-set centre_net [odb::dbNet_create $block core_clock_centre_net]
-$centre_net setSigType CLOCK
-foreach item $items {
-  set iterm [lindex $item 0]
-  $iterm disconnect
-  $iterm connect $centre_net
-}
-[$centre findITerm Y] connect $centre_net
-lassign [group_centre $items] x y
-$centre setLocation $x $y
-$centre setPlacementStatus PLACED
-
-set root [odb::dbInst_create $block $root_master core_clock_root]
+# ROOT
+# The mux is held at the core_clk pin on the south edge. The root buffer beside it drives the one
+# wire to the top node.
+set root [odb::dbInst_create $block $node_master core_clock_root]
 set trunk [odb::dbNet_create $block core_clock_trunk]
 $trunk setSigType CLOCK
-[$centre findITerm A] connect $trunk
+set top_input [lindex $items 0 0]
+$top_input disconnect
+$top_input connect $trunk
 [$root findITerm Y] connect $trunk
 [$root findITerm A] connect $root_net
 lassign [$mux getLocation] x y
 $root setLocation $x $y
 $root setPlacementStatus PLACED
-utl::info FLW 323 "core_clk: centre buffer drives [llength $items] items, [expr {$level + 2}] stages to every ungated flop"
+utl::info FLW 323 "core_clk: [expr {$level + 4}] stages from the root buffer to every ungated flop"

@@ -1,11 +1,10 @@
 # MACRO CLOCK PINS
-# Each macro clock pin gets a buffer of its own beside the pin, fed from the net that drives the
-# nearest leaf buffer of its own tree. The pin is then clocked about one buffer stage ahead of the
-# flops beside it, and its slew no longer depends on a wire of 25 to 40 um from the tree (over 360 ps
-# at the slow corner when the pins hung on the leaf nets directly). The tree builder's dummy loads
+# Each macro clock pin gets a buffer of its own, fed from the tree one level above the nearest leaf
+# buffer, so that the pin is clocked about one stage ahead of the flops around it. The pins hung on
+# the leaf nets directly had slews of over 360 ps at the slow corner. The tree builder's dummy loads
 # are buffers with no output net, and are passed over.
 set block [ord::get_db_block]
-set macro_clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set macro_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 proc tree_leaves {root} {
   set leaves {}
@@ -70,16 +69,28 @@ foreach entry $::macro_clock_pins {
     }
   }
 
+  # The pin's own buffer takes about as long as a leaf buffer, so it is fed one level above the
+  # leaf, from the input of the buffer that drives the leaf, to come a stage ahead of the flops. It
+  # stands beside that buffer and drives the long wire to the pin itself, because a long wire hung
+  # on the upper net slowed every flop below it (up to 100 ps in a trial on run7's placement).
+  set source [[$nearest findITerm A] getNet]
+  lassign [$nearest getLocation] buffer_x buffer_y
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+  }
+
   incr macro_buffer_count
   set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_buffer_$macro_buffer_count]
   set branch [odb::dbNet_create $block macro_clock_net_$macro_buffer_count]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 312 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] buffered from the input of [$nearest getName],\
+  utl::info FLW 312 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] buffered from [$source getName] above [$nearest getName],\
     [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
 }
 detailed_placement

@@ -28,15 +28,11 @@ utl::info FLW 301 "Took [llength $::macro_clock_pins] macro clock pins off the c
 # Placement leaves each root mux near the middle of its flops, up to 200 um from its clock pin, and
 # neither repair nor the tree builder buffers the clock nets ahead of it (a trial tree had slews of
 # 0.8 to 1.2 ns on the mux inputs). Each mux and its select inverter go beside the functional clock
-# pin, in SLVT, and scan_clk reaches the three muxes through a buffer at its pin and one at each mux.
+# pin, in SLVT. scan_clk reaches each far mux through a buffer of its own at the scan_clk pin, because
+# one wire from the pin to all three muxes put 67 to 110 ps on every tree in shift.
 set db [ord::get_db]
 set scan_clock_net [[$block findBTerm scan_clk] getNet]
-set scan_root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] scan_clock_root]
-set scan_trunk [odb::dbNet_create $block scan_clock_trunk]
-$scan_trunk setSigType CLOCK
 set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
-$scan_root setLocation [$scan_pin_box xMin] [expr {[$scan_pin_box yMax] + 1000}]
-$scan_root setPlacementStatus PLACED
 
 # The port buffer that placement put on scan_clk is passed through, and removed once the muxes
 # are fed from the new buffers.
@@ -59,8 +55,6 @@ while {[llength $nets]} {
     }
   }
 }
-[$scan_root findITerm A] connect $scan_clock_net
-[$scan_root findITerm Y] connect $scan_trunk
 
 set mux_count 0
 set root_cells {}
@@ -132,16 +126,41 @@ foreach scan_input $mux_inputs {
     $select_buffer setPlacementStatus PLACED
   }
 
+  # A mux beside the scan_clk pin takes the port net itself. A far one gets a buffer at the scan_clk
+  # pin that drives the wire to the mux alone.
   incr mux_count
-  set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] scan_clock_branch_$mux_count]
-  set branch [odb::dbNet_create $block scan_clock_branch_net_$mux_count]
-  $branch setSigType CLOCK
-  [$branch_buffer findITerm A] connect $scan_trunk
-  [$branch_buffer findITerm Y] connect $branch
-  $scan_input disconnect
-  $scan_input connect $branch
-  $branch_buffer setLocation $x $y
-  $branch_buffer setPlacementStatus PLACED
+  set scan_distance [expr {abs($x - [$scan_pin_box xMin]) + abs($y - [$scan_pin_box yMax])}]
+  if {$scan_distance > 20000} {
+    set spoke [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] scan_clock_spoke_$mux_count]
+    set spoke_net [odb::dbNet_create $block scan_clock_spoke_net_$mux_count]
+    $spoke_net setSigType CLOCK
+    [$spoke findITerm A] connect $scan_clock_net
+    [$spoke findITerm Y] connect $spoke_net
+    $spoke setLocation [$scan_pin_box xMin] [expr {[$scan_pin_box yMax] + 1000}]
+    $spoke setPlacementStatus PLACED
+    $scan_input disconnect
+    $scan_input connect $spoke_net
+  } else {
+    $scan_input disconnect
+    $scan_input connect $scan_clock_net
+  }
+  # The tree builder put the root buffers of rx_clk and rec_clk at the middle of their flops, 100 to
+  # 135 um from the mux, which then drove that wire itself (67 ps for the mux stage against 27 ps for
+  # core_clk). A root buffer beside the mux now drives the root net, which keeps its name for the
+  # tree builder. The core_clk tree adds its own (clock_tree_core.tcl).
+  if {[$mux getName] ne "u_core_clk_mux.u_mux"} {
+    set root_net [[$mux findITerm Y] getNet]
+    set mux_net [odb::dbNet_create $block [$root_net getName]_mux]
+    $mux_net setSigType CLOCK
+    set root_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] ${prefix}_root_buffer]
+    [$mux findITerm Y] disconnect
+    [$mux findITerm Y] connect $mux_net
+    [$root_buffer findITerm A] connect $mux_net
+    [$root_buffer findITerm Y] connect $root_net
+    $root_buffer setLocation $x $y
+    $root_buffer setPlacementStatus PLACED
+    lappend root_cells $root_buffer
+  }
   utl::info FLW 303 "[$mux getName] placed at its [$clock_pin getName] pin, scan_clk buffered to it"
 }
 

@@ -30,3 +30,26 @@ proc group_centre {group} {
   }
   list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
 }
+
+# Split sinks into the fewest groups of at most size, as even as the count allows. Each cut is made
+# across the wider side at the index that leaves each half its share of the groups.
+proc split_even {sinks size} {
+  set count [expr {([llength $sinks] + $size - 1) / $size}]
+  split_into $sinks $count
+}
+
+proc split_into {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set left_count [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $left_count / $count}]
+  concat [split_into [lrange $sorted 0 [expr {$cut - 1}]] $left_count] \
+         [split_into [lrange $sorted $cut end] [expr {$count - $left_count}]]
+}
