@@ -704,29 +704,33 @@ makes only the ``rx_clk`` and ``rec_clk`` trees. Before either:
 
 * Each root mux and its select inverter are placed beside their functional clock pin, in SLVT, and held there,
   because the tree builder moves every cell that it takes for a clock gate to the middle of its loads. A buffer goes on
-  the select nets. ``scan_clk`` reaches the three muxes through a buffer at its pin and one beside each mux. The macro
-  clock pins are taken off the clock nets.
-* The core tree is built from the leaves up. Location clusters of at most 32 flops get an SLVT leaf buffer each, and
-  the buffers are grouped by location, eight to an SLVT branch buffer, level by level, up to a centre buffer at the
-  middle of the top branches. A root buffer beside the mux feeds the centre buffer, so that every sink shares the one
-  wire from the south edge. Every ungated flop is so the same number of stages below the mux.
-* A clock gate takes about as long as two buffer stages (about 70 ps against 35 ps a stage at the slow corner), so
-  it stands in the place of two levels. Its own flops get leaf and branch buffers in the same way, and the gate joins
-  the main tree two levels above the top of its own subtree. The core gates are not copied: on run6's placement a copy
-  for every 32 flops left the worst enable path where it was (-343 against -335 ps, the DDP decoder's table gates) and
-  widened the core skew from 100 to 156 ps.
+  the select nets. The ``rx_clk`` and ``rec_clk`` muxes each get a root buffer beside them, which drives the wire to
+  the tree builder's first buffer. The core mux takes ``scan_clk`` from its port, which lies beside ``core_clk``, and
+  each far mux through a buffer of its own at the ``scan_clk`` pin. The macro clock pins are taken off the clock nets.
+* Every core clock gate is copied for each location cluster of at most 16 of its flops. Each copy is an SLVT
+  ``ICGx5`` that drives its flops directly, so that it stands in the place of a leaf buffer (about 45 ps against 30
+  ps). An ``ICGx3`` over 32 flops took 64 to 78 ps. The enable nets that then exceed 32 loads get buffer trees.
+* Location clusters of at most 32 ungated flops get an SLVT leaf buffer each. The leaf buffers and the gates are cut
+  into 16 regions of equal count, and each region gets branch buffers of at most eight items and a tap at their middle.
+  The taps are fed through a tree of fanout four whose every node sits at the middle of its four children, so that
+  the wires from a node to its children are about as long as each other. A root buffer beside the mux drives the one
+  wire to the top node. Every flop is so six stages below the root buffer.
 * The ``rx_clk`` and ``rec_clk`` gates are copied once for every location cluster of 32 flops, and each copy drives its
-  flops directly, because the tree builder makes no tree under a gate whose net it is not given. The enable nets that
-  then exceed 32 loads get buffer trees.
+  flops directly, because the tree builder makes no tree under a gate whose net it is not given.
 
-After the build, each macro clock pin gets a buffer of its own beside the pin, fed from the net ahead of the nearest
-leaf buffer of its tree, which puts it about one buffer stage ahead of the flops around it. The SDC is then read again,
-so that the port budgets follow the built trees, and only then are setup and hold repaired.
+After the build, each macro clock pin gets a buffer of its own, fed from the tree one level above the nearest leaf
+buffer, which puts the pin about one stage ahead of the flops around it. The buffer stands beside the buffer whose
+input it shares and drives the wire to the pin alone, because a long wire hung on an upper net slowed every flop below
+it. The SDC is then read again, so that the port budgets follow the built trees, and only then are setup and hold
+repaired. Hold in ``shift`` is repaired afterwards in a session of its own with the shift constraints
+(``flow/scripts/shift_hold.tcl``), because the functional repair does not see the paths between trees.
 
-On the placement of run4, with estimated parasitics at the slow corner, the tree builder alone gave ``core_clk`` 539
-to 654 ps, and our own tree 291 to 384 ps (the register sinks; runs/ has the record). That misses both the 350 ps
-insertion and the 80 ps skew, by 34 and 13 ps. The spread comes mostly from the top two branch levels, whose wires
-run up to 130 um. ``rx_clk`` took 273 to 291 ps and ``rec_clk`` 222 to 234 ps.
+The earlier tree, grown from the leaves up with eight items to a branch, left its top level as one star of long wires
+whose far ends came 97 ps after the near ones. On the placement of run7, with estimated parasitics at the slow corner,
+it gave ``core_clk`` 292 to 423 ps, and the present tree 266 to 413 ps with its macros and 294 to 395 ps at the flops.
+That still misses both the 350 ps insertion and the 80 ps skew. ``shift`` now adds 12 ps to ``core_clk``, and
+``rx_clk`` (284 to 342 ps) and ``rec_clk`` (248 to 332 ps) stay within 350 ps in both modes. The trials are recorded
+in runs/.
 
 Power grid
 ----------
