@@ -41,7 +41,7 @@ What is open is listed below and in `signoff/pending`.
 
 The test command, which CI runs first:
 
-    signoff run signoff/taconite_ddp.toml --only lock,design,bench,mutants
+    signoff run signoff/taconite_ddp.toml --only lock,design,bench,mutants,coverage
 
 CI (`.ci/run`) then runs the flow through global placement with the placed checks (`make global-place-checks`:
 unconstrained endpoints, supply pins, macro legality), the early sign-off on the placed database (`make early-global`)
