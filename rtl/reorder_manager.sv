@@ -1483,10 +1483,13 @@ module reorder_manager
   logic [2:0]    read_block;
   logic          read_missing;
   logic          read_missing_q;                      // the block of the last read was gone
+  logic          a5_served_match_q;                   // served.conn == a5_conn_q
 
   // The engine reads from a copy of its entry taken one cycle earlier. The copy can only lag behind:
   // written grows, and a discard, hunt or move of the entry flushes the engine in the cycle it happens.
   // The copy is selected with one-hot and-or terms, so that serve_id_q does not drive its 136 multiplexers.
+  // The match of the next served connection with the descriptor at s4 is registered with it, for the
+  // flush tests at stage B.
   (* keep *)
   always_ff @(posedge clk) begin
     replay_entry_t copy;
@@ -1496,6 +1499,7 @@ module reorder_manager
         copy = copy | table_q[i];
     served <= copy;
     lost_set_served_q <= copy.conn;
+    a5_served_match_q <= copy.conn == s4_conn_q;
   end
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
   assign read_remaining = served.written - read_seq_q[15:0];
@@ -1913,7 +1917,7 @@ module reorder_manager
   always_comb begin
     flush = 1'b0;
     if (serving_q) begin
-      if ((cancel_drop && served.conn == a5_conn_q) || (cancel_remove && served.conn == config_index))
+      if ((cancel_drop && a5_served_match_q) || (cancel_remove && served.conn == config_index))
         flush = 1'b1;
       if ((b_decision == DECIDE_HUNT_FORWARD || b_decision == DECIDE_HUNT_UNSTORED)
           && |(serve_select_q & a5_entry_select_q))
@@ -1930,7 +1934,7 @@ module reorder_manager
   // Reads, run ends and run starts hold back whenever a flush may come, which is known from registers
   // and keeps the stage B decision and the feedback take off those paths.
   assign flush_possible = serving_q
-                          && ((a5_valid_q && (a5_config_q || a5_conn_q == served.conn))
+                          && ((a5_valid_q && (a5_config_q || a5_served_match_q))
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
                               || read_missing_q);
 
