@@ -7,6 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
+
+# The port budgets are written against the mean clock arrival at the port registers, which the SDC
+# takes from the built trees only once this is set. Without it the scan and capture inputs arrived
+# at the ideal clock edge, and their hold was short by up to 428 ps on run8.
+set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M5
