@@ -24,16 +24,26 @@ module context_store (
 
   // SWEEP
   logic       sweeping_q;
+  logic       sweeping_high_q;                  // copy for the port selects of macro 3
   logic [7:0] sweep_index_q;
 
   always_ff @(posedge clk) begin
+    if (rst)
+      sweep_index_q <= '0;
+    else if (sweeping_q)
+      sweep_index_q <= sweep_index_q + 8'd1;
+  end
+
+  // Each framing macro has its own port selects, so that the last gate of the framing address drives
+  // one macro only. The two flops are kept apart.
+  (* keep *)
+  always_ff @(posedge clk) begin
     if (rst) begin
       sweeping_q <= 1'b1;
-      sweep_index_q <= '0;
-    end else if (sweeping_q) begin
-      sweep_index_q <= sweep_index_q + 8'd1;
-      if (sweep_index_q == 8'd255)
-        sweeping_q <= 1'b0;
+      sweeping_high_q <= 1'b1;
+    end else if (sweep_index_q == 8'd255) begin
+      sweeping_q <= 1'b0;
+      sweeping_high_q <= 1'b0;
     end
   end
 
@@ -145,32 +155,36 @@ module context_store (
   end
 
   // FRAMING HALF PORT
-  logic         framing_ce;
-  logic         framing_we;
-  logic [7:0]   framing_addr;
-  logic [127:0] framing_wdata;
-  logic [127:0] framing_rdata;
-  logic         framing_pending_q;
+  logic [1:0]       framing_ce;
+  logic [1:0]       framing_we;
+  logic [1:0][7:0]  framing_addr;
+  logic [127:0]     framing_wdata;
+  logic [127:0]     framing_rdata;
+  logic             framing_pending_q;
 
-  assign framing_ce = sweeping_q || fctx_req;
-  assign framing_we = sweeping_q || fctx_we;
-  assign framing_addr = sweeping_q ? sweep_index_q : fctx_addr;
-  assign framing_wdata = sweeping_q ? '0 : fctx_wdata;
+  assign framing_ce[0] = sweeping_q || fctx_req;
+  assign framing_we[0] = sweeping_q || fctx_we;
+  assign framing_addr[0] = sweeping_q ? sweep_index_q : fctx_addr;
+  assign framing_ce[1] = sweeping_high_q || fctx_req;
+  assign framing_we[1] = sweeping_high_q || fctx_we;
+  assign framing_addr[1] = sweeping_high_q ? sweep_index_q : fctx_addr;
+  assign framing_wdata[63:0] = sweeping_q ? '0 : fctx_wdata[63:0];
+  assign framing_wdata[127:64] = sweeping_high_q ? '0 : fctx_wdata[127:64];
 
   sram_256x64 u_ctx_2 (
     .clk   (clk),
-    .ce    (framing_ce),
-    .we    (framing_we),
-    .addr  (framing_addr),
+    .ce    (framing_ce[0]),
+    .we    (framing_we[0]),
+    .addr  (framing_addr[0]),
     .wdata (framing_wdata[63:0]),
     .rdata (framing_rdata[63:0])
   );
 
   sram_256x64 u_ctx_3 (
     .clk   (clk),
-    .ce    (framing_ce),
-    .we    (framing_we),
-    .addr  (framing_addr),
+    .ce    (framing_ce[1]),
+    .we    (framing_we[1]),
+    .addr  (framing_addr[1]),
     .wdata (framing_wdata[127:64]),
     .rdata (framing_rdata[127:64])
   );
