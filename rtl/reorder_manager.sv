@@ -440,13 +440,11 @@ module reorder_manager
   reorder_ctx_t forward_ctx;
   view_t        cut_view;                             // behind_cut is not used
   view_t        a_view;
+  view_t        plain_view;                           // the read or forwarded view, without the cut
   /* verilator lint_on UNUSEDSIGNAL */
   view_t        read_view;
   view_t        forward_view;
   logic         use_cut_end;
-  logic         select_read;
-  logic         select_forward;
-  logic         select_cut;
   logic         found_span_ok;
 
   assign read_ctx = ctx_read_data;
@@ -458,13 +456,11 @@ module reorder_manager
   // The next decision after a cut segment starts from that segment's end with nothing stored.
   assign a_cut = cut_valid_q && s4_cut_match_q;
   assign a_cut_discard = a_cut && !cut_hunt_q;
+  // The read or forwarded view is picked first, from the forward hit flop, and the cut test, which
+  // waits for a compare, selects in the last term.
   assign use_cut_end = a_cut && ((fwd_hit_q && forward_view.behind_cut) || (!fwd_hit_q && read_view.behind_cut));
-  assign select_cut = use_cut_end;
-  assign select_forward = !use_cut_end && fwd_hit_q;
-  assign select_read = !use_cut_end && !fwd_hit_q;
-  assign a_view = ({$bits(view_t){select_read}} & read_view)
-                  | ({$bits(view_t){select_forward}} & forward_view)
-                  | ({$bits(view_t){select_cut}} & cut_view);
+  assign plain_view = ({$bits(view_t){!fwd_hit_q}} & read_view) | ({$bits(view_t){fwd_hit_q}} & forward_view);
+  assign a_view = ({$bits(view_t){!use_cut_end}} & plain_view) | ({$bits(view_t){use_cut_end}} & cut_view);
   assign found_span_ok = (lastb_hit_q && span_from(s4_end_q[15:0], lastb_start_q))
                          || (!lastb_hit_q && span_from(s4_end_q[15:0], s4_entry_start_q));
 
@@ -509,9 +505,9 @@ module reorder_manager
 
     // A segment is forwarded here only when no cut is pending for its connection, so this test reads
     // the read or forwarded view alone and the cut select stays off the queue.
-    plain_dup = fwd_hit_q ? forward_view.dup : read_view.dup;
-    plain_at_rcv = fwd_hit_q ? forward_view.at_rcv : read_view.at_rcv;
-    plain_absorb = fwd_hit_q ? forward_view.absorb : read_view.absorb;
+    plain_dup = plain_view.dup;
+    plain_at_rcv = plain_view.at_rcv;
+    plain_absorb = plain_view.absorb;
     plain_found = lastb_hit_q ? lastb_found_q : s4_found_q;
     a_forward_now = a_data && !a_cut && !plain_dup && plain_at_rcv && !plain_found && !plain_absorb && !a_lost;
   end
@@ -539,6 +535,10 @@ module reorder_manager
   logic                from_forward;
   logic                from_cut;
   logic                from_seq;
+  held_t               plain_held;
+  held_t               cut_held;
+  logic [3:0]          plain_count;
+  logic [3:0]          cut_count;
   logic [3:0]          a_vblock_count;              // virtual blocks from the first kept byte to the last
 
   function automatic held_t held_after(input logic [2:0] first, input logic [7:0] list,
@@ -565,18 +565,23 @@ module reorder_manager
     held_forward = held_after(forward_ctx.rcv_nxt[14:12], owned, owned_block);
     held_cut = held_after(cut_end_q[14:12], owned, owned_block);
 
-    from_read = select_read && read_view.trim;
-    from_forward = select_forward && forward_view.trim;
-    from_cut = select_cut && cut_view.trim;
-    from_seq = !(from_read || from_forward || from_cut);
-    {a_held, a_held_blocks} = ({$bits(held_t){from_seq}} & held_seq)
-                              | ({$bits(held_t){from_read}} & held_read)
-                              | ({$bits(held_t){from_forward}} & held_forward)
-                              | ({$bits(held_t){from_cut}} & held_cut);
-    a_vblock_count = ({4{from_seq}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
-                     | ({4{from_read}} & ({1'b0, s4_last_q - read_ctx.rcv_nxt[14:12]} + 4'd1))
-                     | ({4{from_forward}} & ({1'b0, s4_last_q - forward_ctx.rcv_nxt[14:12]} + 4'd1))
-                     | ({4{from_cut}} & ({1'b0, s4_last_q - cut_end_q[14:12]} + 4'd1));
+    // As for the view, the cut test selects in the last term.
+    from_read = !fwd_hit_q && read_view.trim;
+    from_forward = fwd_hit_q && forward_view.trim;
+    from_cut = cut_view.trim;
+    from_seq = !(from_read || from_forward);
+    plain_held = ({$bits(held_t){from_seq}} & held_seq)
+                 | ({$bits(held_t){from_read}} & held_read)
+                 | ({$bits(held_t){from_forward}} & held_forward);
+    cut_held = ({$bits(held_t){!from_cut}} & held_seq) | ({$bits(held_t){from_cut}} & held_cut);
+    {a_held, a_held_blocks} = ({$bits(held_t){!use_cut_end}} & plain_held)
+                              | ({$bits(held_t){use_cut_end}} & cut_held);
+    plain_count = ({4{from_seq}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
+                  | ({4{from_read}} & ({1'b0, s4_last_q - read_ctx.rcv_nxt[14:12]} + 4'd1))
+                  | ({4{from_forward}} & ({1'b0, s4_last_q - forward_ctx.rcv_nxt[14:12]} + 4'd1));
+    cut_count = ({4{!from_cut}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
+                | ({4{from_cut}} & ({1'b0, s4_last_q - cut_end_q[14:12]} + 4'd1));
+    a_vblock_count = ({4{!use_cut_end}} & plain_count) | ({4{use_cut_end}} & cut_count);
   end
 
   // INTERVAL ORDER
