@@ -115,10 +115,15 @@ unset_case_analysis [get_ports scan_en]
 # A trial run of the tree alone sets CTS_TIMING_REPAIR to 0.
 # Setup is repaired as after placement, on the worst tenth of the failing endpoints and for at most
 # 1,000 moves, because the stock call ran for over 90 minutes on run5 with its worst slack held at
-# -203 ps. Hold is repaired after it at both corners.
+# -203 ps. Hold is repaired after it at both corners, with the kit's hold buffers (HB1xp67 to
+# HB4xp67) allowed for that repair alone: with BUFx2 as the longest delay it stopped 87 ps short on
+# run8's tree, and with them it met hold there with 858 more buffers.
 if {![info exists ::env(CTS_TIMING_REPAIR)] || $::env(CTS_TIMING_REPAIR)} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $hold_cells
   detailed_placement
 }
 check_placement -verbose

@@ -9,7 +9,13 @@ report_worst_slack -min -digits 1
 
 repair_design -verbose
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's dont-use pattern for xp
+# cells. With BUFx2 as the longest delay the hold repair stopped 87 ps short on run8's tree, and
+# with them it met hold there with 858 buffers, so they are allowed for the hold repair alone.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement

@@ -21,6 +21,7 @@ estimate_parasitics -placement
 
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
