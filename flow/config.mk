@@ -105,6 +105,10 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# Resistance-aware global routing moves long nets to the upper layers. On run8's tree it gave -82.1 ps
+# and -32.2 ns of setup on global-route parasitics before repair, against -329.4 ps and -86.9 ns, with
+# no overflow either way.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # The stock repair after global route takes setup and hold together with no bound on its moves, and
 # ran for over an hour on run5c. global_route_repair.tcl replaces it with the bounded calls of the
