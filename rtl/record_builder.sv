@@ -200,25 +200,6 @@ module record_builder
   assign header = header_line[2];
   assign crc = crc_line[1];
 
-  // prefix adder: the carry tree is written out, because synthesis maps a plain + to a ripple chain
-  function automatic logic [66:0] prefix_add(input logic [65:0] a, input logic [65:0] b, input logic carry_in);
-    logic [65:0] generate_bits;
-    logic [65:0] propagate_bits;
-    logic [65:0] half_sum;
-    half_sum = a ^ b;
-    generate_bits = a & b;
-    propagate_bits = half_sum;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 66; distance = distance * 2) begin
-      for (int bit_index = 65; bit_index >= distance; bit_index--) begin
-        generate_bits[bit_index] = generate_bits[bit_index]
-                                   | (propagate_bits[bit_index] & generate_bits[bit_index-distance]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index-distance];
-      end
-    end
-    return {generate_bits[65], half_sum ^ {generate_bits[64:0], carry_in}};
-  endfunction
-
   // REGION OF THE OPEN FPDU
   logic          held_hit;
   logic          held_bounds_ok;
@@ -281,9 +262,7 @@ module record_builder
   logic          crc_good;
   logic          found;
   logic [31:0]   end_seq;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [66:0]   end_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [26:0]   rseq_next;                      // now.rseq + 1, formed a stage ahead
   logic [127:0]  fpdu_record;
   logic [127:0]  answer_record;
 
@@ -292,8 +271,13 @@ module record_builder
   assign crc_good = crc_on && verdict_ok;
   assign produce = is_row && now.framing && now.end_valid && (now.synced || (now.end_candidate && verdict_ok));
   assign found = record_hit && header.end_tagged && !header.end_lost;
-  assign end_sum = prefix_add({34'd0, now.rseq, 5'd0}, {60'd0, now.end_pos}, 1'b0);
-  assign end_seq = end_sum[31:0];
+  // An FPDU end at lane 32 lies in the next row. The next row number is formed a stage ahead, so the record's end
+  // sequence number needs no carry chain behind the delay line.
+  always_ff @(posedge clk) begin
+    rseq_next <= pass_line[2].rseq + 27'd1;
+  end
+
+  assign end_seq = {now.end_pos[5] ? rseq_next : now.rseq, now.end_pos[4:0]};
 
   always_comb begin
     fpdu_record = 128'd0;
