@@ -986,7 +986,21 @@ module reorder_manager
 
   // WRITE-BACK
   assign config_apply = b_config;
-  assign ctx_write_request = (a5_valid_q && a5_data_q && a5_hit_q) || (b_config && config_context_we);
+  // The write request is a flop of its own, set from stage A, so that a5_valid_q and its several hundred
+  // loads stay off the write buffer enables. The configuration engine's context_we holds from the
+  // cycle before the apply, as its index does. One copy leaves for the context store, the other stays.
+  logic write_request_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_write_request <= 1'b0;
+      write_request_q <= 1'b0;
+    end else begin
+      ctx_write_request <= s4_valid_q && (s4_config_q ? config_context_we : s4_hit_q);
+      write_request_q <= s4_valid_q && (s4_config_q ? config_context_we : s4_hit_q);
+    end
+  end
   assign ctx_write_index = b_config ? config_index : a5_conn_q;
   always_comb begin
     reorder_ctx_t written;
@@ -1007,7 +1021,7 @@ module reorder_manager
   // A, so it is registered three times, one copy for each group of selects.
   logic fwd_hit_next;
 
-  assign fwd_hit_next = ctx_write_request ? ctx_write_index == s3_conn_q : fwd_valid_q && fwd_index_q == s3_conn_q;
+  assign fwd_hit_next = write_request_q ? ctx_write_index == s3_conn_q : fwd_valid_q && fwd_index_q == s3_conn_q;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1016,26 +1030,21 @@ module reorder_manager
       lastb_hit_q <= b_data && a5_conn_q == s3_conn_q;
   end
 
-  // Synthesis would merge flops with the same input, so each copy is kept.
+  // Synthesis would merge flops with the same input, so each copy is kept. They take no reset, because
+  // fwd_hit_next is 0 from the first cycle after reset and only a valid descriptor reads them.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fwd_hit_q <= 1'b0;
-      fwd_hit_ctx_q <= 1'b0;
-      fwd_hit_base_q <= 1'b0;
-    end else begin
-      fwd_hit_q <= fwd_hit_next;
-      fwd_hit_ctx_q <= fwd_hit_next;
-      fwd_hit_base_q <= fwd_hit_next;
-    end
+    fwd_hit_q <= fwd_hit_next;
+    fwd_hit_ctx_q <= fwd_hit_next;
+    fwd_hit_base_q <= fwd_hit_next;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       fwd_valid_q <= 1'b0;
-    else if (ctx_write_request)
+    else if (write_request_q)
       fwd_valid_q <= 1'b1;
-    if (ctx_write_request) begin
+    if (write_request_q) begin
       fwd_index_q <= ctx_write_index;
       fwd_ctx_q <= ctx_write_data;
     end
