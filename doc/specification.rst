@@ -237,6 +237,19 @@ sequence number of each. The headers of a frame end at most at byte 142 (14 Ethe
 (IPv6), so the parser holds the first five beats' worth of header state; it is three stages deep. A configuration
 frame's 50 bytes after the EtherType go into the descriptor's body, and its beats go no further.
 
+The kind of a descriptor stays on ``desc.kind`` for three cycles after the descriptor leaves, and then ``desc.kind``
+falls to ``FRAME_DATA``. A descriptor whose kind differs from the kind shown in the cycle before is held back for one
+cycle with the pipeline stopped (``desc_hold``), so ``desc.kind`` never changes in the cycle before a valid
+descriptor. The reorder manager's tuple select depends on this (Connection lookup). The hold adds no cycle to the
+in-order path:
+
+* A data descriptor is held only within three cycles of a configuration frame, and it waits for that frame's apply in
+  the reorder manager anyway.
+* A configuration frame within three cycles of another is not held, so back-to-back configuration frames are still
+  taken every two cycles.
+* A configuration frame loaded in the cycle in which a data descriptor is taken is held while the reorder manager
+  takes no descriptor. Any other configuration frame is taken one cycle later than without the hold.
+
 A data descriptor leaves with the segment's first payload beat, so a fault found in a later beat cannot withdraw it.
 The parser then ends the segment at the fault with ``cut`` set on its last beat, and the aligner sets ``cut`` on the
 last row. The reorder manager treats a cut segment as a dropped one (Reorder rules, last item), after its rows have
@@ -273,6 +286,12 @@ summed over the groups, and the context read request is made from them. The read
 spare in that cycle, so the wide part of the encode is placed there. A core reset clears the valid bits through a flop
 of its own (``clear_q``) that follows the reset one cycle late, so that the reset tree ends at that flop. No entry is
 written in the cycle after a reset, because the tables are swept for 256 cycles then.
+
+The reorder manager selects the tuple, either the data tuple (``desc.body`` bits 399 to 104) or the configuration
+engine's registration tuple. The select is driven by ten flop copies of ``desc.kind`` (``tuple_config_q``), one for
+each 30 bits of the tuple, and not by the parser's register, which reached the 296 selects through four buffer levels
+in the placed design. A copy holds the kind of the cycle before, which equals the present kind whenever
+``desc_valid`` is set (Frame parsing).
 
 A CAM, rather than a hashed index into the context, is used so that any 256 connections can be registered: with a
 direct-mapped index, 256 random tuples reach only about 162 distinct contexts. The tag of 30 bits keeps false matches

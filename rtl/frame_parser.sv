@@ -89,7 +89,9 @@ module frame_parser
   logic move;
   logic beat_valid_q;
 
-  assign advance = (!desc_valid || desc_ready) && (!beat_valid_q || beat_ready);
+  logic desc_hold;
+
+  assign advance = (!desc_valid || desc_ready) && !desc_hold && (!beat_valid_q || beat_ready);
   assign move = advance;
 
   // INPUT AND SKID
@@ -742,7 +744,6 @@ module frame_parser
 
   // STAGE 3 OUTPUT REGISTERS
   typedef struct packed {
-    frame_kind_t  kind;
     logic [15:0]  frame_seq;
     logic [63:0]  timestamp;
     logic [31:0]  tcp_seq;
@@ -754,6 +755,10 @@ module frame_parser
   payload_beat_t beat_next;
   header_t       desc_next;
   header_t       desc_header;
+  frame_kind_t   kind_next;
+  frame_kind_t   kind_q;
+  logic [2:0]    kind_linger;               // the register held a descriptor one to three cycles ago
+  logic          kind_change;
   logic          desc_emit;
 
   always_comb begin
@@ -773,7 +778,6 @@ module frame_parser
   end
 
   always_comb begin
-    desc_next.kind = f2.head.config_frame ? FRAME_CONFIG : FRAME_DATA;
     desc_next.frame_seq = f2.head.frame_seq;
     desc_next.timestamp = f2.head.timestamp;
     desc_next.tcp_seq = f2.head.config_frame ? 32'd0 : d2.tcp_seq;
@@ -787,23 +791,35 @@ module frame_parser
       desc_next.payload_len = 16'd50;
   end
 
+  assign kind_next = f2.head.config_frame ? FRAME_CONFIG : FRAME_DATA;
+  assign kind_change = kind_next != desc.kind;
   assign desc_emit = commit || (frame_end && f2.head.config_frame && !frame_bad && !f2.head.sweep);
 
+  // DESCRIPTOR HOLD
+  // A descriptor whose kind differs from the kind shown in the cycle before is held back for one cycle, with the
+  // pipeline stopped. The reorder manager selects the CAM tuple with its own registered copies of desc.kind, and
+  // these are correct only when desc.kind has not changed since the cycle before a descriptor is valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid_q <= 1'b0;
       desc_valid <= 1'b0;
+      desc_hold <= 1'b0;
+      kind_linger <= '0;
     end else begin
       if (advance) begin
         beat_valid_q <= emit;
       end else if (beat_valid && beat_ready) begin
         beat_valid_q <= 1'b0;
       end
-      if (move) begin
-        desc_valid <= desc_emit;
+      if (desc_hold) begin
+        desc_valid <= 1'b1;
+      end else if (move) begin
+        desc_valid <= desc_emit && !kind_change;
       end else if (desc_valid && desc_ready) begin
         desc_valid <= 1'b0;
       end
+      desc_hold <= desc_emit && kind_change;
+      kind_linger <= {kind_linger[1:0], desc_valid || desc_hold};
     end
   end
 
@@ -831,12 +847,17 @@ module frame_parser
 
   always_ff @(posedge desc_clk) begin
     desc_header <= desc_next;
+    kind_q <= kind_next;
   end
 
   // The body is served from stage 2. Nothing moves while a descriptor waits, and the beat behind a descriptor's beat
   // is at most beat 0 of the next frame, which captures nothing.
+  // The kind of a descriptor stays on desc.kind for three cycles after it leaves and then falls to FRAME_DATA. A
+  // configuration frame that follows another within that time is not held, so that a line-rate stream of them keeps
+  // its rate. A data descriptor that is held for it loses no cycle, because it waits in the reorder manager until the
+  // configuration frame is applied, five cycles after it was taken.
   always_comb begin
-    desc.kind = desc_header.kind;
+    desc.kind = frame_kind_t'(kind_q & (desc_valid | desc_hold | (|kind_linger)));
     desc.frame_seq = desc_header.frame_seq;
     desc.timestamp = desc_header.timestamp;
     desc.tcp_seq = desc_header.tcp_seq;
@@ -846,7 +867,7 @@ module frame_parser
     desc.body = d2_body;
   end
 
-  assign beat_valid = beat_valid_q && (!desc_valid || desc_ready);
+  assign beat_valid = beat_valid_q && !desc_hold && (!desc_valid || desc_ready);
 
   // COUNTER EVENTS
   logic [COUNTERS-1:0] events_next;

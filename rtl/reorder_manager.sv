@@ -230,7 +230,26 @@ module reorder_manager
                       && (desc.kind == FRAME_DATA ? config_pending_q == 3'd0 : config_ready);
   assign desc_take = desc_valid && desc_ready;
   assign config_accept = desc_take && desc.kind == FRAME_CONFIG;
-  assign cam_tuple = desc.kind == FRAME_CONFIG ? config_tuple : desc.body[399:104];
+
+  // TUPLE SELECT
+  // The select takes registered copies of desc.kind, one per 30 bits of the tuple, instead of the parser's flop,
+  // which reached the 296 selects through four buffer levels. A copy equals desc.kind whenever desc_valid is set,
+  // because the parser holds a descriptor back for one cycle when its kind changes. The copies are kept, so that
+  // synthesis does not merge them.
+  localparam int TUPLE_COPIES = 10;
+
+  logic [TUPLE_COPIES-1:0] tuple_config_q;
+
+  for (genvar c = 0; c < TUPLE_COPIES; c++) begin : gen_tuple_config
+    (* keep *)
+    always_ff @(posedge clk)
+      tuple_config_q[c] <= desc.kind == FRAME_CONFIG;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 296; i++)
+      cam_tuple[i] = tuple_config_q[i / 30] ? config_tuple[i] : desc.body[104 + i];
+  end
 
   logic        s1_config_q, s2_config_q, s3_config_q, s4_config_q;
   logic [31:0] s1_seq_q, s2_seq_q, s3_seq_q, s4_seq_q;
