@@ -197,3 +197,33 @@ not reached.
      - -
      - 44,085 (design area, 146,644 synthesized cells)
      - run6-dec9edc
+   * - clock tree trials on run7's placement (11 builds) and the tree stage with repair (cts9, cts10)
+     - 7b22414, c7f5457 and changes
+     - clock tree, repair in cts9 and cts10
+     - -74.0 (tree of c7f5457) and -71.4 (present tree) after the tree's repair
+     - -21.1 and -19.2
+     - -95.3 with 15,502 buffers (BUFx2 only)
+     - -
+     - -
+     - -
+     - cts-7b22414
+   * - run8: placement, tree, shift hold, global route; detailed route killed for memory
+     - c7f5457 (RTL of 440b777)
+     - global route and its repair; detailed route restarted with 4 threads
+     - -922.2 before the placement repair, -140.1 after; -68.4 after the tree; -69.1 after global route and its repair
+     - -16.5 after global route
+     - +2.7 after global route (5,543 + 1,544 + 1,297 buffers)
+     - 0 (24.85% of resources)
+     - -
+     - 44,049 (cells, at placement)
+     - run8-c7f5457
+   * - run9: placement, present tree, shift hold
+     - f1a6dfa
+     - clock tree and shift hold (global route stopped for memory)
+     - -983.1 before the placement repair, -100.9 after; -55.1 after the tree
+     - -16.1 after the placement repair, -5.4 after the tree
+     - -44.1 after the tree (8,466 buffers), shift +10.0
+     - -
+     - -
+     - 145,220 synthesized cells
+     - run9-f1a6dfa

@@ -14,10 +14,12 @@ The picture is the slice after placement and its setup repair (commit dec9edc, r
 ingress regfiles in the west column, the reorder store and region table along the north edge, the context macros on
 the south edge, the egress regfiles in the east.
 
-**Status: not signed off.** The design is complete at full size, passes its twelve bench runs, and is placed on its
-floorplan with 8 scan chains. Its clock trees are built (our own `core_clk` tree) and global routing has no overflow.
-Detailed routing, GDS and the full sign-off have not run, because `core_clk` is still 168 ps short after placement.
-What is open is listed below and in `signoff/pending`.
+**Status: not signed off.** The design is complete at full size, passes its bench runs with mutants and coverage, and
+is placed on its floorplan with 8 scan chains. The first pass towards GDS (run 8) went through placement, the clock
+trees, the shift-mode hold repair and global route with no overflow, ending at -69.1 ps of setup and +2.7 ps of hold on
+global-route parasitics. Its detailed routing ran out of memory with 8 threads and was restarted with 4, so there is
+no routed database, GDS or full sign-off yet. The RTL is frozen at 3d7978b. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets
 
@@ -25,17 +27,17 @@ What is open is listed below and in `signoff/pending`.
 | --- | --- | --- | --- |
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
 | Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, CI dry run of 7d4bba8 |
-| Line and branch coverage | 90% at RTL freeze | 98.6% and 97.5% | `signoff --only coverage`, commit 09a1c64 |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit a6ffdb0 |
-| Placed cells | about 50,000 (size bar 150,000) | 146,644 synthesized (passes the bar, misses the plan) | `signoff --only size` on run 7, commit 7b22414 |
-| Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% | `tests/check_floorplan.py`, run 6 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -168.1 ps, rx_clk +333.7 ps, rec_clk +298.0 ps after the placement repair (-784.8 ps before); -143.3 ps after global route and its repair on run 5c | run 7, commit 7b22414; run 5c, 890e8cf (`runs/run6-dec9edc.rst`) |
-| Hold at SS, TT and FF | 0 ps slack | -30.1 / -33.8 / -38.3 ps (func) and -47.6 / -45.1 / -54.2 ps (shift) at SS / TT / FF after the repair after the tree | run 5c (`tests/signoff/hold_buffers.tcl` of a06d244) |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 277.6 to 380.5 ps (103.0 ps skew) at SS; rx_clk 18.2 ps and rec_clk 12.4 ps of skew; shift 344 to 447 ps | run 5c (`tests/signoff/clock_tree.tcl`, estimated parasitics) |
-| Global route | no overflow | 0 overflow, 25.91% of resources used | run 6 |
-| Hold buffers | under 10% of cell area | 3.86% (14,712 buffers), hold not yet met | run 5c |
-| SLVT share | at most 28% of cells | 4.29% | run 5c, after the tree (`tests/signoff/vt_share.py`) |
-| Static IR drop | 3% per rail | no routed database; feed points are written by `make feed-points` | |
+| Line and branch coverage | 90% at RTL freeze | passes (98.6% and 97.5% at 09a1c64) | `signoff --only coverage` on 440b777, in CI since f11baa6 |
+| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 3d7978b |
+| Placed cells | about 50,000 (size bar 150,000) | 145,220 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit f1a6dfa |
+| Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -100.9 ps after the placement repair (run 9, f1a6dfa; 202 endpoints below -51 ps); -69.1 ps after global route and its repair (run 8, RTL of 440b777); rx_clk +354.8 ps, rec_clk +298.3 ps | `3_6_clock_slack.rpt`, `runs/run9-f1a6dfa.rst`, `runs/run8-c7f5457.rst` |
+| Hold at SS, TT and FF | 0 ps slack | +2.7 ps (func, slow and fast corners) after the repair after global route; shift +6.2 ps after the shift step | run 8, flow reports on global-route parasitics |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 254.2 to 386.7 ps (132.5 ps skew) func, 266.1 to 398.6 ps shift; rx_clk 292.2 to 349.8 ps and rec_clk 238.3 to 322.0 ps in shift (skew 57.5 and 83.7 ps) | run 9 after the tree's repair (`tests/signoff/clock_tree.tcl`, SS, estimated parasitics) |
+| Global route | no overflow | 0 overflow, 24.85% of resources used | run 8 |
+| Hold buffers | under 10% of cell area | 7.38% (25,390 buffers); hold with placement parasitics func -8.8, -13.0, -16.4 ps at SS, TT, FF, shift met | run 8 after global route (`tests/signoff/hold_buffers.tcl`) |
+| SLVT share | at most 28% of cells | 4.26% | run 8 after global route (`tests/signoff/vt_share.py`) |
+| Static IR drop | 3% per rail | no routed database; the 696 feed points are in the sign-off configuration | |
 
 ## Use
 
@@ -53,7 +55,7 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
   the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
-  utilization, Gray bounds, four-state reset simulation). It has not completed yet: routing waits for timing.
+  utilization, Gray bounds, four-state reset simulation). It has not completed yet (run 8 stopped in detailed routing).
 - `make handoff`: the hand-off views from the final database into `build/handoff/` (not run yet).
 - `make model`: the two Murphi models (`model/run_models.sh`), outside CI.
 - `tests/latency/run.sh`, `tests/parser/run.sh`, `tests/cdc/run.sh`: the core pipeline latency test and unit tests.
@@ -73,21 +75,25 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 
 ## Open
 
-- Placed timing: `core_clk` is 168 ps short after the placement repair (run 7, 7b22414; run 6 at dec9edc had 2,130
-  endpoints below -51 ps). The worst groups run from the boundary tracker into the DDP decoder and the CRC check, around the tracker's
-  own loop, and inside the reorder manager (replay table, block directory, row FIFO). The RTL commits after dec9edc
-  went after these groups; run 7 placed them, with -784.8 ps before the repair against -822.0 ps. No cycle of latency is
-  left.
-- Size: 146,644 synthesized cells at 7b22414, under the size bar of 150,000 but nearly three times the planned 50,000.
+- Placed timing: `core_clk` is 100.9 ps short after the placement repair (run 9, f1a6dfa), with 202 endpoints below
+  -51 ps. The worst groups: the frame kind into the connection CAM's tag (addressed in 3d7978b, not yet placed), the
+  boundary tracker's own loop, the tracker into the DDP decoder's table, and the reorder manager's feedback table and
+  block valid bits. No cycle of latency is left.
+- Size: 145,220 synthesized cells at f1a6dfa, under the size bar of 150,000 but nearly three times the planned 50,000.
 - Mutants: 80% of the default draw against 85%; the six survivors were traced and changed no port behaviour (listed in
   `signoff/pending`).
-- Clock trees: our own `core_clk` tree spans 277.6 to 380.5 ps at SS (run 5c), against 350 ps of insertion and 80 ps of
-  skew, and all three trees miss 350 ps in shift, where the scan_clk buffers ahead of each mux add 67 to 110 ps. The
-  core macro clock pins are clocked after most flops instead of 45 ps ahead.
-- Hold: after the repair that follows the tree, hold misses by up to 38 ps in func, on the scan paths from flop to
-  flop, which the flow left untimed until 31da9d7, and by up to 54 ps in shift, where the synchronizer inputs between
-  trees are not repaired, because the flow repairs the functional mode only (run 5c).
-- Detailed routing, GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not completed.
-  `make handoff` has not run either; its Liberty views are still written from the SDC with its input driving cells,
-  which adds the driver's delay to every input arc.
-- RTL freeze has not been declared.
+- Clock trees: `core_clk` misses 350 ps and 80 ps in both modes (run 9: 386.7 ps and 132.5 ps in func, 398.6 ps in
+  shift), and `rec_clk` misses 80 ps of skew by 3.7 ps because its macros come early. `rx_clk` and `rec_clk` meet 350
+  ps in both modes. The trials are in `runs/cts-7b22414.rst`.
+- Detailed routing of run 8 with 8 threads was killed at 48.9 GB of memory; the restart with 4 threads had not
+  finished when this was written. GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not
+  completed. `make handoff` has not run either; its Liberty views are still written from the SDC with its input
+  driving cells, which adds the driver's delay to every input arc.
+- The hold left on scan inputs after the tree's repair (-44.1 ps on run 9) is met by the repair after global route on
+  run 8; no routed hold figure exists yet.
+
+## RTL freeze
+
+The RTL is frozen at commit 3d7978b. The bench (18 of 18 items), the latency test (19 and 22 cycles) and the
+four-state reset check passed on it. Later RTL changes need a reason from a report, a review or a failing test, and
+are listed here with it.
