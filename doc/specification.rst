@@ -751,6 +751,20 @@ That still misses both the 350 ps insertion and the 80 ps skew. ``shift`` now ad
 ``rx_clk`` (284 to 342 ps) and ``rec_clk`` (248 to 332 ps) stay within 350 ps in both modes. The trials are recorded
 in runs/.
 
+Routing and hold
+----------------
+
+Signals use M2 to M7 with 20% of every layer held back in global routing. Global routing is resistance-aware, so
+that long nets go to the upper layers: on run 8 the stock router left them on M2 and M3, and setup on its parasitics
+fell from -68.4 to -329.4 ps. After global route, ``repair_design`` and a setup repair bounded as after placement
+(1,000 moves on the worst tenth of the failing endpoints) run on the global-route parasitics, then the hold repair
+(``flow/scripts/global_route_repair.tcl``).
+
+Hold is repaired three times: after the tree in ``func``, after the tree in ``shift`` in a session of its own, and after
+global route in ``func``. Each repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform's
+dont-use pattern for xp cells otherwise removes. With ``BUFx2`` as its longest delay the repair stopped 87 ps short on
+scan inputs whose launch flop sits early on the tree.
+
 Power grid
 ----------
 
