@@ -219,8 +219,10 @@ def case_workload():
         case.region(flow.index & 1, stag, 0, 0x7FFFFFFF)
     case.plan["window_from_beat"] = case.beat_count()
 
+    # 300 segments carry 15,600 FPDUs, so that the FPDU counter passes 2**14 and the carry between its upper bit
+    # groups is read in the status answer.
     offsets = [0] * 4
-    for number in range(120):
+    for number in range(300):
         flow = flows[number % 4]
         for _ in range(52):
             flow.add(tagged(RDMA_WRITE, stags[flow.index], offsets[flow.index], 6, rng,

@@ -14,7 +14,7 @@ The picture is the slice after placement and its setup repair (commit dec9edc, r
 ingress regfiles in the west column, the reorder store and region table along the north edge, the context macros on
 the south edge, the egress regfiles in the east.
 
-**Status: not signed off.** The design is complete at full size, passes its bench runs with mutants and coverage, and
+**Status: not signed off.** The design is complete at full size, passes its bench runs, mutants (86.7%) and coverage, and
 is placed on its floorplan with 8 scan chains. The first pass towards GDS (run 8) went through placement, the clock
 trees, the shift-mode hold repair and global route with no overflow, ending at -69.1 ps of setup and +2.7 ps of hold on
 global-route parasitics. Its detailed routing ran out of memory with 8 threads and was restarted with 4, so there is
@@ -26,8 +26,8 @@ no routed database, GDS or full sign-off yet. The RTL is frozen at 3d7978b. What
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
-| Mutants caught, all modules and control logic | 85% and 70% | 80% (24 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, CI dry run of 7d4bba8 |
-| Line and branch coverage | 90% at RTL freeze | passes (98.6% and 97.5% at 09a1c64) | `signoff --only coverage` on 440b777, in CI since f11baa6 |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, 3d7978b with the longer workload case |
+| Line and branch coverage | 90% at RTL freeze | 98.2% and 96.9% | `signoff --only coverage` on 3d7978b, in CI since f11baa6 |
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 3d7978b |
 | Placed cells | about 50,000 (size bar 150,000) | 145,220 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit f1a6dfa |
 | Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
@@ -80,8 +80,6 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
   boundary tracker's own loop, the tracker into the DDP decoder's table, and the reorder manager's feedback table and
   block valid bits. No cycle of latency is left.
 - Size: 145,220 synthesized cells at f1a6dfa, under the size bar of 150,000 but nearly three times the planned 50,000.
-- Mutants: 80% of the default draw against 85%; the six survivors were traced and changed no port behaviour (listed in
-  `signoff/pending`).
 - Clock trees: `core_clk` misses 350 ps and 80 ps in both modes (run 9: 386.7 ps and 132.5 ps in func, 398.6 ps in
   shift), and `rec_clk` misses 80 ps of skew by 3.7 ps because its macros come early. `rx_clk` and `rec_clk` meet 350
   ps in both modes. The trials are in `runs/cts-7b22414.rst`.
