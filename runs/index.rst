@@ -209,7 +209,7 @@ not reached.
      - cts-7b22414
    * - run8: placement, tree, shift hold, global route; detailed route killed for memory
      - c7f5457 (RTL of 440b777)
-     - global route and its repair; detailed route restarted with 4 threads
+     - global route and its repair; detailed route out of memory (48.9 GB) with 8 threads, stopped with 4
      - -922.2 before the placement repair, -140.1 after; -68.4 after the tree; -69.1 after global route and its repair
      - -16.5 after global route
      - +2.7 after global route (5,543 + 1,544 + 1,297 buffers)

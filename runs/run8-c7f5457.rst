@@ -5,7 +5,7 @@ Run 8 built an exported tree of commit c7f5457 (RTL of 440b777) with 8 threads u
 pass to GDS and sign-off. Two flow faults found on the way were fixed in the tree from the stage that they touched:
 the shift hold step of 589cb19 (fixed in 1c13f10, rerun from the tree's output) and the hold repair after global route
 (kit hold buffers allowed, db025cc, taken before that step began). Detailed routing was killed by the kernel for want
-of memory, so the run has no routed database, GDS or sign-off yet.
+of memory at 48.9 GB, so the run has no routed database, GDS or sign-off.
 
 Stages
 ------
@@ -50,11 +50,11 @@ Stages
      - -
      - 48.9 GB at 60% of the first pass, 31,956 violations open
    * - detailed route, 4 threads
-     - running at the end of the session
+     - 22 min, stopped
      - -
      - -
      - -
-     - 
+     - 18.4 GB at 10% of the first pass, as with 8 threads
 
 Figures are the flow's own (slow and fast corners loaded together, estimated parasitics until global route).
 
@@ -97,8 +97,10 @@ Detailed route
 
 The first pass with 8 threads grew from 5.5 GB to 48.9 GB and was killed by the kernel at 60% of its first
 iteration, with 31,956 violations open, while run 9's global route held another 6 GB (stopped then). The route was
-restarted with 4 threads; it had not finished when the session ended, so this run has no detailed routing, fill,
-GDS, sign-off or power and drop analysis yet. The own clock check of the tree after its repair:
+restarted with 4 threads, and reached 18.4 GB at 10% of the first iteration, the same as with 8 threads (4 min 18 s
+against 2 min 15 s), so the router's memory grows with its progress and not with its threads. It was stopped there,
+since it would meet the same limit, and this run has no detailed routing, fill, GDS, sign-off or power and drop
+analysis. Why the router needs about 50 GB for 188,000 cells is not known yet; it is the next item for the flow. The own clock check of the tree after its repair:
 
 .. code-block:: text
 

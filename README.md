@@ -17,8 +17,8 @@ the south edge, the egress regfiles in the east.
 **Status: not signed off.** The design is complete at full size, passes its bench runs, mutants (86.7%) and coverage, and
 is placed on its floorplan with 8 scan chains. The first pass towards GDS (run 8) went through placement, the clock
 trees, the shift-mode hold repair and global route with no overflow, ending at -69.1 ps of setup and +2.7 ps of hold on
-global-route parasitics. Its detailed routing ran out of memory with 8 threads and was restarted with 4, so there is
-no routed database, GDS or full sign-off yet. The RTL is frozen at 3d7978b. What is open is listed below and in
+global-route parasitics. Its detailed routing ran out of memory (48.9 GB at 60% of the first iteration, and the same
+growth with 4 threads), so there is no routed database, GDS or full sign-off yet. The RTL is frozen at 3d7978b. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets
@@ -83,8 +83,8 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
 - Clock trees: `core_clk` misses 350 ps and 80 ps in both modes (run 9: 386.7 ps and 132.5 ps in func, 398.6 ps in
   shift), and `rec_clk` misses 80 ps of skew by 3.7 ps because its macros come early. `rx_clk` and `rec_clk` meet 350
   ps in both modes. The trials are in `runs/cts-7b22414.rst`.
-- Detailed routing of run 8 with 8 threads was killed at 48.9 GB of memory; the restart with 4 threads had not
-  finished when this was written. GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not
+- Detailed routing of run 8 was killed at 48.9 GB of memory with 8 threads, at 60% of its first iteration; with 4
+  threads it used the same 18.4 GB at 10% and was stopped. The cause of that memory use is not known yet. GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not
   completed. `make handoff` has not run either; its Liberty views are still written from the SDC with its input
   driving cells, which adds the driver's delay to every input arc.
 - The hold left on scan inputs after the tree's repair (-44.1 ps on run 9) is met by the repair after global route on
