@@ -100,7 +100,10 @@ iteration, with 31,956 violations open, while run 9's global route held another 
 restarted with 4 threads, and reached 18.4 GB at 10% of the first iteration, the same as with 8 threads (4 min 18 s
 against 2 min 15 s), so the router's memory grows with its progress and not with its threads. It was stopped there,
 since it would meet the same limit, and this run has no detailed routing, fill, GDS, sign-off or power and drop
-analysis. Why the router needs about 50 GB for 188,000 cells is not known yet; it is the next item for the flow. The own clock check of the tree after its repair:
+analysis. The router's memory follows the size of the design: about 19 GB is known for a flat block of 59,000 cells
+on this kit, and run 8 has 187,812 cells after global route (145,220 synthesized, 25,390 hold buffers, the tree and
+the repairs), so the first iteration would need well over the 47 GB of this machine. Routing this design here needs
+either a smaller netlist (the plan's 50,000 cells) or a router setting that holds less at once; neither was tried. The own clock check of the tree after its repair:
 
 .. code-block:: text
 

@@ -84,7 +84,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` fo
   shift), and `rec_clk` misses 80 ps of skew by 3.7 ps because its macros come early. `rx_clk` and `rec_clk` meet 350
   ps in both modes. The trials are in `runs/cts-7b22414.rst`.
 - Detailed routing of run 8 was killed at 48.9 GB of memory with 8 threads, at 60% of its first iteration; with 4
-  threads it used the same 18.4 GB at 10% and was stopped. The cause of that memory use is not known yet. GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not
+  threads it used the same 18.4 GB at 10% and was stopped. The router's memory follows the design's size (about
+  19 GB is known for a flat 59,000 cells), and run 8 holds 187,812 cells, over three times the plan's 50,000, so
+  routing on this 47 GB machine needs a smaller netlist or a router setting that holds less at once. GDS, power, IR drop and the full sign-off have not run, so `make signoff` has not
   completed. `make handoff` has not run either; its Liberty views are still written from the SDC with its input
   driving cells, which adds the driver's delay to every input arc.
 - The hold left on scan inputs after the tree's repair (-44.1 ps on run 9) is met by the repair after global route on
