@@ -103,3 +103,31 @@ one quadrant whose node is near the top node. A stronger buffer on the spread br
 made the tail worse. ``rec_clk`` misses skew by 3.6 ps: its macros come 80 ps before its gated flops.
 
 Not checked in these trials: timing after repair, hold, and the fast corner.
+
+Tree stage with repair
+----------------------
+
+The full tree stage (``do-cts``, 4 threads) ran on run7's placement with the tree of c7f5457 (cts9) and with the
+gate16 tree, scan feeds and macro feeds (cts10), both with the repair of c7f5457 (BUFx2 as the longest hold delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage run
+     - setup after repair (ps)
+     - TNS (ns)
+     - hold endpoints to repair
+     - hold buffers, hold left
+   * - cts9, tree of c7f5457
+     - -74.0
+     - -21.1
+     - 13,526
+     - 15,502, -95.3 ps
+   * - cts10, gate16 tree
+     - -71.4
+     - -19.2
+     - 10,013
+     - 10,252, -48.2 ps
+
+The gate copies first left -622 ps on unbuffered enable nets of up to 50 loads, which the setup repair then fixed;
+the committed tree buffers those enable nets after the copies.
