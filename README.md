@@ -28,7 +28,7 @@ growth with 4 threads), so there is no routed database, GDS or full sign-off yet
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
 | Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, 3d7978b with the longer workload case |
 | Line and branch coverage | 90% at RTL freeze | 98.2% and 96.9% | `signoff --only coverage` on 3d7978b, in CI since f11baa6 |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 3d7978b |
+| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
 | Placed cells | about 50,000 (size bar 150,000) | 145,220 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit f1a6dfa |
 | Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
 | Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | core_clk -100.9 ps after the placement repair (run 9, f1a6dfa; 202 endpoints below -51 ps); -69.1 ps after global route and its repair (run 8, RTL of 440b777); rx_clk +354.8 ps, rec_clk +298.3 ps | `3_6_clock_slack.rpt`, `runs/run9-f1a6dfa.rst`, `runs/run8-c7f5457.rst` |
