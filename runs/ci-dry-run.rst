@@ -65,3 +65,21 @@ environment, in 23 minutes (run while two flow runs and two RTL engineers shared
 
 The bench passed 18 of 18 items in 124 s. The mutants stay open at 80% (24 of 30, 2 proved equivalent) with 17 of 20
 in control logic.
+
+Fifth and sixth dry runs, commits 3d7978b and e831647
+-----------------------------------------------------
+
+On a clean clone of the RTL freeze (3d7978b) the script passed its four steps in 24 minutes, with coverage now in the
+first step; that step ended SIGNOFF PARTIAL with the mutants open at 83.3% (25 of 30). After the longer workload case
+(749a6da), a clean clone of e831647 passed in 22 minutes with the mutants passing:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 324 s
+   === signoff lock, design, bench, mutants and coverage: passed in 325 s
+   === flow through global placement and its checks: passed in 897 s
+   === signoff early on the placed database: passed in 124 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed

@@ -227,3 +227,13 @@ not reached.
      - -
      - 145,220 synthesized cells
      - run9-f1a6dfa
+   * - CI script on clean clones (``.ci/run``, 24 and 22 minutes, 4 of 4 steps passed each)
+     - 3d7978b, e831647
+     - global placement and its checks, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-dry-run

@@ -26,7 +26,7 @@ growth with 4 threads), so there is no routed database, GDS or full sign-off yet
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, 3d7978b with the longer workload case |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, CI dry run of e831647 |
 | Line and branch coverage | 90% at RTL freeze | 98.2% and 96.9% | `signoff --only coverage` on 3d7978b, in CI since f11baa6 |
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
 | Placed cells | about 50,000 (size bar 150,000) | 145,220 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit f1a6dfa |
