@@ -18,14 +18,14 @@ the south edge, the egress regfiles in the east.
 is placed on its floorplan with 8 scan chains. The first pass towards GDS (run 8) went through placement, the clock
 trees, the shift-mode hold repair and global route with no overflow, ending at -69.1 ps of setup and +2.7 ps of hold on
 global-route parasitics. Its detailed routing ran out of memory (48.9 GB at 60% of the first iteration, and the same
-growth with 4 threads), so there is no routed database, GDS or full sign-off yet. The RTL is frozen at 3d7978b. What is open is listed below and in
-`signoff/pending`.
+growth with 4 threads), so there is no routed database, GDS or full sign-off yet. The RTL is frozen at 3d7978b. What
+is open is listed below and in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
-| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of 7d4bba8 |
+| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of e831647 |
 | Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, CI dry run of e831647 |
 | Line and branch coverage | 90% at RTL freeze | 98.2% and 96.9% | `signoff --only coverage` on 3d7978b, in CI since f11baa6 |
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
