@@ -57,9 +57,8 @@ reason = "flops are swapped for SDFH and stitched into 8 chains in the layout; t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.write_gray_q*", "u_ingress_fifo.overflow_gray_q*", "u_ingress_fifo.read_gray_q*",
-        "u_egress_fifo.write_gray_q*", "u_egress_fifo.read_gray_q*",
-        "u_ingress_fifo.write_pointer_q*", "u_ingress_fifo.overflow_count_q*", "u_egress_fifo.write_pointer_q*"]
-reason = "Gray-coded FIFO pointers and overflow count, each bit through a two-flop sync_cell, bounded by one destination period; synthesis merges the top Gray bit of a write-side count with the binary count's, so the source flop may carry the binary name"
+        "u_egress_fifo.write_gray_q*", "u_egress_fifo.read_gray_q*"]
+reason = "Gray-coded FIFO pointers and overflow count, each bit through a two-flop sync_cell, bounded by one destination period"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,12 +72,6 @@ scheme = "synchroniser"
 from = ["core_rst_n", "rx_rst_n", "rec_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by the three-flop reset_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n", "rec_rst_n"]
-modes = ["shift"]
-reason = "in shift every reset_sync flop is a scan flop on scan_clk and scan_mode holds the synchronizer outputs inactive"
 
 # FEED POINTS (written by flow/scripts/feed_points.py from the final database)
 [power.sources]
