@@ -25,6 +25,8 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+# Unpacked arrays become flops before synthesis widens them (synth_memories.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth_finish.tcl
 
 # MACROS
