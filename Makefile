@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-flow scan-shift cts global-route route finish global-place \
+.PHONY: synth floorplan place place-flow scan-shift cts global-route route eco finish global-place \
 	global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff own-checks \
 	$(OWN_CHECKS) feed-points handoff clean-flow
 
@@ -60,7 +60,28 @@ route: cts
 	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	$(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
 
-finish: route
+# REPAIR AFTER DETAILED ROUTING
+# One round for each mode on extracted parasitics (flow/scripts/route_eco.tcl): func first, then the
+# hold of shift, whose buffers sit on scan and port paths that func does not time. Its result
+# replaces 5_route.odb, which the finish stage reads, and 5_3_fillcell.odb keeps the routed database
+# from before the repair.
+ECO = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
+
+$(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ECO) ECO_MODE=func ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func
+
+$(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_func.odb
+	$(ECO) ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb ECO_SPEF=eco_func_after.spef \
+	  RUN_LOG_NAME_STEM=5_5_eco_shift
+
+$(RESULTS)/5_6_eco.done: $(RESULTS)/5_5_eco_shift.odb
+	cp $< $(RESULTS)/5_route.odb
+	touch $@
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco.done
+
+finish: eco
 	$(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
 # CI stops at global placement: the timing repair of the resize step takes over half an hour at this

@@ -1,0 +1,192 @@
+# REPAIR ON THE ROUTED DATABASE
+# One round for one mode (ECO_MODE func or shift), on parasitics extracted from the detailed routes:
+# in func slew, capacitance, setup and hold, in shift hold alone. The new and resized cells are
+# legalized around the locked rest, the nets that they touch lose their wires and are routed again.
+# Each mode needs its own session, because the two SDCs cannot be loaded together.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $::env(FUNC_SDC)
+} elseif {$mode eq "shift"} {
+  read_sdc $::env(SHIFT_SDC)
+} else {
+  utl::error FLW 320 "ECO_MODE must be func or shift, not $mode"
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc read_extracted_parasitics {name} {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_eco_timing {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+# The previous round extracted the same database after its own routing, and its SPEF is read
+# instead of a new extraction.
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+  }
+} else {
+  read_extracted_parasitics eco_${mode}_before
+}
+report_eco_timing "$mode before"
+
+# CELL STATE
+# Each instance's master, location and pin connections are kept, so that the instances and nets
+# that the repair touches can be found afterwards.
+proc instance_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
+  return $state
+}
+
+set block [ord::get_db_block]
+remove_fillers
+set before [instance_state $block]
+
+global_route -start_incremental
+
+# REPAIR
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+if {$mode eq "func"} {
+  repair_design -verbose
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
+}
+# The kit's hold buffers fall under the platform's dont-use pattern for xp cells, so they are
+# allowed for the hold repair alone, as after global route.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cells
+
+# LEGALIZATION
+# Only new and resized cells may move: the rest are locked while the placer runs.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every net on a pin of a new, removed, resized or moved cell, or on a pin that changed its net.
+proc mark_nets {entry dirty_name} {
+  upvar $dirty_name dirty
+  foreach {pin net} [lindex $entry 2] {
+    dict set dirty $net 1
+  }
+}
+
+set dirty [dict create]
+set after [instance_state $block]
+set changed 0
+dict for {name entry} $after {
+  if {![dict exists $before $name]} {
+    mark_nets $entry dirty
+    incr changed
+  } elseif {[dict get $before $name] ne $entry} {
+    mark_nets $entry dirty
+    mark_nets [dict get $before $name] dirty
+    incr changed
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {![dict exists $after $name]} {
+    mark_nets $entry dirty
+    incr removed
+  }
+}
+
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+puts "ECO $mode: $changed cells new or changed, $removed removed, [dict size $dirty] nets to route again"
+puts "ECO $mode: wires removed from [destroy_wires $block [dict keys $dirty]] nets"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+
+# DETAILED ROUTING
+# The routing grid is drawn again as for the first detailed route, for the same memory reason.
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
+
+# The router can stop on a pin with no access point (DRT-1231) on a net that the repair did not
+# touch, next to a new cell. Those nets lose their wires too and the route runs once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $log]
+  close $log
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [[$iterm getNet] getName]
+    }
+  }
+  if {![llength $blocked]} {
+    utl::error FLW 321 "Detailed routing of the ECO stopped: $message"
+  }
+  puts "ECO $mode: routing again after removing the wires of [destroy_wires $block $blocked] nets at pins without access"
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+read_extracted_parasitics eco_${mode}_after
+report_eco_timing "$mode after"
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
