@@ -287,3 +287,13 @@ not reached.
      - -
      - 44,192 at 55%
      - run12-ebcf032
+   * - run12 continued: clock tree and global route with their repairs
+     - ebcf032
+     - global route
+     - -8.2 after the global route repair (-33.1 before)
+     - -0.05
+     - +5.3 (after the tree: -5.8 against the 10 ps margin)
+     - 0
+     - -
+     - -
+     - run12-ebcf032

@@ -50,3 +50,42 @@ The placed timing target (no lower than -51 ps on ``core_clk``) is met, by 0.005
 the 50 ps by which placement alone moved the worst slack between runs 9 and 10, so another placement of the same RTL
 may miss it; the marker strip's command and context registers into the tracker and the context store are the paths to
 widen next.
+
+Clock tree and global route
+---------------------------
+
+Run 12 went on to the clock tree and global route in the same folder with 8 threads (``make NUM_CORES=8
+global-route``, flow of ebcf032). The tree step took 16 minutes and the global route with its repair 37 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - after the tree, before repair
+     - -80.9 (repair start)
+     - 
+     - 1,737 setup endpoints, 11,040 hold endpoints within the 10 ps margin
+   * - after the tree's repair
+     - -22.1
+     - -5.8 against the 10 ps margin (u_config_engine.plan_q[108] SI)
+     - 9,946 hold buffers
+   * - shift hold repair
+     - 
+     - +10.0 in shift
+     - 96 hold buffers
+   * - global route, before its repair
+     - -33.1
+     - -7.6
+     - 0 overflow, 23.74% of resources, 1,771,609 um
+   * - global route, after its repair
+     - -8.2 (TNS -47.8 ps)
+     - +5.3
+     - 13 endpoints below 0 in the repair's own count
+
+Slow and fast corners, estimated parasitics (placement for the tree, global routes after). The tree's own report on
+``core_clk`` reads latencies from 240.2 to 361.6 ps on the worst setup pair, so the 350 ps insertion limit is missed
+again. Run 12 was not routed further: the machine's memory holds only one detailed route, and it went to a clean
+checkout of the later commits (synthesis with the array mapping, the repair stage after routing).
