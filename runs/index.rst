@@ -297,3 +297,13 @@ not reached.
      - -
      - -
      - run12-ebcf032
+   * - RTL comparison on run 8, run 12 and the synthesis with the array mapping
+     - ebcf032
+     - synthesis (check only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 157,003 cells
+     - rtl-comparison
