@@ -51,8 +51,10 @@ unconstrained endpoints, supply pins, macro legality), the early sign-off on the
 and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 
 - `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`,
-  `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place` ends
-  with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
+  `make eco`, `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place`
+  ends with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
+  `make eco` repairs the routed database on extracted parasitics, one round in func and one for the hold of shift
+  (`flow/scripts/route_eco.tcl`), and `make finish` takes its result.
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
   the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
