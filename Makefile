@@ -65,7 +65,11 @@ route: cts
 # hold of shift, whose buffers sit on scan and port paths that func does not time. Its result
 # replaces 5_route.odb, which the finish stage reads, and 5_3_fillcell.odb keeps the routed database
 # from before the repair.
-ECO = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
+# The router's first pass over a routed database loads every wire into each worker: on run8 it had
+# passed 43.5 GB at a tenth of that pass with the 0.285 um grid of the first route. Workers of 0.2 um
+# gcells cover half the area each.
+ECO = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" DETAIL_ROUTE_GCELL_UM=0.2 run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
 
 $(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ECO) ECO_MODE=func ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func
