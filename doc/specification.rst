@@ -790,21 +790,26 @@ makes only the ``rx_clk`` and ``rec_clk`` trees. Before either:
   the select nets. The ``rx_clk`` and ``rec_clk`` muxes each get a root buffer beside them, which drives the wire to
   the tree builder's first buffer. The core mux takes ``scan_clk`` from its port, which lies beside ``core_clk``, and
   each far mux through a buffer of its own at the ``scan_clk`` pin. The macro clock pins are taken off the clock nets.
-* Every core clock gate is copied for each location cluster of at most 16 of its flops. Each copy is an SLVT
+* Every core clock gate is copied for each location cluster of at most 16 of its flops within 30 um. Each copy is an SLVT
   ``ICGx5`` that drives its flops directly, so that it stands in the place of a leaf buffer (about 45 ps against 30
   ps). An ``ICGx3`` over 32 flops took 64 to 78 ps. The enable nets that then exceed 32 loads get buffer trees.
-* Location clusters of at most 32 ungated flops get an SLVT leaf buffer each. The leaf buffers and the gates are cut
-  into 16 regions of equal count, and each region gets branch buffers of at most eight items and a tap at their middle.
+* Location clusters of at most 32 ungated flops within 30 um get an SLVT leaf buffer each. A leaf net is routed on M2
+  and M3 and detours around its far flops, so a wide cluster is slow once routed: on run8 a 78 um leaf net was
+  estimated at 36 ps of slew and extracted at 251 ps. The leaf buffers and the gates are cut into 64 regions of equal
+  count, and each region gets branch buffers of at most eight items and a tap at their middle.
   The taps are fed through a tree of fanout four whose every node sits at the middle of its four children, so that
   the wires from a node to its children are about as long as each other. A root buffer beside the mux drives the one
-  wire to the top node. Every flop is so six stages below the root buffer.
-* The ``rx_clk`` and ``rec_clk`` gates are copied once for every location cluster of 32 flops, and each copy drives its
-  flops directly, because the tree builder makes no tree under a gate whose net it is not given.
+  wire to the top node. Every flop is so six stages below the root buffer, and every buffer of the tree is a
+  ``BUFx12f``.
+* The ``rx_clk`` and ``rec_clk`` gates are copied once for every location cluster of at most 16 flops within 30 um,
+  and each copy, an SLVT ``ICGx5``, drives its flops directly, because the tree builder makes no tree under a gate
+  whose net it is not given. An ``ICGx3`` over 32 flops gave 54 to 61 ps of slew at the typical corner.
 
-After the build, each macro clock pin gets a buffer of its own, fed from the tree one level above the nearest leaf
-buffer, which puts the pin about one stage ahead of the flops around it. The buffer stands beside the buffer whose
-input it shares and drives the wire to the pin alone, because a long wire hung on an upper net slowed every flop below
-it. The SDC is then read again, so that the port budgets follow the built trees, and only then are setup and hold
+After the build, each macro clock pin is clocked one stage ahead of the flops around it. A pin within 15 um of the
+buffer above its nearest leaf (a buffer or a gate that drives flops) gets a buffer of its own beside that buffer, fed
+from the same net. A farther pin gets a buffer at the pin, fed by a relay beside the buffer one level higher, because
+a long wire into the 25 fF macro pin gave slews of up to 230 ps at the slow corner. The relay drives the long wire
+alone, because a long wire hung on an upper net slowed every flop below it. The SDC is then read again, so that the port budgets follow the built trees, and only then are setup and hold
 repaired. Hold in ``shift`` is repaired afterwards in a session of its own with the shift constraints
 (``flow/scripts/shift_hold.tcl``), because the functional repair does not see the paths between trees.
 
@@ -815,6 +820,14 @@ That still misses both the 350 ps insertion and the 80 ps skew. ``shift`` now ad
 ``rx_clk`` (284 to 342 ps) and ``rec_clk`` (248 to 332 ps) stay within 350 ps in both modes. The trials are recorded
 in runs/.
 
+The sign-off holds the slew at every clock pin to 60 ps at the typical corner. Run 12's tree (16 regions, ``BUFx24``
+nodes, clusters cut by count alone) had 82 flop and 16 macro clock pins over it on the estimate, and run8's routed tree
+1,401 pins. With the spans, the 64 regions, the ``BUFx12f`` nodes and the macro relays, the same placement gives no
+flop or macro clock pin over 60 ps at the typical corner (worst 29.9 ps), ``core_clk`` 291.7 to 360.4 ps in ``func``
+and 303.4 to 372.2 ps in ``shift`` at the slow corner (68.7 ps skew), ``rx_clk`` 73.2 ps and ``rec_clk`` 48.7 ps of
+skew (estimated parasitics, before timing repair). The core tree still misses 350 ps by 10 to 22 ps at the slow
+corner. Repeaters halfway along the 110 to 150 um upper wires cost more than they saved.
+
 Routing and hold
 ----------------
 
@@ -824,8 +837,17 @@ fell from -68.4 to -329.4 ps. After global route, ``repair_design`` and a setup 
 (1,000 moves on the worst tenth of the failing endpoints) run on the global-route parasitics, then the hold repair
 (``flow/scripts/global_route_repair.tcl``).
 
-Hold is repaired three times: after the tree in ``func``, after the tree in ``shift`` in a session of its own, and after
-global route in ``func``. Each repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform's
+After detailed routing the database is repaired again on parasitics extracted from its wires
+(``flow/scripts/route_eco.tcl``, ``make eco``). The ``func`` round repairs slew, capacitance, setup (bounded as above)
+and hold, and the ``shift`` round hold alone, each in a session of its own because the two SDCs cannot be loaded
+together. In each round the unchanged cells are locked while the new and resized ones are legalized, the nets on
+their pins lose their wires, and global and detailed routing run incrementally. On run8 the ``func`` round read the
+sign-off's figures before repair (setup -129.9 ps, hold -12.2 ps) and its setup repair reached -59.8 ps on the
+changed nets' estimates. The router's first pass loads every wire into each worker, so the round's detailed route
+works on 0.2 um gcells to stay within the machine.
+
+Hold is repaired five times: after the tree in ``func``, after the tree in ``shift`` in a session of its own, after
+global route in ``func``, and on the routed database in each mode (``flow/scripts/route_eco.tcl``). Each repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform's
 dont-use pattern for xp cells otherwise removes. With ``BUFx2`` as its longest delay the repair stopped 87 ps short on
 scan inputs whose launch flop sits early on the tree.
 

@@ -307,3 +307,13 @@ not reached.
      - -
      - 157,003 cells
      - rtl-comparison
+   * - clock tree of run12 and 19 tree trials on its placement (estimated, before repair)
+     - ebcf032
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,647 tree cells (run12: 1,942)
+     - clock-tree-run12

@@ -2,15 +2,18 @@
 # The tree builder makes only the rx_clk and rec_clk root trees (CTS_ARGS lists their root nets),
 # and builds nothing under a clock gate whose net is not listed: the record output's gates left 512
 # flops on two unbuffered nets, clocked 800 to 920 ps late. Each gate of these two domains is
-# therefore copied once for every location cluster of at most 32 of its flops, and every gate and
-# copy is an SLVT ICGx3, which drives its 32 flops without a buffer. The enable nets that now exceed
-# 32 loads get buffer trees as in the resize step. The core_clk gates keep subtrees of their own in
+# therefore copied once for every location cluster of at most 16 of its flops within 30 um, and
+# every gate and copy is an SLVT ICGx5, which drives its flops without a buffer. An ICGx3 over 32
+# flops gave 54 to 61 ps of slew at the typical corner on the estimate and up to 93 ps on run8's
+# extracted layout, against the sign-off's 60 ps. The enable nets that now exceed 32 loads get
+# buffer trees as in the resize step. The core_clk gates keep subtrees of their own in
 # clock_tree_core.tcl, since copies there did not shorten the enable paths and widened the skew.
 source [file join [file dirname [info script]] location_clusters.tcl]
 
-set gate_limit 32
+set gate_limit 16
+set gate_span 30000   ;# dbu
 set block [ord::get_db_block]
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set core_root [[[$block findInst u_core_clk_mux.u_mux] findITerm Y] getNet]
 set gates {}
 foreach inst [$block getInsts] {
@@ -24,10 +27,10 @@ set copy_count 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? [sink_location $iterm] : [continue]}}]
-  if {[llength $sinks] <= $gate_limit} {
+  set groups [split_compact $sinks $gate_limit $gate_span]
+  if {[llength $groups] == 1} {
     continue
   }
-  set groups [split_sinks $sinks $gate_limit]
 
   # The first group stays on the gate itself.
   lassign [group_centre [lindex $groups 0]] x y

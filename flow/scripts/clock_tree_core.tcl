@@ -3,12 +3,16 @@
 # grown from the leaves up by location clusters left the top levels as stars of long wires, whose far
 # ends came up to 97 ps after their near ones. This tree is built in two parts instead. Below, leaf
 # buffers of at most 32 flops and the clock gates are grouped by location under branch buffers.
-# Above, the sinks are cut into 16 regions of equal count, and each region's tap is fed through a
+# Above, the sinks are cut into 64 regions of equal count, and each region's tap is fed through a
 # tree of fanout four whose every node sits at the middle of its four children, so that the wires
 # from a node to its children are about as long as each other.
+#
+# Every buffer of the tree is a BUFx12f. On run12's placement a BUFx24 in its place at any one
+# level, from the root to the leaves, made the latest flop 2 to 7 ps later.
 source [file join [file dirname [info script]] location_clusters.tcl]
 
 set leaf_size 32
+set leaf_span 30000   ;# half perimeter of a leaf cluster, dbu
 set branch_size 8
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -16,7 +20,7 @@ set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set gate_size 16
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set node_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set node_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
 set mux [$block findInst u_core_clk_mux.u_mux]
 set root_net [[$mux findITerm Y] getNet]
@@ -65,7 +69,10 @@ foreach iterm [$root_net getITerms] {
 # without a buffer, so that a gate stands in the place of a leaf buffer. An ICGx3 over 32 flops took
 # 64 to 78 ps against about 30 ps for a leaf buffer, and an ICGx5 over 16 about 45 ps. The copies
 # share the gate's enable and clock nets, and enable nets over 32 loads then get buffer trees.
-set region_items [drive_groups [split_even $flops $leaf_size] $leaf_master $root_net]
+# Leaf clusters and gate copies are also split until none spans more than 30 um. A leaf net is
+# routed on M2 and M3 and detours around its far flops: on run8 a 20-flop net of 78 um was
+# estimated at 36 ps of slew and extracted at 251 ps.
+set region_items [drive_groups [split_compact $flops $leaf_size $leaf_span] $leaf_master $root_net]
 set leaf_count [llength $region_items]
 set copy_count 0
 foreach gate_pin $gates {
@@ -74,7 +81,7 @@ foreach gate_pin $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set gated_sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? [sink_location $iterm] : [continue]}}]
   set copy_index 0
-  foreach group [split_even $gated_sinks $gate_size] {
+  foreach group [split_compact $gated_sinks $gate_size $leaf_span] {
     if {$copy_index == 0} {
       set copy $gate
     } else {
@@ -108,10 +115,11 @@ set fanout_name core_gate_enable
 source [file join [file dirname [info script]] fanout_buffers.tcl]
 
 # REGIONS
-# Leaf buffers and gates are cut into 16 regions of equal count. Each region gets branch buffers of
-# at most eight items and a tap at their middle.
+# Leaf buffers and gates are cut into 64 regions of equal count. Each region gets branch buffers of
+# at most eight items and a tap at their middle. With 16 regions each tap drove 13 to 20 branch
+# buffers over up to 170 um, and that stage widened the spread of arrivals by 23 to 31 ps.
 set tap_inputs {}
-foreach region [split_into $region_items 16] {
+foreach region [split_into $region_items 64] {
   set branches [drive_groups [split_even $region $branch_size] $branch_master $root_net]
   lappend tap_inputs {*}[drive_groups [list $branches] $node_master $root_net]
 }

@@ -1,10 +1,30 @@
 # MACRO CLOCK PINS
-# Each macro clock pin gets a buffer of its own, fed from the tree one level above the nearest leaf
-# buffer, so that the pin is clocked about one stage ahead of the flops around it. The pins hung on
-# the leaf nets directly had slews of over 360 ps at the slow corner. The tree builder's dummy loads
-# are buffers with no output net, and are passed over.
+# Each macro clock pin is clocked one stage ahead of the flops around it. A leaf is a buffer or a
+# clock gate that drives flops. A pin within 15 um of the buffer above its nearest leaf gets one
+# buffer beside that buffer, fed from the same net. A farther pin gets a buffer at the pin, fed by a
+# relay that stands beside the buffer one level higher, because a long wire into the 25 fF macro
+# pin gave slews of up to 230 ps at the slow corner. The relay drives the long wire alone, since a
+# long wire hung on an upper net slowed every flop below it. The tree builder's dummy loads are
+# buffers with no output net, and are passed over.
 set block [ord::get_db_block]
 set macro_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set near_limit 15000   ;# dbu
+
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+proc clock_output {inst} {
+  set iterm [$inst findITerm Y]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm GCLK]
+  }
+  return $iterm
+}
 
 proc tree_leaves {root} {
   set leaves {}
@@ -17,29 +37,52 @@ proc tree_leaves {root} {
           continue
         }
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match ICG* $master]} {
           continue
         }
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} {
+        set output [clock_output $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
           continue
         }
-        set drives_registers 0
-        foreach sink [$output getITerms] {
-          if {[[[$sink getInst] getMaster] isSequential]} {
-            set drives_registers 1
+        set drives_flops 0
+        foreach sink [[$output getNet] getITerms] {
+          set sink_master [[$sink getInst] getMaster]
+          if {[$sink_master isSequential] && ![string match ICG* [$sink_master getName]]} {
+            set drives_flops 1
             break
           }
         }
-        if {$drives_registers} {
+        if {$drives_flops} {
           lappend leaves $inst
         }
-        lappend next_nets $output
+        lappend next_nets [$output getNet]
       }
     }
     set nets $next_nets
   }
   return $leaves
+}
+
+# The buffer that drives inst's clock input, or "" at a mux or port.
+proc clock_driver {inst} {
+  set driver [[[clock_input $inst] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc place_buffer {master name source x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
 set leaves_of_root {}
@@ -52,7 +95,7 @@ foreach entry $::macro_clock_pins {
   }
   set leaves [dict get $leaves_of_root $root_name]
   if {![llength $leaves]} {
-    utl::error FLW 311 "No leaf buffer under $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::error FLW 311 "No leaf under $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
   set pin_box [$iterm getBBox]
@@ -69,29 +112,31 @@ foreach entry $::macro_clock_pins {
     }
   }
 
-  # The pin's own buffer takes about as long as a leaf buffer, so it is fed one level above the
-  # leaf, from the input of the buffer that drives the leaf, to come a stage ahead of the flops. It
-  # stands beside that buffer and drives the long wire to the pin itself, because a long wire hung
-  # on the upper net slowed every flop below it (up to 100 ps in a trial on run7's placement).
-  set source [[$nearest findITerm A] getNet]
-  lassign [$nearest getLocation] buffer_x buffer_y
-  set driver [$source getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set source [[[$driver getInst] findITerm A] getNet]
-    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+  # Upper is the buffer that drives the leaf, top the one above it.
+  set upper [clock_driver $nearest]
+  if {$upper eq ""} {
+    set upper $nearest
   }
+  lassign [$upper getLocation] upper_x upper_y
+  set upper_distance [expr {abs($upper_x - $pin_x) + abs($upper_y - $pin_y)}]
+  set top [clock_driver $upper]
 
   incr macro_buffer_count
-  set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_buffer_$macro_buffer_count]
-  set branch [odb::dbNet_create $block macro_clock_net_$macro_buffer_count]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 312 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] buffered from [$source getName] above [$nearest getName],\
-    [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  set name macro_clock_buffer_$macro_buffer_count
+  if {$upper_distance <= $near_limit || $top eq ""} {
+    set source [[clock_input $upper] getNet]
+    set pin_net [place_buffer $macro_clock_master $name $source $upper_x $upper_y]
+    set fed "beside [$upper getName]"
+  } else {
+    set source [[clock_input $top] getNet]
+    lassign [$top getLocation] top_x top_y
+    set relay_net [place_buffer $macro_clock_master ${name}_relay $source $top_x $top_y]
+    set pin_net [place_buffer $macro_clock_master $name $relay_net $pin_x $pin_y]
+    set fed "at the pin, relay beside [$top getName]"
+  }
+  $iterm connect $pin_net
+  utl::info FLW 312 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] buffered from [$source getName] $fed,\
+    [format %.1f [expr {$upper_distance / 1000.0}]] um from [$upper getName]"
 }
 detailed_placement
 

@@ -53,3 +53,30 @@ proc split_into {sinks count} {
   concat [split_into [lrange $sorted 0 [expr {$cut - 1}]] $left_count] \
          [split_into [lrange $sorted $cut end] [expr {$count - $left_count}]]
 }
+
+# Half the perimeter of a group's box, in database units.
+proc group_span {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Groups of at most size as split_even makes them, then halved until no box spans more than span.
+proc split_compact {sinks size span} {
+  set groups {}
+  foreach group [split_even $sinks $size] {
+    lappend groups {*}[split_span $group $span]
+  }
+  return $groups
+}
+
+proc split_span {group span} {
+  if {[llength $group] < 2 || [group_span $group] <= $span} {
+    return [list $group]
+  }
+  set groups {}
+  foreach half [split_into $group 2] {
+    lappend groups {*}[split_span $half $span]
+  }
+  return $groups
+}
