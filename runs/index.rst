@@ -317,3 +317,13 @@ not reached.
      - -
      - 2,647 tree cells (run12: 1,942)
      - clock-tree-run12
+   * - repair after routing, func round, on run8's routed database
+     - c7f5457 (flow of 34b8625)
+     - repair done, detailed route killed at 43.5 GB
+     - -129.9 before, -59.8 after (estimate)
+     - -51.7 before, -1.27 after
+     - -12.2 before, margin met after
+     - -
+     - -
+     - -
+     - eco-run8
