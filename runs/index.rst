@@ -327,3 +327,13 @@ not reached.
      - -
      - -
      - eco-run8
+   * - build 14: make signoff from a clean checkout
+     - 34b8625
+     - detailed route (repair, finish and sign-off to follow)
+     - -99.3 placed, -13.5 after the global route repair
+     - -0.21 after the global route repair
+     - +9.9 after the global route repair
+     - 0
+     - 0 after detailed routing
+     - -
+     - sign14-34b8625

@@ -15,11 +15,12 @@ column, the reorder store and region table along the north edge, the context mac
 regfiles in the east.
 
 **Status: not signed off.** The design is complete at full size, passes its bench runs, mutants (86.7%) and coverage,
-and is placed on its floorplan with 8 scan chains. Run 8 is routed to GDS with 2 spacing violations left, and the full
-sign-off ran on it: gate simulation, equivalence, placement, grid, antennas, power, IR drop (1.81%), DRC and LVS pass;
-setup (-129.9 ps), hold (-12.2 ps func, -58.9 ps shift), slew, the clock tree and two logic checks miss. No post-route
-repair has run yet. The RTL was frozen at 3d7978b and has since changed only for placed timing, which now meets its
-target on run 12 (-50.995 ps against -51 ps, a margin of 0.005 ps). What is open is listed below and in `signoff/pending`.
+and is placed on its floorplan with 8 scan chains. Run 8 (older RTL) was routed to GDS and the full sign-off ran on
+it: gate simulation, equivalence, placement, grid, antennas, power, IR drop (1.81%), DRC and LVS passed, and setup,
+hold, slew, the clock tree and two logic checks missed. Build 14, `make signoff` from a clean checkout of 34b8625 with
+the present RTL, is routed with no violation (setup -13.5 ps after the global route repair, hold met there); its
+repair after routing, finish, sign-off and own checks have not run yet. The RTL was frozen at 3d7978b and has since
+changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -31,14 +32,15 @@ target on run 12 (-50.995 ps against -51 ps, a margin of 0.005 ps). What is open
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
 | Placed cells | about 50,000 (size bar 150,000) | 144,328 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit ebcf032 |
 | Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | placed: core_clk -51.0 ps (-50.995) after the placement repair, met by 0.005 ps (run 12, ebcf032; run 11 at 3b5461c: -91.1 ps), rx_clk +359.5 ps, rec_clk +297.2 ps; routed and extracted: -129.9 ps in func (run 8, RTL of 440b777, 1,752 endpoints, before any post-route repair) | `3_6_clock_slack.rpt` of run 12; the sign-off's slack check on run 8 |
-| Hold at SS, TT and FF | 0 ps slack | routed and extracted: func -12.2, -5.6, -6.9 ps; shift -58.9, -54.7, -53.5 ps (scan_in[5]); shift output hold on rec_tdata -42.3 ps at FF | the sign-off's slack check on run 8 |
-| Clock insertion and skew | 350 ps, 80 ps | present tree: core_clk 254.2 to 386.7 ps (132.5 ps skew) func, 266.1 to 398.6 ps shift; rx_clk 292.2 to 349.8 ps and rec_clk 238.3 to 322.0 ps in shift (skew 57.5 and 83.7 ps); routed run 8 (older tree): core_clk 314.8 to 516.3 ps func (201.5 ps skew) | run 9 after the tree's repair (`tests/signoff/clock_tree.tcl`, SS, estimated parasitics); run 8 final database, extracted |
-| Global route | no overflow | 0 overflow, 24.85% of resources used | run 8 |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | placed: core_clk -51.0 ps on run 12 (ebcf032) and -99.3 ps on build 14 (same RTL, synthesis with the array mapping, 382 endpoints below -51 ps); build 14 after the global route repair -13.5 ps; routed and extracted: -129.9 ps on run 8 (older RTL, before any repair after routing) | `3_6_clock_slack.rpt` of run 12 and build 14; build 14 global route log; the sign-off on run 8 |
+| Hold at SS, TT and FF | 0 ps slack | build 14 after the global route repair: met at SS and FF (estimated); routed and extracted on run 8: func -12.2, -5.6, -6.9 ps, shift -58.9, -54.7, -53.5 ps, shift output hold on rec_tdata -42.3 ps at FF | build 14 global route log; the sign-off on run 8 |
+| Clock insertion and skew | 350 ps, 80 ps | tree scripts of 8db9361 on run 12's placement: core_clk 291.7 to 360.4 ps (68.7 ps skew) func, 303.4 to 372.2 ps shift, rx_clk and rec_clk skew 73.2 and 48.7 ps; build 14 and run 12 (older scripts): core_clk 269.7 to 400.3 ps (130.6 ps skew) on run 12 | `runs/clock-tree-run12.rst` (SS, estimated parasitics, before repair) |
+| Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | 0 pins over (worst 29.9 ps) with the tree scripts of 8db9361 on run 12's placement; 98 over on run 12's tree; 1,401 over on run 8, routed | `runs/clock-tree-run12.rst`; the sign-off on run 8 |
+| Global route | no overflow | 0 overflow, 24.24% of resources used | build 14 |
 | Hold buffers | under 10% of cell area | 7.38% (25,390 buffers) | run 8 final database (`tests/signoff/hold_buffers.tcl`) |
 | SLVT share | at most 28% of cells | 4.26% | run 8 after global route (`tests/signoff/vt_share.py`) |
 | Static IR drop | 3% per rail | 1.68% VDD, 1.81% VSS at 0.203 W | the sign-off's ir check on run 8 |
-| Detailed routing | no violation | 2 Metal Spacing violations on M2 at a reorder store bank; 0 antenna violations | run 8 (`runs/route-run8.rst`) |
+| Detailed routing | no violation | 0 violations after 17 iterations, 0 antenna violations, 1,494,686 um | build 14 (`runs/sign14-34b8625.rst`) |
 
 ## Use
 
@@ -58,7 +60,7 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
   the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
-  utilization, Gray bounds, four-state reset simulation). It has not run from a clean checkout yet.
+  utilization, Gray bounds, four-state reset simulation). Build 14 runs it from a clean checkout and is routed.
 - `make handoff`: the hand-off views from the final database into `build/handoff/`, each corner's timing view in a
   session of its own and from the final SDC without its driving cells.
 - `make model`: the two Murphi models (`model/run_models.sh`), outside CI.
@@ -80,23 +82,22 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- Placed timing: `core_clk` meets -51 ps after the placement repair on run 12 (ebcf032) by 0.005 ps, with 8
-  endpoints below -45 ps, all from the marker strip's command and context registers into the tracker and the context
-  store. Placement alone moved the worst slack by 50 ps between runs 9 and 10, so the margin is not yet dependable.
-- Routed timing and repair: run 8 (older RTL and tree) misses setup by 129.9 ps and hold by 12.2 ps in func and 58.9
-  ps in shift after extraction, with 1,500 pins over the slew limit. No repair after detailed routing exists yet; it
-  is to be a scripted ECO stage on the routed database.
-- Clock trees: `core_clk` misses 350 ps and 80 ps in both modes (present tree on run 9: 386.7 ps and 132.5 ps in func,
-  398.6 ps in shift; run 8's older tree after routing: 516.3 ps and 201.5 ps), and `rec_clk` misses 80 ps of skew by
-  3.7 ps on run 9 because its macros come early.
-- Logic checks on run 8's final netlist: the RTL comparison finds 3,145 registers and 134 macro inputs that differ in
-  its proof while the bench passes on that netlist, cause not found; the crossing list misses one merged Gray pointer
-  bit and has entries that match nothing there.
-- Detailed routing needs 43 GB with 8 threads (jemalloc and a 0.285 um routing grid, `runs/route-run8.rst`), so it
-  cannot run beside another large job on this 47 GB machine, and takes about 3 hours.
-- Size: 144,328 synthesized cells at ebcf032, under the size bar of 150,000 but nearly three times the planned 50,000.
-- `make signoff` has not run from a clean checkout; the sign-off above ran on run 8's exported tree, stage by stage.
-  The hand-off script wrote the slow-corner Liberty view and the LEF on run 8; `make handoff` as a whole has not run.
+- `make signoff` from a clean checkout (build 14, 34b8625) is routed without violations; the repair after routing,
+  the finish, the sign-off and the own checks still have to run in its folder. The repair stage has run on run 8 up to
+  its detailed route (setup -129.9 to -59.8 ps on its own estimate, hold margin met), whose first pass was killed at
+  43.5 GB beside another job; it now routes on 0.2 um gcells, which has not been tried (`runs/eco-run8.rst`).
+- Placed timing: the same RTL placed at -51.0 ps (run 12) and -99.3 ps (build 14, after the synthesis change), so the
+  placed target of -51 ps is not dependable. Build 14 reached -13.5 ps after the global route repair.
+- Clock trees: the scripts of 8db9361 bring every flop and macro clock pin under the sign-off's 60 ps at TT and skew
+  under 80 ps on run 12's placement, but `core_clk` insertion still misses 350 ps by 10 to 22 ps at SS, and they have
+  not been built past the tree. Build 14 has the older tree (82 flop and 16 macro clock pins over 60 ps on run 12).
+- Logic checks: with arrays mapped before synthesis (c7c8f80) the RTL comparison proves every register and macro
+  input on the synthesized netlist (`runs/rtl-comparison.rst`), and the crossing list passes on run 12's tree
+  database. Neither has run on a final database yet.
+- Detailed routing needs about 41 GB (jemalloc and a 0.285 um routing grid), so it runs alone on this 47 GB machine:
+  2 h with 12 threads on build 14.
+- Size: about 144,000 synthesized cells, under the size bar of 150,000 but nearly three times the planned 50,000.
+- The hand-off script wrote the slow-corner Liberty view and the LEF on run 8; `make handoff` as a whole has not run.
 
 ## RTL freeze
 
