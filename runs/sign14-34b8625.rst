@@ -87,6 +87,18 @@ machine. Its violations after each iteration:
 Iterations 0 and 1 took 33 and 43 minutes and peaked at 39.2 and 41.4 GB; the whole step took 1 h 59 min (run 8, 8
 threads: 2 h 54 min, 2 violations left). No violation is left, and the antenna check after routing finds none.
 
+Timing of the routed database, before the repair after routing, in a session of its own (RCX extraction, SPEF read
+for the slow and the fast corner, functional SDC with the built trees):
+
+.. code-block:: text
+
+   worst slack max -65.9        tns max -6099.1      (core_clk -65.9, rx_clk +324.4, rec_clk +231.9)
+   worst slack min 0.2          tns min 0.0
+   SETUP_FAILING_ENDPOINTS 490
+   max slew: 1,200 pins over 320 ps, worst u_ingress_fifo.rd_word[248] SI 502.5 ps; no capacitance violation
+
+Setup lost 52 ps from the global route estimate (-13.5 ps) to the extracted wires. Shift mode was not timed here.
+
 Not yet run on this build: the repair after routing, the finish, the sign-off and the own checks. They continue in the
 same folder with ``make NUM_CORES=8 DETAIL_ROUTE_GCELL_UM=0.2 signoff``, whose gcell setting on the command line
 reaches only the repair stage's detailed route (the first route is done) and equals what the Makefile of dd048e1 gives

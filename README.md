@@ -18,7 +18,7 @@ regfiles in the east.
 and is placed on its floorplan with 8 scan chains. Run 8 (older RTL) was routed to GDS and the full sign-off ran on
 it: gate simulation, equivalence, placement, grid, antennas, power, IR drop (1.81%), DRC and LVS passed, and setup,
 hold, slew, the clock tree and two logic checks missed. Build 14, `make signoff` from a clean checkout of 34b8625 with
-the present RTL, is routed with no violation (setup -13.5 ps after the global route repair, hold met there); its
+the present RTL, is routed with no violation (setup -65.9 ps and hold +0.2 ps in func, extracted, before any repair after routing); its
 repair after routing, finish, sign-off and own checks have not run yet. The RTL was frozen at 3d7978b and has since
 changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
@@ -32,8 +32,8 @@ changed only for placed timing. What is open is listed below and in `signoff/pen
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
 | Placed cells | about 50,000 (size bar 150,000) | 144,328 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit ebcf032 |
 | Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | placed: core_clk -51.0 ps on run 12 (ebcf032) and -99.3 ps on build 14 (same RTL, synthesis with the array mapping, 382 endpoints below -51 ps); build 14 after the global route repair -13.5 ps; routed and extracted: -129.9 ps on run 8 (older RTL, before any repair after routing) | `3_6_clock_slack.rpt` of run 12 and build 14; build 14 global route log; the sign-off on run 8 |
-| Hold at SS, TT and FF | 0 ps slack | build 14 after the global route repair: met at SS and FF (estimated); routed and extracted on run 8: func -12.2, -5.6, -6.9 ps, shift -58.9, -54.7, -53.5 ps, shift output hold on rec_tdata -42.3 ps at FF | build 14 global route log; the sign-off on run 8 |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | placed: core_clk -51.0 ps on run 12 (ebcf032) and -99.3 ps on build 14 (same RTL, synthesis with the array mapping, 382 endpoints below -51 ps); build 14 after the global route repair -13.5 ps, and routed and extracted -65.9 ps (490 endpoints) before any repair after routing; run 8 (older RTL) -129.9 ps routed | `3_6_clock_slack.rpt` of run 12 and build 14; build 14 global route log; the sign-off on run 8 |
+| Hold at SS, TT and FF | 0 ps slack | build 14 routed and extracted, func: +0.2 ps at SS and FF (shift not timed); routed and extracted on run 8: func -12.2, -5.6, -6.9 ps, shift -58.9, -54.7, -53.5 ps, shift output hold on rec_tdata -42.3 ps at FF | build 14 global route log; the sign-off on run 8 |
 | Clock insertion and skew | 350 ps, 80 ps | tree scripts of 8db9361 on run 12's placement: core_clk 291.7 to 360.4 ps (68.7 ps skew) func, 303.4 to 372.2 ps shift, rx_clk and rec_clk skew 73.2 and 48.7 ps; build 14 and run 12 (older scripts): core_clk 269.7 to 400.3 ps (130.6 ps skew) on run 12 | `runs/clock-tree-run12.rst` (SS, estimated parasitics, before repair) |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | 0 pins over (worst 29.9 ps) with the tree scripts of 8db9361 on run 12's placement; 98 over on run 12's tree; 1,401 over on run 8, routed | `runs/clock-tree-run12.rst`; the sign-off on run 8 |
 | Global route | no overflow | 0 overflow, 24.24% of resources used | build 14 |
