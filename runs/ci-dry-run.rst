@@ -102,3 +102,21 @@ and the placement of run 12 at the time.
    === signoff early on the placed database: passed in 175 s
    === floorplan and scan targets: passed in 3 s
    4 passed, 0 failed
+
+Eighth dry run, commit 0f103da
+------------------------------
+
+A clean clone of 0f103da, with the array mapping in synthesis (c7c8f80) and the new clock tree scripts (which CI does
+not reach), passed its four steps in 22 minutes 1 second with an empty home folder, while the machine extracted
+build 14's routed database beside it. Mutants 86.7% over all modules and 80% in control logic, coverage 98.32% of
+lines and 97.40% of branches, throughput 200.0 Gb/s.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 155 s
+   PASS  mutants      2 of 2 items passed, 361 s
+   === signoff lock, design, bench, mutants and coverage: passed in 363 s
+   === flow through global placement and its checks: passed in 821 s
+   === signoff early on the placed database: passed in 133 s
+   === floorplan and scan targets: passed in 4 s
+   4 passed, 0 failed

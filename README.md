@@ -27,8 +27,8 @@ changed only for placed timing. What is open is listed below and in `signoff/pen
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, CI dry run of e831647 |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | `signoff --only mutants`, default draw, CI dry run of ebcf032 |
-| Line and branch coverage | 90% at RTL freeze | 98.3% and 97.4% | `signoff --only coverage`, CI dry run of ebcf032 |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | `signoff --only mutants`, default draw, CI dry run of 0f103da |
+| Line and branch coverage | 90% at RTL freeze | 98.3% and 97.4% | `signoff --only coverage`, CI dry run of 0f103da |
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
 | Placed cells | about 50,000 (size bar 150,000) | 144,328 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit ebcf032 |
 | Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
