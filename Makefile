@@ -62,21 +62,18 @@ route: cts
 
 # REPAIR AFTER DETAILED ROUTING
 # One round for each mode on extracted parasitics (flow/scripts/route_eco.tcl): func first, then the
-# hold of shift, whose buffers sit on scan and port paths that func does not time. Its result
-# replaces 5_route.odb, which the finish stage reads, and 5_3_fillcell.odb keeps the routed database
-# from before the repair.
-# The router's first pass over a routed database loads every wire into each worker: on run8 it had
-# passed 43.5 GB at a tenth of that pass with the 0.285 um grid of the first route. Workers of 0.2 um
-# gcells cover half the area each.
-ECO = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" DETAIL_ROUTE_GCELL_UM=0.2 run \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
+# hold of shift, whose buffers sit on scan and port paths that func does not time. The func round
+# leaves its changed nets with new guides and no wires, and the shift round routes the whole block
+# again from the guides. Its result replaces 5_route.odb, which the finish stage reads, and
+# 5_3_fillcell.odb keeps the routed database from before the repair.
+ECO = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
 
 $(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ECO) ECO_MODE=func ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func
 
 $(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_func.odb
-	$(ECO) ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb ECO_SPEF=eco_func_after.spef \
-	  RUN_LOG_NAME_STEM=5_5_eco_shift
+	$(ECO) ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb \
+	  ECO_SPEF=eco_func_before.spef RUN_LOG_NAME_STEM=5_5_eco_shift
 
 $(RESULTS)/5_6_eco.done: $(RESULTS)/5_5_eco_shift.odb
 	cp $< $(RESULTS)/5_route.odb

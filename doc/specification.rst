@@ -840,11 +840,14 @@ fell from -68.4 to -329.4 ps. After global route, ``repair_design`` and a setup 
 After detailed routing the database is repaired again on parasitics extracted from its wires
 (``flow/scripts/route_eco.tcl``, ``make eco``). The ``func`` round repairs slew, capacitance, setup (bounded as above)
 and hold, and the ``shift`` round hold alone, each in a session of its own because the two SDCs cannot be loaded
-together. In each round the unchanged cells are locked while the new and resized ones are legalized, the nets on
-their pins lose their wires, and global and detailed routing run incrementally. On run8 the ``func`` round read the
-sign-off's figures before repair (setup -129.9 ps, hold -12.2 ps) and its setup repair reached -59.8 ps on the
-changed nets' estimates. The router's first pass loads every wire into each worker, so the round's detailed route
-works on 0.2 um gcells to stay within the machine.
+together. In each round the unchanged cells are locked while the new and resized ones are legalized, and the nets on
+their pins lose their wires and get new guides from an incremental global route. The ``shift`` round then removes every
+wire and routes the whole block in detail from the guides, which the unchanged nets keep from the first global route.
+An incremental detailed route did not fit the machine: the router's first pass over a routed database holds each
+worker's existing wires too, and it was killed at 49 GB on build 14 (0.2 um gcells) and had passed 43.5 GB on run8
+(0.285 um), each a tenth into that pass. A route from guides alone needs what the first route needed (42.4 GB on
+build 14). On run8 the ``func`` round read the sign-off's figures before repair (setup -129.9 ps, hold -12.2 ps) and
+its setup repair reached -59.8 ps on the changed nets' estimates.
 
 Hold is repaired five times: after the tree in ``func``, after the tree in ``shift`` in a session of its own, after
 global route in ``func``, and on the routed database in each mode (``flow/scripts/route_eco.tcl``). Each repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform's

@@ -1,8 +1,9 @@
 # REPAIR ON THE ROUTED DATABASE
 # One round for one mode (ECO_MODE func or shift), on parasitics extracted from the detailed routes:
 # in func slew, capacitance, setup and hold, in shift hold alone. The new and resized cells are
-# legalized around the locked rest, the nets that they touch lose their wires and are routed again.
-# Each mode needs its own session, because the two SDCs cannot be loaded together.
+# legalized around the locked rest, and the nets that they touch lose their wires and get new guides.
+# Each mode needs its own session, because the two SDCs cannot be loaded together. The round with
+# ECO_ROUTE set then routes the block in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -157,13 +158,24 @@ puts "ECO $mode: wires removed from [destroy_wires $block [dict keys $dirty]] ne
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 
+if {![info exists ::env(ECO_ROUTE)] || !$::env(ECO_ROUTE)} {
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
+
 # DETAILED ROUTING
-# The routing grid is drawn again as for the first detailed route, for the same memory reason.
+# Every wire is removed and the block is routed again from its guides, which the unchanged nets keep
+# from the first global route. The router's first pass over a routed database holds each worker's
+# existing wires as well: on build 14 it was killed at 49 GB a tenth into that pass (0.2 um gcells,
+# 2.3 million violations), and on run8 it had passed 43.5 GB at the same point (0.285 um). A route
+# from guides alone is the first route again, which peaked at 42.4 GB on build 14.
+set all_nets [lmap net [$block getNets] {$net getName}]
+puts "ECO $mode: wires removed from [destroy_wires $block $all_nets] nets, the whole block is routed again"
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
 
-# The router can stop on a pin with no access point (DRT-1231) on a net that the repair did not
-# touch, next to a new cell. Those nets lose their wires too and the route runs once more.
+# The router can stop on a pin with no access point (DRT-1231) on a net next to a new cell. Those
+# nets lose their wires and the route runs once more.
 if {[catch {detailed_route {*}$route_args} message]} {
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $log]
@@ -181,6 +193,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
   puts "ECO $mode: routing again after removing the wires of [destroy_wires $block $blocked] nets at pins without access"
   detailed_route {*}$route_args
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
