@@ -99,7 +99,70 @@ for the slow and the fast corner, functional SDC with the built trees):
 
 Setup lost 52 ps from the global route estimate (-13.5 ps) to the extracted wires. Shift mode was not timed here.
 
-Not yet run on this build: the repair after routing, the finish, the sign-off and the own checks. They continue in the
-same folder with ``make NUM_CORES=8 DETAIL_ROUTE_GCELL_UM=0.2 signoff``, whose gcell setting on the command line
-reaches only the repair stage's detailed route (the first route is done) and equals what the Makefile of dd048e1 gives
-that stage.
+Clock trees, estimated and extracted
+------------------------------------
+
+Build 14 has the tree scripts of 34b8625 (run12's). The own check (``tests/signoff/clock_tree.tcl``) was run on the
+tree database with estimated parasitics (``SPEF=none``, clock wires on M5) and on the routed database with the SPEF
+above. Insertion from the clock pin, earliest to latest flop or macro clock pin, and skew, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain, mode, corner
+     - ``4_cts.odb``, estimated
+     - ``5_route.odb``, extracted
+   * - core_clk, func, SS
+     - 262.2 to 385.1 (122.9)
+     - 218.1 to 350.5 (132.4)
+   * - core_clk, shift, SS
+     - 274.2 to 397.1 (122.9)
+     - 230.1 to 362.5 (132.4)
+   * - rx_clk, func and shift, SS
+     - 204.4 to 264.9, 292.5 to 353.0 (60.5)
+     - 167.8 to 221.2, 229.5 to 282.9 (53.4)
+   * - rec_clk, func and shift, SS
+     - 145.0 to 231.2, 225.9 to 312.1 (86.2)
+     - 122.7 to 208.2, 193.1 to 278.6 (85.5)
+   * - core_clk, func, FF
+     - 199.2 to 294.2 (94.9)
+     - 160.4 to 252.4 (92.0)
+
+The routed tree is 34 to 44 ps faster than its estimate on ``core_clk`` at the slow corner, and 63 to 70 ps faster on
+``rx_clk`` in shift. The router put 82% of the upper ``core_clk`` tree's wire on M6 and M7 (10,494 um over 230 nets)
+and only 10% on M5, and 77% of the macro clock nets' wire on M7, while the estimate puts every clock wire on M5,
+whose resistance is 1.6 times M6's. Skew does not shrink with it. The extracted check still misses ``core_clk``
+insertion by 0.5 ps (func) and 12.5 ps (shift), ``core_clk`` skew at both corners and ``rec_clk`` skew, as the
+estimate on run12's placement predicted for these scripts. The tree scripts of 8db9361, estimated at 291.7 to 360.4 ps
+(68.7 ps skew) on run12's placement, would land near 320 ps if they gain as much. They have not been routed yet.
+
+Repair after routing, first attempt
+-----------------------------------
+
+``make NUM_CORES=8 DETAIL_ROUTE_GCELL_UM=0.2 signoff`` started the func round on ``5_3_fillcell.odb``. Its steps, from
+``5_4_eco_func.log``:
+
+.. code-block:: text
+
+   ECO func before
+   worst slack max -65.9        tns max -6099.1      worst slack min 0.2
+   [INFO RSZ-0034] Found 161 slew violations.
+   [INFO RSZ-0038] Inserted 235 buffers in 162 nets.
+   [INFO RSZ-0094] Found 465 endpoints with setup violations.
+       final |  0 |  314 |  0 |  0 |  11 | +0.0% |  0.310 |  0.0 |  0.0 |  0 | u_crc32c_check.c1_end_row[5]/D
+   [INFO RSZ-0032] Inserted 882 hold buffers.
+   ECO func: 3339 cells new or changed, 0 removed, 8243 nets to route again
+   Detailed routing gcells: 1805 x 1136 at 200 DBU
+       Completing 10% with 2312676 violations.
+   Out of memory: Killed process 31098 (openroad.bin) ... anon-rss:48988032kB ... oom_score_adj:0
+
+The setup figure after repair (+0.3 ps) is the repair's own, with the 8,243 changed nets on wire-load estimates
+(EST-0027). The incremental detailed route on 0.2 um gcells started at 11.1 GB with the routed wires loaded (the first
+route started at 4.0 GB) and was killed at 49 GB a tenth into its first pass, with 2.3 million violations where the
+first route had 23,437 at that point. A placement job of 4.4 GB beside it (the first start of build 15) was killed first, to no avail.
+
+The stage now removes every wire after the shift round's repair and routes the block from its guides, which all
+172,424 routed nets keep in the database (``5_3_fillcell.odb``), at the first route's 0.285 um grid. The func round
+writes its placed result without a detailed route, and the shift round reads the func round's extraction. The Makefile
+and ``route_eco.tcl`` of build 14 are those of 4b72c67 (branch on 34b8625, with nothing else changed), and
+``make NUM_CORES=12 signoff`` continues from the routed database.
