@@ -199,7 +199,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# The extraction drops the router's patch wires from the database, so it is written first. On
+# build 14, written after the extraction, the sign-off found 35,000 corner spacing violations and
+# 49,730 V1 enclosure errors that the router had not left.
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 read_extracted_parasitics eco_${mode}_after
 report_eco_timing "$mode after"
-
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
