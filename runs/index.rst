@@ -328,12 +328,22 @@ not reached.
      - -
      - eco-run8
    * - build 14: make signoff from a clean checkout
-     - 34b8625
-     - detailed route (repair, finish and sign-off to follow)
-     - -99.3 placed, -13.5 after the global route repair
-     - -0.21 after the global route repair
-     - +9.9 after the global route repair
+     - 34b8625 (repair stage of 4b72c67)
+     - full sign-off and own checks
+     - -99.3 placed, -13.5 after the global route repair, -65.9 routed, -76.2 signed off
+     - -3.28 signed off
+     - -0.7, -10.7, -16.1 func; -59.2, -44.7, -41.2 shift (SS, TT, FF)
      - 0
-     - 0 after detailed routing
-     - -
+     - router 0; sign-off 92,402 routing and 58,141 DRC markers (patch wires lost in the repair stage)
+     - 26,764 cells, 171,250 placed cells
      - sign14-34b8625
+   * - build 15: clean checkout up to global route
+     - 4b72c67
+     - global route
+     - -99.3 placed, -22.7 after the tree, -13.5 after the global route repair
+     - -0.05 after the global route repair
+     - +3.5 after the global route repair
+     - 0
+     - -
+     - -
+     - sign15-4b72c67

@@ -4,8 +4,9 @@ Sign-off build 14: a clean checkout of 34b8625
 Build 14 is ``make signoff`` from a clean clone of commit 34b8625 (RTL of ebcf032, synthesis with the array mapping of
 c7c8f80, the repair stage after routing). It ran with 8 threads up to global route and 12 for detailed routing, in two
 make calls (``make NUM_CORES=8 global-route``, then ``make NUM_CORES=12 route``) so that the detailed route could wait
-until no other large job was on the machine. The rest of ``make signoff`` (repair after routing, finish, the sign-off
-and the own checks) continues in the same folder.
+until no other large job was on the machine. ``make NUM_CORES=12 signoff`` then ran the repair after routing, the
+finish, the sign-off and the own checks in the same folder, after the repair stage had been replaced by that of 4b72c67
+(below).
 
 Stages
 ------
@@ -166,3 +167,82 @@ The stage now removes every wire after the shift round's repair and routes the b
 writes its placed result without a detailed route, and the shift round reads the func round's extraction. The Makefile
 and ``route_eco.tcl`` of build 14 are those of 4b72c67 (branch on 34b8625, with nothing else changed), and
 ``make NUM_CORES=12 signoff`` continues from the routed database.
+
+Repair after routing
+--------------------
+
+``make NUM_CORES=12 signoff`` ran the stage with the Makefile and ``route_eco.tcl`` of 4b72c67. The func round took
+10 minutes and is the same as in the first attempt (same database, same figures). The shift round read the func
+round's SPEF, so the nets that the func round changed had wire-load estimates only:
+
+.. code-block:: text
+
+   ECO shift before
+   worst slack max 547.0        worst slack min -17.6
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   ECO shift: wires removed from 165295 nets, the whole block is routed again
+   Detailed routing gcells: 1267 x 797 at 285 DBU
+   [INFO DRT-0157] Number of guides:     1863400
+
+.. code-block:: text
+
+   iteration   0        1       2       3    4    5   6   7   8
+   violations  241,495  21,945  11,708  890  126  17  5   5   0
+   [INFO DRT-0267] cpu time = 18:12:20, elapsed time = 01:41:40, memory = 10071.83 (MB), peak = 46652.74 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   ECO shift after
+   worst slack max 545.0        worst slack min 8.2
+
+The detailed route left no violation and no antenna violation. Its peak of 46.65 GB is 5.3 GB above the first route's,
+because the round's session also holds the two corners' parasitics and the timing graph, and it left about 1.7 GB of
+the machine's 48.3 GB free. A placement job of build 15 beside it was stopped by hand when 0.3 GB was left free. The whole
+round took 1 h 52 min, and the finish 7 minutes.
+
+Pins over the 320 ps slew limit in the round's own report (shift SDC, both corners): 1,200 before the func round, 333
+before the shift round's route (changed nets on wire loads) and 143 after it. The worst stays at
+``u_ingress_fifo.rd_word[248]`` SI (503.0 ps against 502.5 ps before), which the func round's ``repair_design`` did
+not mend.
+
+Sign-off
+--------
+
+``signoff run signoff/taconite_ddp.toml`` ran in full from ``make signoff`` on the final database and GDS and took
+1 h 46 min. Its verdict and the lines of each check that missed, shortened:
+
+.. code-block:: text
+
+   SIGNOFF FAIL taconite_ddp (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure, crossings,
+     placement, macros, grid, antenna, power, ir, corners, parasitics; open: routing, drc, lvs, slack, clocks,
+     electrical, record
+   FAIL  gatesim      24 of 25 items passed     fail pending/*: nothing fails under the pending row taconite_ddp:gatesim
+   FAIL  rtl          7 of 8 items passed       (the same for equiv, structure, crossings, placement, macros, grid,
+                                                 antenna, power, ir, corners and parasitics)
+   OPEN  slack        fail setup/func/SS: -0.076203 ns, u_boundary_tracker.pass_first_lane[4]$_DFF_P_/QN to
+                        u_crc32c_check.c1_end_row[22]$_DFF_P_/D; 147 of 66310 endpoints miss, by 3.275 ns in all
+                      fail hold/func/SS, TT, FF: -0.00074, -0.01068, -0.01611 ns (u_frame_parser.desc[487] to s1[273] SI)
+                      fail hold/shift/SS, TT, FF: -0.059186, -0.044666, -0.041185 ns (scan_in[6], scan_in[3])
+   OPEN  electrical   fail slew/func/SS: 143 pins over; worst u_ingress_fifo.rd_word[248]$_DFF_P_/SI 0.503 ns
+                      fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_in[0] ... and 11 more
+   OPEN  clocks       fail slew/func/TT: 84.848 ps (at most 60), u_reorder_manager.forward_ctx[98]; 37 of 31361 pins over
+   OPEN  routing      4 of 24 items passed: Min_Area M2 44497, M3 4737, M4 5224, M5 2579, M6 295; Corner_Spacing
+                      M2 3397, M3 21284, M4 8924, M5 1143, M6 130, M7 81; end-of-line 92; Metal_Spacing 19
+                      note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   OPEN  drc          fail gds/wires: 61 wires, vias or pins of the database are missing from the GDS
+                      fail rule/V1.M2.EN.2: 49730; M3.S.6: 7087; M2.S.6: 1275; V1.S.3: 43; M4.S.2: 4; M2.S.2: 2
+   OPEN  lvs          fail gds/wires (as drc); 6 of 7 items pass
+   figures: synth_cells=143785 placed_cells=171250 utilisation_pct=57.65 power_mw=199.01 ir_drop_pct=1.82
+            wire_length_um=1497927 setup_slack_ns=-0.076203 hold_slack_ns=-0.059186 clock_skew_ns=0.13375
+
+The thirteen checks that failed on their pending rows passed all of their own items: the RTL comparison with 97 of
+97,203 compare points left to random cycles, crossings with the crossing list of 34b8625 (the list of 966c949 passed
+too, in a run of the crossings check alone on this database), power 0.199 W from the workload, IR drop 1.82%.
+
+The routing and DRC misses are the repair stage's: it wrote ``5_5_eco_shift.odb`` after its closing extraction, and
+the extraction removes the router's patch wires. That database has no patch in its first 30,000 nets, against 64,067
+in ``5_3_fillcell.odb``, the routed database before the repair. 677d643 writes the database before the extraction.
+The setup figure was measured on those wires and moved from -65.9 ps before the repair to -76.2 ps after it, while
+the repair's own estimate was +0.3 ps. The shift hold misses are on scan_in paths: the sign-off takes
+``u_region_lookup.l2_end[30]`` (0.258 ns at SS) as the reference register for the port budget, and the chain head
+``u_reorder_manager.g_replay[0].data_q[172]`` is clocked at 0.349 ns behind a late gate copy. The repair's shift
+session read the SDC before the parasitics, took another reference, and saw +8.2 ps.

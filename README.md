@@ -8,19 +8,22 @@ attribution record per FPDU on an AXI4-Stream output. In-band configuration fram
 the record stream. The block is one flat ASAP7 level with 22 SRAM macros and four clocks (`core_clk` 976.5625 MHz,
 `rx_clk` 781.25 MHz, `rec_clk` 1 GHz, `scan_clk` 100 MHz).
 
-![Routed slice, run 8](runs/route-run8.png)
+![Final layout, build 14](runs/route-build14.png)
 
-The picture is run 8 after detailed routing (commit c7f5457 with the RTL of 440b777): the ingress regfiles in the west
-column, the reorder store and region table along the north edge, the context macros on the south edge, the egress
-regfiles in the east.
+The picture is build 14's final database (commit 34b8625 with the repair stage of 4b72c67): the ingress regfiles in
+the west column, the reorder store and region table along the north edge, the context macros on the south edge, the
+egress regfiles in the east.
 
 **Status: not signed off.** The design is complete at full size, passes its bench runs, mutants (86.7%) and coverage,
-and is placed on its floorplan with 8 scan chains. Run 8 (older RTL) was routed to GDS and the full sign-off ran on
-it: gate simulation, equivalence, placement, grid, antennas, power, IR drop (1.81%), DRC and LVS passed, and setup,
-hold, slew, the clock tree and two logic checks missed. Build 14, `make signoff` from a clean checkout of 34b8625 with
-the present RTL, is routed with no violation (setup -65.9 ps and hold +0.2 ps in func, extracted, before any repair after routing); its
-repair after routing, finish, sign-off and own checks have not run yet. The RTL was frozen at 3d7978b and has since
-changed only for placed timing. What is open is listed below and in `signoff/pending`.
+and is placed on its floorplan with 8 scan chains. Build 14 is `make signoff` from a clean checkout of 34b8625, whose
+repair stage after routing was replaced by that of 4b72c67 after its first attempt ran out of memory. It ran to GDS,
+the full sign-off and the own checks. The sign-off passed 10 checks outright. Gate simulation, equivalence, the RTL
+comparison, structure, crossings, placement, macros, grid, antennas, power (0.199 W), IR drop (1.82%), corners and
+parasitics passed every item of their own and failed only on their pending rows, which were written before any final
+database of this RTL and are now removed. It missed setup (-76.2 ps), hold in both modes (down to -59.2 ps in shift), slew, clock
+slew, and routing, DRC and LVS. The routing and DRC misses come from the repair stage, which wrote its database after
+an extraction that drops the router's patch wires (fixed in 677d643, not rebuilt). The RTL was frozen at 3d7978b and
+has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -30,17 +33,17 @@ changed only for placed timing. What is open is listed below and in `signoff/pen
 | Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | `signoff --only mutants`, default draw, CI dry run of 0f103da |
 | Line and branch coverage | 90% at RTL freeze | 98.3% and 97.4% | `signoff --only coverage`, CI dry run of 0f103da |
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
-| Placed cells | about 50,000 (size bar 150,000) | 144,328 synthesized (passes the bar, misses the plan) | `signoff --only size`, commit ebcf032 |
+| Placed cells | about 50,000 (size bar 150,000) | 143,785 synthesized (passes the bar, misses the plan), 171,250 placed | `signoff` size and layout figures, build 14 |
 | Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) | placed: core_clk -51.0 ps on run 12 (ebcf032) and -99.3 ps on build 14 (same RTL, synthesis with the array mapping, 382 endpoints below -51 ps); build 14 after the global route repair -13.5 ps, and routed and extracted -65.9 ps (490 endpoints) before any repair after routing; run 8 (older RTL) -129.9 ps routed | `3_6_clock_slack.rpt` of run 12 and build 14; build 14 global route log; the sign-off on run 8 |
-| Hold at SS, TT and FF | 0 ps slack | build 14 routed and extracted, func: +0.2 ps at SS and FF (shift not timed); routed and extracted on run 8: func -12.2, -5.6, -6.9 ps, shift -58.9, -54.7, -53.5 ps, shift output hold on rec_tdata -42.3 ps at FF | build 14 global route log; the sign-off on run 8 |
-| Clock insertion and skew | 350 ps, 80 ps | tree scripts of 8db9361 on run 12's placement: core_clk 291.7 to 360.4 ps (68.7 ps skew) func, 303.4 to 372.2 ps shift, rx_clk and rec_clk skew 73.2 and 48.7 ps; build 14 and run 12 (older scripts): core_clk 269.7 to 400.3 ps (130.6 ps skew) on run 12 | `runs/clock-tree-run12.rst` (SS, estimated parasitics, before repair) |
-| Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | 0 pins over (worst 29.9 ps) with the tree scripts of 8db9361 on run 12's placement; 98 over on run 12's tree; 1,401 over on run 8, routed | `runs/clock-tree-run12.rst`; the sign-off on run 8 |
-| Global route | no overflow | 0 overflow, 24.24% of resources used | build 14 |
-| Hold buffers | under 10% of cell area | 7.38% (25,390 buffers) | run 8 final database (`tests/signoff/hold_buffers.tcl`) |
-| SLVT share | at most 28% of cells | 4.26% | run 8 after global route (`tests/signoff/vt_share.py`) |
-| Static IR drop | 3% per rail | 1.68% VDD, 1.81% VSS at 0.203 W | the sign-off's ir check on run 8 |
-| Detailed routing | no violation | 0 violations after 17 iterations, 0 antenna violations, 1,494,686 um | build 14 (`runs/sign14-34b8625.rst`) |
+| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) placed, 0 ps signed off | placed: -51.0 ps on run 12 and -99.3 ps on builds 14 and 15 (same RTL, 382 endpoints below -51 ps); -13.5 ps after the global route repair on both; build 14 routed and extracted -65.9 ps before its repair after routing and -76.2 ps after it (147 endpoints), on wires without the router's patches | `3_6_clock_slack.rpt`, global route logs, the sign-off on build 14 |
+| Hold at SS, TT and FF | 0 ps slack | build 14 final: func -0.7, -10.7, -16.1 ps (1, 2 and 5 endpoints); shift -59.2, -44.7, -41.2 ps on scan_in paths into chain heads (5 to 8 endpoints) | the sign-off on build 14 |
+| Clock insertion and skew | 350 ps, 80 ps | build 14 final (older tree scripts, extracted): core_clk 219.3 to 353.3 ps func and up to 365.3 ps shift at SS, 134.0 ps skew, rec_clk skew 85.5 ps; tree scripts of 8db9361 on build 15 (estimated): core_clk 272.1 to 337.2 ps (65.1 ps skew), rx_clk 360.0 ps in shift, every skew within 80 ps | `tests/signoff/clock_tree.tcl` on build 14's final database and build 15's tree database |
+| Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 14 final (older tree): 37 of 31,361 pins over, worst 84.8 ps; tree scripts of 8db9361 on run 12's placement: 0 over (estimated, worst 29.9 ps) | the sign-off on build 14; `runs/clock-tree-run12.rst` |
+| Global route | no overflow | 0 overflow, 24.24% (build 14) and 24.39% (build 15) of resources used | global route logs |
+| Hold buffers | under 10% of cell area | 4.47% (11,731 buffers) | build 14 final database (`tests/signoff/hold_buffers.tcl`) |
+| SLVT share | at most 28% of cells | 3.74% | build 14 final database (`tests/signoff/vt_share.py`) |
+| Static IR drop | 3% per rail | 1.82% at 0.199 W | the sign-off's ir check on build 14 |
+| Detailed routing | no violation | router: 0 violations in the first route and in the repair stage's route, 0 antenna violations; the sign-off on build 14's final database: 92,402, because the patch wires were lost in the repair stage | build 14 (`runs/sign14-34b8625.rst`) |
 
 ## Use
 
@@ -55,12 +58,14 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 - `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`,
   `make eco`, `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place`
   ends with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
-  `make eco` repairs the routed database on extracted parasitics, one round in func and one for the hold of shift
-  (`flow/scripts/route_eco.tcl`), and `make finish` takes its result.
+  `make eco` repairs the routed database on extracted parasitics, one round in func and one for the hold of shift,
+  and then routes the whole block again from its guides (`flow/scripts/route_eco.tcl`). `make finish` takes its
+  result.
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
   the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
-  utilization, Gray bounds, four-state reset simulation). Build 14 runs it from a clean checkout and is routed.
+  utilization, Gray bounds, four-state reset simulation). Build 14 ran it from a clean checkout in three make calls
+  (`runs/sign14-34b8625.rst`).
 - `make handoff`: the hand-off views from the final database into `build/handoff/`, each corner's timing view in a
   session of its own and from the final SDC without its driving cells.
 - `make model`: the two Murphi models (`model/run_models.sh`), outside CI.
@@ -82,22 +87,27 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- `make signoff` from a clean checkout (build 14, 34b8625) is routed without violations; the repair after routing,
-  the finish, the sign-off and the own checks still have to run in its folder. The repair stage has run on run 8 up to
-  its detailed route (setup -129.9 to -59.8 ps on its own estimate, hold margin met), whose first pass was killed at
-  43.5 GB beside another job; it now routes on 0.2 um gcells, which has not been tried (`runs/eco-run8.rst`).
-- Placed timing: the same RTL placed at -51.0 ps (run 12) and -99.3 ps (build 14, after the synthesis change), so the
-  placed target of -51 ps is not dependable. Build 14 reached -13.5 ps after the global route repair.
-- Clock trees: the scripts of 8db9361 bring every flop and macro clock pin under the sign-off's 60 ps at TT and skew
-  under 80 ps on run 12's placement, but `core_clk` insertion still misses 350 ps by 10 to 22 ps at SS, and they have
-  not been built past the tree. Build 14 has the older tree (82 flop and 16 macro clock pins over 60 ps on run 12).
-- Logic checks: with arrays mapped before synthesis (c7c8f80) the RTL comparison proves every register and macro
-  input on the synthesized netlist (`runs/rtl-comparison.rst`), and the crossing list passes on run 12's tree
-  database. Neither has run on a final database yet.
-- Detailed routing needs about 41 GB (jemalloc and a 0.285 um routing grid), so it runs alone on this 47 GB machine:
-  2 h with 12 threads on build 14.
+- Routing, DRC and LVS on build 14: the repair stage wrote its database after the closing extraction, which drops the
+  router's patch wires, so the sign-off found 92,402 routing violations and 58,141 DRC markers where the router had
+  left none. 677d643 writes the database first; no build has run it. The cause of 61 database shapes missing from the
+  GDS is not known.
+- Setup: build 14 ends at -76.2 ps (147 endpoints). The repair after routing reached +0.3 ps on its own estimate, but
+  the route from guides that follows it moves every wire, and the figure was measured without the patch wires.
+- Hold in shift: the sign-off measures the scan_in paths against another reference register than the repair's session,
+  which reads the SDC before the parasitics, and finds -59.2 ps where the repair saw +8.2 ps. The SDC has to be read
+  after the parasitics in that session.
+- Slew: 143 pins over 320 ps at SS after the repair, the worst on scan inputs fed by long wires
+  (`u_ingress_fifo.rd_word[248]` SI, 503 ps), which `repair_design` did not mend.
+- Clock trees: build 14 has the older tree scripts and misses insertion (365.3 ps in shift), skew (134.0 ps) and clock
+  slew (84.8 ps at TT). The scripts of 8db9361 meet every skew limit and core_clk insertion on build 15's tree
+  database, estimated on M5, and miss rx_clk in shift by 10.0 ps. Build 14's routed tree was 34 to 70 ps faster than
+  its estimate, because the router puts the upper tree on M6 and M7. Build 15 (4b72c67) is at global route.
+- Memory: the repair stage's route peaked at 46.65 GB on this 48.3 GB machine, 5.3 GB above the first route, since its
+  session also holds parasitics and timing. It must run alone.
+- Placed timing: the same RTL placed at -51.0 ps (run 12) and -99.3 ps (builds 14 and 15), so the placed target of
+  -51 ps is not dependable.
 - Size: about 144,000 synthesized cells, under the size bar of 150,000 but nearly three times the planned 50,000.
-- The hand-off script wrote the slow-corner Liberty view and the LEF on run 8; `make handoff` as a whole has not run.
+- `runs/signoff.csv` has no row yet, and `make handoff` as a whole has not run.
 
 ## RTL freeze
 
