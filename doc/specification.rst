@@ -846,7 +846,8 @@ wire and routes the whole block in detail from the guides, which the unchanged n
 An incremental detailed route did not fit the machine: the router's first pass over a routed database holds each
 worker's existing wires too, and it was killed at 49 GB on build 14 (0.2 um gcells) and had passed 43.5 GB on run8
 (0.285 um), each a tenth into that pass. A route from guides alone needs what the first route needed (42.4 GB on
-build 14). On run8 the ``func`` round read the sign-off's figures before repair (setup -129.9 ps, hold -12.2 ps) and
+build 14). The routed database is written before the round's closing extraction, because the extraction removes the
+router's patch wires. On run8 the ``func`` round read the sign-off's figures before repair (setup -129.9 ps, hold -12.2 ps) and
 its setup repair reached -59.8 ps on the changed nets' estimates.
 
 Hold is repaired five times: after the tree in ``func``, after the tree in ``shift`` in a session of its own, after
