@@ -244,5 +244,38 @@ in ``5_3_fillcell.odb``, the routed database before the repair. 677d643 writes t
 The setup figure was measured on those wires and moved from -65.9 ps before the repair to -76.2 ps after it, while
 the repair's own estimate was +0.3 ps. The shift hold misses are on scan_in paths: the sign-off takes
 ``u_region_lookup.l2_end[30]`` (0.258 ns at SS) as the reference register for the port budget, and the chain head
-``u_reorder_manager.g_replay[0].data_q[172]`` is clocked at 0.349 ns behind a late gate copy. The repair's shift
-session read the SDC before the parasitics, took another reference, and saw +8.2 ps.
+``u_reorder_manager.g_replay[0].data_q[172]`` is clocked at 0.349 ns behind a late gate copy. A session of our own on
+the same database, shift SDC and SPEF (SS Liberty, the SDC read before or after the SPEF, with equal results) takes the
+same reference register (input external delay at 257.3 ps) but reports the path as unconstrained and the worst hold
+as +28.0 ps, and ``check_setup -no_clock`` finds no unclocked register. The repair's shift session and the hold
+report therefore did not see these paths. The cause is not found yet.
+
+Own checks
+----------
+
+``make -k own-checks`` ran after the sign-off, and ``make signoff`` then ended with its error status, since the sign-off
+and the clock tree check failed. The call took 4 h 14 min (16:48 to 21:02): the repair 2 h 2 min, the finish 7 min, the
+sign-off 1 h 46 min and the own checks 18 min. The own checks also ran beside it in a clone of the same commit that read
+the same final database, with equal results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on build 14
+   * - scan shift (``tests/scan/run.py``)
+     - pass: 8 chains, 5,307 shifts
+   * - clock trees (``tests/signoff/clock_tree.tcl``)
+     - miss: core_clk 219.3 to 353.3 ps in func and 231.3 to 365.3 ps in shift at SS (134.0 ps skew), 92.9 ps of skew
+       at FF, rec_clk 85.5 ps of skew; rx_clk 53.5 ps
+   * - hold buffers (``tests/signoff/hold_buffers.tcl``)
+     - pass: 11,731 buffers, 4.47% of 26,763.57 um2; its own hold figures per corner (func -0.7, -10.7, -16.1 ps;
+       shift +28.0, +16.7, +8.2 ps) are shown for the hand-off, and the sign-off's are the ones that count
+   * - SLVT share (``tests/signoff/vt_share.py``)
+     - pass: 6,401 of 171,250 cells, 3.74%
+   * - utilization (``tests/signoff/utilization.py``)
+     - pass: 57.25%, 4.22 points over the floorplan's 53.03% (hold buffers 1.50, other added cells 2.44)
+   * - Gray bounds (``tests/signoff/gray_bounds.tcl``)
+     - pass at both corners
+   * - four-state reset simulation (``tests/xcheck/run.sh``)
+     - pass: 1,278 samples, no control output unknown

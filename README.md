@@ -93,9 +93,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   GDS is not known.
 - Setup: build 14 ends at -76.2 ps (147 endpoints). The repair after routing reached +0.3 ps on its own estimate, but
   the route from guides that follows it moves every wire, and the figure was measured without the patch wires.
-- Hold in shift: the sign-off measures the scan_in paths against another reference register than the repair's session,
-  which reads the SDC before the parasitics, and finds -59.2 ps where the repair saw +8.2 ps. The SDC has to be read
-  after the parasitics in that session.
+- Hold in shift: the sign-off finds -59.2 ps at SS on scan_in paths into chain heads that a clock gate copy clocks.
+  Our own sessions on the same database, SDC and SPEF report the same path as unconstrained, so neither the repair
+  after routing nor the hold report (+28.0 ps at SS) sees it. The cause is not found yet.
 - Slew: 143 pins over 320 ps at SS after the repair, the worst on scan inputs fed by long wires
   (`u_ingress_fifo.rd_word[248]` SI, 503 ps), which `repair_design` did not mend.
 - Clock trees: build 14 has the older tree scripts and misses insertion (365.3 ps in shift), skew (134.0 ps) and clock
