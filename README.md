@@ -20,10 +20,10 @@ repair stage after routing was replaced by that of 4b72c67 after its first attem
 the full sign-off and the own checks. The sign-off passed 10 checks outright. Gate simulation, equivalence, the RTL
 comparison, structure, crossings, placement, macros, grid, antennas, power (0.199 W), IR drop (1.82%), corners and
 parasitics passed every item of their own and failed only on their pending rows, which were written before any final
-database of this RTL and are now removed. It missed setup (-76.2 ps), hold in both modes (down to -59.2 ps in shift), slew, clock
-slew, and routing, DRC and LVS. The routing and DRC misses come from the repair stage, which wrote its database after
-an extraction that drops the router's patch wires (fixed in 677d643, not rebuilt). The RTL was frozen at 3d7978b and
-has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
+database of this RTL and are now removed. It missed setup (-76.2 ps), hold in both modes (down to -59.2 ps in shift),
+slew, clock slew, and routing, DRC and LVS. The routing and DRC misses come from the repair stage, which wrote its
+database after an extraction that drops the router's patch wires (fixed in 677d643, not rebuilt). The RTL was frozen
+at 3d7978b and has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
