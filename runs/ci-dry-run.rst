@@ -120,3 +120,21 @@ lines and 97.40% of branches, throughput 200.0 Gb/s.
    === signoff early on the placed database: passed in 133 s
    === floorplan and scan targets: passed in 4 s
    4 passed, 0 failed
+
+Ninth dry run, commit 0d46012
+-----------------------------
+
+A clean clone of 0d46012, with the repair stage that routes from guides (which CI does not reach), passed its four
+steps in 19 minutes 52 seconds with an empty home folder. Mutants and coverage passed as in the eighth run.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 119 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  mutants      2 of 2 items passed, 317 s
+   === signoff lock, design, bench, mutants and coverage: passed in 318 s
+   === flow through global placement and its checks: passed in 751 s
+   === signoff early on the placed database: passed in 120 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed
+   real	19m52.446s
