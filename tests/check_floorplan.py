@@ -37,8 +37,11 @@ def load(path):
 
 
 CONFIG = read_config(ARGS.config)
-PLANNED_UTILIZATION = ARGS.utilization if ARGS.utilization is not None else float(CONFIG["CORE_UTILIZATION"])
-PLANNED_ASPECT = ARGS.aspect if ARGS.aspect is not None else 1.0 / float(CONFIG["CORE_ASPECT_RATIO"])
+PLANNED_UTILIZATION = ARGS.utilization if ARGS.utilization is not None else float(CONFIG["PLANNED_UTILIZATION"])
+PLANNED_ASPECT = ARGS.aspect if ARGS.aspect is not None else float(CONFIG["PLANNED_ASPECT_RATIO"])
+FIXED_DIE = tuple(float(value) for value in CONFIG["DIE_AREA"].split())
+FIXED_CORE = tuple(float(value) for value in CONFIG["CORE_AREA"].split())
+DIE_AREA_LIMIT = 83000.0
 ROW_MIN_WIDTH = float(CONFIG["ROW_MIN_WIDTH"])
 ROW_HALO = float(CONFIG["MACRO_ROWS_HALO_Y"])
 CHANNEL = float(CONFIG["PAIR_CHANNEL"])
@@ -76,6 +79,13 @@ core_height = core_y1 - core_y0
 aspect = core_width / core_height
 check("aspect", abs(aspect / PLANNED_ASPECT - 1.0) <= 0.02,
       f"core {core_width:.2f} x {core_height:.2f} um is {aspect:.3f}:1, planned {PLANNED_ASPECT:.3f}:1 +-2%")
+
+die = box(PLACED.getDieArea())
+die_area = (die[2] - die[0]) * (die[3] - die[1])
+fixed = all(abs(a - b) < 0.0005 for a, b in zip(die + box(PLACED.getCoreArea()), FIXED_DIE + FIXED_CORE))
+check("fixed outline", fixed and die_area <= DIE_AREA_LIMIT,
+      f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({die_area:.0f} um2, limit {DIE_AREA_LIMIT:.0f}), "
+      f"{'equal to' if fixed else 'not'} the fixed die and core boxes")
 
 # MACROS
 macros = {inst.getName(): inst for inst in PLACED.getInsts() if inst.getMaster().isBlock()}

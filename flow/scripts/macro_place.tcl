@@ -1,6 +1,5 @@
 # MACRO PLACEMENT
-# Positions follow the floorplan table of the specification and are computed from the core that
-# CORE_UTILIZATION gave, so they move with the synthesized area.
+# Positions follow the floorplan table of the specification and are computed from the core box.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
