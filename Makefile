@@ -62,28 +62,59 @@ route: cts
 	$(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
 
 # REPAIR AFTER DETAILED ROUTING
-# One round for each mode on extracted parasitics (flow/scripts/route_eco.tcl): func first, then the
-# hold of shift, whose buffers sit on scan and port paths that func does not time. The func round
-# leaves its changed nets with new guides and no wires, and the shift round routes the whole block
-# again from the guides. The threshold swap stage below follows, and its result replaces 5_route.odb,
-# which the finish stage reads. 5_3_fillcell.odb keeps the routed database from before the repair.
-ECO = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
+# One round for each mode: func first, then shift, whose hold buffers sit on scan and port paths that
+# func does not time. A round extracts the routed database in a session that writes no database
+# (eco_extract.tcl), repairs on that extraction and gives the touched nets new guides
+# (eco_repair.tcl), routes those nets around the kept wires (eco_route.tcl), and extracts and reports
+# the result in both modes at SS, TT and FF (eco_report.tcl). The threshold swap stage below follows,
+# and its result replaces 5_route.odb, which the finish stage reads. 5_3_fillcell.odb keeps the
+# routed database from before the repair.
+ECO_RUN = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="slow typical fast" run
+ECO_SCRIPTS = $(CURDIR)/flow/scripts
 
-$(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_3_fillcell.odb
-	$(ECO) ECO_MODE=func ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func
+# 1 routed database, 2 its SPEF, 3 log stem
+define eco_extract_and_report
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_extract.tcl ECO_INPUT=$(1) ECO_SPEF=$(2) RUN_LOG_NAME_STEM=$(3)_extract
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_report.tcl ECO_MODE=func ECO_INPUT=$(1) ECO_SPEF=$(2) \
+	  RUN_LOG_NAME_STEM=$(3)_func & func_report=$$!; \
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_report.tcl ECO_MODE=shift ECO_INPUT=$(1) ECO_SPEF=$(2) \
+	  RUN_LOG_NAME_STEM=$(3)_shift; shift_status=$$?; \
+	wait $$func_report && test $$shift_status -eq 0
+endef
 
-$(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_func.odb
-	$(ECO) ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_5_eco_shift.odb \
-	  ECO_SPEF=eco_func_before.spef RUN_LOG_NAME_STEM=5_5_eco_shift
+$(OBJECTS)/eco_func_before.spef: $(RESULTS)/5_3_fillcell.odb
+	$(call eco_extract_and_report,5_3_fillcell.odb,eco_func_before.spef,5_4_eco_before)
+
+$(RESULTS)/5_4_eco_func_placed.odb: $(OBJECTS)/eco_func_before.spef
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl ECO_MODE=func ECO_INPUT=5_3_fillcell.odb \
+	  ECO_SPEF=eco_func_before.spef ECO_OUTPUT=5_4_eco_func_placed.odb RUN_LOG_NAME_STEM=5_4_eco_func_repair
+
+$(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_4_eco_func_placed.odb
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_4_eco_func_placed.odb \
+	  ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func_route
+
+$(OBJECTS)/eco_func_after.spef: $(RESULTS)/5_4_eco_func.odb
+	$(call eco_extract_and_report,5_4_eco_func.odb,eco_func_after.spef,5_4_eco_func_after)
+
+$(RESULTS)/5_5_eco_shift_placed.odb: $(OBJECTS)/eco_func_after.spef
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb \
+	  ECO_SPEF=eco_func_after.spef ECO_OUTPUT=5_5_eco_shift_placed.odb RUN_LOG_NAME_STEM=5_5_eco_shift_repair
+
+$(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_5_eco_shift_placed.odb
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_5_eco_shift_placed.odb \
+	  ECO_OUTPUT=5_5_eco_shift.odb RUN_LOG_NAME_STEM=5_5_eco_shift_route
+
+$(OBJECTS)/eco_shift_after.spef: $(RESULTS)/5_5_eco_shift.odb
+	$(call eco_extract_and_report,5_5_eco_shift.odb,eco_shift_after.spef,5_5_eco_shift_after)
 
 # Setup is repaired once more on the final route's own extraction, by threshold swaps alone, which
 # change no footprint and no wire. The swaps are chosen in a timing session and made in a session
 # without the router, since the router's incremental session takes the wires off the swapped cells.
-$(RESULTS)/5_6_eco_vt.odb: $(RESULTS)/5_5_eco_shift.odb
+$(RESULTS)/5_6_eco_vt.odb: $(OBJECTS)/eco_shift_after.spef
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_vt_swap.tcl \
 	  VT_INPUT=5_5_eco_shift.odb VT_SPEF=eco_shift_after.spef VT_SWAPS=vt_swaps.txt \
 	  RUN_LOG_NAME_STEM=5_6_eco_vt
-	openroad -python -exit flow/scripts/apply_vt_swaps.py $< $(OBJECTS)/vt_swaps.txt $@
+	openroad -python -exit flow/scripts/apply_vt_swaps.py $(RESULTS)/5_5_eco_shift.odb $(OBJECTS)/vt_swaps.txt $@
 
 $(RESULTS)/5_6_eco.done: $(RESULTS)/5_6_eco_vt.odb
 	cp $< $(RESULTS)/5_route.odb

@@ -15,7 +15,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The shift round extracted this database after writing it. No extraction runs here, because it
+# The shift round's extraction of this database is read. No extraction runs here, because it
 # removes the router's patch wires from the database in memory.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(VT_SPEF)

@@ -1,9 +1,10 @@
 # REPAIR ON THE ROUTED DATABASE
-# One round for one mode (ECO_MODE func or shift), on parasitics extracted from the detailed routes:
-# in func slew, capacitance, setup and hold, in shift hold alone. The new and resized cells are
-# legalized around the locked rest, and the nets that they touch lose their wires and get new guides.
-# Each mode needs its own session, because the two SDCs cannot be loaded together. The round with
-# ECO_ROUTE set then routes the block in detail.
+# One round for one mode (ECO_MODE func or shift), on the parasitics that eco_extract.tcl wrote for
+# the same routed database: in func slew, capacitance, setup and hold, in shift slew, capacitance and
+# hold, at the slow, typical and fast corners. The new and resized cells are legalized around the
+# locked rest, the nets that they touch lose their wires and get new guides, and every other wire is
+# kept as the router left it, patch wires included. eco_route.tcl then routes the nets without wires.
+# Each mode needs its own session, because the two SDCs cannot be loaded together.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source [file join [file dirname [info script]] read_liberty_gates.tcl]
@@ -22,18 +23,6 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The extraction corner is defined only here. A session that defined it without extracting wrote a
-# database that cannot be read back (ORD-0054 on build 15's shift round).
-proc read_extracted_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc report_eco_timing {label} {
   puts "ECO $label"
   report_worst_slack -max -digits 1
@@ -43,19 +32,12 @@ proc report_eco_timing {label} {
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
 
-# A net that the repair makes, or that the func round made before the shift round, has no wire in
-# the SPEF and was timed as a bare pin (EST-0027). Every net first gets a placement estimate, which
-# the SPEF then replaces where it holds the net.
+# A net that the repair makes has no wire in the SPEF and was timed as a bare pin (EST-0027). Every
+# net first gets a placement estimate, which the SPEF then replaces where it holds the net.
 estimate_parasitics -placement
 
-# The previous round extracted the same database after its own routing, and its SPEF is read
-# instead of a new extraction.
-if {[info exists ::env(ECO_SPEF)]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
-  }
-} else {
-  read_extracted_parasitics eco_${mode}_before
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
 }
 report_eco_timing "$mode before"
 
@@ -117,8 +99,8 @@ proc buffer_bare_ports {block} {
 }
 
 # REPAIR
-# The final route from guides moves slews against the route that these parasitics come from, so the
-# electrical repair keeps a margin of 10% of each limit.
+# The new nets are timed on placement estimates until they are routed, so the electrical repair
+# keeps a margin of 10% of each limit.
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 set electrical_margins {-slew_margin 10 -cap_margin 10}
 if {$mode eq "func"} {
@@ -139,6 +121,7 @@ if {$mode eq "func"} {
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_cells
+report_eco_timing "$mode repaired, new nets estimated"
 
 # LEGALIZATION
 # Only new and resized cells may move: the rest are locked while the placer runs.
@@ -210,50 +193,7 @@ puts "ECO $mode: wires removed from [destroy_wires $block [dict keys $dirty]] ne
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 
-if {![info exists ::env(ECO_ROUTE)] || !$::env(ECO_ROUTE)} {
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-  exit
-}
-
-# DETAILED ROUTING
-# Every wire is removed and the block is routed again from its guides, which the unchanged nets keep
-# from the first global route. The router's first pass over a routed database holds each worker's
-# existing wires as well: on build 14 it was killed at 49 GB a tenth into that pass (0.2 um gcells,
-# 2.3 million violations), and on run8 it had passed 43.5 GB at the same point (0.285 um). A route
-# from guides alone is the first route again, which peaked at 42.4 GB on build 14.
-set all_nets [lmap net [$block getNets] {$net getName}]
-puts "ECO $mode: wires removed from [destroy_wires $block $all_nets] nets, the whole block is routed again"
-source $::env(PRE_DETAIL_ROUTE_TCL)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
-
-# The router can stop on a pin with no access point (DRT-1231) on a net next to a new cell. Those
-# nets lose their wires and the route runs once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set text [read $log]
-  close $log
-  set blocked {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [[$iterm getNet] getName]
-    }
-  }
-  if {![llength $blocked]} {
-    utl::error FLW 321 "Detailed routing of the ECO stopped: $message"
-  }
-  puts "ECO $mode: routing again after removing the wires of [destroy_wires $block $blocked] nets at pins without access"
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-
-# The extraction drops the router's patch wires from the database, so it is written first. On
-# build 14, written after the extraction, the sign-off found 35,000 corner spacing violations and
-# 49,730 V1 enclosure errors that the router had not left.
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-read_extracted_parasitics eco_${mode}_after
-report_eco_timing "$mode after"

@@ -1,0 +1,81 @@
+# INCREMENTAL DETAILED ROUTE
+# The repair round left its touched nets with guides and no wires, and every other net with the
+# wires of the previous route. The router keeps those wires in its first passes and routes only the
+# nets without them. No timing is loaded, to keep the peak memory down.
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# Wire signatures (entries and opcodes of the wire encoding), to count afterwards the nets whose
+# wires the router left as they were.
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      dict set signatures [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $signatures
+}
+
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set before [wire_signatures $block]
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr signal_nets
+  }
+}
+puts "ECO route: $signal_nets signal nets, [dict size $before] with wires, [expr {$signal_nets - [dict size $before]}] to route"
+
+# The first route's gcells (detail_route_grid.tcl), so that its wires and guides meet the same grid.
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -droute_end_iter 64 -verbose 1]
+
+# The router can stop on a pin with no access point (DRT-1231) on a net next to a new cell. Those
+# nets lose their wires and the route runs once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $log]
+  close $log
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [[$iterm getNet] getName]
+    }
+  }
+  if {![llength $blocked]} {
+    utl::error FLW 321 "Detailed routing of the ECO stopped: $message"
+  }
+  puts "ECO route: routing again after removing the wires of [destroy_wires $block $blocked] nets at pins without access"
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
+
+set after [wire_signatures $block]
+set unchanged 0
+dict for {name signature} $before {
+  if {[dict exists $after $name] && [dict get $after $name] eq $signature} {
+    incr unchanged
+  }
+}
+puts "ECO route: [dict size $after] nets with wires, $unchanged of the [dict size $before] wired before are unchanged"
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
