@@ -44,10 +44,19 @@ macros, so the GDS may hold the memories as empty cells. Note that ``make handof
 Outline and pins
 ----------------
 
-The outline is a rectangle of 1.6:1, wider than tall. Its core is sized from the synthesized cell area and the 18,820
-um2 of macros for 53% utilization at the floorplan, so it changes with the netlist. The die adds a margin of 2 um on
-each side, rounded up to whole sites and rows (2.052 um east and west, 2.16 um north and south). Build 14 came out at
-53.03% and 1.601:1. The LEF holds the exact outline.
+The outline is a rectangle of 1.6:1, wider than tall, and has been fixed since RTL freeze. It was sized once, from
+the frozen netlist and the 18,820 um2 of macros, for 53% utilization at the floorplan, and it no longer changes with
+the netlist. The die adds a margin of 2 um on each side, rounded up to whole sites and rows (2.052 um east and west,
+2.160 um north and south).
+
+=====  ==================  ====================  ===================  ==========
+Box    Lower left (um)     Upper right (um)      Size (um)            Area (um2)
+=====  ==================  ====================  ===================  ==========
+die    0, 0                361.152, 227.340      361.152 x 227.340    82,104
+core   2.052, 2.160        359.100, 225.180      357.048 x 223.020    79,629
+=====  ==================  ====================  ===================  ==========
+
+The core is 1.601:1, and build 15 filled 53.03% of it at the floorplan. The LEF carries the die box as its outline.
 
 The 84 um tall store and region macros form one row along the north edge. The six ingress regfiles stand in a column
 near the west edge and the two egress regfiles in a column at mid height near the east edge. The four context macros

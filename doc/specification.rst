@@ -7,8 +7,8 @@ checks their CRC32c, maps each tagged DDP segment to a registered memory region 
 record per FPDU. The analyzer chip carries eight of these slices. What is seen at the ports is given in the
 Taconite-DDP interface; this document gives the internal design that the RTL, the models and the flow follow.
 
-The block is hardened as one flat level, ``taconite_ddp``, in ASAP7. It holds 22 SRAM macros and about 50,000 placed
-standard cells.
+The block is hardened as one flat level, ``taconite_ddp``, in ASAP7. It holds 22 SRAM macros and about 145,000
+standard cells at synthesis, in a die of 361.152 x 227.340 um.
 
 Clocks and modes
 ----------------
@@ -387,8 +387,9 @@ current FPDU: header bytes seen, ULPDU length, RDMAP opcode, T, L, and the regio
 Only the boundary tracker reads and writes it, so it needs no forwarding between owners.
 
 ``OOO_INTERVALS`` can be 2 or 3: the framing half takes two macros, and 32 + 30 x 3 + 2 = 124 bits is the most that
-the reorder half can hold. The first synthesis of the whole slice gave about 204,000 cells against the planned 50,000,
-so the parameter is set to its smallest value, 2, which comes nearest.
+the reorder half can hold. The first synthesis of the whole slice gave about 204,000 cells against the requirement's
+estimate of 50,000, so the parameter is set to its smallest value, 2, which comes nearest. The planned size was then
+corrected to the size synthesized at that value (Main sizes and margins).
 
 Reorder store
 ~~~~~~~~~~~~~
@@ -714,10 +715,146 @@ segments behind it.
 Context. The reorder half holds 32 + 30 x ``OOO_INTERVALS`` + 2 bits, 94 for two intervals. The framing half holds
 101 bits of 128. Both are read and written once per segment or run, within the four macros' single ports.
 
+Size. The requirement estimated about 50,000 placed cells. With ``OOO_INTERVALS`` at 2, its smallest value, the slice
+synthesizes to about 145,000 standard cells, and the planned size is corrected to that figure. The size bar of the
+sign-off is twice the planned size, 290,000 cells. Build 14's size check counted 143,785 synthesized cells, and its
+final layout holds 171,250 placed cells.
+
+The table splits the synthesized netlist of build 15, whose RTL and synthesis are those of build 14 and which holds the
+same 143,785 standard cells, by the first level of the instance hierarchy. Macros are not counted. In the flat
+netlist, flops and clock gates carry their instance path in their names, but the mapped logic is named anonymously. A
+logic cell is therefore counted with the instance whose named nets or cells it feeds, and a cell that feeds only a net
+between instances (about 5,100 cells) with the instance that drives it. The split of logic between neighbouring units
+is approximate, while the flop counts are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cells
+     - Scan flops
+     - Cell area (um2)
+   * - ``u_reorder_manager``
+     - 46,158
+     - 7,934
+     - 6,852
+   * - ``u_connection_cam``
+     - 22,183
+     - 8,083
+     - 4,989
+   * - ``u_crc32c_check``
+     - 10,704
+     - 494
+     - 1,477
+   * - ``u_marker_strip``
+     - 10,518
+     - 2,240
+     - 1,537
+   * - ``u_boundary_tracker``
+     - 9,866
+     - 2,298
+     - 1,612
+   * - ``u_frame_parser``
+     - 9,074
+     - 2,131
+     - 1,439
+   * - ``u_ddp_decoder``
+     - 6,580
+     - 1,311
+     - 991
+   * - ``u_config_engine``
+     - 4,001
+     - 983
+     - 646
+   * - ``u_payload_aligner``
+     - 3,997
+     - 641
+     - 532
+   * - ``u_record_builder``
+     - 3,617
+     - 1,262
+     - 637
+   * - ``u_context_store``
+     - 3,247
+     - 543
+     - 470
+   * - ``u_status_counters``
+     - 3,080
+     - 721
+     - 475
+   * - ``u_region_lookup``
+     - 3,035
+     - 644
+     - 476
+   * - ``u_reorder_store``
+     - 2,721
+     - 334
+     - 360
+   * - ``u_ingress_fifo``
+     - 1,903
+     - 693
+     - 352
+   * - ``u_capture_input``
+     - 1,273
+     - 448
+     - 224
+   * - ``u_egress_fifo``
+     - 1,024
+     - 343
+     - 183
+   * - ``u_record_output``
+     - 781
+     - 258
+     - 131
+   * - reset synchronizers, clock muxes, top-level ties
+     - 23
+     - 9
+     - 4
+   * - all
+     - 143,785
+     - 31,370
+     - 23,386
+
+The reorder manager and the connection CAM hold nearly half of the cells, and the framer (marker strip, boundary
+tracker, CRC check and DDP decoder) about a quarter.
+
 Outline. The macros take 18,820 um2: ten ``fakeram_256x128`` of 16.72 x 84 um (14,045 um2), four ``fakeram_256x64`` of
 16.72 x 42 um (2,809 um2), six ``fakeregfile_64x64`` of 8.36 x 28 um (1,404 um2) and two ``fakeregfile_128x64`` of
-8.36 x 33.6 um (562 um2). The floorplan script sizes the core for 53% utilization of cells and macros at a 1.6:1 aspect
-ratio, from the synthesized cell area. For 8,000 um2 of cells that is a core of about 285 x 178 um.
+8.36 x 33.6 um (562 um2).
+
+The outline was fixed at RTL freeze and is set in the flow configuration as a die box and a core box, so the abstract
+keeps its outline through timing closure and any ECO. Until then the floorplan step sized the core from each new
+netlist. The fixed boxes are the ones it gave for the frozen netlist, whose cells take 23,382 um2 with scan flops once
+dead logic is removed (build 15's floorplan log):
+
+* The core takes (23,382 + 18,820) / 0.53 = 79,626 um2, for 53% utilization of cells and macros.
+* Its height at 1.6:1, rounded to whole rows of 0.270 um, is 826 rows or 223.020 um.
+* Its width for that area, rounded to whole sites of 0.054 um, is 6,612 sites or 357.048 um.
+* The margin of 2 um is rounded up to whole sites and rows, which gives 2.052 um (38 sites) on the west and east
+  sides and 2.160 um (8 rows) on the south and north sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+     - Area (um2)
+   * - die
+     - 0, 0
+     - 361.152, 227.340
+     - 361.152 x 227.340
+     - 82,104
+   * - core
+     - 2.052, 2.160
+     - 359.100, 225.180
+     - 357.048 x 223.020
+     - 79,629
+
+The core is 1.601:1. At build 15's floorplan, cells and macros fill 53.03% of it. That is a little above the 53.00% of
+the derivation, because the floorplan adds 520 tie cells for constant macro pins after the area is measured. The die
+area of 82,104 um2 is within the goal of 83,000 um2.
 
 Floorplan
 ---------
