@@ -166,10 +166,11 @@ OWN_CHECKS = scan-shift-final clock-tree-check hold-buffer-report vt-share-check
 
 # The feed points of the drop analysis stand in the sign-off configuration and follow the final
 # database's M7 straps: make feed-points writes them, and the sign-off fails while they are stale.
+# The sign-off records its main figures in runs/signoff.csv, which is committed after a signing run.
 signoff: finish
 	status=0; openroad -python -exit flow/scripts/feed_points.py $(RESULTS)/6_final.odb --check \
 	  signoff/taconite_ddp.toml || status=1; \
-	signoff run signoff/taconite_ddp.toml || status=1; \
+	signoff run signoff/taconite_ddp.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
