@@ -62,13 +62,13 @@ route: cts
 	$(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
 
 # REPAIR AFTER DETAILED ROUTING
-# One round for each mode: func first, then shift, whose hold buffers sit on scan and port paths that
-# func does not time. A round extracts the routed database in a session that writes no database
-# (eco_extract.tcl), repairs on that extraction and gives the touched nets new guides
-# (eco_repair.tcl), routes those nets around the kept wires (eco_route.tcl), and extracts and reports
-# the result in both modes at SS, TT and FF (eco_report.tcl). The threshold swap stage below follows,
-# and its result replaces 5_route.odb, which the finish stage reads. 5_3_fillcell.odb keeps the
-# routed database from before the repair.
+# The routed database is extracted in a session that writes no database (eco_extract.tcl). Two repair
+# rounds then work on that extraction (eco_repair.tcl): func first (slew, capacitance, setup, hold),
+# then shift (slew, capacitance, hold), whose buffers sit on scan and port paths that func does not
+# time. Each legalizes its cells and gives the touched nets new guides. One detailed route follows
+# (eco_route.tcl), then the extraction and reports in both modes at SS, TT and FF (eco_report.tcl).
+# The threshold swap stage below follows, and its result replaces 5_route.odb, which the finish stage
+# reads. 5_3_fillcell.odb keeps the routed database from before the repair.
 ECO_RUN = $(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="slow typical fast" run
 ECO_SCRIPTS = $(CURDIR)/flow/scripts
 
@@ -82,39 +82,34 @@ define eco_extract_and_report
 	wait $$func_report && test $$shift_status -eq 0
 endef
 
-$(OBJECTS)/eco_func_before.spef: $(RESULTS)/5_3_fillcell.odb
-	$(call eco_extract_and_report,5_3_fillcell.odb,eco_func_before.spef,5_4_eco_before)
+$(OBJECTS)/eco_before.spef: $(RESULTS)/5_3_fillcell.odb
+	$(call eco_extract_and_report,5_3_fillcell.odb,eco_before.spef,5_4_eco_before)
 
-$(RESULTS)/5_4_eco_func_placed.odb: $(OBJECTS)/eco_func_before.spef
+$(RESULTS)/5_4_eco_func.odb: $(OBJECTS)/eco_before.spef
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl ECO_MODE=func ECO_INPUT=5_3_fillcell.odb \
-	  ECO_SPEF=eco_func_before.spef ECO_OUTPUT=5_4_eco_func_placed.odb RUN_LOG_NAME_STEM=5_4_eco_func_repair
+	  ECO_SPEF=eco_before.spef ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func
 
-$(RESULTS)/5_4_eco_func.odb: $(RESULTS)/5_4_eco_func_placed.odb
-	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_4_eco_func_placed.odb \
-	  ECO_OUTPUT=5_4_eco_func.odb RUN_LOG_NAME_STEM=5_4_eco_func_route
-
-$(OBJECTS)/eco_func_after.spef: $(RESULTS)/5_4_eco_func.odb
-	$(call eco_extract_and_report,5_4_eco_func.odb,eco_func_after.spef,5_4_eco_func_after)
-
-$(RESULTS)/5_5_eco_shift_placed.odb: $(OBJECTS)/eco_func_after.spef
+$(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_func.odb
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb \
-	  ECO_SPEF=eco_func_after.spef ECO_OUTPUT=5_5_eco_shift_placed.odb RUN_LOG_NAME_STEM=5_5_eco_shift_repair
+	  ECO_SPEF=eco_before.spef ECO_OUTPUT=5_5_eco_shift.odb RUN_LOG_NAME_STEM=5_5_eco_shift
 
-$(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_5_eco_shift_placed.odb
-	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_5_eco_shift_placed.odb \
-	  ECO_OUTPUT=5_5_eco_shift.odb RUN_LOG_NAME_STEM=5_5_eco_shift_route
+# The incremental route, which keeps the untouched wires, did not finish on build 15 (eco_route.tcl
+# says how), so the block is routed again from its guides.
+$(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_5_eco_shift.odb
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_5_eco_shift.odb ECO_ROUTE_FROM_GUIDES=1 \
+	  ECO_OUTPUT=5_5_eco_route.odb RUN_LOG_NAME_STEM=5_5_eco_route
 
-$(OBJECTS)/eco_shift_after.spef: $(RESULTS)/5_5_eco_shift.odb
-	$(call eco_extract_and_report,5_5_eco_shift.odb,eco_shift_after.spef,5_5_eco_shift_after)
+$(OBJECTS)/eco_after.spef: $(RESULTS)/5_5_eco_route.odb
+	$(call eco_extract_and_report,5_5_eco_route.odb,eco_after.spef,5_5_eco_after)
 
 # Setup is repaired once more on the final route's own extraction, by threshold swaps alone, which
 # change no footprint and no wire. The swaps are chosen in a timing session and made in a session
 # without the router, since the router's incremental session takes the wires off the swapped cells.
-$(RESULTS)/5_6_eco_vt.odb: $(OBJECTS)/eco_shift_after.spef
+$(RESULTS)/5_6_eco_vt.odb: $(OBJECTS)/eco_after.spef
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_vt_swap.tcl \
-	  VT_INPUT=5_5_eco_shift.odb VT_SPEF=eco_shift_after.spef VT_SWAPS=vt_swaps.txt \
+	  VT_INPUT=5_5_eco_route.odb VT_SPEF=eco_after.spef VT_SWAPS=vt_swaps.txt \
 	  RUN_LOG_NAME_STEM=5_6_eco_vt
-	openroad -python -exit flow/scripts/apply_vt_swaps.py $(RESULTS)/5_5_eco_shift.odb $(OBJECTS)/vt_swaps.txt $@
+	openroad -python -exit flow/scripts/apply_vt_swaps.py $(RESULTS)/5_5_eco_route.odb $(OBJECTS)/vt_swaps.txt $@
 
 $(RESULTS)/5_6_eco.done: $(RESULTS)/5_6_eco_vt.odb
 	cp $< $(RESULTS)/5_route.odb
@@ -200,20 +195,37 @@ xcheck:
 	tests/xcheck/run.sh $(RESULTS)/1_3_synth.v
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own (flow/scripts/handoff_views.tcl). The
-# hold-buffer report per corner goes with them.
+# From the final database of make finish, which this target does not rebuild. Each mode and corner
+# gets two sessions: one writes its timing model from the SDC without driving cells
+# (handoff_views.tcl), the other reads the SDC as the sign-off does and writes the hand-off SDC, with
+# the clock arrivals as numbers, and the hold figures (handoff_constraints.tcl). The views are then
+# read back without the database.
 HANDOFF = build/handoff
+HANDOFF_WORK = $(OBJECTS)/handoff
+HANDOFF_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" HANDOFF_DIR=$(abspath $(HANDOFF)) run
 
-handoff: finish
+handoff:
+	@for view in odb gds spef; do test -f $(RESULTS)/6_final.$$view || \
+	  { echo "$(RESULTS)/6_final.$$view is missing: make finish comes first"; exit 1; }; done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner HANDOFF_CORNER=$$corner run \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-	  $(RESULTS)/taconite_ddp.lef $(RESULTS)/taconite_ddp_slow.lib $(RESULTS)/taconite_ddp_fast.lib \
-	  constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	openroad -exit -no_init tests/signoff/hold_buffers.tcl > $(HANDOFF)/hold_buffers.txt
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout
+	for mode in func shift; do for corner in slow typical fast; do for step in views constraints; do \
+	  $(HANDOFF_RUN) HANDOFF_MODE=$$mode CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_$$step.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$${step}_$${mode}_$$corner || exit 1; \
+	done; done; done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/taconite_ddp.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/taconite_ddp.spef
+	python3 flow/scripts/handoff_report.py $(HANDOFF_WORK) > $(HANDOFF)/hold_buffers.rpt
+	python3 flow/scripts/handoff_readback.py $(HANDOFF) $(HANDOFF_WORK)
+
+# The read-back must fail on a broken view: one SPEF net taken out, and an SDC that names a port
+# the block does not have.
+HANDOFF_TEST = build/handoff_test
+
+.PHONY: handoff-test
+handoff-test:
+	tests/handoff/run.sh $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_TEST)
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -1,7 +1,7 @@
-# INCREMENTAL DETAILED ROUTE
-# The repair round left its touched nets with guides and no wires, and every other net with the
-# wires of the previous route. The router keeps those wires in its first passes and routes only the
-# nets without them. No timing is loaded, to keep the peak memory down.
+# DETAILED ROUTE AFTER THE REPAIR
+# The repair rounds left their touched nets with guides and no wires, and every other net with the
+# wires of the previous route. With ECO_ROUTE_FROM_GUIDES set, every wire is removed first and the
+# block is routed again from its guides. No timing is loaded, to keep the peak memory down.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)
@@ -45,28 +45,38 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $signal_nets signal nets, [dict size $before] with wires, [expr {$signal_nets - [dict size $before]}] to route"
 
+# On build 15 the router's incremental mode, which keeps the other wires, had 59,436 violations at 80%
+# of its first pass after 34 minutes, where the first route of the block ended that pass at 243,364,
+# and then stopped on a pin without access (DRT-1231).
+if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)} {
+  set all_nets [lmap net [$block getNets] {$net getName}]
+  puts "ECO route: wires removed from [destroy_wires $block $all_nets] nets, the block is routed from its guides"
+}
+
 # The first route's gcells (detail_route_grid.tcl), so that its wires and guides meet the same grid.
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -droute_end_iter 64 -verbose 1]
 
 # The router can stop on a pin with no access point (DRT-1231) on a net next to a new cell. Those
-# nets lose their wires and the route runs once more.
-if {[catch {detailed_route {*}$route_args} message]} {
+# nets lose their wires and the route runs again, at most three times. The database keeps the
+# escaped names that the router prints.
+set attempt 1
+while {[catch {detailed_route {*}$route_args} message]} {
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set text [read $log]
   close $log
   set blocked {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    set iterm [$block findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend blocked [[$iterm getNet] getName]
     }
   }
-  if {![llength $blocked]} {
+  if {![llength $blocked] || $attempt >= 3} {
     utl::error FLW 321 "Detailed routing of the ECO stopped: $message"
   }
-  puts "ECO route: routing again after removing the wires of [destroy_wires $block $blocked] nets at pins without access"
-  detailed_route {*}$route_args
+  puts "ECO route: routing again after removing the wires of [destroy_wires $block [lsort -unique $blocked]] nets at pins without access"
+  incr attempt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 
