@@ -32,6 +32,10 @@ proc report_eco_timing {label} {
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
 
+# The fillers go before any parasitics are estimated. Removed later, they left the supply nets'
+# parasitics invalid, and the shift round's repair_design stopped on it (EST-0104).
+remove_fillers
+
 # A net that the repair makes has no wire in the SPEF and was timed as a bare pin (EST-0027). Every
 # net first gets a placement estimate, which the SPEF then replaces where it holds the net.
 estimate_parasitics -placement
@@ -60,7 +64,6 @@ proc instance_state {block} {
 }
 
 set block [ord::get_db_block]
-remove_fillers
 set before [instance_state $block]
 
 global_route -start_incremental
