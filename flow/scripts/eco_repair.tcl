@@ -103,27 +103,40 @@ proc buffer_bare_ports {block} {
 
 # REPAIR
 # The new nets are timed on placement estimates until they are routed, so the electrical repair
-# keeps a margin of 10% of each limit.
+# keeps a margin of 10% of each limit. scan_en and scan_mode are constant in both modes, so neither
+# round would see their nets, and their case analysis is lifted for the electrical repair alone.
+set test_ports [get_ports {scan_en scan_mode}]
+proc repair_electrical {test_ports} {
+  unset_case_analysis $test_ports
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set_case_analysis 1 $test_ports
+}
+
+# The kit's hold buffers fall under the platform's dont-use pattern for xp cells, so they are
+# allowed for the hold repair alone, as after global route.
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-set electrical_margins {-slew_margin 10 -cap_margin 10}
+proc repair_hold {hold_cells} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $hold_cells
+}
+
 if {$mode eq "func"} {
   set buffered [buffer_bare_ports $block]
   puts "ECO func: buffers on [llength $buffered] ports: $buffered"
-  repair_design {*}$electrical_margins -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
+  repair_hold $hold_cells
 } else {
-  # scan_en and scan_mode are constant in both modes, so neither round would see their nets. Their
-  # case analysis is lifted for the electrical repair alone.
-  set test_ports [get_ports {scan_en scan_mode}]
-  unset_case_analysis $test_ports
-  repair_design {*}$electrical_margins -verbose
-  set_case_analysis 1 $test_ports
+  repair_electrical $test_ports
+  repair_hold $hold_cells
+
+  # A hold buffer that drives a long scan hop broke the slew limit at its SI pin (build 15's func
+  # round: u_ingress_fifo.rd_word[248] SI from 476.1 to 571.1 ps). The electrical repair therefore
+  # runs once more after the hold repair, and the hold repair after it.
+  repair_electrical $test_ports
+  repair_hold $hold_cells
 }
-# The kit's hold buffers fall under the platform's dont-use pattern for xp cells, so they are
-# allowed for the hold repair alone, as after global route.
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_dont_use $hold_cells
 report_eco_timing "$mode repaired, new nets estimated"
 
 # LEGALIZATION
