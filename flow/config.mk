@@ -76,9 +76,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 # wire from the first order, 57.2 mm ordered again).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-# After detailed placement the flow's checks run, then the setup repair of the placement
-# (place_repair.tcl), so that the clock tree starts from a repaired placement.
+# After detailed placement the flow's checks run, the chains are ordered again on the legal
+# placement with their scan nets repaired (scan_order.tcl), and then the setup repair of the
+# placement runs (place_repair.tcl), so that the clock tree starts from a repaired placement.
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# Longest wire between scan cells, in um. An SDFHx1 drives 40 um and three inverter inputs at about
+# 125 ps at SS on placement estimates, well inside the 320 ps limit.
+export SCAN_HOP_LIMIT = 40
 export PLACE_DENSITY = 0.62
 
 # With timing-driven placement the resizer's repair_design runs inside each of the placer's two
@@ -123,6 +127,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # earlier stages.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+# With the layer RC of stage_setup.tcl, a 20 ps margin takes in 316 of the 402 endpoints that failed on
+# the extraction of build 15's detailed route.
+export GRT_SETUP_MARGIN = 20
 
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_grid.tcl

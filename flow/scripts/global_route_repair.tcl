@@ -1,5 +1,5 @@
 # REPAIR AFTER GLOBAL ROUTE
-# Setup is repaired on the worst tenth of the failing endpoints for at most 1,000 moves, then hold at
+# Setup is repaired on the worst tenth of the endpoints under the margin for at most 1,000 moves, then hold at
 # both corners, on parasitics from the global routes. The moved cells are legalized and their nets
 # routed again incrementally.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -8,7 +8,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design -verbose
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
+# The extraction of the detailed route scatters slack around this estimate by about 16 ps (one standard
+# deviation on build 15), so setup is repaired to a margin.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_iterations 1000 -verbose
 # The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's dont-use pattern for xp
 # cells. With BUFx2 as the longest delay the hold repair stopped 87 ps short on run8's tree, and
 # with them it met hold there with 858 buffers, so they are allowed for the hold repair alone.
