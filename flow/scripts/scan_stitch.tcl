@@ -194,100 +194,278 @@ for {set extra [llength $domains]} {$extra < $chain_count} {incr extra} {
   dict incr chains_of $longest
 }
 
-# SERPENTINE ORDER
-# Each domain's flops are cut into horizontal bands over their bounding box and walked band by band
-# from the south, west to east and back. The band count minimizes the estimated wire length: the
-# width once per band, plus a third of the band height for each flop.
+# CELL AND PORT PLACES
+# Hops are measured between cell centres. Before the pins are placed (the first global placement)
+# the ports have no place, and each walk then starts in the south-west of its strip.
+array unset ::scan_x
+array unset ::scan_y
+foreach flop $flops {
+  set box [$flop getBBox]
+  set ::scan_x($flop) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set ::scan_y($flop) [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_port_place {bterm} {
+  if {[llength [$bterm getBPins]] == 0 || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    return {}
+  }
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_hop {from to} {
+  expr {abs($::scan_x($from) - $::scan_x($to)) + abs($::scan_y($from) - $::scan_y($to))}
+}
+
+# HOP SHORTENING
+# A 2-opt pass over the hops longer than threshold: a long hop and a second hop near it are replaced
+# by the two hops that join their ends the other way, and the flops between are reversed. A move is
+# taken only when it shortens the chain and both new hops are shorter than the long one. The first and
+# last node stay in place.
+proc shorten_hops {nodes threshold bucket} {
+  set count [llength $nodes]
+  for {set index 0} {$index < $count} {incr index} {
+    set node [lindex $nodes $index]
+    set position($node) $index
+    lappend members([expr {$::scan_x($node) / $bucket}],[expr {$::scan_y($node) / $bucket}]) $node
+  }
+
+  set moves 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set pass_moves 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set a [lindex $nodes $i]
+      set b [lindex $nodes $i+1]
+      set old [scan_hop $a $b]
+      if {$old <= $threshold} {
+        continue
+      }
+      set best_gain 0
+      set best {}
+      foreach end {a b} {
+        set centre [set $end]
+        set column [expr {$::scan_x($centre) / $bucket}]
+        set row [expr {$::scan_y($centre) / $bucket}]
+        for {set dx -2} {$dx <= 2} {incr dx} {
+          for {set dy -2} {$dy <= 2} {incr dy} {
+            if {![info exists members([expr {$column + $dx}],[expr {$row + $dy}])]} {
+              continue
+            }
+            foreach c $members([expr {$column + $dx}],[expr {$row + $dy}]) {
+              set k $position($c)
+              # Each case gives the two new hops and the span that is reversed.
+              if {$end eq "a" && $k > $i + 1 && $k < $count - 1} {
+                set d [lindex $nodes $k+1]
+                set first [scan_hop $a $c]
+                set second [scan_hop $b $d]
+                set span [list [expr {$i + 1}] $k]
+              } elseif {$end eq "a" && $k < $i} {
+                set d [lindex $nodes $k+1]
+                set first [scan_hop $c $a]
+                set second [scan_hop $d $b]
+                set span [list [expr {$k + 1}] $i]
+              } elseif {$end eq "b" && $k > $i + 2} {
+                set d [lindex $nodes $k-1]
+                set first [scan_hop $a $d]
+                set second [scan_hop $b $c]
+                set span [list [expr {$i + 1}] [expr {$k - 1}]]
+              } elseif {$end eq "b" && $k > 0 && $k < $i} {
+                set d [lindex $nodes $k-1]
+                set first [scan_hop $d $a]
+                set second [scan_hop $c $b]
+                set span [list $k $i]
+              } else {
+                continue
+              }
+              set gain [expr {$old + [scan_hop $c $d] - $first - $second}]
+              if {$gain > $best_gain && $first < $old && $second < $old} {
+                set best_gain $gain
+                set best $span
+              }
+            }
+          }
+        }
+      }
+      if {$best eq {}} {
+        continue
+      }
+      lassign $best low high
+      set nodes [lreplace $nodes $low $high {*}[lreverse [lrange $nodes $low $high]]]
+      for {set index $low} {$index <= $high} {incr index} {
+        set position([lindex $nodes $index]) $index
+      }
+      incr pass_moves
+    }
+    incr moves $pass_moves
+    if {$pass_moves == 0} {
+      break
+    }
+  }
+  return [list $nodes $moves]
+}
+
+# ORDER
+# Each domain is cut into vertical strips of equal flop count, one for each of its chains, so the
+# lengths differ by one flop at most. A strip is walked in an even number of columns, up one and down
+# the next, so that its chain starts and ends at the south edge, where the scan ports are, and the
+# walk starts in the column nearest the ports. The column count minimizes the estimated wire: the
+# height once per column, plus a third of the column width for each flop.
+set improve_above [expr {10 * $dbu}]
+set bucket [expr {10 * $dbu}]
 set chains {}
 set chain_domains {}
 foreach domain $domains {
-  set domain_flops [dict get $members $domain]
-  set x_low inf
-  set y_low inf
-  set x_high -inf
-  set y_high -inf
-  foreach flop $domain_flops {
-    lassign [$flop getLocation] x y
-    set x_low [expr {min($x_low, $x)}]
-    set y_low [expr {min($y_low, $y)}]
-    set x_high [expr {max($x_high, $x)}]
-    set y_high [expr {max($y_high, $y)}]
-  }
-  set width [expr {max($x_high - $x_low, 1)}]
-  set height [expr {max($y_high - $y_low, 1)}]
-  set bands [expr {max(1, round(sqrt([llength $domain_flops] * double($height) / (3.0 * $width))))}]
-  set band_height [expr {double($height) / $bands}]
-  utl::info FLW 709 [format "%s: %d flops over %.0f x %.0f um, %d bands of %.2f um, %d chains" \
-    $domain [llength $domain_flops] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-    $bands [expr {$band_height / $dbu}] [dict get $chains_of $domain]]
-
   set records {}
-  foreach flop $domain_flops {
-    lassign [$flop getLocation] x y
-    set band [expr {min($bands - 1, int(($y - $y_low) / $band_height))}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend records [list $band $along $flop]
+  foreach flop [dict get $members $domain] {
+    lappend records [list $::scan_x($flop) $flop]
   }
-  set records [lsort -integer -index 1 $records]
-  set records [lsort -integer -index 0 $records]
-  set order {}
-  foreach record $records {
-    lappend order [lindex $record 2]
+  set sorted {}
+  foreach record [lsort -integer -index 0 $records] {
+    lappend sorted [lindex $record 1]
   }
 
-  # Consecutive pieces of the walk, within one flop of each other in length.
   set pieces [dict get $chains_of $domain]
-  set total [llength $order]
+  set total [llength $sorted]
   set start 0
+  set column_counts {}
+  set domain_moves 0
   for {set piece 0} {$piece < $pieces} {incr piece} {
     set end [expr {($piece + 1) * $total / $pieces}]
-    set chain [lrange $order $start [expr {$end - 1}]]
+    set strip [lrange $sorted $start [expr {$end - 1}]]
     set start $end
 
-    # The last flop drives scan_out. When it may not, the nearest allowed flop before it moves to
-    # the end.
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-      set flop [lindex $chain $index]
-      if {![dict exists $sampling $flop] && ![dict exists $drives_port $flop]} {
-        break
+    set x_low inf
+    set y_low inf
+    set x_high -inf
+    set y_high -inf
+    foreach flop $strip {
+      set x_low [expr {min($x_low, $::scan_x($flop))}]
+      set y_low [expr {min($y_low, $::scan_y($flop))}]
+      set x_high [expr {max($x_high, $::scan_x($flop))}]
+      set y_high [expr {max($y_high, $::scan_y($flop))}]
+    }
+    set width [expr {max($x_high - $x_low, 1)}]
+    set height [expr {max($y_high - $y_low, 1)}]
+    set columns [expr {max(2, 2 * round(sqrt([llength $strip] * double($width) / (3.0 * $height)) / 2))}]
+    set column_width [expr {double($width) / $columns}]
+    lappend column_counts $columns
+
+    set number [llength $chains]
+    set in_place [scan_port_place [$block findBTerm "scan_in\[$number\]"]]
+    set from_east [expr {[llength $in_place] > 0 && [lindex $in_place 0] > ($x_low + $x_high) / 2}]
+    set records {}
+    foreach flop $strip {
+      set column [expr {min($columns - 1, int(($::scan_x($flop) - $x_low) / $column_width))}]
+      if {$from_east} {
+        set column [expr {$columns - 1 - $column}]
       }
+      set along [expr {$column % 2 ? -$::scan_y($flop) : $::scan_y($flop)}]
+      lappend records [list $column $along $flop]
     }
-    if {$index < 0} {
-      utl::error FLW 705 "No flop of a $domain chain may end it"
+    set records [lsort -integer -index 1 $records]
+    set records [lsort -integer -index 0 $records]
+    set chain {}
+    foreach record $records {
+      lappend chain [lindex $record 2]
     }
-    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+
+    # The last flop drives scan_out. When it may not, the allowed flop nearest to it moves to the end.
+    set last [lindex $chain end]
+    if {[dict exists $sampling $last] || [dict exists $drives_port $last]} {
+      set nearest -1
+      set nearest_hop inf
+      for {set index 0} {$index < [llength $chain]} {incr index} {
+        set flop [lindex $chain $index]
+        if {![dict exists $sampling $flop] && ![dict exists $drives_port $flop] && [scan_hop $flop $last] < $nearest_hop} {
+          set nearest $index
+          set nearest_hop [scan_hop $flop $last]
+        }
+      }
+      if {$nearest < 0} {
+        utl::error FLW 705 "No flop of a $domain chain may end it"
+      }
+      set chain [concat [lreplace $chain $nearest $nearest] [list [lindex $chain $nearest]]]
+    }
+
+    # The scan_in port stands at the head of the walk, so that the head hop is shortened too.
+    if {[llength $in_place] > 0} {
+      lassign $in_place ::scan_x(scan_in) ::scan_y(scan_in)
+      lassign [shorten_hops [linsert $chain 0 scan_in] $improve_above $bucket] chain moves
+      set chain [lrange $chain 1 end]
+    } else {
+      lassign [shorten_hops $chain $improve_above $bucket] chain moves
+    }
+    incr domain_moves $moves
     lappend chains $chain
     lappend chain_domains $domain
   }
+  utl::info FLW 709 "$domain: $total flops in $pieces strips of [join $column_counts {, }] columns,\
+    $domain_moves hops shortened"
 }
 
 # RECONNECT
-# SI leaves the flop's own QN for the QN of the flop before it, or for scan_in at the head. The
-# same script orders the chains again after the final global placement, when the scan ports have
-# buffers and scan_out has its scan_mode gate, so each end is joined where the old chain met it.
-# Buffers that repair adds inside a chain are not followed, so it must not run after repair_design.
+# SI leaves its old net for the QN of the flop before it, or for scan_in at the head. Buffers on the
+# old links, from repair_design or an earlier order, are collected first and removed once nothing
+# hangs on them. When scan_outputs.tcl has put in the scan_mode gate, the new tail joins the gate,
+# which moves beside it and drives its port directly again.
+set link_buffers [dict create]
+set nets {}
+for {set number 0} {$number < $chain_count} {incr number} {
+  lappend nets [[$block findBTerm "scan_in\[$number\]"] getNet]
+  set gate [$block findInst scan_out_gate_$number]
+  if {$gate ne "NULL"} {
+    lappend nets [[$gate findITerm Y] getNet]
+  }
+}
+foreach flop $flops {
+  lappend nets [[$flop findITerm QN] getNet]
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $link_buffers $cell] \
+        || ![string match {BUF*} [[$cell getMaster] getName]] && ![string match {HB*} [[$cell getMaster] getName]]} {
+      continue
+    }
+    dict set link_buffers $cell 1
+    set output [[$cell findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets $output
+    }
+  }
+}
+
 set removed_ties 0
 for {set number 0} {$number < $chain_count} {incr number} {
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
-  set port_loads [$net getITerms]
-  if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getMTerm] getName] ne "SI"} {
-    foreach iterm [[[lindex $port_loads 0] getInst] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-
-  foreach flop [lindex $chains $number] {
+  set chain [lindex $chains $number]
+  foreach flop $chain {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
     set net [[$flop findITerm QN] getNet]
   }
 
-  # The path from scan_out is walked back to the old tail or to the RTL's tie cell. At a gate the
-  # input that a scan flop drives is taken, and the new tail joins at the last pin passed.
-  set join [$block findBTerm "scan_out\[$number\]"]
+  set port [$block findBTerm "scan_out\[$number\]"]
+  set gate [$block findInst scan_out_gate_$number]
+  if {$gate ne "NULL"} {
+    set gate_net [[$gate findITerm Y] getNet]
+    if {[$port getNet] ne $gate_net} {
+      $port disconnect
+      $port connect $gate_net
+    }
+    [$gate findITerm A] disconnect
+    [$gate findITerm A] connect $net
+    $gate setLocation {*}[[lindex $chain end] getLocation]
+    $gate setPlacementStatus PLACED
+    continue
+  }
+
+  # Before the gate exists, scan_out is driven by the RTL's tie cell or by the first order's tail.
+  # The path from scan_out is walked back to one of them, and the new tail joins at the last pin
+  # passed.
+  set join $port
   set join_net [$join getNet]
   set source "NULL"
   set source_inputs {}
@@ -333,6 +511,34 @@ for {set number 0} {$number < $chain_count} {incr number} {
   }
 }
 
+# Buffers left without a load go, and then any buffer that drove only them.
+set removed_buffers 0
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach cell [dict keys $link_buffers] {
+    set output [[$cell findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+    }
+    dict unset link_buffers $cell
+    odb::dbInst_destroy $cell
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  incr removed_buffers $removed
+}
+
 # CHAIN LIST
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $chain_file "chain order instance domain"
@@ -341,20 +547,22 @@ for {set number 0} {$number < $chain_count} {incr number} {
   set chain [lindex $chains $number]
   set domain [lindex $chain_domains $number]
   set wire 0
+  set longest 0
   set previous ""
   set order 0
   foreach flop $chain {
     puts $chain_file "$number $order [$flop getName] $domain"
-    lassign [$flop getLocation] x y
     if {$previous ne ""} {
-      set wire [expr {$wire + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      set wire [expr {$wire + [scan_hop $previous $flop]}]
+      set longest [expr {max($longest, [scan_hop $previous $flop])}]
     }
-    set previous [list $x $y]
+    set previous $flop
     incr order
   }
   incr stitched [llength $chain]
-  utl::info FLW 706 [format "Chain %d: %s, %d flops, %.0f um between flops, ends on %s" \
-    $number $domain [llength $chain] [expr {double($wire) / $dbu}] [[lindex $chain end] getName]]
+  utl::info FLW 706 [format "Chain %d: %s, %d flops, %.0f um between flops, longest hop %.1f um, ends on %s" \
+    $number $domain [llength $chain] [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}] \
+    [[lindex $chain end] getName]]
 }
 close $chain_file
 
@@ -362,4 +570,4 @@ if {$stitched != [llength $flops]} {
   utl::error FLW 707 "$stitched of [llength $flops] scan flops are on a chain"
 }
 utl::info FLW 708 "Stitched [llength $flops] flops into $chain_count chains,\
-  [dict size $sampling] kept off chain ends, $removed_ties tie cells removed"
+  [dict size $sampling] kept off chain ends, $removed_ties tie cells and $removed_buffers link buffers removed"
