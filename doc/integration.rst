@@ -11,35 +11,132 @@ Taconite-DDP interface, and the internal design in the Taconite-DDP specificatio
 Hand-off views
 --------------
 
-``make handoff`` takes the final database of the flow and writes the views into ``build/handoff/``:
+``make handoff`` writes the views of the block from the final database of ``make finish`` (``6_final.odb`` with its
+GDS and SPEF) and then reads every view back without the database. It does not rebuild the database, so it runs
+after ``make finish`` or ``make signoff``, and the views carry whatever the sign-off found on that database. The views
+are written into ``build/handoff/``:
 
-=====================================================  =================================================================
-File                                                   Contents
-=====================================================  =================================================================
-``taconite_ddp.lef``                                   abstract view with the outline, signal and supply pins, and the
-                                                       occupied layers blocked
-``6_final.gds``                                        layout
-``6_final.v``                                          netlist of the final database
-``6_final.spef``                                       parasitics extracted from the final database
-``taconite_ddp_slow.lib``, ``taconite_ddp_fast.lib``   timing models of ``func`` at the slow and the fast corner
-``func.sdc``, ``shift.sdc``                            the constraints of each mode, as the block is timed
-``6_final.sdc``                                        the final SDC of the flow, which is the ``func`` set
-``hold_buffers.txt``                                   hold buffers by cell type and their share of standard-cell area,
-                                                       and hold slack in both modes at the slow, typical and fast
-                                                       corners
-=====================================================  =================================================================
+==================================  ==================================================================================
+File                                Contents
+==================================  ==================================================================================
+``taconite_ddp.gds``                layout, with the memory macros as empty cells (see Memory macros in the GDS)
+``taconite_ddp.lef``                abstract with the die outline, the signal pins on the edges, VDD and VSS on the M7
+                                    straps, and M1 to M7 blocked over the whole block
+``taconite_ddp.v``                  netlist without fill, decap and tap cells, for timing and simulation
+``taconite_ddp_physical.v``         netlist with every cell and its supply connections, for LVS
+``taconite_ddp.spef``               parasitics of the final database
+``taconite_ddp_MODE_CORNER.lib``    timing model of ``func`` or ``shift`` at ``ss``, ``tt`` or ``ff``
+``taconite_ddp_MODE_CORNER.sdc``    constraints of the mode at that corner, which refer to no other file
+``hold_buffers.rpt``                hold buffers by cell and their share of standard-cell area, hold slack by corner
+                                    and mode, and every endpoint with less than 10 ps of hold slack
+==================================  ==================================================================================
 
-Each timing model is written in a separate session for its corner, with the block's clock trees propagated and a
-source latency of zero, so its arcs include our insertion delay. The SDC behind the models leaves out every
-``set_driving_cell`` line, because the model would otherwise count our assumed driver into each input arc and the
-chip adds its own. No typical-corner model is written. Both mode SDCs source the sign-off tool's ``sdc.tcl`` for
-``at_mean_arrival``, which measures the built trees, so they must be read with that file on a database whose clock
-trees are built.
+The flow extracts with the kit's one set of rules, so the one SPEF serves SS, TT and FF. The SRAM and regfile
+Liberty views are typical only and serve every corner, so all timing through a macro, in the models and in the hold
+report, is an estimate. The SDCs derate the macro arcs by 10%, twice the cell derate, to cover this.
 
-The SRAM and regfile Liberty views are typical only and serve all corners. Both timing models, the slack figures of
-the hold-buffer report and all timing through a macro are therefore estimates. The SDCs derate the macro arcs by 10%,
-twice the cell derate, to cover this. The flow accepts empty GDS cells for the kit's ``fakeram`` and ``fakeregfile``
-macros, so the GDS may hold the memories as empty cells. Note that ``make handoff`` has not yet run as a whole.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that holds only its corner, because with several corners loaded the
+fast model took the slow clock-to-output. The clock trees are propagated, so the setup, hold and clock-to-output arcs
+count from our clock pins and include our insertion delay, and each clock pin carries its range of insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The models carry no on-chip variation derate
+(``write_timing_model`` leaves the derates of the SDC out), and the chip applies its own. The SDC behind a model has
+no ``set_driving_cell``, because ``write_timing_model`` would count our assumed ``BUFx4_ASAP7_75t_R`` into every arc
+from an input and, through the clock pin, into every arc of its clock, and the chip adds its own driver. VDD and VSS
+are given as ``pg_pin`` groups, as in the kit's cells, and not as inputs.
+
+The model session reads the SDC as before the tree, without the reference pins of the port delays (see Port delays
+and clock arrival), which the model leaves out anyway. On build 14 a model written after reading them gave
+``rec_tvalid`` a clock-to-output of 388.2 ps at SS and 1.44 fF, against the 336.1 ps that OpenSTA times on the
+netlist and SPEF without derate or driver. The model written as above gives 334.8 ps.
+
+We write models for ``shift`` as well, because the chip strings our ``scan_in`` and ``scan_out`` into its own chains
+and must time them on ``scan_clk``. A chip that times our netlist flat in ``shift`` must read the kit's sequential
+libraries without the condition ``(ENA) + (!ENA * SE)`` on the clock gates' clock arcs, as our flow does
+(Taconite-DDP specification, section Routing and hold). With ``scan_en`` held at 1 OpenSTA otherwise passes no clock
+through the gates, and the registers behind them go untimed. The models already carry those registers.
+
+Port delays and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our mode SDCs take every port budget against the mean clock arrival at our registers of the port's clock (see Port
+timing below). They find that arrival with ``at_mean_arrival`` from the sign-off tool, which measures the built trees
+and names the register nearest the mean as ``-reference_pin``. A hand-off SDC must not depend on that helper or on a
+register inside the block, so the hand-off SDCs carry the arrival as numbers, one SDC for each mode and corner, taken
+from the final database with its SPEF:
+
+* an input delay is the budget plus the clock arrival at that register,
+* an output delay is the budget less the clock arrival at that register,
+* ``-min`` takes the early arrival and ``-max`` the late one, both with the 5% derate, as OpenSTA times a reference
+  pin.
+
+The head of each SDC names the register and gives its early and late arrival. Each hand-off SDC is read back in
+OpenSTA against the mode SDC on the database, and they must agree within 0.05 ps on the worst and total setup and
+hold slack, the failing endpoints and the worst slack of the port paths. Build 14's final database gives these
+arrivals (ps, early and late):
+
+============  ===========  ================  ================  ================
+Clock         Mode         SS                TT                FF
+============  ===========  ================  ================  ================
+``rx_clk``    ``func``     183.86, 215.29    141.66, 165.24    117.99, 136.79
+``core_clk``  ``func``     250.08, 292.01    203.23, 236.81    179.78, 208.31
+``rec_clk``   ``func``     167.52, 200.04    127.72, 151.35    106.04, 125.00
+``scan_clk``  ``shift``    257.89, 302.89    208.18, 242.98    183.45, 212.11
+============  ===========  ================  ================  ================
+
+In ``func`` the ``core_clk`` arrival serves only ``core_rst_n``.
+
+The numbers say when our port registers are clocked after an edge at our clock pin. The budgets assume that the chip
+clocks its own register at the far end of each port at that same moment. When the chip balances the splitter tree
+against ``rx_clk`` and the writer tree against ``rec_clk``, its registers must therefore be clocked this much later
+than our clock pin (215.29 ps for ``rx_clk`` at SS on build 14, for example), and the scan logic that drives
+``scan_in`` and takes ``scan_out`` likewise against ``scan_clk``. In the chip's own timing with our models the
+insertion is already in the arcs, so the numbers serve as the target of the tree balance and for timing the block
+alone on its netlist and SPEF. They change with every database and must be taken from the SDCs of the views that the
+chip uses.
+
+Memory macros in the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's ``fakeram`` and ``fakeregfile`` macros come with a LEF abstract and a typical Liberty view but with an empty
+GDS cell, and the flow accepts them as empty cells. In build 14's GDS the four memory cells (``fakeram_256x128``,
+``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) hold no shapes and are placed 22 times, and they
+are the only empty cells. A DRC or LVS of the GDS therefore sees nothing in the memory areas, and the memory layouts
+must be merged by cell name before any mask data is written. The kit has none, so the memory areas stay empty in
+every check that we can run.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` ends by reading the views back, and fails if any check below fails:
+
+* In OpenSTA alone, for each mode and corner: the kit's Liberty of the corner with the four macro views, the netlist,
+  the SPEF and the hand-off SDC, then the timing model. Every net that has a load must have parasitics (drivers
+  without a load, such as the tree builder's dummy loads and unused macro outputs, have none), the SDC must name no
+  object that the netlist lacks, no endpoint may be unconstrained, the slack figures must agree with the mode SDC on
+  the database, and the model's pins must be the netlist's ports, with VDD and VSS as supply pins.
+* The clock-to-output of each mode's models must fall from SS over TT to FF.
+* In OpenROAD: the physical netlist links on the kit's LEF, and without its fill, decap and tap cells it has as many
+  instances as the netlist. The abstract has the die outline and the netlist's ports as its signal pins, every signal
+  pin reaches an edge, and VDD and VSS lie on M7.
+* In KLayout: the GDS has ``taconite_ddp`` as its one top cell, its box is the die, the only empty cells are the
+  memory macros, and they are placed as often as the netlist has macros.
+
+``make handoff-test`` shows the read-back refusing broken copies of the views: a SPEF with one net taken out, and a
+``func`` SDC that constrains ``cap_tready``, a port that the capture stream does not have.
+
+Results on build 14
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ran as a whole on a copy of build 14's final database (``make signoff`` of 34b8625 with the repair
+stage of 4b72c67) in 55 minutes, and its read-back passed. Every hand-off SDC gave the same slack figures as its mode
+SDC on the database. The hold slack of the report agrees with the sign-off's on build 14, given under Status, at
+every corner in both modes (down to -59.19 ps in ``shift`` at SS). The 11,731 hold buffers (11,728 of them
+``HB4xp67``) take 1,197.24 um2, 4.47% of the 26,763.57 um2 of standard cells, within the 10% bar. The slowest
+clock-to-output of the models at the smallest load falls from 334.8 over 241.9 to 190.0 ps from SS to FF in
+``func``, and from 626.9 over 496.3 to 424.7 ps in ``shift``.
 
 Outline and pins
 ----------------

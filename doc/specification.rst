@@ -906,8 +906,9 @@ chains of slew buffers in series, up to seven on nets of about 70 loads. During 
 synthesis size, because before the clock tree each root clock net carries over 20,000 clock pins and every flop resize
 made the delay calculator walk all of them. The flops are sized by the timing repair after the tree. ``scan_en`` and
 ``scan_mode`` are released from case analysis for the repair, so that their nets are buffered too. After detailed
-placement, setup alone is repaired (``flow/scripts/place_repair.tcl``) and the placed timing figure is read, so that
-the clock tree starts from a repaired placement.
+placement the scan chains are ordered once more, their long links get repeaters and their nets are repaired (Test).
+Setup alone is then repaired (``flow/scripts/place_repair.tcl``) and the placed timing figure is read, so that the
+clock tree starts from a repaired placement.
 
 Clock trees
 -----------
@@ -970,42 +971,136 @@ Routing and hold
 
 Signals use M2 to M7 with 20% of every layer held back in global routing. Global routing is resistance-aware, so
 that long nets go to the upper layers: on run 8 the stock router left them on M2 and M3, and setup on its parasitics
-fell from -68.4 to -329.4 ps. After global route, ``repair_design`` and a setup repair bounded as after placement
-(1,000 moves on the worst tenth of the failing endpoints) run on the global-route parasitics, then the hold repair
+fell from -68.4 to -329.4 ps.
+
+Layer RC and the margin after global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage that loads a database takes the layer RC from ``flow/scripts/stage_setup.tcl``. With the kit's values,
+setup at SS on build 15 read -13.5 ps on the global-route estimate and -65.3 ps on the extraction of the detailed
+route of the same netlist. Part of the gap is a bias. The long nets, which run mostly on M4 to M7, carry about 10% more
+capacitance in the extraction than the kit's values give them. We therefore scale the kit's M4 to M7 values by the
+ratio of extracted to estimated capacitance and resistance, both regressed on the global-route lengths of the 19,326
+signal nets of 20 um or more. M2 and M3 keep the kit's values, because the estimate overstates their short nets
+(through the stub from each pin to the centre of its gcell) and understates their long ones, and no single value fits
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - C ratio
+     - R ratio
+     - C (fF/um)
+     - R (ohm/um)
+   * - M4
+     - 1.121
+     - 1.109
+     - 0.2124
+     - 22.52
+   * - M5
+     - 0.966
+     - 1.024
+     - 0.1658
+     - 19.76
+   * - M6
+     - 1.106
+     - 0.979
+     - 0.1948
+     - 11.61
+   * - M7
+     - 1.154
+     - 1.060
+     - 0.1697
+     - 13.28
+
+On build 15's database after global route the new values give -33.7 ps and 398 failing endpoints, against the
+extraction's -65.3 ps and 402. The mean of extraction minus estimate over the ``core_clk`` endpoints moves from -3.7
+to +1.0 ps (record "Build 15: setup on global-route estimates against the extraction").
+
+The rest of the gap is scatter between nets, mostly coupling to their neighbours, which no layer value removes. The
+extracted capacitance of a net of 20 um or more differs from the best prediction from its global route by 13.6% (one
+standard deviation), and the slack of an endpoint scatters with it. On build 15 the slack of the 1,358 ``core_clk``
+endpoints with less than 40 ps on the estimate differed from the estimate by 16 ps in the extraction (one standard
+deviation). The repair after global route therefore repairs setup to a margin (``GRT_SETUP_MARGIN``) of 20 ps, about
+1.25 standard deviations. With the new values that margin takes in 1,194 endpoints, among them 316 of the 402 that fail
+in the extraction. A margin of 30 ps would take in 1,640 endpoints and 347 failures, so its last 10 ps would add 446
+endpoints to the repair for 31 more failures caught. No build has yet run with the new values or the margin.
+
+After global route, ``repair_design``, the setup repair to that margin (bounded as after placement, 1,000 moves on
+the worst tenth of the endpoints under it) and the hold repair run on the global-route parasitics
 (``flow/scripts/global_route_repair.tcl``).
 
-After detailed routing the database is repaired again on parasitics extracted from its wires
-(``flow/scripts/route_eco.tcl``, ``make eco``). The ``func`` round buffers every port that still meets logic directly
-(the scan ports and ``scan_mode``, which the flow's port buffering runs before), then repairs slew, capacitance, setup
-(bounded as above) and hold. The ``shift`` round repairs slew and capacitance with the case analysis on ``scan_en``
-and ``scan_mode`` lifted, since those nets are constant in both modes and no other repair sees them, and then hold.
-Each round runs in a session of its own because the two SDCs cannot be loaded together. Before it reads a SPEF, each
-round estimates every net from the placement, and the SPEF replaces the estimate where it holds the net. A net
-without a wire in the SPEF (the repair's own, and in the shift round those of the func round) is thus timed with an
-estimated wire rather than as a bare pin. The electrical repair keeps
-10% of each limit in hand, because the final route from guides moves slews against the route that the parasitics
-come from (build 14: 143 pins over the 320 ps limit at SS after both rounds). In each round the unchanged cells are locked while the new and resized ones are legalized, and the nets on
-their pins lose their wires and get new guides from an incremental global route. The ``shift`` round then removes every
-wire and routes the whole block in detail from the guides, which the unchanged nets keep from the first global route.
-An incremental detailed route did not fit the machine: the router's first pass over a routed database holds each
-worker's existing wires too, and it was killed at 49 GB on build 14 (0.2 um gcells) and had passed 43.5 GB on run8
-(0.285 um), each a tenth into that pass. A route from guides alone needs what the first route needed (42.4 GB on
-build 14). The routed database is written before the round's closing extraction, because the extraction removes the
-router's patch wires. The extraction corner is defined only where a round extracts: the shift round of build 15
-defined it at its start, wrote its database before extracting, and that database could not be read back. On run8 the ``func`` round read the sign-off's figures before repair (setup -129.9 ps, hold -12.2 ps) and
-its setup repair reached -59.8 ps on the changed nets' estimates.
+Repair after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final route from guides is not the route that the rounds timed, so setup is repaired once more on its own
-extraction by threshold swaps alone (``flow/scripts/route_vt_swap.tcl``). In the kit's LEF the R, L and SL variants of
-a cell differ only in the implant layer, so a swap changes no footprint, pin or wire. The swaps are chosen in a timing
-session and written to a list, and ``flow/scripts/apply_vt_swaps.py`` makes them on the routed database in a session
-of its own. In the timing session the global router's incremental mode, without which a swap crashes the tool, took the
-wires off every net of a swapped cell. Both scripts stop if a footprint, the instance count or any net's wiring
-changes. On build 14's repaired database, whose extraction gave setup -76.2 ps (147 endpoints, -3.28 ns) as the
-sign-off did, 59 swaps from L to SL brought setup to +0.1 ps and left hold as it was (-16.1 ps).
+After detailed routing the database is repaired once more on parasitics extracted from its own wires (``make eco``).
+The stage runs four scripts, in sessions of their own, and routes once:
 
-Hold is repaired five times: after the tree in ``func``, after the tree in ``shift`` in a session of its own, after
-global route in ``func``, and on the routed database in each mode (``flow/scripts/route_eco.tcl``). Each repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform's
+#. ``flow/scripts/eco_extract.tcl`` extracts the routed database (``5_3_fillcell.odb``) and writes the SPEF, and
+   ``flow/scripts/eco_report.tcl`` reports both modes at SS, TT and FF on it.
+#. ``flow/scripts/eco_repair.tcl`` runs the ``func`` round on that extraction.
+#. The same script runs the ``shift`` round on the database of the ``func`` round and the same extraction.
+#. ``flow/scripts/eco_route.tcl`` removes every wire and routes the block in detail from its guides.
+#. The new route is extracted and reported in both modes at the three corners as in step 1.
+
+The threshold swap stage (below) follows, and its database replaces ``5_route.odb``, which the finish reads.
+
+The extractor takes the router's patch wires off the database in memory, so a database written in the same session
+loses them. Build 14's repair wrote its database after an extraction, and its sign-off found 57,332 minimum-area and
+49,730 via enclosure markers where the router had left none (record "Sign-off build 14: a clean checkout of
+34b8625"). The extraction therefore runs in a session that writes only the SPEF. No session that writes a database
+defines an extraction corner either. The shift round of build 15 did, and its database could not be read back
+(record "Build 15: a clean checkout of 4b72c67, routed and repaired with the scripts of 90c4f7d").
+
+Each round reads the SPEF at SS, TT and FF. Before that it removes the fillers and estimates every net from the
+placement, and the SPEF replaces the estimate where it holds the net. A net without a wire in the SPEF (the repair's
+own, and in the ``shift`` round those of the ``func`` round) is thus timed with an estimated wire rather than as a
+bare pin. The fillers go first because, removed after the estimate, they left the supply nets' parasitics invalid.
+
+* The ``func`` round buffers every port that still meets logic directly (the scan ports and ``scan_mode``, which the
+  flow's port buffering runs before) with a ``BUFx4`` at its pin. It then repairs slew and capacitance, setup
+  (bounded as after placement) and hold.
+* The ``shift`` round repairs slew and capacitance with the case analysis on ``scan_en`` and ``scan_mode`` lifted,
+  since those nets are constant in both modes and no other repair sees them, and then hold. It runs both repairs a
+  second time, because a hold buffer that drives a long scan hop can push its SI pin over the slew limit.
+
+The electrical repair keeps 10% of each limit in hand, because the final route moves slews against the route that
+the parasitics come from (143 pins over the 320 ps limit at SS after both rounds on build 14). In each round the
+unchanged cells are locked while the new and resized ones are legalized. The nets on the pins of new, removed,
+resized or moved cells lose their wires and get new guides from an incremental global route. Every other net keeps
+its wires and the guides of the first global route. The two rounds run in separate sessions because the two SDCs
+cannot be loaded together.
+
+The route (``ECO_ROUTE_FROM_GUIDES``) removes every wire and routes the whole block from the guides, on the first
+route's 0.285 um gcells, in a session that loads no timing, to keep the peak memory down. When the router stops on a
+pin without an access point (DRT-1231), that pin's net loses its wires and the route runs again, at most three times.
+An incremental route, which keeps the wires of the untouched nets, did not finish on either build that tried it:
+
+* On build 14 (0.2 um gcells) it was killed at 49 GB a tenth into its first pass, with 2.3 million violations.
+* On build 15 (0.285 um gcells) it had 59,436 violations at 80% of its first pass, where the first route of the block
+  had ended that pass with 243,364, and then stopped on DRT-1231.
+
+The routes from guides of builds 14 and 15 peaked at 46.65 and 47.35 GB, on a machine of 48.3 GB, in sessions that
+also held the parasitics and the timing graph. On build 14 that was 5.3 GB above the first route. The stage in this
+form has no run record yet.
+
+The final route is not the route that the rounds timed, so setup is repaired once more on its own extraction by
+threshold swaps alone (``flow/scripts/route_vt_swap.tcl``). In the kit's LEF the R, L and SL variants of a cell differ
+only in the implant layer, so a swap changes no footprint, pin or wire. The swaps are chosen in a timing session and
+written to a list, and ``flow/scripts/apply_vt_swaps.py`` makes them on the routed database in a session of its own.
+In the timing session the global router's incremental mode, without which a swap crashes the tool, took the wires off
+every net of a swapped cell. Both scripts stop if a footprint, the instance count or any net's wiring changes. On
+build 14's repaired database, whose extraction gave setup -76.2 ps (147 endpoints, -3.28 ns) as the sign-off did, 59
+swaps from L to SL brought setup to +0.1 ps and left hold as it was (-16.1 ps). Hold on the final route is reported
+and not repaired, since a hold buffer would need another route.
+
+Hold
+~~~~
+
+Hold is repaired after the tree in ``func``, after the tree in ``shift`` in a session of its own, after global route
+in ``func``, and in both rounds of the repair after detailed routing at SS, TT and FF, where the ``shift`` round
+repairs it twice. Each repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform's
 dont-use pattern for xp cells otherwise removes. With ``BUFx2`` as its longest delay the repair stopped 87 ps short on
 scan inputs whose launch flop sits early on the tree.
 
@@ -1035,38 +1130,71 @@ crosses a domain: one chain for ``rx_clk``, one for ``rec_clk`` and six for ``co
 No chain ends on a synchronizer's first stage. In ``shift`` the only functional paths between trees are the
 synchronizer inputs, and they get hold buffers there.
 
-The swap leaves each flop's SI on its own QN. We stitch the chains in ``flow/scripts/scan_stitch.tcl`` right after
-the first global placement, which gives every cell a location before the pins are placed. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``, and the tie cells that held ``scan_out`` low in the RTL are removed. Each
-``scan_out`` is then driven through an AND with ``scan_mode``, so that it stays low in functional operation.
+The swap leaves each flop's SI on its own QN. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+``flow/scripts/scan_stitch.tcl`` orders and connects the chains, and it runs three times, because each placement
+moves the flops away from the order before it:
+
+* after the first global placement, which gives every cell a location before the pins are placed,
+* after the final global placement, which starts again from the netlist,
+* after detailed placement, ahead of the setup repair (``flow/scripts/scan_order.tcl``), which then also puts
+  repeaters on the long links and repairs the scan nets.
+
+After the first run the tie cells that held ``scan_out`` low in the RTL are removed, and each ``scan_out`` is driven
+through an AND with ``scan_mode`` (``scan_out_gate_n``), so that it stays low in functional operation. Each run
+orders the chains as follows:
 
 * A flop's domain is read from the database. Its CLK net is traced back through the clock gates and buffers to one
   of the three root muxes, and the functional clock on that mux names the domain.
 * Every domain gets one chain, and each further chain goes to the domain whose chains are longest. Domains are
-  numbered west to east, so chain 0 is ``rx_clk``, chains 1 to 6 are ``core_clk`` and chain 7 is ``rec_clk``.
-* Within a domain the flops are walked over horizontal bands of their bounding box, from the south band up, west to
-  east in one band and east to west in the next. The walk is cut into consecutive chains whose lengths differ by one
-  flop at most.
+  numbered west to east by the mean x of their flops, so chain 0 is ``rx_clk``, chains 1 to 6 are ``core_clk`` and
+  chain 7 is ``rec_clk``.
+* Each domain is cut by x into vertical strips of equal flop count, one for each of its chains, so the chains of a
+  domain differ in length by one flop at most.
+* A strip is walked in an even number of columns, north in one and south in the next, so that its chain starts and
+  ends at the south edge, where the scan ports are. The walk begins in the column nearest the chain's ``scan_in``
+  port, or in the west while the pins are not yet placed.
 * A flop whose D comes from a port or from another domain's flop, through buffers and inverters only, never ends a
-  chain. These are the first stages of ``sync_cell`` and ``reset_sync`` and the capture port registers. When the walk
-  would end on one, the nearest flop before it that may end the chain is moved to the end.
+  chain. These are the first stages of ``sync_cell`` and ``reset_sync`` and the capture port registers (398 flops on
+  build 15). When the walk would end on one, the allowed flop nearest to it is moved to the end.
+* Every hop over 10 um is then shortened by 2-opt moves with the flops near it. Two hops are replaced by the two that
+  join their ends the other way, and the flops between them are reversed. A move is taken only when it shortens the
+  chain and both new hops are shorter than the long one. The ``scan_in`` port counts as the first node, and the tail
+  stays in place.
 
-The final global placement starts again from the netlist and moves the flops well away from the order of the first
-one, so the same script runs once more after it and orders the chains anew. By then the scan ports have buffers and
-``scan_out`` has its gate, and each new chain is joined where the old one met them. The script must not run after
-``repair_design``, because it does not follow the buffers that repair puts inside a chain.
+When the chains are connected again, the buffers on the old links (from ``repair_design`` or an earlier order) are
+removed once nothing hangs on them, and each ``scan_out`` gate moves beside its new tail. The script can therefore run
+on a repaired placement. On a copy of build 15's placement it removed 27 such buffers.
 
-For n flops over a box of width W and height H, cut into b bands, the chain wire is about b W for the runs along the
-bands plus n H / 3b for the steps across them, which is least at b = sqrt(n H / 3W). For the ``core_clk`` flops at
-the first placement (29,791 over 373 x 223 um) that gives 77 bands of 2.9 um, and 58 mm of chain wire against 538 mm
-for the same flops in the order of their names.
+For n flops in a strip of width W and height H, walked in c columns, the chain wire is about c H for the runs along
+the columns plus n W / 3c for the steps across them, since two flops in a column lie on average a third of its width
+apart. That is least at c = sqrt(n W / 3H), which the script rounds to an even number of at least 2. On the same
+placement it gave 4 columns for ``rx_clk``, 18 to 30 for the six ``core_clk`` strips and 8 for ``rec_clk``.
 
-SDFH has only QN, so every flop inverts the bit that it shifts. After its L-th edge a chain of L flops gives out the
-first bit shifted in, inverted when L is odd.
+Long links and scan nets
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-On an earlier netlist of the slice, with 31,230 flops, the chains came out as below. The wire is the Manhattan
-distance between consecutive flops, without the runs to the pins. It is given at the first placement, at the final
-global placement in the order of the first, and at the final global placement after ordering again.
+After the order at detailed placement, every link longer than ``SCAN_HOP_LIMIT`` (40 um) gets ``BUFx2`` repeaters at
+equal steps, one fewer than the link's length divided by 40 um, rounded up. They follow the one of the two L-shaped
+paths that crosses fewer macros and are moved off the macros and their 2 um halo before the cells are legalized. The
+port links of the ``rx_clk`` and ``rec_clk`` chains always get some, because every scan port is at the south centre
+while those strips lie at the ends of the die.
+
+Nearly every scan flop is an ``SDFHx1``. At SS on placement estimates an ``SDFHx1`` with three inverter inputs on its
+net besides the SI pin drives 40 um at 124.6 ps. That is under 40% of the 320 ps slew limit, which leaves room for
+routed wires that are slower than their estimates and for heavier QN nets. A ``BUFx2`` drives 40 um at 53 ps. On build
+15's placement, 40 um lies between the 99th (8.6 um) and the 99.9th (49.8 um) percentile of the hops, so the bound
+touches few of them.
+
+The functional SDC holds ``scan_in``, ``scan_en`` and ``scan_mode`` at 0, and ``repair_design`` leaves constant nets
+alone, so the nets from the ``scan_in`` ports to the chain heads were repaired nowhere before routing (503 ps at the
+SI pin of the head of chain 5 in build 14's sign-off). ``flow/scripts/scan_order.tcl`` therefore releases all three
+ports from case analysis, as the shift SDC sees them, and runs ``repair_design`` with a margin of 10% on slew and
+capacitance. The flops keep their size, as in the resize step, and the ports are held at 0 again afterwards.
+
+The table gives the chains on a copy of build 15's placed database, ordered again by ``flow/scripts/scan_order.tcl``
+(record "Scan chains ordered again on the detailed placement, with a bound on hop length"). Wire is the Manhattan
+distance from pin to pin. The head link runs from ``scan_in`` to the first SI and the tail link from the last QN to
+``scan_out``, each measured end to end through its repeaters.
 
 .. list-table::
    :header-rows: 1
@@ -1074,74 +1202,107 @@ global placement in the order of the first, and at the final global placement af
    * - Chain
      - Domain
      - Flops
-     - First placement (um)
-     - Final, first order (um)
-     - Final, ordered again (um)
+     - Flop to flop (um)
+     - Head link (um)
+     - Tail link (um)
    * - 0
      - ``rx_clk``
-     - 881
-     - 1,931
-     - 1,642
-     - 1,381
+     - 501
+     - 1,346
+     - 232.1
+     - 245.2
    * - 1
      - ``core_clk``
-     - 4,965
-     - 8,556
-     - 11,989
-     - 9,743
+     - 5,050
+     - 9,088
+     - 133.8
+     - 238.6
    * - 2
      - ``core_clk``
-     - 4,965
-     - 8,756
-     - 15,309
-     - 8,287
+     - 5,050
+     - 9,369
+     - 44.5
+     - 150.9
    * - 3
      - ``core_clk``
-     - 4,965
-     - 9,619
-     - 16,423
-     - 7,890
+     - 5,051
+     - 7,836
+     - 18.2
+     - 42.9
    * - 4
      - ``core_clk``
-     - 4,965
-     - 8,651
-     - 12,996
-     - 8,084
+     - 5,050
+     - 7,350
+     - 22.9
+     - 58.9
    * - 5
      - ``core_clk``
-     - 4,965
-     - 8,935
-     - 11,398
-     - 8,510
+     - 5,050
+     - 7,796
+     - 60.2
+     - 123.6
    * - 6
      - ``core_clk``
-     - 4,966
-     - 13,903
-     - 25,764
-     - 12,435
+     - 5,051
+     - 8,811
+     - 125.4
+     - 267.6
    * - 7
      - ``rec_clk``
      - 558
-     - 1,253
-     - 1,022
-     - 897
+     - 857
+     - 233.5
+     - 247.2
    * - all
      -
-     - 31,230
-     - 61,604
-     - 96,543
-     - 57,227
+     - 31,361
+     - 52,453
+     -
+     -
 
-Of the 31,230 flops, 398 may not end a chain: 42 ``sync_cell`` first stages, 3 ``reset_sync`` first stages and 353
-capture port registers. Chain 6 takes the northern bands, whose flops sit in the channels between the north macros,
-and has the longest wire.
+Against build 15's own placement, where the chains had been ordered only at the final global placement, the figures
+at SS on placement estimates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build 15
+     - Ordered again
+   * - chain wire, port links included
+     - 68,159 um
+     - 54,699 um
+   * - links of 40 um or more
+     - 65
+     - 16, all with repeaters
+   * - longest single wire
+     - 284.4 um (``scan_in[5]`` to its head)
+     - 46.0 um
+   * - SI slew at the 8 chain heads
+     - 91.4 to 589.9 ps
+     - 24.4 to 55.3 ps
+   * - SI pins over 320 ps
+     - 8
+     - 0
+   * - worst SI pin
+     - 589.9 ps
+     - 287.3 ps
+
+The head and tail links of chains 0, 1, 6 and 7 stay at 125 to 268 um with 3 to 6 repeaters each, because their strips
+lie that far from the ports. The moves off the macros and the legalization left a few single wires a little over the
+bound (up to 46.0 um). No clock tree, route or extraction has yet run on this order, so its routed slews and its hold in
+``shift`` are not known.
+
+SDFH has only QN, so every flop inverts the bit that it shifts. After its L-th edge a chain of L flops gives out the
+first bit shifted in, inverted when L is odd.
 
 The shift test (``tests/scan/run.py``) simulates the stitched netlist in Verilator, with ``scan_mode`` and ``scan_en``
 at 1, ``scan_clk`` running, the functional clocks stopped and the resets released. Combinational cells use the kit's
 models, renamed for LVT and SLVT. The scan flops and clock gates get behavioral models, because Verilator reads no
 UDP tables. Every chain takes a random pattern for 256 edges beyond the longest chain, and it passes when each bit that
 reaches ``scan_out`` matches the bit shifted in L edges before, with the polarity above. The test also fails when the
-netlist and the chain list disagree on the number of scan flops.
+netlist and the chain list disagree on the number of scan flops. On the order above it passed (8 chains, 5,307
+shifts), and it failed on a copy with the SI nets of two flops swapped.
 
 Rules at the edges
 ------------------
