@@ -46,8 +46,8 @@ foreach net [$block getNets] {
 puts "ECO route: $signal_nets signal nets, [dict size $before] with wires, [expr {$signal_nets - [dict size $before]}] to route"
 
 # On build 15 the router's incremental mode, which keeps the other wires, had 59,436 violations at 80%
-# of its first pass after 34 minutes, where the first route of the block ended that pass at 243,364,
-# and then stopped on a pin without access (DRT-1231).
+# of its first pass after 34 minutes (the route from guides had 143,923 at the same point), and then
+# stopped on a pin without access (DRT-1231), which the retry below did not yet catch.
 if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)} {
   set all_nets [lmap net [$block getNets] {$net getName}]
   puts "ECO route: wires removed from [destroy_wires $block $all_nets] nets, the block is routed from its guides"
