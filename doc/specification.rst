@@ -1075,11 +1075,14 @@ cannot be loaded together.
 The route (``ECO_ROUTE_FROM_GUIDES``) removes every wire and routes the whole block from the guides, on the first
 route's 0.285 um gcells, in a session that loads no timing, to keep the peak memory down. When the router stops on a
 pin without an access point (DRT-1231), that pin's net loses its wires and the route runs again, at most three times.
-An incremental route, which keeps the wires of the untouched nets, did not finish on either build that tried it:
+An incremental route, which keeps the wires of the untouched nets, has not yet finished on a build:
 
-* On build 14 (0.2 um gcells) it was killed at 49 GB a tenth into its first pass, with 2.3 million violations.
-* On build 15 (0.285 um gcells) it had 59,436 violations at 80% of its first pass, where the first route of the block
-  had ended that pass with 243,364, and then stopped on DRT-1231.
+* On build 14 (0.2 um gcells, a database without the router's patch wires) it was killed at 49 GB a tenth into its
+  first pass, with 2.3 million violations.
+* On build 15 (0.285 um gcells, an intact database) it had 59,436 violations at 80% of its first pass after 34
+  minutes, against 143,923 for the route from guides at the same point, and peaked at 40.9 GB. It then stopped on
+  DRT-1231, which the retry did not yet catch because it looked the pin up without the escapes in its name. Build 15
+  was finished with the route from guides, and the incremental route is to be tried again with the corrected retry.
 
 The routes from guides of builds 14 and 15 peaked at 46.65 and 47.35 GB, on a machine of 48.3 GB, in sessions that
 also held the parasitics and the timing graph. On build 14 that was 5.3 GB above the first route. The stage in this
