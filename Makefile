@@ -118,8 +118,14 @@ $(RESULTS)/5_6_eco.done: $(RESULTS)/5_6_eco_vt.odb
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco.done
 
+# KLayout's DEF reader joins an end segment shorter than half the wire width onto the segment before
+# it, and the joined path ends without that segment's extension, with only a warning. The router
+# writes every segment as a path of its own. Only wires that an extraction has ordered into chains,
+# which also lose their patch wires, give such warnings, so one stops the flow here.
 finish: eco
 	$(ROUTE_ENV) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+	@if grep -m 5 'Joining path' $(LOGS)/6_1_merge.log; then \
+	  echo "the GDS lost wire ends: 6_final.odb has wires ordered by an extraction"; exit 1; fi
 
 # CI stops at global placement: the timing repair of the resize step takes over half an hour at this
 # size. The placed checks then run on the global placement in a session of their own.
