@@ -120,7 +120,4 @@ Not checked
 - We did not look into why the router ends these wires with a 3 or 6 nm zero-extension segment.
   DRC and LVS were not run on the copies.
 
-Files: ``dump_db.py`` (database boxes), ``compare_top.py`` and ``compare_lean.py`` (comparison with
-the GDS), ``find_ends.py`` (joined ends in a database), ``order_repro.tcl`` and ``stream.sh`` (the
-test above), ``def_back.py``, ``def_read_probe.py``, ``shapes_61.tsv``, ``missing_*.tsv``,
-``ends_*.tsv``.
+The comparison scripts were written for this investigation and are not kept in the repository.
