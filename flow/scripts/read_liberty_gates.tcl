@@ -28,9 +28,13 @@ foreach corner $::env(CORNERS) {
     if {$removed == 0} {
       utl::error FLW 330 "$liberty_file has no clock gate arc with the condition $gate_condition"
     }
-    set stream [open $copy w]
+    # Sessions that run side by side write the same copies, so each writes its own file and renames
+    # it into place, and no session reads a copy that another is still writing (STA-1866 on build 15).
+    set partial $copy.[pid]
+    set stream [open $partial w]
     puts -nonewline $stream $text
     close $stream
+    file rename -force $partial $copy
     utl::info FLW 331 "[file tail $liberty_file]: condition removed from $removed clock gate arcs"
     read_liberty -corner $corner $copy
   }
