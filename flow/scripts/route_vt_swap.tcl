@@ -52,7 +52,11 @@ set before [footprints $block]
 # and written to a list, and flow/scripts/apply_vt_swaps.py makes them on the routed database in a
 # session without the router.
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 2000 -verbose
+# The sequence alone still let the last pass size three cells up and swap the pins of two on build 15,
+# which the footprint check below caught, so every other move is switched off as well.
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap -skip_last_gasp \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -repair_tns 100 \
+  -max_iterations 2000 -verbose
 
 set after [footprints $block]
 if {[dict size $after] != [dict size $before]} {
