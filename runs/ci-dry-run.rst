@@ -157,3 +157,25 @@ build 15's detailed route (12 threads), which is why it took longer than the nin
    === floorplan and scan targets: passed in 4 s
    4 passed, 0 failed
    real	28m0.636s
+
+Eleventh dry run, commit dc7477e
+--------------------------------
+
+From dc7477e the sign-off's RTL checks run beside the flow through global placement instead of before it. A clean
+clone passed its four steps in 21 minutes 38 seconds with an empty home folder, at a scheduling priority of 5, beside
+build 15's threshold swap and finish stages and build 16's clock tree and global route. The flow step took 1,146 s
+and the sign-off step, which ran beside it, 469 s of its own.
+
+.. code-block:: text
+
+   === flow through global placement and its checks: passed in 1146 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 46 s
+   PASS  bench        18 of 18 items passed, 178 s
+   PASS  coverage     3 of 3 items passed, 234 s
+   PASS  mutants      2 of 2 items passed, 469 s
+   === signoff lock, design, bench, mutants and coverage: passed in 1146 s
+   === signoff early on the placed database: passed in 149 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed
+   real	21m38.304s
