@@ -357,3 +357,53 @@ not reached.
      - 0 in the router (first route and repair route)
      - 1,504,615 um of wire (first route), 1,509,695 um (repair route)
      - sign15-4b72c67
+   * - setup on global-route estimates against the extraction, build 15
+     - 4b72c67 databases, layer RC of 2281843
+     - analysis on one netlist
+     - -13.5 estimate, -65.3 extracted; -33.7 on the corrected estimate
+     - -0.05 estimate, -5.72 extracted
+     - -
+     - -
+     - -
+     - -
+     - setup-gap-b15
+   * - scan chains ordered on the detailed placement, trial on build 15's placement
+     - 20ebf75 scripts on 4b72c67 databases
+     - detailed placement (copy)
+     - -69.4 placed (one trial)
+     - -25.45 placed
+     - -
+     - -
+     - -
+     - 0 pins over the slew limit (102 before), estimated
+     - scan-order-b15
+   * - build 14's GDS: wire ends missing
+     - 34b8625 databases
+     - analysis of the GDS writer
+     - -
+     - -
+     - -
+     - -
+     - 61 missing shapes traced to wires reordered by an extraction
+     - -
+     - gds-shapes-b14
+   * - build 15: repair after routing again, route from guides, threshold swaps, finish and sign-off
+     - 4b72c67, repair of 567785c, swaps of 52fa80b
+     - full sign-off and own checks
+     - -65.3 first route, -59.7 after the repair's route, -38.9 signed off
+     - -0.70 signed off
+     - func met; shift -22.9, -15.2, -13.5 (SS, TT, FF)
+     - 0
+     - router 0 (2 h 34 min, 42.3 GB); sign-off DRC clean apart from its pending row, 1 short in LVS
+     - 1,509,530 um of wire, utilization 57.42%
+     - sign15-eco-567785c
+   * - build 16: clean checkout to global route
+     - 20ebf75
+     - global route
+     - -68.5 placed, +19.5 after the global route repair (margin 20 ps, new layer RC)
+     - 0 after the global route repair
+     - +9.2 after the global route repair
+     - 0
+     - -
+     - 1,761,486 um of global route
+     - sign16-20ebf75
