@@ -36,6 +36,40 @@ proc destroy_wires {block names} {
   return $count
 }
 
+# SHORTS ON THE MACROS
+# On build 15 both routes left M4 wires on the outer supply rails of the macros (the first route two,
+# the repair's route three), which the router's own checker marks as shorts to VSS and to the macro,
+# while the route ended with 0 violations. The checker runs again over each macro's box; the nets of
+# its shorts lose their wires and are routed again, and a short that is left stops the stage.
+proc macro_short_nets {block report} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    file delete $report
+    drt::check_drc -box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -output_file $report
+    if {![file exists $report]} {
+      continue
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {line sources} [regexp -all -inline {violation type: Short\s+srcs: ([^\n]*)} $text] {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [$block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set before [wire_signatures $block]
 set signal_nets 0
 foreach net [$block getNets] {
@@ -77,6 +111,17 @@ while {[catch {detailed_route {*}$route_args} message]} {
   }
   puts "ECO route: routing again after removing the wires of [destroy_wires $block [lsort -unique $blocked]] nets at pins without access"
   incr attempt
+}
+set short_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_macro_shorts.rpt
+set shorted [macro_short_nets $block $short_report]
+while {[llength $shorted]} {
+  if {$attempt >= 3} {
+    utl::error FLW 324 "Detailed routing of the ECO left shorts on the macros: [join $shorted]"
+  }
+  puts "ECO route: routing again after removing the wires of [destroy_wires $block $shorted] nets with shorts on the macros: [join $shorted]"
+  incr attempt
+  detailed_route {*}$route_args
+  set shorted [macro_short_nets $block $short_report]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 
