@@ -219,3 +219,34 @@ SL, and kept every wire:
 Threshold swaps alone leave setup at -38.9 ps on the final route. The finish stage then wrote the final database
 and GDS. Its merge log has no ``Joining path`` warning, where build 14's had 64.
 
+Hand-off views
+--------------
+
+``make handoff WORK_HOME=<build 15's flow folder> NUM_CORES=2``, with the hand-off scripts of eb23e51, on build
+15's final database, wrote every view and read them back: each of the six mode and corner sets (netlist, SPEF,
+stand-alone SDC and timing model in OpenSTA), the LEF in OpenROAD and the GDS in KLayout passed. The head of the
+hold-buffer report:
+
+.. code-block:: text
+
+   Hold buffers of taconite_ddp in 6_final.odb
+   
+   cell                        count   area um2
+   HB4xp67_ASAP7_75t_L          9848    1005.09
+   BUFx2_ASAP7_75t_L               2       0.15
+   all                          9850    1005.23
+   
+   Standard-cell area is 26900.47 um2 without fill, decap, taps and macros. The hold buffers take 3.74% of it, within the bar of 10%.
+   Hold buffers are the resizer's hold* instances and every HB* delay cell.
+   
+   Hold slack with the mode SDCs on 6_final.spef (ps); 'near' counts endpoints under 10 ps
+   corner  mode      worst      total  failing   near  buffers  area um2   share
+   SS      func      23.13       0.00        0      0     9850   1005.23   3.74%
+   TT      func      12.07       0.00        0      0     9850   1005.23   3.74%
+   FF      func       2.97       0.00        0    158     9850   1005.23   3.74%
+   SS      shift    -22.92     -27.54        2      2     9850   1005.23   3.74%
+   TT      shift    -15.21     -17.27        2      2     9850   1005.23   3.74%
+   FF      shift    -13.50     -16.77        2    161     9850   1005.23   3.74%
+   
+   Endpoints under 10 ps of hold slack, worst first
+
