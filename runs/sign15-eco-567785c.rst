@@ -250,3 +250,31 @@ hold-buffer report:
    
    Endpoints under 10 ps of hold slack, worst first
 
+Sign-off
+--------
+
+``signoff run signoff/taconite_ddp.toml --record`` in build 15's checkout (``runs/signoff.csv`` holds its figures):
+
+.. code-block:: text
+
+   SIGNOFF FAIL taconite_ddp (not signed off): 22 passed; failed: drc, clocks, record; open: routing, lvs, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  drc      fail pending/*: nothing fails under the pending row taconite_ddp:drc: remove the row
+   FAIL  clocks   fail pending/*: nothing fails under the pending row taconite_ddp:clocks: remove the row
+   FAIL  record   fail pending/*: nothing fails under the pending row taconite_ddp:record: remove the row
+   OPEN  routing  fail shorts: 3 shorts: VSS to net2906 on M4 at 113.676 224.748 um, VSS to net13183 on M4 at
+                  177.516 224.748 um, VSS to _133391_ on M4 at 253.932 141.036 um
+   OPEN  lvs      fail shorts: 1 shorts: VSS to _133391_ to net13183 to net2906
+   OPEN  slack    fail setup/func/SS: -0.038872 ns, u_boundary_tracker.pass_open_field_lo[0] to
+                  u_crc32c_check.c1_open_bytes[3]; 41 of 66786 endpoints miss, by 0.7034 ns in all
+                  fail hold/shift/SS, TT, FF: -0.022919, -0.015208, -0.013499 ns, scan_in[6] to
+                  u_reorder_manager.g_replay[0].data_q[172] SI; 2 endpoints
+   OPEN  electrical  fail slew/func/SS: 14 pins over; worst fanout_buffer_5748/A 0.3791 ns (at most 0.32)
+   PASS  clocks items: clock pin slew 42.863 ps (at most 60), 0 of 31361 pins over
+   PASS  ir     1.7529 % (at most 3);  PASS  power  202.2 mW on the run test=workload, mode func, corner TT
+
+DRC, the clock checks and the record passed every item of their own and failed only on pending rows written before
+this build, which are now removed. The routing check finds only the three shorts (10 markers), where build 14's had
+92,402 markers. The own checks (``make -k own-checks``) all passed: scan shift (8 chains, 5,307 shifts), clock trees
+(at most 327.8 ps, skew at most 71.9 ps), hold buffers 3.74%, SLVT 4.14%, utilization 57.42%, Gray bounds and the
+four-state reset check.

@@ -8,25 +8,23 @@ attribution record per FPDU on an AXI4-Stream output. In-band configuration fram
 the record stream. The block is one flat ASAP7 level with 22 SRAM macros and four clocks (`core_clk` 976.5625 MHz,
 `rx_clk` 781.25 MHz, `rec_clk` 1 GHz, `scan_clk` 100 MHz).
 
-![Final layout, build 14](runs/route-build14.png)
+![Final layout, build 15](runs/final-build15.png)
 
-The picture is build 14's final database (commit 34b8625 with the repair stage of 4b72c67): the ingress regfiles in
-the west column, the reorder store and region table along the north edge, the context macros on the south edge, the
-egress regfiles in the east.
+The picture is build 15's final database (the frozen RTL, repaired after routing with the scripts of 567785c): the
+ingress regfiles in the west column, the reorder store and region table along the north edge, the context macros on
+the south edge, the egress regfiles in the east, and the standard cells between them.
 
-**Status: not signed off.** The design is complete at full size, passes its bench runs, mutants (86.7%) and coverage,
-and is placed on its floorplan with 8 scan chains. Build 14 is `make signoff` from a clean checkout of 34b8625, whose
-repair stage after routing was replaced by that of 4b72c67 after its first attempt ran out of memory. It ran to GDS,
-the full sign-off and the own checks. The sign-off passed 10 checks outright. Gate simulation, equivalence, the RTL
-comparison, structure, crossings, placement, macros, grid, antennas, power (0.199 W), IR drop (1.82%), corners and
-parasitics passed every item of their own and failed only on their pending rows, which were written before any final
-database of this RTL and are now removed. It missed setup (-76.2 ps), hold in both modes (down to -59.2 ps in shift),
-slew, clock slew, and routing, DRC and LVS. The routing and DRC misses come from the repair stage, which wrote its
-database after an extraction that drops the router's patch wires (fixed in 677d643). Build 15, a clean checkout of
-4b72c67 brought forward to the repair scripts of 90c4f7d, routed with 0 violations and passed the own clock tree check
-before its repair, but its repair wrote a database that cannot be read (fixed in 872a6b1), so it has no final
-database yet. The RTL was frozen at 3d7978b and has since changed only for placed timing. What is open is listed below
-and in `signoff/pending`.
+**Status: not signed off.** The design is complete at full size and passes its bench runs, mutants and coverage. Build
+15 is a clean checkout of 4b72c67 whose first route was repaired, routed again and finished with the scripts of 567785c
+and the threshold swap stage of 52fa80b. Its sign-off (`signoff run --record`, whose figures are in `runs/signoff.csv`)
+passed 22 checks, among them every check of function, logic, power (202.2 mW), IR drop (1.75%), placement, grid and
+parasitics. DRC and the clock checks passed every item of their own and failed only on pending rows that are now
+removed. It missed setup (-38.9 ps at SS, 41 endpoints), hold in shift on one chain head (-22.9 ps at SS), 14 pins over
+the slew limit, and routing and LVS on three shorts to VSS, signal wires that the router laid on macro rails. The own
+checks pass: scan shift through all 8 chains, the four-state reset check, the clock trees (at most 327.8 ps, 71.9 ps of
+skew), hold buffers 3.74% of cell area, SLVT 4.14%, utilization 57.42% and the Gray bounds. Build 16, a clean checkout
+of 20ebf75 with the fixes that build 15's records led to, has reached global route. The RTL was frozen at 3d7978b and
+has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -38,16 +36,16 @@ and in `signoff/pending`.
 | In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh`, commit 749a6da (RTL of 3d7978b) |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 143,785 synthesized, 171,250 placed | `signoff` size and layout figures, build 14 |
 | Die area | at most 83,000 um2 | 82,104 um2 (361.152 x 227.340 um, fixed outline) | `tests/check_floorplan.py` on build 15's placement |
-| Floorplan | 1.6:1 at 53% | 1.600:1 at 53.03%, 8 of 8 checks | `tests/check_floorplan.py`, run 9 |
-| Setup at SS with 5% OCV | within 5% of each period (core_clk -51 ps) placed, 0 ps signed off | placed: -51.0 ps on run 12 and -99.3 ps on builds 14 and 15 (same RTL, 382 endpoints below -51 ps); -13.5 ps after the global route repair on both; build 14 routed and extracted -65.9 ps before its repair after routing and -76.2 ps after it (147 endpoints), on wires without the router's patches | `3_6_clock_slack.rpt`, global route logs, the sign-off on build 14 |
-| Hold at SS, TT and FF | 0 ps slack | build 14 final: func -0.7, -10.7, -16.1 ps (1, 2 and 5 endpoints); shift -59.2, -44.7, -41.2 ps on scan_in paths into chain heads (5 to 8 endpoints) | the sign-off on build 14 |
-| Clock insertion and skew | 350 ps, 80 ps | build 14 final (older tree scripts, extracted): core_clk 219.3 to 353.3 ps func and up to 365.3 ps shift at SS, 134.0 ps skew, rec_clk skew 85.5 ps; tree scripts of 8db9361 on build 15 routed and extracted before its repair: pass, at most 328.9 ps (core_clk, shift, SS) and 74.4 ps of skew | `tests/signoff/clock_tree.tcl` on build 14's final database and build 15's routed database |
-| Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 14 final (older tree): 37 of 31,361 pins over, worst 84.8 ps; tree scripts of 8db9361 on run 12's placement: 0 over (estimated, worst 29.9 ps) | the sign-off on build 14; `runs/clock-tree-run12.rst` |
-| Global route | no overflow | 0 overflow, 24.24% (build 14) and 24.39% (build 15) of resources used | global route logs |
-| Hold buffers | under 10% of cell area | 4.47% (11,731 buffers) | build 14 final database (`tests/signoff/hold_buffers.tcl`) |
-| SLVT share | at most 28% of cells | 3.74% | build 14 final database (`tests/signoff/vt_share.py`) |
-| Static IR drop | 3% per rail | 1.82% at 0.199 W | the sign-off's ir check on build 14 |
-| Detailed routing | no violation | router: 0 violations in the first route and in the repair stage's route, 0 antenna violations; the sign-off on build 14's final database: 92,402, because the patch wires were lost in the repair stage | build 14 (`runs/sign14-34b8625.rst`) |
+| Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% with the fixed outline, 9 of 9 checks | `tests/check_floorplan.py` on build 15's placement and in the CI dry run of dc7477e |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
+| Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes and corners | `tests/signoff/clock_tree.tcl` on build 15's final database |
+| Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
+| Global route | no overflow | 0 overflow: 24.39% of resources (build 15), 23.67% (build 16) | global route logs |
+| Hold buffers | under 10% of cell area | 3.74% (9,850 buffers) at SS, TT and FF | build 15 final database (`tests/signoff/hold_buffers.tcl`, hand-off report) |
+| SLVT share | at most 28% of cells | 4.14% | build 15 final database (`tests/signoff/vt_share.py`) |
+| Static IR drop | 3% per rail | 1.75% at 202.2 mW (workload, TT) | the sign-off's ir and power checks on build 15 |
+| Detailed routing | no violation | router: 0 violations in the first route and in the repair's route; the sign-off on build 15: 3 shorts to VSS on M4 (signal wires on macro rails), every other rule passes | build 15 (`runs/sign15-eco-567785c.rst`, `runs/macro-shorts-b15.rst`) |
 
 ## Use
 
@@ -62,16 +60,18 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
 - `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`,
   `make eco`, `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place`
   ends with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
-  `make eco` repairs the routed database on extracted parasitics, one round in func and one for the hold of shift,
-  and then routes the whole block again from its guides (`flow/scripts/route_eco.tcl`). `make finish` takes its
-  result.
+  `make eco` extracts the routed database in a session that writes no database, repairs it in a func and a shift
+  round at SS, TT and FF, routes the block again from its guides, reports both modes at the three corners on the new
+  extraction and repairs the remaining setup by threshold swaps (`flow/scripts/eco_*.tcl`, `route_vt_swap.tcl`).
+  `make finish` takes its result and stops if the GDS writer joined any wire ends.
 - `make scan-shift`: the shift simulation through every chain of the placed database.
-- `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml` in full and then
-  the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT share,
-  utilization, Gray bounds, four-state reset simulation). Build 14 ran it from a clean checkout in three make calls
-  (`runs/sign14-34b8625.rst`).
-- `make handoff`: the hand-off views from the final database into `build/handoff/`, each corner's timing view in a
-  session of its own and from the final SDC without its driving cells.
+- `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml --record` in full
+  and then the own checks (`make own-checks`: scan shift on the final database, clock trees, hold-buffer report, SLVT
+  share, utilization, Gray bounds, four-state reset simulation).
+- `make handoff`: after `make finish`, the hand-off views from the final database into `build/handoff/` (GDS, LEF,
+  netlists, SPEF, timing models and stand-alone SDCs for func and shift at SS, TT and FF, the hold-buffer report),
+  then their read-back in OpenSTA, OpenROAD and KLayout. `make handoff-test` shows the read-back failing on a broken
+  SPEF and SDC.
 - `make model`: the two Murphi models (`model/run_models.sh`), outside CI.
 - `tests/latency/run.sh`, `tests/parser/run.sh`, `tests/cdc/run.sh`: the core pipeline latency test and unit tests.
 - `python3 tests/cases/generate.py`: regenerates the test cases from the reference model.
@@ -92,41 +92,24 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- Routing, DRC and LVS on build 14: the repair stage wrote its database after the closing extraction, which drops the
-  router's patch wires, so the sign-off found 92,402 routing violations and 58,141 DRC markers where the router had
-  left none. 677d643 writes the database first; no build has run it. The cause of 61 database shapes missing from the
-  GDS is not known.
-- Setup: build 14 ends at -76.2 ps (147 endpoints). The repair after routing reached +0.3 ps on its own estimate, but
-  the route from guides that follows it moves every wire, and the figure was measured without the patch wires.
-- Hold in shift: the sign-off finds -59.2 ps at SS on scan_in paths into chain heads that a clock gate copy clocks.
-  Our own sessions left every register behind a clock gate unclocked in shift, because the kit's gate arc is
-  conditional on `(ENA) + (!ENA * SE)`. The shift sessions read Liberty copies without that condition since 801261c;
-  no build has finished with it yet.
-- Slew: 143 pins over 320 ps at SS after the repair, the worst on scan inputs fed by long wires
-  (`u_ingress_fifo.rd_word[248]` SI, 503 ps). Those nets are constant in func, so only the shift round can repair
-  them, and it ran no electrical repair. Since 801261c both rounds repair slew with a 10% margin, and the scan ports
-  get buffers; no build has finished with it yet.
-- Clock trees: build 14 has the older tree scripts and misses insertion (365.3 ps in shift), skew (134.0 ps) and clock
-  slew (84.8 ps at TT). The scripts of 8db9361 pass the own check on build 15's routed database before its repair
-  (at most 328.9 ps and 74.4 ps of skew). Clock pin slew at TT has not been measured on a routed tree of these scripts.
-- Build 15 has no final database: the repair's shift round wrote an unreadable database, because it defined the
-  extraction corner without extracting before the write (fixed in 872a6b1). The repair must run again from the
-  routed database with the present scripts, then the threshold swap stage, the finish, the sign-off and the own
-  checks.
-- Setup after the repair's final route: the threshold swap stage (90c4f7d) repairs it on that route's own extraction
-  without moving a wire. On build 14's repaired database it took -76.2 ps to +0.1 ps with 59 swaps.
-- Hold and slew after the repair's final route are not repaired: the final route from guides moves every wire,
-  including the clock nets, and the shift round reads a SPEF with no wire for the nets that the func round made. On
-  build 15 after the route, shift hold was -8.6 ps and 107 pins were over the slew limit at SS.
-- Memory: the repair stage's route peaked at 47.35 GB on build 15 (46.65 GB on build 14) on this 48.3 GB machine,
-  since its session also holds parasitics and timing. It must run alone.
-- Placed timing: the same RTL placed at -51.0 ps (run 12) and -99.3 ps (builds 14 and 15), so the placed target of
-  -51 ps is not dependable.
-- Size: 143,785 synthesized cells, within the corrected planned size of about 145,000 and its size bar of 290,000.
-  The requirement's original estimate was about 50,000 placed cells. The die is 82,104 um2 against the goal of
-  83,000 um2.
-- `runs/signoff.csv` has no row yet, and `make handoff` as a whole has not run.
-
+- Setup: build 15 ends at -38.9 ps (41 endpoints). The repair before routing aimed at an estimate 52 ps too good;
+  the layer RC of M4 to M7 is now correlated to the extraction and the repair after global route keeps a 20 ps
+  margin (runs: Build 15, setup on global-route estimates against the extraction). Build 16 carries both and has
+  reached global route (+19.5 ps on its estimate); its detailed route has not run.
+- Hold in shift: one chain head fed by `scan_in[6]` misses by 22.9 ps at SS on build 15. The repair met it on its
+  estimate, the route from guides took it to -10.1 ps and the threshold swaps and finish to -22.9 ps; the cause of
+  the last step is not known.
+- Slew: 14 pins over 320 ps at SS on build 15 (1,386 before the repair), the inputs of five fanout buffers of one
+  group, one SI pin and seven logic pins, which `repair_design` reports and does not buffer. The long scan hops are
+  bounded at 40 um since 20ebf75 (build 16).
+- LVS: one short to VSS on build 15, three M4 signal wires that the detailed router laid on the outer VSS rails of
+  three macros while reporting 0 violations. The repair's route now checks the macros and routes such nets again
+  (34453f1, not yet run on a build); the first route has no such check yet.
+- Repair route: the incremental route, which keeps the untouched wires, stopped on DRT-1231 on build 15 with fewer
+  violations than the route from guides at the same point. Its retry is fixed but it has not run again, so the stage
+  routes the block from its guides (2 h 34 min, 42.3 GB on build 15).
+- The README picture does not yet name the macros or colour the cells by unit.
+- Release 1.0 waits for a signed-off build.
 ## RTL freeze
 
 The RTL is frozen at commit 3d7978b. The bench (18 of 18 items), the latency test (19 and 22 cycles) and the
