@@ -1,5 +1,5 @@
-Build 15: the LVS short to VSS (draft)
-======================================
+Build 15: the LVS short to VSS
+==============================
 
 Sign-off line: ``fail shorts: 1 shorts: VSS to _133391_ to net13183 to net2906``. ``_133391_`` is a net,
 not an instance (output Y of ``_177217_`` AO21x1, into ``_177219_``/A2). The three nets are far apart. Each
