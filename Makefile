@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place place-flow scan-shift cts global-route route eco finish global-place \
 	global-place-checks early early-global check-floorplan check-floorplan-global ci-flow model signoff own-checks \
-	$(OWN_CHECKS) feed-points handoff clean-flow
+	$(OWN_CHECKS) feed-points handoff picture clean-flow
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -93,11 +93,12 @@ $(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_func.odb
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb \
 	  ECO_SPEF=eco_before.spef ECO_OUTPUT=5_5_eco_shift.odb RUN_LOG_NAME_STEM=5_5_eco_shift
 
-# The incremental route, which keeps the untouched wires, did not finish on build 15 (eco_route.tcl
-# says how), so the block is routed again from its guides.
+# The route is incremental: the untouched nets keep their wires. ECO_ROUTE_FROM_GUIDES=1 on the
+# command line routes the block again from its guides instead (eco_route.tcl).
+ECO_ROUTE_FROM_GUIDES ?= 0
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_5_eco_shift.odb
-	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_5_eco_shift.odb ECO_ROUTE_FROM_GUIDES=1 \
-	  ECO_OUTPUT=5_5_eco_route.odb RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_5_eco_shift.odb \
+	  ECO_ROUTE_FROM_GUIDES=$(ECO_ROUTE_FROM_GUIDES) ECO_OUTPUT=5_5_eco_route.odb RUN_LOG_NAME_STEM=5_5_eco_route
 
 $(OBJECTS)/eco_after.spef: $(RESULTS)/5_5_eco_route.odb
 	$(call eco_extract_and_report,5_5_eco_route.odb,eco_after.spef,5_5_eco_after)
@@ -232,6 +233,13 @@ HANDOFF_TEST = build/handoff_test
 .PHONY: handoff-test
 handoff-test:
 	tests/handoff/run.sh $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_TEST)
+
+# The README picture, from the final DEF and netlist of make finish. The Python needs the klayout
+# module.
+PYTHON_EXE ?= python3
+picture:
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(RESULTS)/6_final.def $(RESULTS)/6_final.v build/layout.png \
+	  --size 900x600
 
 clean-flow:
 	rm -rf $(WORK_HOME)

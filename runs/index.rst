@@ -407,3 +407,13 @@ not reached.
      - -
      - 1,761,486 um of global route
      - sign16-20ebf75
+   * - probes on build 15's repaired route: port reference register and slew pins left by the repair
+     - 5_5_eco_route.odb of build 15, scripts of this commit
+     - timing sessions, no database written
+     - -
+     - -
+     - shift -10.1 with the SDC read first, -22.9 after the SPEF (sign-off -22.9)
+     - -
+     - -
+     - 14 slew pins over 320 ps, 0 after 6 buffers (estimates)
+     - shift-reference-slew-b15

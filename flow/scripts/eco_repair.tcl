@@ -11,16 +11,10 @@ source [file join [file dirname [info script]] read_liberty_gates.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 
 set mode $::env(ECO_MODE)
-set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_sdc $::env(FUNC_SDC)
-} elseif {$mode eq "shift"} {
-  read_sdc $::env(SHIFT_SDC)
-} else {
+if {$mode ni {func shift}} {
   utl::error FLW 320 "ECO_MODE must be func or shift, not $mode"
 }
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_eco_timing {label} {
@@ -43,6 +37,13 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
 }
+
+# The port delays count from the register nearest the mean clock arrival, which the SDC picks when
+# it is read. Read before the parasitics, it picked a register 13 ps late in shift (build 15, SS),
+# against the sign-off's pick on the extraction, and the scan_in[6] chain head missed hold by that.
+set ::clock_tree_built 1
+read_sdc $::env([string toupper $mode]_SDC)
+set_propagated_clock [all_clocks]
 report_eco_timing "$mode before"
 
 # CELL STATE
@@ -121,14 +122,56 @@ proc repair_hold {hold_cells} {
   set_dont_use $hold_cells
 }
 
+# SLEW LEFT BY THE REPAIR
+# repair_design judges a net by its Steiner length, so it leaves loads whose slew comes from the
+# resistance of the routed wire (build 15: five trunk buffers of one fanout tree at up to 386 ps
+# behind 9.9 kOhm of M2 and M3). The slow loads of each such net get a buffer of their own, placed
+# at their centre.
+proc buffer_slow_loads {mode} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set slow [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || ![sta::Pin_is_load $pin] || [sta::Pin_net $pin] eq "NULL"} {
+      continue
+    }
+    dict set slow [get_full_name [sta::Pin_net $pin]] $name $pin
+  }
+  set count 0
+  dict for {net_name pins} $slow {
+    set x 0.0
+    set y 0.0
+    foreach pin [dict values $pins] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+      set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
+    }
+    set x [expr {$x / [dict size $pins]}]
+    set y [expr {$y / [dict size $pins]}]
+    incr count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -buffer_name slow_load_${mode}_$count \
+      -net_name slow_load_net_${mode}_$count -load_pins [dict values $pins] -location [list $x $y]
+  }
+  puts "ECO $mode: buffers on the slow loads of $count nets"
+}
+
 if {$mode eq "func"} {
   set buffered [buffer_bare_ports $block]
   puts "ECO func: buffers on [llength $buffered] ports: $buffered"
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  buffer_slow_loads func
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1000 -verbose
   repair_hold $hold_cells
 } else {
   repair_electrical $test_ports
+  unset_case_analysis $test_ports
+  buffer_slow_loads shift
+  set_case_analysis 1 $test_ports
   repair_hold $hold_cells
 
   # A hold buffer that drives a long scan hop broke the slew limit at its SI pin (build 15's func

@@ -7,20 +7,19 @@ source [file join [file dirname [info script]] read_liberty_gates.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 
 set mode $::env(ECO_MODE)
-set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_sdc $::env(FUNC_SDC)
-} elseif {$mode eq "shift"} {
-  read_sdc $::env(SHIFT_SDC)
-} else {
+if {$mode ni {func shift}} {
   utl::error FLW 322 "ECO_MODE must be func or shift, not $mode"
 }
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
 }
+
+# After the parasitics, so that the port delays count from the same register as in the sign-off.
+set ::clock_tree_built 1
+read_sdc $::env([string toupper $mode]_SDC)
+set_propagated_clock [all_clocks]
 
 set report [open $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM).rpt w]
 puts $report "$::env(ECO_INPUT) $mode, parasitics $::env(ECO_SPEF)"

@@ -9,17 +9,19 @@ source_env_var_if_exists PLATFORM_TCL
 source [file join [file dirname [info script]] read_liberty_gates.tcl]
 read_db $::env(RESULTS_DIR)/$::env(VT_INPUT)
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The shift round's extraction of this database is read. No extraction runs here, because it
-# removes the router's patch wires from the database in memory.
+# The final route's extraction is read. No extraction runs here, because it removes the router's
+# patch wires from the database in memory.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(VT_SPEF)
 }
+
+# After the parasitics, so that the port delays count from the same register as in the sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 proc report_vt_timing {label} {
   puts "VT $label"

@@ -8,11 +8,13 @@ attribution record per FPDU on an AXI4-Stream output. In-band configuration fram
 the record stream. The block is one flat ASAP7 level with 22 SRAM macros and four clocks (`core_clk` 976.5625 MHz,
 `rx_clk` 781.25 MHz, `rec_clk` 1 GHz, `scan_clk` 100 MHz).
 
-![Final layout, build 15](runs/final-build15.png)
+![Final layout of build 15, standard cells coloured by unit](runs/layout-build15.png)
 
-The picture is build 15's final database (the frozen RTL, repaired after routing with the scripts of 567785c): the
-ingress regfiles in the west column, the reorder store and region table along the north edge, the context macros on
-the south edge, the egress regfiles in the east, and the standard cells between them.
+The picture is build 15's final database (the frozen RTL, repaired after routing with the scripts of 567785c), drawn
+by `make picture`: the ingress regfiles in the west column, the reorder store and region table along the north edge,
+the context macros on the south edge, the egress regfiles in the east, and the standard cells between them, coloured
+by unit. About a fifth of the cells keep their unit's name, and the colour of the others is inferred from the cells
+that they share nets with. Clock and scan-enable buffers are grey.
 
 **Status: not signed off.** The design is complete at full size and passes its bench runs, mutants and coverage. Build
 15 is a clean checkout of 4b72c67 whose first route was repaired, routed again and finished with the scripts of 567785c
@@ -61,8 +63,9 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
   `make eco`, `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place`
   ends with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
   `make eco` extracts the routed database in a session that writes no database, repairs it in a func and a shift
-  round at SS, TT and FF, routes the block again from its guides, reports both modes at the three corners on the new
-  extraction and repairs the remaining setup by threshold swaps (`flow/scripts/eco_*.tcl`, `route_vt_swap.tcl`).
+  round at SS, TT and FF, routes the nets that the rounds touched (incrementally, or from the guides with
+  `ECO_ROUTE_FROM_GUIDES=1`), reports both modes at the three corners on the new extraction and repairs the remaining
+  setup by threshold swaps (`flow/scripts/eco_*.tcl`, `route_vt_swap.tcl`).
   `make finish` takes its result and stops if the GDS writer joined any wire ends.
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml --record` in full
@@ -72,6 +75,8 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
   netlists, SPEF, timing models and stand-alone SDCs for func and shift at SS, TT and FF, the hold-buffer report),
   then their read-back in OpenSTA, OpenROAD and KLayout. `make handoff-test` shows the read-back failing on a broken
   SPEF and SDC.
+- `make picture`: the README's layout picture (`build/layout.png`) from the final DEF and netlist, with
+  `PYTHON_EXE` set to a Python that has the klayout module.
 - `make model`: the two Murphi models (`model/run_models.sh`), outside CI.
 - `tests/latency/run.sh`, `tests/parser/run.sh`, `tests/cdc/run.sh`: the core pipeline latency test and unit tests.
 - `python3 tests/cases/generate.py`: regenerates the test cases from the reference model.
@@ -108,7 +113,6 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 - Repair route: the incremental route, which keeps the untouched wires, stopped on DRT-1231 on build 15 with fewer
   violations than the route from guides at the same point. Its retry is fixed but it has not run again, so the stage
   routes the block from its guides (2 h 34 min, 42.3 GB on build 15).
-- The README picture does not yet name the macros or colour the cells by unit.
 - Release 1.0 waits for a signed-off build.
 ## RTL freeze
 
