@@ -1041,7 +1041,7 @@ The stage runs four scripts, in sessions of their own, and routes once:
    ``flow/scripts/eco_report.tcl`` reports both modes at SS, TT and FF on it.
 #. ``flow/scripts/eco_repair.tcl`` runs the ``func`` round on that extraction.
 #. The same script runs the ``shift`` round on the database of the ``func`` round and the same extraction.
-#. ``flow/scripts/eco_route.tcl`` removes every wire and routes the block in detail from its guides.
+#. ``flow/scripts/eco_route.tcl`` routes the nets that the rounds touched, keeping every other wire.
 #. The new route is extracted and reported in both modes at the three corners as in step 1.
 
 The threshold swap stage (below) follows, and its database replaces ``5_route.odb``, which the finish reads.
@@ -1058,12 +1058,23 @@ placement, and the SPEF replaces the estimate where it holds the net. A net with
 own, and in the ``shift`` round those of the ``func`` round) is thus timed with an estimated wire rather than as a
 bare pin. The fillers go first because, removed after the estimate, they left the supply nets' parasitics invalid.
 
+The SDC is read after the parasitics. Its port delays count from the register whose clock arrival is nearest the
+mean (``at_mean_arrival``), which is picked when the SDC is read, and the sign-off picks it on the extraction. Read
+before the parasitics, the SDC picked a register 12.8 ps later at SS in ``shift``, so that the rounds saw -10.1 ps at
+the ``scan_in[6]`` chain head where the sign-off saw -22.9 ps (record "Build 15: the port reference register and
+the slew pins left by the repair").
+
 * The ``func`` round buffers every port that still meets logic directly (the scan ports and ``scan_mode``, which the
   flow's port buffering runs before) with a ``BUFx4`` at its pin. It then repairs slew and capacitance, setup
   (bounded as after placement) and hold.
 * The ``shift`` round repairs slew and capacitance with the case analysis on ``scan_en`` and ``scan_mode`` lifted,
   since those nets are constant in both modes and no other repair sees them, and then hold. It runs both repairs a
   second time, because a hold buffer that drives a long scan hop can push its SI pin over the slew limit.
+
+``repair_design`` judges a net by its Steiner length, so it leaves loads whose slew comes from the resistance of
+the routed wire (on build 15, five trunk buffers of one fanout tree at up to 386 ps behind 9.9 kOhm of M2 and M3
+wire). After the electrical repair of each round, the loads still over the limit get a ``BUFx4`` of their own at
+their centre, one for each net.
 
 The electrical repair keeps 10% of each limit in hand, because the final route moves slews against the route that
 the parasitics come from (143 pins over the 320 ps limit at SS after both rounds on build 14). In each round the
@@ -1072,17 +1083,20 @@ resized or moved cells lose their wires and get new guides from an incremental g
 its wires and the guides of the first global route. The two rounds run in separate sessions because the two SDCs
 cannot be loaded together.
 
-The route (``ECO_ROUTE_FROM_GUIDES``) removes every wire and routes the whole block from the guides, on the first
-route's 0.285 um gcells, in a session that loads no timing, to keep the peak memory down. When the router stops on a
-pin without an access point (DRT-1231), that pin's net loses its wires and the route runs again, at most three times.
-An incremental route, which keeps the wires of the untouched nets, has not yet finished on a build:
+The route is incremental: the nets without wires are routed, and every other net starts from its wires, on the
+first route's 0.285 um gcells, in a session that loads no timing, to keep the peak memory down. With
+``ECO_ROUTE_FROM_GUIDES=1`` every wire is removed first and the whole block is routed from the guides. When the router
+stops on a pin without an access point (DRT-1231), that pin's net loses its wires and the route runs again, at most
+three times. After the route the router's checker runs over each macro's box, and the nets of any short there lose
+their wires and are routed again. Earlier attempts at the incremental route:
 
 * On build 14 (0.2 um gcells, a database without the router's patch wires) it was killed at 49 GB a tenth into its
   first pass, with 2.3 million violations.
 * On build 15 (0.285 um gcells, an intact database) it had 59,436 violations at 80% of its first pass after 34
   minutes, against 143,923 for the route from guides at the same point, and peaked at 40.9 GB. It then stopped on
   DRT-1231, which the retry did not yet catch because it looked the pin up without the escapes in its name. Build 15
-  was finished with the route from guides, and the incremental route is to be tried again with the corrected retry.
+  was finished with the route from guides. Build 16 is the first to run the incremental route with the corrected
+  retry.
 
 The routes from guides of builds 14 and 15 peaked at 46.65 and 47.35 GB, on a machine of 48.3 GB, in sessions that
 also held the parasitics and the timing graph. On build 14 that was 5.3 GB above the first route. The stage in this
