@@ -6,13 +6,19 @@ set worst_count 5
 
 # ALL MODES AND CORNERS
 if {![info exists ::env(CHECK_MODE)]} {
-  set failed [run_sessions [file normalize [info script]] {{func slow} {func fast} {shift slow} {shift fast}}]
+  set sessions {}
+  foreach mode {func shift} {
+    foreach corner {slow typical fast} {
+      lappend sessions [list $mode $corner]
+    }
+  }
+  set failed [run_sessions [file normalize [info script]] $sessions]
   if {[llength $failed] > 0} {
     puts "\nclock trees failed in: [join $failed {, }]"
     puts FAIL
     exit 1
   }
-  puts "\nclock trees: insertion within $insertion_limit ps and skew within $skew_limit ps in both modes at both corners"
+  puts "\nclock trees: insertion within $insertion_limit ps and skew within $skew_limit ps in both modes at SS, TT and FF"
   puts PASS
   exit 0
 }

@@ -21,7 +21,7 @@ that they share nets with. Clock and scan-enable buffers are grey.
 and the threshold swap stage of 52fa80b. Its sign-off (`signoff run --record`, whose figures are in `runs/signoff.csv`)
 passed 22 checks, among them every check of function, logic, power (202.2 mW), IR drop (1.75%), placement, grid and
 parasitics. DRC and the clock checks passed every item of their own and failed only on pending rows that are now
-removed. It missed setup (-38.9 ps at SS, 41 endpoints), hold in shift on one chain head (-22.9 ps at SS), 14 pins over
+removed. It missed setup (-38.9 ps at SS, 41 endpoints), hold in shift on two chain heads (-22.9 ps at SS), 14 pins over
 the slew limit, and routing and LVS on three shorts to VSS, signal wires that the router laid on macro rails. The own
 checks pass: scan shift through all 8 chains, the four-state reset check, the clock trees (at most 327.8 ps, 71.9 ps of
 skew), hold buffers 3.74% of cell area, SLVT 4.14%, utilization 57.42% and the Gray bounds. Build 16, a clean checkout
@@ -41,7 +41,7 @@ has since changed only for placed timing. What is open is listed below and in `s
 | Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% with the fixed outline, 9 of 9 checks | `tests/check_floorplan.py` on build 15's placement and in the CI dry run of dc7477e |
 | Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
-| Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes and corners | `tests/signoff/clock_tree.tcl` on build 15's final database |
+| Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
 | Global route | no overflow | 0 overflow: 24.39% of resources (build 15), 23.67% (build 16) | global route logs |
 | Hold buffers | under 10% of cell area | 3.74% (9,850 buffers) at SS, TT and FF | build 15 final database (`tests/signoff/hold_buffers.tcl`, hand-off report) |
@@ -101,19 +101,24 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   the layer RC of M4 to M7 is now correlated to the extraction and the repair after global route keeps a 20 ps
   margin (runs: Build 15, setup on global-route estimates against the extraction). Build 16 carries both and has
   reached global route (+19.5 ps on its estimate); its detailed route has not run.
-- Hold in shift: one chain head fed by `scan_in[6]` misses by 22.9 ps at SS on build 15. The repair met it on its
-  estimate, the route from guides took it to -10.1 ps and the threshold swaps and finish to -22.9 ps; the cause of
-  the last step is not known.
+- Hold in shift: two chain heads fed by `scan_in[6]` and `scan_in[3]` miss by 22.9 and 4.6 ps at SS on build 15.
+  The repair rounds read the SDC before the parasitics, so their port delays counted from a register clocked 12.8 ps
+  later than the sign-off's reference, and they saw -10.1 ps where the sign-off saw -22.9 ps. They now read it after
+  the parasitics (b9240ec, runs: Build 15, the port reference register and the slew pins left by the repair); no
+  build has run with it yet.
 - Slew: 14 pins over 320 ps at SS on build 15 (1,386 before the repair), the inputs of five fanout buffers of one
-  group, one SI pin and seven logic pins, which `repair_design` reports and does not buffer. The long scan hops are
-  bounded at 40 um since 20ebf75 (build 16).
+  group, one SI pin and seven logic pins, which `repair_design` judged by their Steiner length and did not buffer.
+  The repair now buffers such slow loads (b9240ec, 0 pins over on estimates of build 15's repaired route, not yet
+  routed). The long scan hops are bounded at 40 um since 20ebf75 (build 16).
 - LVS: one short to VSS on build 15, three M4 signal wires that the detailed router laid on the outer VSS rails of
   three macros while reporting 0 violations. The repair's route now checks the macros and routes such nets again
   (34453f1, not yet run on a build); the first route has no such check yet.
 - Repair route: the incremental route, which keeps the untouched wires, stopped on DRT-1231 on build 15 with fewer
-  violations than the route from guides at the same point. Its retry is fixed but it has not run again, so the stage
-  routes the block from its guides (2 h 34 min, 42.3 GB on build 15).
+  violations than the route from guides at the same point. Its retry is fixed, and the stage is incremental again
+  from b9240ec; build 16 is the first to run it. The route from guides stays as an option (2 h 34 min, 42.3 GB on
+  build 15).
 - Release 1.0 waits for a signed-off build.
+
 ## RTL freeze
 
 The RTL is frozen at commit 3d7978b. The bench (18 of 18 items), the latency test (19 and 22 cycles) and the
