@@ -397,18 +397,19 @@ not reached.
      - router 0 (2 h 34 min, 42.3 GB); sign-off DRC clean apart from its pending row, 1 short in LVS
      - 1,509,530 um of wire, utilization 57.42%
      - sign15-eco-567785c
-   * - build 16: clean checkout to global route
-     - 20ebf75
-     - global route
-     - -68.5 placed, +19.5 after the global route repair (margin 20 ps, new layer RC)
-     - 0 after the global route repair
-     - +9.2 after the global route repair
+   * - build 16: clean checkout, first route, repair rounds and the repair's incremental route
+     - 20ebf75, stages after the route from b9240ec
+     - repair route (running at this commit)
+     - -68.5 placed, +19.5 after the global route repair, -14.9 on the first route extracted, +0.6 after the
+       func round (estimate)
+     - -0.03 on the first route extracted
+     - first route extracted: func -10.8 and shift -10.8 at FF; +10.0 after both rounds (estimate)
      - 0
-     - -
-     - 1,761,486 um of global route
+     - first route 0 (2 h 21 min, 41.8 GB); incremental repair route 98,560 after its first pass (43.2 GB)
+     - 1,459,830 um of wire in the first route
      - sign16-20ebf75
    * - probes on build 15's repaired route: port reference register and slew pins left by the repair
-     - 5_5_eco_route.odb of build 15, scripts of this commit
+     - 5_5_eco_route.odb of build 15, scripts of b9240ec
      - timing sessions, no database written
      - -
      - -

@@ -1,11 +1,13 @@
-Build 16: a clean checkout of 20ebf75, to global route
-======================================================
+Build 16: a clean checkout of 20ebf75, routed and repaired with the scripts of b9240ec
+======================================================================================
 
 Build 16 is a clean clone of 20ebf75: the frozen RTL with the fixed outline, the layer RC of M4 to M7 correlated to
 the extraction, the 20 ps setup margin in the repair after global route, and the chains ordered again on the
 detailed placement with hops bounded at 40 um. It ran ``make NUM_CORES=4 global-route`` beside build 15's repair
 route, at a raised OOM score and, from detailed placement on, at a scheduling priority of 10. It was stopped for 40
-minutes while build 15's route ran its first pass. The detailed route and the later stages have not run.
+minutes while build 15's route ran its first pass. It was then brought forward to b9240ec, whose changes touch only
+the stages after the detailed route, and ran ``make NUM_CORES=12 route`` alone and ``make NUM_CORES=12 finish``
+from there.
 
 .. code-block:: text
 
@@ -47,3 +49,97 @@ clock tree 23 min, global route 55 min.
 The clock tree repair's table restarted its buffer count near its end and printed ``Inserted 66 hold buffers``, so
 the count was taken on the databases: 7,983 HB cells in ``4_1_cts.odb``, 8,292 in ``4_cts.odb`` and 8,768 in
 ``5_1_grt.odb``.
+
+Detailed route
+--------------
+The first route ran alone at 12 threads, with jemalloc and the 0.285 um gcells, in 2 h 21 min:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 239834.      (iteration 0, 44 min, peak 39.5 GB)
+   [INFO DRT-0199]   Number of violations = 20887.       (iteration 1, 54 min, peak 41.8 GB)
+   [INFO DRT-0199]   Number of violations = 11185.
+   [INFO DRT-0199]   Number of violations = 869.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 25:16:39, elapsed time = 02:21:47, memory = 4769.48 (MB), peak = 41788.52 (MB)
+   Total wire length = 1459830 um.
+
+Extraction of the first route
+-----------------------------
+``eco_report.tcl`` on ``eco_before.spef``, the extraction of the first route, before any repair:
+
+.. list-table:: First route, extracted, against build 15's
+   :header-rows: 1
+
+   * - Figure
+     - Build 16
+     - Build 15
+   * - setup func at SS
+     - -14.9 ps, 6 endpoints, -0.03 ns
+     - -65.3 ps
+   * - hold func at SS, TT, FF
+     - +21.9, +5.1, -10.8 ps (43 endpoints, reorder store bank 4 data inputs and two scan hops at FF)
+     - -
+   * - hold shift at SS, TT, FF
+     - +12.7, +1.1, -10.8 ps (47 endpoints at FF)
+     -
+   * - pins over the slew limit, capacitance
+     - 626, 2
+     - 1,386
+
+The estimate after the global route repair was +19.5 ps with a 20 ps margin, so the estimate and the extraction now
+differ by 34 ps where build 15's differed by 52 ps, and the margin covered most of it.
+
+Repair rounds
+-------------
+.. code-block:: text
+
+   ECO func before:            worst slack max -14.9, min -10.8
+   ECO func: buffers on 1 ports: scan_mode
+   [INFO RSZ-0038] Inserted 503 buffers in 314 nets.
+   ECO func: buffers on the slow loads of 2 nets
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0032] Inserted 84 hold buffers.
+   ECO func repaired, new nets estimated: worst slack max 0.6, min 10.0
+   ECO func: 4258 cells new or changed, 0 removed, 9294 nets to route again
+
+   ECO shift before:           worst slack min -7.3
+   ECO shift: buffers on the slow loads of 9 nets
+   [INFO RSZ-0033] No hold violations found.   (second hold pass; the first found 21 endpoints)
+   ECO shift repaired, new nets estimated: worst slack min 10.0; no slew violator; 2 pins over the
+   capacitance limit by 2.0 and 1.7 fF (_178602_/Y, _189308_/Y)
+   ECO shift: 98 cells new or changed, 0 removed, 216 nets to route again
+
+Incremental route
+-----------------
+The repair's route ran incrementally, starting from the wires of every untouched net:
+
+.. code-block:: text
+
+   ECO route: 172874 signal nets, 163439 with wires, 9435 to route
+       Completing 10% with 8335 violations.
+       Completing 20% with 16608 violations.
+       Completing 30% with 17201 violations.
+       elapsed time = 00:11:30, memory = 31649.21 (MB).
+       Completing 40% with 23262 violations.
+       elapsed time = 00:16:07, memory = 41354.71 (MB).
+       Completing 80% with 39542 violations.
+       elapsed time = 00:31:13, memory = 32649.87 (MB).
+   [ERROR DRT-1231] Pin u_boundary_tracker.g_buffer\[0\].data_q\[8\]$_DFF_P_/SE does not have access point
+       Completing 90% with 41923 violations.
+       elapsed time = 00:36:11, memory = 41657.54 (MB).
+   ECO route: routing again after removing the wires of 1 nets at pins without access
+       Completing 10% with 50263 violations.
+       ...
+   [INFO DRT-0199]   Number of violations = 98560.
+   [INFO DRT-0267] cpu time = 05:43:28, elapsed time = 00:31:39, memory = 4749.52 (MB), peak = 43164.82 (MB)
+
+In a session of its own the router's first pass ran over every worker of the die, as in a route from guides, in
+about the same time (36 minutes to 90%, against 44 minutes for the first route's whole first pass). The existing
+wires changed its starting point: at 80% of the first pass it had 39,542 violations, against 143,923 for build 15's route from guides and 59,436 for
+build 15's incremental attempt at the same point, and its peak memory was that of the first route (41.7 GB). The
+pin without access (DRT-1231) was on the scan enable pin of a tracker flop. The retry removed that net's wires and
+called the router again in the same session, which went on from the state that the first call had reached (50,263
+violations at 10%) and ended its first pass with 98,560 violations, at a peak of 43.2 GB. The aim of a peak well
+under 40 GB is not met by this mode.

@@ -25,8 +25,10 @@ removed. It missed setup (-38.9 ps at SS, 41 endpoints), hold in shift on two ch
 the slew limit, and routing and LVS on three shorts to VSS, signal wires that the router laid on macro rails. The own
 checks pass: scan shift through all 8 chains, the four-state reset check, the clock trees (at most 327.8 ps, 71.9 ps of
 skew), hold buffers 3.74% of cell area, SLVT 4.14%, utilization 57.42% and the Gray bounds. Build 16, a clean checkout
-of 20ebf75 with the fixes that build 15's records led to, has reached global route. The RTL was frozen at 3d7978b and
-has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
+of 20ebf75 with the fixes that build 15's records led to, brought forward to b9240ec after global route, routed clean
+in its first route with setup at -14.9 ps on the extraction (build 15: -65.3 ps), and its repair rounds reached +0.6
+ps of setup and +10.0 ps of hold in both modes on their estimates. Its repair route had not finished at this commit.
+The RTL was frozen at 3d7978b and has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -39,7 +41,7 @@ has since changed only for placed timing. What is open is listed below and in `s
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 143,785 synthesized, 171,250 placed | `signoff` size and layout figures, build 14 |
 | Die area | at most 83,000 um2 | 82,104 um2 (361.152 x 227.340 um, fixed outline) | `tests/check_floorplan.py` on build 15's placement |
 | Floorplan | 1.6:1 at 53% | 1.601:1 at 53.03% with the fixed outline, 9 of 9 checks | `tests/check_floorplan.py` on build 15's placement and in the CI dry run of dc7477e |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
@@ -99,8 +101,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 - Setup: build 15 ends at -38.9 ps (41 endpoints). The repair before routing aimed at an estimate 52 ps too good;
   the layer RC of M4 to M7 is now correlated to the extraction and the repair after global route keeps a 20 ps
-  margin (runs: Build 15, setup on global-route estimates against the extraction). Build 16 carries both and has
-  reached global route (+19.5 ps on its estimate); its detailed route has not run.
+  margin (runs: Build 15, setup on global-route estimates against the extraction). Build 16 carries both: +19.5 ps
+  on its estimate after global route and -14.9 ps (6 endpoints) on the extraction of its first route, and +0.6 ps
+  on the estimates of its repair (runs: Build 16). Its final route and sign-off are still to come.
 - Hold in shift: two chain heads fed by `scan_in[6]` and `scan_in[3]` miss by 22.9 and 4.6 ps at SS on build 15.
   The repair rounds read the SDC before the parasitics, so their port delays counted from a register clocked 12.8 ps
   later than the sign-off's reference, and they saw -10.1 ps where the sign-off saw -22.9 ps. They now read it after
