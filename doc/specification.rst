@@ -1095,8 +1095,12 @@ their wires and are routed again. Earlier attempts at the incremental route:
 * On build 15 (0.285 um gcells, an intact database) it had 59,436 violations at 80% of its first pass after 34
   minutes, against 143,923 for the route from guides at the same point, and peaked at 40.9 GB. It then stopped on
   DRT-1231, which the retry did not yet catch because it looked the pin up without the escapes in its name. Build 15
-  was finished with the route from guides. Build 16 is the first to run the incremental route with the corrected
-  retry.
+  was finished with the route from guides.
+* On build 16 (9,435 nets without wires) its first pass ran over every worker of the die, as a route from guides
+  does, with 39,542 violations at 80% and a peak of 41.7 GB. It stopped on DRT-1231 at 90%; the retry went on in
+  the same session from the state reached and ended the first pass with 98,560 violations, at a peak of 43.2 GB
+  (record "Build 16: a clean checkout of 20ebf75, routed and repaired with the scripts of b9240ec"). In a session of
+  its own the incremental route therefore needs as much memory as the first route.
 
 The routes from guides of builds 14 and 15 peaked at 46.65 and 47.35 GB, on a machine of 48.3 GB, in sessions that
 also held the parasitics and the timing graph. On build 14 that was 5.3 GB above the first route. The stage in this
