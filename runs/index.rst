@@ -405,7 +405,8 @@ not reached.
      - -0.03 on the first route extracted
      - first route extracted: func -10.8 and shift -10.8 at FF; +10.0 after both rounds (estimate)
      - 0
-     - first route 0 (2 h 21 min, 41.8 GB); incremental repair route 98,560 after its first pass (43.2 GB)
+     - first route 0 (2 h 21 min, 41.8 GB); incremental repair route 98,560 after its first pass and 46,158
+       after its second (43.2 GB), two DRT-1231 restarts
      - 1,459,830 um of wire in the first route
      - sign16-20ebf75
    * - probes on build 15's repaired route: port reference register and slew pins left by the repair

@@ -143,3 +143,19 @@ pin without access (DRT-1231) was on the scan enable pin of a tracker flop. The 
 called the router again in the same session, which went on from the state that the first call had reached (50,263
 violations at 10%) and ended its first pass with 98,560 violations, at a peak of 43.2 GB. The aim of a peak well
 under 40 GB is not met by this mode.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 46158.          (second pass, 34 min; the first route had 20,887)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 30% with 45387 violations.
+   [ERROR DRT-1231] Pin u_payload_aligner.current\[295\]$_DFF_P_/D does not have access point
+   ECO route: routing again after removing the wires of 1 nets at pins without access
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 53543 violations.
+
+The second pass brought the violations down more slowly than in the first route, and a second pin without access
+(the D pin of an aligner flop, in the third pass) started the router again from its first pass. That was the third
+call of the router in the session, the last that the retry allows. The shorts check after the route counts the same
+attempts, so after a third call it stops on a short at a macro instead of routing the net again. The route was still
+running when this record was written; its end, the extraction after it and the later stages are not yet recorded.

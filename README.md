@@ -116,10 +116,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 - LVS: one short to VSS on build 15, three M4 signal wires that the detailed router laid on the outer VSS rails of
   three macros while reporting 0 violations. The repair's route now checks the macros and routes such nets again
   (34453f1, not yet run on a build); the first route has no such check yet.
-- Repair route: the incremental route, which keeps the untouched wires, stopped on DRT-1231 on build 15 with fewer
-  violations than the route from guides at the same point. Its retry is fixed, and the stage is incremental again
-  from b9240ec; build 16 is the first to run it. The route from guides stays as an option (2 h 34 min, 42.3 GB on
-  build 15).
+- Repair route: the stage is incremental again from b9240ec. On build 16 the router's first pass still ran over the
+  whole die and peaked at 43.2 GB, two pins without access (DRT-1231) each sent it back to its first pass, and its
+  second pass left 46,158 violations where the first route had 20,887 (runs: Build 16). It had not finished at this
+  commit. The retry allows three router calls, and the shorts check after the route shares that count. The route
+  from guides stays as an option (2 h 34 min, 42.3 GB on build 15).
 - Release 1.0 waits for a signed-off build.
 
 ## RTL freeze
