@@ -153,6 +153,8 @@ under 40 GB is not met by this mode.
    ECO route: routing again after removing the wires of 1 nets at pins without access
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 10% with 53543 violations.
+   [INFO DRT-0199]   Number of violations = 101837.
+   [INFO DRT-0267] cpu time = 05:34:13, elapsed time = 00:30:49, memory = 4800.10 (MB), peak = 43182.19 (MB)
 
 The second pass brought the violations down more slowly than in the first route, and a second pin without access
 (the D pin of an aligner flop, in the third pass) started the router again from its first pass. That was the third
