@@ -93,9 +93,10 @@ $(RESULTS)/5_5_eco_shift.odb: $(RESULTS)/5_4_eco_func.odb
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_repair.tcl ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb \
 	  ECO_SPEF=eco_before.spef ECO_OUTPUT=5_5_eco_shift.odb RUN_LOG_NAME_STEM=5_5_eco_shift
 
-# The route is incremental: the untouched nets keep their wires. ECO_ROUTE_FROM_GUIDES=1 on the
-# command line routes the block again from its guides instead (eco_route.tcl).
-ECO_ROUTE_FROM_GUIDES ?= 0
+# The block is routed again from its guides. The incremental route, which keeps the untouched wires
+# (ECO_ROUTE_FROM_GUIDES=0), stalled on build 16 at 45,198 violations from its 9th to its 64th pass,
+# with passes that took no time (eco_route.tcl says more).
+ECO_ROUTE_FROM_GUIDES ?= 1
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_5_eco_shift.odb
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl ECO_INPUT=5_5_eco_shift.odb \
 	  ECO_ROUTE_FROM_GUIDES=$(ECO_ROUTE_FROM_GUIDES) ECO_OUTPUT=5_5_eco_route.odb RUN_LOG_NAME_STEM=5_5_eco_route

@@ -1041,7 +1041,7 @@ The stage runs four scripts, in sessions of their own, and routes once:
    ``flow/scripts/eco_report.tcl`` reports both modes at SS, TT and FF on it.
 #. ``flow/scripts/eco_repair.tcl`` runs the ``func`` round on that extraction.
 #. The same script runs the ``shift`` round on the database of the ``func`` round and the same extraction.
-#. ``flow/scripts/eco_route.tcl`` routes the nets that the rounds touched, keeping every other wire.
+#. ``flow/scripts/eco_route.tcl`` removes every wire and routes the block in detail from its guides.
 #. The new route is extracted and reported in both modes at the three corners as in step 1.
 
 The threshold swap stage (below) follows, and its database replaces ``5_route.odb``, which the finish reads.
@@ -1083,12 +1083,12 @@ resized or moved cells lose their wires and get new guides from an incremental g
 its wires and the guides of the first global route. The two rounds run in separate sessions because the two SDCs
 cannot be loaded together.
 
-The route is incremental: the nets without wires are routed, and every other net starts from its wires, on the
-first route's 0.285 um gcells, in a session that loads no timing, to keep the peak memory down. With
-``ECO_ROUTE_FROM_GUIDES=1`` every wire is removed first and the whole block is routed from the guides. When the router
-stops on a pin without an access point (DRT-1231), that pin's net loses its wires and the route runs again, at most
-three times. After the route the router's checker runs over each macro's box, and the nets of any short there lose
-their wires and are routed again. Earlier attempts at the incremental route:
+The route (``ECO_ROUTE_FROM_GUIDES``, on by default) removes every wire and routes the whole block from the guides,
+on the first route's 0.285 um gcells, in a session that loads no timing, to keep the peak memory down. When the
+router stops on a pin without an access point (DRT-1231), that pin's net loses its wires and the route runs again,
+at most three times. After the route the router's checker runs over each macro's box, and the nets of any short there
+lose their wires and are routed again, at most twice. With ``ECO_ROUTE_FROM_GUIDES=0`` the route is incremental: the
+nets without wires are routed, and every other net starts from its wires. It has not finished on any build:
 
 * On build 14 (0.2 um gcells, a database without the router's patch wires) it was killed at 49 GB a tenth into its
   first pass, with 2.3 million violations.
@@ -1099,8 +1099,10 @@ their wires and are routed again. Earlier attempts at the incremental route:
 * On build 16 (9,435 nets without wires) its first pass ran over every worker of the die, as a route from guides
   does, with 39,542 violations at 80% and a peak of 41.7 GB. It stopped on DRT-1231 at 90%; the retry went on in
   the same session from the state reached and ended the first pass with 98,560 violations, at a peak of 43.2 GB
-  (record "Build 16: a clean checkout of 20ebf75, routed and repaired with the scripts of b9240ec"). In a session of
-  its own the incremental route therefore needs as much memory as the first route.
+  (record "Build 16: a clean checkout of 20ebf75, routed and repaired with the scripts of b9240ec"). A second
+  DRT-1231 sent it back to its first pass once more. From its 9th pass to its 64th it stayed at 45,198 violations,
+  mostly shorts on M2 and M3, with passes that took no time, so the router no longer worked on them. In a session of
+  its own the incremental route thus needs as much memory as the first route and does not finish.
 
 The routes from guides of builds 14 and 15 peaked at 46.65 and 47.35 GB, on a machine of 48.3 GB, in sessions that
 also held the parasitics and the timing graph. On build 14 that was 5.3 GB above the first route. The stage in this

@@ -399,14 +399,14 @@ not reached.
      - sign15-eco-567785c
    * - build 16: clean checkout, first route, repair rounds and the repair's incremental route
      - 20ebf75, stages after the route from b9240ec
-     - repair route (running at this commit)
+     - repair route: the incremental route stalled at 45,198 violations and stopped
      - -68.5 placed, +19.5 after the global route repair, -14.9 on the first route extracted, +0.6 after the
        func round (estimate)
      - -0.03 on the first route extracted
      - first route extracted: func -10.8 and shift -10.8 at FF; +10.0 after both rounds (estimate)
      - 0
-     - first route 0 (2 h 21 min, 41.8 GB); incremental repair route 98,560 after its first pass and 46,158
-       after its second (43.2 GB), two DRT-1231 restarts
+     - first route 0 (2 h 21 min, 41.8 GB); incremental repair route stalled at 45,198 from its 9th to its
+       64th pass (43.2 GB), after two DRT-1231 restarts
      - 1,459,830 um of wire in the first route
      - sign16-20ebf75
    * - probes on build 15's repaired route: port reference register and slew pins left by the repair

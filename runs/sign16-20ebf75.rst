@@ -158,6 +158,31 @@ under 40 GB is not met by this mode.
 
 The second pass brought the violations down more slowly than in the first route, and a second pin without access
 (the D pin of an aligner flop, in the third pass) started the router again from its first pass. That was the third
-call of the router in the session, the last that the retry allows. The shorts check after the route counts the same
-attempts, so after a third call it stops on a short at a macro instead of routing the net again. The route was still
-running when this record was written; its end, the extraction after it and the later stages are not yet recorded.
+call of the router in the session, the last that the retry allows. It then stalled:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 49434.          (pass 1 of the third call)
+   [INFO DRT-0199]   Number of violations = 46632.
+   [INFO DRT-0199]   Number of violations = 45293.
+   ...
+   [INFO DRT-0195] Start 9th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 45198.          (the same to the 64th pass)
+   [INFO DRT-0195] Start 64th optimization iteration.
+       Completing 10% with 45198 violations.
+       elapsed time = 00:00:00, memory = 4216.34 (MB).
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short               89     73   8655    636   6521     87   3035     70   1341     45   1800     19    217
+   eolKeepOut           0      0   7064      0   4177      0   3268      0    745      0    708      0     45
+   [INFO DRT-0267] cpu time = 12:50:07, elapsed time = 01:12:38, memory = 4140.51 (MB), peak = 43182.19 (MB)
+   [ERROR FLW-0324] Detailed routing of the ECO left shorts on the macros: _050272_
+
+From the 9th pass on the passes took no time, so the router no longer worked on any of the 45,198 violations, most
+of them shorts and end-of-line keep-outs on M2 and M3. The detailed route command ended without an error, and the
+shorts check after it stopped the stage, because it counted the same attempts as the DRT-1231 retry and the third
+call had used them up. The stage wrote no database; the repair rounds' database ``5_5_eco_shift.odb`` is intact.
+
+This is the run that decides the repair route: in a session of its own, on an intact database, the incremental route
+needs the first route's memory and does not finish. The stage routes from the guides again by default, and the shorts
+check now has two routes of its own. Build 16's route from guides, the extraction after it and the later stages have
+not run.

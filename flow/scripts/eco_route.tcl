@@ -79,9 +79,10 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $signal_nets signal nets, [dict size $before] with wires, [expr {$signal_nets - [dict size $before]}] to route"
 
-# On build 15 the router's incremental mode, which keeps the other wires, had 59,436 violations at 80%
-# of its first pass after 34 minutes (the route from guides had 143,923 at the same point), and then
-# stopped on a pin without access (DRT-1231), which the retry below did not yet catch.
+# The router's incremental mode, which keeps the other wires, did not converge. On build 16 (9,435 nets
+# to route) each of its first passes ran over the whole die at the first route's peak memory, two pins
+# without access (DRT-1231) sent it back to its first pass, and from its 9th pass to its 64th it stayed
+# at 45,198 violations, mostly shorts on M2 and M3, with passes that took no time.
 if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)} {
   set all_nets [lmap net [$block getNets] {$net getName}]
   puts "ECO route: wires removed from [destroy_wires $block $all_nets] nets, the block is routed from its guides"
@@ -112,14 +113,16 @@ while {[catch {detailed_route {*}$route_args} message]} {
   puts "ECO route: routing again after removing the wires of [destroy_wires $block [lsort -unique $blocked]] nets at pins without access"
   incr attempt
 }
+# The shorts on the macros get two routes of their own, apart from the retries above.
 set short_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_macro_shorts.rpt
 set shorted [macro_short_nets $block $short_report]
+set short_attempt 0
 while {[llength $shorted]} {
-  if {$attempt >= 3} {
+  if {$short_attempt >= 2} {
     utl::error FLW 324 "Detailed routing of the ECO left shorts on the macros: [join $shorted]"
   }
   puts "ECO route: routing again after removing the wires of [destroy_wires $block $shorted] nets with shorts on the macros: [join $shorted]"
-  incr attempt
+  incr short_attempt
   detailed_route {*}$route_args
   set shorted [macro_short_nets $block $short_report]
 }

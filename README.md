@@ -27,7 +27,8 @@ checks pass: scan shift through all 8 chains, the four-state reset check, the cl
 skew), hold buffers 3.74% of cell area, SLVT 4.14%, utilization 57.42% and the Gray bounds. Build 16, a clean checkout
 of 20ebf75 with the fixes that build 15's records led to, brought forward to b9240ec after global route, routed clean
 in its first route with setup at -14.9 ps on the extraction (build 15: -65.3 ps), and its repair rounds reached +0.6
-ps of setup and +10.0 ps of hold in both modes on their estimates. Its repair route had not finished at this commit.
+ps of setup and +10.0 ps of hold in both modes on their estimates. Its incremental repair route did not converge,
+and its route from guides has not run.
 The RTL was frozen at 3d7978b and has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
@@ -65,9 +66,9 @@ and the floorplan and scan check (`make check-floorplan-global`). Other targets:
   `make eco`, `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place`
   ends with the setup repair of the placement, whose slack is the placed timing figure (`3_6_clock_slack.rpt`).
   `make eco` extracts the routed database in a session that writes no database, repairs it in a func and a shift
-  round at SS, TT and FF, routes the nets that the rounds touched (incrementally, or from the guides with
-  `ECO_ROUTE_FROM_GUIDES=1`), reports both modes at the three corners on the new extraction and repairs the remaining
-  setup by threshold swaps (`flow/scripts/eco_*.tcl`, `route_vt_swap.tcl`).
+  round at SS, TT and FF, routes the block again from its guides (`ECO_ROUTE_FROM_GUIDES=0` tries the incremental
+  route instead), reports both modes at the three corners on the new extraction and repairs the remaining setup by
+  threshold swaps (`flow/scripts/eco_*.tcl`, `route_vt_swap.tcl`).
   `make finish` takes its result and stops if the GDS writer joined any wire ends.
 - `make scan-shift`: the shift simulation through every chain of the placed database.
 - `make signoff`: builds to the final database and GDS, runs `signoff run signoff/taconite_ddp.toml --record` in full
@@ -116,11 +117,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 - LVS: one short to VSS on build 15, three M4 signal wires that the detailed router laid on the outer VSS rails of
   three macros while reporting 0 violations. The repair's route now checks the macros and routes such nets again
   (34453f1, not yet run on a build); the first route has no such check yet.
-- Repair route: the stage is incremental again from b9240ec. On build 16 the router's first pass still ran over the
-  whole die and peaked at 43.2 GB, two pins without access (DRT-1231) each sent it back to its first pass, and its
-  second pass left 46,158 violations where the first route had 20,887 (runs: Build 16). It had not finished at this
-  commit. The retry allows three router calls, and the shorts check after the route shares that count. The route
-  from guides stays as an option (2 h 34 min, 42.3 GB on build 15).
+- Repair route: the incremental route did not converge on build 16. Its first pass ran over the whole die at 43.2
+  GB, two pins without access (DRT-1231) each sent it back to its first pass, and from its 9th pass to its 64th it
+  stayed at 45,198 violations, with passes that took no time; the shorts check then stopped the stage (runs: Build
+  16). The stage routes from the guides again by default (2 h 34 min, 42.3 GB on build 15), and the shorts check has
+  retries of its own. Build 16's repair route from guides has not run.
 - Release 1.0 waits for a signed-off build.
 
 ## RTL freeze
