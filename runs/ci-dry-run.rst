@@ -179,3 +179,23 @@ and the sign-off step, which ran beside it, 469 s of its own.
    === floorplan and scan targets: passed in 3 s
    4 passed, 0 failed
    real	21m38.304s
+
+Twelfth dry run, commit f7d80c9
+-------------------------------
+
+A clean clone of f7d80c9 passed its four steps in 19 minutes 11 seconds with an empty home folder, beside build 16's
+repair route from guides at 12 threads (its OOM score raised so that the dry run would not be the one ended).
+
+.. code-block:: text
+
+   === flow through global placement and its checks: passed in 1028 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  coverage     3 of 3 items passed, 173 s
+   PASS  bench        18 of 18 items passed, 192 s
+   PASS  mutants      2 of 2 items passed, 425 s
+   === signoff lock, design, bench, mutants and coverage: passed in 1028 s
+   === signoff early on the placed database: passed in 120 s
+   === floorplan and scan targets: passed in 3 s
+   4 passed, 0 failed
+   real	19m10.701s
