@@ -116,7 +116,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   routed). The long scan hops are bounded at 40 um since 20ebf75 (build 16).
 - LVS: one short to VSS on build 15, three M4 signal wires that the detailed router laid on the outer VSS rails of
   three macros while reporting 0 violations. The repair's route now checks the macros and routes such nets again
-  (34453f1, not yet run on a build); the first route has no such check yet.
+  (34453f1). It ran once, after build 16's stalled incremental route, and found one net with a short on a macro
+  (`_050272_`), which it could not route again because the retries were used up (fixed in f7d80c9). It covers the
+  first route's wires too, since it checks every macro's box after the repair's route.
 - Repair route: the incremental route did not converge on build 16. Its first pass ran over the whole die at 43.2
   GB, two pins without access (DRT-1231) each sent it back to its first pass, and from its 9th pass to its 64th it
   stayed at 45,198 violations, with passes that took no time; the shorts check then stopped the stage (runs: Build
