@@ -134,3 +134,9 @@ export GRT_SETUP_MARGIN = 20
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_grid.tcl
 export DETAIL_ROUTE_GCELL_UM = 0.285
+
+# REPAIR AFTER ROUTING
+# The route after the repair starts again from the guides and lays every wire anew. On build 15 the
+# func round met setup on its parasitics (+0.1 ps) and the extraction of that route gave -59.7 ps, so
+# the round repairs setup to the same margin as the repair after global route.
+export ECO_SETUP_MARGIN = 20
