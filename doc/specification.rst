@@ -1072,6 +1072,8 @@ the slew pins left by the repair").
 * The ``shift`` round repairs slew and capacitance with the case analysis on ``scan_en`` and ``scan_mode`` lifted,
   since those nets are constant in both modes and no other repair sees them, and then hold. It runs both repairs a
   second time, because a hold buffer that drives a long scan hop can push its SI pin over the slew limit.
+* Both rounds end on one more electrical repair. Build 16's ``shift`` round ended on its hold repair with two pins
+  over the capacitance limit, by 2.0 and 1.7 fF.
 
 ``repair_design`` judges a net by its Steiner length, so it leaves loads whose slew comes from the resistance of
 the routed wire (on build 15, five trunk buffers of one fanout tree at up to 386 ps behind 9.9 kOhm of M2 and M3

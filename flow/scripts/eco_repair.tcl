@@ -168,6 +168,7 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations 1000 -verbose
   repair_hold $hold_cells
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
 } else {
   repair_electrical $test_ports
   unset_case_analysis $test_ports
@@ -177,9 +178,12 @@ if {$mode eq "func"} {
 
   # A hold buffer that drives a long scan hop broke the slew limit at its SI pin (build 15's func
   # round: u_ingress_fifo.rd_word[248] SI from 476.1 to 571.1 ps). The electrical repair therefore
-  # runs once more after the hold repair, and the hold repair after it.
+  # runs once more after the hold repair, and the hold repair after it. Build 16's round still ended
+  # its last hold repair with two pins over the capacitance limit (by 2.0 and 1.7 fF), so both rounds
+  # end on an electrical pass.
   repair_electrical $test_ports
   repair_hold $hold_cells
+  repair_electrical $test_ports
 }
 report_eco_timing "$mode repaired, new nets estimated"
 
