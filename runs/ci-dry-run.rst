@@ -199,3 +199,26 @@ repair route from guides at 12 threads (its OOM score raised so that the dry run
    === floorplan and scan targets: passed in 3 s
    4 passed, 0 failed
    real	19m10.701s
+
+Thirteenth dry run, commit fc67ff9
+----------------------------------
+
+A clean clone of fc67ff9 passed its four steps in 43 minutes 11 seconds with an empty home folder, on a newly laid
+machine, beside build 17's clock tree, shift hold repair and global route at 12 threads. The same steps took 19 to
+22 minutes in the dry runs above, so the time here is that of the shared machine and not of the steps. The clone
+had no folder of locked limits beside it, so the lock item had nothing to compare (N/A); the main checkout's lock
+compares equal.
+
+.. code-block:: text
+
+   === flow through global placement and its checks: passed in 2297 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  bench        18 of 18 items passed, 306 s
+   PASS  coverage     3 of 3 items passed, 343 s
+   PASS  mutants      2 of 2 items passed, 554 s
+   === signoff lock, design, bench, mutants and coverage: passed in 2297 s
+   === signoff early on the placed database: passed in 288 s
+   === floorplan and scan targets: passed in 6 s
+   4 passed, 0 failed
+   real	43m10.765s
