@@ -8,4 +8,8 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+# Written under another name and then renamed, so that a session stopped while writing leaves no file
+# that make would take for a finished stage.
+set spef $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+write_spef $spef.partial
+file rename -force $spef.partial $spef

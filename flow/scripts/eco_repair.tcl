@@ -260,4 +260,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+# Renamed into place, as the SPEF of eco_extract.tcl.
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+write_db $output.partial
+file rename -force $output.partial $output

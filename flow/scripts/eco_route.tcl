@@ -136,4 +136,8 @@ dict for {name signature} $before {
   }
 }
 puts "ECO route: [dict size $after] nets with wires, $unchanged of the [dict size $before] wired before are unchanged"
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+# Renamed into place, as the SPEF of eco_extract.tcl.
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+write_db $output.partial
+file rename -force $output.partial $output
