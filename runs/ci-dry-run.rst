@@ -203,8 +203,8 @@ repair route from guides at 12 threads (its OOM score raised so that the dry run
 Thirteenth dry run, commit fc67ff9
 ----------------------------------
 
-A clean clone of fc67ff9 passed its four steps in 43 minutes 11 seconds with an empty home folder, on a newly laid
-machine, beside build 17's clock tree, shift hold repair and global route at 12 threads. The same steps took 19 to
+A clean clone of fc67ff9 passed its four steps in 43 minutes 11 seconds with an empty home folder, on the replaced
+build machine, beside build 17's clock tree, shift hold repair and global route at 12 threads. The same steps took 19 to
 22 minutes in the dry runs above, so the time here is that of the shared machine and not of the steps. The clone
 had no folder of locked limits beside it, so the lock item had nothing to compare (N/A); the main checkout's lock
 compares equal.

@@ -419,3 +419,13 @@ not reached.
      - -
      - 14 slew pins over 320 ps, 0 after 6 buffers (estimates)
      - shift-reference-slew-b15
+   * - build 17: clean checkout on the replaced machine, setup margin in the repair after routing
+     - 745abf0, stages after the route from 4450c3c
+     - first detailed route (first pass 239,834 violations in 1 h 13 min; build 16 the same count in 44 min)
+     - -68.5 placed, +19.5 after the global route repair (both as build 16)
+     - -
+     - +9.2 after the global route repair
+     - 0
+     - -
+     - -
+     - sign17-4450c3c

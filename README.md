@@ -28,7 +28,10 @@ skew), hold buffers 3.74% of cell area, SLVT 4.14%, utilization 57.42% and the G
 of 20ebf75 with the fixes that build 15's records led to, brought forward to b9240ec after global route, routed clean
 in its first route with setup at -14.9 ps on the extraction (build 15: -65.3 ps), and its repair rounds reached +0.6
 ps of setup and +10.0 ps of hold in both modes on their estimates. Its incremental repair route did not converge,
-and its route from guides has not run.
+and its databases were lost with the build machine before its route from guides ran. Build 17 is a clean checkout
+of the same scripts with a 20 ps setup margin in the func repair round after routing and an electrical repair at the
+end of both rounds (4450c3c). It repeated build 16 exactly up to the global route and has not yet finished its first
+detailed route, which takes about twice build 16's time on the replaced machine (runs: Build 17).
 The RTL was frozen at 3d7978b and has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
@@ -104,7 +107,10 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   the layer RC of M4 to M7 is now correlated to the extraction and the repair after global route keeps a 20 ps
   margin (runs: Build 15, setup on global-route estimates against the extraction). Build 16 carries both: +19.5 ps
   on its estimate after global route and -14.9 ps (6 endpoints) on the extraction of its first route, and +0.6 ps
-  on the estimates of its repair (runs: Build 16). Its final route and sign-off are still to come.
+  on the estimates of its repair (runs: Build 16). Build 16's databases were lost before its final route. Build 17
+  repeats it with the func round after routing repairing setup to a 20 ps margin, because the route from guides that
+  follows lays every wire anew (build 15: +0.1 ps on the round's parasitics, -59.7 ps on the new route); its final
+  route and sign-off are still to come.
 - Hold in shift: two chain heads fed by `scan_in[6]` and `scan_in[3]` miss by 22.9 and 4.6 ps at SS on build 15.
   The repair rounds read the SDC before the parasitics, so their port delays counted from a register clocked 12.8 ps
   later than the sign-off's reference, and they saw -10.1 ps where the sign-off saw -22.9 ps. They now read it after
@@ -123,7 +129,7 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   GB, two pins without access (DRT-1231) each sent it back to its first pass, and from its 9th pass to its 64th it
   stayed at 45,198 violations, with passes that took no time; the shorts check then stopped the stage (runs: Build
   16). The stage routes from the guides again by default (2 h 34 min, 42.3 GB on build 15), and the shorts check has
-  retries of its own. Build 16's repair route from guides has not run.
+  retries of its own. No build has yet run the route from guides with the shorts check.
 - Release 1.0 waits for a signed-off build.
 
 ## RTL freeze
