@@ -45,3 +45,6 @@ The replaced machine (15 cores of an Intel Xeon at 2.00 GHz) thus routes about 1
 routed builds 15 and 16. At that rate the first route takes about 4 hours and the route from guides after the repair
 about 4.5, and a build from a clean checkout to its sign-off about 16 hours. The stages keep their databases in the
 build folder, so that the build goes on from the last finished stage after a stop.
+
+When this record was written the second pass stood at 30% with 178,049 violations. The rest of the route, the
+repair rounds with the changes above and the route from guides after them have not run yet.
