@@ -61,9 +61,10 @@ The test command, which CI runs first:
 
     signoff run signoff/taconite_ddp.toml --only lock,design,bench,mutants,coverage
 
-CI (`.ci/run`) then runs the flow through global placement with the placed checks (`make global-place-checks`:
-unconstrained endpoints, supply pins, macro legality), the early sign-off on the placed database (`make early-global`)
-and the floorplan and scan check (`make check-floorplan-global`). Other targets:
+CI (`.ci/run`) runs it beside the flow through global placement (`make global-place`), and then three checks of the
+placed database side by side: the placed checks (`make global-place-checks`: unconstrained endpoints, supply pins,
+macro legality), the early sign-off (`make early-global`) and the floorplan and scan check
+(`make check-floorplan-global`). Other targets:
 
 - `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`,
   `make eco`, `make finish`: the ORFS flow with the project's hooks in `flow/scripts/`, into `build/flow/`. `make place`
