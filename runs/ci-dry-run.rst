@@ -222,3 +222,30 @@ compares equal.
    === floorplan and scan targets: passed in 6 s
    4 passed, 0 failed
    real	43m10.765s
+
+Fourteenth dry run, commit 9a26522
+----------------------------------
+
+From 9a26522 the three checks of the placed database (the placed checks, the early sign-off and the floorplan and scan
+check) run side by side once the flow has placed the block, where they ran one after the other before. A clean clone
+passed its five steps in 44 minutes 31 seconds with an empty home folder, beside the second pass of build 17's first
+detailed route at 12 threads. The three checks took 284 s together, against 288 s and 6 s for the early sign-off and
+the floorplan check alone in the thirteenth dry run, with the placed checks (about 2 minutes) inside the flow step
+then. The flow step itself took 2,386 s, of which synthesis is about 12 minutes (ABC alone 494 s, one thread) and
+global placement about 17, so the 20-minute aim is not met on this machine. Its stages run the design's own
+flow, so they were left as they are.
+
+.. code-block:: text
+
+   === flow through global placement: passed in 2386 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 101 s
+   PASS  bench        18 of 18 items passed, 371 s
+   PASS  coverage     3 of 3 items passed, 404 s
+   PASS  mutants      2 of 2 items passed, 679 s
+   === signoff lock, design, bench, mutants and coverage: passed in 2386 s
+   === placed checks: passed, 125 s after the placement
+   === signoff early on the placed database: passed, 284 s after the placement
+   === floorplan and scan targets: passed, 284 s after the placement
+   5 passed, 0 failed
+   real	44m30.587s
