@@ -1066,9 +1066,11 @@ the slew pins left by the repair").
 
 * The ``func`` round buffers every port that still meets logic directly (the scan ports and ``scan_mode``, which the
   flow's port buffering runs before) with a ``BUFx4`` at its pin. It then repairs slew and capacitance, setup
-  (bounded as after placement) and hold. Setup is repaired to a margin (``ECO_SETUP_MARGIN``) of 20 ps, as after
+  and hold. Setup is repaired to a margin (``ECO_SETUP_MARGIN``) of 20 ps, as after
   global route, because the route that follows lays every wire anew. On build 15 the round met setup on its own
-  parasitics (+0.1 ps) without a margin, and the extraction of the new route gave -59.7 ps.
+  parasitics (+0.1 ps) without a margin, and the extraction of the new route gave -59.7 ps. Every endpoint under
+  the margin is repaired (``ECO_TNS_END_PERCENT`` of 100), where the repairs before routing take the worst tenth.
+  With the worst tenth, build 17's round repaired 8 of the 80 endpoints under the margin and ended at +7.4 ps.
 * The ``shift`` round repairs slew and capacitance with the case analysis on ``scan_en`` and ``scan_mode`` lifted,
   since those nets are constant in both modes and no other repair sees them, and then hold. It runs both repairs a
   second time, because a hold buffer that drives a long scan hop can push its SI pin over the slew limit.

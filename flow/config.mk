@@ -140,3 +140,6 @@ export DETAIL_ROUTE_GCELL_UM = 0.285
 # func round met setup on its parasitics (+0.1 ps) and the extraction of that route gave -59.7 ps, so
 # the round repairs setup to the same margin as the repair after global route.
 export ECO_SETUP_MARGIN = 20
+# Every endpoint under the margin is repaired, not the worst tenth as before the route. On build 17
+# the round repaired 8 of the 80 endpoints under the margin and ended at +7.4 ps, short of it.
+export ECO_TNS_END_PERCENT = 100

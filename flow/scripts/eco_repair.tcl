@@ -165,7 +165,7 @@ if {$mode eq "func"} {
   puts "ECO func: buffers on [llength $buffered] ports: $buffered"
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   buffer_slow_loads func
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
     -max_iterations 1000 -verbose
   repair_hold $hold_cells
   repair_design -slew_margin 10 -cap_margin 10 -verbose
