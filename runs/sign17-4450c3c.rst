@@ -1,11 +1,12 @@
-Build 17: a clean checkout of 745abf0 on a new machine, repaired after routing with the scripts of 4450c3c
+Build 17: a clean checkout of 745abf0 on a new machine, repaired after routing with the scripts of 63ee25d
 ==========================================================================================================
 
 The build machine was replaced before this build, and the build folders of builds 15 and 16 were lost with it, so
 build 16's repaired database could not be routed. Build 17 is a clean clone of 745abf0, the frozen RTL with the
-scripts of build 16. It ran ``make NUM_CORES=12 global-route`` and then ``make NUM_CORES=12 finish`` alone, apart from one CI
-dry run beside its clock tree and global route. During placement and the detailed route it was brought forward to
-4450c3c, whose changes touch only the stages after the detailed route (below), before any stage read them.
+scripts of build 16. It ran ``make NUM_CORES=12 global-route`` and then ``make NUM_CORES=12 finish`` alone, apart from two CI
+dry runs, one beside its clock tree and global route and one beside the second pass of its detailed route. During placement and the detailed route it was brought forward to
+4450c3c, whose changes touch only the stages after the detailed route (below), before any stage read them, and
+after its first repair round to 63ee25d, which changes that round alone.
 
 Up to the global route the build repeated build 16 exactly, at 12 threads where build 16 ran at 4:
 
@@ -46,5 +47,137 @@ routed builds 15 and 16. At that rate the first route takes about 4 hours and th
 about 4.5, and a build from a clean checkout to its sign-off about 16 hours. The stages keep their databases in the
 build folder, so that the build goes on from the last finished stage after a stop.
 
-When this record was written the second pass stood at 30% with 178,049 violations. The rest of the route, the
-repair rounds with the changes above and the route from guides after them have not run yet.
+The session that started the route was stopped in its second pass, so the route ran again from its start, alone at
+12 threads. It repeated build 16's route pass for pass and ended with build 16's wire length:
+
+.. code-block:: text
+
+   violations after each pass: 239834  20887  11185  869  179  87  4  4  0
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1459830 um.                                            (build 16: 1,459,830 um)
+   [INFO DRT-0267] cpu time = 39:28:48, elapsed time = 03:39:36, memory = 4681.88 (MB), peak = 41838.68 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The stage took 3 h 49 min (build 16: 2 h 21 min at 12 threads on the earlier machine).
+
+Extraction of the first route
+-----------------------------
+``eco_extract.tcl`` extracted ``5_3_fillcell.odb`` in 2 minutes (171,631 nets), and the reports of both modes at SS,
+TT and FF took 8 minutes side by side. Every figure equals build 16's:
+
+.. code-block:: text
+
+   5_4_eco_before_func.rpt
+   corner     setup ps    setup TNS    hold ps     hold TNS
+   slow          -14.9        -28.0       21.9          0.0
+   typical       257.7          0.0        5.1          0.0
+   fast          332.0          0.0      -10.8       -151.5
+   setup endpoints under 0: 6
+   hold endpoints under 0: 43
+   slew violations: 626, capacitance violations: 2
+
+   5_4_eco_before_shift.rpt
+   slow          617.4          0.0       12.7          0.0
+   typical       706.0          0.0        1.1          0.0
+   fast          751.3          0.0      -10.8       -171.7
+
+The setup misses are the reorder manager's store write data, row and table registers (worst
+``u_reorder_manager.store_write_data[181]`` D at -14.9 ps). The worst hold endpoints at FF are data inputs of
+``u_reorder_store.u_bank_4`` (``wd_in[104]`` at -10.8 ps) and scan inputs of the reorder manager. The worst slew
+pins are the inputs of the ``fanout_buffer_5817`` to ``5821`` group (377.3 ps against the 320 ps limit).
+
+The func round, and its repair of every endpoint under the margin
+------------------------------------------------------------------
+The func round with the scripts of 4450c3c ran in 14 minutes:
+
+.. code-block:: text
+
+   ECO func: buffers on 1 ports: scan_mode
+   [INFO RSZ-0038] Inserted 503 buffers in 314 nets.
+   ECO func: buffers on the slow loads of 2 nets
+   [INFO RSZ-0094] Found 80 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 8 out of 80 (10.00%) violating endpoints...
+   [INFO RSZ-0051] Resized 121 instances: 2 up, 0 up match, 0 down, 119 VT
+   [INFO RSZ-0032] Inserted 85 hold buffers.
+   ECO func repaired, new nets estimated
+   worst slack max 7.4
+   worst slack min 10.0
+   ECO func: 4383 cells new or changed, 0 removed, 9615 nets to route again
+
+With the 20 ps margin, 80 endpoints count as violating, and ``-repair_tns`` at ``TNS_END_PERCENT`` (10) let the
+repair work on the worst 8 alone. The round thus ended at +7.4 ps, 12.6 ps short of the margin that is meant to
+cover the route from guides. 63ee25d repairs every endpoint under the margin in this round
+(``ECO_TNS_END_PERCENT`` of 100); the repairs before routing keep the worst tenth. The round's database was set
+aside before the shift round had written anything, and both rounds ran again with 63ee25d. The func round then
+repaired all 80 endpoints, with fewer cells changed than before, and ended 2.7 ps short of the margin on its own
+estimates:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 80 out of 80 (100.00%) violating endpoints...
+   [INFO RSZ-0040] Inserted 2 buffers.
+   [INFO RSZ-0051] Resized 77 instances: 8 up, 0 up match, 0 down, 69 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 84 hold buffers.
+   worst slack max 17.3
+   worst slack min 10.0
+   ECO func: 4337 cells new or changed, 0 removed, 9557 nets to route again
+
+.. list-table:: The func round on the first route's extraction (ps, worst corner)
+   :header-rows: 1
+
+   * - Figure
+     - first route
+     - round, worst tenth
+     - round, every endpoint
+   * - setup WNS
+     - -14.9
+     - +7.4
+     - +17.3
+   * - hold WNS
+     - -10.8
+     - +10.0
+     - +10.0
+   * - cells new or changed
+     - -
+     - 4,383
+     - 4,337
+
+
+The shift round
+---------------
+The shift round (18 minutes) started from the func round's database and the first route's SPEF:
+
+.. code-block:: text
+
+   ECO shift before
+   worst slack min -7.3
+   ECO shift: buffers on the slow loads of 9 nets
+   [INFO RSZ-0046] Found 22 endpoints with hold violations.
+   ECO shift repaired, new nets estimated
+   worst slack min 10.0
+   max capacitance
+   _178602_/Y                             23.0   25.0   -2.0 (VIOLATED)
+   _189308_/Y                             23.0   24.8   -1.7 (VIOLATED)
+   ECO shift: 100 cells new or changed, 0 removed, 222 nets to route again
+
+The two capacitance pins are the ones that build 16's shift round left, and the last electrical repair that fc67ff9
+added did not change them. They are the drivers of ``u_boundary_tracker.remaining_next[4]`` and ``[13]``, which the
+first route's extraction gives at 25.0 and 24.8 fF. The func round repaired both nets (its last report lists no
+capacitance pin) and took their wires off, the first from two loads to one:
+
+.. code-block:: text
+
+   5_3_fillcell.odb _178602_ AOI21x1_ASAP7_75t_L u_boundary_tracker.remaining_next\[4\] 2 wire
+   5_4_eco_func.odb _178602_ AOI21x1_ASAP7_75t_L u_boundary_tracker.remaining_next\[4\] 1 no wire
+
+The shift round reads the first route's SPEF as the func round does, so it times every net that the func round
+changed (8,255 nets without wires) on that net's old wire. The two pins are therefore not a miss of the shift round
+but of its parasitics, and ``repair_design``, which judges them on its own estimate, finds nothing to do. The same
+stale wires reach the shift round's hold repair on those nets. This is left as it is for build 17, since the route
+from guides lays every wire anew and the extraction after it is what the reports and the sign-off judge. A shift
+round that reads the SPEF without the nets that the func round changed would remove it.
+
+When this record was written, ``5_5_eco_shift.odb`` was complete and the route from guides had not started. It
+runs next (``make NUM_CORES=12 finish`` picks up at ``5_5_eco_route``), then the extraction and reports after it,
+the threshold swaps and the finish stage.

@@ -30,8 +30,10 @@ in its first route with setup at -14.9 ps on the extraction (build 15: -65.3 ps)
 ps of setup and +10.0 ps of hold in both modes on their estimates. Its incremental repair route did not converge,
 and its databases were lost with the build machine before its route from guides ran. Build 17 is a clean checkout
 of the same scripts with a 20 ps setup margin in the func repair round after routing and an electrical repair at the
-end of both rounds (4450c3c). It repeated build 16 exactly up to the global route and has not yet finished its first
-detailed route, which takes about twice build 16's time on the replaced machine (runs: Build 17).
+end of both rounds (4450c3c). It repeated build 16 exactly through its first detailed route (0 violations in 3 h 49
+min on the replaced machine) and its extraction. Its func round, which now repairs every endpoint under the margin
+(63ee25d), reached +17.3 ps of setup on its estimates, and both rounds +10.0 ps of hold. Its route from guides, the
+threshold swaps, the finish and the sign-off have not run yet (runs: Build 17).
 The RTL was frozen at 3d7978b and has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
 ## Targets
@@ -110,8 +112,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   on its estimate after global route and -14.9 ps (6 endpoints) on the extraction of its first route, and +0.6 ps
   on the estimates of its repair (runs: Build 16). Build 16's databases were lost before its final route. Build 17
   repeats it with the func round after routing repairing setup to a 20 ps margin, because the route from guides that
-  follows lays every wire anew (build 15: +0.1 ps on the round's parasitics, -59.7 ps on the new route); its final
-  route and sign-off are still to come.
+  follows lays every wire anew (build 15: +0.1 ps on the round's parasitics, -59.7 ps on the new route). With every
+  endpoint under the margin repaired (63ee25d) the round reached +17.3 ps on its estimates, against +7.4 ps with
+  the worst tenth; its final route and sign-off are still to come.
 - Hold in shift: two chain heads fed by `scan_in[6]` and `scan_in[3]` miss by 22.9 and 4.6 ps at SS on build 15.
   The repair rounds read the SDC before the parasitics, so their port delays counted from a register clocked 12.8 ps
   later than the sign-off's reference, and they saw -10.1 ps where the sign-off saw -22.9 ps. They now read it after
@@ -131,6 +134,12 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   stayed at 45,198 violations, with passes that took no time; the shorts check then stopped the stage (runs: Build
   16). The stage routes from the guides again by default (2 h 34 min, 42.3 GB on build 15), and the shorts check has
   retries of its own. No build has yet run the route from guides with the shorts check.
+- The shift round after routing reads the first route's SPEF as the func round does, so it times the 8,255 nets that
+  the func round changed on their old wires. On build 17 that showed as two capacitance pins that the func round had
+  already repaired (runs: Build 17). The extraction after the route from guides supersedes these figures, but the shift
+  round's hold repair sees the same stale wires.
+- CI takes about 44 minutes on the replaced machine against the 20-minute aim: synthesis (ABC on one thread) and
+  global placement take most of the flow step (runs/ci-dry-run.rst, fourteenth dry run).
 - Release 1.0 waits for a signed-off build.
 
 ## RTL freeze
