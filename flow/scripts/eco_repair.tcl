@@ -34,8 +34,31 @@ remove_fillers
 # net first gets a placement estimate, which the SPEF then replaces where it holds the net.
 estimate_parasitics -placement
 
+# The shift round starts from the func round's database, whose changed nets have lost their wires
+# but keep the old ones in the SPEF. Timed on those, two pins that the func round had repaired
+# stayed over the capacitance limit on build 17. These nets are left out of the SPEF, so that they
+# keep their placement estimate.
+set spef $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+if {$mode eq "shift"} {
+  set bare_file $::env(OBJECTS_DIR)/eco_shift_bare_nets.txt
+  set bare [open $bare_file w]
+  set bare_count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      puts $bare [$net getName]
+      incr bare_count
+    }
+  }
+  close $bare
+  puts "ECO shift: $bare_count nets without wires"
+  set shift_spef [file rootname $spef]_shift.spef
+  exec python3 [file join [file dirname [info script]] spef_without_nets.py] $spef $bare_file \
+    $shift_spef >@ stdout
+  set spef $shift_spef
+}
+
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SPEF)
+  read_spef -corner $corner $spef
 }
 
 # The port delays count from the register nearest the mean clock arrival, which the SDC picks when
