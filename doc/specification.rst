@@ -1073,7 +1073,10 @@ the slew pins left by the repair").
   With the worst tenth, build 17's round repaired 8 of the 80 endpoints under the margin and ended at +7.4 ps.
 * The ``shift`` round repairs slew and capacitance with the case analysis on ``scan_en`` and ``scan_mode`` lifted,
   since those nets are constant in both modes and no other repair sees them, and then hold. It runs both repairs a
-  second time, because a hold buffer that drives a long scan hop can push its SI pin over the slew limit.
+  second time, because a hold buffer that drives a long scan hop can push its SI pin over the slew limit. It starts
+  from the ``func`` round's database, whose changed nets have lost their wires while the SPEF still holds the old
+  ones, so it reads a copy of the SPEF without the nets that have no wire, and those keep their placement estimate.
+  On their old wires, build 17's round found 22 endpoints under its hold margin, and 818 with them estimated.
 * Both rounds end on one more electrical repair. Build 16's ``shift`` round ended on its hold repair with two pins
   over the capacitance limit, by 2.0 and 1.7 fF.
 

@@ -174,10 +174,61 @@ capacitance pin) and took their wires off, the first from two loads to one:
 The shift round reads the first route's SPEF as the func round does, so it times every net that the func round
 changed (8,255 nets without wires) on that net's old wire. The two pins are therefore not a miss of the shift round
 but of its parasitics, and ``repair_design``, which judges them on its own estimate, finds nothing to do. The same
-stale wires reach the shift round's hold repair on those nets. This is left as it is for build 17, since the route
-from guides lays every wire anew and the extraction after it is what the reports and the sign-off judge. A shift
-round that reads the SPEF without the nets that the func round changed would remove it.
+stale wires reach the shift round's hold repair on those nets.
 
-When this record was written, ``5_5_eco_shift.odb`` was complete and the route from guides had not started. It
-runs next (``make NUM_CORES=12 finish`` picks up at ``5_5_eco_route``), then the extraction and reports after it,
+From 1155232 the shift round lists the nets of its input database that have no wire and reads a copy of the SPEF
+without them (``flow/scripts/spef_without_nets.py``, which stops the round when none of the listed nets is in the
+SPEF, and did so on a list of one unknown name), so that they keep their placement estimate. The round's database
+from the stale wires was set aside and the round ran again (15 minutes):
+
+.. code-block:: text
+
+   ECO shift: 9706 nets without wires
+   SPEF: 8317 of 9706 listed nets left out of .../eco_before.spef
+   ECO shift before
+   worst slack min -24.8
+   [INFO RSZ-0046] Found 818 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 469 hold buffers.
+   ECO shift repaired, new nets estimated
+   worst slack min 10.0
+   ECO shift: 1625 cells new or changed, 0 removed, 4087 nets to route again
+
+The 1,389 listed nets that the SPEF does not hold are the func round's new nets. No slew or capacitance pin is left
+on the round's estimates.
+
+.. list-table:: The shift round on the func round's database (ps, worst corner)
+   :header-rows: 1
+
+   * - Figure
+     - old wires of the changed nets
+     - changed nets estimated
+   * - hold WNS at the start
+     - -7.3
+     - -24.8
+   * - endpoints under the 10 ps hold margin
+     - 22
+     - 818
+   * - hold buffers inserted
+     - not reported
+     - 469
+   * - slew violations found by the first electrical repair
+     - 189
+     - 4
+   * - capacitance pins after the round
+     - 2
+     - 0
+   * - hold WNS after the round
+     - +10.0
+     - +10.0
+   * - cells new or changed, nets to route again
+     - 100, 222
+     - 1,625, 4,087
+
+With the old wires the round saw 22 endpoints under its margin and left hold to the route from guides; with the
+changed nets estimated it saw 818. Placement estimates are shorter than most routed wires, so some of these buffers
+may be more than the route needs; the hold-buffer share and the extraction after the route will show it.
+
+When this record was written, ``5_5_eco_shift.odb`` of the second shift round was complete and the route from
+guides had not started, since it takes about 4.5 hours on this machine and would not have finished in the session.
+It runs next (``make NUM_CORES=12 finish`` picks up at ``5_5_eco_route``), then the extraction and reports after it,
 the threshold swaps and the finish stage.

@@ -32,7 +32,8 @@ and its databases were lost with the build machine before its route from guides 
 of the same scripts with a 20 ps setup margin in the func repair round after routing and an electrical repair at the
 end of both rounds (4450c3c). It repeated build 16 exactly through its first detailed route (0 violations in 3 h 49
 min on the replaced machine) and its extraction. Its func round, which now repairs every endpoint under the margin
-(63ee25d), reached +17.3 ps of setup on its estimates, and both rounds +10.0 ps of hold. Its route from guides, the
+(63ee25d), reached +17.3 ps of setup on its estimates, and both rounds +10.0 ps of hold, the shift round with the
+func round's changed nets estimated instead of timed on their old wires (1155232). Its route from guides, the
 threshold swaps, the finish and the sign-off have not run yet (runs: Build 17).
 The RTL was frozen at 3d7978b and has since changed only for placed timing. What is open is listed below and in `signoff/pending`.
 
@@ -134,10 +135,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   stayed at 45,198 violations, with passes that took no time; the shorts check then stopped the stage (runs: Build
   16). The stage routes from the guides again by default (2 h 34 min, 42.3 GB on build 15), and the shorts check has
   retries of its own. No build has yet run the route from guides with the shorts check.
-- The shift round after routing reads the first route's SPEF as the func round does, so it times the 8,255 nets that
-  the func round changed on their old wires. On build 17 that showed as two capacitance pins that the func round had
-  already repaired (runs: Build 17). The extraction after the route from guides supersedes these figures, but the shift
-  round's hold repair sees the same stale wires.
+- The shift round after routing read the first route's SPEF as the func round does, and so timed the nets that the
+  func round had changed on their old wires: on build 17 it left two capacitance pins that the func round had
+  repaired, and found 22 endpoints under its hold margin. It now leaves those nets out of the SPEF (1155232) and
+  found 818, which took 469 hold buffers (runs: Build 17). Whether that holds shift hold through the route from
+  guides is not shown yet.
 - CI takes about 44 minutes on the replaced machine against the 20-minute aim: synthesis (ABC on one thread) and
   global placement take most of the flow step (runs/ci-dry-run.rst, fourteenth dry run).
 - Release 1.0 waits for a signed-off build.
