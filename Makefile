@@ -8,8 +8,9 @@ OBJECTS = $(WORK_HOME)/objects/asap7/taconite_ddp/base
 NUM_CORES := 4
 
 # The platform's own list with DFFHQx4 added, which has no scan twin. It must be given on make's
-# command line because the platform config overwrites DONT_USE_CELLS. RVT serves only the cells
-# that the RTL instantiates. Synthesis also leaves SLVT out, so that only the resizer brings it in.
+# command line because the platform config overwrites DONT_USE_CELLS. RVT serves the cells that the
+# RTL instantiates and the hold swaps on the final route. Synthesis also leaves SLVT out, so that
+# only the resizer brings it in.
 # After the scan swap SDF* is allowed again, so that the resizer can size the scan flops.
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
@@ -113,7 +114,26 @@ $(RESULTS)/5_6_eco_vt.odb: $(OBJECTS)/eco_after.spef
 	  RUN_LOG_NAME_STEM=5_6_eco_vt
 	openroad -python -exit flow/scripts/apply_vt_swaps.py $(RESULTS)/5_5_eco_route.odb $(OBJECTS)/vt_swaps.txt $@
 
-$(RESULTS)/5_6_eco.done: $(RESULTS)/5_6_eco_vt.odb
+# Hold left on the final route is repaired by slower thresholds, in func and then in shift, whose
+# guard is the func setup slack that the func session writes. The reports in both modes at SS, TT and
+# FF follow on the final route's extraction, which the swaps leave valid.
+VT_HOLD_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="slow typical fast" run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_vt_hold.tcl VT_SPEF=eco_after.spef VT_FUNC_SLACKS=vt_hold_func_slacks.txt
+
+$(RESULTS)/5_7_vt_hold_func.odb: $(RESULTS)/5_6_eco_vt.odb
+	$(VT_HOLD_RUN) VT_MODE=func VT_INPUT=5_6_eco_vt.odb VT_SWAPS=vt_hold_func.txt RUN_LOG_NAME_STEM=5_7_vt_hold_func
+	openroad -python -exit flow/scripts/apply_vt_swaps.py $< $(OBJECTS)/vt_hold_func.txt $@
+
+$(RESULTS)/5_7_vt_hold.odb: $(RESULTS)/5_7_vt_hold_func.odb
+	$(VT_HOLD_RUN) VT_MODE=shift VT_INPUT=5_7_vt_hold_func.odb VT_SWAPS=vt_hold_shift.txt RUN_LOG_NAME_STEM=5_7_vt_hold_shift
+	openroad -python -exit flow/scripts/apply_vt_swaps.py $< $(OBJECTS)/vt_hold_shift.txt $@
+
+$(RESULTS)/5_6_eco.done: $(RESULTS)/5_7_vt_hold.odb
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_report.tcl ECO_MODE=func ECO_INPUT=5_7_vt_hold.odb ECO_SPEF=eco_after.spef \
+	  RUN_LOG_NAME_STEM=5_7_eco_final_func & func_report=$$!; \
+	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_report.tcl ECO_MODE=shift ECO_INPUT=5_7_vt_hold.odb ECO_SPEF=eco_after.spef \
+	  RUN_LOG_NAME_STEM=5_7_eco_final_shift; shift_status=$$?; \
+	wait $$func_report && test $$shift_status -eq 0
 	cp $< $(RESULTS)/5_route.odb
 	touch $@
 

@@ -1124,8 +1124,21 @@ written to a list, and ``flow/scripts/apply_vt_swaps.py`` makes them on the rout
 In the timing session the global router's incremental mode, without which a swap crashes the tool, took the wires off
 every net of a swapped cell. Both scripts stop if a footprint, the instance count or any net's wiring changes. On
 build 14's repaired database, whose extraction gave setup -76.2 ps (147 endpoints, -3.28 ns) as the sign-off did, 59
-swaps from L to SL brought setup to +0.1 ps and left hold as it was (-16.1 ps). Hold on the final route is reported
-and not repaired, since a hold buffer would need another route.
+swaps from L to SL brought setup to +0.1 ps and left hold as it was (-16.1 ps).
+
+A hold buffer would need another route, so hold left on the final route is repaired by threshold swaps the other way,
+to slower cells (``flow/scripts/route_vt_hold.tcl``), in ``func`` and then in ``shift``, each at SS, TT and FF on the
+same extraction. On each path under the target (1.0 ps, since the sign-off extracts the same wires with the same rules)
+the cells between the two registers and then the launching register go from SL to L or from L to R. A swap is kept
+only if the endpoint gains, no pin comes over its slew or capacitance limit and setup keeps its guard. In ``func`` every
+path through the swapped cell must keep 5 ps of setup slack on the session's own timing. The ``func`` session then
+writes each cell's setup slack, and the ``shift`` session, which has no ``func`` timing, swaps only cells with at least
+40 ps of it or none timed (the scan-only hold buffers), because a register swapped there can be slowed at both ends of a
+``func`` path. The kit's RVT XOR, XNOR and half adder views at FF lack arcs that their SS views have, so those cells stop
+at L. Each step gains little (in the kit's FF views, lightly loaded, 1.1 ps for a ``BUFx2`` from SL to L, 1.8 ps from
+L to R, and 6 ps for a ``DFFHQNx1`` from L to R), so the stage is meant for a residue of a few picoseconds. A probe of
+the ``func`` session on build 17's first route, at SS and FF on its extraction, took hold from -10.8 ps (43 endpoints)
+to +1.1 ps with 80 swaps (register, inverter and buffer, L to R) and left setup at -14.9 ps, as it was.
 
 Hold
 ~~~~

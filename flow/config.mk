@@ -18,7 +18,8 @@ export CORNER = WC
 
 # LVT carries the flops and the clock tree. SLVT is kept out of synthesis by DONT_USE_CELLS and enters
 # only through the resizer's Vt swap, which holds it well under the 28% cap. RVT is loaded because the
-# clock mux, clock gate and port driver are RVT cells, and DONT_USE_CELLS keeps everything else off it.
+# clock mux, clock gate and port driver are RVT cells. DONT_USE_CELLS keeps the resizer off it, and only
+# the hold swaps on the final route (route_vt_hold.tcl) place further RVT cells, by name.
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # The stock full- and half-adder map gives slow ripple chains at this period.
@@ -143,3 +144,12 @@ export ECO_SETUP_MARGIN = 20
 # Every endpoint under the margin is repaired, not the worst tenth as before the route. On build 17
 # the round repaired 8 of the 80 endpoints under the margin and ended at +7.4 ps, short of it.
 export ECO_TNS_END_PERCENT = 100
+
+# HOLD BY THRESHOLD SWAP
+# The extraction after the swaps is the one that the sign-off makes, so the target needs no margin
+# beyond rounding. A func swap keeps every path through the cell 5 ps inside setup. The shift session
+# cannot see func, and a flop swapped there may be slowed at both ends of a func path (clock to
+# output and setup), so it takes only cells with 40 ps of func setup slack or none timed.
+export VT_HOLD_TARGET = 1.0
+export VT_HOLD_SETUP_MARGIN = 5
+export VT_HOLD_FUNC_GUARD = 40

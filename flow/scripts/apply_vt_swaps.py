@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import odb
@@ -50,5 +51,9 @@ if wired_after != wired_before:
     sys.exit(f"the swaps changed the wiring: {wired_before[0]} nets and {wired_before[1]} dbu of wire "
              f"before, {wired_after[0]} and {wired_after[1]} after")
 
-odb.write_db(database, args.output_odb)
+# Written under another name and renamed, so that a stopped session leaves no file that make takes
+# for a finished stage.
+partial = f"{args.output_odb}.partial"
+odb.write_db(database, partial)
+os.replace(partial, args.output_odb)
 print(f"{swapped} cells swapped, {wired_after[0]} nets keep their {wired_after[1]} dbu of wire")
