@@ -305,7 +305,9 @@ The timestamp of an FPDU is that of the frame that carried its last byte. For a 
 segment whose arrival made the last byte ready to frame. For a byte stored out of order, that is the segment that
 filled the hole before it, and for a byte stored behind a pending replay, its own segment. For a hunt it is the
 newest segment held while hunting. While three segments already wait behind the part of a replay being read, a
-further segment joins the last of them, whose bytes then carry the further segment's timestamp.
+further segment joins the last of them, whose bytes then carry the further segment's timestamp. A segment whose
+first row is stored in the core cycle in which the replay sends the last byte stored before it counts as waiting
+behind that part until the replay reads on.
 
 .. list-table:: Acknowledgement record (type 2)
    :header-rows: 1

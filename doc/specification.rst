@@ -435,6 +435,13 @@ stretch being read. The reads stop at the end of the stretch being read, and a r
 pointer that stands at it, moves the entry on to the next stretch. A segment that arrives while three later
 stretches are open joins the last one, whose data then carries the newer timestamp.
 
+The stored-row update reads the entry as it stood at the start of its cycle, so that neither the replay row sent
+nor the stretch switch of that cycle lies on its path. A row sent in the same cycle that brings the next byte up to
+``written`` therefore leaves an opened stretch that holds no data, and the reads pass it in one cycle with the
+records unchanged. When the switch and a fourth later stretch meet in one cycle, the new stretch is kept in a spare
+slot that the switch moves into the last place, so no segment joins another while fewer than three later stretches
+remain open.
+
 Rows read for a replay wait in a FIFO of three rows that shifts towards its head, which feeds the framer stream.
 Each of its registers loads through a clock gate of its own. A register takes the row from the store when the count
 equals its own number or one more, and the enable alone decides whether it loads, so the replay send signal

@@ -2201,8 +2201,8 @@ module reorder_manager
   // ===========================================================================================
 
   logic [ENTRIES-1:0] entry_done;
-  logic               completion_found;
-  logic [2:0]         completion_entry;
+  logic [ENTRIES-1:0] completion_select;              // the entry of completion_conn_q
+  logic [ENTRIES-1:0] completion_sent;                // every byte written to the entry has been sent
   logic               completion_q;                   // stored row or segment complete one cycle ago
   logic [7:0]         completion_conn_q;
   logic [15:0]        completion_end_q;
@@ -2236,13 +2236,10 @@ module reorder_manager
                       && table_q[i].next[15:0] == table_q[i].stop && table_q[i].written == table_q[i].stop && !busy;
     end
 
-    completion_found = 1'b0;
-    completion_entry = '0;
-    for (int i = 0; i < ENTRIES; i++)
-      if (table_q[i].valid && table_q[i].conn == completion_conn_q) begin
-        completion_found = 1'b1;
-        completion_entry = 3'(i);
-      end
+    for (int i = 0; i < ENTRIES; i++) begin
+      completion_select[i] = table_q[i].valid && table_q[i].conn == completion_conn_q;
+      completion_sent[i] = table_q[i].next[15:0] == table_q[i].written;
+    end
   end
 
   // The served entry's rows in flight go when the entry is discarded, turned to hunting, or moved by
@@ -2327,6 +2324,7 @@ module reorder_manager
   always_ff @(posedge clk) begin
     replay_entry_t [ENTRIES-1:0] entries;
     logic [BLOCKS-1:0] valid_next;
+    logic [ENTRIES-1:0] completion_spill;
 
     entries = table_q;
     valid_next = dir_valid_q;
@@ -2383,39 +2381,51 @@ module reorder_manager
       lost_q[lost_set_served_q] <= 1'b1;
     end
 
-    // TIMESTAMP STRETCH READ
-    if (stamp_switch)
-      for (int i = 0; i < ENTRIES; i++)
-        if (serve_select_q[i]) begin
-          entries[i].timestamp = table_q[i].later_timestamp[0];
-          for (int k = 0; k < STRETCHES - 1; k++) begin
-            entries[i].later_timestamp[k] = table_q[i].later_timestamp[k + 1];
-            entries[i].stamp_end[k] = table_q[i].stamp_end[k + 1];
-          end
-          entries[i].stretches = table_q[i].stretches - 2'd1;
-        end
-
     // STORED ROW OR SEGMENT COMPLETE
     // Data stored behind a replay carries the timestamp of its own segment. Its first row opens a later
-    // stretch, unless every byte written so far has been sent. With every later stretch open, a further
-    // segment joins the last one, whose data then carries the newer timestamp.
-    if (completion_q && completion_found) begin
-      if (!table_q[completion_entry].hunt && completion_first_q) begin
-        if (entries[completion_entry].stretches == 2'(STRETCHES)) begin
-          entries[completion_entry].later_timestamp[STRETCHES - 1] = completion_time_q;
-        end else if (entries[completion_entry].stretches == 2'd0
-                     && entries[completion_entry].next[15:0] == entries[completion_entry].written) begin
-          entries[completion_entry].timestamp = completion_time_q;
-        end else begin
-          for (int k = 0; k < STRETCHES; k++)
-            if (entries[completion_entry].stretches == 2'(k)) begin
-              entries[completion_entry].stamp_end[k] = entries[completion_entry].written;
-              entries[completion_entry].later_timestamp[k] = completion_time_q;
-            end
-          entries[completion_entry].stretches = entries[completion_entry].stretches + 2'd1;
+    // stretch, unless every byte written so far has been sent, in which case it replaces the timestamp.
+    // The test reads each entry as it stood at the start of the cycle, so that the replay row sent and the
+    // stretch switch of this cycle stay off it. A row sent in the same cycle that reaches written leaves
+    // an opened stretch with no data, which the reads pass in one cycle. On a full entry the new stretch
+    // goes to a spare slot, which the switch below takes in, or which otherwise joins the last stretch.
+    for (int i = 0; i < ENTRIES; i++) begin
+      completion_spill[i] = 1'b0;
+      if (completion_q && completion_select[i]) begin
+        if (!table_q[i].hunt && completion_first_q) begin
+          if (table_q[i].stretches == 2'd0 && completion_sent[i]) begin
+            entries[i].timestamp = completion_time_q;
+          end else if (table_q[i].stretches == 2'(STRETCHES)) begin
+            completion_spill[i] = 1'b1;
+          end else begin
+            for (int k = 0; k < STRETCHES; k++)
+              if (table_q[i].stretches == 2'(k)) begin
+                entries[i].stamp_end[k] = table_q[i].written;
+                entries[i].later_timestamp[k] = completion_time_q;
+              end
+            entries[i].stretches = table_q[i].stretches + 2'd1;
+          end
         end
+        entries[i].written = completion_end_q;
       end
-      entries[completion_entry].written = completion_end_q;
+    end
+
+    // TIMESTAMP STRETCH READ
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (stamp_switch && serve_select_q[i]) begin
+        entries[i].timestamp = entries[i].later_timestamp[0];
+        for (int k = 0; k < STRETCHES - 1; k++) begin
+          entries[i].later_timestamp[k] = entries[i].later_timestamp[k + 1];
+          entries[i].stamp_end[k] = entries[i].stamp_end[k + 1];
+        end
+        if (completion_spill[i]) begin
+          entries[i].stamp_end[STRETCHES - 1] = table_q[i].written;
+          entries[i].later_timestamp[STRETCHES - 1] = completion_time_q;
+        end else begin
+          entries[i].stretches = entries[i].stretches - 2'd1;
+        end
+      end else if (completion_spill[i]) begin
+        entries[i].later_timestamp[STRETCHES - 1] = completion_time_q;
+      end
     end
 
     // BLOCKS TAKEN
