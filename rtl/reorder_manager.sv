@@ -2325,9 +2325,13 @@ module reorder_manager
     replay_entry_t [ENTRIES-1:0] entries;
     logic [BLOCKS-1:0] valid_next;
     logic [ENTRIES-1:0] completion_spill;
+    logic [ENTRIES-1:0] next_set;                     // a decision or feedback writes the entry's next
+    logic [ENTRIES-1:0] start_set;                    // a decision or feedback writes the entry's start
 
     entries = table_q;
     valid_next = dir_valid_q;
+    next_set = '0;
+    start_set = '0;
     tick_q <= tick_q + 10'd1;
     written_q <= store_block_written;
 
@@ -2360,18 +2364,11 @@ module reorder_manager
       if (entries[i].waiting && pop_count_q == entries[i].barrier)
         entries[i].waiting = 1'b0;
 
-    // REPLAY ROW SENT
-    if (replay_go && !replay_orphan_q) begin
-      entries[replay_out.entry].next = replay_out.next_seq;
-      if (!replay_out.hunt) begin
-        entries[replay_out.entry].start = replay_out.next_seq[15:0];
-        if (replay_out.next_seq[11:0] == 12'd0)
-          for (int b = 0; b < BLOCKS; b++)
-            if (dir_valid_q[b] && dir_owner_q[b] == replay_out.conn
-                && dir_vblock_q[b] == replay_out.rseq[9:7])
-              valid_next[b] = 1'b0;
-      end
-    end
+    // BLOCK PASSED BY A REPLAY ROW
+    if (replay_go && !replay_orphan_q && !replay_out.hunt && replay_out.next_seq[11:0] == 12'd0)
+      for (int b = 0; b < BLOCKS; b++)
+        if (dir_valid_q[b] && dir_owner_q[b] == replay_out.conn && dir_vblock_q[b] == replay_out.rseq[9:7])
+          valid_next[b] = 1'b0;
 
     // BLOCK MISSING UNDER A REPLAY
     if (read_missing_q) begin
@@ -2474,6 +2471,8 @@ module reorder_manager
             entries[a5_slot_q].conn = a5_conn_q;
             entries[a5_slot_q].start = a5_end_q[15:0];
             entries[a5_slot_q].next = a5_end_q;
+            next_set[a5_slot_q] = 1'b1;
+            start_set[a5_slot_q] = 1'b1;
             entries[a5_slot_q].stop = b_reach[15:0];
             entries[a5_slot_q].written = b_reach[15:0];
             entries[a5_slot_q].waiting = 1'b1;
@@ -2491,6 +2490,8 @@ module reorder_manager
             entries[a5_slot_q].conn = a5_conn_q;
             entries[a5_slot_q].start = a5_first_seq_q[15:0];
             entries[a5_slot_q].next = a5_end_q;
+            next_set[a5_slot_q] = 1'b1;
+            start_set[a5_slot_q] = 1'b1;
             entries[a5_slot_q].stop = b_reach[15:0];
             entries[a5_slot_q].written = a5_first_seq_q[15:0];
             entries[a5_slot_q].hunt = 1'b1;
@@ -2511,6 +2512,8 @@ module reorder_manager
             entries[a5_slot_q].conn = a5_conn_q;
             entries[a5_slot_q].start = a5_end_q[15:0];
             entries[a5_slot_q].next = a5_end_q;
+            next_set[a5_slot_q] = 1'b1;
+            start_set[a5_slot_q] = 1'b1;
             entries[a5_slot_q].stop = b_reach[15:0];
             entries[a5_slot_q].written = b_reach[15:0];
             entries[a5_slot_q].hunt = 1'b1;
@@ -2535,6 +2538,7 @@ module reorder_manager
           case (1'b1)
             b_is[DECIDE_HUNT_FORWARD]: begin
               entries[i].next = a5_end_q;
+              next_set[i] = 1'b1;
               entries[i].stop = b_reach[15:0];
               entries[i].waiting = 1'b1;
               entries[i].barrier = a5_queue_index_q + 5'd1;
@@ -2543,6 +2547,8 @@ module reorder_manager
             b_is[DECIDE_HUNT_UNSTORED]: begin
               entries[i].start = a5_end_q[15:0];
               entries[i].next = a5_end_q;
+              start_set[i] = 1'b1;
+              next_set[i] = 1'b1;
               entries[i].stop = b_reach[15:0];
               entries[i].written = b_reach[15:0];
               entries[i].waiting = 1'b1;
@@ -2588,8 +2594,10 @@ module reorder_manager
             hunting_q[hunting_set_feedback_q] <= 1'b1;
             for (int i = 0; i < ENTRIES; i++)
               if (fb_match[i] && !fb_after_cut) begin
-                if (!table_q[i].hunt)
+                if (!table_q[i].hunt) begin
                   entries[i].start = fb_next[i];
+                  start_set[i] = 1'b1;
+                end
                 entries[i].hunt = 1'b1;
               end
           end
@@ -2599,9 +2607,11 @@ module reorder_manager
           for (int i = 0; i < ENTRIES; i++)
             if (fb_match[i] && table_q[i].hunt && !fb_stale_at[i]) begin
               entries[i].start = fb.seq[15:0];
+              start_set[i] = 1'b1;
               if (fb_sync) begin
                 entries[i].hunt = 1'b0;
                 entries[i].next = fb.seq;
+                next_set[i] = 1'b1;
                 hunting_q[hunting_set_feedback_q] <= 1'b0;
               end
             end
@@ -2630,6 +2640,18 @@ module reorder_manager
     for (int b = 0; b < BLOCKS; b++)
       if (b_storing && b_plan.taken[b])
         valid_next[b] = 1'b1;
+
+    // REPLAY ROW SENT
+    // The row moves its entry's next byte, and its start unless it is a hunt row. Every decision or feedback
+    // write of those fields in the same cycle replaces them whole, so the row is applied last, under their
+    // flags, and replay_go drives only the final select.
+    for (int i = 0; i < ENTRIES; i++)
+      if (fb_row_here[i]) begin
+        if (!next_set[i])
+          entries[i].next = replay_out.next_seq;
+        if (!replay_out.hunt && !start_set[i])
+          entries[i].start = replay_out.next_seq[15:0];
+      end
 
     dir_valid_q <= valid_next;
     table_q <= entries;
