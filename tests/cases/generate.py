@@ -1004,6 +1004,34 @@ def case_replay_entries():
                   "own connection, with the holes filled in one order and then the other."]
 
 
+# FREED ENTRY
+# A replay table entry is freed once its replay has ended, and the next decision of its connection must not find it.
+# In round k, connections 0x70 to 0x70 + k each store a segment behind a hole and fill it back to back, so that the
+# last of them takes entry k. Once every replay has ended, that connection sends its next segment in order, as the
+# first decision since its fill. It must be framed at once and not as a replay.
+def case_freed_entry():
+    case = Case("freed_entry", 58)
+    rng = case.rng
+    holders = [Flow(0x70 + number, rng, crc=True, rcv_nxt=(rng.getrandbits(20) << 12) + 100) for number in range(8)]
+    for flow in holders:
+        case.register(flow)
+        segment_fpdus(flow, rng, 3800, sizes=(100, 300, 700))
+    for round_number in range(8):
+        group = holders[:round_number + 1]
+        holes = [flow.cut(100) for flow in group]
+        for flow in group:
+            case.segment(flow, *flow.cut(300), gap=settle(400 * round_number) if flow is group[0] else 0,
+                         note="connection 0x%02x stores behind a hole" % flow.index)
+        for flow, hole in zip(group, holes):
+            case.segment(flow, *hole, note="connection 0x%02x fills its hole" % flow.index)
+        last = group[-1]
+        case.segment(last, *last.cut(400), gap=settle(400 * len(group)),
+                     note="connection 0x%02x in order after its replay" % last.index)
+    case.status(2, gap=100)
+    return case, ["Replay table entries 0 to 7 freed when their replays end, each met by the next segment of its own",
+                  "connection as the first decision since the fill."]
+
+
 # SHARED ROWS
 # Two stored intervals of one connection share a row: the first ends in it and the second starts in it behind a hole
 # of two bytes. The replay of the first reads that row, and the bytes of the second in it must still be there when
@@ -2291,6 +2319,7 @@ CASES = {
     "block_picks": case_block_picks,
     "replay_ranges": case_replay_ranges,
     "replay_entries": case_replay_entries,
+    "freed_entry": case_freed_entry,
     "short_runs": case_short_runs,
     "shared_rows": case_shared_rows,
     "frame_ends": case_frame_ends,
