@@ -2175,6 +2175,30 @@ def case_extend_stamps():
                   "segment that filled the hole."]
 
 
+# DECISIONS BACK TO BACK ON ONE REPLAY
+# A segment of 1,456 bytes is stored, an 8-byte segment fills the hole in front of it, and three more 8-byte
+# segments follow at line rate. All are two-beat frames, so the decisions of one connection come two or three core
+# cycles apart, and each meets the replay entry that the one before created or extended.
+def case_back_to_back():
+    case = Case("back_to_back", 56)
+    rng = case.rng
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    for number in range(8):
+        flow = Flow(0x60 + number, rng, crc=True)
+        case.register(flow, gap=settle(3000) if number else 0)
+        segment_fpdus(flow, rng, 8 + 1456 + 3 * 8 + 1460, sizes=(28, 60, 100))
+        hole = flow.cut(8)
+        case.segment(flow, *flow.cut(1456), gap=40)
+        case.segment(flow, *hole, gap=40 + number % 4, note="connection 0x%02x fills its hole" % flow.index)
+        for follower in range(3):
+            case.segment(flow, *flow.cut(8), note="connection 0x%02x follower %d" % (flow.index, follower))
+        case.segment(flow, *flow.cut(1460), gap=settle(3000))
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["A replay entry met by decisions of its own connection two or three core cycles apart: a hole of",
+                  "8 bytes filled in front of a stored segment and three 8-byte segments behind it, all in two beats."]
+
+
 # A HUNT AFTER A SEGMENT THAT IS NOT HELD
 # A short segment that ends at an FPDU start e lies beyond the span and is dropped. A = [e, e + 64) follows at once,
 # before the hunt has started, so it is framed and not held. B = [e + 64, e + 1464) holds markers that name e, a
@@ -2314,6 +2338,7 @@ CASES = {
     "swap_drain": case_swap_drain,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
+    "back_to_back": case_back_to_back,
     "hunt_unheld": case_hunt_unheld,
     "hunt_no_block": case_hunt_no_block,
     "split_markers": case_split_markers,
