@@ -202,6 +202,7 @@ are listed here with it.
 | c5c75b1 | capture input | a frame over 8,192 bytes was cut at its 256th beat, so the FPDUs that end in it got no record |
 | 4761c8b, ef05bb1 | configuration engine, connection CAM | configuration frames at line rate overflowed the ingress FIFO (three frames in flight for a seven-cycle path, and a registration waited behind a removal or hash key frame) |
 | 1a29f0e | record builder | answers lost to an egress flush after `rec_rst_n` stayed outstanding, and eight of them stopped the slice; FPDU records written into a flushing FIFO went uncounted |
+| 626b51e, 61bfe38 | reorder manager | build 18 placed path from the queue count through `replay_go` into the replay table's timestamp stretches (-1,212 ps before the placement repair, -279 ps after 40 minutes of it); the stored-row update reads each entry as it stood at the start of the cycle, and the replay row's next and start are written last, under the flags of the decision and feedback writes |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
