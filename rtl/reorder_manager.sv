@@ -1055,6 +1055,22 @@ module reorder_manager
                                || b_decision_blocks == DECIDE_STORE);
   end
 
+  // ENTRY WRITE FLAGS
+  logic open_entry;                                   // a new entry at a5_slot_q
+  logic hunt_move;                                    // the entry's next, wait and timestamp move to the segment
+  logic unstored_move;                                // its start and written move too
+  logic stop_move;
+  logic entry_close;
+
+  always_comb begin
+    open_entry = !a5_found_q && ((b_is[DECIDE_IN_ORDER] && b_end_select != 2'd0) || b_is[DECIDE_HUNT_FORWARD]
+                                 || (b_is[DECIDE_HUNT_UNSTORED] && b_end_select != 2'd0));
+    hunt_move = a5_found_q && (b_is[DECIDE_HUNT_FORWARD] || b_is[DECIDE_HUNT_UNSTORED]);
+    unstored_move = a5_found_q && b_is[DECIDE_HUNT_UNSTORED];
+    stop_move = a5_found_q && (b_is[DECIDE_HUNT_FORWARD] || b_is[DECIDE_HUNT_UNSTORED] || b_is[DECIDE_EXTEND]);
+    entry_close = a5_found_q && (b_is[DECIDE_DROP] || (b_is[DECIDE_HUNT_UNSTORED] && b_end_select == 2'd0));
+  end
+
   // NEW CONTEXT
   // Short of a drop, a segment that is not a duplicate rewrites the intervals, and one at rcv_nxt also
   // moves rcv_nxt. Both follow from flops, so only the drop select waits for the decision.
@@ -2463,106 +2479,54 @@ module reorder_manager
           dir_vblock_q[b] <= b_plan.vblock[b];
         end
 
-      case (1'b1)
-        b_is[DECIDE_IN_ORDER]:
-          if (b_end_select != 2'd0) begin
-            entries[a5_slot_q] = '0;
-            entries[a5_slot_q].valid = 1'b1;
-            entries[a5_slot_q].conn = a5_conn_q;
-            entries[a5_slot_q].start = a5_end_q[15:0];
-            entries[a5_slot_q].next = a5_end_q;
-            next_set[a5_slot_q] = 1'b1;
-            start_set[a5_slot_q] = 1'b1;
-            entries[a5_slot_q].stop = b_reach[15:0];
-            entries[a5_slot_q].written = b_reach[15:0];
-            entries[a5_slot_q].waiting = 1'b1;
-            entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
-            entries[a5_slot_q].interval_vblocks = 8'hFF;
-            entries[a5_slot_q].timestamp = a5_time_q;
-            lastb_found_q <= 1'b1;
-            lastb_entry_q <= a5_slot_q;
-            lastb_start_q <= a5_end_q[15:0];
-          end
-        b_is[DECIDE_HUNT_FORWARD]:
-          if (!a5_found_q) begin
-            entries[a5_slot_q] = '0;
-            entries[a5_slot_q].valid = 1'b1;
-            entries[a5_slot_q].conn = a5_conn_q;
-            entries[a5_slot_q].start = a5_first_seq_q[15:0];
-            entries[a5_slot_q].next = a5_end_q;
-            next_set[a5_slot_q] = 1'b1;
-            start_set[a5_slot_q] = 1'b1;
-            entries[a5_slot_q].stop = b_reach[15:0];
-            entries[a5_slot_q].written = a5_first_seq_q[15:0];
-            entries[a5_slot_q].hunt = 1'b1;
-            entries[a5_slot_q].waiting = 1'b1;
-            entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
-            entries[a5_slot_q].interval_vblocks = 8'hFF;
-            entries[a5_slot_q].timestamp = a5_time_q;
-            lastb_found_q <= 1'b1;
-            lastb_entry_q <= a5_slot_q;
-            lastb_start_q <= a5_first_seq_q[15:0];
-          end
-        b_is[DECIDE_HUNT_UNSTORED]: begin
-          lastb_start_q <= a5_end_q[15:0];
-          // Only stored intervals that the segment reaches keep the connection an entry.
-          if (!a5_found_q && b_end_select != 2'd0) begin
-            entries[a5_slot_q] = '0;
-            entries[a5_slot_q].valid = 1'b1;
-            entries[a5_slot_q].conn = a5_conn_q;
-            entries[a5_slot_q].start = a5_end_q[15:0];
-            entries[a5_slot_q].next = a5_end_q;
-            next_set[a5_slot_q] = 1'b1;
-            start_set[a5_slot_q] = 1'b1;
-            entries[a5_slot_q].stop = b_reach[15:0];
-            entries[a5_slot_q].written = b_reach[15:0];
-            entries[a5_slot_q].hunt = 1'b1;
-            entries[a5_slot_q].waiting = 1'b1;
-            entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
-            entries[a5_slot_q].interval_vblocks = 8'hFF;
-            entries[a5_slot_q].timestamp = a5_time_q;
-            lastb_found_q <= 1'b1;
-            lastb_entry_q <= a5_slot_q;
-          end
-          if (a5_found_q && b_end_select == 2'd0)
-            lastb_found_q <= 1'b0;
-        end
-        b_is[DECIDE_DROP]:
-          if (a5_found_q)
-            lastb_found_q <= 1'b0;
-        default: ;
-      endcase
+      // ENTRY WRITES
+      // A decision opens an entry only for a connection without one and changes an entry only for a
+      // connection with one. Each field group is written under a flag of its own, so that the late
+      // decision drives one select per field and not a chain of them.
+      if (open_entry) begin
+        entries[a5_slot_q] = '0;
+        entries[a5_slot_q].valid = 1'b1;
+        entries[a5_slot_q].conn = a5_conn_q;
+        entries[a5_slot_q].start = b_is[DECIDE_HUNT_FORWARD] ? a5_first_seq_q[15:0] : a5_end_q[15:0];
+        entries[a5_slot_q].next = a5_end_q;
+        entries[a5_slot_q].stop = b_reach[15:0];
+        entries[a5_slot_q].written = b_is[DECIDE_HUNT_FORWARD] ? a5_first_seq_q[15:0] : b_reach[15:0];
+        entries[a5_slot_q].hunt = !b_is[DECIDE_IN_ORDER];
+        entries[a5_slot_q].waiting = 1'b1;
+        entries[a5_slot_q].barrier = a5_queue_index_q + 5'd1;
+        entries[a5_slot_q].interval_vblocks = 8'hFF;
+        entries[a5_slot_q].timestamp = a5_time_q;
+        next_set[a5_slot_q] = 1'b1;
+        start_set[a5_slot_q] = 1'b1;
+        lastb_found_q <= 1'b1;
+        lastb_entry_q <= a5_slot_q;
+      end
+      if (entry_close)
+        lastb_found_q <= 1'b0;
+      if (b_is[DECIDE_HUNT_UNSTORED] || (open_entry && b_is[DECIDE_IN_ORDER]))
+        lastb_start_q <= a5_end_q[15:0];
+      else if (open_entry)
+        lastb_start_q <= a5_first_seq_q[15:0];
 
       for (int i = 0; i < ENTRIES; i++)
-        if (a5_entry_select_q[i] && a5_found_q)
-          case (1'b1)
-            b_is[DECIDE_HUNT_FORWARD]: begin
-              entries[i].next = a5_end_q;
-              next_set[i] = 1'b1;
-              entries[i].stop = b_reach[15:0];
-              entries[i].waiting = 1'b1;
-              entries[i].barrier = a5_queue_index_q + 5'd1;
-              entries[i].timestamp = a5_time_q;
-            end
-            b_is[DECIDE_HUNT_UNSTORED]: begin
-              entries[i].start = a5_end_q[15:0];
-              entries[i].next = a5_end_q;
-              start_set[i] = 1'b1;
-              next_set[i] = 1'b1;
-              entries[i].stop = b_reach[15:0];
-              entries[i].written = b_reach[15:0];
-              entries[i].waiting = 1'b1;
-              entries[i].barrier = a5_queue_index_q + 5'd1;
-              entries[i].timestamp = a5_time_q;
-              if (b_end_select == 2'd0)
-                entries[i].valid = 1'b0;
-            end
-            b_is[DECIDE_EXTEND]:
-              entries[i].stop = b_reach[15:0];
-            b_is[DECIDE_DROP]:
-              entries[i].valid = 1'b0;
-            default: ;
-          endcase
+        if (a5_entry_select_q[i]) begin
+          if (hunt_move) begin
+            entries[i].next = a5_end_q;
+            entries[i].waiting = 1'b1;
+            entries[i].barrier = a5_queue_index_q + 5'd1;
+            entries[i].timestamp = a5_time_q;
+            next_set[i] = 1'b1;
+          end
+          if (stop_move)
+            entries[i].stop = b_reach[15:0];
+          if (unstored_move) begin
+            entries[i].start = a5_end_q[15:0];
+            entries[i].written = b_reach[15:0];
+            start_set[i] = 1'b1;
+          end
+          if (entry_close)
+            entries[i].valid = 1'b0;
+        end
     end
 
     // CONFIGURATION
