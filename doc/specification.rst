@@ -442,6 +442,12 @@ records unchanged. When the switch and a fourth later stretch meet in one cycle,
 slot that the switch moves into the last place, so no segment joins another while fewer than three later stretches
 remain open.
 
+Two more rules keep the late signals at the end of the table's update. The replay row sent in a cycle moves its
+entry's next byte, and its start unless it is a hunt row, after the decision and feedback writes of that cycle and
+only where neither wrote the field, since each of those writes replaces the field whole. The decision at stage B
+opens an entry only for a connection without one and changes an entry only for a connection that has one, so it
+writes each group of fields under a flag of its own (open, hunt move, unstored move, stop move, close).
+
 Rows read for a replay wait in a FIFO of three rows that shifts towards its head, which feeds the framer stream.
 Each of its registers loads through a clock gate of its own. A register takes the row from the store when the count
 equals its own number or one more, and the enable alone decides whether it loads, so the replay send signal
