@@ -37,13 +37,14 @@ module reorder_store (
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_MERGE_READ,
-    WRITE_MERGE_WRITE
+    WRITE_MERGE_FILL
   } write_state_t;
 
-  // WRITE REGISTER
-  // A write is taken into the merge registers and goes to the banks in the next cycle, from registers
-  // alone. The banks stand in the north row and the reorder manager in the south band, so the row
-  // stage's address, enable and data selects would otherwise cross the core in the cycle of the take.
+  // WRITE REGISTERS
+  // A write is taken into the merge registers, checked against the directory in the next cycle, and
+  // goes to the banks one cycle after that from the bank registers alone. The banks stand in the north
+  // row and the directory in the reorder manager in the south band, so the owner check and the bank
+  // inputs would otherwise share one cycle with two crossings of the core.
   // Writes stay in order. A replay reads a row only after the replay table has learnt of its write, and
   // the pair schedule below keeps that read off the pair until the write or its merge is in the banks.
   write_state_t state_q;
@@ -56,10 +57,7 @@ module reorder_store (
   logic [2:0]   merge_block_q;
   logic [31:0]  merge_mask_q;
   logic [255:0] merge_data_q;
-  // The pair of a merge is kept one-hot for each state, so that no wide select hangs on one register.
-  logic [3:0]   merge_read_q;
-  logic [3:0]   merge_write_q;
-  logic [3:0]   merge_busy_q;
+  logic [3:0]   merge_fill_q;                 // pair whose read data is merged this cycle, one-hot
 
   logic         write_take;
   logic         write_direct;
@@ -77,8 +75,8 @@ module reorder_store (
   // WRITE SEQUENCER
   // A row with a partial mask is read, merged and written back, because the banks have no byte mask.
   // The merge registers load whenever they are free in the next cycle: while idle with no merge about to
-  // start, and in the last cycle of a merge, whose write uses them up at that edge.
-  assign write_ready = (state_q == WRITE_IDLE && !(held_q && !held_full_q)) || state_q == WRITE_MERGE_WRITE;
+  // start, and in the cycle that merges the read data, whose result goes to the bank registers at that edge.
+  assign write_ready = (state_q == WRITE_IDLE && !(held_q && !held_full_q)) || state_q == WRITE_MERGE_FILL;
   assign write_take = write_valid && write_ready;
   assign write_direct = held_q && write_owner_ok && held_full_q;
   assign write_merge_start = held_q && write_owner_ok && !held_full_q;
@@ -86,9 +84,9 @@ module reorder_store (
   logic [255:0] pair_rdata [4];
   logic [255:0] merge_rdata;
 
-  // The sequencer and the read data flag clear from a local copy of the reset, one cycle behind rst, so
-  // that the reset tree ends at that flop and not behind the owner check. A write taken in the first reset
-  // cycle is refused by the owner check, because the directory is clear from then on.
+  // The sequencer, the bank flags and the read data flag clear from a local copy of the reset, one cycle
+  // behind rst, so that the reset tree ends at that flop and not behind the owner check. A write taken in
+  // the first reset cycle is refused by the owner check, because the directory is clear from then on.
   logic store_rst_q;
 
   (* keep *)
@@ -98,16 +96,14 @@ module reorder_store (
   always_comb begin
     merge_rdata = '0;
     for (int p = 0; p < 4; p++)
-      merge_rdata = merge_rdata | ({256{merge_read_q[p]}} & pair_rdata[p]);
+      merge_rdata = merge_rdata | ({256{merge_fill_q[p]}} & pair_rdata[p]);
   end
 
   always_ff @(posedge clk) begin
     if (store_rst_q) begin
       state_q <= WRITE_IDLE;
       held_q <= 1'b0;
-      merge_read_q <= '0;
-      merge_write_q <= '0;
-      merge_busy_q <= '0;
+      merge_fill_q <= '0;
     end else begin
       held_q <= write_take;
       case (state_q)
@@ -115,15 +111,12 @@ module reorder_store (
           if (write_merge_start)
             state_q <= WRITE_MERGE_READ;
         WRITE_MERGE_READ:
-          state_q <= WRITE_MERGE_WRITE;
+          state_q <= WRITE_MERGE_FILL;
         default:
           state_q <= WRITE_IDLE;
       endcase
-      for (int p = 0; p < 4; p++) begin
-        merge_read_q[p] <= write_merge_start && held_pair_q[p];
-        merge_write_q[p] <= merge_read_q[p];
-        merge_busy_q[p] <= (write_merge_start && held_pair_q[p]) || merge_read_q[p];
-      end
+      for (int p = 0; p < 4; p++)
+        merge_fill_q[p] <= state_q == WRITE_MERGE_READ && held_pair_q[p];
     end
   end
 
@@ -139,28 +132,53 @@ module reorder_store (
       merge_block_q <= write_block;
       merge_mask_q <= write_mask;
       merge_data_q <= write_data;
-    end else if (state_q == WRITE_MERGE_READ) begin
-      for (int lane = 0; lane < 32; lane++)
-        if (!merge_mask_q[lane])
-          merge_data_q[8 * lane +: 8] <= merge_rdata[8 * lane +: 8];
     end
   end
 
-  always_comb begin
-    block_written = '0;
-    if (write_direct || state_q == WRITE_MERGE_WRITE)
-      block_written[merge_block_q] = 1'b1;
+  // BANK REGISTERS
+  // A checked write, the read of a merge and the merged write-back reach the banks from here. At most one
+  // pair flag is set, so one address and one data register serve all pairs.
+  logic [3:0]   bank_ce_q;
+  logic [3:0]   bank_we_q;
+  logic [7:0]   bank_addr_q;
+  logic [255:0] bank_wdata_q;
+  logic [7:0]   bank_written_q;               // block of the write now going in, one-hot
+
+  always_ff @(posedge clk) begin
+    if (store_rst_q) begin
+      bank_ce_q <= '0;
+      bank_we_q <= '0;
+      bank_written_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        bank_ce_q[p] <= (held_pair_q[p] && (write_direct || write_merge_start)) || merge_fill_q[p];
+        bank_we_q[p] <= (held_pair_q[p] && write_direct) || merge_fill_q[p];
+      end
+      for (int b = 0; b < 8; b++)
+        bank_written_q[b] <= (write_direct || state_q == WRITE_MERGE_FILL) && merge_block_q == 3'(b);
+    end
   end
 
+  always_ff @(posedge clk) begin
+    bank_addr_q <= merge_addr_q;
+    for (int lane = 0; lane < 32; lane++)
+      if (state_q == WRITE_MERGE_FILL && !merge_mask_q[lane])
+        bank_wdata_q[8 * lane +: 8] <= merge_rdata[8 * lane +: 8];
+      else
+        bank_wdata_q[8 * lane +: 8] <= merge_data_q[8 * lane +: 8];
+  end
+
+  assign block_written = bank_written_q;
+
   // PAIR SCHEDULE
-  // The write side owns a pair from the cycle its held write goes out until its merge is written. A
-  // held write is refused on the owner check only in its own cycle, so its pair is kept off the replay
-  // reads whether or not it is written.
+  // The write side keeps a pair off the replay reads from the cycle its write is held until the write or
+  // its merge is in the banks. The owner check is not known before the held cycle ends, so the pair of a
+  // held write is kept off the reads in that cycle whether or not it is written.
   logic [3:0] pair_busy;
   logic [1:0] read_pair;
 
   assign read_pair = read_row[1:0];
-  assign pair_busy = ({4{held_q}} & held_pair_q) | merge_busy_q;
+  assign pair_busy = ({4{held_q}} & held_pair_q) | bank_ce_q | merge_fill_q;
 
   assign read_grant = read_valid && !pair_busy[read_pair];
 
@@ -170,30 +188,13 @@ module reorder_store (
   logic [7:0]   pair_addr [4];
   logic [255:0] pair_wdata [4];
 
-  // The address of a pair is chosen from registers. A read is never granted on the pair of the held
-  // write or of a merge, so that pair takes the merge address whether or not the write goes out.
+  // A granted read enables its own pair, found without the select of the grant.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pair_ce[p] = 1'b0;
-      pair_we[p] = 1'b0;
-      pair_addr[p] = {read_block, read_row[6:2]};
-      pair_wdata[p] = merge_data_q;
-      if ((held_q && held_pair_q[p]) || merge_write_q[p])
-        pair_addr[p] = merge_addr_q;
-    end
-
-    if (read_grant)
-      pair_ce[read_pair] = 1'b1;
-
-    for (int p = 0; p < 4; p++) begin
-      if (held_pair_q[p] && (write_direct || write_merge_start))
-        pair_ce[p] = 1'b1;
-      if (held_pair_q[p] && write_direct)
-        pair_we[p] = 1'b1;
-      if (merge_write_q[p]) begin
-        pair_ce[p] = 1'b1;
-        pair_we[p] = 1'b1;
-      end
+      pair_ce[p] = bank_ce_q[p] || (read_valid && read_pair == 2'(p) && !pair_busy[p]);
+      pair_we[p] = bank_we_q[p];
+      pair_addr[p] = bank_ce_q[p] ? bank_addr_q : {read_block, read_row[6:2]};
+      pair_wdata[p] = bank_wdata_q;
     end
   end
 
