@@ -405,14 +405,15 @@ rows therefore go to different pairs.
 A store write is taken into the merge registers of the reorder store. Its owner is checked against the directory in
 the next cycle, and in the cycle after that the write goes to its pair from the bank registers, so the directory and
 the banks in the north row each have a cycle of their own and the address, enables and data reach the banks from
-flops. A row with a partial mask is read in that cycle and written back merged two cycles later, and no other write is
-taken meanwhile, so a partial row still takes three cycles of the write port and a full row one. A replay read is not
-granted on a pair from the cycle its write is held until the write or its merge is in the banks, so a read never
-passes a write that the store has taken. A replay reads a row only after the store has taken its write and the replay
-table has learnt of it, one cycle later. The store reports a block as written (``block_written``) in the cycle its row
-goes into the banks. The write sequencer, the bank enables and the read data flag clear from a flop copy of the core
-reset (``store_rst_q``), one cycle late, so that the reset tree ends at that flop. A write taken in the first reset
-cycle is then refused by the owner check, because the directory is clear from the first reset edge on.
+flops. A row with a partial mask is read in that cycle and written back merged two cycles later. The next write is
+taken in the cycle before that write-back, so a partial row holds the write side for three cycles and a full row for
+one. A replay read is not granted on a pair from the cycle its write is held until the write or its merge is in the
+banks, so a read never passes a write that the store has taken. A replay reads a row only after the store has taken
+its write and the replay table has learnt of it, one cycle later. The store reports a block as written
+(``block_written``) in the cycle its row goes into the banks. The write sequencer, the bank enables and the read data
+flag clear from a flop copy of the core reset (``store_rst_q``), one cycle late, so that the reset tree ends at that
+flop. A write taken in the first reset cycle is then refused by the owner check, because the directory is clear from
+the first reset edge on.
 
 The block directory has eight entries in flops: valid, owner connection, virtual block number (s[14:12]), replay
 pending, and age. Every store access checks the owner. An age counter of a block counts 1,024-cycle ticks since its
