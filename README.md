@@ -22,12 +22,13 @@ connection at line rate, replay runs across a row read in part, timestamps of da
 synchronized on bytes not held or took a replay entry without a block, a split marker pointer shared by all
 connections, configuration frames that overflowed the ingress FIFO at line rate, answers lost to a record reset, and
 the cut of a frame over 8,192 bytes one beat early. Each has a bench case that failed before its mend and passes
-after it, and the bench passes 18 of 18 items. The mended RTL has not been routed yet. Build 18, a clean checkout of
-d9c4b73 (every mend but the last configuration engine commit, ef05bb1), is the first layout of it. Its placement
-showed a path of 2.18 ns from the reorder manager's queue count into the replay table (-1,212 ps before the
-placement repair, -279 ps after 40 minutes of it), which the replay-path mend made, and it was stopped there for an
-RTL cut (runs: Build 18). Its cells grew by about 1,700 um2, so the fixed outline starts
-at 55.17% utilization against the planned 53%.
+after it, and the bench passes 18 of 18 items. The mends lengthened paths into the reorder manager's replay table,
+and three layouts of the mended RTL have been placed since: build 18 (-279 ps when its placement repair was
+stopped), build 19 with the replay table cut (-178 ps when stopped) and build 20 with the stage B decision cut as
+well (a6444d0, -123.8 ps placed).
+No layout of the mended RTL has been routed yet. The reorder store's bank registers (cf91c3f) came
+after build 20 and have not been laid out (runs: Build 18, Build 19, Build 20). The cells grew by about 1,700 um2,
+so the fixed outline starts at 55% utilization against the planned 53%.
 
 The latest sign-off is that of build 15, on the RTL before the mends (`signoff run --record`, figures in
 `runs/signoff.csv`). It passed 22 checks, among them every check of function, logic, power (202.2 mW), IR drop
@@ -109,12 +110,21 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- Layout of the mended RTL: build 18 is its first (runs: Build 18). Its placement found a 2.18 ns path from
-  `u_reorder_manager.queue_count_q` into the replay table (`table_q`), through `replay_go`, the next byte forwarded
-  into the entry, the compare with `written` and the timestamp stretch decision, which must be cut in the RTL by
-  moving the table update of `replay_go` one cycle later. Routing, the repair after routing and the sign-off
-  of the mended RTL are still to run, so every layout figure below build 18's stage is that of the RTL before the
-  mends.
+- Layout of the mended RTL: builds 18, 19 and 20 were placed, each with a further RTL cut, and build 20 (a6444d0)
+  places at -123.8 ps (runs: Build 20). The worst paths now lie in six units: the context macro address from the
+  marker strip, the configuration engine's recent-frame compare, the boundary tracker into the DDP decoder's table
+  rank and the CRC check, the marker match of the tracker, and the replay table's stored-row update and queue. They
+  need RTL cuts and a look at the placement of the boundary tracker, which lies in two parts. The reorder store's
+  bank registers (cf91c3f) came after build 20. No layout of the mended RTL has been routed, so every routed and
+  signed-off figure below is that of the RTL before the mends.
+- The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
+  it refuse one, so that path is not tested.
+- Mutant 109 of the control draw (a hunt feedback applied while a decision of its connection is in flight) has no
+  test: no case reaches that window, and the reference model has no rule for a segment right behind an FPDU
+  length beyond the longest, where the RTL frames the segment unheld and the model holds it. In a trial case the
+  model also stopped with a `KeyError` when a marker named a start before the first stored byte.
+- The stored-row update of the replay table's timestamps is reached only in part: no case fills the three later
+  stretches, so the join of a fourth segment and the spare slot taken by a stretch switch are not tested.
 - Utilization: the mends grew the cells by about 1,700 um2, and the fixed outline (82,104 um2, under the 83,000 um2
   die limit) starts at 55.17% against the planned 53% (build 18). Holding 53% at 1.6:1 would need a die of about
   85,400 um2. The miss stands in `signoff/pending` as `floorplan-utilization`.
@@ -203,13 +213,19 @@ are listed here with it.
 | 4761c8b, ef05bb1 | configuration engine, connection CAM | configuration frames at line rate overflowed the ingress FIFO (three frames in flight for a seven-cycle path, and a registration waited behind a removal or hash key frame) |
 | 1a29f0e | record builder | answers lost to an egress flush after `rec_rst_n` stayed outstanding, and eight of them stopped the slice; FPDU records written into a flushing FIFO went uncounted |
 | 626b51e, 61bfe38 | reorder manager | build 18 placed path from the queue count through `replay_go` into the replay table's timestamp stretches (-1,212 ps before the placement repair, -279 ps after 40 minutes of it); the stored-row update reads each entry as it stood at the start of the cycle, and the replay row's next and start are written last, under the flags of the decision and feedback writes |
+| a6444d0 | reorder manager | build 19 placed path from the directory's valid bits through the block plan and the decision into the replay table's next and start (-912.7 ps before the placement repair); the decision writes each field group of the table under a flag of its own |
+| cf91c3f | reorder store | build 19's placement repair ended on the owner check into the bank write enable with about 160 ps of wire (-178.2 ps); the bank enables, address and data come from registers loaded after the check, and a write lands one cycle later (not laid out yet) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
 manager (a feedback taken in the cycle in which a new one arrives) is not reached by the bench; it was checked only
 against the old logic by a bounded proof.
 
-The function mends (the last six rows) were each tested on their own branch and then together: the bench passed 18
+The function mends (the six rows from 22e6230 to 1a29f0e) were each tested on their own branch and then together: the bench passed 18
 of 18 items on the merged tree (8a29f29, and after the last configuration engine commit in the CI dry run), the
 latency test gave 19 and 22 cycles, and the four-state reset check passed on build 18's synthesized netlist
 (d9c4b73). Each mend has a bench case that failed on the RTL before it (doc/verification.rst).
+
+The timing cuts after them (the last three rows) each passed the bench (18 of 18 items) and the latency test (19
+and 22 cycles). The four-state reset check passed on the synthesized netlists of builds 19 and 20 (61bfe38,
+a6444d0). cf91c3f has no synthesized netlist yet, so the check has not run on it.
