@@ -44,14 +44,14 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
-| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only bench` on 8a29f29 (the mended RTL) |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | `signoff --only mutants`, default draw, on 92e66de (the mended RTL and the bench whose record check reads free bits only where a case gives them) |
-| Line and branch coverage | 90% at RTL freeze | 98.0% and 97.2% | `signoff --only coverage` on 92e66de (report figures) |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh` on 8a29f29 and on the configuration engine commits (bc424b0) |
-| Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 156,280 synthesized (build 18, the mended RTL); 143,785 synthesized and 171,250 placed before the mends | `signoff` size figure on build 18; size and layout figures of build 14 |
-| Die area | at most 83,000 um2 | 82,104 um2 (361.152 x 227.340 um, fixed outline) | `tests/check_floorplan.py` on build 18's placement |
-| Floorplan | 1.6:1 at 53% | missed: 1.601:1 at 55.17% with the fixed outline (53.03% before the mends), 8 of 9 checks, utilization pending | `tests/check_floorplan.py` on build 18's placement |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only bench` on 7f270b8 |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 7f270b8 (90% and 85% on a6444d0, before the store's bank registers changed the draw) |
+| Line and branch coverage | 90% at RTL freeze | 98.4% and 97.1% | `signoff --only coverage` on 7f270b8 (report figures) |
+| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh` on 7f270b8 |
+| Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 154,880 synthesized (build 20, a6444d0); 143,785 synthesized and 171,250 placed before the mends | `signoff` size figure on build 20; size and layout figures of build 14 |
+| Die area | at most 83,000 um2 | 82,104 um2 (361.152 x 227.340 um, fixed outline) | `tests/check_floorplan.py` on build 20's placement |
+| Floorplan | 1.6:1 at 53% | missed: 1.601:1 at 54.98% with the fixed outline (53.03% before the mends), 8 of 9 checks, utilization pending | `tests/check_floorplan.py` on build 20's placement |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 20 placed: -123.8 ps (TNS -100.6 ns), not routed. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
