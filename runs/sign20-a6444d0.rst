@@ -85,3 +85,22 @@ into ``we_in`` of bank 0 with about 160 ps of wire (-178 ps). A one-cycle-late r
 view of the table was exact (bench, identical traces of the table on all 12 bench runs, random co-simulation of
 both versions without a mismatch in 13 seeds) but gave no depth gain, because ``replay_go`` also reaches the
 table through the feedback's stale test, so it was not kept. Neither is in build 20.
+
+Clock tree
+----------
+
+The clock tree stage built the three trees and began its setup repair with propagated clocks. The tree builder's
+report gave the largest latencies below (the tree stage's skew figures include uncertainty and reconvergence; the
+own clock tree check did not run, because the stage did not end):
+
+.. code-block:: text
+
+   Clock core_clk   328.88 source latency u_config_engine.context_index[4]/CLK
+                    330.34 target latency u_reorder_manager.g_replay[1].data_q[184]/CLK
+   Clock rec_clk    213.05 target latency u_egress_fifo.rd_data[39]/CLK
+   Clock rx_clk     268.76 target latency u_capture_input.beat_data_q[124]/CLK
+
+The repair after the tree started at -611.7 ps (3,605 endpoints, worst ``u_boundary_tracker.s1_match_marker[5]``)
+and stood at -94.0 ps after 230 iterations (worst ``u_reorder_manager.pickable_q[6]``), when the build was stopped
+at 09:25, so that the CI dry run and the RTL work on the paths above had the machine. Build 20 has no global
+route. Its placed database stays in the build cache; the RTL after it (cf91c3f and later) needs a new build.
