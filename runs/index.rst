@@ -444,3 +444,23 @@ not reached.
      - -
      - 42,186 synthesis area, 156,280 synthesized cells; 55.17% utilization of the fixed core
      - sign18-d9c4b73
+   * - build 19: the replay table cut (626b51e, 61bfe38) on the mended RTL
+     - 61bfe38
+     - detailed placement with its repair, stopped
+     - -896.5 before the placement repair, -178.2 after 1,480 repair iterations (6,214 endpoints)
+     - -87.9 during the repair
+     - -
+     - -
+     - -
+     - 42,111 synthesis area, 170,242 synthesis cells; 55.03% utilization of the fixed core
+     - sign19-61bfe38
+   * - build 20: the stage B decision cut (a6444d0)
+     - a6444d0
+     - placement (repaired), clock tree stage stopped during its repair
+     - -123.8 placed (core_clk, SS); -94.0 after 230 iterations of the repair after the clock tree
+     - -100.6 placed
+     - -
+     - -
+     - -
+     - 42,037 synthesis area, 154,880 synthesized cells (signoff size); 54.98% utilization of the fixed core
+     - sign20-a6444d0
