@@ -190,6 +190,12 @@ module config_engine
 
   recent_t [1:0] recent_q;
 
+  // The index and tag compares with the recent frames are made one cycle ahead, from the values that
+  // index_q, tag_q and recent_q load, so that the check compares only the CAM hit index.
+  logic [1:0] index_match_q;                     // index_q equals recent_q[k].index
+  logic [1:0] tag_match_q;                       // tag_q equals recent_q[k].tag
+  logic       holder_match_q;                    // recent_q[1].index equals recent_q[0].index
+
   // HASH KEY
   // The count of valid entries follows the checks, so a hash key frame can be checked behind registrations
   // and removals that are not applied yet. Its key is written to the CAM one cycle after accept, ahead of
@@ -220,29 +226,33 @@ module config_engine
   logic       malformed;
   logic       index_busy;
   logic       tag_busy;
-  logic       tag_forwarded;                     // the tag is held by a forwarded registration
-  logic [7:0] tag_holder;
+  logic       tag_forwarded;                     // the tag is held by recent_q[1]
   logic [7:0] result;
 
   always_comb begin
     malformed = malformed_q;
 
     index_busy = index_valid_q;
+    for (int k = 1; k >= 0; k--)
+      if (recent_q[k].age <= 3'd3 && (recent_q[k].registered || recent_q[k].removed) && index_match_q[k])
+        index_busy = recent_q[k].registered;
+
+    // Tag held by recent_q[1]
     tag_busy = tag_hit;
     tag_forwarded = 1'b0;
-    tag_holder = '0;
-    for (int k = 1; k >= 0; k--) begin
-      if (recent_q[k].age <= 3'd3 && (recent_q[k].registered || recent_q[k].removed) && recent_q[k].index == index_q)
-        index_busy = recent_q[k].registered;
-      if (recent_q[k].age <= 3'd3 && recent_q[k].registered && recent_q[k].tag == tag_q) begin
-        tag_busy = 1'b1;
-        tag_forwarded = 1'b1;
-        tag_holder = recent_q[k].index;
-      end else if (recent_q[k].age <= 3'd3 && recent_q[k].removed
-                   && (tag_forwarded ? tag_holder == recent_q[k].index : hit_index == recent_q[k].index)) begin
-        tag_busy = 1'b0;
-      end
+    if (recent_q[1].age <= 3'd3 && recent_q[1].registered && tag_match_q[1]) begin
+      tag_busy = 1'b1;
+      tag_forwarded = 1'b1;
+    end else if (recent_q[1].age <= 3'd3 && recent_q[1].removed && hit_index == recent_q[1].index) begin
+      tag_busy = 1'b0;
     end
+
+    // Tag held by recent_q[0]
+    if (recent_q[0].age <= 3'd3 && recent_q[0].registered && tag_match_q[0])
+      tag_busy = 1'b1;
+    else if (recent_q[0].age <= 3'd3 && recent_q[0].removed
+             && (tag_forwarded ? holder_match_q : hit_index == recent_q[0].index))
+      tag_busy = 1'b0;
 
     result = RES_DONE;
     if (malformed)
@@ -320,6 +330,24 @@ module config_engine
         head_q <= next_slot(head_q);
         head_select_q <= {head_select_q[DEPTH-2:0], head_select_q[DEPTH-1]};
       end
+    end
+  end
+
+  // RECENT COMPARES
+  // Each compare is made for both values of check, which selects last.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_match_q <= '0;
+      tag_match_q <= '0;
+      holder_match_q <= 1'b0;
+    end else if (check) begin
+      index_match_q <= {early_index == recent_q[0].index, early_index == index_q};
+      tag_match_q <= {tag == recent_q[0].tag, tag == tag_q};
+      holder_match_q <= recent_q[0].index == index_q;
+    end else begin
+      index_match_q <= {early_index == recent_q[1].index, early_index == recent_q[0].index};
+      tag_match_q <= {tag == recent_q[1].tag, tag == recent_q[0].tag};
+      holder_match_q <= recent_q[1].index == recent_q[0].index;
     end
   end
 
