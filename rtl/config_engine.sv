@@ -224,35 +224,33 @@ module config_engine
 
   // CHECKS
   logic       malformed;
+  logic [1:0] recent_live;
+  logic [1:0] tag_held;                          // a forwarded registration holds the tag
+  logic       hit_freed;                         // a forwarded removal cleared the CAM hit
   logic       index_busy;
   logic       tag_busy;
-  logic       tag_forwarded;                     // the tag is held by recent_q[1]
   logic [7:0] result;
 
   always_comb begin
     malformed = malformed_q;
 
     index_busy = index_valid_q;
-    for (int k = 1; k >= 0; k--)
-      if (recent_q[k].age <= 3'd3 && (recent_q[k].registered || recent_q[k].removed) && index_match_q[k])
+    for (int k = 1; k >= 0; k--) begin
+      recent_live[k] = recent_q[k].age <= 3'd3;
+      tag_held[k] = recent_live[k] && recent_q[k].registered && tag_match_q[k];
+      if (recent_live[k] && (recent_q[k].registered || recent_q[k].removed) && index_match_q[k])
         index_busy = recent_q[k].registered;
-
-    // Tag held by recent_q[1]
-    tag_busy = tag_hit;
-    tag_forwarded = 1'b0;
-    if (recent_q[1].age <= 3'd3 && recent_q[1].registered && tag_match_q[1]) begin
-      tag_busy = 1'b1;
-      tag_forwarded = 1'b1;
-    end else if (recent_q[1].age <= 3'd3 && recent_q[1].removed && hit_index == recent_q[1].index) begin
-      tag_busy = 1'b0;
     end
 
-    // Tag held by recent_q[0]
-    if (recent_q[0].age <= 3'd3 && recent_q[0].registered && tag_match_q[0])
+    // The hit index is compared last, because it comes from the CAM encode.
+    hit_freed = (recent_live[1] && recent_q[1].removed && hit_index == recent_q[1].index)
+                || (recent_live[0] && recent_q[0].removed && hit_index == recent_q[0].index);
+    if (tag_held[0])
       tag_busy = 1'b1;
-    else if (recent_q[0].age <= 3'd3 && recent_q[0].removed
-             && (tag_forwarded ? holder_match_q : hit_index == recent_q[0].index))
-      tag_busy = 1'b0;
+    else if (tag_held[1])
+      tag_busy = !(recent_live[0] && recent_q[0].removed && holder_match_q);
+    else
+      tag_busy = tag_hit && !hit_freed;
 
     result = RES_DONE;
     if (malformed)
@@ -320,8 +318,9 @@ module config_engine
         recent_q[1].registered <= recent_q[0].registered;
         recent_q[1].removed <= recent_q[0].removed;
         recent_q[1].age <= recent_q[0].age;
-        recent_q[0].registered <= done && opcode_register_q;
-        recent_q[0].removed <= done && opcode_remove_q;
+        // The flags take the result rules directly, so that they do not wait for the result encode.
+        recent_q[0].registered <= opcode_register_q && !malformed && !index_busy && !tag_busy;
+        recent_q[0].removed <= opcode_remove_q && !malformed && index_busy;
         recent_q[0].age <= 3'd0;
       end
       if (apply)
