@@ -190,6 +190,12 @@ module config_engine
 
   recent_t [1:0] recent_q;
 
+  // The index and tag compares with the recent frames are made one cycle ahead, from the values that
+  // index_q, tag_q and recent_q load, so that the check compares only the CAM hit index.
+  logic [1:0] index_match_q;                     // index_q equals recent_q[k].index
+  logic [1:0] tag_match_q;                       // tag_q equals recent_q[k].tag
+  logic       holder_match_q;                    // recent_q[1].index equals recent_q[0].index
+
   // HASH KEY
   // The count of valid entries follows the checks, so a hash key frame can be checked behind registrations
   // and removals that are not applied yet. Its key is written to the CAM one cycle after accept, ahead of
@@ -218,31 +224,33 @@ module config_engine
 
   // CHECKS
   logic       malformed;
+  logic [1:0] recent_live;
+  logic [1:0] tag_held;                          // a forwarded registration holds the tag
+  logic       hit_freed;                         // a forwarded removal cleared the CAM hit
   logic       index_busy;
   logic       tag_busy;
-  logic       tag_forwarded;                     // the tag is held by a forwarded registration
-  logic [7:0] tag_holder;
   logic [7:0] result;
 
   always_comb begin
     malformed = malformed_q;
 
     index_busy = index_valid_q;
-    tag_busy = tag_hit;
-    tag_forwarded = 1'b0;
-    tag_holder = '0;
     for (int k = 1; k >= 0; k--) begin
-      if (recent_q[k].age <= 3'd3 && (recent_q[k].registered || recent_q[k].removed) && recent_q[k].index == index_q)
+      recent_live[k] = recent_q[k].age <= 3'd3;
+      tag_held[k] = recent_live[k] && recent_q[k].registered && tag_match_q[k];
+      if (recent_live[k] && (recent_q[k].registered || recent_q[k].removed) && index_match_q[k])
         index_busy = recent_q[k].registered;
-      if (recent_q[k].age <= 3'd3 && recent_q[k].registered && recent_q[k].tag == tag_q) begin
-        tag_busy = 1'b1;
-        tag_forwarded = 1'b1;
-        tag_holder = recent_q[k].index;
-      end else if (recent_q[k].age <= 3'd3 && recent_q[k].removed
-                   && (tag_forwarded ? tag_holder == recent_q[k].index : hit_index == recent_q[k].index)) begin
-        tag_busy = 1'b0;
-      end
     end
+
+    // The hit index is compared last, because it comes from the CAM encode.
+    hit_freed = (recent_live[1] && recent_q[1].removed && hit_index == recent_q[1].index)
+                || (recent_live[0] && recent_q[0].removed && hit_index == recent_q[0].index);
+    if (tag_held[0])
+      tag_busy = 1'b1;
+    else if (tag_held[1])
+      tag_busy = !(recent_live[0] && recent_q[0].removed && holder_match_q);
+    else
+      tag_busy = tag_hit && !hit_freed;
 
     result = RES_DONE;
     if (malformed)
@@ -310,8 +318,9 @@ module config_engine
         recent_q[1].registered <= recent_q[0].registered;
         recent_q[1].removed <= recent_q[0].removed;
         recent_q[1].age <= recent_q[0].age;
-        recent_q[0].registered <= done && opcode_register_q;
-        recent_q[0].removed <= done && opcode_remove_q;
+        // The flags take the result rules directly, so that they do not wait for the result encode.
+        recent_q[0].registered <= opcode_register_q && !malformed && !index_busy && !tag_busy;
+        recent_q[0].removed <= opcode_remove_q && !malformed && index_busy;
         recent_q[0].age <= 3'd0;
       end
       if (apply)
@@ -320,6 +329,24 @@ module config_engine
         head_q <= next_slot(head_q);
         head_select_q <= {head_select_q[DEPTH-2:0], head_select_q[DEPTH-1]};
       end
+    end
+  end
+
+  // RECENT COMPARES
+  // Each compare is made for both values of check, which selects last.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_match_q <= '0;
+      tag_match_q <= '0;
+      holder_match_q <= 1'b0;
+    end else if (check) begin
+      index_match_q <= {early_index == recent_q[0].index, early_index == index_q};
+      tag_match_q <= {tag == recent_q[0].tag, tag == tag_q};
+      holder_match_q <= recent_q[0].index == index_q;
+    end else begin
+      index_match_q <= {early_index == recent_q[1].index, early_index == recent_q[0].index};
+      tag_match_q <= {tag == recent_q[1].tag, tag == recent_q[0].tag};
+      holder_match_q <= recent_q[1].index == recent_q[0].index;
     end
   end
 
