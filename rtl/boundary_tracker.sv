@@ -171,7 +171,7 @@ module boundary_tracker
       drain_conn = drain_conn | (buffer_conn[entry] & {8{drain_select[entry]}});
       fctx_wdata = fctx_wdata | (buffer_data[entry] & {128{drain_data_select[entry]}});
     end
-    fctx_addr = read_req ? frow_conn : drain_conn;
+    fctx_addr = (frow_ready && frow_reads) ? frow_conn : drain_conn;
   end
 
   assign fctx_req = read_req || drain;
@@ -377,11 +377,23 @@ module boundary_tracker
   assign s1_reads = ((s1_cmd == CMD_ROW) && s1_sos) || (s1_cmd == CMD_RESYNC);
   // the newest context owner ahead of the second stage: third stage, then the tracker input, then the last taken
   logic          s2_owning;
+  logic          in_claim;                       // in_valid && in_owning, a flop of its own
 
   assign s2_owning = s2_valid && ((s2_cmd == CMD_ROW) || (s2_cmd == CMD_INSTALL) || (s2_cmd == CMD_REMOVE)
                                   || (s2_cmd == CMD_RESYNC));
-  assign prev_valid = s2_owning || (in_valid && in_owning) || last_valid;
-  assign prev_conn = s2_owning ? s2_conn : ((in_valid && in_owning) ? in_conn : last_conn);
+
+  // The owner test of the marker strip output is loaded with that output, so that the marker strip valid, with its
+  // wide load tree, stays off s1_go and the context read address behind it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_claim <= 1'b0;
+    end else if (!in_valid || in_take) begin
+      in_claim <= s2_owning;
+    end
+  end
+
+  assign prev_valid = s2_owning || in_claim || last_valid;
+  assign prev_conn = s2_owning ? s2_conn : (in_claim ? in_conn : last_conn);
 
   // SECOND STAGE COMPARES, ONE CYCLE AHEAD
   // The connection compares of the second stage are made while its row is still in the first stage, so that the
@@ -389,6 +401,7 @@ module boundary_tracker
   // write buffer entry that holds its connection, after this cycle's write-back and drain.
   logic          s1_load;
   logic          s1_same;
+  logic          s1_reading;                     // s1_valid && s1_reads
   logic          wb_is_s0;
   logic          wb_is_s1;
   logic          flight_hit;                     // a context owner in flight behind the tracker
@@ -402,13 +415,34 @@ module boundary_tracker
   logic [BUFFER_DEPTH-1:0] s1_match_next;
   logic [BUFFER_DEPTH-1:0] s1_match_marker;     // copy for the marker fields
 
+  // The match is formed for both values of the marker strip ready, which decides the drain, and of s1_load, and
+  // the two select at the last gates.
   always_comb begin
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (write_select[entry]) begin
-        s1_match_next[entry] = s1_load ? wb_is_s0 : wb_is_s1;
+      logic s0_if_kept;
+      logic s0_if_drained;
+      logic s1_if_kept;
+      logic s1_if_drained;
+      logic s0_if_ready;
+      logic s0_if_idle;
+      logic s1_if_ready;
+      logic s1_if_idle;
+      s0_if_kept = (wb_valid && write_if_kept[entry]) ? wb_is_s0
+                   : (buffer_valid[entry] && (buffer_conn[entry] == s0_conn));
+      s0_if_drained = (wb_valid && write_if_drained[entry]) ? wb_is_s0
+                      : (buffer_valid[entry] && !drain_select[entry] && (buffer_conn[entry] == s0_conn));
+      s1_if_kept = (wb_valid && write_if_kept[entry]) ? wb_is_s1
+                   : (buffer_valid[entry] && (buffer_conn[entry] == s1_conn));
+      s1_if_drained = (wb_valid && write_if_drained[entry]) ? wb_is_s1
+                      : (buffer_valid[entry] && !drain_select[entry] && (buffer_conn[entry] == s1_conn));
+      s0_if_ready = (drain_ready && !frow_reads) ? s0_if_drained : s0_if_kept;
+      s0_if_idle = drain_ready ? s0_if_drained : s0_if_kept;
+      s1_if_ready = (drain_ready && !frow_reads) ? s1_if_drained : s1_if_kept;
+      s1_if_idle = drain_ready ? s1_if_drained : s1_if_kept;
+      if (s1_load) begin
+        s1_match_next[entry] = frow_ready ? s0_if_ready : s0_if_idle;
       end else begin
-        s1_match_next[entry] = buffer_valid[entry] && !(drain && drain_select[entry])
-                               && (buffer_conn[entry] == (s1_load ? s0_conn : s1_conn));
+        s1_match_next[entry] = frow_ready ? s1_if_ready : s1_if_idle;
       end
     end
   end
@@ -416,8 +450,10 @@ module boundary_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_same <= 1'b0;
+      s1_reading <= 1'b0;
     end else if (s1_load) begin
       s1_same <= (s1_valid && s1_owning) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
+      s1_reading <= s0_reads;
     end
   end
 
@@ -450,8 +486,9 @@ module boundary_tracker
     s1_buffer_hit = (s1_match != '0);
   end
 
-  assign conflict = flight_hit || (!idle && held_owning && pass_same) || (in_valid && in_owning && in_same);
-  assign s1_go = !(s1_valid && s1_reads && !s1_live && conflict);
+  // A row that reads its context is live exactly when s1_same is set.
+  assign conflict = flight_hit || (!idle && held_owning && pass_same) || (in_claim && in_same);
+  assign s1_go = !(s1_reading && !s1_same && conflict);
   assign s1_fresh = s1_start && !s1_live;
   assign fetch_pop = s1_moving && s1_reads;
 
@@ -507,7 +544,7 @@ module boundary_tracker
     end else if (s2_owning) begin
       s1_markers_on = s2_markers_on;
       s1_marker_base = s2_marker_base;
-    end else if (in_valid && in_owning) begin
+    end else if (in_claim) begin
       s1_markers_on = in_markers_on;
       s1_marker_base = in_marker_base;
     end else begin

@@ -107,7 +107,15 @@ module marker_strip
   assign s2_cmd = s2_row.cmd;
   assign s2_conn = s2_row.conn;
   assign s0_move = s0_valid && (!s1v || s1_move);
-  assign frow_ready = (!s0_valid || s0_move) && !frow_hold;
+
+  // The ready is formed for both values of the output slot and selected last, because the output valid and the
+  // tracker's take come late through their load trees.
+  logic          ready_if_free;
+  logic          ready_if_held;
+
+  assign ready_if_free = (!s0_valid || !s1v || s1_go) && !frow_hold;
+  assign ready_if_held = (!s0_valid || !s1v || (s1_go && !s2v)) && !frow_hold;
+  assign frow_ready = r2_free ? ready_if_free : ready_if_held;
   assign s0_reads = s0_valid && (((s0_row.cmd == CMD_ROW) && s0_row.sos) || (s0_row.cmd == CMD_RESYNC));
   assign s0_conn = s0_row.conn;
 
