@@ -26,8 +26,9 @@ after it, and the bench passes 18 of 18 items. The mends lengthened paths into t
 and three layouts of the mended RTL have been placed since: build 18 (-279 ps when its placement repair was
 stopped), build 19 with the replay table cut (-178 ps when stopped) and build 20 with the stage B decision cut as
 well (a6444d0, -123.8 ps placed).
-No layout of the mended RTL has been routed yet. The reorder store's bank registers (cf91c3f) came
-after build 20 and have not been laid out (runs: Build 18, Build 19, Build 20). The cells grew by about 1,700 um2,
+No layout of the mended RTL has been routed yet. The reorder store's bank registers (cf91c3f) and the cuts
+of the configuration engine and the framer's input (9a0df38, 79240d4, 25c3eae) came after build 20 and have not
+been laid out (runs: Build 18, Build 19, Build 20). The cells grew by about 1,700 um2,
 so the fixed outline starts at 55% utilization against the planned 53%.
 
 The latest sign-off is that of build 15, on the RTL before the mends (`signoff run --record`, figures in
@@ -113,10 +114,12 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 - Layout of the mended RTL: builds 18, 19 and 20 were placed, each with a further RTL cut, and build 20 (a6444d0)
   places at -123.8 ps (runs: Build 20). The worst paths now lie in six units: the context macro address from the
   marker strip, the configuration engine's recent-frame compare, the boundary tracker into the DDP decoder's table
-  rank and the CRC check, the marker match of the tracker, and the replay table's stored-row update and queue. They
-  need RTL cuts and a look at the placement of the boundary tracker, which lies in two parts. The reorder store's
-  bank registers (cf91c3f) came after build 20. No layout of the mended RTL has been routed, so every routed and
-  signed-off figure below is that of the RTL before the mends.
+  rank and the CRC check, the marker match of the tracker, and the replay table's stored-row update and queue.
+  Cuts of the context address, the marker match and the configuration engine's compare are in the RTL (25c3eae,
+  9a0df38, 79240d4), as are the reorder store's bank registers (cf91c3f), and none of them has been laid out. The
+  tracker's paths into the decoder and the CRC check and the replay table's stored-row update and queue still need
+  cuts, and the boundary tracker's placement in two parts needs a look. No layout of the mended RTL has been
+  routed, so every routed and signed-off figure below is that of the RTL before the mends.
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
   it refuse one, so that path is not tested.
 - Mutant 109 of the control draw (a hunt feedback applied while a decision of its connection is in flight) has no
@@ -215,6 +218,8 @@ are listed here with it.
 | 626b51e, 61bfe38 | reorder manager | build 18 placed path from the queue count through `replay_go` into the replay table's timestamp stretches (-1,212 ps before the placement repair, -279 ps after 40 minutes of it); the stored-row update reads each entry as it stood at the start of the cycle, and the replay row's next and start are written last, under the flags of the decision and feedback writes |
 | a6444d0 | reorder manager | build 19 placed path from the directory's valid bits through the block plan and the decision into the replay table's next and start (-912.7 ps before the placement repair); the decision writes each field group of the table under a flag of its own |
 | cf91c3f | reorder store | build 19's placement repair ended on the owner check into the bank write enable with about 160 ps of wire (-178.2 ps); the bank enables, address and data come from registers loaded after the check, and a write lands one cycle later (not laid out yet) |
+| 9a0df38, 79240d4 | configuration engine | build 20 placed path from the engine's tag register into the recent-frame flags (-121.2 ps); the tag and index compares with the recent frames are made one cycle ahead from the values the registers load, and the CAM hit index enters the check last (not laid out yet) |
+| 25c3eae | boundary tracker, marker strip | build 20 placed paths from the marker strip's output valid into the context macro address (-123.8 ps) and the tracker's marker match (-116.7 ps); the tracker keeps its own flops for the owning and reading flags of the strip's output, and the ready and the context read address select their branch last (not laid out yet) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -226,6 +231,6 @@ of 18 items on the merged tree (8a29f29, and after the last configuration engine
 latency test gave 19 and 22 cycles, and the four-state reset check passed on build 18's synthesized netlist
 (d9c4b73). Each mend has a bench case that failed on the RTL before it (doc/verification.rst).
 
-The timing cuts after them (the last three rows) each passed the bench (18 of 18 items) and the latency test (19
+The timing cuts after them (the last five rows) each passed the bench (18 of 18 items) and the latency test (19
 and 22 cycles). The four-state reset check passed on the synthesized netlists of builds 19 and 20 (61bfe38,
-a6444d0). cf91c3f has no synthesized netlist yet, so the check has not run on it.
+a6444d0). The later cuts have not been laid out.
