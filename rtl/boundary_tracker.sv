@@ -81,6 +81,7 @@ module boundary_tracker
   output logic         pass_valid,
   output framer_cmd_t  pass_cmd,
   output logic [7:0]   pass_conn,
+  output logic [7:0]   next_conn,                 // pass_conn of the next cycle, for the decoder's table match
   output logic         pass_fresh,
   output logic [127:0] pass_snapshot,             // bits 127 and 26:12 carry decoder copies, see below
   output logic [255:0] pass_data,
@@ -1602,6 +1603,7 @@ module boundary_tracker
 
   assign next_s1_conn = s1_load ? s0_conn : s1_conn;
   assign next_pass_conn = first_pass ? in_conn : pass_conn;
+  assign next_conn = next_pass_conn;
   assign next_in_conn = (!in_valid || in_take) ? s2_conn : in_conn;
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module ddp_decoder
   input  logic         pass_valid,
   input  framer_cmd_t  pass_cmd,
   input  logic [7:0]   pass_conn,
+  input  logic [7:0]   next_conn,                 // pass_conn of the next cycle
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         pass_fresh,                // the copy in pass_snapshot[127] is used instead
   /* verilator lint_on UNUSEDSIGNAL */
@@ -120,7 +121,6 @@ module ddp_decoder
     table_index = 3'd0;
     table_hit_bytes = 96'd0;
     for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-      table_match[entry] = table_valid[entry] && (table_conn[entry] == pass_conn);
       if (table_match[entry]) begin
         table_index = 3'(entry);
       end
@@ -449,6 +449,35 @@ module ddp_decoder
 
   always_ff @(posedge clk) begin
     bytes_entry <= touched;
+  end
+
+  // MATCH ONE CYCLE AHEAD
+  // The match of each entry is a flop, compared with the connection that the pass registers load and with the entry
+  // as this cycle's allocation or release leaves it. The late allocation and release only choose in the last gate.
+  logic [TABLE_ENTRIES-1:0] kept_match;
+  logic          same_conn;
+
+  always_comb begin
+    same_conn = (next_conn == pass_conn);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      kept_match[entry] = table_valid[entry] && (table_conn[entry] == next_conn);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_match <= '0;
+    end else begin
+      for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+        if (allocate) begin
+          table_match[entry] <= (touched == 3'(entry)) ? same_conn : kept_match[entry];
+        end else if (release_entry && (table_index == 3'(entry))) begin
+          table_match[entry] <= 1'b0;
+        end else begin
+          table_match[entry] <= kept_match[entry];
+        end
+      end
+    end
   end
 
   // each table entry loads through its own clock gates instead of hold multiplexers

@@ -490,6 +490,7 @@ module taconite_ddp
   logic          pass_valid;
   framer_cmd_t   pass_cmd;
   logic [7:0]    pass_conn;
+  logic [7:0]    next_conn;
   logic          pass_fresh;
   logic [127:0]  pass_snapshot;
   logic [255:0]  pass_data;
@@ -696,6 +697,7 @@ module taconite_ddp
     .pass_valid         (pass_valid),
     .pass_cmd           (pass_cmd),
     .pass_conn          (pass_conn),
+    .next_conn          (next_conn),
     .pass_fresh         (pass_fresh),
     .pass_snapshot      (pass_snapshot),
     .pass_data          (pass_data),
@@ -772,6 +774,7 @@ module taconite_ddp
     .pass_valid         (pass_valid),
     .pass_cmd           (pass_cmd),
     .pass_conn          (pass_conn),
+    .next_conn          (next_conn),
     .pass_fresh         (pass_fresh),
     .pass_snapshot      (pass_snapshot),
     .pass_data          (pass_data[128:0]),
