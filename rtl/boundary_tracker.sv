@@ -92,6 +92,7 @@ module boundary_tracker
   output logic         pass_lose,
   output logic [5:0]   pass_count,
   output logic [4:0]   pass_first_lane,
+  output logic [6:0]   pass_after_marker,         // first lane after the marker, for the CRC check
   output logic [4:0]   pass_last_lane,
   output logic [26:0]  pass_rseq,
   output logic         pass_eos,
@@ -113,6 +114,12 @@ module boundary_tracker
   output logic         pass_open_here,
   output logic [4:0]   pass_open_lo_lane,
   output logic [6:0]   pass_open_field_lo,
+  output logic         pass_field_row_valid,      // the open field lies in the row, by the FPDU length read there
+  output logic         pass_field_row_past,       // and past the marker
+  output logic [8:0]   pass_field_row_lane,       // its first lane when not past the marker
+  output logic [8:0]   pass_field_row_lane_past,  // and when past it
+  output logic         pass_field_held_valid,     // the open field lies by the held count
+  output logic [8:0]   pass_field_held_lane,      // its first lane, two's complement
   output logic         pass_wb,
   output logic [127:0] pass_ctx,
 
@@ -999,19 +1006,51 @@ module boundary_tracker
     end
   end
 
+  logic [18:0]   held_field;
+
+  assign held_field = resume ? 19'h7FFFC : (fresh_load ? fresh_minus_4 : live_minus_4);
+
   always_comb begin
-    logic [18:0] field;
-    field = resume ? 19'h7FFFC : (fresh_load ? fresh_minus_4 : live_minus_4);
     if (start_now && !start_full) begin
       open_field_lo = 7'h3F;
     end else if (half_eff || start_full) begin
       open_field_lo = row_field_lo;
-    end else if (field[18]) begin
-      open_field_lo = field[6:0];
-    end else if (field[17:6] != 12'd0) begin
+    end else if (held_field[18]) begin
+      open_field_lo = held_field[6:0];
+    end else if (held_field[17:6] != 12'd0) begin
       open_field_lo = 7'h3F;
     end else begin
-      open_field_lo = {1'b0, field[5:0]};
+      open_field_lo = {1'b0, held_field[5:0]};
+    end
+  end
+
+  // OPEN FIELD LANES FOR THE CRC CHECK
+  // The open field's first lane is summed apart for each source of open_field_lo and registered apart, with the
+  // selects as valid bits, so that the sums do not follow the late selects. Synthesis would move a multiplexer of
+  // the sums in front of one shared adder. The row source adds the length words to the first lane and base_field
+  // in one sum, once for each side of the marker, instead of adding to row_field_lo.
+  logic          field_row_valid;
+  logic          field_row_past;
+  logic [4:0]    field_row_words;
+  logic [8:0]    field_row_lane;
+  logic [8:0]    field_row_lane_past;
+  logic          field_held_valid;
+  logic [8:0]    field_held_lane;
+
+  assign field_row_words = 5'(length_words[3:0]) + 5'(length_carry);
+  assign field_row_valid = !(start_now && !start_full) && (half_eff || start_full) && (row_field_lo != 7'h3F);
+  assign field_row_past = (8'(base_field) + {1'b0, field_row_words, 2'd0}) > 8'(work_mk_rel);
+  assign field_row_lane = 9'(work_first) + 9'(base_field) + {2'd0, field_row_words, 2'd0};
+  assign field_row_lane_past = 9'(work_first) + 9'(work_mk_len) + 9'(base_field) + {2'd0, field_row_words, 2'd0};
+
+  always_comb begin
+    logic signed [8:0] low;
+    low = 9'(signed'(held_field[6:0]));
+    field_held_valid = !(start_now && !start_full) && !(half_eff || start_full)
+                       && (held_field[18] || (held_field[17:6] == 12'd0));
+    field_held_lane = 9'($signed({4'd0, work_first}) + low);
+    if (low > $signed({3'd0, work_mk_rel})) begin
+      field_held_lane = 9'($signed({4'd0, work_first}) + low + $signed({6'd0, work_mk_len}));
     end
   end
 
@@ -1456,6 +1495,12 @@ module boundary_tracker
     pass_open_here <= open_here_next;
     pass_open_lo_lane <= open_here_next ? open_lo_next : work_first;
     pass_open_field_lo <= open_field_lo;
+    pass_field_row_valid <= field_row_valid;
+    pass_field_row_past <= field_row_past;
+    pass_field_row_lane <= field_row_lane;
+    pass_field_row_lane_past <= field_row_lane_past;
+    pass_field_held_valid <= field_held_valid;
+    pass_field_held_lane <= field_held_lane;
     pass_wb <= (work_cmd == CMD_INSTALL) || (work_cmd == CMD_REMOVE) || (work_cmd == CMD_RESYNC)
                || (is_row && work_eos && !stay);
     pass_lose <= lose;
@@ -1490,6 +1535,7 @@ module boundary_tracker
     pass_marker_mask <= in_marker_mask;
     pass_count <= in_count;
     pass_first_lane <= in_first_lane;
+    pass_after_marker <= {2'd0, in_first_lane} + {1'b0, in_mk_rel};
     pass_last_lane <= in_last_lane;
     pass_rseq <= in_rseq;
     row_timestamp <= in_timestamp;

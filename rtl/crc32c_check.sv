@@ -16,6 +16,7 @@ module crc32c_check
   input  logic [2:0]   pass_mk_len,
   input  logic [31:0]  pass_marker_mask,
   input  logic [4:0]   pass_first_lane,
+  input  logic [6:0]   pass_after_marker,         // pass_first_lane + pass_mk_rel
   input  logic [4:0]   pass_last_lane,
   input  logic         pass_row_done,
   input  logic         pass_end_valid,
@@ -27,6 +28,12 @@ module crc32c_check
   input  logic         pass_open_here,
   input  logic [4:0]   pass_open_lo_lane,
   input  logic [6:0]   pass_open_field_lo,
+  input  logic         pass_field_row_valid,      // open field by the FPDU length read in the row
+  input  logic         pass_field_row_past,       // and past the marker
+  input  logic [8:0]   pass_field_row_lane,       // its first lane when not past the marker
+  input  logic [8:0]   pass_field_row_lane_past,  // and when past it
+  input  logic         pass_field_held_valid,     // open field by the held count
+  input  logic [8:0]   pass_field_held_lane,      // its first lane, two's complement
 
   output logic         verdict_ok,                // pass four cycles back: CRC of the FPDU that ended there
   output logic [31:0]  state_crc,                 // pass two cycles back: running CRC after it
@@ -114,12 +121,8 @@ module crc32c_check
   // Each piece's CRC field is turned into its first lane once per pass, so that no lane needs its own marker-free
   // index. Marker lanes share the index of the byte after the marker, as the field rule expects. A field runs to the
   // end of its piece: the end piece stops at the FPDU end, and the open FPDU ends after the row. The end field comes
-  // as a lane. The open field's lane is summed both with and without the marker in front of it, and chosen after.
-  logic signed [8:0] first_signed;
-  logic signed [8:0] rel_signed;
-  logic signed [8:0] len_signed;
+  // as a lane. The open field comes as a lane for each of its sources, and no lane lies in it when none is valid.
   logic signed [8:0] end_field_first;
-  logic signed [8:0] open_field_first;
   logic [6:0]   after_marker;                   // first lane after the marker
   logic [1:0]   end_slot_base;
   logic [1:0]   end_slot_after;
@@ -127,18 +130,8 @@ module crc32c_check
   logic [1:0]   open_slot_after;
   logic         marker_behind_end_field;        // the marker lies at or after the end field's first lane
 
-  assign first_signed = $signed({4'd0, pass_first_lane});
-  assign rel_signed = $signed({3'd0, pass_mk_rel});
-  assign len_signed = $signed({6'd0, pass_mk_len});
-
-  always_comb begin
-    logic signed [8:0] open_low;
-    open_low = 9'(signed'(pass_open_field_lo));
-    end_field_first = 9'(signed'(pass_end_field_lo));
-    open_field_first = (open_low > rel_signed) ? (first_signed + open_low + len_signed) : (first_signed + open_low);
-  end
-
-  assign after_marker = {2'd0, pass_first_lane} + {1'b0, pass_mk_rel};
+  assign end_field_first = 9'(signed'(pass_end_field_lo));
+  assign after_marker = pass_after_marker;
   assign marker_behind_end_field = ($signed({2'd0, after_marker}) >= end_field_first);
   assign end_slot_base = pass_end_field_lo[1:0];
   assign end_slot_after = 2'(end_slot_base + (marker_behind_end_field ? pass_mk_len[1:0] : 2'd0));
@@ -164,7 +157,10 @@ module crc32c_check
       end_lanes[lane] = pass_end_valid && end_span;
       open_lanes[lane] = pass_open_valid && open_span;
       end_field[lane] = (lane_signed >= end_field_first);
-      open_field[lane] = (lane_signed >= open_field_first);
+      open_field[lane] = (pass_field_row_valid && !pass_field_row_past && (lane_signed >= $signed(pass_field_row_lane)))
+                         || (pass_field_row_valid && pass_field_row_past
+                             && (lane_signed >= $signed(pass_field_row_lane_past)))
+                         || (pass_field_held_valid && (lane_signed >= $signed(pass_field_held_lane)));
       end_sum_span[lane] = end_span && !end_field[lane];
       open_sum_span[lane] = open_span && !open_field[lane];
     end
@@ -224,7 +220,7 @@ module crc32c_check
   logic         marker_in_end_field;
   logic         marker_in_open_field;
 
-  assign marker_first = {1'b0, 5'(pass_first_lane + pass_mk_rel[4:0])};
+  assign marker_first = {1'b0, after_marker[4:0]};
   assign marker_last = 6'(marker_first + {3'd0, pass_mk_len} - 6'd1);
   assign marker_in_end_field = (pass_mk_len != 3'd0) && marker_behind_end_field && (after_marker < 7'(pass_end_pos));
   assign marker_in_open_field = (pass_mk_len != 3'd0) && (7'({1'b0, pass_mk_rel} - pass_open_field_lo) < 7'd4);

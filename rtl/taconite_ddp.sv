@@ -501,6 +501,7 @@ module taconite_ddp
   logic          pass_lose;
   logic [5:0]    pass_count;
   logic [4:0]    pass_first_lane;
+  logic [6:0]    pass_after_marker;
   logic [4:0]    pass_last_lane;
   logic [26:0]   pass_rseq;
   logic          pass_eos;
@@ -522,6 +523,12 @@ module taconite_ddp
   logic          pass_open_here;
   logic [4:0]    pass_open_lo_lane;
   logic [6:0]    pass_open_field_lo;
+  logic          pass_field_row_valid;
+  logic          pass_field_row_past;
+  logic [8:0]    pass_field_row_lane;
+  logic [8:0]    pass_field_row_lane_past;
+  logic          pass_field_held_valid;
+  logic [8:0]    pass_field_held_lane;
   logic          pass_wb;
   logic [127:0]  pass_ctx;
   logic          resync_event;
@@ -708,6 +715,7 @@ module taconite_ddp
     .pass_lose          (pass_lose),
     .pass_count         (pass_count),
     .pass_first_lane    (pass_first_lane),
+    .pass_after_marker  (pass_after_marker),
     .pass_last_lane     (pass_last_lane),
     .pass_rseq          (pass_rseq),
     .pass_eos           (pass_eos),
@@ -729,6 +737,12 @@ module taconite_ddp
     .pass_open_here     (pass_open_here),
     .pass_open_lo_lane  (pass_open_lo_lane),
     .pass_open_field_lo (pass_open_field_lo),
+    .pass_field_row_valid (pass_field_row_valid),
+    .pass_field_row_past (pass_field_row_past),
+    .pass_field_row_lane (pass_field_row_lane),
+    .pass_field_row_lane_past (pass_field_row_lane_past),
+    .pass_field_held_valid (pass_field_held_valid),
+    .pass_field_held_lane (pass_field_held_lane),
     .pass_wb            (pass_wb),
     .pass_ctx           (pass_ctx),
     .feedback_valid     (feedback_valid),
@@ -750,6 +764,7 @@ module taconite_ddp
     .pass_mk_len        (pass_mk_len),
     .pass_marker_mask   (pass_marker_mask),
     .pass_first_lane    (pass_first_lane),
+    .pass_after_marker  (pass_after_marker),
     .pass_last_lane     (pass_last_lane),
     .pass_row_done      (pass_row_done),
     .pass_end_valid     (pass_end_valid),
@@ -761,6 +776,12 @@ module taconite_ddp
     .pass_open_here     (pass_open_here),
     .pass_open_lo_lane  (pass_open_lo_lane),
     .pass_open_field_lo (pass_open_field_lo),
+    .pass_field_row_valid (pass_field_row_valid),
+    .pass_field_row_past (pass_field_row_past),
+    .pass_field_row_lane (pass_field_row_lane),
+    .pass_field_row_lane_past (pass_field_row_lane_past),
+    .pass_field_held_valid (pass_field_held_valid),
+    .pass_field_held_lane (pass_field_held_lane),
     .verdict_ok         (verdict_ok),
     .state_crc          (crc_state),
     .state_field        (crc_field),
