@@ -325,6 +325,33 @@ module ddp_decoder
     touched = table_hit ? table_index : (any_free ? free_index : victim);
   end
 
+  // The table updates select the touched entry one-hot, and every pair of ranks is compared from the flops, so that
+  // the match reaches the ranks through an AND-OR instead of an encoder, a rank multiplexer and a compare. A release
+  // always has a hit, so it clears the hit entry.
+  logic [TABLE_ENTRIES-1:0] hit_select;
+  logic [TABLE_ENTRIES-1:0] touched_select;
+  logic [TABLE_ENTRIES-1:0] rank_below [TABLE_ENTRIES];   // bit k: the entry's rank is below entry k's
+  logic [TABLE_ENTRIES-1:0] ages;                          // the entry's rank is below the touched entry's
+
+  always_comb begin
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      hit_select[entry] = table_match[entry];
+      for (int above = entry + 1; above < TABLE_ENTRIES; above++) begin
+        if (table_match[above]) begin
+          hit_select[entry] = 1'b0;
+        end
+      end
+    end
+    touched_select = table_hit ? hit_select
+                               : (any_free ? (TABLE_ENTRIES'(1) << free_index) : (TABLE_ENTRIES'(1) << victim));
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      for (int other = 0; other < TABLE_ENTRIES; other++) begin
+        rank_below[entry][other] = (table_rank[entry] < table_rank[other]);
+      end
+      ages[entry] = ((rank_below[entry] & touched_select) != '0);
+    end
+  end
+
   // TABLE DECISION FOR BOTH FRESH VALUES
   // The header count state after the pass is found again, narrow, once from the snapshot and once from the held
   // state, and the fresh flag only chooses the allocation and release. The flag then stays off the count sum and
@@ -421,15 +448,16 @@ module ddp_decoder
         table_rank[entry] <= 3'(entry);
       end
     end else if (allocate) begin
-      table_valid[touched] <= 1'b1;
       for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-        if (table_rank[entry] < table_rank[touched]) begin
+        if (touched_select[entry]) begin
+          table_valid[entry] <= 1'b1;
+          table_rank[entry] <= 3'd0;
+        end else if (ages[entry]) begin
           table_rank[entry] <= table_rank[entry] + 3'd1;
         end
       end
-      table_rank[touched] <= 3'd0;
     end else if (release_entry) begin
-      table_valid[table_index] <= 1'b0;
+      table_valid <= table_valid & ~hit_select;
     end
   end
 
@@ -470,8 +498,8 @@ module ddp_decoder
     end else begin
       for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
         if (allocate) begin
-          table_match[entry] <= (touched == 3'(entry)) ? same_conn : kept_match[entry];
-        end else if (release_entry && (table_index == 3'(entry))) begin
+          table_match[entry] <= touched_select[entry] ? same_conn : kept_match[entry];
+        end else if (release_entry && hit_select[entry]) begin
           table_match[entry] <= 1'b0;
         end else begin
           table_match[entry] <= kept_match[entry];
@@ -487,7 +515,7 @@ module ddp_decoder
 
     clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (allocate && (touched == 3'(entry))),
+      .enable  (allocate && touched_select[entry]),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
