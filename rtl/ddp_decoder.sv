@@ -325,9 +325,8 @@ module ddp_decoder
     touched = table_hit ? table_index : (any_free ? free_index : victim);
   end
 
-  // The table updates select the touched entry one-hot, and every pair of ranks is compared from the flops, so that
-  // the match reaches the ranks through an AND-OR instead of an encoder, a rank multiplexer and a compare. A release
-  // always has a hit, so it clears the hit entry.
+  // The allocation selects the touched entry one-hot, and every pair of ranks is compared from the flops, so that
+  // the match reaches the ranks through an AND-OR instead of an encoder, a rank multiplexer and a compare.
   logic [TABLE_ENTRIES-1:0] hit_select;
   logic [TABLE_ENTRIES-1:0] touched_select;
   logic [TABLE_ENTRIES-1:0] rank_below [TABLE_ENTRIES];   // bit k: the entry's rank is below entry k's
@@ -457,7 +456,7 @@ module ddp_decoder
         end
       end
     end else if (release_entry) begin
-      table_valid <= table_valid & ~hit_select;
+      table_valid[table_index] <= 1'b0;
     end
   end
 
@@ -499,7 +498,7 @@ module ddp_decoder
       for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
         if (allocate) begin
           table_match[entry] <= touched_select[entry] ? same_conn : kept_match[entry];
-        end else if (release_entry && hit_select[entry]) begin
+        end else if (release_entry && (table_index == 3'(entry))) begin
           table_match[entry] <= 1'b0;
         end else begin
           table_match[entry] <= kept_match[entry];
