@@ -27,7 +27,7 @@ and three layouts of the mended RTL have been placed since: build 18 (-279 ps wh
 stopped), build 19 with the replay table cut (-178 ps when stopped) and build 20 with the stage B decision cut as
 well (a6444d0, -123.8 ps placed).
 No layout of the mended RTL has been routed yet. The reorder store's bank registers (cf91c3f) and the cuts
-of the configuration engine and the framer's input (9a0df38, 79240d4, 25c3eae) came after build 20 and have not
+of the configuration engine, the framer's input, the DDP decoder and the CRC check (freeze table, from 9a0df38 on) came after build 20 and have not
 been laid out (runs: Build 18, Build 19, Build 20). The cells grew by about 1,700 um2,
 so the fixed outline starts at 55% utilization against the planned 53%.
 
@@ -115,10 +115,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   places at -123.8 ps (runs: Build 20). The worst paths now lie in six units: the context macro address from the
   marker strip, the configuration engine's recent-frame compare, the boundary tracker into the DDP decoder's table
   rank and the CRC check, the marker match of the tracker, and the replay table's stored-row update and queue.
-  Cuts of the context address, the marker match and the configuration engine's compare are in the RTL (25c3eae,
-  9a0df38, 79240d4), as are the reorder store's bank registers (cf91c3f), and none of them has been laid out. The
-  tracker's paths into the decoder and the CRC check and the replay table's stored-row update and queue still need
-  cuts, and the boundary tracker's placement in two parts needs a look. No layout of the mended RTL has been
+  Cuts of the context address, the marker match, the configuration engine's compare and the tracker's paths into
+  the decoder and the CRC check are in the RTL (freeze table, from 9a0df38 on), as are the reorder store's bank registers
+  (cf91c3f), and none of them has been laid out. The decoder's table rank is still 15 cell levels deep from the
+  tracker's command and snapshot, the replay table's stored-row update and queue still need cuts, and the
+  boundary tracker's placement in two parts needs a look. No layout of the mended RTL has been
   routed, so every routed and signed-off figure below is that of the RTL before the mends.
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
   it refuse one, so that path is not tested.
@@ -220,6 +221,7 @@ are listed here with it.
 | cf91c3f | reorder store | build 19's placement repair ended on the owner check into the bank write enable with about 160 ps of wire (-178.2 ps); the bank enables, address and data come from registers loaded after the check, and a write lands one cycle later (not laid out yet) |
 | 9a0df38, 79240d4 | configuration engine | build 20 placed path from the engine's tag register into the recent-frame flags (-121.2 ps); the tag and index compares with the recent frames are made one cycle ahead from the values the registers load, and the CAM hit index enters the check last (not laid out yet) |
 | 25c3eae | boundary tracker, marker strip | build 20 placed paths from the marker strip's output valid into the context macro address (-123.8 ps) and the tracker's marker match (-116.7 ps); the tracker keeps its own flops for the owning and reading flags of the strip's output, and the ready and the context read address select their branch last (not laid out yet) |
+| 8bd92ff, 18b9a95, af771a3, 43c05b9 | DDP decoder, CRC check, boundary tracker | build 20 placed paths from the tracker's pass registers into the decoder's table ranks (-120.9 ps) and the CRC check's open-field bytes (-104.9 ps); the decoder's table match is registered one cycle ahead from the tracker's next connection, its rank update compares the rank flops pairwise, and the CRC check takes the open-field lanes from tracker registers (not laid out yet) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -231,6 +233,6 @@ of 18 items on the merged tree (8a29f29, and after the last configuration engine
 latency test gave 19 and 22 cycles, and the four-state reset check passed on build 18's synthesized netlist
 (d9c4b73). Each mend has a bench case that failed on the RTL before it (doc/verification.rst).
 
-The timing cuts after them (the last five rows) each passed the bench (18 of 18 items) and the latency test (19
+The timing cuts after them (the last six rows) each passed the bench (18 of 18 items) and the latency test (19
 and 22 cycles). The four-state reset check passed on the synthesized netlists of builds 19 and 20 (61bfe38,
 a6444d0). The later cuts have not been laid out.
