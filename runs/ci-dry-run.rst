@@ -294,3 +294,28 @@ header cases, ran ``.ci/run`` with an empty home folder on an otherwise idle mac
    === floorplan and scan targets: passed, 287 s after the placement
    5 passed, 0 failed
    real	34m44.776s
+
+Seventeenth dry run: the timing cuts of the mended RTL
+------------------------------------------------------
+
+A clean clone of 749b3bb, with the replay table, decision, reorder store, configuration engine, framer input,
+decoder and CRC check cuts, ran ``.ci/run`` at a scheduling priority of 5, beside the latency tests and a
+four-state reset check, and passed all five steps:
+
+.. code-block:: text
+
+   === flow through global placement: passed in 2448 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  bench        18 of 18 items passed, 363 s
+   PASS  coverage     3 of 3 items passed, 385 s
+   PASS  mutants      2 of 2 items passed, 624 s
+   === placed checks: passed, 123 s after the placement
+   === signoff early on the placed database: passed, 311 s after the placement
+   9 passed or open, 0 failed
+   OPEN utilization: 55.05% of a 79629 um2 core, planned 53.0% +-1; listed in signoff/pending
+   === floorplan and scan targets: passed, 311 s after the placement
+   5 passed, 0 failed
+   exit 0 after 2759 s
+
+The bench's runs took 71 s of simulation on the loaded machine (53 to 63 s alone), and the run took 46 minutes
+against the 20-minute aim.

@@ -45,11 +45,11 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
-| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only bench` on 7f270b8 |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 7f270b8 (90% and 85% on a6444d0, before the store's bank registers changed the draw) |
-| Line and branch coverage | 90% at RTL freeze | 98.4% and 97.1% | `signoff --only coverage` on 7f270b8 (report figures) |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh` on 7f270b8 |
-| Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 154,880 synthesized (build 20, a6444d0); 143,785 synthesized and 171,250 placed before the mends | `signoff` size figure on build 20; size and layout figures of build 14 |
+| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only bench` in the CI dry run of 749b3bb |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, in the CI dry run of 749b3bb (90% and 85% on a6444d0, before the store's bank registers changed the draw) |
+| Line and branch coverage | 90% at RTL freeze | 98.5% and 97.2% | `signoff --only coverage` in the CI dry run of 749b3bb (report figures) |
+| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh` on 749b3bb |
+| Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 153,760 synthesized (749b3bb, the CI dry run's synthesis); 154,880 in build 20 (a6444d0); 143,785 synthesized and 171,250 placed before the mends | `signoff` size figure on those netlists; size and layout figures of build 14 |
 | Die area | at most 83,000 um2 | 82,104 um2 (361.152 x 227.340 um, fixed outline) | `tests/check_floorplan.py` on build 20's placement |
 | Floorplan | 1.6:1 at 53% | missed: 1.601:1 at 54.98% with the fixed outline (53.03% before the mends), 8 of 9 checks, utilization pending | `tests/check_floorplan.py` on build 20's placement |
 | Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 20 placed: -123.8 ps (TNS -100.6 ns), not routed. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
@@ -185,8 +185,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   repaired, and found 22 endpoints under its hold margin. It now leaves those nets out of the SPEF (1155232) and
   found 818, which took 469 hold buffers (runs: Build 17). Whether that holds shift hold through the route from
   guides is not shown yet.
-- CI takes about 35 minutes on this machine against the 20-minute aim: synthesis (ABC on one thread) and global
-  placement take most of the flow step (runs/ci-dry-run.rst, sixteenth dry run).
+- CI takes about 35 minutes on an idle machine against the 20-minute aim (sixteenth dry run), and 46 minutes
+  beside other work (seventeenth): synthesis (ABC on one thread) and global placement take most of the flow step
+  (runs/ci-dry-run.rst).
 - Release 1.0 waits for a signed-off build.
 
 ## RTL freeze
@@ -235,4 +236,5 @@ latency test gave 19 and 22 cycles, and the four-state reset check passed on bui
 
 The timing cuts after them (the last six rows) each passed the bench (18 of 18 items) and the latency test (19
 and 22 cycles). The four-state reset check passed on the synthesized netlists of builds 19 and 20 (61bfe38,
-a6444d0). The later cuts have not been laid out.
+a6444d0) and on the CI dry run's synthesized netlist of 749b3bb, which holds every cut. The cuts after a6444d0
+have not been laid out.
