@@ -474,3 +474,13 @@ not reached.
      - -
      - 42,075 synthesis area, 168,717 synthesis cells; 52.63% utilization of the new 83,284 um2 core
      - sign21-46273fa
+   * - build 22, second pass of function mends, placed
+     - 14a7a27
+     - placement
+     - -69.5
+     - -23.7
+     - -
+     - -
+     - -
+     - 42,229 synthesis area, 170,557 synthesis cells; 52.81% utilization of the 83,284 um2 core
+     - sign22-14a7a27
