@@ -319,3 +319,27 @@ four-state reset check, and passed all five steps:
 
 The bench's runs took 71 s of simulation on the loaded machine (53 to 63 s alone), and the run took 46 minutes
 against the 20-minute aim.
+
+Eighteenth dry run: the second pass of function mends
+-----------------------------------------------------
+
+A clean clone of b9df76a (the second pass of mends with the tracker and strip cuts of fb5d92c, on the outline of
+46273fa) ran ``.ci/run`` at a scheduling priority of 5 beside a placement of build 22 with eight threads, and passed
+all five steps:
+
+.. code-block:: text
+
+   === flow through global placement: passed in 2686 s
+   PASS  design       14 of 14 items passed, 150 s
+   PASS  bench        18 of 18 items passed, 530 s
+           note: the runs took 80 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 576 s
+   PASS  mutants      2 of 2 items passed, 870 s
+   === placed checks: passed, 95 s after the placement
+   === signoff early on the placed database: passed, 244 s after the placement
+   9 passed or open, 0 failed
+   === floorplan and scan targets: passed, 244 s after the placement
+   5 passed, 0 failed
+
+It took 49 minutes from the clone to the last check. The landing's own CI run of 5073711 passed in 2,312 s. Both are
+over the 20-minute aim, mostly in synthesis (ABC took 727 s) and in the two global placements.
