@@ -41,6 +41,9 @@ module boundary_tracker
   input  logic [7:0]   s2_conn,
   input  logic         s2_markers_on,
   input  logic [8:0]   s2_marker_base,
+  input  logic         s2_sos,
+  input  logic [5:0]   s2_bytes,
+  input  logic [7:0]   s2_first_byte,
 
   input  logic         in_valid,
   output logic         in_take,
@@ -60,6 +63,9 @@ module boundary_tracker
   input  logic [8:0]   in_marker_base,
   input  logic [5:0]   in_count,
   input  logic [255:0] in_cbyte,
+  input  logic         in_join,                   // the next row's first byte follows the row's bytes
+  input  logic [5:0]   in_room,
+  input  logic [7:0]   in_tail,
   input  logic [4:0]   in_first_lane,
   input  logic [4:0]   in_last_lane,
   input  logic [5:0]   in_mk_rel,
@@ -592,6 +598,8 @@ module boundary_tracker
   logic [4:0]    row_first_lane;
   logic [4:0]    row_last_lane;
   logic [5:0]    row_count;
+  logic [5:0]    row_room;                       // row_count, plus one while the next row's first byte is joined
+  logic [7:0]    tail_byte;                      // that byte, for a row of 32
   logic          first_pass;
   logic          work_valid;
   framer_cmd_t   work_cmd;
@@ -746,8 +754,8 @@ module boundary_tracker
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      in_pairs[lane] = {in_cbyte[8*lane +: 8], in_cbyte[8*((lane + 1) % 32) +: 8]};
-      pass_pairs[lane] = {pass_cbyte[8*lane +: 8], pass_cbyte[8*((lane + 1) % 32) +: 8]};
+      in_pairs[lane] = {in_cbyte[8*lane +: 8], (lane == 31) ? in_tail : in_cbyte[8*(lane + 1) +: 8]};
+      pass_pairs[lane] = {pass_cbyte[8*lane +: 8], (lane == 31) ? tail_byte : pass_cbyte[8*(lane + 1) +: 8]};
     end
   end
 
@@ -785,8 +793,8 @@ module boundary_tracker
       pass_ones[lane] = &pass_cbyte[8*lane +: 8];
     end
     for (int lane = 0; lane < 32; lane++) begin
-      in_pair_ones[lane] = in_ones[lane] && in_ones[(lane + 1) % 32];
-      pass_pair_ones[lane] = pass_ones[lane] && pass_ones[(lane + 1) % 32];
+      in_pair_ones[lane] = in_ones[lane] && ((lane == 31) ? (&in_tail) : in_ones[lane + 1]);
+      pass_pair_ones[lane] = pass_ones[lane] && ((lane == 31) ? (&tail_byte) : pass_ones[lane + 1]);
     end
     if (half_eff) begin
       overflow = (&half_byte_start) && (busy_bytes ? pass_ones[0] : in_ones[0]);
@@ -811,10 +819,10 @@ module boundary_tracker
 
   assign below_fresh = (fresh_remaining[16:6] == 11'd0) && (fresh_remaining[5:0] < n);
   assign below_held = (boundary[17:6] == 12'd0) && (boundary[5:0] < n);
-  assign full_fresh = below_fresh && (6'(fresh_remaining[5:0] + 6'd1) < n);
-  assign full_held = below_held && (6'(boundary[5:0] + 6'd1) < n);
+  assign full_fresh = below_fresh && (6'(fresh_remaining[5:0] + 6'd1) < in_room);
+  assign full_held = below_held && (6'(boundary[5:0] + 6'd1) < (busy_count ? row_room : in_room));
   assign start_below = resume ? (n != 6'd0) : (fresh_load ? below_fresh : below_held);
-  assign start_room = resume ? (n > 6'd1) : (fresh_load ? full_fresh : full_held);
+  assign start_room = resume ? (in_room > 6'd1) : (fresh_load ? full_fresh : full_held);
 
   assign at_boundary = framing && !half_eff && start_below;
   assign start_now = at_boundary;
@@ -1622,6 +1630,24 @@ module boundary_tracker
   // come five cycles after the pass, when it has been read.
   assign pass_ctx = live;
 
+  // NEXT ROW'S FIRST BYTE
+  // An FPDU that starts at the last marker-free byte of a row has its length split over two rows. The marker strip
+  // joins the next row's first byte to a row when that row is behind it as the row enters the output register. If
+  // it was not, but is in the third stage when the row is taken, the byte is joined here for a second pass. The
+  // length select reads the byte from a register in both cases, so the loop is unchanged.
+  logic          join_next;
+  logic [255:0]  joined_cbyte;
+
+  assign join_next = (in_cmd == CMD_ROW) && !in_eos && s2_valid && (s2_cmd == CMD_ROW) && !s2_sos
+                     && (s2_conn == in_conn) && (s2_bytes != 6'd0);
+
+  always_comb begin
+    joined_cbyte = in_cbyte;
+    if (!in_count[5] && !in_join) begin
+      joined_cbyte[8*in_count[4:0] +: 8] = s2_first_byte;
+    end
+  end
+
   // The lane fields of the row have a copy for the tracker's own second pass, so the pass outputs drive only the CRC
   // check and the decoder. Both blocks are kept, because synthesis merges flops with the same input.
   (* keep *)
@@ -1631,6 +1657,8 @@ module boundary_tracker
     row_first_lane <= in_first_lane;
     row_last_lane <= in_last_lane;
     row_count <= in_count;
+    row_room <= in_join ? in_room : 6'(in_count + {5'd0, join_next});
+    tail_byte <= in_join ? in_tail : s2_first_byte;
   end
 
   (* keep *)
@@ -1642,7 +1670,7 @@ module boundary_tracker
     snapshot_high <= in_ctx[126:27];
     snapshot_low <= in_ctx[11:0];
     pass_data <= in_data;
-    pass_cbyte <= in_cbyte;
+    pass_cbyte <= joined_cbyte;
     pass_marker_mask <= in_marker_mask;
     pass_count <= in_count;
     pass_first_lane <= in_first_lane;

@@ -34,6 +34,9 @@ module marker_strip
   output logic [7:0]   s2_conn,
   output logic         s2_markers_on,
   output logic [8:0]   s2_marker_base,
+  output logic         s2_sos,
+  output logic [5:0]   s2_bytes,                  // marker-free bytes of the third stage row
+  output logic [7:0]   s2_first_byte,             // its first marker-free byte
 
   output logic         out_valid,
   input  logic         out_take,
@@ -53,6 +56,9 @@ module marker_strip
   output logic [8:0]   out_marker_base,
   output logic [5:0]   out_count,                 // marker-free bytes present
   output logic [255:0] out_cbyte,                 // marker-free bytes, byte k in [8k+7:8k]
+  output logic         out_join,                  // the next row's first byte follows them
+  output logic [5:0]   out_room,                  // out_count plus out_join
+  output logic [7:0]   out_tail,                  // that byte, also for a row of 32
   output logic [4:0]   out_first_lane,
   output logic [4:0]   out_last_lane,
   output logic [5:0]   out_mk_rel,                // marker-free bytes before the marker
@@ -106,6 +112,8 @@ module marker_strip
   assign s2_valid = s2v;
   assign s2_cmd = s2_row.cmd;
   assign s2_conn = s2_row.conn;
+  assign s2_sos = s2_row.sos;
+  assign s2_bytes = s2_count;
   assign s0_move = s0_valid && (!s1v || s1_move);
 
   // The ready is formed for both values of the output slot and selected last, because the output valid and the
@@ -525,6 +533,29 @@ module marker_strip
   logic [255:0]  cbyte;
 
   assign cbyte = pack(s2_rot, s2_mk_rel, s2_mk_len);
+  assign s2_first_byte = cbyte[7:0];
+
+  // NEXT ROW'S FIRST BYTE
+  // The first byte of the row behind, when it continues the same run, is stored behind the row's own bytes, so that
+  // an FPDU length split over the two rows is read in one tracker pass. A row behind that a marker can reach is not
+  // joined, because its marker lanes wait for the late marker base. It belongs to the same registration as the row
+  // ahead, so the marker fields of the third stage hold for it.
+  logic [7:0]    s1_first_byte;
+  logic          s1_joins;
+  logic [255:0]  joined_cbyte;
+
+  assign s1_first_byte = s1_row.data[8*s1_first +: 8];
+  assign s1_joins = s1v && (s1_row.cmd == CMD_ROW) && !s1_row.sos && (s1_present != 6'd0)
+                    && (s2_row.cmd == CMD_ROW) && !s2_row.eos && (s1_row.conn == s2_row.conn)
+                    && (!s2_markers_on || ((s1_row.rseq[3:0] != s2_marker_base[8:5])
+                                           && (s1_row.rseq[3:0] != 4'(s2_marker_base[8:5] + 4'd1))));
+
+  always_comb begin
+    joined_cbyte = cbyte;
+    if (!s2_count[5]) begin
+      joined_cbyte[8*s2_count[4:0] +: 8] = s1_first_byte;
+    end
+  end
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
@@ -551,7 +582,10 @@ module marker_strip
     out_markers_on <= s2_markers_on;
     out_marker_base <= s2_marker_base;
     out_count <= s2_count;
-    out_cbyte <= cbyte;
+    out_cbyte <= joined_cbyte;
+    out_join <= s1_joins;
+    out_room <= 6'(s2_count + {5'd0, s1_joins});
+    out_tail <= s1_first_byte;
     out_first_lane <= s2_first;
     out_last_lane <= s2_last;
     out_mk_rel <= s2_mk_rel;

@@ -456,6 +456,9 @@ module taconite_ddp
   logic [7:0]    strip_s2_conn;
   logic          strip_s2_markers_on;
   logic [8:0]    strip_s2_marker_base;
+  logic          strip_s2_sos;
+  logic [5:0]    strip_s2_bytes;
+  logic [7:0]    strip_s2_first_byte;
   logic          frow_hold;
 
   logic          strip_valid;
@@ -476,6 +479,9 @@ module taconite_ddp
   logic [8:0]    strip_marker_base;
   logic [5:0]    strip_count;
   logic [255:0]  strip_cbyte;
+  logic          strip_join;
+  logic [5:0]    strip_room;
+  logic [7:0]    strip_tail;
   logic [4:0]    strip_first_lane;
   logic [4:0]    strip_last_lane;
   logic [5:0]    strip_mk_rel;
@@ -605,6 +611,9 @@ module taconite_ddp
     .s2_conn         (strip_s2_conn),
     .s2_markers_on   (strip_s2_markers_on),
     .s2_marker_base  (strip_s2_marker_base),
+    .s2_sos          (strip_s2_sos),
+    .s2_bytes        (strip_s2_bytes),
+    .s2_first_byte   (strip_s2_first_byte),
     .out_valid       (strip_valid),
     .out_take        (strip_take),
     .out_cmd         (strip_cmd),
@@ -623,6 +632,9 @@ module taconite_ddp
     .out_marker_base (strip_marker_base),
     .out_count       (strip_count),
     .out_cbyte       (strip_cbyte),
+    .out_join        (strip_join),
+    .out_room        (strip_room),
+    .out_tail        (strip_tail),
     .out_first_lane  (strip_first_lane),
     .out_last_lane   (strip_last_lane),
     .out_mk_rel      (strip_mk_rel),
@@ -669,6 +681,9 @@ module taconite_ddp
     .s2_conn            (strip_s2_conn),
     .s2_markers_on      (strip_s2_markers_on),
     .s2_marker_base     (strip_s2_marker_base),
+    .s2_sos             (strip_s2_sos),
+    .s2_bytes           (strip_s2_bytes),
+    .s2_first_byte      (strip_s2_first_byte),
     .in_valid           (strip_valid),
     .in_take            (strip_take),
     .in_cmd             (strip_cmd),
@@ -687,6 +702,9 @@ module taconite_ddp
     .in_marker_base     (strip_marker_base),
     .in_count           (strip_count),
     .in_cbyte           (strip_cbyte),
+    .in_join            (strip_join),
+    .in_room            (strip_room),
+    .in_tail            (strip_tail),
     .in_first_lane      (strip_first_lane),
     .in_last_lane       (strip_last_lane),
     .in_mk_rel          (strip_mk_rel),
