@@ -2229,6 +2229,26 @@ def case_swap_pace():
                   "neighbours swapped in every 12 segments from segment 4 on."]
 
 
+# SPLIT LENGTH FIELDS AT LINE RATE
+# From lane 3, one FPDU start in eight is at lane 31, and its length field ends in the next row. A segment of
+# 7,980 bytes takes 286 framer cycles of the 315 that its frame lasts, too few to spend a pass on each of its 35 or
+# 36 split fields.
+def case_split_lengths():
+    case = Case("split_lengths", 61)
+    case.lead_gap = 400
+    rng = case.rng
+    flow = Flow(0x4D, rng, crc=True, rcv_nxt=(rng.getrandbits(27) << 5) + 3)
+    case.register(flow)
+    case.region(1, 0x5B5B, 0, 0x7FFFFFFF)
+    for number in range(285 * 16):
+        flow.add(tagged(RDMA_WRITE, 0x5B5B, 8 * number, 8, rng))
+    for number in range(16):
+        case.segment(flow, *flow.cut(7980), gap=40 if number == 0 else 0)
+    case.status(3, gap=100)
+    return case, ["One connection at line rate, 28-byte FPDUs from lane 3 in 16 segments of 7,980 bytes (285 FPDUs",
+                  "each), so that the first segments start at every lane of 3 modulo 4."]
+
+
 # REPLAYS THAT ROWS CONTINUE
 # Segments 0, 1, 2, 4, 3, then 5, 6 and 7, 12 to 20 idle cycles apart. Segment 4 ends inside a row, and 5 to 7
 # arrive while 4 replays, so the row that holds the end of 4 is read again once 5 has been written.
@@ -2533,6 +2553,7 @@ CASES = {
     "swap_line_rate": case_swap_line_rate,
     "swap_drain": case_swap_drain,
     "swap_pace": case_swap_pace,
+    "split_lengths": case_split_lengths,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,
