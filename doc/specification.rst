@@ -705,6 +705,23 @@ the loss point, moved to each released marker and to the end of every row that a
 the row in which framing was lost counts as such a row. Bytes before the hunt start were not held, so a marker that
 points into them is released and the next one tried.
 
+An FPDU that starts at the last marker-free byte of a row has its length field split over two rows. To keep such a
+start to one pass, the first marker-free byte of the connection's next row is placed behind the row's own bytes (at
+index ``count``, or in a tail byte for a row of 32), and the start is then handled like any other. The byte is
+joined in one of two places, and the length select reads it from a register in both:
+
+* ``marker_strip`` joins it as the row enters its output register (``out_join``, ``out_room``, ``out_tail``), when
+  the row in its second stage is the next row of the same run and no marker can lie in that row. Its marker lanes
+  are not known yet, so a row that a marker can reach (sequence bits 8 to 5 equal to those of the marker base, or
+  one more) is not joined.
+* The tracker joins it as it takes the row, for a second pass only, when the next row of the run is then in the
+  third ``marker_strip`` stage. That stage already has its marker lanes.
+
+A row that gets neither keeps the first length byte (``half``) and completes the length in the next row. That row
+then takes a second pass if another FPDU starts in it. That happens only when the next row had not reached the
+second ``marker_strip`` stage as the row entered the output register, so that the stream was not backed up, or when a
+marker can reach the next row and the split start is the first in its row.
+
 The write-backs wait in a six-entry buffer in the tracker, which every run start searches and which writes one entry
 to the macros in each cycle without a read. An entry stays while a row that may still need it is in the first two
 ``marker_strip`` stages or while its next write-back arrives. The entry to write is chosen one cycle ahead, so the
@@ -837,9 +854,10 @@ Main sizes and margins
 ----------------------
 
 Throughput. A capture beat is 32 bytes, so 200 Gb/s is one beat per ``rx_clk`` cycle (781.25 M beats per second).
-The core takes one row per cycle, and a row with two FPDU boundaries takes two cycles. An FPDU shorter than 32 bytes
-puts at least one boundary in every row, so in-order traffic of FPDUs of L bytes (28 <= L < 32) needs 25 G / L core
-cycles per second. The rest of the 976.5625 M cycles are free for replay rows.
+The core takes one row per cycle, and a row with two FPDU boundaries takes two cycles. A length field split over two
+rows adds no cycle while the framer stream is backed up (Framing). An FPDU shorter than 32 bytes puts at least one
+boundary in every row, so in-order traffic of FPDUs of L bytes (28 <= L < 32) needs 25 G / L core cycles per second.
+The rest of the 976.5625 M cycles are free for replay rows.
 
 MPA pads 2 + ULPDU length to a multiple of 4 and adds a 4-byte CRC, so every FPDU is a multiple of 4 bytes on the wire.
 The smallest FPDU that the requirement of 26 bytes and up admits is therefore 28 bytes (ULPDU length 20 to 22, which
@@ -887,12 +905,14 @@ send nothing into the framer stream, so its replay carries the connection's whol
 in the cycles that this traffic leaves free:
 
 * A 1,456-byte segment of 28-byte FPDUs comes in a 1,510-byte frame of 48 beats, which takes 60 core cycles at line
-  rate, and its 52 FPDUs take 52 framer cycles. The replay gains at most 8 cycles on each such segment. When the FPDUs
-  start at 3 modulo 4, the framer stalls about 8 cycles a segment instead of about 4 (30 segments of ``swap_pace``
-  against the same stream from lane 0), so the replay gains only about 4.
-* A swap of two neighbouring segments leaves one segment, 52 framer cycles, behind its in-order position. Taking every
-  free cycle, the replay would work it off over about 7 segments at FPDU starts of 0 to 2 modulo 4. At 3 modulo 4 it
-  needs about 12, so a swap every 12 segments is not paid for there and the lag grows (about 10 core cycles a swap).
+  rate. The framer takes 53 cycles for it at every start lane, one for each of its 52 FPDU starts and one more. The
+  extra cycle is the row after the last start, where the last FPDU ends, or, where the last FPDU starts in the
+  segment's last row, the second pass that ends it there. The replay therefore gains 7 cycles on each such segment.
+  At starts of 3 modulo 4, one start in eight lies at the last byte of a row. These 6.5 split length fields a segment
+  take no cycle of their own while the framer stream is backed up, as it is while a replay has a backlog (Framing).
+* A swap of two neighbouring segments leaves one segment, 53 framer cycles, behind its in-order position. Taking every
+  free cycle, the replay works it off over about 8 segments at every start lane, so the lag after a swap every 12
+  segments does not grow.
 * The store takes each such row twice, once written and once read, which is 1.6 accesses per core cycle at line rate
   over four bank pairs.
 

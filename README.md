@@ -147,14 +147,13 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 - A connection whose segments come back to back at line rate keeps its replay entry after a reorder, because each
   segment is decided before the replay has read the last rows of the one before. Its segments pass through the
   store a few cycles behind their write until a gap lets the replay end (at 60% of line rate the bench holds it to
-  4). When its FPDUs start at 3 modulo 4 the framer stalls about 8 cycles a segment, the replay gains only about 4,
-  and a swap every 12 segments is not worked off: the lag grows by about 10 core cycles a swap, and after about
-  2,000 segments segments are dropped. The case `swap_pace` shows it (59 of 64 segments stored, at most 45 allowed)
-  and is kept out of the bench runs.
+  4). The framer leaves 7 cycles of every 1,456-byte segment of 28-byte FPDUs free at every start lane, so the lag
+  after a swap every 12 segments does not grow, but the entry does not end. The case `swap_pace` therefore stores 55
+  of its 64 segments, as the same stream from lane 0 does, against at most 45, and is kept out of the bench runs.
   A trial mend that closes a nearly sent replay entry at a decision, holding the segment's rows until the entry
-  ends, worked off the swaps at FPDU starts of 0 modulo 4 and held the lag steady at 3 modulo 4, where in-order
-  framing alone takes about 58.5 of every 60 cycles. It held every connection's descriptors and a hunt feedback for
-  up to 40 cycles, while the feedback queue (4 entries) has no back-pressure, so it was not taken into the RTL.
+  ends, worked off the swaps at FPDU starts of 0 modulo 4. It held every connection's descriptors and a hunt
+  feedback for up to 40 cycles, while the feedback queue (4 entries) has no back-pressure, so it was not taken into
+  the RTL.
 - The bench cases `replays` and `aging_holds` no longer move the replays through every replay table entry, since a
   hunt that holds nothing takes no entry (doc/verification.rst). A drained entry now ends without waiting for its
   connection's decisions in flight, and the slot pick counts it as free. A hunt entry that holds nothing still
