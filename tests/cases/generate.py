@@ -2249,6 +2249,25 @@ def case_split_lengths():
                   "each), so that the first segments start at every lane of 3 modulo 4."]
 
 
+# LENGTH FIELDS AT THE END OF EVERY ROW
+# 32-byte FPDUs from lane 31 start at the last byte of every row, so each length field is split over two rows and
+# a row of 32 needs its next row's first byte in the tail byte.
+def case_last_lane_lengths():
+    case = Case("last_lane_lengths", 62)
+    case.lead_gap = 400
+    rng = case.rng
+    flow = Flow(0x4E, rng, crc=True, rcv_nxt=(rng.getrandbits(27) << 5) + 31)
+    case.register(flow)
+    case.region(0, 0x5C5C, 0, 0x7FFFFFFF)
+    for number in range(45 * 10):
+        flow.add(tagged(RDMA_WRITE, 0x5C5C, 12 * number, 12, rng))
+    for number in range(10):
+        case.segment(flow, *flow.cut(1440), gap=40 if number == 0 else 0)
+    case.status(3, gap=100)
+    return case, ["One connection at line rate, 32-byte FPDUs from lane 31 in 10 segments of 1,440 bytes (45 FPDUs",
+                  "each), so that every row ends with the first byte of an FPDU length field."]
+
+
 # REPLAYS THAT ROWS CONTINUE
 # Segments 0, 1, 2, 4, 3, then 5, 6 and 7, 12 to 20 idle cycles apart. Segment 4 ends inside a row, and 5 to 7
 # arrive while 4 replays, so the row that holds the end of 4 is read again once 5 has been written.
@@ -2554,6 +2573,7 @@ CASES = {
     "swap_drain": case_swap_drain,
     "swap_pace": case_swap_pace,
     "split_lengths": case_split_lengths,
+    "last_lane_lengths": case_last_lane_lengths,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,
