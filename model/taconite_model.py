@@ -888,8 +888,9 @@ class TaconiteModel:
             if offset == 0 and unheld:
                 self._unheld_segment(connection, seq, payload)
             elif offset == 0:
-                if connection.intervals:
-                    raise AmbiguousTiming("hole filled while hunting is not modelled")
+                end = (seq + len(payload)) & MASK32
+                if connection.intervals and seq_diff(end, connection.intervals[0][0]) < 0:
+                    raise AmbiguousTiming("segment held while hunting short of a stored interval")
                 self._hunt_segment(connection, seq, payload, timestamp)
             else:
                 self._out_of_order(connection, seq, payload, timestamp, replay)
@@ -1084,8 +1085,12 @@ class TaconiteModel:
             return
         self.count("segments_stored")
         self._store(connection, seq, payload, plan)
-        connection.rcv_nxt = end
         connection.hunt_timestamp = timestamp
+        # A segment that fills a hole holds the stored interval behind it too, and the scan runs over both.
+        if connection.intervals and seq_diff(end, connection.intervals[0][0]) >= 0:
+            end = connection.intervals.pop(0)[1]
+            payload = bytes(connection.stored[(seq + i) & MASK32] for i in range(seq_diff(end, seq)))
+        connection.rcv_nxt = end
         start = self._scan(connection, seq, payload)
         if start is None:
             self._free_blocks(connection)

@@ -536,6 +536,22 @@ class Hunting(unittest.TestCase):
         with self.assertRaises(model.AmbiguousTiming):
             run_frames(frames, gaps=[0, 0, 0, 10, 40])
 
+    def test_hole_filled_while_hunting(self):
+        # X is stored ahead of rcv_nxt while hunting and A fills the hole, so the hunt holds both. The marker at
+        # 512 * 61 + 100 comes only in B, and the FPDUs replayed from its start carry B's timestamp.
+        stream = self.stream_with_markers()
+        drop_end = 512 * 60 + 300
+        frames = [register_frame(3, model.FLAG_MARKERS, 0, marker_ref=100), segment_frame(0, stream[:1024]),
+                  segment_frame(drop_end - 700, stream[drop_end - 700:drop_end]),
+                  segment_frame(drop_end + 100, stream[drop_end + 100:drop_end + 200]),
+                  segment_frame(drop_end, stream[drop_end:drop_end + 100]),
+                  segment_frame(drop_end + 200, stream[drop_end + 200:drop_end + 1460])]
+        result = run_frames(frames, gaps=[0, 0, 0, 40, 0, 0])
+        records = fpdu_records(result)
+        self.assertEqual([record["end_seq"] for record in records], [512, 1024, 512 * 62, 512 * 63])
+        self.assertEqual([record["timestamp"] for record in records[2:]], [0x1005, 0x1005])
+        self.assertEqual([record["replayed"] for record in records[2:]], [1, 1])
+
     def test_hunt_without_a_block(self):
         # Eight connections hold every block, so the hunting rows are framed and not held, and no marker in them
         # synchronizes the connection.

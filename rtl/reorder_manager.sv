@@ -2259,6 +2259,7 @@ module reorder_manager
   logic [15:0]        completion_end_q;
   logic [31:0]        completion_time_q;
   logic               completion_first_q;             // the row is the first of its segment
+  logic               completion_behind_q;            // its segment was stored only, not forwarded
 
   // The replay entry learns of each row written behind it one cycle late, which only delays its reads. The
   // store keeps a replay read off the pair of a write until that write is in the banks.
@@ -2271,6 +2272,7 @@ module reorder_manager
     completion_end_q <= row.eos ? head.complete_end : {row.rseq[10:0] + 11'd1, 5'd0};
     completion_time_q <= head.timestamp;
     completion_first_q <= !row_started_q;
+    completion_behind_q <= !head.hunt;
   end
 
   // An entry ends once it has sent and written everything up to its stop, without waiting for the decisions
@@ -2439,9 +2441,18 @@ module reorder_manager
     // stretch switch of this cycle stay off it. A row sent in the same cycle that reaches written leaves
     // an opened stretch with no data, which the reads pass in one cycle. On a full entry the new stretch
     // goes to a spare slot, which the switch below takes in, or which otherwise joins the last stretch.
+    // A hunt entry opens no stretch. The first row of a segment stored behind it moves every timestamp of
+    // the entry to that segment, including those of stretches kept from before the hunt. A forwarded hunt
+    // segment sets the timestamp at its decision and is left out here, because its rows can be written after
+    // a later segment's decision.
     for (int i = 0; i < ENTRIES; i++) begin
       completion_spill[i] = 1'b0;
       if (completion_q && completion_select[i]) begin
+        if (table_q[i].hunt && completion_first_q && completion_behind_q) begin
+          entries[i].timestamp = completion_time_q;
+          for (int k = 0; k < STRETCHES; k++)
+            entries[i].later_timestamp[k] = completion_time_q;
+        end
         if (!table_q[i].hunt && completion_first_q) begin
           if (table_q[i].stretches == 2'd0 && completion_sent[i]) begin
             entries[i].timestamp = completion_time_q;

@@ -2469,6 +2469,54 @@ def case_replay_drop():
                   "segments, each followed by an in-order segment at the drop point."]
 
 
+# A HOLE FILLED WHILE HUNTING
+# A segment beyond the span ends at e, 8 to 40 bytes after a marker m, so the connection hunts from e. After 600 idle
+# cycles come X = [e + a, e + a + x), which is stored, A = [e, e + a), which fills the hole so that the hunt holds
+# both, and B, from e + a + x past the end of the FPDU named by the marker at m + 512. The three are back to back,
+# so X is still being scanned when B is decided, and B is stored behind the hunt. The records from m + 512 on carry
+# B's timestamp.
+def fpdu_around(flow, position):
+    start = flow.sender.start
+    for end, _, _ in flow.sender.built:
+        if model.seq_diff(end, position) > 0:
+            return start, end
+        start = end
+    raise ValueError("position not built")
+
+
+def case_hunt_fill():
+    case = Case("hunt_fill", 63)
+    rng = case.rng
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    flow = Flow(0x74, rng, crc=True, markers=True)
+    case.register(flow)
+    for round_number in range(8):
+        while len(flow.sender.stream) < model.SPAN + 8000:
+            flow.add(untagged(SEND, 1, round_number, rng.randrange(20, 101), rng))
+        case.segment(flow, *flow.cut(1460), gap=settle(1500))
+        marker = (flow.next_seq + model.SPAN + 600 - flow.marker_ref) & ~511
+        loss = (flow.marker_ref + marker + rng.randrange(8, 41)) & MASK32
+        flow.cut(model.seq_diff(loss, flow.next_seq) - 8)
+        case.segment(flow, *flow.cut(8), note="connection 0x%02x beyond the span, hunts from %08x"
+                     % (flow.index, loss))
+        hole = rng.randrange(40, 161)
+        ahead = rng.randrange(40, 201)
+        hole_data = flow.cut(hole)
+        ahead_data = flow.cut(ahead)
+        _, named_end = fpdu_around(flow, (flow.marker_ref + marker + 512) & MASK32)
+        late = flow.cut(model.seq_diff(named_end, flow.next_seq) + rng.randrange(0, 120))
+        case.segment(flow, *ahead_data, gap=600, note="connection 0x%02x hunting, stored ahead" % flow.index)
+        case.segment(flow, *hole_data, note="connection 0x%02x fills its hole while hunting" % flow.index)
+        case.segment(flow, *late, note="connection 0x%02x stored behind the hunt, holds the next marker"
+                     % flow.index)
+        for _ in range(3):
+            case.segment(flow, *flow.cut(1460), gap=settle(1500))
+    case.status(2, gap=settle(3000))
+    case.status(3, gap=100)
+    return case, ["Hole fills while hunting: a segment stored ahead, the segment that fills the hole, and a segment",
+                  "stored behind the hunt that holds the first marker after the loss, in eight rounds."]
+
+
 # Line-rate FPDU records for the record resets of the resets run. Four bursts of four segments follow 80 idle
 # cycles each, so that the egress FIFO is empty before each burst. The plan gives the first beat of the first burst
 # and the beats from one burst to the next.
@@ -2539,6 +2587,7 @@ CASES = {
     "hunt_unheld": case_hunt_unheld,
     "hunt_no_block": case_hunt_no_block,
     "hunt_leading": case_hunt_leading,
+    "hunt_fill": case_hunt_fill,
     "split_markers": case_split_markers,
     "cut_beat": case_cut_beat,
     "header_table": case_header_table,
