@@ -2277,15 +2277,15 @@ module reorder_manager
 
   // An entry ends once it has sent and written everything up to its stop, without waiting for the decisions
   // of its connection at s3 and s4: those register the end with their lookup result. Only the decision at
-  // stage B, which may move the stop, holds it, and a queued feedback holds a hunt entry, whose SYNC or
-  // RELEASE needs it. An entry that ends is free for the slot pick of the same cycle.
+  // stage B, which may move the stop, holds it. An entry that ends is free for the slot pick of the same cycle.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic busy;
       busy = (serving_q && serve_select_q[i] && (replay_count_q != 3'd0 || meta1_q.valid))
-             || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn)
-             || (fb_valid && fb.conn == table_q[i].conn && table_q[i].hunt);
-      // A hunt entry goes once it holds nothing, and its connection hunts on without one.
+             || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn);
+      // A hunt entry goes once it holds nothing, and its connection hunts on without one. A queued feedback
+      // does not hold it: a FEEDBACK_HUNT would not change it, and a FEEDBACK_SYNC or FEEDBACK_RELEASE names a
+      // byte before its stop, which is stale for it and for the connection's next entry.
       entry_done[i] = table_q[i].valid && (!table_q[i].hunt || table_q[i].start == table_q[i].stop)
                       && table_q[i].next[15:0] == table_q[i].stop && table_q[i].written == table_q[i].stop && !busy;
     end
