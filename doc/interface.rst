@@ -209,9 +209,7 @@ For each segment of a registered connection, with sequence number s and payload 
   framed too. The bytes not yet framed are discarded with the rest, and only the segment in hand is dropped and
   counted.
 * A segment that fills a hole is not dropped for want of replay state while at most seven other connections hold
-  stored data. The one exception is a window of a few cycles in which another connection with markers, hunting and
-  holding nothing, waits for the framer's answer about bytes it held. A fill decided then with seven other
-  connections replaying is dropped as above.
+  stored data.
 
 Resynchronization depends on the connection's options:
 
@@ -322,8 +320,9 @@ FPDU records were dropped because the egress FIFO was full or was being flushed 
 The timestamp of an FPDU is that of the frame that carried its last byte. For a replayed FPDU it is that of the
 segment whose arrival made the last byte ready to frame. For a byte stored out of order, that is the segment that
 filled the hole before it, and for a byte stored behind a pending replay, its own segment. For a hunt it is the
-newest segment held while hunting. While three segments already wait behind the part of a replay being read, a
-further segment joins the last of them, whose bytes then carry the further segment's timestamp. A segment whose
+newest segment held while hunting, counting a segment stored behind held bytes that were still being scanned.
+While three segments already wait behind the part of a replay being read, a further segment joins the last of
+them, whose bytes then carry the further segment's timestamp. A segment whose
 first row is stored in the core cycle in which the replay sends the last byte stored before it counts as waiting
 behind that part until the replay reads on.
 

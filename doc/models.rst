@@ -67,9 +67,11 @@ The checks are:
 * Ownership: no two blocks hold one (connection, virtual block). A replay reads only blocks of its own connection. A
   block is never taken while a replay or hunt holds bytes in it. Every replay entry, hunts included, has a block of
   its connection behind it while it has bytes to send, and it ends with its last row, so the eight entries of the
-  design cannot run out. The RTL still holds a drained entry for a decision of its connection at stage B, which
-  is never in the cycle of another connection's slot pick, and holds a drained hunt entry while a feedback of its
-  connection is queued (specification, Reorder store). The model leaves both out.
+  design cannot run out. A hunt entry ends in the feedback step that leaves it holding nothing, and a later
+  ``FEEDBACK_SYNC`` or ``FEEDBACK_RELEASE`` of its connection then finds no hunt and is discarded, which the model
+  checks for a framer left waiting. The RTL ends such an entry in the same way, whatever feedback is queued behind.
+  It still holds a drained entry for a decision of its connection at stage B, which is never in the cycle of
+  another connection's slot pick (specification, Reorder store). The model leaves that out.
 * Data: every byte framed for a connection is the byte that its current registration sent at that sequence number.
 * Order: the framed bytes of each connection follow each other without a gap or repeat, except at a ``CMD_RESYNC`` or
   a marker synchronization. A run of held rows starts at the framer's hunt start.

@@ -436,13 +436,27 @@ only together with stored data, by a segment that reaches a stored interval or b
 hunting, and it is given up once it holds nothing. An entry that has sent and written every byte up to its stop
 ends in that cycle. Decisions of its connection at s3 and s4 do not hold it, because the lookup and stage A register
 an entry that ends in their cycle as not found. Only a decision of the connection at stage B holds it, since that
-decision may move the stop, and a hunt entry is also held while a feedback of its connection is queued, since a
-``FEEDBACK_SYNC`` or ``FEEDBACK_RELEASE`` needs it. The slot pick at stage A counts an entry that ends in that cycle as
-free. No decision is at stage B in a cycle where another is at stage A, so at a hole fill's slot pick every entry
-either holds data in a block of its own connection or is free, except a hunt entry that holds nothing and waits for
-a feedback. The filling connection holds a block of its own, so while no such hunt entry waits, at most seven other
-entries are taken and the fill always finds one. A hunting connection that holds
-nothing keeps only its hunting flag (Reorder rules). The positions of an entry lie within 32 KB of each other and of
+decision may move the stop. A hunt entry ends once it holds nothing, also while a feedback of its connection is
+queued. That feedback cannot change it: a ``FEEDBACK_HUNT`` leaves a hunt entry as it is, and a ``FEEDBACK_SYNC`` or
+``FEEDBACK_RELEASE`` names a byte at or before a marker that the framer found in held bytes, so it lies before the
+entry's stop, which is also its start. It is stale for the entry and for the one that the connection's next held
+segment opens at that same byte. The slot pick at stage A counts an entry that ends in that cycle as free.
+
+At a hole fill's slot pick, every entry that is taken has a block of its own connection in the directory:
+
+* An entry with bytes to send, write or scan has the blocks that its decisions took. They are never taken by age
+  while it holds them, a replay frees a block only once its reads have passed it, and a ``FEEDBACK_RELEASE`` frees
+  only blocks before the marker.
+* A drained entry keeps its blocks until it ends. When its last row ends a block, that block is freed as the row is
+  sent, and the entry ends in the next cycle, once the row has left the replay FIFO.
+* An entry held by a decision of its connection at stage B is never seen by a slot pick, because no decision is at
+  stage B in a cycle where another is at stage A.
+* The entry of a connection that drops a segment or is removed is given up in the cycle in which its blocks are
+  freed.
+
+The filling connection holds a block of its own, so at most seven other connections hold a block, at most seven
+entries are taken, and the fill always finds one. A hunting connection that holds nothing keeps only its hunting
+flag (Reorder rules). The positions of an entry lie within 32 KB of each other and of
 ``rcv_nxt``, so the entry keeps only the next byte to read in full and the other positions as their low 16 bits,
 compared modulo 2^16.
 
@@ -451,7 +465,10 @@ stretches, each with its end. The first row of a segment stored behind the repla
 segment's timestamp, unless every byte written so far has been sent, in which case it replaces the timestamp of the
 stretch being read. The reads stop at the end of the stretch being read, and a read that reaches it, or a read
 pointer that stands at it, moves the entry on to the next stretch. A segment that arrives while three later
-stretches are open joins the last one, whose data then carries the newer timestamp.
+stretches are open joins the last one, whose data then carries the newer timestamp. A hunt entry opens no stretch.
+The first row of a segment stored behind it sets every timestamp of the entry, those of stretches kept from a replay
+that turned into the hunt included, to that segment's timestamp. A segment held and sent for scanning at once sets
+the entry's timestamp at its decision instead, since its rows can still be written after a later segment's decision.
 
 The stored-row update reads the entry as it stood at the start of its cycle, so that neither the replay row sent
 nor the stretch switch of that cycle lies on its path. A row sent in the same cycle that brings the next byte up to
@@ -821,6 +838,10 @@ segment whose arrival made its data ready to frame:
 * for data stored ahead of ``rcv_nxt``, the in-order segment that filled the hole,
 * for a segment stored at ``rcv_nxt`` behind a pending replay, that segment itself,
 * for a hunt, the newest segment held while hunting.
+
+A segment held while hunting counts whether it is sent for scanning at once or stored behind held bytes that are
+still being scanned, and a segment that fills a hole while hunting holds the stored interval that it reaches. After
+the synchronization every held byte is framed with the timestamp of the newest of them.
 
 A replay reads no row across the boundary of two such stretches, so a row holds the bytes of one stretch. A replay
 table entry keeps four timestamps (Reorder store), so when four segments are stored behind the stretch being read,

@@ -53,7 +53,15 @@ the replay from the marker is finished or surely running, and in the second case
 
 Hunting rows that find no free block go to the framer and are not held, and the hunting connection then takes no
 replay table entry. Every marker in such rows names a start before the first byte held, so the hunt goes on from
-the end of the rows. The same holds for a segment decided before the hunt starts.
+the end of the rows. The same holds for a segment decided before the hunt starts. A segment that fills a hole while
+hunting is held together with the stored interval that it reaches, and the marker scan runs over both. One that
+reaches no stored interval while its connection has one is refused.
+
+No case makes a hunt entry that holds nothing. One arises only when a ``FEEDBACK_HUNT`` meets a replay in the cycle
+in which the replay sends its last row, and it ends in the next cycle whatever feedback is queued (specification,
+Reorder store). A copy of the reorder manager that prints every such entry found none in the twelve bench runs. The
+claim that a hole fill always finds a replay table entry therefore rests on the argument in the specification and on
+the protocol model, not on a case.
 
 Case files
 ----------
@@ -336,6 +344,11 @@ Bench cases
      - 4,433
      - 47
      - hunts that start around a marker on an FPDU's first byte, pointers of 508 modulo 512
+   * - ``hunt_fill``
+     - 1,764
+     - 13,872
+     - 561
+     - hole fills while hunting, a segment stored behind the hunt that holds the synchronizing marker
    * - ``split_markers``
      - 1,142
      - 3,347
@@ -914,6 +927,18 @@ record. A block that took m - p as the start would synchronize 0x71 and 0x72 on 
 at s without its leading marker. For 0x72, s + 512 is a multiple of 65,536, so the start named from that marker
 takes a borrow from sequence bit 16.
 
+hunt_fill
+~~~~~~~~~
+
+Connection 0x74 (markers and CRC) sends FPDUs of L = 20 to 100 in eight rounds. In each round a segment beyond the
+span is dropped. It ends at e, 8 to 40 bytes after a marker m, so the hunt starts at e and the marker at m + 512 is
+the first that it can use. After 600 idle cycles three segments follow back to back: X = [e + a, e + a + x), which is
+stored, A = [e, e + a), which fills the hole so that the hunt holds both, and B, from e + a + x to past the end of
+the FPDU that the marker at m + 512 names. X is still being scanned when B is decided, so B is stored behind the
+hunt entry and not sent for scanning at once. The connection synchronizes at the start that the marker names, and
+the FPDUs that end in B carry B's timestamp. A block that kept the timestamp of the segment that opened the hunt
+entry would give 12 of these records A's timestamp. Three in-order segments end each round.
+
 split_markers
 ~~~~~~~~~~~~~
 
@@ -1279,7 +1304,7 @@ and the aging run 3.6 s each, ``reset_phases`` 3.0 s, ``markers_crc-headers`` 2.
 1.9 s, ``resets`` 1.7 s, ``config-shared_rows`` 1.1 s, each other run under 1 s), within the 40 s that the bench
 list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us of simulation, four of them to the
 ``reorder_rate`` run and two to the ``aging`` run, which are the runs of the same mechanisms and the shorter ones.
-``hunt_leading`` adds 6.3 us to the ``aging`` run.
+``hunt_leading`` adds 6.3 us to the ``aging`` run, and ``hunt_fill`` 18.4 us.
 
 .. list-table::
    :header-rows: 1
@@ -1306,8 +1331,8 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=config-shared_rows-frame_ends-config_rate-config_data_rate``
      - config, shared_rows, frame_ends, config_rate, config_data_rate
      - every record
-   * - ``+test=aging-aging_hunt-aging_merge-aging_holds-hunt_unheld-hunt_no_block-hunt_leading``
-     - aging, aging_hunt, aging_merge, aging_holds, hunt_unheld, hunt_no_block, hunt_leading
+   * - ``+test=aging-aging_hunt-aging_merge-aging_holds-hunt_unheld-hunt_no_block-hunt_leading-hunt_fill``
+     - aging, aging_hunt, aging_merge, aging_holds, hunt_unheld, hunt_no_block, hunt_leading, hunt_fill
      - every record, in connection order for hunt_no_block
    * - ``+test=backpressure``
      - backpressure

@@ -156,10 +156,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   framing alone takes about 58.5 of every 60 cycles. It held every connection's descriptors and a hunt feedback for
   up to 40 cycles, while the feedback queue (4 entries) has no back-pressure, so it was not taken into the RTL.
 - The bench cases `replays` and `aging_holds` no longer move the replays through every replay table entry, since a
-  hunt that holds nothing takes no entry (doc/verification.rst). A drained entry now ends without waiting for its
-  connection's decisions in flight, and the slot pick counts it as free. A hunt entry that holds nothing still
-  waits for a queued feedback of its connection, and a hole fill in that window can find no entry. No stimulus
-  reaches either window, so the mend is argued and not shown by a case that failed before it.
+  hunt that holds nothing takes no entry (doc/verification.rst). A drained entry ends without waiting for its
+  connection's decisions in flight, a hunt entry that holds nothing ends whatever feedback is queued, and the slot
+  pick counts an ending entry as free, so a hole fill always finds an entry. No stimulus reaches the windows that
+  these two rules closed, so both mends are argued (specification, Reorder store) and not shown by a case that
+  failed before them.
 - Setup: build 15 ends at -38.9 ps (41 endpoints). The repair before routing aimed at an estimate 52 ps too good;
   the layer RC of M4 to M7 is now correlated to the extraction and the repair after global route keeps a 20 ps
   margin (runs: Build 15, setup on global-route estimates against the extraction). Build 16 carries both: +19.5 ps
