@@ -2259,6 +2259,7 @@ module reorder_manager
   logic [15:0]        completion_end_q;
   logic [31:0]        completion_time_q;
   logic               completion_first_q;             // the row is the first of its segment
+  logic               completion_behind_q;            // its segment was stored only, not forwarded
 
   // The replay entry learns of each row written behind it one cycle late, which only delays its reads. The
   // store keeps a replay read off the pair of a write until that write is in the banks.
@@ -2271,19 +2272,20 @@ module reorder_manager
     completion_end_q <= row.eos ? head.complete_end : {row.rseq[10:0] + 11'd1, 5'd0};
     completion_time_q <= head.timestamp;
     completion_first_q <= !row_started_q;
+    completion_behind_q <= !head.hunt;
   end
 
   // An entry ends once it has sent and written everything up to its stop, without waiting for the decisions
   // of its connection at s3 and s4: those register the end with their lookup result. Only the decision at
-  // stage B, which may move the stop, holds it, and a queued feedback holds a hunt entry, whose SYNC or
-  // RELEASE needs it. An entry that ends is free for the slot pick of the same cycle.
+  // stage B, which may move the stop, holds it. An entry that ends is free for the slot pick of the same cycle.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic busy;
       busy = (serving_q && serve_select_q[i] && (replay_count_q != 3'd0 || meta1_q.valid))
-             || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn)
-             || (fb_valid && fb.conn == table_q[i].conn && table_q[i].hunt);
-      // A hunt entry goes once it holds nothing, and its connection hunts on without one.
+             || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn);
+      // A hunt entry goes once it holds nothing, and its connection hunts on without one. A queued feedback
+      // does not hold it: a FEEDBACK_HUNT would not change it, and a FEEDBACK_SYNC or FEEDBACK_RELEASE names a
+      // byte before its stop, which is stale for it and for the connection's next entry.
       entry_done[i] = table_q[i].valid && (!table_q[i].hunt || table_q[i].start == table_q[i].stop)
                       && table_q[i].next[15:0] == table_q[i].stop && table_q[i].written == table_q[i].stop && !busy;
     end
@@ -2439,9 +2441,18 @@ module reorder_manager
     // stretch switch of this cycle stay off it. A row sent in the same cycle that reaches written leaves
     // an opened stretch with no data, which the reads pass in one cycle. On a full entry the new stretch
     // goes to a spare slot, which the switch below takes in, or which otherwise joins the last stretch.
+    // A hunt entry opens no stretch. The first row of a segment stored behind it moves every timestamp of
+    // the entry to that segment, including those of stretches kept from before the hunt. A forwarded hunt
+    // segment sets the timestamp at its decision and is left out here, because its rows can be written after
+    // a later segment's decision.
     for (int i = 0; i < ENTRIES; i++) begin
       completion_spill[i] = 1'b0;
       if (completion_q && completion_select[i]) begin
+        if (table_q[i].hunt && completion_first_q && completion_behind_q) begin
+          entries[i].timestamp = completion_time_q;
+          for (int k = 0; k < STRETCHES; k++)
+            entries[i].later_timestamp[k] = completion_time_q;
+        end
         if (!table_q[i].hunt && completion_first_q) begin
           if (table_q[i].stretches == 2'd0 && completion_sent[i]) begin
             entries[i].timestamp = completion_time_q;
