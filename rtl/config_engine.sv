@@ -20,6 +20,13 @@ module config_engine
   input  logic                   tag_hit,          // two cycles after accept
   input  logic [7:0]             hit_index,        // with tag_hit
 
+  // DATA LOOKUP, one cycle after tag
+  output logic                   lookup_forced,    // the CAM result is replaced by lookup_forced_hit and index
+  output logic                   lookup_forced_hit,
+  output logic [7:0]             lookup_forced_index,
+  output logic [1:0]             lookup_removed,   // a CAM hit on lookup_removed_index is no hit
+  output logic [1:0][7:0]        lookup_removed_index,
+
   // APPLY
   input  logic                   apply,            // at the reorder write-back stage, five cycles after accept
   output logic                   entry_we,
@@ -199,9 +206,9 @@ module config_engine
   // HASH KEY
   // The count of valid entries follows the checks, so a hash key frame can be checked behind registrations
   // and removals that are not applied yet. Its key is written to the CAM one cycle after accept, ahead of
-  // the apply, so that a registration taken right behind it is tagged with the new key. No other frame
-  // sees the key earlier than at the apply, because data descriptors wait for every configuration frame
-  // before them to be applied, and a key is written only when no entry is left once those are applied.
+  // the apply, so that any frame taken right behind it is tagged with the new key. A key is written only
+  // when no entry is left once the frames ahead are applied, and a data lookup meets those removals as
+  // lookup_removed below.
   logic [8:0] entry_count_q;                     // valid entries once every checked frame is applied
   logic [8:0] entry_count;
   logic       key_refused_q;
@@ -348,6 +355,52 @@ module config_engine
       tag_match_q <= {tag == recent_q[1].tag, tag == recent_q[0].tag};
       holder_match_q <= recent_q[1].index == recent_q[0].index;
     end
+  end
+
+  // DATA LOOKUP
+  // A data descriptor can follow a registration or removal by two cycles, so its CAM compare, made in the
+  // cycle after tag, can come before that frame's CAM write. The frames checked and not yet written are
+  // those of age 2 or less, at most two. Their effect on the tag of this cycle is followed here, the older
+  // frame first, and sent from flops to the reorder manager, which uses it in the next cycle.
+  logic       forced;
+  logic       forced_hit;
+  logic [7:0] forced_index;
+  logic [1:0] removed;
+  logic [1:0] unwritten;
+
+  always_comb begin
+    forced = 1'b0;
+    forced_hit = 1'b0;
+    forced_index = recent_q[1].index;
+    removed = '0;
+    for (int k = 1; k >= 0; k--) begin
+      unwritten[k] = recent_q[k].age <= 3'd2;
+      if (unwritten[k] && recent_q[k].registered && tag == recent_q[k].tag) begin
+        forced = 1'b1;
+        forced_hit = 1'b1;
+        forced_index = recent_q[k].index;
+      end
+      if (unwritten[k] && recent_q[k].removed) begin
+        if (!forced)
+          removed[k] = 1'b1;
+        else if (forced_index == recent_q[k].index)
+          forced_hit = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_forced <= 1'b0;
+      lookup_removed <= '0;
+    end else begin
+      lookup_forced <= forced;
+      lookup_removed <= removed;
+    end
+    lookup_forced_hit <= forced_hit;
+    lookup_forced_index <= forced_index;
+    for (int k = 0; k < 2; k++)
+      lookup_removed_index[k] <= recent_q[k].index;
   end
 
   // The command flag of the head is kept in a register, so that the reorder row stage does not wait

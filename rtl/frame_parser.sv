@@ -17,6 +17,7 @@ module frame_parser
   output logic                desc_valid,
   output frame_desc_t         desc,
   input  logic                desc_ready,
+  output logic                desc_config_next,       // kind of the descriptor that stage 3 can send next
 
   output logic                beat_valid,
   output payload_beat_t       beat,
@@ -89,9 +90,7 @@ module frame_parser
   logic move;
   logic beat_valid_q;
 
-  logic desc_hold;
-
-  assign advance = (!desc_valid || desc_ready) && !desc_hold && (!beat_valid_q || beat_ready);
+  assign advance = (!desc_valid || desc_ready) && (!beat_valid_q || beat_ready);
   assign move = advance;
 
   // INPUT AND SKID
@@ -780,8 +779,6 @@ module frame_parser
   header_t       desc_header;
   frame_kind_t   kind_next;
   frame_kind_t   kind_q;
-  logic [2:0]    kind_linger;               // the register held a descriptor one to three cycles ago
-  logic          kind_change;
   logic          desc_emit;
 
   always_comb begin
@@ -815,34 +812,25 @@ module frame_parser
   end
 
   assign kind_next = f2.head.config_frame ? FRAME_CONFIG : FRAME_DATA;
-  assign kind_change = kind_next != desc.kind;
+  assign desc_config_next = f2.head.config_frame;
   assign desc_emit = commit || (frame_end && f2.head.config_frame && !frame_bad && !f2.head.sweep);
 
-  // DESCRIPTOR HOLD
-  // A descriptor whose kind differs from the kind shown in the cycle before is held back for one cycle, with the
-  // pipeline stopped. The reorder manager selects the CAM tuple with its own registered copies of desc.kind, and
-  // these are correct only when desc.kind has not changed since the cycle before a descriptor is valid.
+  // OUTPUT VALID FLAGS
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid_q <= 1'b0;
       desc_valid <= 1'b0;
-      desc_hold <= 1'b0;
-      kind_linger <= '0;
     end else begin
       if (advance) begin
         beat_valid_q <= emit;
       end else if (beat_valid && beat_ready) begin
         beat_valid_q <= 1'b0;
       end
-      if (desc_hold) begin
-        desc_valid <= 1'b1;
-      end else if (move) begin
-        desc_valid <= desc_emit && !kind_change;
+      if (move) begin
+        desc_valid <= desc_emit;
       end else if (desc_valid && desc_ready) begin
         desc_valid <= 1'b0;
       end
-      desc_hold <= desc_emit && kind_change;
-      kind_linger <= {kind_linger[1:0], desc_valid || desc_hold};
     end
   end
 
@@ -875,12 +863,8 @@ module frame_parser
 
   // The body is served from stage 2. Nothing moves while a descriptor waits, and the beat behind a descriptor's beat
   // is at most beat 0 of the next frame, which captures nothing.
-  // The kind of a descriptor stays on desc.kind for three cycles after it leaves and then falls to FRAME_DATA. A
-  // configuration frame that follows another within that time is not held, so that a line-rate stream of them keeps
-  // its rate. A data descriptor held behind a registration, removal or hash key frame loses no cycle, because it
-  // waits in the reorder manager until that frame is applied. Behind any other configuration frame it loses one.
   always_comb begin
-    desc.kind = frame_kind_t'(kind_q & (desc_valid | desc_hold | (|kind_linger)));
+    desc.kind = frame_kind_t'(kind_q & desc_valid);
     desc.frame_seq = desc_header.frame_seq;
     desc.timestamp = desc_header.timestamp;
     desc.tcp_seq = desc_header.tcp_seq;
@@ -890,7 +874,7 @@ module frame_parser
     desc.body = d2_body;
   end
 
-  assign beat_valid = beat_valid_q && !desc_hold && (!desc_valid || desc_ready);
+  assign beat_valid = beat_valid_q && (!desc_valid || desc_ready);
 
   // COUNTER EVENTS
   logic [COUNTERS-1:0] events_next;

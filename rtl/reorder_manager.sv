@@ -13,6 +13,7 @@ module reorder_manager
   input  frame_desc_t         desc,                 // frame_seq and payload_offset are not needed here
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                desc_ready,
+  input  logic                desc_config_next,
 
   // ROWS
   input  logic                arow_valid,
@@ -31,6 +32,11 @@ module reorder_manager
   input  logic                cam_hit,
   input  logic [7:0]          cam_index,
   input  logic [CONNECTIONS-1:0] cam_entry_valid,
+  input  logic                lookup_forced,        // s2 takes the next two inputs in place of the CAM
+  input  logic                lookup_forced_hit,
+  input  logic [7:0]          lookup_forced_index,
+  input  logic [1:0]          lookup_removed,       // a CAM hit on this index is removed before the apply
+  input  logic [1:0][7:0]     lookup_removed_index,
 
   // CONTEXT
   output logic                ctx_read_request,
@@ -219,50 +225,27 @@ module reorder_manager
   // FRONT PIPELINE
   // ===========================================================================================
 
-  logic [3:0]  lookup_taken_q;                        // lookup frame taken one to four cycles ago
-  logic        lookup_clear_q;                        // no lookup frame waits for its apply
-  logic        lookup_accept;
   logic [4:0]  queue_used_q;                          // entries queued or promised to descriptors in flight
   logic        desc_take;
   logic        queue_pop;
 
   // One descriptor every other cycle at most, so a decision always meets the write-back of the one
   // before it through fwd_*. Data frames are at least two beats, so this costs them no throughput.
-  // A data descriptor waits until every registration, removal and hash key frame before it has been
-  // applied, so that its CAM compare and context read see the new tables. Other configuration frames
-  // change nothing that a descriptor reads before stage A, so data follows them at the usual spacing.
   // Configuration frames follow each other every other cycle too, which is slower than a line-rate
   // stream of one-beat configuration frames.
   // The reset stays off both ready outputs. The context sweep holds desc_ready low from the first reset
   // edge on, and a transfer in the first reset cycle is cleared on both sides at that edge.
   assign desc_ready = !sweep_busy && !s1_valid_q
                       && queue_used_q < 5'(QUEUE_DEPTH)
-                      && (desc.kind == FRAME_DATA ? lookup_clear_q : config_ready);
+                      && (desc.kind == FRAME_DATA || config_ready);
   assign desc_take = desc_valid && desc_ready;
   assign config_accept = desc_take && desc.kind == FRAME_CONFIG;
 
-  // LOOKUP FRAMES
-  // A frame is applied exactly five cycles after it is taken, so the wait is a shift of the accepts and
-  // needs no count of applies. A malformed frame with one of these opcodes waits as well, harmlessly.
-  assign lookup_accept = config_accept
-                         && (desc.body[391:384] == OP_REGISTER || desc.body[391:384] == OP_REMOVE
-                             || desc.body[391:384] == OP_HASH_KEY);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lookup_taken_q <= '0;
-      lookup_clear_q <= 1'b1;
-    end else begin
-      lookup_taken_q <= {lookup_taken_q[2:0], lookup_accept};
-      lookup_clear_q <= !lookup_accept && lookup_taken_q == 4'd0;
-    end
-  end
-
   // TUPLE SELECT
-  // The select takes registered copies of desc.kind, one per 30 bits of the tuple, instead of the parser's flop,
-  // which reached the 296 selects through four buffer levels. A copy equals desc.kind whenever desc_valid is set,
-  // because the parser holds a descriptor back for one cycle when its kind changes. The copies are kept, so that
-  // synthesis does not merge them.
+  // The select takes registered copies of the descriptor kind, one per 30 bits of the tuple, instead of the
+  // parser's flop, which reached the 296 selects through four buffer levels. The copies load the kind of the
+  // frame in the parser's last stage, which is the kind of a descriptor sent at that edge, and hold it while
+  // the descriptor waits. The copies are kept, so that synthesis does not merge them.
   localparam int TUPLE_COPIES = 10;
 
   logic [TUPLE_COPIES-1:0] tuple_config_q;
@@ -270,7 +253,7 @@ module reorder_manager
   for (genvar c = 0; c < TUPLE_COPIES; c++) begin : gen_tuple_config
     (* keep *)
     always_ff @(posedge clk)
-      tuple_config_q[c] <= desc.kind == FRAME_CONFIG;
+      tuple_config_q[c] <= (desc_valid && !desc_ready) ? tuple_config_q[c] : desc_config_next;
   end
 
   always_comb begin
@@ -330,7 +313,7 @@ module reorder_manager
     s3_last_q <= s2_last_q;
     s3_short_q <= s2_short_q;
     s3_time_q <= s2_time_q;
-    s3_hit_q <= cam_hit && !s2_config_q;
+    s3_hit_q <= s2_hit && !s2_config_q;
 
     s4_config_q <= s3_config_q;
     s4_seq_q <= s3_seq_q;
@@ -350,19 +333,35 @@ module reorder_manager
       s4_owner_other_q[b] <= dir_owner_q[b] != s3_conn_q;
   end
 
+  // FRAMES NOT YET APPLIED
+  // A data descriptor may be taken two cycles behind a registration or removal, and its CAM compare then
+  // comes before that frame's CAM write. The configuration engine sends the outcome for the descriptor as
+  // flops: a forced result, or up to two removed indexes that a CAM hit must not match.
+  logic       s2_hit;
+  logic       s2_read;
+  logic [7:0] s2_conn;
+
+  assign s2_conn = ({8{lookup_forced}} & lookup_forced_index) | ({8{!lookup_forced}} & cam_index);
+  assign s2_read = (lookup_forced && lookup_forced_hit) || (!lookup_forced && cam_hit);
+  assign s2_hit = (lookup_forced && lookup_forced_hit)
+                  || (!lookup_forced && cam_hit
+                      && !(lookup_removed[0] && cam_index == lookup_removed_index[0])
+                      && !(lookup_removed[1] && cam_index == lookup_removed_index[1]));
+
   // The 256-way lost_q and hunting_q selects each have a copy of the connection register of their own,
   // which keeps their loads off s3_conn_q. All are kept, because synthesis would merge flops with the same
   // input.
   (* keep *)
   always_ff @(posedge clk) begin
-    s3_conn_q <= cam_index;
-    s3_lost_conn_q <= cam_index;
-    s3_hunting_conn_q <= cam_index;
+    s3_conn_q <= s2_conn;
+    s3_lost_conn_q <= s2_conn;
+    s3_hunting_conn_q <= s2_conn;
   end
 
   // CONTEXT READ
-  assign ctx_read_request = s2_valid_q && !s2_config_q && cam_hit;
-  assign ctx_read_index = cam_index;
+  // A read for a hit that a removal drops is harmless, so the read request leaves out the index compares.
+  assign ctx_read_request = s2_valid_q && !s2_config_q && s2_read;
+  assign ctx_read_index = s2_conn;
 
   // ENTRY LOOKUP
 

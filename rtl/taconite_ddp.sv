@@ -45,6 +45,7 @@ module taconite_ddp
   logic          desc_valid;
   frame_desc_t   desc;
   logic          desc_ready;
+  logic          desc_config_next;
   logic          arow_valid;
   aligned_row_t  arow;
   logic          arow_ready;
@@ -177,6 +178,7 @@ module taconite_ddp
     .desc_valid     (desc_valid),
     .desc           (desc),
     .desc_ready     (desc_ready),
+    .desc_config_next (desc_config_next),
     .beat_valid     (beat_valid),
     .beat           (beat),
     .beat_ready     (beat_ready),
@@ -213,6 +215,11 @@ module taconite_ddp
   logic                   cam_entry_valid_new;
   logic [29:0]            cam_entry_tag;
   logic [CONNECTIONS-1:0] cam_entry_valid;
+  logic                   lookup_forced;
+  logic                   lookup_forced_hit;
+  logic [7:0]             lookup_forced_index;
+  logic [1:0]             lookup_removed;
+  logic [1:0][7:0]        lookup_removed_index;
 
   logic                   ctx_read_request;
   logic [7:0]             ctx_read_index;
@@ -295,6 +302,11 @@ module taconite_ddp
     .tag             (cam_tag),
     .tag_hit         (cam_hit),
     .hit_index       (cam_index),
+    .lookup_forced   (lookup_forced),
+    .lookup_forced_hit (lookup_forced_hit),
+    .lookup_forced_index (lookup_forced_index),
+    .lookup_removed  (lookup_removed),
+    .lookup_removed_index (lookup_removed_index),
     .apply           (config_apply),
     .entry_we        (cam_entry_we),
     .entry_index     (cam_entry_index),
@@ -343,6 +355,7 @@ module taconite_ddp
     .desc_valid            (desc_valid),
     .desc                  (desc),
     .desc_ready            (desc_ready),
+    .desc_config_next      (desc_config_next),
     .arow_valid            (arow_valid),
     .arow                  (arow),
     .arow_ready            (arow_ready),
@@ -355,6 +368,11 @@ module taconite_ddp
     .cam_hit               (cam_hit),
     .cam_index             (cam_index),
     .cam_entry_valid       (cam_entry_valid),
+    .lookup_forced         (lookup_forced),
+    .lookup_forced_hit     (lookup_forced_hit),
+    .lookup_forced_index   (lookup_forced_index),
+    .lookup_removed        (lookup_removed),
+    .lookup_removed_index  (lookup_removed_index),
     .ctx_read_request      (ctx_read_request),
     .ctx_read_index        (ctx_read_index),
     .ctx_read_data         (ctx_read_data),
