@@ -1557,6 +1557,127 @@ def case_config_data_rate():
                   "two to four FPDUs, with no idle cycle: line rate with a configuration frame in every second frame."]
 
 
+# CONFIGURATION AMONG SHORT DATA FRAMES
+# Two-beat configuration frames each followed at once by a data frame of three or four beats, with no idle cycle, so
+# every pair arrives at line rate. The frames are region writes, then hash keys, registrations and removals that are
+# refused and so send no command to the framer. The last part checks that a data frame sees the registration, removal
+# or hash key right before it. One-beat status requests ahead of each of its steps fill the ingress FIFO, so that the
+# frames of the step leave it back to back. The status requests inside a part ask only for groups 2 and 4, which stay
+# at 0 here.
+def short_data(case, stag):
+    offset = 0
+
+    def data(target, sizes, gap=0, note=None):
+        nonlocal offset
+        for size in sizes:
+            target.add(tagged(RDMA_WRITE, stag, offset, size - 20, case.rng))
+            offset += size - 20
+        seq, payload = target.cut()
+        case.segment(target, seq, payload, gap=gap, note=note)
+
+    return data
+
+
+def case_config_pairs():
+    case = Case("config_pairs", 71)
+    rng = case.rng
+    flow = Flow(0x50, rng, crc=True)
+    case.register(flow)
+    stag = 0x7300_0000
+    case.region(0, stag, 0, 0x1000000)
+    data = short_data(case, stag)
+
+    # region writes with one FPDU of 64 bytes (four beats), then of 28 bytes (three beats)
+    for size, count in ((64, 180), (28, 130)):
+        for number in range(count):
+            case.region(number & 1, 0x7400_0000 + number, 0, 0x10000, gap=100 if number == 0 else 0)
+            data(flow, [size])
+
+    # refused hash keys, registrations of a taken index and removals of a free one, with one FPDU of 64 bytes
+    taken = Flow(flow.index, rng, crc=True)
+    for number in range(60):
+        gap = 100 if number == 0 else 0
+        if number % 3 == 0:
+            case.config(model.OP_HASH_KEY, rng.getrandbits(32).to_bytes(4, "big"), gap=gap,
+                        note="hash key while registered")
+        elif number % 3 == 1:
+            case.register(taken)
+        else:
+            case.config(model.OP_REMOVE, bytes([0x51]), note="remove 81, not registered")
+        data(flow, [64])
+
+    def backlog():
+        for number in range(16):
+            case.config(model.OP_STATUS, bytes([2 if number & 1 else 4]), length=5, gap=100 if number == 0 else 0,
+                        note="status request, one beat")
+
+    # data right behind the frame that registers or removes its connection, or behind one more frame
+    first = Flow(0x52, rng, crc=True)
+    second = Flow(0x53, rng, crc=True)
+    backlog()
+    case.register(first)
+    data(first, [64, 64], note="connection %d right behind its registration" % first.index)
+    case.register(second)
+    data(flow, [64])
+    data(second, [64, 64], note="connection %d two frames behind its registration" % second.index)
+    backlog()
+    case.config(model.OP_REMOVE, bytes([first.index]), note="remove %d" % first.index)
+    data(first, [64], note="connection %d right behind its removal" % first.index)
+    case.config(model.OP_REMOVE, bytes([second.index]), note="remove %d" % second.index)
+    data(flow, [64])
+    data(second, [64], note="connection %d two frames behind its removal" % second.index)
+    backlog()
+    brief = Flow(0x54, rng, crc=True)
+    case.register(brief)
+    case.config(model.OP_REMOVE, bytes([brief.index]), note="remove %d" % brief.index)
+    data(brief, [64], note="connection %d behind its registration and removal" % brief.index)
+    again = Flow(0x52, rng, crc=True)
+    case.register(again)
+    data(again, [64, 64], note="index %d registered again, right behind" % again.index)
+
+    # a new hash key once every connection is removed, then a registration and its data right behind it
+    backlog()
+    for target in (flow, again):
+        case.config(model.OP_REMOVE, bytes([target.index]), note="remove %d" % target.index)
+    case.config(model.OP_HASH_KEY, (0x2468ACE1).to_bytes(4, "big"), note="hash key")
+    flow.rcv_nxt = flow.next_seq
+    case.register(flow)
+    data(flow, [64, 64], note="connection %d right behind its registration under the new key" % flow.index)
+    for _ in range(4):
+        data(flow, [64])
+
+    case.status(0, gap=100)
+    case.status(1, gap=100)
+    case.status(5, gap=100)
+    return case, ["Two-beat configuration frames each followed at once by a data frame of three or four beats, with no",
+                  "idle cycle, and data frames right behind the registration, removal or hash key that they depend on."]
+
+
+# REGISTRATIONS AMONG SHORT DATA FRAMES
+# Registrations and removals of a second index in turn, each followed at once by a data frame of the first connection
+# with two, then four FPDUs of 64 bytes (six and ten beats), with no idle cycle.
+def case_register_pairs():
+    case = Case("register_pairs", 72)
+    rng = case.rng
+    flow = Flow(0x50, rng, crc=True)
+    case.register(flow)
+    stag = 0x7300_0000
+    case.region(0, stag, 0, 0x1000000)
+    data = short_data(case, stag)
+    other = Flow(0x51, rng, crc=True)
+    for fpdus, count in ((2, 64), (4, 100)):
+        for number in range(count):
+            if number % 2 == 0:
+                case.register(other, gap=100 if number == 0 else 0)
+            else:
+                case.config(model.OP_REMOVE, bytes([other.index]), note="remove %d" % other.index)
+            data(flow, [64] * fpdus)
+    case.status(0, gap=100)
+    case.status(5, gap=100)
+    return case, ["Registrations and removals of a second index, each followed at once by a data frame of six or ten",
+                  "beats, with no idle cycle."]
+
+
 # MARKERS AND CRC
 def case_markers_crc():
     case = Case("markers_crc", 5)
@@ -2545,6 +2666,8 @@ CASES = {
     "untagged_splits": case_untagged_splits,
     "config_rate": case_config_rate,
     "config_data_rate": case_config_data_rate,
+    "config_pairs": case_config_pairs,
+    "register_pairs": case_register_pairs,
     "flush_records": case_flush_records,
     "replay_drop": case_replay_drop,
 }
