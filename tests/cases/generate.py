@@ -1611,6 +1611,13 @@ def case_config_pairs():
             case.config(model.OP_STATUS, bytes([2 if number & 1 else 4]), length=5, gap=100 if number == 0 else 0,
                         note="status request, one beat")
 
+    # The frame between a configuration frame and the data frame two frames behind it is a two-beat segment of
+    # connection 0x50 with the first 6 bytes of an FPDU, whose context write-back comes between.
+    def opening():
+        flow.add(tagged(RDMA_WRITE, stag, 0, 44, rng))
+        seq, payload = flow.cut(6)
+        case.segment(flow, seq, payload, note="connection %d, 6 bytes of an FPDU" % flow.index)
+
     # data right behind the frame that registers or removes its connection, or behind one more frame
     first = Flow(0x52, rng, crc=True)
     second = Flow(0x53, rng, crc=True)
@@ -1618,14 +1625,16 @@ def case_config_pairs():
     case.register(first)
     data(first, [64, 64], note="connection %d right behind its registration" % first.index)
     case.register(second)
-    data(flow, [64])
+    opening()
     data(second, [64, 64], note="connection %d two frames behind its registration" % second.index)
+    data(flow, [])
     backlog()
     case.config(model.OP_REMOVE, bytes([first.index]), note="remove %d" % first.index)
     data(first, [64], note="connection %d right behind its removal" % first.index)
     case.config(model.OP_REMOVE, bytes([second.index]), note="remove %d" % second.index)
-    data(flow, [64])
+    opening()
     data(second, [64], note="connection %d two frames behind its removal" % second.index)
+    data(flow, [])
     backlog()
     brief = Flow(0x54, rng, crc=True)
     case.register(brief)
