@@ -135,15 +135,13 @@ taken are discarded at the core side, except the payload of a data frame's earli
 FIFO holds 64 beats, and the core reads one beat per ``core_clk`` cycle, so a stream of data frames that is valid in
 every ``rx_clk`` cycle never overflows while the core is not stalled.
 
-Configuration frames are taken at that rate too, with limits that the specification derives (Configuration frames):
+Configuration frames of two beats or more are taken at that rate too, in any mix with data frames. The
+specification derives two limits (Configuration frames):
 
 * Frames of one beat (32 bytes or less): a line-rate burst of up to 140 is taken, and a long line-rate stream only
   while its frames average more than 1.8 beats.
-* A registration, removal or hash key frame must be followed by about 22 beats of data frames (700 bytes) before the
-  next configuration frame to keep line rate.
-
-A line-rate stream of region writes, status requests or block age limits of two beats or more, each followed by a
-data frame of at least six beats, never overflows.
+* A registration or removal that is carried out, with data frames of one connection before and after it, must be
+  followed by about 22 beats of data frames (700 bytes) before the next such frame to keep line rate.
 
 Frames are classified by the frame parser:
 

@@ -134,7 +134,9 @@ The checks are:
 The model leaves out the framing half, the interval arithmetic and the refused configuration frames other than a
 register of a registered index and a remove of a free one. It also leaves out the configuration frames that write
 neither the CAM nor the context (region writes, status requests and block age limits), which a data frame follows at
-the usual spacing. It runs to completion at full stage depth, so no cut was
+the usual spacing. The RTL writes the CAM at the write-back stage and gives a data lookup that comes before that write
+its outcome from the configuration engine (specification, Connection lookup), which the model's CAM write at S1
+stands for. It runs to completion at full stage depth, so no cut was
 needed.
 
 Results

@@ -264,19 +264,10 @@ sequence number of each. The headers of a frame end at most at byte 142 (14 Ethe
 (IPv6), so the parser holds the first five beats' worth of header state; it is three stages deep. A configuration
 frame's 50 bytes after the EtherType go into the descriptor's body, and its beats go no further.
 
-The kind of a descriptor stays on ``desc.kind`` for three cycles after the descriptor leaves, and then ``desc.kind``
-falls to ``FRAME_DATA``. A descriptor whose kind differs from the kind shown in the cycle before is held back for one
-cycle with the pipeline stopped (``desc_hold``), so ``desc.kind`` never changes in the cycle before a valid
-descriptor. The reorder manager's tuple select depends on this (Connection lookup). The hold adds no cycle to a
-stream of data frames, and one cycle at each change between data and configuration frames:
-
-* A data descriptor is held only within three cycles of a configuration frame. Behind a registration, removal or hash
-  key frame it waits for that frame's apply in the reorder manager anyway, and behind any other configuration frame
-  the hold stops the parser for one cycle.
-* A configuration frame within three cycles of another is not held, so back-to-back configuration frames are still
-  taken every two cycles.
-* A configuration frame loaded in the cycle in which a data descriptor is taken is held while the reorder manager
-  takes no descriptor. Any other configuration frame is taken one cycle later than without the hold.
+The parser shows the kind of its descriptor on ``desc.kind`` while ``desc_valid`` is set, and ``FRAME_DATA``
+otherwise. It also gives the kind of the frame in its last stage (``desc_config_next``), which is the kind of a
+descriptor that it sends at the next edge. The reorder manager's tuple select loads from it (Connection lookup), so
+a change between data and configuration frames costs no cycle.
 
 A data descriptor leaves with the segment's first payload beat, so a fault found in a later beat cannot withdraw it.
 The parser then ends the segment at the fault with ``cut`` set on its last beat, and the aligner sets ``cut`` on the
@@ -316,10 +307,24 @@ of its own (``clear_q``) that follows the reset one cycle late, so that the rese
 written in the cycle after a reset, because the tables are swept for 256 cycles then.
 
 The reorder manager selects the tuple, either the data tuple (``desc.body`` bits 399 to 104) or the configuration
-engine's registration tuple. The select is driven by ten flop copies of ``desc.kind`` (``tuple_config_q``), one for
-each 30 bits of the tuple, and not by the parser's register, which reached the 296 selects through four buffer levels
-in the placed design. A copy holds the kind of the cycle before, which equals the present kind whenever
-``desc_valid`` is set (Frame parsing).
+engine's registration tuple. The select is driven by ten flop copies of the descriptor kind (``tuple_config_q``), one
+for each 30 bits of the tuple, and not by the parser's register, which reached the 296 selects through four buffer
+levels in the placed design. The copies load ``desc_config_next`` in every cycle except while a descriptor waits
+(``desc_valid`` without ``desc_ready``), so they hold the kind of the descriptor from its first valid cycle on.
+
+A data descriptor can be taken two cycles after a registration or removal, and its CAM compare then comes before
+the CAM shows that frame's write, six cycles after the frame's accept. The configuration engine follows the frames
+that it has checked and not yet written to the CAM, those of age 2 or less in its list of recent frames (at most two,
+since descriptors are two cycles apart). In the compare cycle it tests the tag against them, the older frame first,
+and sends the outcome to the reorder manager's third lookup cycle as flops:
+
+* A registration whose tag equals the descriptor's gives a hit on its index (``lookup_forced``), which a later
+  removal of that index among the two turns into a miss.
+* Otherwise each removal among them gives its index (``lookup_removed``), and a CAM hit on that index counts as a
+  miss. The context read for such a hit is still made and is not used.
+
+The forced index drives the context read, so the descriptor either reads the registration's context in the cycle
+in which it reaches the store's write buffer, or takes it from the forward registers (Connection context).
 
 A CAM, rather than a hashed index into the context, is used so that any 256 connections can be registered: with a
 direct-mapped index, 256 random tuples reach only about 162 distinct contexts. The tag of 30 bits keeps false matches
@@ -588,10 +593,10 @@ account of the two frames checked just before it, which the CAM does not show ye
 * A hash key frame is refused while any entry is valid once every frame checked before it is applied. The engine keeps
   that count of valid entries from the check results.
 
-The hash key is written to the CAM one cycle after its frame is taken, ahead of the apply, so that a registration
-right behind it is tagged with the new key. No other frame can see the key early, because data descriptors wait until
-every earlier registration, removal and hash key frame has been applied, and the key is written only when no entry is
-left after those. There is no other wait between configuration frames of any opcode.
+The hash key is written to the CAM one cycle after its frame is taken, ahead of the apply, so that any frame right
+behind it is tagged with the new key. The key is written only when no entry is left once the frames ahead of it are
+applied, and a data descriptor meets the removals among those that the CAM does not show yet as described in
+Connection lookup. There is no wait between configuration and data frames of any opcode.
 
 Two limits set the rate, and we size them from the path lengths below:
 
@@ -619,24 +624,20 @@ answers in the egress FIFO, which is a change of architecture. We therefore stat
 * A long line-rate stream is taken without an overflow while its frames average more than 1.8 beats (2.25 cycles per
   frame over 1.25 cycles per beat), for example one frame of one beat in six. At one in five it overflows.
 
-Data frames among configuration frames. A data descriptor must see every earlier registration, removal and hash key
-frame in the CAM and the context, so the reorder manager takes it only after the last of them has been applied, five
-cycles after its accept. It decodes those opcodes from the body at the accept and keeps the wait in a flag
-(``lookup_clear_q``) that follows a four-cycle shift of such accepts. A region write, status request or block age
-limit changes nothing that a data descriptor reads before its decision. The region table is written from the framer
-stream, in order with the rows, and the age limit is read for the block picks in the cycle before the decision, one
-cycle after the apply at the earliest. A data descriptor therefore follows such a frame two cycles after its accept,
-as it follows another descriptor, and only the parser's kind hold is added:
+Data frames among configuration frames. A data descriptor follows a configuration frame of any opcode two cycles
+after its accept, as it follows another descriptor, and sees the tables as that frame leaves them (Connection
+lookup). Region writes reach the region table through the framer stream, in order with the rows, and the block age
+limit is read for the block picks one cycle after the apply at the earliest. A two-beat configuration frame followed
+by a data frame of n beats is therefore taken in n + 2 cycles and arrives in 1.25 (n + 2), so such pairs keep line
+rate for every n.
 
-* A two-beat region write, status request or age limit followed by a data frame of n beats is taken in n + 4 cycles
-  (n + 2 beats and two holds). It arrives in 1.25 (n + 2) cycles, so from n = 6 on such pairs keep line rate. At
-  n = 6 they keep it exactly, with no cycle to spare, and the ingress FIFO holds what arrived while the pipeline
-  was stopped, under 8 entries.
-* A registration, removal or hash key frame stops the parser for about three cycles more while its data descriptor
-  waits. Such a frame followed by a data frame of n beats keeps line rate from about n = 22 (a frame of 700 bytes).
-  Behind shorter data frames the ingress FIFO fills by the difference, and 64 entries absorb about 30 pairs with
-  six-beat data frames. Taking data frames earlier would need the CAM compare and the context read to forward
-  these frames' writes, on paths that have no slack for it.
+A registration or removal that is carried out sends a ``CMD_INSTALL`` or ``CMD_REMOVE``, which the boundary tracker
+takes as a run of that index. A segment right behind it whose connection had the run before the command cannot
+continue from the tracker's live state, so it reads its framing half and waits in the second marker strip stage
+until the write-back of its connection's run has arrived (``flight_hit``), about four cycles. In a stream of 300
+such pairs with 64-byte FPDUs, data frames of 22 beats (a frame of 700 bytes) kept line rate and frames of 20 beats
+did not. Behind shorter data frames the ingress FIFO fills by the difference. Refused frames send no command and keep line
+rate like the others.
 
 The check starts from flops. The version, opcode and operand bytes 4 to 7 of the body are copied in every cycle, so in
 the cycle before the check they hold the frame's own without a select of its plan entry. They are decoded there, and the
