@@ -389,13 +389,25 @@ Bench cases
      - 1,715
      - 584
      - region writes, status requests and age limits, each followed at once by a data frame, at line rate
+   * - ``config_pairs``
+     - 2,250
+     - 3,250
+     - 834
+     - two-beat configuration frames, each followed at once by a data frame of three or four beats, and data right
+       behind the registration, removal or hash key that it depends on
+   * - ``register_pairs``
+     - 1,720
+     - 2,120
+     - 696
+     - registrations and removals, each followed at once by a data frame of six or ten beats (not in a bench run,
+       fails)
    * - ``flush_records``
      - 778
      - 2,198
      - 837
      - line-rate FPDU records in bursts, for record resets in the resets run
 
-The rx cycles count every beat and every idle cycle of the case. All forty-nine take 277,361 rx cycles (355 us at
+The rx cycles count every beat and every idle cycle of the case. All fifty-one take 282,731 rx cycles (362 us at
 781.25 MHz), before the testbench adds its own waits.
 
 workload
@@ -1039,11 +1051,50 @@ whose tagged FPDUs use the region that the write just before it set:
   block age limits, each followed by two 64-byte FPDUs.
 
 Status requests for groups 0 and 3 after 100 idle cycles must show ``ingress_overflow`` 0 and 425 FPDUs with no
-region miss. A pair of the first part arrives in exactly the cycles in which the specification takes it, and every
-cycle more per pair leaves 0.8 beats in the ingress FIFO. Groups 2 and 4 are asked inside the stream because
-their counters stay at 0 here, while segments and FPDUs behind a request may be counted before its answer is built.
-The case does not cover registrations, removals or hash key frames among data frames, whose limit the specification
-states.
+region miss. Groups 2 and 4 are asked inside the stream because their counters stay at 0 here, while segments and
+FPDUs behind a request may be counted before its answer is built.
+
+config_pairs
+~~~~~~~~~~~~
+
+Connection 0x50 (CRC) is registered with one region, and after 100 idle cycles every frame of a part follows the one
+before it with no idle ``rx_clk`` cycle. Each configuration frame is two beats and is followed at once by a data
+frame of the connection:
+
+* 180 region writes, each followed by one 64-byte FPDU (a frame of 118 bytes, four beats).
+* 130 region writes, each followed by one 28-byte FPDU (82 bytes, three beats).
+* 60 frames that are refused and so send no command to the framer, each followed by one 64-byte FPDU: hash keys
+  while a connection is registered, registrations of index 0x50 and removals of the free index 0x51, in turn.
+
+A pair arrives in 1.25 (n + 2) core cycles and the specification takes it in n + 2. The RTL before that rule took
+n + 4 for a region write and about n + 7 for the others, and overflowed in each part (from about the 155th pair in
+the first).
+
+The last part checks the lookup of data descriptors right behind the frames that change it. Before each step, 16
+one-beat status requests fill the ingress FIFO, so that the frames of the step leave it back to back and each data
+descriptor is taken two or four cycles after the configuration frame before it:
+
+* Connection 0x52 is registered and sends a data frame at once. Connection 0x53 is registered with a two-beat
+  segment of 0x50 between (the first 6 bytes of an FPDU), whose context write-back comes between the registration's
+  and the read of 0x53, so that 0x53 reads its context from the store's write buffer.
+* Both are removed in the same way, and their data frames count as unregistered.
+* Connection 0x54 is registered and removed back to back and then sends a data frame, which counts as unregistered.
+* Index 0x52 is registered again for another tuple, which sends a data frame at once.
+* Connections 0x50 and 0x52 are removed, a hash key is written, and 0x50 is registered again under the new key at its
+  present sequence number and sends a data frame at once, then four more.
+
+Status requests for groups 0, 1 and 5 after 100 idle cycles must show ``ingress_overflow`` 0, 3 unregistered
+segments and 450 configuration frames, of which the 60 of the third part are refused.
+
+register_pairs
+~~~~~~~~~~~~~~
+
+Connection 0x50 (CRC) is registered, and after 100 idle cycles a second index, 0x51, is registered and removed in
+turn, 64 times with a data frame of two 64-byte FPDUs (six beats) of 0x50 right behind each, then 100 times with four
+FPDUs (ten beats). Each registration and removal sends a ``CMD_INSTALL`` or ``CMD_REMOVE`` between two runs of
+0x50, so the boundary tracker holds the second run about four cycles until the first one's write-back has arrived
+(specification, Configuration frames). The case fails on the RTL, where both parts overflow the ingress FIFO, and it
+is kept out of the bench runs. It runs in about 1 s with ``+test=register_pairs``.
 
 flush_records
 ~~~~~~~~~~~~~
@@ -1359,8 +1410,8 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=markers_crc-headers +stall=30 +seed=2``
      - markers_crc, headers
      - every record, with ``rec_tready`` low in 30% of the cycles at random, and the hold rule
-   * - ``+test=config-shared_rows-frame_ends-config_rate-config_data_rate``
-     - config, shared_rows, frame_ends, config_rate, config_data_rate
+   * - ``+test=config-shared_rows-frame_ends-config_rate-config_data_rate-config_pairs``
+     - config, shared_rows, frame_ends, config_rate, config_data_rate, config_pairs
      - every record
    * - ``+test=aging-aging_hunt-aging_merge-aging_holds-hunt_unheld-hunt_no_block-hunt_leading-hunt_fill``
      - aging, aging_hunt, aging_merge, aging_holds, hunt_unheld, hunt_no_block, hunt_leading, hunt_fill
