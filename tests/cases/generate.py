@@ -2201,7 +2201,7 @@ def case_swap_drain():
 # within about 7 segments, so at most 9 segments of each of the five swaps may go through the store. Every segment
 # keeps its own timestamp, so the latency test can match each record to its frame. The registration comes after
 # 400 idle cycles, because the latency test loses a frame that comes right after its reset.
-def swap_pace_case(name, seed, count, lane):
+def swap_pace_case(name, seed, count, lane, period=12):
     case = Case(name, seed)
     case.lead_gap = 400
     rng = case.rng
@@ -2212,7 +2212,7 @@ def swap_pace_case(name, seed, count, lane):
     case.register(flow)
     case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
     order = list(range(count))
-    for swap in range(4, count - 1, 12):
+    for swap in range(4, count - 1, period):
         order[swap], order[swap + 1] = order[swap + 1], order[swap]
     for position, number in enumerate(order):
         case.segment(flow, *segments[number], gap=40 if position == 0 else 0,
@@ -2227,6 +2227,28 @@ def case_swap_pace():
     case.plan["stored_limit"] = 45
     return case, ["One connection at line rate, FPDUs from lane 3, 28 bytes each in 1,456-byte segments, two",
                   "neighbours swapped in every 12 segments from segment 4 on."]
+
+
+# SWAPS AT LINE RATE, FPDUS AT 0 MODULO 4
+# The same stream as swap_pace with its first byte in lane 0. Each replay is worked off within about 7 segments
+# and then closed at a decision, so the segments after it are framed as they arrive until the next swap.
+def case_swap_catch_up():
+    case = swap_pace_case("swap_catch_up", 60, 64, 0)
+    case.plan["stored_limit"] = 45
+    return case, ["One connection at line rate, FPDUs from lane 0, 28 bytes each in 1,456-byte segments, two",
+                  "neighbours swapped in every 12 segments from segment 4 on."]
+
+
+# ONE SWAP AMONG 80 SEGMENTS AT LINE RATE
+# The stream of swap_pace from lane 2 with only segments 4 and 5 swapped. The replay is worked off within about 7
+# segments and ends at a decision, so the latency test times every record from segment 20 on, and at most the
+# swapped segment and 8 behind it may go through the store.
+def case_swap_settle():
+    case = swap_pace_case("swap_settle", 61, 80, 2, period=80)
+    case.plan["stored_limit"] = 9
+    case.plan["timed_from_segment"] = 20
+    return case, ["One connection at line rate, FPDUs from lane 2, 28 bytes each in 1,456-byte segments, segments 4",
+                  "and 5 swapped; every record from segment 20 on must be framed as it arrives."]
 
 
 # REPLAYS THAT ROWS CONTINUE
@@ -2533,6 +2555,8 @@ CASES = {
     "swap_line_rate": case_swap_line_rate,
     "swap_drain": case_swap_drain,
     "swap_pace": case_swap_pace,
+    "swap_catch_up": case_swap_catch_up,
+    "swap_settle": case_swap_settle,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,

@@ -69,6 +69,8 @@ module latency_tb;
   logic [31:0] frame_seq_of_stamp [logic [31:0]];
   logic [31:0] tcp_seq_of_frame [MAX_FRAMES];
   int          offset_of_frame [MAX_FRAMES];
+  int          segment_of_frame [MAX_FRAMES];    // data frames in the order they are taken
+  int          segments = 0;
   bit          data_frame [MAX_FRAMES];
 
   always @(posedge core_clk) begin
@@ -78,16 +80,31 @@ module latency_tb;
       tcp_seq_of_frame[dut.desc.frame_seq] = dut.desc.tcp_seq;
       offset_of_frame[dut.desc.frame_seq] = dut.desc.payload_offset;
       data_frame[dut.desc.frame_seq] = 1'b1;
+      segment_of_frame[dut.desc.frame_seq] = segments;
+      segments++;
       frame_seq_of_stamp[dut.desc.timestamp[31:0]] = {16'd0, dut.desc.frame_seq};
     end
   end
 
+  // INGRESS FIFO FILL
+  // The write side's own count of taken entries, which is what overflows.
+  int ingress_peak = 0;
+
+  always @(posedge rx_clk)
+    if (dut.u_ingress_fifo.write_running_q && 64 - int'(dut.u_ingress_fifo.write_free_q) > ingress_peak)
+      ingress_peak = 64 - int'(dut.u_ingress_fifo.write_free_q);
+
   // RECORD PROBE
+  // With timed_from_segment in the case's plan, every FPDU record of that data frame and later ones must be
+  // framed as it arrives, and only those are held to the limit. The worst of the earlier records is printed apart.
   int checked = 0;
   int failed = 0;
   int replayed = 0;
   int unmatched = 0;
+  int late_replayed = 0;
+  int timed_from = -1;
   longint worst = 0;
+  longint worst_before = 0;
 
   always @(posedge core_clk) begin
     logic [127:0] record;
@@ -101,6 +118,13 @@ module latency_tb;
       stamp = record[31:0];
       if (record[55]) begin
         replayed++;
+        if (timed_from >= 0 && frame_seq_of_stamp.exists(stamp)
+            && segment_of_frame[frame_seq_of_stamp[stamp]] >= timed_from) begin
+          late_replayed++;
+          if (late_replayed <= 10)
+            $display("ERROR record %h: replayed, from segment %0d on every record must be framed as it arrives",
+                     record, timed_from);
+        end
       end else if (!frame_seq_of_stamp.exists(stamp)) begin
         unmatched++;
         $display("ERROR record %h: no data frame with timestamp %h", record, stamp);
@@ -113,13 +137,18 @@ module latency_tb;
           $display("ERROR record %h: beat %0d of frame %0d never entered the core", record, beat, frame);
         end else begin
           latency = cycle - beat_cycle[frame][beat];
-          checked++;
-          if (latency > worst)
-            worst = latency;
-          if (latency > LIMIT_CYCLES) begin
-            failed++;
-            if (failed <= 10)
-              $display("ERROR record %h: %0d core cycles from the input register", record, latency);
+          if (timed_from >= 0 && segment_of_frame[frame] < timed_from) begin
+            if (latency > worst_before)
+              worst_before = latency;
+          end else begin
+            checked++;
+            if (latency > worst)
+              worst = latency;
+            if (latency > LIMIT_CYCLES) begin
+              failed++;
+              if (failed <= 10)
+                $display("ERROR record %h: %0d core cycles from the input register", record, latency);
+            end
           end
         end
       end
@@ -139,6 +168,15 @@ module latency_tb;
   initial begin
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
+    fd = $fopen({"tests/cases/", case_name, ".plan"}, "r");
+    if (fd != 0) begin
+      string key;
+      int    value;
+      while ($fgets(line, fd))
+        if ($sscanf(line, "%s %d", key, value) == 2 && key == "timed_from_segment")
+          timed_from = value;
+      $fclose(fd);
+    end
     repeat (20) @(posedge rx_clk);
     core_rst_n = 1'b1;
     rx_rst_n = 1'b1;
@@ -168,7 +206,13 @@ module latency_tb;
     $display("case %s: %0d in-order records checked, worst %0d core cycles, %0d over %0d, %0d replayed not timed, %0d unmatched",
              case_name, checked, worst, failed, LIMIT_CYCLES, replayed, unmatched);
     $display("FIGURE latency_worst_cycles %0d", worst);
-    if (checked == 0 || failed != 0 || unmatched != 0)
+    if (timed_from >= 0) begin
+      $display("case %s: records before segment %0d worst %0d core cycles, %0d replayed from it on",
+               case_name, timed_from, worst_before, late_replayed);
+      $display("FIGURE latency_before_timed_cycles %0d", worst_before);
+    end
+    $display("FIGURE ingress_peak_beats %0d", ingress_peak);
+    if (checked == 0 || failed != 0 || unmatched != 0 || late_replayed != 0)
       $display("LATENCY FAIL");
     else
       $display("LATENCY PASS");
