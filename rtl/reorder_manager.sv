@@ -92,6 +92,7 @@ module reorder_manager
   localparam int ENTRIES = 8;
   localparam int BLOCKS = 8;
   localparam logic [31:0] SPAN = 32'd28672;
+  localparam logic [15:0] CLOSE_BYTES = 16'd1024;     // replay left when a segment at rcv_nxt may pass it
   localparam int SLOTS = OOO_INTERVALS;
   localparam int STRETCHES = 3;                       // later timestamp stretches of a replay entry
 
@@ -111,6 +112,7 @@ module reorder_manager
     logic              complete;            // at the last row the replay entry may read to complete_end
     logic [15:0]       complete_end;        // low bits, as the replay entry keeps them
     logic [31:0]       segment_end;         // the CMD_RESYNC point when the segment turns out cut
+    logic              after_replay;        // rows wait until the connection's replay entry has ended
   } queue_entry_t;
 
   typedef struct packed {
@@ -210,6 +212,14 @@ module reorder_manager
   logic [2:0]   push_slot;
   logic         a_decided;
   logic         config_epoch_q;                      // epoch_q of config_index, read a cycle ahead
+  logic [ENTRIES-1:0] closable_q;                    // written to its stop, nearly sent, engine free for it
+  logic         s4_close_try_q;                      // stage A may close the entry that it found
+  logic         a5_close_try_q;
+  logic         closing_q;                           // a closed entry still sends, later rows wait
+  logic [ENTRIES-1:0] close_select_q;                // the entry of the try or of the close
+  logic         close_try_next;
+  logic [ENTRIES-1:0] close_pick_mask;               // entries that the engine may pick in the next cycle
+  logic [ENTRIES-1:0] entries_valid;
 
   assign block_valid = dir_valid_q;
   assign block_owner = dir_owner_q;
@@ -236,6 +246,7 @@ module reorder_manager
   // The reset stays off both ready outputs. The context sweep holds desc_ready low from the first reset
   // edge on, and a transfer in the first reset cycle is cleared on both sides at that edge.
   assign desc_ready = !sweep_busy && !s1_valid_q
+                      && !s4_close_try_q && !a5_close_try_q && !closing_q
                       && queue_used_q < 5'(QUEUE_DEPTH)
                       && (desc.kind == FRAME_DATA ? lookup_clear_q : config_ready);
   assign desc_take = desc_valid && desc_ready;
@@ -341,6 +352,7 @@ module reorder_manager
     s4_hit_q <= s3_hit_q;
     s4_conn_q <= s3_conn_q;
     s4_found_q <= lookup_found && !lookup_ending;
+    s4_close_try_q <= close_try_next;
     s4_entry_q <= lookup_entry;
     s4_entry_start_q <= table_q[lookup_entry].start;
     s4_cut_match_q <= s3_conn_q == cut_conn_next;
@@ -779,6 +791,7 @@ module reorder_manager
     for (int i = 0; i < SLOTS; i++)
       a5_interval_valid_q[i] <= a_ctx.intervals[i].end_offset != 15'd0;
     a5_found_q <= a_found && !a_ending;
+    a5_close_try_q <= !rst && s4_close_try_q && !s1_valid_q && !s2_valid_q && !s3_valid_q;
     a5_entry_q <= a_entry_id;
     for (int i = 0; i < ENTRIES; i++)
       a5_entry_select_q[i] <= a_entry_id == 3'(i);
@@ -1015,6 +1028,7 @@ module reorder_manager
   // results are selected by the one-hot a5_entry_select_q, which keeps the entry select out of the
   // compares.
   logic [ENTRIES-1:0]        entry_caught_up;         // next has reached stop
+  logic                      b_close_ok;              // the segment may pass the entry it found
   logic                      b_entry_hunt;
   logic                      b_entry_caught_up;
   logic [15:0]               b_entry_start;
@@ -1029,6 +1043,8 @@ module reorder_manager
       b_entry_caught_up = b_entry_caught_up | (a5_entry_select_q[i] && entry_caught_up[i]);
       b_entry_start = b_entry_start | ({16{a5_entry_select_q[i]}} & table_q[i].start);
     end
+    b_close_ok = a5_close_try_q && a5_found_q && !a5_absorb_q && !a5_hunting_q
+                 && |(closable_q & a5_entry_select_q);
   end
 
   // DECISION
@@ -1056,6 +1072,10 @@ module reorder_manager
         decision = (a5_absorb_q && !a5_slot_ok_q) ? DECIDE_DROP : DECIDE_HUNT_UNSTORED;
       else if (a5_at_rcv_q && !a5_found_q)
         decision = (a5_absorb_q && !a5_slot_ok_q) ? DECIDE_DROP : DECIDE_IN_ORDER;
+      // A replay entry that is nearly sent is closed at its stop, and the segment goes to the framer
+      // behind its last rows.
+      else if (a5_at_rcv_q && b_close_ok)
+        decision = DECIDE_IN_ORDER;
       else if (a5_at_rcv_q && b_entry_hunt && b_entry_caught_up)
         decision = (a5_span_ok_q && alloc_ok) ? DECIDE_HUNT_FORWARD : DECIDE_HUNT_UNSTORED;
       else if (a5_at_rcv_q)
@@ -1389,8 +1409,10 @@ module reorder_manager
     b_entry.complete_end = b_reach[15:0];
     b_entry.segment_end = a5_end_q;
     case (1'b1)
-      b_is[DECIDE_IN_ORDER]:
+      b_is[DECIDE_IN_ORDER]: begin
         b_entry.forward = 1'b1;
+        b_entry.after_replay = a5_found_q;
+      end
       b_is[DECIDE_HUNT_FORWARD]: begin
         b_entry.forward = 1'b1;
         b_entry.store = 1'b1;
@@ -1543,6 +1565,7 @@ module reorder_manager
   logic         need_store;
   logic         completion;
   logic         progress;                             // a row stored behind a replay has been written
+  logic         head_held;                            // the head waits for a closed replay entry
   logic [1:0]   store_slot;
 
   // The framing half starts with the new registration's epoch, kept in the queue entry because later
@@ -1556,6 +1579,7 @@ module reorder_manager
 
   assign head = queue_q[0];
   assign head_valid = queue_count_q != 4'd0 && !head_pending_q;
+  assign head_held = head.after_replay && closing_q;
   assign item_free = frow_room_q && !replay_run_q;
 
   always_comb begin
@@ -1600,7 +1624,7 @@ module reorder_manager
       item.timestamp = head.timestamp;
       item.data[31:0] = head.seq;
       item_go = item_free;
-    end else if (head_valid && row_count_q != 3'd0) begin
+    end else if (head_valid && row_count_q != 3'd0 && !head_held) begin
       keep = (head.forward || head.store) && (row_started_q || row.rseq == head.seq[31:5]);
       cut_seen = row.eos && row.cut && (head.forward || head.store) && !head.resync;
       need_frow = keep && head.forward;
@@ -1639,7 +1663,7 @@ module reorder_manager
   // The replay engine and the stream select see a head item as waiting from registers alone. A row
   // that turns out to be trimmed holds a replay row back for one cycle.
   assign item_waiting = head_valid && (head.config_frame || cut_done_q || (head.resync && !resync_done_q)
-                                       || (row_count_q != 3'd0 && head.forward));
+                                       || (row_count_q != 3'd0 && head.forward && !head_held));
 
   assign cut_conn_next = (row_pop && cut_seen) ? head.conn : cut_conn_q;
 
@@ -1805,7 +1829,8 @@ module reorder_manager
     for (int i = 0; i < ENTRIES; i++) begin
       logic [15:0] pending;
       pending = table_q[i].written - table_q[i].next[15:0];
-      pickable_q[i] <= !rst && table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0;
+      pickable_q[i] <= !rst && table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0
+                       && close_pick_mask[i];
     end
   end
 
@@ -1846,7 +1871,8 @@ module reorder_manager
   always_comb
     for (int k = 0; k < 2; k++)
       entry_claims[k] = queue_count_q > 4'(k)
-                        && (queue_q[k].config_frame || queue_q[k].forward || queue_q[k].resync);
+                        && (queue_q[k].config_frame || queue_q[k].resync
+                            || (queue_q[k].forward && !(queue_q[k].after_replay && closing_q)));
 
   assign quiet_next = !(s4_valid_q && queue_count_q <= 4'd1) && !b_config && entry_claims == 2'b00
                       && !cut_done_q && !(row_count_q != 3'd0 && row.eos && row.cut);
@@ -2294,6 +2320,41 @@ module reorder_manager
     end
   end
 
+  // CLOSED ENTRIES
+  // A segment at rcv_nxt may close its connection's entry when every byte up to the stop is written, at most
+  // CLOSE_BYTES remain to send and the engine serves that entry or none. From the lookup of the try until the
+  // closed entry has ended, the engine picks no other entry and no descriptor is taken, so the hold of the
+  // segment's rows is bounded by the entry's own rows.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      entries_valid[i] = table_q[i].valid;
+    close_try_next = !rst && s3_valid_q && !s3_config_q && s3_hit_q && lookup_found && !lookup_ending
+                     && closable_q[lookup_entry];
+    for (int i = 0; i < ENTRIES; i++)
+      close_pick_mask[i] = !(close_try_next || s4_close_try_q || a5_close_try_q || closing_q)
+                           || (close_try_next ? lookup_entry == 3'(i) : close_select_q[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [15:0] remaining;
+      remaining = table_q[i].stop - table_q[i].next[15:0];
+      closable_q[i] <= !rst && table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
+                       && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= CLOSE_BYTES
+                       && (!serving_q || serve_select_q[i]);
+    end
+    if (close_try_next)
+      for (int i = 0; i < ENTRIES; i++)
+        close_select_q[i] <= lookup_entry == 3'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      closing_q <= 1'b0;
+    else
+      closing_q <= (b_is[DECIDE_IN_ORDER] && a5_found_q) || (closing_q && |(close_select_q & entries_valid));
+  end
+
   // The served entry's rows in flight go when the entry is discarded, turned to hunting, or moved by
   // FEEDBACK_SYNC, because its next byte no longer follows them.
   always_comb begin
@@ -2591,11 +2652,12 @@ module reorder_manager
       case (fb.kind)
         FEEDBACK_HUNT: begin
           // The hunt takes no entry of its own. A pending replay goes on as the held run, except after a
-          // cut, whose next decision discards it.
+          // cut, whose next decision discards it, and a closed entry, which sends its last rows unheld ahead
+          // of the segment that closed it.
           if (fb_hunt_apply) begin
             hunting_q[hunting_set_feedback_q] <= 1'b1;
             for (int i = 0; i < ENTRIES; i++)
-              if (fb_match[i] && !fb_after_cut) begin
+              if (fb_match[i] && !fb_after_cut && !(closing_q && close_select_q[i])) begin
                 if (!table_q[i].hunt) begin
                   entries[i].start = fb_next[i];
                   start_set[i] = 1'b1;
