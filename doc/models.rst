@@ -73,8 +73,8 @@ The checks are:
 * Data: every byte framed for a connection is the byte that its current registration sent at that sequence number.
 * Order: the framed bytes of each connection follow each other without a gap or repeat, except at a ``CMD_RESYNC`` or
   a marker synchronization. A run of held rows starts at the framer's hunt start.
-  This covers a replay that follows the segment that started it, and an in-order segment framed behind a pending
-  replay.
+  This covers a replay that follows the segment that started it, an in-order segment framed behind a pending
+  replay, and a segment framed behind a closed entry.
 * Deadlock: from every state, and in particular after arrivals have ended, a state is reachable in which the framer
   stream and feedback queue are empty and no replay has rows left to send (``liveness "replays drain"``).
 
@@ -95,7 +95,10 @@ second hunt after 711,016 and the ``CMD_RESYNC`` ahead of unheld rows after 783,
 left at the loss point by unheld rows, it finds a discarded ``FEEDBACK_SYNC`` that leaves the framer waiting after
 304,684 states, and with a ``FEEDBACK_HUNT`` that sets up an entry of its own, an entry without a block after 103.
 With the replay allowed to read up to the replay end instead of ``written`` while a segment is stored behind it, the
-model stops after 54,752 states on a replay read of a byte that was never written.
+model stops after 54,752 states on a replay read of a byte that was never written. With the rows behind a closed
+entry let go at once, it finds framed rows out of sequence order after 221,155 states, and with a ``FEEDBACK_HUNT``
+that turns a closed entry into a hunt, a deadlock after 488,805 states, because the hunt entry keeps its bytes for a
+marker while the rows that the framer needs to find one wait behind it.
 
 Context pipeline model
 ----------------------
@@ -149,18 +152,18 @@ Results
      - Time
      - Result
    * - ``reorder_protocol``
-     - 2,573,948
-     - 9,376,909
-     - 138 s (4 threads)
+     - 2,558,268
+     - 9,325,801
+     - 95 s (3 threads)
      - no error
    * - ``context_pipeline``
      - 2,903,648
      - 11,056,544
-     - 44 s (4 threads)
+     - 65 s (3 threads)
      - no error
 
-These are the figures of the runs that ``model/run_models.sh`` makes, with 4 threads on a shared machine. The
-liveness phase is included in each time.
+These are the figures of runs with the options of ``model/run_models.sh`` (which uses 4 threads) and 3 threads, on
+a shared machine. The liveness phase is included in each time.
 
 Two further runs of the context pipeline model show the limits of its rules. With the S4 bypass removed it still
 passes (2,903,648 states), because a frame is always at least two stages behind the one before it. With frames
@@ -198,6 +201,12 @@ Reorder manager:
   ``CMD_RESYNC`` is sent. The segment itself is not framed.
 * A stored segment's blocks are granted at its decision. Free blocks are given out lowest-numbered first, then the
   lowest-numbered block that has reached the age limit, holds no replay or hunt, and belongs to another connection.
+* A segment at ``rcv_nxt`` that reaches no interval may close its connection's replay entry when that entry is not a
+  hunt and has every byte up to its stop written. The segment is then in order and moves ``rcv_nxt``, the entry keeps
+  its stop, and the segment's rows wait until the entry has sent its last row. A ``FEEDBACK_HUNT`` of the connection
+  in that time marks it as hunting but leaves the closed entry unheld, because the waiting rows are not in the store.
+  The model closes such an entry with any number of bytes left and beside any other replay, which covers the 1,024
+  bytes of the design and its engine.
 * A segment stored at ``rcv_nxt`` behind a pending replay moves ``rcv_nxt`` and the replay end at its decision. Each
   of its rows then moves the end of the bytes in the store (``written``) as it is written, and its last row moves it
   to the replay end. The replay reads only up to ``written``, which keeps it off rows not yet written while it runs

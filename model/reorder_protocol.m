@@ -70,6 +70,7 @@ type
     next: seq_t;
     stop: seq_t;
     extends: boolean;                      -- stored at rcv_nxt behind a pending replay
+    after_replay: boolean;                 -- in order behind a closed replay entry
     extend_to: seq_t;
   end;
 
@@ -523,6 +524,7 @@ begin
   current.next := s;
   current.stop := stop;
   current.extends := false;
+  current.after_replay := false;
   undefine current.extend_to;
 end;
 
@@ -624,6 +626,19 @@ begin
     return;
   end;
 
+  -- in order behind a closed replay entry: an entry that is not a hunt and
+  -- has every byte up to its stop written keeps that stop, and the
+  -- segment's rows wait until it has sent its last row
+  if s = context[c].rcv_nxt & replay[c].active & !replay[c].hunt & !hunting[c]
+     & replay[c].written = replay[c].stop
+     & !(context[c].count > 0 & context[c].intervals[0].start <= stop) then
+    context[c].rcv_nxt := stop;
+    start_current(IN_ORDER, c, s, stop);
+    current.after_replay := true;
+    update_blocks(c);
+    return;
+  end;
+
   -- stored
   if replay[c].active then
     base := replay[c].start;
@@ -712,6 +727,7 @@ end;
 
 rule "segment row"
   current.active & (current.kind = STORED | pipe_count < PIPE_DEPTH)
+  & !(current.after_replay & replay[current.conn].active)
 ==>
 var c: conn_t;
 var p: seq_t;
@@ -763,7 +779,7 @@ end;
 ruleset c: conn_t do
   rule "replay row"
     replay[c].active & replay[c].next < replay[c].written & pipe_count < PIPE_DEPTH
-    & !(current.active & current.conn = c & current.kind != STORED)
+    & !(current.active & current.conn = c & current.kind != STORED & !current.after_replay)
   ==>
   var p: seq_t;
   var q: seq_t;
@@ -822,9 +838,10 @@ begin
   elsif f.kind = FEEDBACK_HUNT then
     -- A second FEEDBACK_HUNT keeps the bytes already held. The framer may
     -- still see them flagged and choose a marker among them. A connection
-    -- without a replay entry takes none here.
+    -- without a replay entry takes none here. A closed entry sends its last
+    -- rows unheld, because the rows waiting behind it are not in the store.
     hunting[c] := true;
-    if replay[c].active then
+    if replay[c].active & !(current.active & current.after_replay & current.conn = c) then
       if !replay[c].hunt then
         replay[c].start := replay[c].next;
       end;
