@@ -476,6 +476,7 @@ of the read path. It also moves the served entry to its next timestamp stretch, 
 of the entry, when the read ends at the stretch end.
 
 The replay engine serves one entry at a time, picked round robin among the entries flagged as having data to read.
+While a close of an entry is tried or held (Reorder rules), only that entry is flagged.
 The flag is formed one cycle late, and the engine reads from a copy of its entry taken in the cycle before. A
 discard, hunt or move of the served entry flushes the engine in the cycle in which it happens, so no read follows it.
 A pick in that cycle would still copy the entry as it stood before the change, and after a drop its first read would
@@ -503,6 +504,9 @@ context and replay table entry and decides:
 #. If s = ``rcv_nxt`` and c has no replay table entry: in order. The rows go to the framer. ``rcv_nxt`` advances by n;
    if it reaches the first interval, ``rcv_nxt`` moves to that interval's end, the interval is removed, and a replay
    of the interval is entered in the replay table. Its rows reach the framer after every row of this segment.
+#. If s = ``rcv_nxt``, the segment reaches no interval, c is not hunting, and c's entry is closable: in order behind
+   the entry. ``rcv_nxt`` advances by n, the entry keeps its stop, and the segment's rows wait at the row stage until
+   the entry has sent its last row and ended.
 #. Otherwise the segment is stored. Its bytes must lie before ``replay_start`` + 28,672 when c has a replay entry,
    else before ``rcv_nxt`` + 28,672, so that data awaiting replay is never overwritten. It is merged into the
    intervals, or, when it starts at ``rcv_nxt``, it extends the replay range and its rows become readable for the
@@ -518,6 +522,15 @@ replay sends nothing into the framer stream, so its cycles are free for that rep
 soon as the row is written. The replay therefore keeps pace with its own connection's traffic at line rate (Main
 sizes and margins).
 
+An entry is closable when it is not a hunt and not waiting, every byte up to its stop is written, at most 1,024
+bytes remain to send, and the replay engine serves it or no entry. The test is registered per entry (``closable_q``)
+and made at the lookup, where it arms a try, and again at the decision. From the lookup of a try until a closed
+entry has ended, no descriptor is taken and the engine picks no other entry, so no later decision of c meets the
+closed entry and the hold is bounded by the entry's own rows (Main sizes and margins). The rows held behind it stop
+the row stage for that time, the one case in which replay rows go ahead of ready in-order rows. A
+``FEEDBACK_HUNT`` of c in that time sets c's hunting flag but leaves the closed entry unheld, because the rows held
+behind it are not in the store, and no feedback waits.
+
 Replay rows go out as runs of several rows while the next row is on hand and nothing that needs the framer stream
 can follow in the next cycle, so that the framer reads and writes the connection's framing half once per run and not
 once per row. Rows that go only to the store do not end a run. A run also ends at a row that is read only in part,
@@ -525,19 +538,19 @@ because the framer takes the rest of that row only as the start of a new run.
 
 A replay runs from ``replay_start`` to ``replay_end`` and frees each block as its last row is read. When it has sent
 every byte up to ``replay_end`` and no decision of c is at stage B, the entry ends, and the next segment of c at
-``rcv_nxt`` whose lookup comes in that cycle or later is in order again (rule 3). An entry that ends while a decision
-of c is at stage C leaves its blocks to that decision's stage D, which frees every block that c's new intervals do
-not use.
+``rcv_nxt`` whose lookup comes in that cycle or later is in order again (rule 3). A segment that closes the entry
+(rule 4) is in order without waiting for that. An entry that ends while a decision of c is at stage C leaves its
+blocks to that decision's stage D, which frees every block that c's new intervals do not use.
 
 Hunting: a ``FEEDBACK_HUNT`` from the boundary tracker for connection c sets c's hunting flag, one flop for each
 connection. It takes no replay table entry. A replay that c has pending goes on from its next unread byte as held
-data, with the hunt flag. From then on every in-order segment of c is held: its rows are written to the store and sent
-to the framer with ``hunt`` set, and ``rcv_nxt`` advances as usual. The first segment held takes c's entry, with
-``replay_start`` at its own first byte, because that is the first byte held. Segments decided before the
-``FEEDBACK_HUNT`` arrived have been framed without being held. A segment that cannot be held (no free block or entry,
-or beyond the span from ``replay_start``) is sent without ``hunt`` behind a ``CMD_RESYNC`` at its first byte,
-``replay_start`` moves past it, and an entry that then holds nothing is given up. The flag stays over a drop, so the
-segments after it are held from ``rcv_nxt``.
+data, with the hunt flag, unless the entry is closed. From then on every in-order segment of c is held: its rows are
+written to the store and sent to the framer with ``hunt`` set, and ``rcv_nxt`` advances as usual. The first segment
+held takes c's entry, with ``replay_start`` at its own first byte, because that is the first byte held. Segments
+decided before the ``FEEDBACK_HUNT`` arrived have been framed without being held. A segment that cannot be held (no
+free block or entry, or beyond the span from ``replay_start``) is sent without ``hunt`` behind a ``CMD_RESYNC`` at its
+first byte, ``replay_start`` moves past it, and an entry that then holds nothing is given up. The flag stays over a
+drop, so the segments after it are held from ``rcv_nxt``.
 
 A ``FEEDBACK_RELEASE`` at y moves ``replay_start`` to y and frees the blocks before it. A ``FEEDBACK_SYNC`` at y
 clears the flag and the hunt state and replays from y to ``rcv_nxt``, with the framer synchronized at y. A feedback
@@ -883,8 +896,8 @@ the core cycles is free. Replay rows use only free cycles, so they never hold ba
 does not overflow.
 
 Replay behind its own connection. While a connection has a replay entry, its segments at ``rcv_nxt`` are stored and
-send nothing into the framer stream, so its replay carries the connection's whole traffic and works off the backlog
-in the cycles that this traffic leaves free:
+send nothing into the framer stream until one closes the entry (below), so its replay carries the connection's whole
+traffic and works off the backlog in the cycles that this traffic leaves free:
 
 * A 1,456-byte segment of 28-byte FPDUs comes in a 1,510-byte frame of 48 beats, which takes 60 core cycles at line
   rate, and its 52 FPDUs take 52 framer cycles. The replay gains at most 8 cycles on each such segment. When the FPDUs
@@ -896,15 +909,35 @@ in the cycles that this traffic leaves free:
 * The store takes each such row twice, once written and once read, which is 1.6 accesses per core cycle at line rate
   over four bank pairs.
 
-At line rate the entry does not end, because each segment is decided before the replay has read the last rows of
-the segment before it. The decision then finds the replay short of its stop and stores the segment behind it, and
-the rows pass through the store a few cycles behind their write. With idle cycles between frames,
-the entry ends as soon as the replay has caught up, and the connection is framed as it arrives again.
+At line rate the entry does not end by itself, because each segment is decided before the replay has read the last
+rows of the segment before it. Even once the replay keeps pace, it reads each row only after the store has written
+it, and it is about 660 bytes (21 rows) short of its stop at each decision. The entry is therefore closed at the
+first decision that finds at most 1,024 bytes left (Reorder rules, rule 4), and from that segment on the connection
+is framed as it arrives. With idle cycles between frames the entry also ends as soon as the replay has caught up.
+
+The close costs a hold of the row stage while the entry sends its last rows:
+
+* 1,024 bytes are 32 rows, or 33 when the next byte lies inside a row. The framer takes one row a cycle, and at
+  28-byte FPDUs one row in seven takes a second cycle, so the rows take about 38 cycles, and the store read adds a
+  few. We measured 37 cycles from the decision to the end of the entry in ``swap_settle`` and 35 in each of the five
+  closes of ``swap_catch_up``.
+* No descriptor is taken meanwhile, so the ingress FIFO fills at 0.8 beats a cycle. Its peak was 33 beats of 64 in
+  ``swap_settle`` and 31 in ``swap_catch_up``, against 6 in the same streams without a close.
+* Every row behind the held segment waits as well, whatever its connection. The held segment's records reached the
+  egress FIFO up to 56 cycles after the core input register in ``swap_settle``, and those of the connection's
+  later segments at most 19.
+
+In ``swap_settle`` (FPDUs from lane 2, segments 4 and 5 swapped) the decisions after the fill found 1,456, 1,426,
+1,314, 1,170, 1,058 and 914 bytes left in the latency test, so the sixth segment after the fill closed the entry, and
+the swapped segment and the five behind it went through the store (the bench's clock phase closes it one segment
+earlier). At FPDU starts of 3 modulo 4 the bytes left never fall to 1,024, so no entry is closed there, and
+``swap_pace`` still stores 59 of its 64 segments and ``swap_line_rate`` 51 of 56.
 
 Latency. The in-order path is 18 cycles from the core input register to the egress FIFO write. With an average FPDU
 of 26 bytes, 3 of every 13 rows carry two boundaries, and a row waits behind at most 3 such rows in the pipeline, plus
 one cycle for its own second FPDU, so the worst case is 22 cycles. With 28-byte FPDUs one row in seven carries two
-boundaries. The limit is 22 cycles, stalls included.
+boundaries. The limit is 22 cycles, stalls included. The one exception is the hold of a close (above): the rows that
+wait behind a closed entry, once per reorder of a connection at line rate, are up to about 40 cycles later.
 
 Connections. The CAM holds 256 connections at any indexes that the host chooses. Two tuples with equal tags cannot both
 be registered. For 256 random tuples this happens with a probability of 256 x 255 / 2 / 2^30, about 3 x 10^-5, and the

@@ -1050,7 +1050,7 @@ class TaconiteModel:
         self._fill(connection, timestamp)
 
     # A segment at rcv_nxt that comes while its connection's replay may or may not have drained is either framed
-    # as it arrives or joins the replay. Its FPDUs are the same either way apart from the replayed bit, and its
+    # as it arrives, behind the replay's last rows when it closes the nearly sent entry, or joins the replay. Its FPDUs are the same either way apart from the replayed bit, and its
     # count goes to segments_in_order or segments_stored. The spare core cycles pay for the replay, so the joined
     # range never reaches the span and no such segment is dropped. A segment that reaches a stored interval either
     # opens a new replay of it or extends the one still running. The interval's FPDUs are replayed with this

@@ -144,17 +144,16 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   further segment joins the last of them, which then carries its timestamp (interface, Records). Their number is
   bounded only by the store (358 frames of 64 bytes behind a 28,672-byte replay), and keeping each of them would take
   about 17 Kbit of flops per entry, so this stays an architecture limit (specification, Timestamps).
-- A connection whose segments come back to back at line rate keeps its replay entry after a reorder, because each
-  segment is decided before the replay has read the last rows of the one before. Its segments pass through the
-  store a few cycles behind their write until a gap lets the replay end (at 60% of line rate the bench holds it to
-  4). When its FPDUs start at 3 modulo 4 the framer stalls about 8 cycles a segment, the replay gains only about 4,
-  and a swap every 12 segments is not worked off: the lag grows by about 10 core cycles a swap, and after about
-  2,000 segments segments are dropped. The case `swap_pace` shows it (59 of 64 segments stored, at most 45 allowed)
-  and is kept out of the bench runs.
-  A trial mend that closes a nearly sent replay entry at a decision, holding the segment's rows until the entry
-  ends, worked off the swaps at FPDU starts of 0 modulo 4 and held the lag steady at 3 modulo 4, where in-order
-  framing alone takes about 58.5 of every 60 cycles. It held every connection's descriptors and a hunt feedback for
-  up to 40 cycles, while the feedback queue (4 entries) has no back-pressure, so it was not taken into the RTL.
+- A connection whose segments come back to back at line rate does not end its replay entry by itself after a
+  reorder, because the replay is still about 660 bytes short of its stop at each decision. A segment at `rcv_nxt` now
+  closes the entry once at most 1,024 bytes are left and waits for its last rows (specification, Reorder rules), so
+  the connection is framed as it arrives again about six segments after a swap (`swap_settle`, `swap_catch_up`). The
+  close holds the row stage and the descriptors for about 35 to 40 cycles, so the records behind it, of any
+  connection, come that much late (56 core cycles from the core input register in `swap_settle`, against 22), and the
+  ingress FIFO peaks at 33 beats of 64. When the FPDUs start at 3 modulo 4 the framer stalls about 8 cycles a
+  segment, the replay gains only about 4 and never comes within 1,024 bytes, and a swap every 12 segments is not
+  worked off: the lag grows by about 10 core cycles a swap, and after about 2,000 segments segments are dropped. The
+  case `swap_pace` shows it (59 of 64 segments stored, at most 45 allowed) and is kept out of the bench runs.
 - The bench cases `replays` and `aging_holds` no longer move the replays through every replay table entry, since a
   hunt that holds nothing takes no entry (doc/verification.rst). A drained entry now ends without waiting for its
   connection's decisions in flight, and the slot pick counts it as free. A hunt entry that holds nothing still
