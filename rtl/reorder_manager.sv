@@ -217,6 +217,7 @@ module reorder_manager
   logic         a5_close_try_q;
   logic         closing_q;                           // a closed entry still sends, later rows wait
   logic [ENTRIES-1:0] close_select_q;                // the entry of the try or of the close
+  logic [7:0]   close_conn_q;                        // and its connection
   logic         close_try_next;
   logic [ENTRIES-1:0] close_pick_mask;               // entries that the engine may pick in the next cycle
   logic [ENTRIES-1:0] entries_valid;
@@ -1579,7 +1580,7 @@ module reorder_manager
 
   assign head = queue_q[0];
   assign head_valid = queue_count_q != 4'd0 && !head_pending_q;
-  assign head_held = head.after_replay && closing_q;
+  assign head_held = head.after_replay && closing_q && head.conn == close_conn_q;
   assign item_free = frow_room_q && !replay_run_q;
 
   always_comb begin
@@ -1872,7 +1873,8 @@ module reorder_manager
     for (int k = 0; k < 2; k++)
       entry_claims[k] = queue_count_q > 4'(k)
                         && (queue_q[k].config_frame || queue_q[k].resync
-                            || (queue_q[k].forward && !(queue_q[k].after_replay && closing_q)));
+                            || (queue_q[k].forward
+                                && !(queue_q[k].after_replay && closing_q && queue_q[k].conn == close_conn_q)));
 
   assign quiet_next = !(s4_valid_q && queue_count_q <= 4'd1) && !b_config && entry_claims == 2'b00
                       && !cut_done_q && !(row_count_q != 3'd0 && row.eos && row.cut);
@@ -2324,7 +2326,9 @@ module reorder_manager
   // A segment at rcv_nxt may close its connection's entry when every byte up to the stop is written, at most
   // CLOSE_BYTES remain to send and the engine serves that entry or none. From the lookup of the try until the
   // closed entry has ended, the engine picks no other entry and no descriptor is taken, so the hold of the
-  // segment's rows is bounded by the entry's own rows.
+  // segment's rows is bounded by the entry's own rows. A segment that an earlier close let go keeps its flag
+  // and may still be sending, so only rows of the closing connection are held, or the open run would keep the
+  // replay out for good.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       entries_valid[i] = table_q[i].valid;
@@ -2343,9 +2347,11 @@ module reorder_manager
                        && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= CLOSE_BYTES
                        && (!serving_q || serve_select_q[i]);
     end
-    if (close_try_next)
+    if (close_try_next) begin
       for (int i = 0; i < ENTRIES; i++)
         close_select_q[i] <= lookup_entry == 3'(i);
+      close_conn_q <= s3_conn_q;
+    end
   end
 
   always_ff @(posedge clk) begin
