@@ -84,7 +84,7 @@
       "+test=workload",
       "+test=basic-cut_beat-split_markers-header_table-untagged_splits",
       "+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop",
-      "+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_catch_up-swap_settle-replay_joins-extend_stamps-back_to_back",
+      "+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_catch_up-swap_settle-swap_beside-replay_joins-extend_stamps-back_to_back",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config-shared_rows-frame_ends-config_rate-config_data_rate",
       "+test=aging-aging_hunt-aging_merge-aging_holds-hunt_unheld-hunt_no_block-hunt_leading",

@@ -922,7 +922,9 @@ The close costs a hold of the row stage while the entry sends its last rows:
   few. We measured 37 cycles from the decision to the end of the entry in ``swap_settle`` and 35 in each of the five
   closes of ``swap_catch_up``.
 * No descriptor is taken meanwhile, so the ingress FIFO fills at 0.8 beats a cycle. Its peak was 33 beats of 64 in
-  ``swap_settle`` and 31 in ``swap_catch_up``, against 6 in the same streams without a close.
+  ``swap_settle`` and 31 in ``swap_catch_up``, against 6 in the same streams without a close. In ``swap_beside`` a
+  second connection's close follows about 50 cycles after the first, before the FIFO has drained, and the peak was
+  44 beats. Closes of several connections in a row are not bounded further.
 * Every row behind the held segment waits as well, whatever its connection. The held segment's records reached the
   egress FIFO up to 56 cycles after the core input register in ``swap_settle``, and those of the connection's
   later segments at most 19.

@@ -2251,6 +2251,48 @@ def case_swap_settle():
                   "and 5 swapped; every record from segment 20 on must be framed as it arrives."]
 
 
+# A CLOSE BESIDE ANOTHER REPLAY
+# Connection 0x4C sends the swap_settle stream from lane 2 with 24 segments. Connection 0x4D stores 608 bytes ahead
+# of a hole first, fills it with 392 bytes in front of 0x4C's segment 9 and sends two segments of 224 bytes, one after
+# each of the next two segments of 0x4C. 0x4C's entry must be closed while 0x4D's entry is still open, and 0x4D's
+# entry is closed in turn. The swapped segment and 8 behind it, and the two segments of 0x4D that may meet 0x4C's
+# replay, make at most 11 stored.
+def case_swap_beside():
+    count = 24
+    case = Case("swap_beside", 63)
+    case.lead_gap = 400
+    rng = case.rng
+    first = Flow(0x4C, rng, crc=True, rcv_nxt=(rng.getrandbits(27) << 5) + 2)
+    second = Flow(0x4D, rng, crc=True, rcv_nxt=rng.getrandbits(27) << 5)
+    for number in range(52 * count):
+        first.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    for number in range(80):
+        second.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    segments = cut_segments(first, count, 1456)
+    fill = second.cut(392)
+    ahead = second.cut(608)
+    tails = [second.cut(224), second.cut(224)]
+    case.register(first)
+    case.register(second)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    order = list(range(count))
+    order[4], order[5] = order[5], order[4]
+    case.segment(second, *ahead, gap=40, note="connection 0x4d stored ahead of a hole")
+    for position, number in enumerate(order):
+        if position == 9:
+            case.segment(second, *fill, note="connection 0x4d fills its hole")
+        case.segment(first, *segments[number],
+                     note="connection 0x4c segment %d%s" % (number, ", swapped" if number != position else ""))
+        if position in (9, 10):
+            case.segment(second, *tails[position - 9], note="connection 0x4d at rcv_nxt")
+    case.status(2, gap=settle(1456 * 4))
+    case.status(3, gap=100)
+    case.plan["order"] = "connection"
+    case.plan["stored_limit"] = 11
+    return case, ["Connection 0x4c at line rate with segments 4 and 5 swapped, and connection 0x4d replaying a short",
+                  "hole fill beside it; both entries are closed at a decision."]
+
+
 # REPLAYS THAT ROWS CONTINUE
 # Segments 0, 1, 2, 4, 3, then 5, 6 and 7, 12 to 20 idle cycles apart. Segment 4 ends inside a row, and 5 to 7
 # arrive while 4 replays, so the row that holds the end of 4 is read again once 5 has been written.
@@ -2557,6 +2599,7 @@ CASES = {
     "swap_pace": case_swap_pace,
     "swap_catch_up": case_swap_catch_up,
     "swap_settle": case_swap_settle,
+    "swap_beside": case_swap_beside,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,

@@ -150,7 +150,8 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   the connection is framed as it arrives again about six segments after a swap (`swap_settle`, `swap_catch_up`). The
   close holds the row stage and the descriptors for about 35 to 40 cycles, so the records behind it, of any
   connection, come that much late (56 core cycles from the core input register in `swap_settle`, against 22), and the
-  ingress FIFO peaks at 33 beats of 64. When the FPDUs start at 3 modulo 4 the framer stalls about 8 cycles a
+  ingress FIFO peaks at 33 beats of 64, or 44 when a second connection closes its entry about 50 cycles later
+  (`swap_beside`); a longer chain of such closes has no bound yet. When the FPDUs start at 3 modulo 4 the framer stalls about 8 cycles a
   segment, the replay gains only about 4 and never comes within 1,024 bytes, and a swap every 12 segments is not
   worked off: the lag grows by about 10 core cycles a swap, and after about 2,000 segments segments are dropped. The
   case `swap_pace` shows it (59 of 64 segments stored, at most 45 allowed) and is kept out of the bench runs.
