@@ -106,6 +106,9 @@ comments, and the beat files carry one before each frame that says what the fram
        beside in-order traffic. The records of each connection, and the answers, must arrive in the given order.
    * - ``stored_limit``
      - every status answer for group 2 must show at most this many ``segments_stored``
+   * - ``timed_from_segment``
+     - read by the latency test only: from this data frame on (0-based, in the order sent), every FPDU record must be
+       framed as it arrives and is held to the 22 cycles, while the earlier records give a figure of their own
    * - ``rec_resets``
      - the number of record resets that the resets run applies during the case, one in each burst
    * - ``rec_reset_first_beat``
@@ -313,7 +316,7 @@ Bench cases
      - 3,080
      - 3,972
      - 3,332
-     - a swap every 12 segments at line rate, FPDUs at 3 modulo 4 (not in a bench run, fails)
+     - a swap every 12 segments at line rate, FPDUs at 3 modulo 4
    * - ``split_lengths``
      - 4,038
      - 4,578
@@ -324,6 +327,21 @@ Bench cases
      - 1,016
      - 453
      - in-order 32-byte FPDUs from lane 31 at line rate, every length field split over rows
+   * - ``swap_catch_up``
+     - 3,080
+     - 3,972
+     - 3,332
+     - a swap every 12 segments at line rate, FPDUs at 0 modulo 4, each replay closed at a decision
+   * - ``swap_settle``
+     - 3,848
+     - 4,740
+     - 4,164
+     - one swap among 80 segments at line rate, later segments framed as they arrive
+   * - ``swap_beside``
+     - 1,215
+     - 2,107
+     - 1,304
+     - a line-rate swap and a short hole fill of another connection, both entries closed at a decision
    * - ``replay_joins``
      - 2,416
      - 5,666
@@ -855,8 +873,11 @@ correct CRC. The capture never idles until the end, so the replayed bit of every
 Those segments carry the timestamp of segment 4, which filled the hole, so their records are the same whether they
 joined the replay or not. Group 2 must show 0 dropped and 0 resynchronizations.
 
-The case is 56 segments long, about the shortest length at which a replay that keeps taking the connection's
-line-rate segments grows beyond the span, so that a segment is dropped with the stored data.
+The case is 56 segments long, about the shortest length at which a replay that kept taking the connection's
+line-rate segments would grow beyond the span, so that a segment would be dropped with the stored data. Its FPDUs
+start at 3 modulo 4. No decision finds its replay entry within 1,024 bytes of its stop, so the entry is not closed
+and 51 of its segments still go through the store (specification, Main sizes and margins), against 25 of 64 in
+swap_pace.
 
 swap_drain
 ~~~~~~~~~~
@@ -881,9 +902,8 @@ a free replayed bit to every segment that may meet a running replay, fills inclu
 swap may store the swapped segment and 8 behind it. The registration comes after 400 idle cycles, because the
 latency test loses a frame that comes right after its reset.
 
-The case fails on the RTL: 55 of the 64 segments are stored, as from lane 0, because the replay entry does not end
-at line rate (specification, Main sizes and margins, and design review R6). It is therefore kept out of the bench
-runs. It runs in about 1 s with ``+test=swap_pace``.
+The RTL stored 59 of the 64 segments while the framer spent a pass on each split length field and no replay entry
+could be closed at a decision. It stores 25 with both mends, and the case is in the ``reorder_rate`` run.
 
 split_lengths
 ~~~~~~~~~~~~~
@@ -903,6 +923,39 @@ cycle between frames. Its first byte is in lane 31, so every FPDU starts at the 
 field ends in the next row. A row takes one pass only if the next row's first byte is joined to it, in the tail byte
 for a full row, and two passes a row overflow the ingress FIFO within the first segments. Every record must match
 the model's.
+
+swap_catch_up
+~~~~~~~~~~~~~
+
+The stream of swap_pace with its first byte in lane 0, so every FPDU starts at 0 modulo 4. Each swap leaves a replay
+that the connection's own segments must work off, and a decision must then close the entry, so that the segments
+up to the next swap are framed as they arrive. The plan keeps ``stored_limit`` at 45, as for swap_pace. The RTL
+stored 55 segments before entries could be closed, and stores 30 with the close.
+
+swap_settle
+~~~~~~~~~~~
+
+Connection 0x4C (CRC) sends 80 segments of 1,456 bytes of 28-byte FPDUs from lane 2, back to back, with segments 4 and
+5 swapped. The replay of segment 5 must be closed at a decision within a few segments, after which the connection is
+framed as it arrives. The plan sets ``stored_limit`` to 9 (the swapped segment and 8 behind it, as for swap_pace) and
+``timed_from_segment`` to 20 for the latency test, which then fails on any replayed record of segment 20 or later
+(counted from 0 in the order sent) and times every record there against the 22 cycles. The records of the segment
+that closes the entry wait for its last rows and are timed apart (specification, Main sizes and margins). Before
+entries could be closed the RTL stored 75 segments, and the latency test found 3,120 replayed records from segment 20
+on and none in order. With the close, the bench counts 5 stored segments and the latency test 6, because its clock
+phase closes the entry one segment later.
+
+swap_beside
+~~~~~~~~~~~
+
+Connection 0x4C sends 24 segments of the swap_settle stream, and connection 0x4D first stores 608 bytes ahead of a
+hole. 0x4D fills the hole with 392 bytes in front of 0x4C's segment 9 and then sends two segments of 224 bytes at its
+``rcv_nxt``, one after each of the next two segments of 0x4C. 0x4C's entry must be closed while 0x4D's entry is still
+in the table, and 0x4D's entry is then closed in turn. The plan allows 11 stored segments (the swapped segment and 8
+behind it, the segment stored ahead of the hole and the first segment of 0x4D, which meets 0x4C's replay in the
+engine) and takes the records in connection order. Before entries could be closed the RTL stored 22 segments. The
+latency test, run on it by hand, finds both closes (24 and 33 cycles) and an ingress FIFO peak of 44 beats, because
+the second hold comes before the FIFO has drained from the first.
 
 replay_joins
 ~~~~~~~~~~~~
@@ -1384,8 +1437,9 @@ and the aging run 3.6 s each, ``reset_phases`` 3.0 s, ``markers_crc-headers`` 2.
 1.9 s, ``resets`` 1.7 s, ``config-shared_rows`` 1.1 s, each other run under 1 s), within the 40 s that the bench
 list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us of simulation, four of them to the
 ``reorder_rate`` run and two to the ``aging`` run, which are the runs of the same mechanisms and the shorter ones.
-``hunt_leading`` adds 6.3 us and ``hunt_fill`` 18.4 us to the ``aging`` run, and ``split_lengths`` and
-``last_lane_lengths`` add 7.2 us to the ``reorder_rate`` run.
+``hunt_leading`` adds 6.3 us and ``hunt_fill`` 18.4 us to the ``aging`` run, ``split_lengths`` and
+``last_lane_lengths`` 7.2 us to the ``reorder_rate`` run, and ``swap_pace``, ``swap_catch_up``, ``swap_settle``
+and ``swap_beside`` about 21 us more to it.
 
 .. list-table::
    :header-rows: 1
@@ -1402,11 +1456,12 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop``
      - reorder, replay_ranges, replay_entries, freed_entry, replay_drop
      - every record, in connection order for replay_entries
-   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
-     - reorder_rate, short_runs, swap_line_rate, swap_drain, replay_joins, extend_stamps, back_to_back,
-       split_lengths, last_lane_lengths
-     - every record, in connection order for the first two, free replayed bits where a replay may drain, at most 4
-       stored segments in swap_drain
+   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
+     - reorder_rate, short_runs, swap_line_rate, swap_drain, swap_pace, swap_catch_up, swap_settle, swap_beside,
+       replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
+     - every record, in connection order for the first two and swap_beside, free replayed bits where a replay may
+       drain, at most 4 stored segments in swap_drain, 45 in swap_pace and swap_catch_up, 9 in swap_settle and 11 in
+       swap_beside
    * - ``+test=markers_crc-headers +stall=30 +seed=2``
      - markers_crc, headers
      - every record, with ``rec_tready`` low in 30% of the cycles at random, and the hold rule

@@ -2331,7 +2331,7 @@ def case_swap_drain():
 # within about 7 segments, so at most 9 segments of each of the five swaps may go through the store. Every segment
 # keeps its own timestamp, so the latency test can match each record to its frame. The registration comes after
 # 400 idle cycles, because the latency test loses a frame that comes right after its reset.
-def swap_pace_case(name, seed, count, lane):
+def swap_pace_case(name, seed, count, lane, period=12):
     case = Case(name, seed)
     case.lead_gap = 400
     rng = case.rng
@@ -2342,7 +2342,7 @@ def swap_pace_case(name, seed, count, lane):
     case.register(flow)
     case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
     order = list(range(count))
-    for swap in range(4, count - 1, 12):
+    for swap in range(4, count - 1, period):
         order[swap], order[swap + 1] = order[swap + 1], order[swap]
     for position, number in enumerate(order):
         case.segment(flow, *segments[number], gap=40 if position == 0 else 0,
@@ -2396,6 +2396,70 @@ def case_last_lane_lengths():
     case.status(3, gap=100)
     return case, ["One connection at line rate, 32-byte FPDUs from lane 31 in 10 segments of 1,440 bytes (45 FPDUs",
                   "each), so that every row ends with the first byte of an FPDU length field."]
+
+
+# SWAPS AT LINE RATE, FPDUS AT 0 MODULO 4
+# The same stream as swap_pace with its first byte in lane 0. Each replay is worked off within about 7 segments
+# and then closed at a decision, so the segments after it are framed as they arrive until the next swap.
+def case_swap_catch_up():
+    case = swap_pace_case("swap_catch_up", 60, 64, 0)
+    case.plan["stored_limit"] = 45
+    return case, ["One connection at line rate, FPDUs from lane 0, 28 bytes each in 1,456-byte segments, two",
+                  "neighbours swapped in every 12 segments from segment 4 on."]
+
+
+# ONE SWAP AMONG 80 SEGMENTS AT LINE RATE
+# The stream of swap_pace from lane 2 with only segments 4 and 5 swapped. The replay is worked off within about 7
+# segments and ends at a decision, so the latency test times every record from segment 20 on, and at most the
+# swapped segment and 8 behind it may go through the store.
+def case_swap_settle():
+    case = swap_pace_case("swap_settle", 61, 80, 2, period=80)
+    case.plan["stored_limit"] = 9
+    case.plan["timed_from_segment"] = 20
+    return case, ["One connection at line rate, FPDUs from lane 2, 28 bytes each in 1,456-byte segments, segments 4",
+                  "and 5 swapped; every record from segment 20 on must be framed as it arrives."]
+
+
+# A CLOSE BESIDE ANOTHER REPLAY
+# Connection 0x4C sends the swap_settle stream from lane 2 with 24 segments. Connection 0x4D stores 608 bytes ahead
+# of a hole first, fills it with 392 bytes in front of 0x4C's segment 9 and sends two segments of 224 bytes, one after
+# each of the next two segments of 0x4C. 0x4C's entry must be closed while 0x4D's entry is still open, and 0x4D's
+# entry is closed in turn. The swapped segment and 8 behind it, and the two segments of 0x4D that may meet 0x4C's
+# replay, make at most 11 stored.
+def case_swap_beside():
+    count = 24
+    case = Case("swap_beside", 63)
+    case.lead_gap = 400
+    rng = case.rng
+    first = Flow(0x4C, rng, crc=True, rcv_nxt=(rng.getrandbits(27) << 5) + 2)
+    second = Flow(0x4D, rng, crc=True, rcv_nxt=rng.getrandbits(27) << 5)
+    for number in range(52 * count):
+        first.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    for number in range(80):
+        second.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    segments = cut_segments(first, count, 1456)
+    fill = second.cut(392)
+    ahead = second.cut(608)
+    tails = [second.cut(224), second.cut(224)]
+    case.register(first)
+    case.register(second)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    order = list(range(count))
+    order[4], order[5] = order[5], order[4]
+    case.segment(second, *ahead, gap=40, note="connection 0x4d stored ahead of a hole")
+    for position, number in enumerate(order):
+        if position == 9:
+            case.segment(second, *fill, note="connection 0x4d fills its hole")
+        case.segment(first, *segments[number],
+                     note="connection 0x4c segment %d%s" % (number, ", swapped" if number != position else ""))
+        if position in (9, 10):
+            case.segment(second, *tails[position - 9], note="connection 0x4d at rcv_nxt")
+    case.status(2, gap=settle(1456 * 4))
+    case.status(3, gap=100)
+    case.plan["order"] = "connection"
+    case.plan["stored_limit"] = 11
+    return case, ["Connection 0x4c at line rate with segments 4 and 5 swapped, and connection 0x4d replaying a short",
+                  "hole fill beside it; both entries are closed at a decision."]
 
 
 # REPLAYS THAT ROWS CONTINUE
@@ -2752,6 +2816,9 @@ CASES = {
     "swap_pace": case_swap_pace,
     "split_lengths": case_split_lengths,
     "last_lane_lengths": case_last_lane_lengths,
+    "swap_catch_up": case_swap_catch_up,
+    "swap_settle": case_swap_settle,
+    "swap_beside": case_swap_beside,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,
