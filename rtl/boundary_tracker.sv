@@ -36,6 +36,7 @@ module boundary_tracker
   output logic         s1_markers_on,
   output logic [8:0]   s1_marker_base,
   input  logic         s1_moving,
+  output logic         s1_outside,                // INSTALL or REMOVE of a connection outside the run, see below
   input  logic         s2_valid,
   input  framer_cmd_t  s2_cmd,
   input  logic [7:0]   s2_conn,
@@ -89,6 +90,7 @@ module boundary_tracker
   output logic [7:0]   pass_conn,
   output logic [7:0]   next_conn,                 // pass_conn of the next cycle, for the decoder's table match
   output logic         pass_fresh,
+  output logic         pass_outside,              // the pass is an INSTALL or REMOVE outside the run
   output logic [127:0] pass_snapshot,             // bits 127 and 26:12 carry decoder copies, see below
   output logic [255:0] pass_data,
   output logic [255:0] pass_cbyte,
@@ -385,6 +387,12 @@ module boundary_tracker
   logic          idle;                           // !busy && (wait_count == 0), a flop of its own
   logic          held_owning;
   framing_ctx_t  live;
+  logic          s1_command;
+  logic          s1_owner;                       // s1_owning && !s1_outside
+  logic          strip_outside;                  // s1_outside carried with the marker strip's third stage
+  logic          in_outside;                     // and its output register
+  logic          in_writes;                      // in_valid && in_owning, outside commands too
+  logic          outside_same;                   // an outside command of the second stage's connection in the third
 
   assign in_owning = (in_cmd == CMD_ROW) || (in_cmd == CMD_INSTALL) || (in_cmd == CMD_REMOVE)
                      || (in_cmd == CMD_RESYNC);
@@ -394,18 +402,24 @@ module boundary_tracker
   assign s1_reads = ((s1_cmd == CMD_ROW) && s1_sos) || (s1_cmd == CMD_RESYNC);
   // the newest context owner ahead of the second stage: third stage, then the tracker input, then the last taken
   logic          s2_owning;
-  logic          in_claim;                       // in_valid && in_owning, a flop of its own
+  logic          in_claim;                       // in_valid && in_owning without outside commands, a flop
 
-  assign s2_owning = s2_valid && ((s2_cmd == CMD_ROW) || (s2_cmd == CMD_INSTALL) || (s2_cmd == CMD_REMOVE)
-                                  || (s2_cmd == CMD_RESYNC));
+  assign s2_owning = s2_valid && !strip_outside
+                     && ((s2_cmd == CMD_ROW) || (s2_cmd == CMD_INSTALL) || (s2_cmd == CMD_REMOVE)
+                         || (s2_cmd == CMD_RESYNC));
 
   // The owner test of the marker strip output is loaded with that output, so that the marker strip valid, with its
   // wide load tree, stays off s1_go and the context read address behind it.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_claim <= 1'b0;
+      in_outside <= 1'b0;
+      in_writes <= 1'b0;
     end else if (!in_valid || in_take) begin
       in_claim <= s2_owning;
+      in_outside <= strip_outside;
+      in_writes <= s2_valid && ((s2_cmd == CMD_ROW) || (s2_cmd == CMD_INSTALL) || (s2_cmd == CMD_REMOVE)
+                                || (s2_cmd == CMD_RESYNC));
     end
   end
 
@@ -470,7 +484,7 @@ module boundary_tracker
       s1_same <= 1'b0;
       s1_reading <= 1'b0;
     end else if (s1_load) begin
-      s1_same <= (s1_valid && s1_owning) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
+      s1_same <= (s1_valid && s1_owner) ? (s1_conn == s0_conn) : (prev_valid && (prev_conn == s0_conn));
       s1_reading <= s0_reads;
     end
   end
@@ -497,6 +511,15 @@ module boundary_tracker
 
   assign s1_live = s1_owning && s1_same && (s1_cmd != CMD_INSTALL) && (s1_cmd != CMD_REMOVE);
 
+  // OUTSIDE COMMANDS
+  // An INSTALL or REMOVE of another connection than the owning item ahead of it does not end that item's run. It
+  // passes like a region write, loads no framing state and is written back from its own data, so the run's next
+  // segment continues from the live state instead of waiting for the run's write-back. s1_same then refers to the
+  // owning items without these commands.
+  assign s1_command = (s1_cmd == CMD_INSTALL) || (s1_cmd == CMD_REMOVE);
+  assign s1_outside = s1_command && !s1_same;
+  assign s1_owner = s1_owning && !s1_outside;
+
   // a connection has one buffer entry at most, so the match selects with an AND-OR
   always_comb begin
     s1_buffered = 128'd0;
@@ -507,7 +530,7 @@ module boundary_tracker
   end
 
   // A row that reads its context is live exactly when s1_same is set.
-  assign conflict = flight_hit || (!idle && held_owning && pass_same) || (in_claim && in_same);
+  assign conflict = flight_hit || (!idle && held_owning && pass_same) || (in_writes && in_same) || outside_same;
   assign s1_go = !(s1_reading && !s1_same && conflict);
   assign s1_fresh = s1_start && !s1_live;
   assign fetch_pop = s1_moving && s1_reads;
@@ -1307,9 +1330,11 @@ module boundary_tracker
           wait_stay <= stay;
         end
         if (first_pass && in_owning) begin
-          last_valid <= 1'b1;
-          last_conn <= in_conn;
           held_owning <= 1'b1;
+          if (!in_outside) begin
+            last_valid <= 1'b1;
+            last_conn <= in_conn;
+          end
         end else if (first_pass) begin
           held_owning <= 1'b0;
         end
@@ -1334,7 +1359,8 @@ module boundary_tracker
   logic          state_clk;
 
   assign state_load = rst || wait_apply
-                      || (work_valid && (wait_count == 3'd0) && (work_cmd != CMD_REGION) && (work_cmd != CMD_ANSWER));
+                      || (work_valid && (wait_count == 3'd0) && (work_cmd != CMD_REGION) && (work_cmd != CMD_ANSWER)
+                          && !(in_outside && !busy));
 
   clock_gate u_state_gate (
     .clk     (clk),
@@ -1531,6 +1557,7 @@ module boundary_tracker
   always_ff @(posedge clk) begin
     if (!s2_valid || out_free) begin
       strip_fresh <= s1_fresh;
+      strip_outside <= s1_outside;
       strip_candidate <= s1_candidate;
       strip_remaining <= s1_fctx.remaining;
     end
@@ -1667,6 +1694,7 @@ module boundary_tracker
     pass_mk_len <= in_mk_len;
     pass_cmd <= in_cmd;
     pass_conn <= in_conn;
+    pass_outside <= in_outside;
     snapshot_high <= in_ctx[126:27];
     snapshot_low <= in_ctx[11:0];
     pass_data <= in_data;
@@ -1796,6 +1824,7 @@ module boundary_tracker
       flight_hit <= 1'b0;
       pass_same <= 1'b0;
       in_same <= 1'b0;
+      outside_same <= 1'b0;
     end else begin
       flight_hit <= flight_enter && (work_conn == next_s1_conn);
       for (int stage = 0; stage < 6; stage++) begin
@@ -1805,6 +1834,11 @@ module boundary_tracker
       end
       pass_same <= (next_pass_conn == next_s1_conn);
       in_same <= (next_in_conn == next_s1_conn);
+      if (s1_moving) begin
+        outside_same <= s1_outside && (s1_conn == s0_conn);
+      end else begin
+        outside_same <= s2_valid && !out_free && strip_outside && (s2_conn == next_s1_conn);
+      end
     end
   end
 

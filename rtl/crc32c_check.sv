@@ -8,6 +8,7 @@ module crc32c_check
   input  logic         pass_valid,
   input  framer_cmd_t  pass_cmd,
   input  logic         pass_fresh,
+  input  logic         pass_outside,
   input  logic [31:0]  snapshot_crc,              // context of a fresh run
   input  logic [23:0]  snapshot_field,
   input  logic         snapshot_field_marker,
@@ -313,14 +314,14 @@ module crc32c_check
   logic [3:0]   c1_open_bytes_valid;
   logic [2:0]   c1_open_markers;
 
-  // Region and answer passes leave the running state as it is, and only a pass with an FPDU end has its verdict
+  // Region, answer and outside command passes leave the running state as it is, and only a pass with an FPDU end has its verdict
   // read, so these three flops can drop the other passes. That keeps them apart from the record builder's copies of
   // the same pass bits, which synthesis would otherwise merge into one flop placed between the two units.
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid <= 1'b0;
     end else begin
-      c1_valid <= pass_valid && (pass_cmd != CMD_REGION) && (pass_cmd != CMD_ANSWER);
+      c1_valid <= pass_valid && (pass_cmd != CMD_REGION) && (pass_cmd != CMD_ANSWER) && !pass_outside;
     end
   end
 

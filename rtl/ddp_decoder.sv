@@ -12,6 +12,7 @@ module ddp_decoder
   input  logic [7:0]   next_conn,                 // pass_conn of the next cycle
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         pass_fresh,                // the copy in pass_snapshot[127] is used instead
+  input  logic         pass_outside,              // an outside command drops its table entry and keeps the state
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] pass_snapshot,             // bits 127 and 26:12: the tracker's decoder copies
   input  logic [128:0] pass_data,                 // region command: {way, entry}
@@ -549,7 +550,7 @@ module ddp_decoder
       count <= 5'd0;
       lost <= 1'b0;
       looked <= 1'b0;
-    end else if (pass_valid && (is_row || is_command)) begin
+    end else if (pass_valid && (is_row || (is_command && !pass_outside))) begin
       count <= next_count;
       lost <= next_lost;
       looked <= next_looked;
@@ -560,7 +561,7 @@ module ddp_decoder
 
   clock_gate u_header_gate (
     .clk     (clk),
-    .enable  (pass_valid && (is_row || is_command)),
+    .enable  (pass_valid && (is_row || (is_command && !pass_outside))),
     .scan_en (scan_en),
     .gclk    (header_clk)
   );

@@ -27,6 +27,7 @@ module marker_strip
   input  logic         s1_markers_on,
   input  logic [8:0]   s1_marker_base,
   output logic         s1_moving,
+  input  logic         s1_outside,                // INSTALL or REMOVE that leaves the run ahead of it open
 
   // third stage, between the context and the tracker
   output logic         s2_valid,
@@ -89,6 +90,7 @@ module marker_strip
   logic [4:0]    s2_first;
   logic [4:0]    s2_last;
   logic          s2_fresh;
+  logic          s2_outside;
   logic [127:0]  s2_ctx;
   logic          s2_candidate;
   logic [5:0]    s2_mk_rel;
@@ -367,6 +369,7 @@ module marker_strip
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_fresh <= s1_fresh;
+    s2_outside <= s1_outside;
     s2_ctx <= s1_ctx;
     s2_candidate <= s1_candidate;
     s2_markers_on <= s1_install ? s1_row.data[0] : (s1_markers_on && !s1_remove);
@@ -399,8 +402,9 @@ module marker_strip
   logic [15:0]   ptr;
 
   assign s2_fctx = framing_ctx_t'(s2_ctx);
-  assign s2_owning = (s2_row.cmd == CMD_ROW) || (s2_row.cmd == CMD_INSTALL) || (s2_row.cmd == CMD_REMOVE)
-                     || (s2_row.cmd == CMD_RESYNC);
+  assign s2_owning = !s2_outside
+                     && ((s2_row.cmd == CMD_ROW) || (s2_row.cmd == CMD_INSTALL) || (s2_row.cmd == CMD_REMOVE)
+                         || (s2_row.cmd == CMD_RESYNC));
   assign s2_lane = s2_marker_base[4:0];
   assign marker_seq = {s2_marker_starts ? s2_row.rseq : s2_previous_rseq, s2_lane};
 

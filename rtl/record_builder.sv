@@ -10,6 +10,7 @@ module record_builder
   input  framer_cmd_t  pass_cmd,
   input  logic [7:0]   pass_conn,
   input  logic         pass_fresh,
+  input  logic         pass_outside,
   input  logic [127:0] pass_snapshot,
   input  logic [127:0] pass_data,
   input  logic [26:0]  pass_rseq,
@@ -77,6 +78,7 @@ module record_builder
     framer_cmd_t   cmd;
     logic [7:0]    conn;
     logic          fresh;
+    logic          outside;
     logic          snapshot_hit;
     logic          snapshot_bounds_ok;
     logic [8:0]    snapshot_region;
@@ -89,7 +91,7 @@ module record_builder
     logic [31:0]   end_timestamp;
     logic          end_replay;
     logic          wb;
-    logic [127:0]  payload;                      // answer record, or the tracker's context after the pass
+    logic [127:0]  payload;                      // answer record, command context, or the tracker's context
   } pass_info_t;
 
   typedef struct packed {
@@ -132,6 +134,7 @@ module record_builder
     pass_in.cmd = pass_cmd;
     pass_in.conn = pass_conn;
     pass_in.fresh = pass_fresh;
+    pass_in.outside = pass_outside;
     pass_in.snapshot_hit = snapshot.region_hit;
     pass_in.snapshot_bounds_ok = snapshot.bounds_ok;
     pass_in.snapshot_region = snapshot.region;
@@ -144,7 +147,8 @@ module record_builder
     pass_in.end_timestamp = pass_end_timestamp;
     pass_in.end_replay = pass_end_replay;
     pass_in.wb = pass_wb;
-    pass_in.payload = (pass_cmd == CMD_ANSWER) ? pass_data : pass_ctx;
+    pass_in.payload = ((pass_cmd == CMD_ANSWER) || (pass_cmd == CMD_INSTALL) || (pass_cmd == CMD_REMOVE)) ? pass_data
+                                                                                                       : pass_ctx;
     header_in.lookup_valid = lookup_valid;
     header_in.lookup_for_current = lookup_for_current;
     header_in.end_tagged = end_tagged;
@@ -248,7 +252,7 @@ module record_builder
       held_hit <= 1'b0;
       held_bounds_ok <= 1'b0;
       held_region <= 9'd0;
-    end else if (is_row || is_context) begin
+    end else if (is_row || (is_context && !now.outside)) begin
       held_hit <= next_hit;
       held_bounds_ok <= next_bounds_ok;
       held_region <= next_region;
@@ -362,30 +366,36 @@ module record_builder
   // CONTEXT WRITE-BACK
   // registered, so that the write buffer takes it six cycles after the tracker pass
   framing_ctx_t  ctx;
+  logic          is_command;
+
+  // An INSTALL or REMOVE is written back as its own data, which holds no FPDU state.
+  assign is_command = (now.cmd == CMD_INSTALL) || (now.cmd == CMD_REMOVE);
 
   always_comb begin
     ctx = tracker_ctx;
-    ctx.header_count = header.state_pending ? 5'd31 : header.state_count;
-    ctx.ulpdu_len = header.state_length;
-    ctx.opcode = header.state_opcode;
-    ctx.is_tagged = header.state_tagged;
-    ctx.last = header.state_last;
-    ctx.header_lost = header.state_lost || tracker_ctx.header_lost;
-    ctx.region_hit = next_hit;
-    ctx.bounds_ok = next_bounds_ok;
-    ctx.region = next_region;
+    if (!is_command) begin
+      ctx.header_count = header.state_pending ? 5'd31 : header.state_count;
+      ctx.ulpdu_len = header.state_length;
+      ctx.opcode = header.state_opcode;
+      ctx.is_tagged = header.state_tagged;
+      ctx.last = header.state_last;
+      ctx.header_lost = header.state_lost || tracker_ctx.header_lost;
+      ctx.region_hit = next_hit;
+      ctx.bounds_ok = next_bounds_ok;
+      ctx.region = next_region;
 
-    // while the connection hunts, the tracker's CRC field holds a split marker pointer
-    if (!tracker_ctx.spare[26]) begin
-      ctx.crc = crc.crc;
-      ctx.spare[24] = crc.field_marker;
-      ctx.spare[23:0] = crc.field;
-    end
-    if (now.end_candidate) begin
-      ctx.synced = verdict_ok;
-      if (!verdict_ok) begin
-        ctx.remaining = 17'd0;
-        ctx.header_count = 5'd0;
+      // while the connection hunts, the tracker's CRC field holds a split marker pointer
+      if (!tracker_ctx.spare[26]) begin
+        ctx.crc = crc.crc;
+        ctx.spare[24] = crc.field_marker;
+        ctx.spare[23:0] = crc.field;
+      end
+      if (now.end_candidate) begin
+        ctx.synced = verdict_ok;
+        if (!verdict_ok) begin
+          ctx.remaining = 17'd0;
+          ctx.header_count = 5'd0;
+        end
       end
     end
   end

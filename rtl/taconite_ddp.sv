@@ -469,6 +469,7 @@ module taconite_ddp
   logic          strip_s1_markers_on;
   logic [8:0]    strip_s1_marker_base;
   logic          strip_s1_moving;
+  logic          strip_s1_outside;
   logic          strip_s2_valid;
   framer_cmd_t   strip_s2_cmd;
   logic [7:0]    strip_s2_conn;
@@ -516,6 +517,7 @@ module taconite_ddp
   logic [7:0]    pass_conn;
   logic [7:0]    next_conn;
   logic          pass_fresh;
+  logic          pass_outside;
   logic [127:0]  pass_snapshot;
   logic [255:0]  pass_data;
   logic [255:0]  pass_cbyte;
@@ -624,6 +626,7 @@ module taconite_ddp
     .s1_markers_on   (strip_s1_markers_on),
     .s1_marker_base  (strip_s1_marker_base),
     .s1_moving       (strip_s1_moving),
+    .s1_outside      (strip_s1_outside),
     .s2_valid        (strip_s2_valid),
     .s2_cmd          (strip_s2_cmd),
     .s2_conn         (strip_s2_conn),
@@ -694,6 +697,7 @@ module taconite_ddp
     .s1_markers_on      (strip_s1_markers_on),
     .s1_marker_base     (strip_s1_marker_base),
     .s1_moving          (strip_s1_moving),
+    .s1_outside         (strip_s1_outside),
     .s2_valid           (strip_s2_valid),
     .s2_cmd             (strip_s2_cmd),
     .s2_conn            (strip_s2_conn),
@@ -742,6 +746,7 @@ module taconite_ddp
     .pass_conn          (pass_conn),
     .next_conn          (next_conn),
     .pass_fresh         (pass_fresh),
+    .pass_outside       (pass_outside),
     .pass_snapshot      (pass_snapshot),
     .pass_data          (pass_data),
     .pass_cbyte         (pass_cbyte),
@@ -792,6 +797,7 @@ module taconite_ddp
     .pass_valid            (pass_valid),
     .pass_cmd              (pass_cmd),
     .pass_fresh            (pass_fresh),
+    .pass_outside          (pass_outside),
     .snapshot_crc          (pass_snapshot[60:29]),
     .snapshot_field        (pass_snapshot[124:101]),
     .snapshot_field_marker (pass_snapshot[125]),
@@ -833,6 +839,7 @@ module taconite_ddp
     .pass_conn          (pass_conn),
     .next_conn          (next_conn),
     .pass_fresh         (pass_fresh),
+    .pass_outside       (pass_outside),
     .pass_snapshot      (pass_snapshot),
     .pass_data          (pass_data[128:0]),
     .pass_cbyte         (pass_cbyte),
@@ -896,6 +903,7 @@ module taconite_ddp
     .pass_cmd             (pass_cmd),
     .pass_conn            (pass_conn),
     .pass_fresh           (pass_fresh),
+    .pass_outside         (pass_outside),
     .pass_snapshot        (pass_snapshot),
     .pass_data            (pass_data[127:0]),
     .pass_rseq            (pass_rseq),
