@@ -393,6 +393,10 @@ module boundary_tracker
   logic          in_outside;                     // and its output register
   logic          in_writes;                      // in_valid && in_owning, outside commands too
   logic          outside_same;                   // an outside command of the second stage's connection in the third
+  logic          command_valid;                  // FORWARDED COMMAND, see below
+  logic [7:0]    command_conn;
+  logic [127:0]  command_ctx;
+  logic          command_hit;                    // command_conn is the second stage's connection
 
   assign in_owning = (in_cmd == CMD_ROW) || (in_cmd == CMD_INSTALL) || (in_cmd == CMD_REMOVE)
                      || (in_cmd == CMD_RESYNC);
@@ -531,7 +535,7 @@ module boundary_tracker
 
   // A row that reads its context is live exactly when s1_same is set.
   assign conflict = flight_hit || (!idle && held_owning && pass_same) || (in_writes && in_same) || outside_same;
-  assign s1_go = !(s1_reading && !s1_same && conflict);
+  assign s1_go = !(s1_reading && !s1_same && conflict && !command_hit);
   assign s1_fresh = s1_start && !s1_live;
   assign fetch_pop = s1_moving && s1_reads;
 
@@ -540,6 +544,8 @@ module boundary_tracker
       s1_ctx = s1_data;
     end else if (s1_cmd == CMD_REMOVE) begin
       s1_ctx = 128'd0;
+    end else if (command_hit) begin
+      s1_ctx = command_ctx;
     end else if (s1_buffer_hit) begin
       s1_ctx = s1_buffered;
     end else begin
@@ -568,7 +574,9 @@ module boundary_tracker
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       buffered[10:0] = buffered[10:0] | (buffer_data[entry][10:0] & {11{s1_match_marker[entry]}});
     end
-    if (s1_marker_hit) begin
+    if (command_hit) begin
+      s1_marker_ctx = framing_ctx_t'({117'd0, command_ctx[10:0]});
+    end else if (s1_marker_hit) begin
       s1_marker_ctx = framing_ctx_t'(buffered);
     end else begin
       s1_marker_ctx = framing_ctx_t'({117'd0, fetched_none ? fctx_rdata[10:0] : fetched_first[10:0]});
@@ -1840,6 +1848,51 @@ module boundary_tracker
         outside_same <= s2_valid && !out_free && strip_outside && (s2_conn == next_s1_conn);
       end
     end
+  end
+
+  // FORWARDED COMMAND
+  // The last outside command is kept until an owning item of its connection leaves the second stage. A row of that
+  // connection that reads its context takes the command's instead, with no wait for the command's write-back, since
+  // every other item of the connection ahead of it is older than the command.
+  logic          command_capture;
+  logic          command_valid_next;
+  logic [7:0]    command_conn_next;
+
+  assign command_capture = s1_moving && s1_outside;
+
+  always_comb begin
+    command_valid_next = command_valid;
+    command_conn_next = command_conn;
+    if (command_capture) begin
+      command_valid_next = 1'b1;
+      command_conn_next = s1_conn;
+    end else if (s1_moving && s1_owner && (s1_conn == command_conn)) begin
+      command_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+      command_hit <= 1'b0;
+    end else begin
+      command_valid <= command_valid_next;
+      command_hit <= command_valid_next && (command_conn_next == next_s1_conn);
+    end
+  end
+
+  logic          command_clk;
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .enable  (command_capture),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_conn <= s1_conn;
+    command_ctx <= (s1_cmd == CMD_INSTALL) ? s1_data : 128'd0;
   end
 
   // WRITE-BACK LINE
