@@ -1687,6 +1687,29 @@ def case_register_pairs():
                   "beats, with no idle cycle."]
 
 
+# REGISTRATIONS WITH THEIR OWN DATA
+# A second index is registered and sends a data frame at once, then it is removed and the first connection sends one,
+# 150 times with one 64-byte FPDU (four beats) in each data frame and no idle cycle. Each registration follows a run of
+# the first connection, so its data reads the framing half that the registration has just written.
+def case_register_data():
+    case = Case("register_data", 73)
+    rng = case.rng
+    flow = Flow(0x50, rng, crc=True)
+    case.register(flow)
+    stag = 0x7300_0000
+    case.region(0, stag, 0, 0x1000000)
+    data = short_data(case, stag)
+    for number in range(150):
+        other = Flow(0x51, rng, crc=True)
+        case.register(other, gap=100 if number == 0 else 0)
+        data(other, [64])
+        case.config(model.OP_REMOVE, bytes([other.index]), note="remove %d" % other.index)
+        data(flow, [64])
+    case.status(0, gap=100)
+    case.status(5, gap=100)
+    return case, ["Registrations each followed at once by a data frame of the registered connection, then its removal",
+                  "and a data frame of another connection, four beats each, with no idle cycle."]
+
 # MARKERS AND CRC
 def case_markers_crc():
     case = Case("markers_crc", 5)
@@ -2767,6 +2790,7 @@ CASES = {
     "config_data_rate": case_config_data_rate,
     "config_pairs": case_config_pairs,
     "register_pairs": case_register_pairs,
+    "register_data": case_register_data,
     "flush_records": case_flush_records,
     "replay_drop": case_replay_drop,
 }
