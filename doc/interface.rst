@@ -135,13 +135,10 @@ taken are discarded at the core side, except the payload of a data frame's earli
 FIFO holds 64 beats, and the core reads one beat per ``core_clk`` cycle, so a stream of data frames that is valid in
 every ``rx_clk`` cycle never overflows while the core is not stalled.
 
-Configuration frames of two beats or more are taken at that rate too, in any mix with data frames. The
-specification derives two limits (Configuration frames):
-
-* Frames of one beat (32 bytes or less): a line-rate burst of up to 140 is taken, and a long line-rate stream only
-  while its frames average more than 1.8 beats.
-* A registration or removal that is carried out, with data frames of one connection before and after it, must be
-  followed by about 22 beats of data frames (700 bytes) before the next such frame to keep line rate.
+Configuration frames of two beats or more, registrations and removals included, are taken at that rate too, in any
+mix with data frames. Frames of one beat (32 bytes or less) have a limit, which the specification derives
+(Configuration frames): a line-rate burst of up to 140 is taken, and a long line-rate stream only while its frames
+average more than 1.8 beats.
 
 Frames are classified by the frame parser:
 

@@ -201,8 +201,8 @@ load terms of either marker strip stage must be made in the tracker as well.
 The connection compares behind that stall test, and those that choose the context of the second marker
 strip stage (whether the item ahead has the same connection, and which write-buffer entry holds it), are made one
 cycle ahead for the row that will then be in that stage. They reach the stage as flops (``flight_hit``,
-``pass_same``, ``in_same``, ``s1_same`` and ``s1_match``, with its copy for the marker fields and their OR,
-``s1_marker_hit``).
+``pass_same``, ``in_same``, ``outside_same``, ``command_hit``, ``s1_same`` and ``s1_match``, with its copy for the
+marker fields and their OR, ``s1_marker_hit``).
 
 .. list-table::
    :header-rows: 1
@@ -648,13 +648,12 @@ limit is read for the block picks one cycle after the apply at the earliest. A t
 by a data frame of n beats is therefore taken in n + 2 cycles and arrives in 1.25 (n + 2), so such pairs keep line
 rate for every n.
 
-A registration or removal that is carried out sends a ``CMD_INSTALL`` or ``CMD_REMOVE``, which the boundary tracker
-takes as a run of that index. A segment right behind it whose connection had the run before the command cannot
-continue from the tracker's live state, so it reads its framing half and waits in the second marker strip stage
-until the write-back of its connection's run has arrived (``flight_hit``), about four cycles. In a stream of 300
-such pairs with 64-byte FPDUs, data frames of 22 beats (a frame of 700 bytes) kept line rate and frames of 20 beats
-did not. Behind shorter data frames the ingress FIFO fills by the difference. Refused frames send no command and keep line
-rate like the others.
+A registration or removal that is carried out sends a ``CMD_INSTALL`` or ``CMD_REMOVE`` into the framer stream. When
+the owning item ahead of it belongs to another connection, the command does not end that connection's run
+(Framing), so the connection's next segment continues from the tracker's live state, and a segment of the command's
+own connection takes the command's framing half in the second marker strip stage. Neither waits for a write-back,
+and registrations and removals keep line rate among data frames like the other configuration frames. Refused frames
+send no command.
 
 The check starts from flops. The version, opcode and operand bytes 4 to 7 of the body are copied in every cycle, so in
 the cycle before the check they hold the frame's own without a select of its plan entry. They are decoded there, and the
@@ -745,6 +744,28 @@ to the macros in each cycle without a read. An entry stays while a row that may 
 ``marker_strip`` stages or while its next write-back arrives. The entry to write is chosen one cycle ahead, so the
 macro address and data start from flops. An entry written in the current cycle can therefore be drained one cycle
 later at the earliest.
+
+A run ends at the next owning item of the framer stream (a row, ``CMD_RESYNC``, ``CMD_INSTALL`` or ``CMD_REMOVE``)
+of another connection, except at an outside command. That is an INSTALL or REMOVE whose connection differs from the
+owning item ahead of it. The tracker finds it in the second marker strip stage (``s1_outside``, a command without
+``s1_same``) and the flag travels with the command (``strip_outside``, ``in_outside``, ``pass_outside``). Every unit
+that keeps run state treats it like a region write:
+
+* The tracker loads no framing state from it, and ``s1_same`` and the previous owner (``last_conn``) skip it. The
+  marker strip's split register skips it too.
+* ``crc32c_check`` keeps its running CRC, ``ddp_decoder`` its header state and ``record_builder`` its held region
+  result. The decoder still drops the open-header entry of the command's connection.
+* The command enters the flight line and is written back like a run. ``record_builder`` writes every INSTALL and
+  REMOVE back as the command's own framing half, with no header, CRC or region state merged in.
+
+The run's next segment therefore continues from the live state. For its own connection the command is still a
+write-back in flight. The tracker keeps the last outside command's connection and framing half in a register
+(``command_valid``, ``command_conn``, ``command_ctx``), cleared when an owning item of that connection leaves the
+second stage. A row of that connection that reads its framing half takes the register instead and does not stall
+(``command_hit``), since every other item of the connection ahead of it is older than the command. Once another
+outside command has replaced the register, such a row waits as for any write-back in flight. The stall test then
+also counts an outside command in the third stage (``outside_same``), in the output register (``in_writes``) and in
+the tracker (``held_owning``).
 
 ``crc32c_check`` folds 32 bytes per cycle, with the bytes outside the current FPDU masked, in three stages beside the
 tracker, and gives the CRC result at each FPDU end. For an FPDU that ends in the row, the tracker passes the lane of

@@ -399,15 +399,19 @@ Bench cases
      - 1,720
      - 2,120
      - 696
-     - registrations and removals, each followed at once by a data frame of six or ten beats (not in a bench run,
-       fails)
+     - registrations and removals of a second index, each followed at once by a data frame of six or ten beats
+   * - ``register_data``
+     - 1,808
+     - 2,108
+     - 604
+     - registrations each followed at once by a data frame of the registered connection, at line rate
    * - ``flush_records``
      - 778
      - 2,198
      - 837
      - line-rate FPDU records in bursts, for record resets in the resets run
 
-The rx cycles count every beat and every idle cycle of the case. All fifty-one take 282,731 rx cycles (362 us at
+The rx cycles count every beat and every idle cycle of the case. All fifty-two take 284,839 rx cycles (365 us at
 781.25 MHz), before the testbench adds its own waits.
 
 workload
@@ -1092,9 +1096,19 @@ register_pairs
 Connection 0x50 (CRC) is registered, and after 100 idle cycles a second index, 0x51, is registered and removed in
 turn, 64 times with a data frame of two 64-byte FPDUs (six beats) of 0x50 right behind each, then 100 times with four
 FPDUs (ten beats). Each registration and removal sends a ``CMD_INSTALL`` or ``CMD_REMOVE`` between two runs of
-0x50, so the boundary tracker holds the second run about four cycles until the first one's write-back has arrived
-(specification, Configuration frames). The case fails on the RTL, where both parts overflow the ingress FIFO, and it
-is kept out of the bench runs. It runs in about 1 s with ``+test=register_pairs``.
+0x50, so every one is an outside command (specification, Framing) and the second run must continue from the live
+state. Every record is compared with the model's, the status answers for groups 0 and 5 after 100 idle cycles
+included, so a frame cut at the ingress fails the case.
+
+register_data
+~~~~~~~~~~~~~
+
+Connection 0x50 (CRC) is registered, and after 100 idle cycles index 0x51 is registered for a new tuple and sends a
+data frame at once, then it is removed and 0x50 sends a data frame, 150 times with one 64-byte FPDU (four beats) in
+each data frame and no idle cycle. Each registration follows a run of 0x50, so it is an outside command, and the data
+frame of 0x51 right behind it reads its framing half while the command's write-back is still in flight. It takes the
+forwarded command (specification, Framing). The status answers for groups 0 and 5 close the case as in
+register_pairs.
 
 flush_records
 ~~~~~~~~~~~~~
@@ -1385,7 +1399,8 @@ and the aging run 3.6 s each, ``reset_phases`` 3.0 s, ``markers_crc-headers`` 2.
 list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us of simulation, four of them to the
 ``reorder_rate`` run and two to the ``aging`` run, which are the runs of the same mechanisms and the shorter ones.
 ``hunt_leading`` adds 6.3 us and ``hunt_fill`` 18.4 us to the ``aging`` run, and ``split_lengths`` and
-``last_lane_lengths`` add 7.2 us to the ``reorder_rate`` run.
+``last_lane_lengths`` add 7.2 us to the ``reorder_rate`` run, and ``register_pairs`` and ``register_data`` add
+6.6 us to the ``config`` run.
 
 .. list-table::
    :header-rows: 1
@@ -1410,8 +1425,8 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=markers_crc-headers +stall=30 +seed=2``
      - markers_crc, headers
      - every record, with ``rec_tready`` low in 30% of the cycles at random, and the hold rule
-   * - ``+test=config-shared_rows-frame_ends-config_rate-config_data_rate-config_pairs``
-     - config, shared_rows, frame_ends, config_rate, config_data_rate, config_pairs
+   * - ``+test=config-shared_rows-frame_ends-config_rate-config_data_rate-config_pairs-register_pairs-register_data``
+     - config, shared_rows, frame_ends, config_rate, config_data_rate, config_pairs, register_pairs, register_data
      - every record
    * - ``+test=aging-aging_hunt-aging_merge-aging_holds-hunt_unheld-hunt_no_block-hunt_leading-hunt_fill``
      - aging, aging_hunt, aging_merge, aging_holds, hunt_unheld, hunt_no_block, hunt_leading, hunt_fill

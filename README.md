@@ -134,13 +134,6 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   overflow the ingress FIFO in a long line-rate stream: 398 of 601 taken in a stream of 600. The block takes at most
   one frame every 2.25 cycles and one-beat frames can come every 1.25. Streams of two beats or more, in any mix, are
   taken. The specification states the limit; lifting it needs a change of the architecture.
-- Registrations and removals among short data frames of one connection still overflow the ingress FIFO at line
-  rate. Each sends a command that the boundary tracker takes as a run of its index, so the next segment of the data
-  connection reads its framing state and waits about four cycles for the write-back of that connection's run before
-  it. Pairs with data frames of about 22 beats keep the rate. The case `register_pairs` shows it (64 pairs with
-  six-beat data frames and 100 with ten beats, 19 frames cut) and is kept out of the bench runs. Other configuration
-  frames, and refused registrations and removals, are taken in any mix with data frames of two beats or more
-  (`config_pairs`).
 - Timestamps of data stored behind a replay are exact for up to three segments waiting behind the part being read. A
   further segment joins the last of them, which then carries its timestamp (interface, Records). Their number is
   bounded only by the store (358 frames of 64 bytes behind a 28,672-byte replay), and keeping each of them would take
