@@ -484,3 +484,13 @@ not reached.
      - -
      - 42,229 synthesis area, 170,557 synthesis cells; 52.81% utilization of the 83,284 um2 core
      - sign22-14a7a27
+   * - build 23, tracker and strip cuts, placed with four threads
+     - 5073711
+     - placement
+     - -135.4
+     - -98.8
+     - -
+     - -
+     - -
+     - 42,152 synthesis area, 169,918 synthesis cells; 52.74% utilization of the 83,284 um2 core
+     - sign23-5073711
