@@ -178,7 +178,8 @@ The core is 1.600:1, and build 21 filled 52.63% of it at the floorplan. The LEF 
 
 The 84 um tall store and region macros form one row along the north edge. The six ingress regfiles stand in a column
 near the west edge and the two egress regfiles in a column at mid height near the east edge. The four context macros
-lie on the south edge under the first two store pairs. Every macro is R0 or MY and lies flush with the core edge where
+lie on the south edge as two facing pairs, the reorder half under the first store pair and the framing half under the
+fourth. Every macro is R0 or MY and lies flush with the core edge where
 it meets it.
 
 ============  =================================================================  ======================================

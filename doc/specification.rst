@@ -1180,8 +1180,9 @@ edge.
    * - north row, west to east
      - reorder store pairs 0 to 3, then the region pair
      - each pair faces into a shared 10 to 14 um channel that holds its interface registers and opens south
-   * - south edge, under store pairs 0 and 1
-     - four ``fakeram_256x64`` as two facing pairs, 42 um tall
+   * - south edge, under store pairs 0 and 3
+     - four ``fakeram_256x64`` as two facing pairs, 42 um tall: the reorder half (macros 0 and 1) under store pair 0,
+       the framing half (macros 2 and 3) under store pair 3, since only the framer reads and writes it
      - R0 and MY
    * - south band, west to east
      - parser, connection CAM, context store and aligner, reorder manager, framer, DDP decoder and region lookup under

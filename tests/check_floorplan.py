@@ -165,15 +165,16 @@ else:
             gap = x0 - bounds(north[index - 1])[2]
             if not 10.0 - 0.01 <= gap <= 14.0 + 0.06:
                 faults.append(f"{name} pair channel {gap:.2f} um, planned 10 to 14")
-    # South edge: two facing pairs under store pairs 0 and 1.
-    span_x0 = bounds(north[0])[0]
-    span_x1 = bounds(north[3])[2]
+    # South edge: the reorder half under store pair 0, the framing half under store pair 3.
     for index, name in enumerate(context):
         x0, y0, x1, y1 = bounds(name)
+        store_pair = 0 if index < 2 else 3
+        span_x0 = bounds(north[2 * store_pair])[0]
+        span_x1 = bounds(north[2 * store_pair + 1])[2]
         if y0 - core_y0 > ROW_STEP:
             faults.append(f"{name} not flush with the south edge")
         if x0 < span_x0 - 0.01 or x1 > span_x1 + 0.01:
-            faults.append(f"{name} not under store pairs 0 and 1")
+            faults.append(f"{name} not under store pair {store_pair}")
         if orientation(name) != ("MY" if index % 2 == 0 else "R0"):
             faults.append(f"{name} does not face its pair channel")
     # East column: stacked, pins east, in the middle half of the height.

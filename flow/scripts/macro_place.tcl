@@ -93,11 +93,13 @@ foreach pair $north_pairs {
 set row_end $x
 
 # SOUTH EDGE
-# Context macros as two facing pairs under store pairs 0 and 1.
-for {set pair 0} {$pair < 2} {incr pair} {
+# Context macros as two facing pairs. The reorder half (macros 0 and 1) lies under store pair 0,
+# beside the context lookup. The framing half (macros 2 and 3) is read and written only by the
+# framer, so it lies under store pair 3, below the marker strip and the boundary tracker.
+foreach pair {0 1} store_pair {0 3} {
   set west [macro_inst u_context_store*u_ctx_[expr {2 * $pair}]*]
   set east [macro_inst u_context_store*u_ctx_[expr {2 * $pair + 1}]*]
-  set x [lindex $pair_starts $pair]
+  set x [lindex $pair_starts $store_pair]
   put $west $x 0 MY
   put $east [on_grid [expr {$x + [macro_width $west] + $channel}] $site_width] 0 R0
 }

@@ -6,11 +6,18 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 
-# The core group goes east of the south context macros, which lie flush with that edge.
-set context_east 0
+# The core group goes between the two pairs of south context macros, which lie flush with that
+# edge: east of the reorder half and west of the framing half.
+set reorder_east 0
+set framing_west $die_width
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match u_context_store* [$inst getName]]} {
-    set context_east [expr {max($context_east, double([[$inst getBBox] xMax]) / $dbu)}]
+    set box [$inst getBBox]
+    if {[string match *u_ctx_0* [$inst getName]] || [string match *u_ctx_1* [$inst getName]]} {
+      set reorder_east [expr {max($reorder_east, double([$box xMax]) / $dbu)}]
+    } else {
+      set framing_west [expr {min($framing_west, double([$box xMin]) / $dbu)}]
+    }
   }
 }
 
@@ -31,7 +38,7 @@ set_io_pin_constraint -region bottom:[span 2 $::env(WEST_STRIP)] -group -order \
   -pin_names [get_ports {rx_rst_n rx_clk}]
 
 # CORE DOMAIN AND TEST, SOUTH CENTRE
-set centre_start [expr {max($context_east + 4, $die_width / 2 - 30)}]
+set centre_start [expr {min(max($reorder_east + 4, $die_width / 2 - 30), $framing_west - 44)}]
 set_io_pin_constraint -region bottom:[span $centre_start [expr {$centre_start + 40}]] -group -order \
   -pin_names [get_ports {scan_in[*] scan_mode core_rst_n core_clk scan_clk scan_en scan_out[*]}]
 
