@@ -494,3 +494,13 @@ not reached.
      - -
      - 42,152 synthesis area, 169,918 synthesis cells; 52.74% utilization of the 83,284 um2 core
      - sign23-5073711
+   * - build 24, third pass of function mends, placed
+     - e7ac887
+     - placement
+     - -130.4
+     - -90.6
+     - -
+     - -
+     - -
+     - 42,407 synthesis area, 171,703 synthesis cells; 53.02% utilization of the 83,284 um2 core
+     - sign24-e7ac887
