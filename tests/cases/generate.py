@@ -2485,6 +2485,55 @@ def case_swap_beside():
                   "hole fill beside it; both entries are closed at a decision."]
 
 
+# THREE CLOSES BESIDE A LINE-RATE CONNECTION
+# Connection 0x40 sends 24 segments of 1,456 bytes at line rate from lane 2. Connections 0x41 to 0x43 each store
+# 1,008 bytes ahead of a hole of 28 bytes first. After segment 6 of 0x40, each of them in turn fills its hole, lets
+# one segment of 0x40 pass and sends a segment of 224 bytes at rcv_nxt, so every replay is nearly sent when that
+# segment is decided. Each close stops the descriptors while the ingress FIFO fills, so a close may be taken only
+# while the FIFO has room for its hold, and the segments that are not let go are stored behind their replays.
+def case_close_train():
+    count = 24
+    case = Case("close_train", 71)
+    case.lead_gap = 400
+    rng = case.rng
+    line = Flow(0x40, rng, crc=True, rcv_nxt=(rng.getrandbits(27) << 5) + 2)
+    for number in range(52 * count):
+        line.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    segments = cut_segments(line, count, 1456)
+    closers = []
+    for index in (0x41, 0x42, 0x43):
+        flow = Flow(index, rng, crc=True, rcv_nxt=rng.getrandbits(27) << 5)
+        for number in range(120):
+            flow.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+        fill = flow.cut(28)
+        ahead = flow.cut(1008)
+        closers.append((flow, fill, ahead, flow.cut(224)))
+    case.register(line)
+    for flow, *_ in closers:
+        case.register(flow)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    for flow, fill, ahead, tail in closers:
+        case.segment(flow, *ahead, gap=40, note="connection 0x%x stored ahead of a hole" % flow.index)
+    position = 0
+    for _ in range(7):
+        case.segment(line, *segments[position], gap=40 if position == 0 else 0,
+                     note="connection 0x40 segment %d" % position)
+        position += 1
+    for flow, fill, ahead, tail in closers:
+        case.segment(flow, *fill, note="connection 0x%x fills its hole" % flow.index)
+        case.segment(line, *segments[position], note="connection 0x40 segment %d" % position)
+        position += 1
+        case.segment(flow, *tail, note="connection 0x%x at rcv_nxt" % flow.index)
+    while position < count:
+        case.segment(line, *segments[position], note="connection 0x40 segment %d" % position)
+        position += 1
+    case.status(0, gap=settle(1456 * 4))
+    case.status(2, gap=100)
+    case.plan["order"] = "connection"
+    return case, ["Connection 0x40 at line rate beside three connections that each fill a short hole and send a",
+                  "segment at rcv_nxt behind one segment of 0x40, so that three replays are nearly sent in a row."]
+
+
 # REPLAYS THAT ROWS CONTINUE
 # Segments 0, 1, 2, 4, 3, then 5, 6 and 7, 12 to 20 idle cycles apart. Segment 4 ends inside a row, and 5 to 7
 # arrive while 4 replays, so the row that holds the end of 4 is read again once 5 has been written.
@@ -2842,6 +2891,7 @@ CASES = {
     "swap_catch_up": case_swap_catch_up,
     "swap_settle": case_swap_settle,
     "swap_beside": case_swap_beside,
+    "close_train": case_close_train,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,
