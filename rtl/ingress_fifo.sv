@@ -15,6 +15,7 @@ module ingress_fifo
   output ingress_word_t rd_word,
   input  logic          rd_ready,
   output logic          rd_abort,
+  output logic [6:0]    rd_used,
   output logic          overflow_event,
   input  logic          scan_en = 1'b0
 );
@@ -67,6 +68,7 @@ module ingress_fifo
   logic         skid_valid_q;
   logic [383:0] skid_word_q;
   logic         abort_q;
+  logic [6:0]   read_used_q;                    // beats in the macros, as the read side sees them
   logic         overflow_event_q;
 
   // CROSSINGS
@@ -332,6 +334,16 @@ module ingress_fifo
   assign rd_valid = out_valid_q;
   assign rd_word = out_word_q;
   assign rd_abort = abort_q;
+
+  // FILL LEVEL
+  always_ff @(posedge rclk) begin
+    if (!read_running_q)
+      read_used_q <= '0;
+    else
+      read_used_q <= write_pointer_at_read - read_pointer_q;
+  end
+
+  assign rd_used = read_used_q;
 
   // OVERFLOW EVENTS
   always_ff @(posedge rclk) begin

@@ -6,6 +6,7 @@ module reorder_manager
   input  logic                rst,
   input  logic                scan_en = 1'b0,
   input  logic                sweep_busy,
+  input  logic [6:0]          ingress_used,         // ingress FIFO fill, registered at the FIFO
 
   // DESCRIPTORS
   input  logic                desc_valid,
@@ -99,6 +100,7 @@ module reorder_manager
   localparam int BLOCKS = 8;
   localparam logic [31:0] SPAN = 32'd28672;
   localparam logic [15:0] CLOSE_BYTES = 16'd1024;     // replay left when a segment at rcv_nxt may pass it
+  localparam logic [6:0] CLOSE_ROOM = 7'd45;          // ingress beats that a close may still fill
   localparam int SLOTS = OOO_INTERVALS;
   localparam int STRETCHES = 3;                       // later timestamp stretches of a replay entry
 
@@ -219,6 +221,7 @@ module reorder_manager
   logic         a_decided;
   logic         config_epoch_q;                      // epoch_q of config_index, read a cycle ahead
   logic [ENTRIES-1:0] closable_q;                    // written to its stop, nearly sent, engine free for it
+  logic [10:0]  close_limit_q;                       // bytes left that the ingress room covers
   logic         s4_close_try_q;                      // stage A may close the entry that it found
   logic         a5_close_try_q;
   logic         closing_q;                           // a closed entry still sends, later rows wait
@@ -2345,7 +2348,7 @@ module reorder_manager
       logic [15:0] remaining;
       remaining = table_q[i].stop - table_q[i].next[15:0];
       closable_q[i] <= !rst && table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
-                       && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= CLOSE_BYTES
+                       && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= close_limit_q
                        && (!serving_q || serve_select_q[i]);
     end
     if (close_try_next) begin
@@ -2353,6 +2356,15 @@ module reorder_manager
         close_select_q[i] <= lookup_entry == 3'(i);
       close_conn_q <= s3_conn_q;
     end
+  end
+
+  // A close stops the descriptors for up to bytes left / 28 + 8 cycles, and the ingress FIFO takes 0.8 beats a
+  // cycle meanwhile, so each byte left needs 1/35 of a beat of room. A try that the room does not cover is not
+  // armed, and the segment is stored behind the replay.
+  always_ff @(posedge clk) begin
+    logic [10:0] covered;
+    covered = ingress_used < CLOSE_ROOM ? 11'(CLOSE_ROOM - ingress_used) * 11'd35 : 11'd0;
+    close_limit_q <= covered < 11'(CLOSE_BYTES) ? covered : 11'(CLOSE_BYTES);
   end
 
   always_ff @(posedge clk) begin

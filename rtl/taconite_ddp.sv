@@ -39,6 +39,7 @@ module taconite_ddp
   ingress_word_t ingress_word;
   logic          ingress_ready;
   logic          ingress_abort;                 // rx side was reset: drop the frame in progress
+  logic [6:0]    ingress_used;
   logic          overflow_event;                // one frame cut at the capture input
 
   // PARSER TO REORDER
@@ -157,6 +158,7 @@ module taconite_ddp
     .rd_word        (ingress_word),
     .rd_ready       (ingress_ready),
     .rd_abort       (ingress_abort),
+    .rd_used        (ingress_used),
     .overflow_event (overflow_event)
   );
 
@@ -352,6 +354,7 @@ module taconite_ddp
     .rst                   (core_rst),
     .scan_en               (scan_en),
     .sweep_busy            (sweep_busy_context),
+    .ingress_used          (ingress_used),
     .desc_valid            (desc_valid),
     .desc                  (desc),
     .desc_ready            (desc_ready),
