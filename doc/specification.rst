@@ -545,13 +545,14 @@ soon as the row is written. The replay therefore keeps pace with its own connect
 sizes and margins).
 
 An entry is closable when it is not a hunt and not waiting, every byte up to its stop is written, at most 1,024
-bytes remain to send, and the replay engine serves it or no entry. The test is registered per entry (``closable_q``)
-and made at the lookup, where it arms a try, and again at the decision. From the lookup of a try until a closed
-entry has ended, no descriptor is taken and the engine picks no other entry, so no later decision of c meets the
-closed entry and the hold is bounded by the entry's own rows (Main sizes and margins). The rows held behind it stop
-the row stage for that time, the one case in which replay rows go ahead of ready in-order rows. A
-``FEEDBACK_HUNT`` of c in that time sets c's hunting flag but leaves the closed entry unheld, because the rows held
-behind it are not in the store, and no feedback waits.
+bytes remain to send, the ingress FIFO has room for the hold (Main sizes and margins), and the replay engine serves
+it or no entry. The test is registered per entry (``closable_q``) and made at the lookup, where it arms a try, and
+again at the decision. A segment whose entry is not closable is stored behind the replay (rule 5). From the lookup
+of a try until a closed entry has ended, no descriptor is taken and the engine picks no other entry, so no later
+decision of c meets the closed entry and the hold is bounded by the entry's own rows (Main sizes and margins). The
+rows held behind it stop the row stage for that time, the one case in which replay rows go ahead of ready in-order
+rows. A ``FEEDBACK_HUNT`` of c in that time sets c's hunting flag but leaves the closed entry unheld, because the
+rows held behind it are not in the store, and no feedback waits.
 
 Replay rows go out as runs of several rows while the next row is on hand and nothing that needs the framer stream
 can follow in the next cycle, so that the framer reads and writes the connection's framing half once per run and not
@@ -978,19 +979,33 @@ it, and it is about 660 bytes (21 rows) short of its stop at each decision. The 
 first decision that finds at most 1,024 bytes left (Reorder rules, rule 4), and from that segment on the connection
 is framed as it arrives. With idle cycles between frames the entry also ends as soon as the replay has caught up.
 
-The close costs a hold of the row stage while the entry sends its last rows:
+The close costs a hold of the row stage while the entry sends its last rows. We bound the hold by the R bytes that
+the entry has left to send:
 
-* 1,024 bytes are 32 rows, or 33 when the next byte lies inside a row. The framer takes one row a cycle, and at
-  28-byte FPDUs one row in seven takes a second cycle, so the rows take about 38 cycles, and the store read adds a
-  few. We measured 37 cycles from the decision to the end of the entry in ``swap_settle`` and 35 in each of the five
-  closes of ``swap_catch_up``.
-* No descriptor is taken meanwhile, so the ingress FIFO fills at 0.8 beats a cycle. Its peak was 33 beats of 64 in
-  ``swap_settle`` and 31 in ``swap_catch_up``, against 6 in the same streams without a close. In ``swap_beside`` a
-  second connection's close follows about 50 cycles after the first, before the FIFO has drained, and the peak was
-  44 beats. Closes of several connections in a row are not bounded further.
+* R bytes span at most R/32 + 2 rows. The framer takes one row a cycle, and with FPDUs of 28 bytes or more at most
+  one row in seven takes a second cycle, so the rows take at most R/28 + 4 cycles. Two cycles pass from the lookup
+  of the try to the decision and about two in the store read and the replay FIFO, so the hold from the lookup is at
+  most R/28 + 8 cycles, 45 cycles for 1,024 bytes. We measured 37 cycles from the decision to the end of the entry
+  in ``swap_settle`` and 35 in each of the five closes of ``swap_catch_up``.
+* No descriptor is taken meanwhile, so the ingress FIFO fills at 0.8 beats a cycle, which is 1/35 of a beat for each
+  byte left. A close is therefore armed only while R <= 35 x (45 - F), where F is the FIFO's fill as the core side
+  sees it. The FIFO registers F as its synchronized write pointer less its read pointer (``rd_used``), and the
+  reorder manager registers the limit from it (``close_limit_q``), so the entry test reads a flop. Up to F = 15 the
+  limit covers the whole 1,024 bytes.
+* The room of 45 beats leaves 5 beats for the age of F when the try is armed (about 6 core cycles through the
+  synchronizer and the two registers), 2 for the parser's reads around the hold, 3 for the write side, which sees
+  the reads late, and the entry that the capture input keeps for the beat that cuts a frame. With R/35 + F <= 45 the
+  write side sees at most 45 + 0.8 x 8 + 5 + 2 + 3 = 61.4 beats, and it cuts a frame only at 63.
+* The FIFO's peak was 33 beats of 64 in ``swap_settle`` and 31 in ``swap_catch_up``, against 6 in the same streams
+  without a close, and 44 in ``swap_beside``, whose second close follows the first before the FIFO has drained.
+  Every close of these cases is armed. In ``close_train`` three connections in turn find a nearly sent entry beside
+  a line-rate connection, each about 100 cycles after the one before. The room covers only the first close, the
+  other two segments are stored behind their replays, and the peak is 32 beats, where three closes would fill the
+  FIFO.
 * Every row behind the held segment waits as well, whatever its connection. The held segment's records reached the
   egress FIFO up to 56 cycles after the core input register in ``swap_settle``, and those of the connection's
-  later segments at most 19.
+  later segments at most 19. In ``close_train`` the held segment's records took up to 54 cycles and those of the
+  line-rate connection up to 30.
 
 In ``swap_settle`` (FPDUs from lane 2, segments 4 and 5 swapped) the decisions after the fill found 1,456, 1,426,
 1,314, 1,170, 1,058 and 914 bytes left in the latency test, so the sixth segment after the fill closed the entry, and

@@ -342,6 +342,12 @@ Bench cases
      - 2,107
      - 1,304
      - a line-rate swap and a short hole fill of another connection, both entries closed at a decision
+   * - ``close_train``
+     - 1,304
+     - 2,316
+     - 1,390
+     - three nearly sent entries of other connections in a row beside a line-rate connection, closes only with
+       ingress room
    * - ``replay_joins``
      - 2,416
      - 5,666
@@ -961,6 +967,22 @@ engine) and takes the records in connection order. Before entries could be close
 latency test, run on it by hand, finds both closes (24 and 33 cycles) and an ingress FIFO peak of 44 beats, because
 the second hold comes before the FIFO has drained from the first.
 
+close_train
+~~~~~~~~~~~
+
+Connection 0x40 (CRC) sends 24 segments of 1,456 bytes of 28-byte FPDUs from lane 2, back to back. Connections 0x41
+to 0x43 each store 1,008 bytes ahead of a 28-byte hole first. After segment 6 of 0x40, each of them in turn fills its
+hole, lets one segment of 0x40 pass and sends a segment of 224 bytes at its ``rcv_nxt``, so each finds its entry
+nearly sent and written to its stop. Every record must match the model's, and the overflow counters of the status
+answers must stay at zero. The records are taken in connection order, and the replayed bits of the segments that
+may meet a replay are free, so a segment may be closed or stored behind its replay.
+
+When every such segment closed its entry, the three holds (34, 37 and 38 cycles) came one after another, the FIFO
+reached 64 beats and the capture input cut a frame of 0x40, so 33 records were missing and both overflow counters
+stood at 1. With the room test only the first close is armed, 5 segments go through the store, and the latency
+test, run on the case by hand, finds an ingress peak of 32 beats. It also finds the held segment's records up to 54
+cycles after the core input register and those of 0x40 up to 30, so the case is not in the latency test's list.
+
 replay_joins
 ~~~~~~~~~~~~
 
@@ -1453,7 +1475,7 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
 ``reorder_rate`` run and two to the ``aging`` run, which are the runs of the same mechanisms and the shorter ones.
 ``hunt_leading`` adds 6.3 us and ``hunt_fill`` 18.4 us to the ``aging`` run, ``split_lengths`` and
 ``last_lane_lengths`` 7.2 us to the ``reorder_rate`` run, ``swap_pace``, ``swap_catch_up``, ``swap_settle`` and
-``swap_beside`` about 21 us more to it, and ``register_pairs`` and ``register_data`` 6.6 us to the ``config`` run.
+``swap_beside`` about 21 us more to it, ``close_train`` 3.6 us more, and ``register_pairs`` and ``register_data`` 6.6 us to the ``config`` run.
 
 .. list-table::
    :header-rows: 1
@@ -1470,12 +1492,12 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop``
      - reorder, replay_ranges, replay_entries, freed_entry, replay_drop
      - every record, in connection order for replay_entries
-   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
+   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
      - reorder_rate, short_runs, swap_line_rate, swap_drain, swap_pace, swap_catch_up, swap_settle, swap_beside,
-       replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
-     - every record, in connection order for the first two and swap_beside, free replayed bits where a replay may
-       drain, at most 4 stored segments in swap_drain, 45 in swap_pace and swap_catch_up, 9 in swap_settle and 11 in
-       swap_beside
+       close_train, replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
+     - every record, in connection order for the first two, swap_beside and close_train, free replayed bits where a
+       replay may drain, at most 4 stored segments in swap_drain, 45 in swap_pace and swap_catch_up, 9 in swap_settle
+       and 11 in swap_beside
    * - ``+test=markers_crc-headers +stall=30 +seed=2``
      - markers_crc, headers
      - every record, with ``rec_tready`` low in 30% of the cycles at random, and the hold rule
