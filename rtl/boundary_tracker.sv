@@ -1676,11 +1676,12 @@ module boundary_tracker
   assign join_next = (in_cmd == CMD_ROW) && !in_eos && s2_valid && (s2_cmd == CMD_ROW) && !s2_sos
                      && (s2_conn == in_conn) && (s2_bytes != 6'd0);
 
+  // The byte goes in by a select for each lane. Written as a part-select at a variable offset, it was lost in the
+  // Verilog that Yosys writes for the mutation test, which reads it back through a negative offset.
   always_comb begin
-    joined_cbyte = in_cbyte;
-    if (!in_count[5] && !in_join) begin
-      joined_cbyte[8*in_count[4:0] +: 8] = s2_first_byte;
-    end
+    for (int lane = 0; lane < 32; lane++)
+      joined_cbyte[8*lane +: 8] = (!in_count[5] && !in_join && in_count[4:0] == 5'(lane)) ? s2_first_byte
+                                                                                            : in_cbyte[8*lane +: 8];
   end
 
   // The lane fields of the row have a copy for the tracker's own second pass, so the pass outputs drive only the CRC

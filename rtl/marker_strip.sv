@@ -554,11 +554,11 @@ module marker_strip
                     && (!s2_markers_on || ((s1_row.rseq[3:0] != s2_marker_base[8:5])
                                            && (s1_row.rseq[3:0] != 4'(s2_marker_base[8:5] + 4'd1))));
 
+  // A select for each lane, as in the tracker, since a part-select written at a variable offset was lost in the
+  // Verilog that Yosys writes for the mutation test.
   always_comb begin
-    joined_cbyte = cbyte;
-    if (!s2_count[5]) begin
-      joined_cbyte[8*s2_count[4:0] +: 8] = s1_first_byte;
-    end
+    for (int lane = 0; lane < 32; lane++)
+      joined_cbyte[8*lane +: 8] = (!s2_count[5] && s2_count[4:0] == 5'(lane)) ? s1_first_byte : cbyte[8*lane +: 8];
   end
 
   // OUTPUT REGISTER
