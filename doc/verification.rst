@@ -435,7 +435,7 @@ Bench cases
      - 837
      - line-rate FPDU records in bursts, for record resets in the resets run
 
-The rx cycles count every beat and every idle cycle of the case. All fifty-two take 284,839 rx cycles (365 us at
+The rx cycles count every beat and every idle cycle of the case. All fifty-nine take 308,800 rx cycles (395 us at
 781.25 MHz), before the testbench adds its own waits.
 
 workload

@@ -504,3 +504,13 @@ not reached.
      - -
      - 42,407 synthesis area, 171,703 synthesis cells; 53.02% utilization of the 83,284 um2 core
      - sign24-e7ac887
+   * - build 25, context macros' framing half under store pair 3, placed
+     - f8042c8
+     - placement
+     - -110.0
+     - -92.0
+     - -
+     - -
+     - -
+     - 42,607 synthesis area, 173,262 synthesis cells; 53.26% utilization of the 83,284 um2 core
+     - sign25-f8042c8

@@ -17,21 +17,22 @@ by unit. About a fifth of the cells keep their unit's name, and the colour of th
 that they share nets with. Clock and scan-enable buffers are grey.
 
 **Status: not signed off.** The design is complete at full size. After build 17 the RTL changed to mend function
-defects seen at the ports, in two passes (RTL freeze table below): replays that could not keep pace with their own
-connection at line rate, replay runs across a row read in part, timestamps of data stored behind a replay, hunts that
-synchronized on bytes not held or took a replay entry without a block, a split marker pointer shared by all
-connections, configuration frames that overflowed the ingress FIFO at line rate, alone or among data frames, answers
-lost to a record reset, the cut of a frame over 8,192 bytes one beat early, a drop during its connection's replay
-read that dropped the next segment too, and a marker pointer read 4 bytes off inside an FPDU that begins with a
-marker. Each mend that a case can reach has a bench case that failed before it and passes after it, and the bench
-passes 18 of 18 items. Some items stay open (below): configuration frames of one beat, and registrations, removals and
-hash key frames among short data frames, still overflow at line rate; timestamps behind a replay are exact for three
-waiting segments; and a connection at line rate that reorders keeps its segments in the store.
+defects seen at the ports (RTL freeze table below): replays that could not keep pace with their own connection at
+line rate, replay runs across a row read in part, timestamps of data stored behind a replay, hunts that synchronized
+on bytes not held or took a replay entry without a block, a split marker pointer shared by all connections,
+configuration frames that overflowed the ingress FIFO at line rate, alone or among data frames, answers lost to a
+record reset, the cut of a frame over 8,192 bytes one beat early, a drop during its connection's replay read that
+dropped the next segment too, and a marker pointer read 4 bytes off inside an FPDU that begins with a marker. Each
+mend that a case can reach has a bench case that failed before it and passes after it, and the bench passes 18 of 18
+items. Some items stay open (below): configuration frames of one beat still overflow at line rate, timestamps behind
+a replay are exact for three waiting segments, a connection at line rate that reorders can keep its segments in the
+store, and the hold of a replay close delays the records of every other connection.
 
-The outline was set again for the mended netlist (85,815 um2 die under the 88,000 um2 limit), and build 21 placed it
-at 52.63% utilization with core_clk at -120.3 ps (TNS -37.4 ns) on the RTL before the second pass of mends (runs:
-Build 21). The cuts of its boundary tracker and marker strip groups are in the RTL; those of the reorder manager's
-block directory and queue are not yet. No layout of the mended RTL has been routed.
+The outline was set again for the mended netlist (85,815 um2 die under the 88,000 um2 limit). The latest layout of
+the mended RTL is build 25 (f8042c8), which stopped after placement at 53.26% utilization with core_clk at -110.0 ps
+and TNS -92.0 ns (runs: Build 25), as builds 18 to 24 did before it. The reorder manager's placed groups still need
+cuts. No layout of the mended RTL has been routed, so every routed and signed-off figure below is that of build 15
+(4b72c67), the RTL before the mends.
 
 The latest sign-off is that of build 15, on the RTL before the mends (`signoff run --record`, figures in
 `runs/signoff.csv`). It passed 22 checks, among them every check of function, logic, power (202.2 mW), IR drop
@@ -50,11 +51,11 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only bench` in the CI dry run of 749b3bb |
 | Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, in the CI dry run of 749b3bb (90% and 85% on a6444d0, before the store's bank registers changed the draw) |
 | Line and branch coverage | 90% at RTL freeze | 98.5% and 97.2% | `signoff --only coverage` in the CI dry run of 749b3bb (report figures) |
-| In-order latency, core input register to egress write | 22 core cycles | 19 (workload), 22 (with a replay) | `tests/latency/run.sh` on 749b3bb |
+| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close holds the row stage: up to 30 for a line-rate connection that never reorders, behind another connection's close (`close_train`), and 56 for the held segment (`swap_settle`); 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on c2ad0db; the latency test run by hand on `close_train` at e91589b (doc/verification.rst) |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
-| Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 21's placement |
-| Floorplan | 1.6:1 at 53% | 1.600:1 at 52.63%, 9 of 9 checks (52.81% at the floorplan of build 22, with the second pass of mends) | `tests/check_floorplan.py` on build 21's placement; build 22's floorplan log |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 20 placed: -123.8 ps (TNS -100.6 ns), not routed. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 25's placement |
+| Floorplan | 1.6:1 at 53% | 1.600:1 at 53.26%, 9 of 9 checks | `tests/check_floorplan.py` on build 25's placement |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 25 placed: -110.0 ps (TNS -92.0 ns), not routed. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 25's `3_6_clock_slack.rpt`; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
@@ -113,13 +114,12 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- Layout of the mended RTL: builds 18 to 21 were placed, each with further RTL cuts. Build 21 (46273fa, the new
-  outline) places at -120.3 ps, TNS -37.4 ns (runs: Build 21). Its worst groups are the reorder store's full flag
-  into the reorder manager's queue count, the block directory (`block_valid`, `block_vblock`) into the context
-  write-back, the replay queue and the table, the boundary tracker's loop and the hunt flag from the marker strip.
-  The tracker and strip groups are cut in the RTL (freeze table, from 3a94739 on), not yet laid out; the reorder
-  manager's groups still need cuts. No layout of the mended RTL has been routed, so every routed and signed-off
-  figure below is that of the RTL before the mends.
+- Layout of the mended RTL: builds 18 to 25 were placed, each with further RTL cuts, and each stopped after
+  placement. Build 25 (f8042c8) places at -110.0 ps, TNS -92.0 ns (runs: Build 25). The worst groups of build 24,
+  the last whose groups were read, are the reorder manager's own: the core reset into the pick flags, the stage A
+  end offset into the row queue, the context forwarding into the stage A registers, the feedback into the block
+  directory, the directory into the replay table and the table into itself (-130.4 to -102.6 ps). No layout of the
+  mended RTL has been routed, so every routed and signed-off figure below is that of build 15 (4b72c67).
 - Bench time: the twelve bench runs take 50 to 71 s together on this machine (signoff's guidance is 40 s, which
   keeps the mutant and gate-level runs short).
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
@@ -145,8 +145,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   and `swap_pace` at FPDU starts of 3 modulo 4, 25 of 64 segments stored). The close holds the row stage and the
   descriptors for about 35 to 40 cycles, so the records behind it, of any connection, come that much late (56 core
   cycles from the core input register in `swap_settle`, against 22), and the ingress FIFO peaks at 33 beats of 64,
-  or 44 when a second connection closes its entry about 50 cycles later (`swap_beside`). A longer chain of such
-  closes has no bound yet. The case `swap_line_rate` (one swap in 56 segments at 3 modulo 4) still stores 51
+  or 44 when a second connection closes its entry about 50 cycles later (`swap_beside`). A close is armed only while
+  the entry has at most 35 x (45 - F) bytes left, with F beats in the ingress FIFO, so that a chain of closes cannot
+  overflow it (`close_train`). The case `swap_line_rate` (one swap in 56 segments at 3 modulo 4) still stores 51
   segments, because none of its decisions finds the entry within 1,024 bytes of its stop.
 - The bench cases `replays` and `aging_holds` no longer move the replays through every replay table entry, since a
   hunt that holds nothing takes no entry (doc/verification.rst). A drained entry ends without waiting for its
