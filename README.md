@@ -237,6 +237,13 @@ are listed here with it.
 | 0675318 | boundary tracker | build 21 placed group marker_strip.out_hunt into feedback and pass_ctx (-104.4, -93.7 ps); the FPDU start tests are made for each start source and resume picks last (not laid out yet) |
 | f204d7c | boundary tracker, marker strip | build 21 placed group s1_match_marker into marker_strip.s2_count (-85.8 ps); the buffer hit is a flop and the marker mask is formed in the strip's third stage (not laid out yet) |
 | e30c802 | boundary tracker | build 21 placed group busy_lane into pass_open_lo_lane (-81 ps); the row count and marker position take a copy of busy of their own (not laid out yet) |
+| 26d9ef9 | reorder manager | a segment stored behind a hunt entry left the entry with the timestamp of the segment that opened it, so the FPDUs framed after the marker synchronization carried an older timestamp (case `hunt_fill`) |
+| bbcc418 | reorder manager | a hunt entry that held nothing was kept while a feedback of its connection was queued, so a hole fill with seven other connections replaying found no entry and was dropped (no case reaches the window; argued in the specification, Reorder store) |
+| e911317, c2ad0db | marker strip, boundary tracker | an FPDU length split over two rows took a framer pass of its own, so at FPDU starts of 3 modulo 4 a replay behind its connection's own line-rate traffic could not work off a swap (cases `split_lengths`, `last_lane_lengths`); c2ad0db writes the joined byte by a select for each lane, because Yosys turned the part-select written at a variable offset into a read that simulates as zero, and the mutation test's run with no mutant failed |
+| 3c545d5, c030f34 | reorder manager | a line-rate connection kept its replay entry after a reorder, so every later segment went through the store; a segment at `rcv_nxt` now closes an entry with at most 1,024 bytes left and its rows wait for the entry's end, and only rows of the closing connection wait (cases `swap_settle`, `swap_catch_up`, `swap_pace`, `swap_beside`) |
+| bdadd0e | frame parser, reorder manager, configuration engine | configuration frames among short data frames overflowed the ingress FIFO at line rate, because a descriptor waited a cycle at each change of kind and data waited for registration, removal and hash key frames (case `config_pairs`) |
+| 86086b9, 97df398 | boundary tracker, framer units | a registration or removal of another connection closed the run of the data connection ahead of it, and a data frame right behind its own registration waited for the write-back, so such pairs overflowed the ingress FIFO at line rate (cases `register_pairs`, `register_data`) |
+| e91589b | reorder manager, ingress FIFO | three closes in a row filled the ingress FIFO and the capture input cut a frame; a close is armed only while the FIFO has room for its hold (case `close_train`) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -262,3 +269,8 @@ and the strip alone, by fanout and depth. The depth of the boundary loop itself 
 ABC runs on edits that do not touch it, so it is not a measure of these cuts. Coverage on e30c802 reached 98.72% of
 lines and 97.54% of branches. The cuts have not been laid out, and the four-state reset check and mutants were not
 run on them.
+
+The third pass of mends (the seven rows from 26d9ef9 to e91589b) passed the bench (18 of 18 items) and the latency
+test (19, 20 and 19 cycles in its three cases, and 56 for the records of a closed segment in `swap_settle`) on the
+merged tree, and the cases named in the rows failed on the RTL before their mends. CI ran the mutation test and coverage on
+c2ad0db and passed. The four-state reset check was not run on them.
