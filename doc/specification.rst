@@ -904,8 +904,18 @@ byte.
 An exact timestamp for every segment stored behind a replay needs one timestamp and its end (48 bits) for each such
 segment, and their number is bounded only by the store. A replay of 28,672 bytes reads at least 896 rows, one per
 cycle at most, so it runs for 917 ns or more, and at line rate 358 frames of 64 bytes arrive meanwhile. That is about
-17 Kbit for one entry, half again as many flops as the core holds today, and no memory of the block has the room or
-the port time for it. The four timestamps of an entry cover the stretch being read and three segments behind it.
+17 Kbit for one entry, which would add more than half to the block's 31,000 flops, and no memory of the block has the
+room or the port time for it. Fewer stretches with a rule for the full case do not fit either:
+
+* A hold of the decisions until a stretch is free lasts until the reads pass the end of the stretch being read, which
+  can hold most of the 28,672 bytes. The ingress FIFO has room for a hold only while at most 35 x 45 = 1,575 bytes
+  remain with the FIFO empty (Main sizes and margins), so the stretches would have to cover every frame that
+  arrives while the first 27,100 bytes are read, which is 339 stretches.
+* A drop of the segment that finds every stretch taken discards the connection's stored data and replay (Reorder
+  rules, rule 6), so up to 28,672 bytes of the connection would go without records to keep the timestamps of a
+  few segments.
+
+The four timestamps of an entry cover the stretch being read and three segments behind it.
 
 Main sizes and margins
 ----------------------

@@ -1778,7 +1778,10 @@ only in part. In the coverage run on 61bfe38 the bench stored 93 first rows of s
 and each of them opened a later stretch. No case fills all three later stretches, so neither the join of a further
 segment to the last stretch nor the spare slot that a stretch switch takes in on a full entry is reached. The
 reference model gives every stored segment its own timestamp, so a case that fills the stretches needs a check of
-its own, which has not been written.
+its own, which has not been written. A trial against the model on c2ad0db, with four connections that each fill a
+300-byte hole in front of 4,000 stored bytes and send six to nine segments of one FPDU (100 to 160 bytes) back to
+back, gave 18 of 327 records a later timestamp. In each connection the FPDUs from the third waiting segment to the
+one before the last carried the last segment's timestamp, as the specification states (Timestamps).
 
 The reorder store's owner check, which drops a row whose block the directory no longer gives to the row's
 connection and virtual block, never refuses a row in the bench: a probe in a copy of the store counted no refused
