@@ -348,6 +348,11 @@ Bench cases
      - 1,390
      - three nearly sent entries of other connections in a row beside a line-rate connection, closes only with
        ingress room
+   * - ``stretch_stamps``
+     - 787
+     - 3,813
+     - 327
+     - six to nine short segments waiting behind a replay, kept out of the bench runs (Timestamps below)
    * - ``replay_joins``
      - 2,416
      - 5,666
@@ -435,7 +440,7 @@ Bench cases
      - 837
      - line-rate FPDU records in bursts, for record resets in the resets run
 
-The rx cycles count every beat and every idle cycle of the case. All fifty-nine take 308,800 rx cycles (395 us at
+The rx cycles count every beat and every idle cycle of the case. All sixty take 312,613 rx cycles (400 us at
 781.25 MHz), before the testbench adds its own waits.
 
 workload
@@ -1777,11 +1782,12 @@ The stored-row update of the replay table's timestamp stretches (Reorder store i
 only in part. In the coverage run on 61bfe38 the bench stored 93 first rows of segments behind a running replay,
 and each of them opened a later stretch. No case fills all three later stretches, so neither the join of a further
 segment to the last stretch nor the spare slot that a stretch switch takes in on a full entry is reached. The
-reference model gives every stored segment its own timestamp, so a case that fills the stretches needs a check of
-its own, which has not been written. A trial against the model on c2ad0db, with four connections that each fill a
-300-byte hole in front of 4,000 stored bytes and send six to nine segments of one FPDU (100 to 160 bytes) back to
-back, gave 18 of 327 records a later timestamp. In each connection the FPDUs from the third waiting segment to the
-one before the last carried the last segment's timestamp, as the specification states (Timestamps).
+reference model gives every stored segment its own timestamp, so a case that fills the stretches fails on the
+RTL. ``stretch_stamps`` is such a case, and it is kept out of the bench runs as a known miss. Four connections each
+fill a 300-byte hole in front of 4,000 stored bytes and send six to nine segments of one FPDU (100 to 160 bytes)
+back to back. Run by hand (``+test=stretch_stamps``) on c2ad0db, 18 of its 327 records carry a later timestamp
+(``BENCH FAIL 18 errors``). In each connection the FPDUs from the third waiting segment to the one before the last
+carry the last segment's timestamp, as the specification states (Timestamps).
 
 The reorder store's owner check, which drops a row whose block the directory no longer gives to the row's
 connection and virtual block, never refuses a row in the bench: a probe in a copy of the store counted no refused

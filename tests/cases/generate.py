@@ -2850,6 +2850,32 @@ def case_flush_records():
                   "of 28-byte FPDUs, 52 to a segment, and are removed at the end."]
 
 
+def case_stretch_stamps():
+    # Kept out of the bench runs: the replay entry keeps four timestamps (specification, Timestamps), so the
+    # records of the third waiting segment on carry a later segment's timestamp.
+    case = Case("stretch_stamps", 57)
+    rng = case.rng
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    for number in range(4):
+        flow = Flow(0x68 + number, rng, crc=True)
+        case.register(flow, gap=settle(6000) if number else 0)
+        while len(flow.sender.stream) < 4300:
+            flow.add(tagged(RDMA_WRITE, 0x5A5A, 0, rng.choice((28, 60, 100)) - 20, rng))
+        hole = flow.cut(300)
+        case.segment(flow, *flow.cut(), gap=40, note="stored")
+        case.segment(flow, *hole, gap=40, note="fills the hole")
+        for follower in range(6 + number):
+            length = rng.randrange(100, 161, 4)
+            flow.add(tagged(RDMA_WRITE, 0x5A5A, 0, length - 20, rng))
+            case.segment(flow, *flow.cut(), note="connection 0x%02x waiting segment %d" % (flow.index, follower))
+        flow.add(tagged(RDMA_WRITE, 0x5A5A, 0, 80, rng))
+        case.segment(flow, *flow.cut(), gap=settle(6000))
+    case.status(2, gap=100)
+    case.status(3, gap=100)
+    return case, ["four connections each fill a 300-byte hole in front of 4,000 stored bytes and send six to nine",
+                  "one-FPDU segments of 100 to 160 bytes back to back while the replay is read"]
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -2892,6 +2918,7 @@ CASES = {
     "swap_settle": case_swap_settle,
     "swap_beside": case_swap_beside,
     "close_train": case_close_train,
+    "stretch_stamps": case_stretch_stamps,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
     "back_to_back": case_back_to_back,

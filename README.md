@@ -135,9 +135,12 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   one frame every 2.25 cycles and one-beat frames can come every 1.25. Streams of two beats or more, in any mix, are
   taken. The specification states the limit; lifting it needs a change of the architecture.
 - Timestamps of data stored behind a replay are exact for up to three segments waiting behind the part being read. A
-  further segment joins the last of them, which then carries its timestamp (interface, Records). Their number is
-  bounded only by the store (358 frames of 64 bytes behind a 28,672-byte replay), and keeping each of them would take
-  about 17 Kbit of flops per entry, so this stays an architecture limit (specification, Timestamps).
+  further segment joins the last of them, which then carries its timestamp (interface, Records). The case
+  `stretch_stamps`, kept out of the bench runs, shows it: 18 of its 327 records carry a later timestamp. Their number
+  is bounded only by the store (358 frames of 64 bytes behind a 28,672-byte replay). Keeping each of them would take
+  about 17 Kbit of flops per entry, a hold of the decisions while the stretches are full would need 339 of them to
+  stay within the ingress FIFO, and a drop would lose the connection's stored data, so this stays an architecture
+  limit (specification, Timestamps).
 - A connection whose segments come back to back at line rate does not end its replay entry by itself after a
   reorder, because the replay is still about 660 bytes short of its stop at each decision. A segment at `rcv_nxt`
   closes the entry once at most 1,024 bytes are left and waits for its last rows (specification, Reorder rules), so
