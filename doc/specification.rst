@@ -846,7 +846,9 @@ so the late clear gives the same counts.
 
 The reorder manager clears its event flops from a flop copy of the core reset (``event_rst_q``), one cycle late, so
 that the reset tree ends at that flop and not behind the decision logic. The events are low from the second reset
-cycle on.
+cycle on. The replay engine's pick and close flags (``pickable_q``, ``closable_q``) take no reset either. They follow
+the replay table's valid bits, which the reset clears at its first edge, so they are low from the second reset cycle
+on, well inside the minimum core reset length.
 
 Pipeline and latency
 --------------------

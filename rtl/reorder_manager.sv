@@ -1827,12 +1827,14 @@ module reorder_manager
   end
 
   // An entry with data to send is flagged one cycle late. A flag that is stale by then picks an entry
-  // with nothing to read, and the engine lets it go in the next cycle.
+  // with nothing to read, and the engine lets it go in the next cycle. The flags take no reset, so that
+  // the reset tree stays off the pick logic. They follow the valid bits, which the reset clears at its
+  // first edge, and are low from its second edge on.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic [15:0] pending;
       pending = table_q[i].written - table_q[i].next[15:0];
-      pickable_q[i] <= !rst && table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0
+      pickable_q[i] <= table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0
                        && close_pick_mask[i];
     end
   end
@@ -2333,10 +2335,12 @@ module reorder_manager
   // segment's rows is bounded by the entry's own rows. A segment that an earlier close let go keeps its flag
   // and may still be sending, so only rows of the closing connection are held, or the open run would keep the
   // replay out for good.
+  // The try and closable_q take no reset either. A try made in the cycle before the first reset edge sets
+  // only s4_close_try_q, for one cycle in which the sweep holds desc_ready low, and a5_close_try_q is cleared.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       entries_valid[i] = table_q[i].valid;
-    close_try_next = !rst && s3_valid_q && !s3_config_q && s3_hit_q && lookup_found && !lookup_ending
+    close_try_next = s3_valid_q && !s3_config_q && s3_hit_q && lookup_found && !lookup_ending
                      && closable_q[lookup_entry];
     for (int i = 0; i < ENTRIES; i++)
       close_pick_mask[i] = !(close_try_next || s4_close_try_q || a5_close_try_q || closing_q)
@@ -2347,7 +2351,7 @@ module reorder_manager
     for (int i = 0; i < ENTRIES; i++) begin
       logic [15:0] remaining;
       remaining = table_q[i].stop - table_q[i].next[15:0];
-      closable_q[i] <= !rst && table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
+      closable_q[i] <= table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
                        && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= close_limit_q
                        && (!serving_q || serve_select_q[i]);
     end
