@@ -280,6 +280,7 @@ module reorder_manager
   logic [31:0] s1_seq_q, s2_seq_q, s3_seq_q, s4_seq_q;
   logic [15:0] s1_length_q;                              // payload length, summed at s2
   logic [31:0] s2_end_q, s3_end_q, s4_end_q;
+  logic [31:0] s4_end_copy_q;                         // s4_end_q for the queue entry and a5_end_q
   logic [2:0]  s2_last_q, s3_last_q, s4_last_q;         // virtual block of the last byte
   logic        s1_short_q, s2_short_q, s3_short_q, s4_short_q;   // at most 8 KB of payload
   logic [31:0] s1_time_q, s2_time_q, s3_time_q, s4_time_q;
@@ -373,6 +374,12 @@ module reorder_manager
     s3_lost_conn_q <= s2_conn;
     s3_hunting_conn_q <= s2_conn;
   end
+
+  // The segment end at s4 feeds the position subtractors of all three views, so the queue entry and
+  // stage B read a kept copy of their own and stay off that tree.
+  (* keep *)
+  always_ff @(posedge clk)
+    s4_end_copy_q <= s3_end_q;
 
   // CONTEXT READ
   // A read for a hit that a removal drops is harmless, so the read request leaves out the index compares.
@@ -786,7 +793,7 @@ module reorder_manager
     a5_data_q <= s4_valid_q && !s4_config_q;
     a5_hit_q <= s4_hit_q;
     a5_time_q <= s4_time_q;
-    a5_end_q <= s4_end_q;
+    a5_end_q <= s4_end_copy_q;
     a5_vblock_count_q <= a_vblock_count;
     a5_reach_q <= fwd_hit_base_q ? forward_reach : read_reach;
     a5_order_q <= fwd_hit_base_q ? forward_order : read_order;
@@ -1397,7 +1404,7 @@ module reorder_manager
     a_entry.timestamp = s4_time_q;
     a_entry.forward = s4_hit_q && !plain_dup;
     a_entry.seq = fwd_hit_ctx_q ? forward_ctx.rcv_nxt : read_ctx.rcv_nxt;
-    a_entry.segment_end = s4_end_q;
+    a_entry.segment_end = s4_end_copy_q;
   end
 
   always_comb begin
