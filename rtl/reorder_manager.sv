@@ -407,6 +407,7 @@ module reorder_manager
   logic         fwd_valid_q;                          // last context write-back
   logic [7:0]   fwd_index_q;
   logic [127:0] fwd_ctx_q;
+  logic [31:0]  fwd_rcv_copy_q;                       // fwd_ctx_q rcv_nxt for the position compares
   logic         lastb_found_q;                        // replay entry result of the decision one cycle ago
   logic [2:0]   lastb_entry_q;
   logic [15:0]  lastb_start_q;
@@ -536,7 +537,7 @@ module reorder_manager
   assign read_ctx = ctx_read_data;
   assign forward_ctx = fwd_ctx_q;
   assign read_view = position(s4_seq_q, s4_end_q, read_ctx.rcv_nxt, read_ctx.intervals[0], cut_end_q);
-  assign forward_view = position(s4_seq_q, s4_end_q, forward_ctx.rcv_nxt, forward_ctx.intervals[0], cut_end_q);
+  assign forward_view = position(s4_seq_q, s4_end_q, fwd_rcv_copy_q, forward_ctx.intervals[0], cut_end_q);
   assign cut_view = position(s4_seq_q, s4_end_q, cut_end_q, '0, cut_end_q);
 
   // The next decision after a cut segment starts from that segment's end with nothing stored.
@@ -649,7 +650,7 @@ module reorder_manager
 
     held_seq = held_after(s4_seq_q[14:12], owned, owned_block);
     held_read = held_after(read_ctx.rcv_nxt[14:12], owned, owned_block);
-    held_forward = held_after(forward_ctx.rcv_nxt[14:12], owned, owned_block);
+    held_forward = held_after(fwd_rcv_copy_q[14:12], owned, owned_block);
     held_cut = held_after(cut_end_q[14:12], owned, owned_block);
 
     // As for the view, the cut test selects in the last term.
@@ -665,7 +666,7 @@ module reorder_manager
                               | ({$bits(held_t){use_cut_end}} & cut_held);
     plain_count = ({4{from_seq}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
                   | ({4{from_read}} & ({1'b0, s4_last_q - read_ctx.rcv_nxt[14:12]} + 4'd1))
-                  | ({4{from_forward}} & ({1'b0, s4_last_q - forward_ctx.rcv_nxt[14:12]} + 4'd1));
+                  | ({4{from_forward}} & ({1'b0, s4_last_q - fwd_rcv_copy_q[14:12]} + 4'd1));
     cut_count = ({4{!from_cut}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
                 | ({4{from_cut}} & ({1'b0, s4_last_q - cut_end_q[14:12]} + 4'd1));
     a_vblock_count = ({4{!use_cut_end}} & plain_count) | ({4{use_cut_end}} & cut_count);
@@ -1267,6 +1268,12 @@ module reorder_manager
     fwd_index_q <= write_index;
     fwd_ctx_q <= written;
   end
+
+  // The forwarded rcv_nxt also feeds the interval sums, the context select and the queue entry, so the
+  // position compares and the held block lookup read a kept copy of it.
+  (* keep *)
+  always_ff @(posedge fwd_clk)
+    fwd_rcv_copy_q <= written.rcv_nxt;
 
   // STAGE C: BLOCKS OF THE NEW INTERVALS
   // The replay entry keeps the virtual blocks that the intervals use, so that its blocks can be freed
