@@ -1722,7 +1722,8 @@ module reorder_manager
   logic [ENTRIES-1:0] pick_select;
   logic [31:0]   pick_next;                          // next byte of the picked entry
   logic [31:0]   read_seq_q;
-  logic [2:0]    round_robin_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0] pick_before_q;     // [i][j]: entry j comes before entry i in the round robin
+  logic [ENTRIES-1:0][ENTRIES-1:0] pick_before_next;
   replay_read_t  meta1_q;                             // read issued, data at the macro output
   replay_read_t [REPLAY_DEPTH-1:0] replay_meta_q;     // registers of the replay FIFO below
   logic [REPLAY_DEPTH-1:0][255:0]  replay_data_q;
@@ -1818,26 +1819,33 @@ module reorder_manager
         read_block = 3'(b);
       end
 
-    pick_valid = 1'b0;
+    // Entry i goes when no pickable entry comes before it. The order is held as a registered relation,
+    // so the pick is one AND-OR level on the flags and the served copy does not wait for a subtractor.
+    pick_valid = |pickable_q;
     pick_id = '0;
-    for (int n = ENTRIES - 1; n >= 0; n--) begin
-      logic [2:0] i;
-      i = round_robin_q + 3'(n);
-      if (pickable_q[i]) begin
-        pick_valid = 1'b1;
-        pick_id = i;
-      end
-    end
-    // The same pick, one-hot and straight from the flags: entry i goes when no pickable entry lies
-    // between round_robin_q and i. The next byte of the pick is selected with it, not with pick_id.
     pick_next = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      pick_select[i] = pickable_q[i];
-      for (int j = 0; j < ENTRIES; j++)
-        if (j != i && 3'(j) - round_robin_q < 3'(i) - round_robin_q && pickable_q[j])
-          pick_select[i] = 1'b0;
+      pick_select[i] = pickable_q[i] && !(|(pick_before_q[i] & pickable_q));
+      pick_id = pick_id | ({3{pick_select[i]}} & 3'(i));
       pick_next = pick_next | ({32{pick_select[i]}} & table_q[i].next);
     end
+  end
+
+  // ROUND ROBIN ORDER
+  // After a pick of entry p the order starts at p + 1, and entry j comes before entry i when it is
+  // nearer that start. The relation is formed for every p and the one-hot pick selects it.
+  function automatic logic [ENTRIES-1:0][ENTRIES-1:0] round_robin_from(input logic [2:0] first);
+    logic [ENTRIES-1:0][ENTRIES-1:0] order;
+    for (int i = 0; i < ENTRIES; i++)
+      for (int j = 0; j < ENTRIES; j++)
+        order[i][j] = j != i && 3'(j) - first < 3'(i) - first;
+    return order;
+  endfunction
+
+  always_comb begin
+    pick_before_next = '0;
+    for (int p = 0; p < ENTRIES; p++)
+      pick_before_next = pick_before_next | ({ENTRIES * ENTRIES{pick_select[p]}} & round_robin_from(3'(p + 1)));
   end
 
   // An entry with data to send is flagged one cycle late. A flag that is stale by then picks an entry
@@ -2014,7 +2022,7 @@ module reorder_manager
   always_ff @(posedge clk) begin
     if (rst) begin
       serving_q <= 1'b0;
-      round_robin_q <= '0;
+      pick_before_q <= round_robin_from(3'd0);
       meta1_q.valid <= 1'b0;
       replay_count_q <= '0;
     end else if (flush) begin
@@ -2026,7 +2034,7 @@ module reorder_manager
       if (!serving_q) begin
         if (read_pick) begin
           serving_q <= 1'b1;
-          round_robin_q <= pick_id + 3'd1;
+          pick_before_q <= pick_before_next;
         end
       end else if (store_read_grant) begin
         meta1_q.valid <= 1'b1;
