@@ -165,6 +165,10 @@ module reorder_manager
     return span;
   endfunction
 
+  function automatic logic in_span(input logic [2:0] vblock, input logic [2:0] first, input logic [2:0] last);
+    return (vblock - first) <= (last - first);
+  endfunction
+
   function automatic logic [31:0] lanes_from(input logic [4:0] lane);
     return 32'hFFFF_FFFF << lane;
   endfunction
@@ -2157,27 +2161,27 @@ module reorder_manager
   // ENTRY OF THE FEEDBACK
   // Every entry works out its own update from its own match, so the table write needs no encoded
   // entry number. The start compares are made against every entry and against the replay row sent
-  // in this cycle, and only the results are selected. A connection has one entry at most, so the
-  // release start is picked with and-or terms on the match. The stale flags and the freed blocks are
-  // formed both for a replay row that moves the start in this cycle and for none, and fb_row_moves,
-  // which waits for replay_go, picks between them last.
+  // in this cycle, and only the results are selected. The release test is made for every entry and
+  // block, with the block's virtual block compared in place, and a connection has one entry at most, so
+  // the directory update is an AND-OR of those results and not a select of the entry's start followed
+  // by a span decode. The stale flags and the freed blocks are formed both for a replay row that moves
+  // the start in this cycle and for none, and fb_row_moves, which waits for replay_go, picks between
+  // them last.
   always_comb begin
-    logic              behind_row;
+    logic               behind_row;
     logic [ENTRIES-1:0] row_entry;
     logic [ENTRIES-1:0] stale_moved;
-    logic              release_still;
-    logic              release_moved;
-    logic [15:12]      from_still;
-    logic [15:12]      from_moved;
-    logic [7:0]        span_still;
-    logic [7:0]        span_moved;
+    logic [ENTRIES-1:0] release_still;                // the feedback frees blocks of entry i
+    logic [ENTRIES-1:0] release_moved;                // and so with this cycle's replay row applied
+    logic [2:0]         release_last;                 // last virtual block freed
+    logic [BLOCKS-1:0]  owner_match;
+    logic [BLOCKS-1:0]  row_span;                     // block b lies in the span from the row's next byte
+    logic [BLOCKS-1:0]  freed_still;
+    logic [BLOCKS-1:0]  freed_moved;
 
     behind_row = before_low(fb_compare_seq_q, replay_compare_next_q);
     fb_row_moves = replay_go && !replay_orphan_q && !replay_out.hunt;
-    release_still = 1'b0;
-    release_moved = 1'b0;
-    from_still = '0;
-    from_moved = '0;
+    release_last = fb.seq[14:12] - 3'd1;
     for (int i = 0; i < ENTRIES; i++) begin
       row_entry[i] = replay_out.entry == 3'(i);
       fb_match[i] = table_q[i].valid && table_q[i].conn == fb.conn;
@@ -2186,21 +2190,25 @@ module reorder_manager
       fb_next[i] = fb_row_here[i] ? replay_out.next_seq[15:0] : table_q[i].next[15:0];
       stale_moved[i] = row_entry[i] ? behind_row : fb_behind[i];
       fb_stale_at[i] = fb_row_moves ? stale_moved[i] : fb_behind[i];
-      release_still = release_still || (fb_match[i] && table_q[i].hunt && !fb_behind[i]);
-      release_moved = release_moved || (fb_match[i] && table_q[i].hunt && !stale_moved[i]);
-      from_still = from_still | ({4{fb_match[i]}} & table_q[i].start[15:12]);
-      from_moved = from_moved | ({4{fb_match[i]}} & (row_entry[i] ? replay_out.next_seq[15:12]
-                                                                   : table_q[i].start[15:12]));
+      release_still[i] = fb_match[i] && table_q[i].hunt && !fb_behind[i]
+                         && table_q[i].start[15:12] != fb.seq[15:12];
+      release_moved[i] = fb_match[i] && table_q[i].hunt && !stale_moved[i]
+                         && (row_entry[i] ? replay_out.next_seq[15:12] : table_q[i].start[15:12]) != fb.seq[15:12];
     end
-    release_still = release_still && from_still != fb.seq[15:12];
-    release_moved = release_moved && from_moved != fb.seq[15:12];
-    span_still = vblock_span(from_still[14:12], fb.seq[14:12] - 3'd1);
-    span_moved = vblock_span(from_moved[14:12], fb.seq[14:12] - 3'd1);
 
-    for (int b = 0; b < BLOCKS; b++)
-      fb_freed[b] = dir_valid_q[b] && dir_owner_q[b] == fb.conn
-                    && (fb_row_moves ? release_moved && span_moved[dir_vblock_q[b]]
-                                     : release_still && span_still[dir_vblock_q[b]]);
+    freed_still = '0;
+    freed_moved = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      owner_match[b] = dir_valid_q[b] && dir_owner_q[b] == fb.conn;
+      row_span[b] = in_span(dir_vblock_q[b], replay_out.next_seq[14:12], release_last);
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic still_span;
+        still_span = in_span(dir_vblock_q[b], table_q[i].start[14:12], release_last);
+        freed_still[b] = freed_still[b] || (release_still[i] && still_span);
+        freed_moved[b] = freed_moved[b] || (release_moved[i] && (row_entry[i] ? row_span[b] : still_span));
+      end
+      fb_freed[b] = owner_match[b] && (fb_row_moves ? freed_moved[b] : freed_still[b]);
+    end
   end
 
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
