@@ -337,7 +337,6 @@ module reorder_manager
 
     s4_config_q <= s3_config_q;
     s4_seq_q <= s3_seq_q;
-    s4_end_q <= s3_end_q;
     s4_last_q <= s3_last_q;
     s4_short_q <= s3_short_q;
     s4_time_q <= s3_time_q;
@@ -380,10 +379,13 @@ module reorder_manager
   end
 
   // The segment end at s4 feeds the position subtractors of all three views, so the queue entry and
-  // stage B read a kept copy of their own and stay off that tree.
+  // stage B read a copy of their own and stay off that tree. Both registers are kept, because synthesis
+  // folds an unkept flop into a kept one with the same input.
   (* keep *)
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    s4_end_q <= s3_end_q;
     s4_end_copy_q <= s3_end_q;
+  end
 
   // CONTEXT READ
   // A read for a hit that a removal drops is harmless, so the read request leaves out the index compares.
@@ -1268,16 +1270,14 @@ module reorder_manager
     .gclk    (fwd_clk)
   );
 
+  // The forwarded rcv_nxt also feeds the interval sums, the context select and the queue entry, so the
+  // position compares and the held block lookup read a copy of it. The copy and fwd_ctx_q are both kept.
+  (* keep *)
   always_ff @(posedge fwd_clk) begin
     fwd_index_q <= write_index;
     fwd_ctx_q <= written;
-  end
-
-  // The forwarded rcv_nxt also feeds the interval sums, the context select and the queue entry, so the
-  // position compares and the held block lookup read a kept copy of it.
-  (* keep *)
-  always_ff @(posedge fwd_clk)
     fwd_rcv_copy_q <= written.rcv_nxt;
+  end
 
   // STAGE C: BLOCKS OF THE NEW INTERVALS
   // The replay entry keeps the virtual blocks that the intervals use, so that its blocks can be freed
