@@ -165,6 +165,10 @@ module reorder_manager
     return span;
   endfunction
 
+  function automatic logic in_span(input logic [2:0] vblock, input logic [2:0] first, input logic [2:0] last);
+    return (vblock - first) <= (last - first);
+  endfunction
+
   function automatic logic [31:0] lanes_from(input logic [4:0] lane);
     return 32'hFFFF_FFFF << lane;
   endfunction
@@ -280,6 +284,7 @@ module reorder_manager
   logic [31:0] s1_seq_q, s2_seq_q, s3_seq_q, s4_seq_q;
   logic [15:0] s1_length_q;                              // payload length, summed at s2
   logic [31:0] s2_end_q, s3_end_q, s4_end_q;
+  logic [31:0] s4_end_copy_q;                         // s4_end_q for the queue entry and a5_end_q
   logic [2:0]  s2_last_q, s3_last_q, s4_last_q;         // virtual block of the last byte
   logic        s1_short_q, s2_short_q, s3_short_q, s4_short_q;   // at most 8 KB of payload
   logic [31:0] s1_time_q, s2_time_q, s3_time_q, s4_time_q;
@@ -332,7 +337,6 @@ module reorder_manager
 
     s4_config_q <= s3_config_q;
     s4_seq_q <= s3_seq_q;
-    s4_end_q <= s3_end_q;
     s4_last_q <= s3_last_q;
     s4_short_q <= s3_short_q;
     s4_time_q <= s3_time_q;
@@ -374,6 +378,15 @@ module reorder_manager
     s3_hunting_conn_q <= s2_conn;
   end
 
+  // The segment end at s4 feeds the position subtractors of all three views, so the queue entry and
+  // stage B read a copy of their own and stay off that tree. Both registers are kept, because synthesis
+  // folds an unkept flop into a kept one with the same input.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    s4_end_q <= s3_end_q;
+    s4_end_copy_q <= s3_end_q;
+  end
+
   // CONTEXT READ
   // A read for a hit that a removal drops is harmless, so the read request leaves out the index compares.
   assign ctx_read_request = s2_valid_q && !s2_config_q && s2_read;
@@ -400,6 +413,7 @@ module reorder_manager
   logic         fwd_valid_q;                          // last context write-back
   logic [7:0]   fwd_index_q;
   logic [127:0] fwd_ctx_q;
+  logic [31:0]  fwd_rcv_copy_q;                       // fwd_ctx_q rcv_nxt for the position compares
   logic         lastb_found_q;                        // replay entry result of the decision one cycle ago
   logic [2:0]   lastb_entry_q;
   logic [15:0]  lastb_start_q;
@@ -529,7 +543,7 @@ module reorder_manager
   assign read_ctx = ctx_read_data;
   assign forward_ctx = fwd_ctx_q;
   assign read_view = position(s4_seq_q, s4_end_q, read_ctx.rcv_nxt, read_ctx.intervals[0], cut_end_q);
-  assign forward_view = position(s4_seq_q, s4_end_q, forward_ctx.rcv_nxt, forward_ctx.intervals[0], cut_end_q);
+  assign forward_view = position(s4_seq_q, s4_end_q, fwd_rcv_copy_q, forward_ctx.intervals[0], cut_end_q);
   assign cut_view = position(s4_seq_q, s4_end_q, cut_end_q, '0, cut_end_q);
 
   // The next decision after a cut segment starts from that segment's end with nothing stored.
@@ -642,7 +656,7 @@ module reorder_manager
 
     held_seq = held_after(s4_seq_q[14:12], owned, owned_block);
     held_read = held_after(read_ctx.rcv_nxt[14:12], owned, owned_block);
-    held_forward = held_after(forward_ctx.rcv_nxt[14:12], owned, owned_block);
+    held_forward = held_after(fwd_rcv_copy_q[14:12], owned, owned_block);
     held_cut = held_after(cut_end_q[14:12], owned, owned_block);
 
     // As for the view, the cut test selects in the last term.
@@ -658,7 +672,7 @@ module reorder_manager
                               | ({$bits(held_t){use_cut_end}} & cut_held);
     plain_count = ({4{from_seq}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
                   | ({4{from_read}} & ({1'b0, s4_last_q - read_ctx.rcv_nxt[14:12]} + 4'd1))
-                  | ({4{from_forward}} & ({1'b0, s4_last_q - forward_ctx.rcv_nxt[14:12]} + 4'd1));
+                  | ({4{from_forward}} & ({1'b0, s4_last_q - fwd_rcv_copy_q[14:12]} + 4'd1));
     cut_count = ({4{!from_cut}} & ({1'b0, s4_last_q - s4_seq_q[14:12]} + 4'd1))
                 | ({4{from_cut}} & ({1'b0, s4_last_q - cut_end_q[14:12]} + 4'd1));
     a_vblock_count = ({4{!use_cut_end}} & plain_count) | ({4{use_cut_end}} & cut_count);
@@ -786,7 +800,7 @@ module reorder_manager
     a5_data_q <= s4_valid_q && !s4_config_q;
     a5_hit_q <= s4_hit_q;
     a5_time_q <= s4_time_q;
-    a5_end_q <= s4_end_q;
+    a5_end_q <= s4_end_copy_q;
     a5_vblock_count_q <= a_vblock_count;
     a5_reach_q <= fwd_hit_base_q ? forward_reach : read_reach;
     a5_order_q <= fwd_hit_base_q ? forward_order : read_order;
@@ -1256,9 +1270,13 @@ module reorder_manager
     .gclk    (fwd_clk)
   );
 
+  // The forwarded rcv_nxt also feeds the interval sums, the context select and the queue entry, so the
+  // position compares and the held block lookup read a copy of it. The copy and fwd_ctx_q are both kept.
+  (* keep *)
   always_ff @(posedge fwd_clk) begin
     fwd_index_q <= write_index;
     fwd_ctx_q <= written;
+    fwd_rcv_copy_q <= written.rcv_nxt;
   end
 
   // STAGE C: BLOCKS OF THE NEW INTERVALS
@@ -1397,7 +1415,7 @@ module reorder_manager
     a_entry.timestamp = s4_time_q;
     a_entry.forward = s4_hit_q && !plain_dup;
     a_entry.seq = fwd_hit_ctx_q ? forward_ctx.rcv_nxt : read_ctx.rcv_nxt;
-    a_entry.segment_end = s4_end_q;
+    a_entry.segment_end = s4_end_copy_q;
   end
 
   always_comb begin
@@ -1708,7 +1726,8 @@ module reorder_manager
   logic [ENTRIES-1:0] pick_select;
   logic [31:0]   pick_next;                          // next byte of the picked entry
   logic [31:0]   read_seq_q;
-  logic [2:0]    round_robin_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0] pick_before_q;     // [i][j]: entry j comes before entry i in the round robin
+  logic [ENTRIES-1:0][ENTRIES-1:0] pick_before_next;
   replay_read_t  meta1_q;                             // read issued, data at the macro output
   replay_read_t [REPLAY_DEPTH-1:0] replay_meta_q;     // registers of the replay FIFO below
   logic [REPLAY_DEPTH-1:0][255:0]  replay_data_q;
@@ -1804,35 +1823,44 @@ module reorder_manager
         read_block = 3'(b);
       end
 
-    pick_valid = 1'b0;
+    // Entry i goes when no pickable entry comes before it. The order is held as a registered relation,
+    // so the pick is one AND-OR level on the flags and the served copy does not wait for a subtractor.
+    pick_valid = |pickable_q;
     pick_id = '0;
-    for (int n = ENTRIES - 1; n >= 0; n--) begin
-      logic [2:0] i;
-      i = round_robin_q + 3'(n);
-      if (pickable_q[i]) begin
-        pick_valid = 1'b1;
-        pick_id = i;
-      end
-    end
-    // The same pick, one-hot and straight from the flags: entry i goes when no pickable entry lies
-    // between round_robin_q and i. The next byte of the pick is selected with it, not with pick_id.
     pick_next = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      pick_select[i] = pickable_q[i];
-      for (int j = 0; j < ENTRIES; j++)
-        if (j != i && 3'(j) - round_robin_q < 3'(i) - round_robin_q && pickable_q[j])
-          pick_select[i] = 1'b0;
+      pick_select[i] = pickable_q[i] && !(|(pick_before_q[i] & pickable_q));
+      pick_id = pick_id | ({3{pick_select[i]}} & 3'(i));
       pick_next = pick_next | ({32{pick_select[i]}} & table_q[i].next);
     end
   end
 
+  // ROUND ROBIN ORDER
+  // After a pick of entry p the order starts at p + 1, and entry j comes before entry i when it is
+  // nearer that start. The relation is formed for every p and the one-hot pick selects it.
+  function automatic logic [ENTRIES-1:0][ENTRIES-1:0] round_robin_from(input logic [2:0] first);
+    logic [ENTRIES-1:0][ENTRIES-1:0] order;
+    for (int i = 0; i < ENTRIES; i++)
+      for (int j = 0; j < ENTRIES; j++)
+        order[i][j] = j != i && 3'(j) - first < 3'(i) - first;
+    return order;
+  endfunction
+
+  always_comb begin
+    pick_before_next = '0;
+    for (int p = 0; p < ENTRIES; p++)
+      pick_before_next = pick_before_next | ({ENTRIES * ENTRIES{pick_select[p]}} & round_robin_from(3'(p + 1)));
+  end
+
   // An entry with data to send is flagged one cycle late. A flag that is stale by then picks an entry
-  // with nothing to read, and the engine lets it go in the next cycle.
+  // with nothing to read, and the engine lets it go in the next cycle. The flags take no reset, so that
+  // the reset tree stays off the pick logic. They follow the valid bits, which the reset clears at its
+  // first edge, and are low from its second edge on.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic [15:0] pending;
       pending = table_q[i].written - table_q[i].next[15:0];
-      pickable_q[i] <= !rst && table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0
+      pickable_q[i] <= table_q[i].valid && !table_q[i].waiting && !pending[15] && pending != 16'd0
                        && close_pick_mask[i];
     end
   end
@@ -1998,7 +2026,7 @@ module reorder_manager
   always_ff @(posedge clk) begin
     if (rst) begin
       serving_q <= 1'b0;
-      round_robin_q <= '0;
+      pick_before_q <= round_robin_from(3'd0);
       meta1_q.valid <= 1'b0;
       replay_count_q <= '0;
     end else if (flush) begin
@@ -2010,7 +2038,7 @@ module reorder_manager
       if (!serving_q) begin
         if (read_pick) begin
           serving_q <= 1'b1;
-          round_robin_q <= pick_id + 3'd1;
+          pick_before_q <= pick_before_next;
         end
       end else if (store_read_grant) begin
         meta1_q.valid <= 1'b1;
@@ -2133,27 +2161,27 @@ module reorder_manager
   // ENTRY OF THE FEEDBACK
   // Every entry works out its own update from its own match, so the table write needs no encoded
   // entry number. The start compares are made against every entry and against the replay row sent
-  // in this cycle, and only the results are selected. A connection has one entry at most, so the
-  // release start is picked with and-or terms on the match. The stale flags and the freed blocks are
-  // formed both for a replay row that moves the start in this cycle and for none, and fb_row_moves,
-  // which waits for replay_go, picks between them last.
+  // in this cycle, and only the results are selected. The release test is made for every entry and
+  // block, with the block's virtual block compared in place, and a connection has one entry at most, so
+  // the directory update is an AND-OR of those results and not a select of the entry's start followed
+  // by a span decode. The stale flags and the freed blocks are formed both for a replay row that moves
+  // the start in this cycle and for none, and fb_row_moves, which waits for replay_go, picks between
+  // them last.
   always_comb begin
-    logic              behind_row;
+    logic               behind_row;
     logic [ENTRIES-1:0] row_entry;
     logic [ENTRIES-1:0] stale_moved;
-    logic              release_still;
-    logic              release_moved;
-    logic [15:12]      from_still;
-    logic [15:12]      from_moved;
-    logic [7:0]        span_still;
-    logic [7:0]        span_moved;
+    logic [ENTRIES-1:0] release_still;                // the feedback frees blocks of entry i
+    logic [ENTRIES-1:0] release_moved;                // and so with this cycle's replay row applied
+    logic [2:0]         release_last;                 // last virtual block freed
+    logic [BLOCKS-1:0]  owner_match;
+    logic [BLOCKS-1:0]  row_span;                     // block b lies in the span from the row's next byte
+    logic [BLOCKS-1:0]  freed_still;
+    logic [BLOCKS-1:0]  freed_moved;
 
     behind_row = before_low(fb_compare_seq_q, replay_compare_next_q);
     fb_row_moves = replay_go && !replay_orphan_q && !replay_out.hunt;
-    release_still = 1'b0;
-    release_moved = 1'b0;
-    from_still = '0;
-    from_moved = '0;
+    release_last = fb.seq[14:12] - 3'd1;
     for (int i = 0; i < ENTRIES; i++) begin
       row_entry[i] = replay_out.entry == 3'(i);
       fb_match[i] = table_q[i].valid && table_q[i].conn == fb.conn;
@@ -2162,21 +2190,25 @@ module reorder_manager
       fb_next[i] = fb_row_here[i] ? replay_out.next_seq[15:0] : table_q[i].next[15:0];
       stale_moved[i] = row_entry[i] ? behind_row : fb_behind[i];
       fb_stale_at[i] = fb_row_moves ? stale_moved[i] : fb_behind[i];
-      release_still = release_still || (fb_match[i] && table_q[i].hunt && !fb_behind[i]);
-      release_moved = release_moved || (fb_match[i] && table_q[i].hunt && !stale_moved[i]);
-      from_still = from_still | ({4{fb_match[i]}} & table_q[i].start[15:12]);
-      from_moved = from_moved | ({4{fb_match[i]}} & (row_entry[i] ? replay_out.next_seq[15:12]
-                                                                   : table_q[i].start[15:12]));
+      release_still[i] = fb_match[i] && table_q[i].hunt && !fb_behind[i]
+                         && table_q[i].start[15:12] != fb.seq[15:12];
+      release_moved[i] = fb_match[i] && table_q[i].hunt && !stale_moved[i]
+                         && (row_entry[i] ? replay_out.next_seq[15:12] : table_q[i].start[15:12]) != fb.seq[15:12];
     end
-    release_still = release_still && from_still != fb.seq[15:12];
-    release_moved = release_moved && from_moved != fb.seq[15:12];
-    span_still = vblock_span(from_still[14:12], fb.seq[14:12] - 3'd1);
-    span_moved = vblock_span(from_moved[14:12], fb.seq[14:12] - 3'd1);
 
-    for (int b = 0; b < BLOCKS; b++)
-      fb_freed[b] = dir_valid_q[b] && dir_owner_q[b] == fb.conn
-                    && (fb_row_moves ? release_moved && span_moved[dir_vblock_q[b]]
-                                     : release_still && span_still[dir_vblock_q[b]]);
+    freed_still = '0;
+    freed_moved = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      owner_match[b] = dir_valid_q[b] && dir_owner_q[b] == fb.conn;
+      row_span[b] = in_span(dir_vblock_q[b], replay_out.next_seq[14:12], release_last);
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic still_span;
+        still_span = in_span(dir_vblock_q[b], table_q[i].start[14:12], release_last);
+        freed_still[b] = freed_still[b] || (release_still[i] && still_span);
+        freed_moved[b] = freed_moved[b] || (release_moved[i] && (row_entry[i] ? row_span[b] : still_span));
+      end
+      fb_freed[b] = owner_match[b] && (fb_row_moves ? freed_moved[b] : freed_still[b]);
+    end
   end
 
   // Feedback is applied only in cycles without a decision at stage B, which are at least every other
@@ -2333,10 +2365,12 @@ module reorder_manager
   // segment's rows is bounded by the entry's own rows. A segment that an earlier close let go keeps its flag
   // and may still be sending, so only rows of the closing connection are held, or the open run would keep the
   // replay out for good.
+  // The try and closable_q take no reset either. A try made in the cycle before the first reset edge sets
+  // only s4_close_try_q, for one cycle in which the sweep holds desc_ready low, and a5_close_try_q is cleared.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       entries_valid[i] = table_q[i].valid;
-    close_try_next = !rst && s3_valid_q && !s3_config_q && s3_hit_q && lookup_found && !lookup_ending
+    close_try_next = s3_valid_q && !s3_config_q && s3_hit_q && lookup_found && !lookup_ending
                      && closable_q[lookup_entry];
     for (int i = 0; i < ENTRIES; i++)
       close_pick_mask[i] = !(close_try_next || s4_close_try_q || a5_close_try_q || closing_q)
@@ -2347,7 +2381,7 @@ module reorder_manager
     for (int i = 0; i < ENTRIES; i++) begin
       logic [15:0] remaining;
       remaining = table_q[i].stop - table_q[i].next[15:0];
-      closable_q[i] <= !rst && table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
+      closable_q[i] <= table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
                        && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= close_limit_q
                        && (!serving_q || serve_select_q[i]);
     end
