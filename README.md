@@ -247,6 +247,7 @@ are listed here with it.
 | bdadd0e | frame parser, reorder manager, configuration engine | configuration frames among short data frames overflowed the ingress FIFO at line rate, because a descriptor waited a cycle at each change of kind and data waited for registration, removal and hash key frames (case `config_pairs`) |
 | 86086b9, 97df398 | boundary tracker, framer units | a registration or removal of another connection closed the run of the data connection ahead of it, and a data frame right behind its own registration waited for the write-back, so such pairs overflowed the ingress FIFO at line rate (cases `register_pairs`, `register_data`) |
 | e91589b | reorder manager, ingress FIFO | three closes in a row filled the ingress FIFO and the capture input cut a frame; a close is armed only while the FIFO has room for its hold (case `close_train`) |
+| f1d1585, 3398f06, c37e4f8, 8167f2f, 10441c1, a3d2dfc | reorder manager | build 24 placed groups core reset into `pickable_q` (-130.4 ps), `s4_end_q` into `queue_q` (-128.1 ps), the forwarded context into `a5_held_q` and `a5_first_seq_q` (-127.0, -120.8 ps), the feedback into the block directory (-121.1 ps) and `round_robin_q` into `served` (-106.6 ps); the pick and close flags follow the table's valid bits without a reset term, kept copies of `s4_end_q` and of the forwarded `rcv_nxt` feed the queue entry and stage A, the round-robin order is held in a register a cycle ahead, and the feedback release is tested per entry and block |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -277,3 +278,7 @@ The third pass of mends (the seven rows from 26d9ef9 to e91589b) passed the benc
 test (19, 20 and 19 cycles in its three cases, and 56 for the records of a closed segment in `swap_settle`) on the
 merged tree, and the cases named in the rows failed on the RTL before their mends. CI ran the mutation test and coverage on
 c2ad0db and passed. The four-state reset check was not run on them.
+
+The reorder manager cuts of build 24's groups (the row from f1d1585 to a3d2dfc) each passed the bench (18 of 18
+items) and the latency test (19, 20 and 19 cycles) on their own commit. The four-state reset check was not run on
+them.
