@@ -48,9 +48,9 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
-| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only bench` in the CI dry run of 749b3bb |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, in the CI dry run of 749b3bb (90% and 85% on a6444d0, before the store's bank registers changed the draw) |
-| Line and branch coverage | 90% at RTL freeze | 98.5% and 97.2% | `signoff --only coverage` in the CI dry run of 749b3bb (report figures) |
+| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only lock,design,bench,mutants,coverage` on 768fe89 |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 768fe89 |
+| Line and branch coverage | 90% at RTL freeze | 98.81% and 97.74% | `signoff --only coverage` on 768fe89 (report figures) |
 | In-order latency, core input register to egress write | 22 core cycles | missed while a replay close holds the row stage: up to 30 for a line-rate connection that never reorders, behind another connection's close (`close_train`), and 56 for the held segment (`swap_settle`); 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on c2ad0db; the latency test run by hand on `close_train` at e91589b (doc/verification.rst) |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 25's placement |
@@ -280,5 +280,6 @@ merged tree, and the cases named in the rows failed on the RTL before their mend
 c2ad0db and passed. The four-state reset check was not run on them.
 
 The reorder manager cuts of build 24's groups (the row from f1d1585 to a3d2dfc) each passed the bench (18 of 18
-items) and the latency test (19, 20 and 19 cycles) on their own commit. The four-state reset check was not run on
-them.
+items) and the latency test (19, 20 and 19 cycles) on their own commit. On the merged tree (768fe89) the sign-off's
+design, bench, coverage and mutation checks passed, and the four-state reset check passed on its synthesized netlist
+(build 28).
