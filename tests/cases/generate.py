@@ -2338,6 +2338,7 @@ def swap_case(name, seed, count, swap, gap, shared):
 
 def case_swap_line_rate():
     case = swap_case("swap_line_rate", 51, 56, 4, 0, 56)
+    case.plan["stored_limit"] = 9
     return case, ["One connection at line rate, 28-byte FPDUs in 1,456-byte segments, segments 4 and 5 swapped."]
 
 
@@ -2532,6 +2533,42 @@ def case_close_train():
     case.plan["order"] = "connection"
     return case, ["Connection 0x40 at line rate beside three connections that each fill a short hole and send a",
                   "segment at rcv_nxt behind one segment of 0x40, so that three replays are nearly sent in a row."]
+
+
+# A SWAP WITH A SHORT SEGMENT OF ANOTHER CONNECTION BEHIND EVERY FRAME
+# Connection 0x58 sends 60 segments of 1,456 bytes at line rate with segments 10 and 11 swapped, and connection 0x59
+# sends a segment of two 28-byte FPDUs right behind each of them. The stored rows of 0x58 keep the bank pairs busy, so
+# the replay reads meet refusals, and the replay must still be worked off and closed within about 8 segments. At most
+# the swapped segment and 8 behind it go through the store. The latency test times every record from data frame 62
+# on, which is 0x58's segment 31, once the rows held by the close have left the ingress FIFO.
+def case_swap_neighbour():
+    count = 60
+    case = Case("swap_neighbour", 72)
+    case.lead_gap = 400
+    rng = case.rng
+    first = Flow(0x58, rng, crc=True)
+    second = Flow(0x59, rng, crc=True)
+    for number in range(52 * count):
+        first.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    for number in range(2 * count):
+        second.add(tagged(RDMA_WRITE, 0x5B5B, 8 * number, 8, rng))
+    segments = cut_segments(first, count, 1456)
+    case.register(first)
+    case.register(second)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    case.region(1, 0x5B5B, 0, 0x7FFFFFFF)
+    order = list(range(count))
+    order[10], order[11] = order[11], order[10]
+    for position, number in enumerate(order):
+        case.segment(first, *segments[number], gap=40 if position == 0 else 0,
+                     note="connection 0x58 segment %d%s" % (number, ", swapped" if number != position else ""))
+        case.segment(second, *second.cut(56), note="connection 0x59 segment %d" % position)
+    case.status(2, gap=settle(1456 * 4))
+    case.status(3, gap=100)
+    case.plan["stored_limit"] = 9
+    case.plan["timed_from_segment"] = 62
+    return case, ["Connection 0x58 at line rate, 28-byte FPDUs in 1,456-byte segments, segments 10 and 11 swapped,",
+                  "and a segment of two 28-byte FPDUs of connection 0x59 behind each of its frames."]
 
 
 # REPLAYS THAT ROWS CONTINUE
@@ -2918,6 +2955,7 @@ CASES = {
     "swap_settle": case_swap_settle,
     "swap_beside": case_swap_beside,
     "close_train": case_close_train,
+    "swap_neighbour": case_swap_neighbour,
     "stretch_stamps": case_stretch_stamps,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,

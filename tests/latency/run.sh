@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Core pipeline latency on the sustained workload, on a replay under line-rate traffic and after a swap at line rate.
+# Core pipeline latency on the sustained workload, on a replay under line-rate traffic and after swaps at line rate.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=build/tests/latency
@@ -13,7 +13,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/build.log" 2>&1
 
 status=0
-for name in workload reorder_rate swap_settle; do
+for name in workload reorder_rate swap_settle swap_neighbour; do
   "$out/obj/Vlatency_tb" +case=$name > "$out/$name.log" 2>&1 || true
   grep -E "^case |^FIGURE|ERROR" "$out/$name.log" | head -20
   grep -q "^LATENCY PASS" "$out/$name.log" || status=1
