@@ -488,10 +488,12 @@ only where neither wrote the field, since each of those writes replaces the fiel
 opens an entry only for a connection without one and changes an entry only for a connection that has one, so it
 writes each group of fields under a flag of its own (open, hunt move, unstored move, stop move, close).
 
-Rows read for a replay wait in a FIFO of three rows that shifts towards its head, which feeds the framer stream.
-Each of its registers loads through a clock gate of its own. A register takes the row from the store when the count
-equals its own number or one more, and the enable alone decides whether it loads, so the replay send signal
-(``replay_go``) reaches three clock gate enables and none of the 1,100 data selects. The next byte to read
+Rows read for a replay wait in a FIFO of five rows that shifts towards its head, which feeds the framer stream.
+A read is asked for only while the FIFO has room for it and for the read before it. The five rows let the FIFO
+cover the reads that the store refuses while a write holds their pair (Main sizes and margins). Each of its
+registers loads through a clock gate of its own. A register takes the row from the store when the count equals its
+own number or one more, and the enable alone decides whether it loads, so the replay send signal (``replay_go``)
+reaches five clock gate enables and none of the 1,800 data selects. The next byte to read
 (``read_seq_q``) also loads through a clock gate, on a new pick or on the store's read grant, and the serving flag
 selects its data. The grant is given only to a read that is asked for, so it reaches that enable and no data select
 of the read path. It also moves the served entry to its next timestamp stretch, in the table and in the engine's copy
@@ -984,6 +986,13 @@ traffic and works off the backlog in the cycles that this traffic leaves free:
   segments does not grow.
 * The store takes each such row twice, once written and once read, which is 1.6 accesses per core cycle at line rate
   over four bank pairs.
+* The store refuses a replay read on a pair while a write holds it, for 2 cycles after a full row and 4 after a
+  merged one, so at line rate about one read in six is refused. A refusal costs the framer stream no cycle while the
+  replay FIFO still holds rows. The reads take one row a cycle and the framer takes a second cycle for one row in
+  seven, so the FIFO fills between refusals, and five rows cover the 4 cycles of a merge. With three rows nearly
+  every refusal cost a framer cycle. In ``swap_neighbour`` 454 refusals then left the FIFO empty in 432 cycles,
+  which took all that the replay gained, and the entry stayed 1,279 to 1,311 bytes short of its stop at every
+  decision after the first. With five rows, 47 refusals leave it empty in 17 cycles.
 
 At line rate the entry does not end by itself, because each segment is decided before the replay has read the last
 rows of the segment before it. Even once the replay keeps pace, it reads each row only after the store has written
@@ -1008,8 +1017,9 @@ the entry has left to send:
   synchronizer and the two registers), 2 for the parser's reads around the hold, 3 for the write side, which sees
   the reads late, and the entry that the capture input keeps for the beat that cuts a frame. With R/35 + F <= 45 the
   write side sees at most 45 + 0.8 x 8 + 5 + 2 + 3 = 61.4 beats, and it cuts a frame only at 63.
-* The FIFO's peak was 33 beats of 64 in ``swap_settle`` and 31 in ``swap_catch_up``, against 6 in the same streams
-  without a close, and 44 in ``swap_beside``, whose second close follows the first before the FIFO has drained.
+* The FIFO's peak was 33 beats of 64 in ``swap_settle``, 31 in ``swap_catch_up`` and 36 in ``swap_neighbour``,
+  against 6 in the same streams without a close, and 44 in ``swap_beside``, whose second close follows the first
+  before the FIFO has drained.
   Every close of these cases is armed. In ``close_train`` three connections in turn find a nearly sent entry beside
   a line-rate connection, each about 100 cycles after the one before. The room covers only the first close, the
   other two segments are stored behind their replays, and the peak is 32 beats, where three closes would fill the
@@ -1017,15 +1027,17 @@ the entry has left to send:
 * Every row behind the held segment waits as well, whatever its connection. The held segment's records reached the
   egress FIFO up to 56 cycles after the core input register in ``swap_settle``, and those of the connection's
   later segments at most 19. In ``close_train`` the held segment's records took up to 54 cycles and those of the
-  line-rate connection up to 30.
+  line-rate connection up to 30. In ``swap_neighbour``, where a short segment of another connection follows every
+  frame, the held segment's records took up to 60 cycles, and those of the next 12 segments of the closed
+  connection 24 to 26, until the rows held by the close had left the ingress FIFO.
 
-In ``swap_settle`` (FPDUs from lane 2, segments 4 and 5 swapped) the decisions after the fill found 1,456, 1,426,
-1,314, 1,170, 1,058 and 914 bytes left in the latency test, so the sixth segment after the fill closed the entry, and
+In ``swap_settle`` (FPDUs from lane 2, segments 4 and 5 swapped) the decisions after the fill found 1,456, 1,458,
+1,378, 1,234, 1,122 and 978 bytes left in the latency test, so the sixth segment after the fill closed the entry, and
 the swapped segment and the five behind it went through the store (the bench's clock phase closes it one segment
-earlier). At FPDU starts of 3 modulo 4, ``swap_pace`` (five swaps in 64 segments) stores 25 segments, so each of its
-replays is closed within a few segments. ``swap_line_rate`` (one swap in 56 segments, the segments after the fill
-carrying its timestamp) still stores 51 of 56, because no decision there finds its entry within 1,024 bytes of its
-stop.
+earlier). In ``swap_neighbour`` the sixth decision after the fill closed the entry as well, and 6 of 60 segments
+went through the store. At FPDU starts of 3 modulo 4, ``swap_pace`` (five swaps in 64 segments) stores
+25 segments, so each of its replays is closed within a few segments. ``swap_line_rate`` (one swap in 56 segments,
+the segments after the fill carrying its timestamp) stores 6 of 56.
 
 Latency. The in-order path is 18 cycles from the core input register to the egress FIFO write. With an average FPDU
 of 26 bytes, 3 of every 13 rows carry two boundaries, and a row waits behind at most 3 such rows in the pipeline, plus

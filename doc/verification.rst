@@ -348,6 +348,12 @@ Bench cases
      - 1,390
      - three nearly sent entries of other connections in a row beside a line-rate connection, closes only with
        ingress room
+   * - ``swap_neighbour``
+     - 3,132
+     - 4,024
+     - 3,246
+     - a line-rate swap with a short segment of another connection behind every frame, replay reads refused by the
+       stored rows, the entry closed at a decision
    * - ``stretch_stamps``
      - 787
      - 3,813
@@ -890,9 +896,9 @@ joined the replay or not. Group 2 must show 0 dropped and 0 resynchronizations.
 
 The case is 56 segments long, about the shortest length at which a replay that kept taking the connection's
 line-rate segments would grow beyond the span, so that a segment would be dropped with the stored data. Its FPDUs
-start at 3 modulo 4. No decision finds its replay entry within 1,024 bytes of its stop, so the entry is not closed
-and 51 of its segments still go through the store (specification, Main sizes and margins), against 25 of 64 in
-swap_pace.
+start at 3 modulo 4. The plan sets ``stored_limit`` to 9, as for swap_settle. While the replay FIFO held three rows,
+the reads that the store refused cost the replay what it gained on each segment, no decision found the entry within
+1,024 bytes of its stop, and 51 segments went through the store. With five rows the bench counts 6.
 
 swap_drain
 ~~~~~~~~~~
@@ -945,7 +951,8 @@ swap_catch_up
 The stream of swap_pace with its first byte in lane 0, so every FPDU starts at 0 modulo 4. Each swap leaves a replay
 that the connection's own segments must work off, and a decision must then close the entry, so that the segments
 up to the next swap are framed as they arrive. The plan keeps ``stored_limit`` at 45, as for swap_pace. The RTL
-stored 55 segments before entries could be closed, and stores 30 with the close.
+stored 55 segments before entries could be closed, 30 with the close and a replay FIFO of three rows, and 25 with
+five rows.
 
 swap_settle
 ~~~~~~~~~~~
@@ -987,6 +994,23 @@ reached 64 beats and the capture input cut a frame of 0x40, so 33 records were m
 stood at 1. With the room test only the first close is armed, 5 segments go through the store, and the latency
 test, run on the case by hand, finds an ingress peak of 32 beats. It also finds the held segment's records up to 54
 cycles after the core input register and those of 0x40 up to 30, so the case is not in the latency test's list.
+
+swap_neighbour
+~~~~~~~~~~~~~~
+
+Connection 0x58 (CRC) sends 60 segments of 1,456 bytes of 28-byte FPDUs back to back, with segments 10 and 11
+swapped, and connection 0x59 (CRC) sends a segment of two 28-byte FPDUs right behind each of its frames. While 0x58
+replays, its own segments are written to the store at line rate, and the store refuses the replay reads that meet
+a pair held by these writes. The replay must still be worked off and its entry closed at a decision. The plan sets
+``stored_limit`` to 9, as for swap_settle, and ``timed_from_segment`` to 62, which is segment 31 of 0x58 and 20
+segments after the swap. The records are taken in connection order.
+
+With a replay FIFO of three rows, nearly every refused read left the FIFO empty for a cycle, and the entry stayed
+about 1,300 bytes short of its stop at every decision after the first, so it was never closed. The bench counted 49
+stored segments, and the latency test found 1,508 replayed records from data frame 62 on. With five rows the bench
+counts 6 stored segments, and the latency test times 1,566 records from frame 62 on at 20 cycles at most. The held
+segment's records take up to 60 cycles and those of the next 12 segments of 0x58 up to 26, which is why the timed
+records start at frame 62 (specification, Main sizes and margins). The case is in the latency test's list.
 
 replay_joins
 ~~~~~~~~~~~~
@@ -1480,7 +1504,7 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
 ``reorder_rate`` run and two to the ``aging`` run, which are the runs of the same mechanisms and the shorter ones.
 ``hunt_leading`` adds 6.3 us and ``hunt_fill`` 18.4 us to the ``aging`` run, ``split_lengths`` and
 ``last_lane_lengths`` 7.2 us to the ``reorder_rate`` run, ``swap_pace``, ``swap_catch_up``, ``swap_settle`` and
-``swap_beside`` about 21 us more to it, ``close_train`` 3.6 us more, and ``register_pairs`` and ``register_data`` 6.6 us to the ``config`` run.
+``swap_beside`` about 21 us more to it, ``close_train`` 3.6 us more, ``swap_neighbour`` 5.8 us more, and ``register_pairs`` and ``register_data`` 6.6 us to the ``config`` run.
 
 .. list-table::
    :header-rows: 1
@@ -1497,12 +1521,12 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop``
      - reorder, replay_ranges, replay_entries, freed_entry, replay_drop
      - every record, in connection order for replay_entries
-   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
+   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-swap_neighbour-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
      - reorder_rate, short_runs, swap_line_rate, swap_drain, swap_pace, swap_catch_up, swap_settle, swap_beside,
-       close_train, replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
-     - every record, in connection order for the first two, swap_beside and close_train, free replayed bits where a
-       replay may drain, at most 4 stored segments in swap_drain, 45 in swap_pace and swap_catch_up, 9 in swap_settle
-       and 11 in swap_beside
+       close_train, swap_neighbour, replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
+     - every record, in connection order for the first two, swap_beside, close_train and swap_neighbour, free
+       replayed bits where a replay may drain, at most 4 stored segments in swap_drain, 45 in swap_pace and
+       swap_catch_up, 9 in swap_line_rate, swap_settle and swap_neighbour, and 11 in swap_beside
    * - ``+test=markers_crc-headers +stall=30 +seed=2``
      - markers_crc, headers
      - every record, with ``rec_tready`` low in 30% of the cycles at random, and the hold rule

@@ -94,7 +94,7 @@ module reorder_manager
 
   localparam int QUEUE_DEPTH = 8;
   localparam int ROW_DEPTH = 4;
-  localparam int REPLAY_DEPTH = 3;
+  localparam int REPLAY_DEPTH = 5;                   // covers the reads that a merge refuses
   localparam int FEEDBACK_DEPTH = 4;
   localparam int ENTRIES = 8;
   localparam int BLOCKS = 8;
@@ -1974,7 +1974,7 @@ module reorder_manager
 
   // REPLAY FIFO
   // The FIFO shifts towards entry 0, which feeds the framer stream without a read select. Each register
-  // loads through a clock gate of its own, so replay_go reaches three enable pins instead of about 1,100
+  // loads through a clock gate of its own, so replay_go reaches five enable pins instead of about 1,800
   // multiplexers. A register takes the incoming row when the count is its own number or one above, and
   // the enable alone tells which of the two loads. A register above the new count may take any value.
   logic                    replay_in;
