@@ -347,6 +347,13 @@ module marker_strip
 
   assign previous_row = prefix_add({39'd0, s1_row.rseq}, {39'd0, 27'h7FFFFFF}, 1'b0);
 
+  // marker sequence bits 31:16 less one, for either row
+  logic [15:0]   rseq_high_less;
+  logic [15:0]   previous_high_less;
+
+  assign rseq_high_less = 16'(s1_row.rseq[26:11] - 16'd1);
+  assign previous_high_less = 16'(previous_row[26:11] - 16'd1);
+
   // The tracker leaves the marker fields of an INSTALL or REMOVE command to this stage, which decodes the command
   // from its own flops. The lane logic above runs for rows only.
   logic          s1_install;
@@ -364,6 +371,31 @@ module marker_strip
     end
   end
 
+  logic [8:0]    s2_marker_base_next;
+  logic [4:0]    s2_high_lane;                  // copy of the marker lane for the high pointer byte
+  logic [4:0]    s2_low_lane;                   // copy for the low pointer byte
+  logic [15:0]   s2_rseq_high_less;
+  logic [15:0]   s2_previous_high_less;
+
+  assign s2_marker_base_next = s1_install ? s1_row.data[10:2] : (s1_marker_base & {9{!s1_remove}});
+
+  // The pointer byte selects have lane copies of their own, so the marker base flops keep their other loads. The
+  // three blocks are kept, because synthesis merges flops with the same input.
+  (* keep *)
+  always_ff @(posedge s2_clk) begin
+    s2_marker_base <= s2_marker_base_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge s2_clk) begin
+    s2_high_lane <= s2_marker_base_next[4:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge s2_clk) begin
+    s2_low_lane <= s2_marker_base_next[4:0];
+  end
+
   always_ff @(posedge s2_clk) begin
     s2_row <= s1_row;
     s2_first <= s1_first;
@@ -373,7 +405,8 @@ module marker_strip
     s2_ctx <= s1_ctx;
     s2_candidate <= s1_candidate;
     s2_markers_on <= s1_install ? s1_row.data[0] : (s1_markers_on && !s1_remove);
-    s2_marker_base <= s1_install ? s1_row.data[10:2] : (s1_marker_base & {9{!s1_remove}});
+    s2_rseq_high_less <= rseq_high_less;
+    s2_previous_high_less <= previous_high_less;
     s2_mk_rel <= mk_rel;
     s2_mk_len <= mk_len;
     s2_count <= count;
@@ -426,11 +459,11 @@ module marker_strip
 
   always_comb begin
     if (s2_marker_starts) begin
-      high_here = (s2_lane <= 5'd29) && high_mask[s2_lane];
-      low_here = (s2_lane <= 5'd28) && low_mask[s2_lane];
+      high_here = (s2_high_lane <= 5'd29) && high_mask[s2_high_lane];
+      low_here = (s2_low_lane <= 5'd28) && low_mask[s2_low_lane];
     end else begin
-      high_here = s2_marker_tail && (s2_lane >= 5'd30) && high_mask[s2_lane];
-      low_here = s2_marker_tail && low_mask[s2_lane];
+      high_here = s2_marker_tail && (s2_high_lane >= 5'd30) && high_mask[s2_high_lane];
+      low_here = s2_marker_tail && low_mask[s2_low_lane];
     end
     high_from_pending = kept_valid && (kept_marker == marker_seq[31:9]);
     ptr_valid = low_here && (high_here || high_from_pending);
@@ -450,17 +483,18 @@ module marker_strip
     end
   end
 
-  assign high_byte = high_bytes[s2_lane];
-  assign ptr = {high_here ? high_byte : kept_high, low_bytes[s2_lane]};
+  assign high_byte = high_bytes[s2_high_lane];
+  assign ptr = {high_here ? high_byte : kept_high, low_bytes[s2_low_lane]};
 
   // The pointer is 16 bits, so only the low half is subtracted, and its borrow chooses the upper half or the upper
-  // half minus one, which is formed beside it from flops.
+  // half minus one. The second is registered a cycle ahead for both rows, because synthesis otherwise folds the
+  // select into a decrement that ripples behind the borrow.
   logic [15:0]   marker_seq_high_less;
   logic          leading_marker;
   logic [31:0]   length_target;
   logic [31:0]   leading_target;
 
-  assign marker_seq_high_less = 16'(marker_seq[31:16] - 16'd1);
+  assign marker_seq_high_less = s2_marker_starts ? s2_rseq_high_less : s2_previous_high_less;
   assign target_sum = prefix_add({50'd0, marker_seq[15:0]}, {50'h3FFFFFFFFFFFF, ~ptr}, 1'b1);
   assign length_target = {target_sum[16] ? marker_seq_high_less : marker_seq[31:16], target_sum[15:0]};
 
