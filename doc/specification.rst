@@ -809,6 +809,13 @@ from the snapshot either, so the tracker places six more decoder fields there:
 
 The top bit then selects only the STag bytes.
 
+The tracker also registers the decoder's command decode, each term with the pass valid bit (``pass_row`` for a row,
+``pass_command`` for an INSTALL, REMOVE or RESYNC), and three header terms of the context that the snapshot loads:
+the header count, with 31 (a header that waits for its lookup) read as 16 (``pass_header_count``), whether the
+header is complete and looked up (``pass_header_looked``), and whether it is begun and not complete, or waits
+(``pass_header_open``). The count that steers the decoder's feed shifter, and the lookup select behind it, then
+comes from flops through two selects.
+
 The decoder's allocation test then starts from flops of its own, and ``pass_start_index`` steers only the rotator of
 header bytes 0 to 7. The copy in bits 26 to 22 steers the rotator of bytes 8 to 15. Each rotator takes the high index
 bit first, so that every later step needs fewer lanes. The allocation and the release of a table entry are decided

@@ -92,6 +92,11 @@ module boundary_tracker
   output logic         pass_fresh,
   output logic         pass_outside,              // the pass is an INSTALL or REMOVE outside the run
   output logic [127:0] pass_snapshot,             // bits 127 and 26:12 carry decoder copies, see below
+  output logic         pass_row,                  // pass_valid with a row
+  output logic         pass_command,              // pass_valid with an INSTALL, REMOVE or RESYNC
+  output logic [4:0]   pass_header_count,         // snapshot header count, 31 read as 16
+  output logic         pass_header_looked,        // snapshot header complete and looked up
+  output logic         pass_header_open,          // snapshot header begun and not complete
   output logic [255:0] pass_data,
   output logic [255:0] pass_cbyte,
   output logic [5:0]   pass_mk_rel,
@@ -1788,6 +1793,32 @@ module boundary_tracker
   (* keep *)
   always_ff @(posedge work_clk) begin
     decoder_index <= d_low[4:0];
+  end
+
+  // DECODER START STATE
+  // The decoder's command decode and the header state of a fresh run are registered here from the values that
+  // pass_valid, pass_cmd and the snapshot load, because they steer its feed shifter and lookup select.
+  logic [4:0]    in_header_size;
+
+  assign in_header_size = in_fctx.is_tagged ? 5'd16 : 5'd20;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_row <= 1'b0;
+      pass_command <= 1'b0;
+    end else begin
+      pass_row <= work_valid && (work_cmd == CMD_ROW);
+      pass_command <= work_valid
+                      && ((work_cmd == CMD_INSTALL) || (work_cmd == CMD_REMOVE) || (work_cmd == CMD_RESYNC));
+    end
+  end
+
+  always_ff @(posedge take_clk) begin
+    pass_header_count <= (in_fctx.header_count == 5'd31) ? 5'd16 : in_fctx.header_count;
+    pass_header_looked <= (in_fctx.header_count >= in_header_size) && (in_fctx.header_count != 5'd31);
+    pass_header_open <= ((in_fctx.header_count != 5'd0)
+                         && ((in_fctx.header_count <= 5'd2) || (in_fctx.header_count < in_header_size)))
+                        || (in_fctx.header_count == 5'd31);
   end
 
   // The remaining count (bits 28:12) is not read from the snapshot by any unit, so bits 26:12 carry the decoder

@@ -15,6 +15,11 @@ module ddp_decoder
   input  logic         pass_outside,              // an outside command drops its table entry and keeps the state
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] pass_snapshot,             // bits 127 and 26:12: the tracker's decoder copies
+  input  logic         pass_row,                  // pass_valid with a row
+  input  logic         pass_command,              // pass_valid with an INSTALL, REMOVE or RESYNC
+  input  logic [4:0]   pass_header_count,         // snapshot header count, 31 read as 16
+  input  logic         pass_header_looked,
+  input  logic         pass_header_open,
   input  logic [128:0] pass_data,                 // region command: {way, entry}
   input  logic [255:0] pass_cbyte,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -138,9 +143,8 @@ module ddp_decoder
   logic          is_command;
   logic          is_row;
 
-  assign is_row = pass_valid && (pass_cmd == CMD_ROW);
-  assign is_command = pass_valid && ((pass_cmd == CMD_INSTALL) || (pass_cmd == CMD_REMOVE)
-                                     || (pass_cmd == CMD_RESYNC));
+  assign is_row = pass_row;
+  assign is_command = pass_command;
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
@@ -166,14 +170,9 @@ module ddp_decoder
     cur_looked = looked;
     if (fresh_state) begin
       cur_header[2] = {snapshot.is_tagged, snapshot.last, 6'd1};
-      cur_count = (snapshot.header_count == 5'd31) ? 5'd16 : snapshot.header_count;
-      cur_lost = snapshot.header_lost;
-      cur_looked = (snapshot.header_count >= size_of(snapshot.is_tagged)) && (snapshot.header_count != 5'd31);
-      if ((is_open(snapshot.header_count, snapshot.is_tagged) || (snapshot.header_count == 5'd31))
-          && !snapshot.header_lost
-          && !table_hit) begin
-        cur_lost = 1'b1;
-      end
+      cur_count = pass_header_count;
+      cur_lost = snapshot.header_lost || (pass_header_open && !table_hit);
+      cur_looked = pass_header_looked;
     end
     if (is_command) begin
       cur_count = 5'd0;
@@ -424,11 +423,9 @@ module ddp_decoder
     held_state.lost = lost;
     held_state.looked = looked;
     held_state.with_tag = header[2][7];
-    fresh_start.count = (snapshot.header_count == 5'd31) ? 5'd16 : snapshot.header_count;
-    fresh_start.lost = snapshot.header_lost
-                       || ((is_open(snapshot.header_count, snapshot.is_tagged) || (snapshot.header_count == 5'd31))
-                           && !table_hit);
-    fresh_start.looked = (snapshot.header_count >= size_of(snapshot.is_tagged)) && (snapshot.header_count != 5'd31);
+    fresh_start.count = pass_header_count;
+    fresh_start.lost = snapshot.header_lost || (pass_header_open && !table_hit);
+    fresh_start.looked = pass_header_looked;
     fresh_start.with_tag = snapshot.is_tagged;
     if (is_command) begin
       held_state = '0;
@@ -550,7 +547,7 @@ module ddp_decoder
       count <= 5'd0;
       lost <= 1'b0;
       looked <= 1'b0;
-    end else if (pass_valid && (is_row || (is_command && !pass_outside))) begin
+    end else if (is_row || (is_command && !pass_outside)) begin
       count <= next_count;
       lost <= next_lost;
       looked <= next_looked;
@@ -561,7 +558,7 @@ module ddp_decoder
 
   clock_gate u_header_gate (
     .clk     (clk),
-    .enable  (pass_valid && (is_row || (is_command && !pass_outside))),
+    .enable  (is_row || (is_command && !pass_outside)),
     .scan_en (scan_en),
     .gclk    (header_clk)
   );

@@ -522,6 +522,11 @@ module taconite_ddp
   logic          pass_fresh;
   logic          pass_outside;
   logic [127:0]  pass_snapshot;
+  logic          pass_row;
+  logic          pass_command;
+  logic [4:0]    pass_header_count;
+  logic          pass_header_looked;
+  logic          pass_header_open;
   logic [255:0]  pass_data;
   logic [255:0]  pass_cbyte;
   logic [5:0]    pass_mk_rel;
@@ -751,6 +756,11 @@ module taconite_ddp
     .pass_fresh         (pass_fresh),
     .pass_outside       (pass_outside),
     .pass_snapshot      (pass_snapshot),
+    .pass_row           (pass_row),
+    .pass_command       (pass_command),
+    .pass_header_count  (pass_header_count),
+    .pass_header_looked (pass_header_looked),
+    .pass_header_open   (pass_header_open),
     .pass_data          (pass_data),
     .pass_cbyte         (pass_cbyte),
     .pass_mk_rel        (pass_mk_rel),
@@ -844,6 +854,11 @@ module taconite_ddp
     .pass_fresh         (pass_fresh),
     .pass_outside       (pass_outside),
     .pass_snapshot      (pass_snapshot),
+    .pass_row           (pass_row),
+    .pass_command       (pass_command),
+    .pass_header_count  (pass_header_count),
+    .pass_header_looked (pass_header_looked),
+    .pass_header_open   (pass_header_open),
     .pass_data          (pass_data[128:0]),
     .pass_cbyte         (pass_cbyte),
     .pass_count         (pass_count),
