@@ -457,8 +457,18 @@ module boundary_tracker
   logic                    s1_marker_hit;       // s1_match_marker != 0
 
   // The match is formed for both values of the marker strip ready, which decides the drain, and of s1_load, and
-  // the two select at the last gates.
+  // the two select at the last gates. The hit flag is reduced for each of the four cases before the same selects.
+  logic          hit_load_ready;
+  logic          hit_load_idle;
+  logic          hit_hold_ready;
+  logic          hit_hold_idle;
+  logic          s1_marker_hit_next;
+
   always_comb begin
+    hit_load_ready = 1'b0;
+    hit_load_idle = 1'b0;
+    hit_hold_ready = 1'b0;
+    hit_hold_idle = 1'b0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       logic s0_if_kept;
       logic s0_if_drained;
@@ -485,6 +495,15 @@ module boundary_tracker
       end else begin
         s1_match_next[entry] = frow_ready ? s1_if_ready : s1_if_idle;
       end
+      hit_load_ready = hit_load_ready || s0_if_ready;
+      hit_load_idle = hit_load_idle || s0_if_idle;
+      hit_hold_ready = hit_hold_ready || s1_if_ready;
+      hit_hold_idle = hit_hold_idle || s1_if_idle;
+    end
+    if (s1_load) begin
+      s1_marker_hit_next = frow_ready ? hit_load_ready : hit_load_idle;
+    end else begin
+      s1_marker_hit_next = frow_ready ? hit_hold_ready : hit_hold_idle;
     end
   end
 
@@ -514,7 +533,7 @@ module boundary_tracker
       s1_marker_hit <= 1'b0;
     end else begin
       s1_match_marker <= s1_match_next;
-      s1_marker_hit <= (s1_match_next != '0);
+      s1_marker_hit <= s1_marker_hit_next;
     end
   end
 
