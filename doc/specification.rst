@@ -194,8 +194,9 @@ The fresh flag and the context of a row reach the tracker from the marker strip'
 load on terms that the tracker sees: the output register while it is empty or taken (``!in_valid || in_take``), the
 second stage also while it is empty (``!s2_valid``). The tracker therefore keeps its own copy of the second stage's
 fresh flag, candidate flag and remaining count and forms ``in_fresh``, the fresh context select (``fresh_load``, with
-a copy ``fresh_ctx`` for the wide context), the candidate flag (``candidate_in``) and the remaining count one cycle
-ahead, as flops. The loop starts from these flops and not from the marker strip's output flops. A change to the
+a copy ``fresh_ctx`` for the wide context and a copy ``fresh_test`` for the start tests), the candidate flag
+(``candidate_in``) and the remaining count one cycle ahead, as flops. The start tests also take the remaining count's
+zero tests and its low six bits plus one from flops formed there. The loop starts from these flops and not from the marker strip's output flops. A change to the
 load terms of either marker strip stage must be made in the tracker as well.
 
 The connection compares behind that stall test, and those that choose the context of the second marker

@@ -688,6 +688,11 @@ module boundary_tracker
   logic          candidate_in;                   // copy of in_candidate
   logic [16:0]   fresh_remaining;                // copy of in_fctx.remaining
   logic [4:0]    fresh_lane [LANE_COPIES];       // copies of in_fctx.remaining[4:0] for the length select
+  logic          fresh_test;                     // copy of fresh_load for the start tests
+  logic [5:0]    fresh_test_low;                 // copy of in_fctx.remaining[5:0] for the start tests
+  logic          fresh_high_zero;                // in_fctx.remaining[16:6] is zero
+  logic          fresh_zero;                     // in_fctx.remaining is zero
+  logic [5:0]    fresh_low_plus;                 // in_fctx.remaining[5:0] + 1
   framing_ctx_t  base_ctx;
   logic [17:0]   d_start;
   logic          half_start;
@@ -872,12 +877,12 @@ module boundary_tracker
   logic          start_below;
   logic          start_room;
 
-  assign below_fresh = (fresh_remaining[16:6] == 11'd0) && (fresh_remaining[5:0] < n);
+  assign below_fresh = fresh_high_zero && (fresh_test_low < n);
   assign below_held = (boundary[17:6] == 12'd0) && (boundary[5:0] < n);
-  assign full_fresh = below_fresh && (6'(fresh_remaining[5:0] + 6'd1) < in_room);
+  assign full_fresh = below_fresh && (fresh_low_plus < in_room);
   assign full_held = below_held && (6'(boundary[5:0] + 6'd1) < (busy_count ? row_room : in_room));
-  assign start_below = resume ? (n != 6'd0) : (fresh_load ? below_fresh : below_held);
-  assign start_room = resume ? (in_room > 6'd1) : (fresh_load ? full_fresh : full_held);
+  assign start_below = resume ? (n != 6'd0) : (fresh_test ? below_fresh : below_held);
+  assign start_room = resume ? (in_room > 6'd1) : (fresh_test ? full_fresh : full_held);
 
   assign at_boundary = framing && !half_eff && start_below;
   assign start_now = at_boundary;
@@ -1079,7 +1084,7 @@ module boundary_tracker
 
   assign fresh_low = fresh_remaining[5:0];
   assign held_low = boundary[5:0];
-  assign d_zero = resume || (fresh_load ? (fresh_remaining == 17'd0) : (boundary == 18'd0));
+  assign d_zero = resume || (fresh_test ? fresh_zero : (boundary == 18'd0));
   assign end_lane_fresh = lane_of(6'(fresh_low - 6'd1), work_first, work_mk_rel, work_mk_len);
   assign end_lane_held = lane_of(6'(held_low - 6'd1), work_first, work_mk_rel, work_mk_len);
   assign end_lane_resume = lane_of(6'h3F, work_first, work_mk_rel, work_mk_len);
@@ -1615,6 +1620,24 @@ module boundary_tracker
   (* keep *)
   always_ff @(posedge clk) begin
     fresh_ctx <= !busy_next && in_fresh_next;
+  end
+
+  // The start tests and the zero test of the fresh source have their own copies of the select and the low count,
+  // and the compares with constants are made here, because the shared flops reached them through four buffer levels.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_test <= !busy_next && in_fresh_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_test_low <= remaining_next[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_high_zero <= (remaining_next[16:6] == 11'd0);
+    fresh_zero <= (remaining_next == 17'd0);
+    fresh_low_plus <= 6'(remaining_next[5:0] + 6'd1);
   end
 
   (* keep *)
