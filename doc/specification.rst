@@ -194,8 +194,9 @@ The fresh flag and the context of a row reach the tracker from the marker strip'
 load on terms that the tracker sees: the output register while it is empty or taken (``!in_valid || in_take``), the
 second stage also while it is empty (``!s2_valid``). The tracker therefore keeps its own copy of the second stage's
 fresh flag, candidate flag and remaining count and forms ``in_fresh``, the fresh context select (``fresh_load``, with
-a copy ``fresh_ctx`` for the wide context), the candidate flag (``candidate_in``) and the remaining count one cycle
-ahead, as flops. The loop starts from these flops and not from the marker strip's output flops. A change to the
+a copy ``fresh_ctx`` for the wide context and a copy ``fresh_test`` for the start tests), the candidate flag
+(``candidate_in``) and the remaining count one cycle ahead, as flops. The start tests also take the remaining count's
+zero tests and its low six bits plus one from flops formed there. The loop starts from these flops and not from the marker strip's output flops. A change to the
 load terms of either marker strip stage must be made in the tracker as well.
 
 The connection compares behind that stall test, and those that choose the context of the second marker
@@ -810,6 +811,13 @@ from the snapshot either, so the tracker places six more decoder fields there:
 * bits 26 to 22, a copy of the start index (``decoder_index``).
 
 The top bit then selects only the STag bytes.
+
+The tracker also registers the decoder's command decode, each term with the pass valid bit (``pass_row`` for a row,
+``pass_command`` for an INSTALL, REMOVE or RESYNC), and three header terms of the context that the snapshot loads:
+the header count, with 31 (a header that waits for its lookup) read as 16 (``pass_header_count``), whether the
+header is complete and looked up (``pass_header_looked``), and whether it is begun and not complete, or waits
+(``pass_header_open``). The count that steers the decoder's feed shifter, and the lookup select behind it, then
+comes from flops through two selects.
 
 The decoder's allocation test then starts from flops of its own, and ``pass_start_index`` steers only the rotator of
 header bytes 0 to 7. The copy in bits 26 to 22 steers the rotator of bytes 8 to 15. Each rotator takes the high index

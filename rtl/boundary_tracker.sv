@@ -92,6 +92,11 @@ module boundary_tracker
   output logic         pass_fresh,
   output logic         pass_outside,              // the pass is an INSTALL or REMOVE outside the run
   output logic [127:0] pass_snapshot,             // bits 127 and 26:12 carry decoder copies, see below
+  output logic         pass_row,                  // pass_valid with a row
+  output logic         pass_command,              // pass_valid with an INSTALL, REMOVE or RESYNC
+  output logic [4:0]   pass_header_count,         // snapshot header count, 31 read as 16
+  output logic         pass_header_looked,        // snapshot header complete and looked up
+  output logic         pass_header_open,          // snapshot header begun and not complete
   output logic [255:0] pass_data,
   output logic [255:0] pass_cbyte,
   output logic [5:0]   pass_mk_rel,
@@ -452,8 +457,18 @@ module boundary_tracker
   logic                    s1_marker_hit;       // s1_match_marker != 0
 
   // The match is formed for both values of the marker strip ready, which decides the drain, and of s1_load, and
-  // the two select at the last gates.
+  // the two select at the last gates. The hit flag is reduced for each of the four cases before the same selects.
+  logic          hit_load_ready;
+  logic          hit_load_idle;
+  logic          hit_hold_ready;
+  logic          hit_hold_idle;
+  logic          s1_marker_hit_next;
+
   always_comb begin
+    hit_load_ready = 1'b0;
+    hit_load_idle = 1'b0;
+    hit_hold_ready = 1'b0;
+    hit_hold_idle = 1'b0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       logic s0_if_kept;
       logic s0_if_drained;
@@ -480,6 +495,15 @@ module boundary_tracker
       end else begin
         s1_match_next[entry] = frow_ready ? s1_if_ready : s1_if_idle;
       end
+      hit_load_ready = hit_load_ready || s0_if_ready;
+      hit_load_idle = hit_load_idle || s0_if_idle;
+      hit_hold_ready = hit_hold_ready || s1_if_ready;
+      hit_hold_idle = hit_hold_idle || s1_if_idle;
+    end
+    if (s1_load) begin
+      s1_marker_hit_next = frow_ready ? hit_load_ready : hit_load_idle;
+    end else begin
+      s1_marker_hit_next = frow_ready ? hit_hold_ready : hit_hold_idle;
     end
   end
 
@@ -509,7 +533,7 @@ module boundary_tracker
       s1_marker_hit <= 1'b0;
     end else begin
       s1_match_marker <= s1_match_next;
-      s1_marker_hit <= (s1_match_next != '0);
+      s1_marker_hit <= s1_marker_hit_next;
     end
   end
 
@@ -664,6 +688,11 @@ module boundary_tracker
   logic          candidate_in;                   // copy of in_candidate
   logic [16:0]   fresh_remaining;                // copy of in_fctx.remaining
   logic [4:0]    fresh_lane [LANE_COPIES];       // copies of in_fctx.remaining[4:0] for the length select
+  logic          fresh_test;                     // copy of fresh_load for the start tests
+  logic [5:0]    fresh_test_low;                 // copy of in_fctx.remaining[5:0] for the start tests
+  logic          fresh_high_zero;                // in_fctx.remaining[16:6] is zero
+  logic          fresh_zero;                     // in_fctx.remaining is zero
+  logic [5:0]    fresh_low_plus;                 // in_fctx.remaining[5:0] + 1
   framing_ctx_t  base_ctx;
   logic [17:0]   d_start;
   logic          half_start;
@@ -848,12 +877,12 @@ module boundary_tracker
   logic          start_below;
   logic          start_room;
 
-  assign below_fresh = (fresh_remaining[16:6] == 11'd0) && (fresh_remaining[5:0] < n);
+  assign below_fresh = fresh_high_zero && (fresh_test_low < n);
   assign below_held = (boundary[17:6] == 12'd0) && (boundary[5:0] < n);
-  assign full_fresh = below_fresh && (6'(fresh_remaining[5:0] + 6'd1) < in_room);
+  assign full_fresh = below_fresh && (fresh_low_plus < in_room);
   assign full_held = below_held && (6'(boundary[5:0] + 6'd1) < (busy_count ? row_room : in_room));
-  assign start_below = resume ? (n != 6'd0) : (fresh_load ? below_fresh : below_held);
-  assign start_room = resume ? (in_room > 6'd1) : (fresh_load ? full_fresh : full_held);
+  assign start_below = resume ? (n != 6'd0) : (fresh_test ? below_fresh : below_held);
+  assign start_room = resume ? (in_room > 6'd1) : (fresh_test ? full_fresh : full_held);
 
   assign at_boundary = framing && !half_eff && start_below;
   assign start_now = at_boundary;
@@ -1055,7 +1084,7 @@ module boundary_tracker
 
   assign fresh_low = fresh_remaining[5:0];
   assign held_low = boundary[5:0];
-  assign d_zero = resume || (fresh_load ? (fresh_remaining == 17'd0) : (boundary == 18'd0));
+  assign d_zero = resume || (fresh_test ? fresh_zero : (boundary == 18'd0));
   assign end_lane_fresh = lane_of(6'(fresh_low - 6'd1), work_first, work_mk_rel, work_mk_len);
   assign end_lane_held = lane_of(6'(held_low - 6'd1), work_first, work_mk_rel, work_mk_len);
   assign end_lane_resume = lane_of(6'h3F, work_first, work_mk_rel, work_mk_len);
@@ -1593,6 +1622,24 @@ module boundary_tracker
     fresh_ctx <= !busy_next && in_fresh_next;
   end
 
+  // The start tests and the zero test of the fresh source have their own copies of the select and the low count,
+  // and the compares with constants are made here, because the shared flops reached them through four buffer levels.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_test <= !busy_next && in_fresh_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fresh_test_low <= remaining_next[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_high_zero <= (remaining_next[16:6] == 11'd0);
+    fresh_zero <= (remaining_next == 17'd0);
+    fresh_low_plus <= 6'(remaining_next[5:0] + 6'd1);
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     fresh_row <= in_fresh_next;
@@ -1788,6 +1835,32 @@ module boundary_tracker
   (* keep *)
   always_ff @(posedge work_clk) begin
     decoder_index <= d_low[4:0];
+  end
+
+  // DECODER START STATE
+  // The decoder's command decode and the header state of a fresh run are registered here from the values that
+  // pass_valid, pass_cmd and the snapshot load, because they steer its feed shifter and lookup select.
+  logic [4:0]    in_header_size;
+
+  assign in_header_size = in_fctx.is_tagged ? 5'd16 : 5'd20;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_row <= 1'b0;
+      pass_command <= 1'b0;
+    end else begin
+      pass_row <= work_valid && (work_cmd == CMD_ROW);
+      pass_command <= work_valid
+                      && ((work_cmd == CMD_INSTALL) || (work_cmd == CMD_REMOVE) || (work_cmd == CMD_RESYNC));
+    end
+  end
+
+  always_ff @(posedge take_clk) begin
+    pass_header_count <= (in_fctx.header_count == 5'd31) ? 5'd16 : in_fctx.header_count;
+    pass_header_looked <= (in_fctx.header_count >= in_header_size) && (in_fctx.header_count != 5'd31);
+    pass_header_open <= ((in_fctx.header_count != 5'd0)
+                         && ((in_fctx.header_count <= 5'd2) || (in_fctx.header_count < in_header_size)))
+                        || (in_fctx.header_count == 5'd31);
   end
 
   // The remaining count (bits 28:12) is not read from the snapshot by any unit, so bits 26:12 carry the decoder
