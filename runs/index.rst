@@ -514,3 +514,33 @@ not reached.
      - -
      - 42,607 synthesis area, 173,262 synthesis cells; 53.26% utilization of the 83,284 um2 core
      - sign25-f8042c8
+   * - build 26, ingress room of a close and per-lane join, to the global route
+     - c2ad0db
+     - global route (setup repair reached -23.2 ps on global-route parasitics; stopped in the hold repair)
+     - -150.7
+     - -168.0
+     - -
+     - 0
+     - -
+     - 42,500 synthesis area, 172,543 synthesis cells; 53.15% utilization of the 83,284 um2 core
+     - sign26-c2ad0db
+   * - build 27, first five reorder manager cuts, placed
+     - a3d2dfc
+     - placement
+     - -175.7
+     - -168.2
+     - -
+     - -
+     - -
+     - 42,683 synthesis area, 174,059 synthesis cells; 53.34% utilization of the 83,284 um2 core
+     - sign27-a3d2dfc
+   * - build 28, reorder manager cuts with kept copies, placed
+     - 768fe89
+     - placement
+     - -125.9
+     - -95.8
+     - -
+     - -
+     - -
+     - 42,704 synthesis area, 173,922 synthesis cells; 53.37% utilization of the 83,284 um2 core
+     - sign28-768fe89

@@ -25,14 +25,16 @@ record reset, the cut of a frame over 8,192 bytes one beat early, a drop during 
 dropped the next segment too, and a marker pointer read 4 bytes off inside an FPDU that begins with a marker. Each
 mend that a case can reach has a bench case that failed before it and passes after it, and the bench passes 18 of 18
 items. Some items stay open (below): configuration frames of one beat still overflow at line rate, timestamps behind
-a replay are exact for three waiting segments, a connection at line rate that reorders can keep its segments in the
-store, and the hold of a replay close delays the records of every other connection.
+a replay are exact for three waiting segments, and the hold of a replay close delays the records of every other
+connection.
 
-The outline was set again for the mended netlist (85,815 um2 die under the 88,000 um2 limit). The latest layout of
-the mended RTL is build 25 (f8042c8), which stopped after placement at 53.26% utilization with core_clk at -110.0 ps
-and TNS -92.0 ns (runs: Build 25), as builds 18 to 24 did before it. The reorder manager's placed groups still need
-cuts. No layout of the mended RTL has been routed, so every routed and signed-off figure below is that of build 15
-(4b72c67), the RTL before the mends.
+The outline was set again for the mended netlist (85,815 um2 die under the 88,000 um2 limit). The latest placement
+of the mended RTL is build 28 (768fe89), which stopped after placement at 53.37% utilization with core_clk at
+-125.9 ps and TNS -95.8 ns (runs: Build 28), as builds 18 to 27 did before it. Build 26 (c2ad0db) went on through the
+clock tree to the global route, with no overflow, and stopped in the repair after it (runs: Build 26). The RTL at the
+head adds the replay FIFO of five rows and the strip, tracker and decoder cuts of build 27's groups, which have not
+been laid out. No layout of the mended RTL has been routed, so every routed and signed-off figure below is that of
+build 15 (4b72c67), the RTL before the mends.
 
 The latest sign-off is that of build 15, on the RTL before the mends (`signoff run --record`, figures in
 `runs/signoff.csv`). It passed 22 checks, among them every check of function, logic, power (202.2 mW), IR drop
@@ -48,14 +50,14 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
-| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only lock,design,bench,mutants,coverage` on 768fe89 |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 768fe89 |
-| Line and branch coverage | 90% at RTL freeze | 98.81% and 97.74% | `signoff --only coverage` on 768fe89 (report figures) |
-| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close holds the row stage: up to 30 for a line-rate connection that never reorders, behind another connection's close (`close_train`), and 56 for the held segment (`swap_settle`); 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on c2ad0db; the latency test run by hand on `close_train` at e91589b (doc/verification.rst) |
+| Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only lock,design,bench,mutants,coverage` on 8d2e734 |
+| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 8d2e734 |
+| Line and branch coverage | 90% at RTL freeze | 98.82% and 97.75% | `signoff --only coverage` on 8d2e734 (report figures) |
+| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close holds the row stage: 54 in `close_train` (up to 30 for a line-rate connection that never reorders, behind another connection's close), 52 in `swap_beside`, 56 and 60 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on 8d2e734 |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
-| Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 25's placement |
-| Floorplan | 1.6:1 at 53% | 1.600:1 at 53.26%, 9 of 9 checks | `tests/check_floorplan.py` on build 25's placement |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 25 placed: -110.0 ps (TNS -92.0 ns), not routed. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 25's `3_6_clock_slack.rpt`; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 28's placement |
+| Floorplan | 1.6:1 at 53% | 1.600:1 at 53.37%, 9 of 9 checks | `tests/check_floorplan.py` on build 28's placement |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 28 placed: -125.9 ps (TNS -95.8 ns), not routed; build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -23.2 ps at its 990th move. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 28's `3_6_clock_slack.rpt`; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
@@ -114,12 +116,14 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- Layout of the mended RTL: builds 18 to 25 were placed, each with further RTL cuts, and each stopped after
-  placement. Build 25 (f8042c8) places at -110.0 ps, TNS -92.0 ns (runs: Build 25). The worst groups of build 24,
-  the last whose groups were read, are the reorder manager's own: the core reset into the pick flags, the stage A
-  end offset into the row queue, the context forwarding into the stage A registers, the feedback into the block
-  directory, the directory into the replay table and the table into itself (-130.4 to -102.6 ps). No layout of the
-  mended RTL has been routed, so every routed and signed-off figure below is that of build 15 (4b72c67).
+- Layout of the mended RTL: builds 18 to 28 were placed, each with further RTL cuts, and each stopped after
+  placement except build 26, which stopped in the repair after global route. Build 28 (768fe89) places at -125.9 ps,
+  TNS -95.8 ns (runs: Build 28). Its worst groups are the pick hold from the stage 3 connection into `pickable_q`,
+  the replay table's own update (`served`, `read_seq_q` and the table into itself), the table into the row queue and
+  the context write-back, and the tracker's fresh count (-125.9 to -94.4 ps). Builds 25 and 26, whose RTL differs only by the
+  ingress room of a close and the strip's per-lane join, placed 40 ps apart, and the placement repair stops at its
+  1,000-move bound. No layout of the mended RTL
+  has been routed, so every routed and signed-off figure below is that of build 15 (4b72c67).
 - Bench time: the twelve bench runs take 50 to 71 s together on this machine (signoff's guidance is 40 s, which
   keeps the mutant and gate-level runs short).
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
@@ -141,17 +145,16 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   about 17 Kbit of flops per entry, a hold of the decisions while the stretches are full would need 339 of them to
   stay within the ingress FIFO, and a drop would lose the connection's stored data, so this stays an architecture
   limit (specification, Timestamps).
-- A connection whose segments come back to back at line rate does not end its replay entry by itself after a
-  reorder, because the replay is still about 660 bytes short of its stop at each decision. A segment at `rcv_nxt`
-  closes the entry once at most 1,024 bytes are left and waits for its last rows (specification, Reorder rules), so
-  the connection is framed as it arrives again about six segments after a swap (`swap_settle`, `swap_catch_up`,
-  and `swap_pace` at FPDU starts of 3 modulo 4, 25 of 64 segments stored). The close holds the row stage and the
-  descriptors for about 35 to 40 cycles, so the records behind it, of any connection, come that much late (56 core
-  cycles from the core input register in `swap_settle`, against 22), and the ingress FIFO peaks at 33 beats of 64,
-  or 44 when a second connection closes its entry about 50 cycles later (`swap_beside`). A close is armed only while
-  the entry has at most 35 x (45 - F) bytes left, with F beats in the ingress FIFO, so that a chain of closes cannot
-  overflow it (`close_train`). The case `swap_line_rate` (one swap in 56 segments at 3 modulo 4) still stores 51
-  segments, because none of its decisions finds the entry within 1,024 bytes of its stop.
+- The hold of a replay close. A connection whose segments come back to back at line rate does not end its replay
+  entry by itself after a reorder, so a segment at `rcv_nxt` closes the entry once at most 1,024 bytes are left and
+  waits for its last rows (specification, Reorder rules). The replay FIFO of five rows lets the replay reach that
+  point: `swap_line_rate` stores 6 of 56 segments and `swap_neighbour` 6 of 60 (49 and 51 with three rows). The close
+  holds the row stage and the descriptors for about 35 to 40 cycles, so the records behind it, of any connection,
+  come that much late, and the latency test lists `close_train` and `swap_beside` as misses. Letting other
+  connections pass the held segment would need its rows parked outside the row FIFO (about 11.8 Kbit of flops for
+  46 rows) or stored, which is what a segment without a close does. A close is armed only while the entry has at
+  most 35 x (45 - F) bytes left, with F beats in the ingress FIFO, so a chain of closes cannot overflow it
+  (`close_train`).
 - The bench cases `replays` and `aging_holds` no longer move the replays through every replay table entry, since a
   hunt that holds nothing takes no entry (doc/verification.rst). A drained entry ends without waiting for its
   connection's decisions in flight, a hunt entry that holds nothing ends whatever feedback is queued, and the slot
@@ -248,6 +251,8 @@ are listed here with it.
 | 86086b9, 97df398 | boundary tracker, framer units | a registration or removal of another connection closed the run of the data connection ahead of it, and a data frame right behind its own registration waited for the write-back, so such pairs overflowed the ingress FIFO at line rate (cases `register_pairs`, `register_data`) |
 | e91589b | reorder manager, ingress FIFO | three closes in a row filled the ingress FIFO and the capture input cut a frame; a close is armed only while the FIFO has room for its hold (case `close_train`) |
 | f1d1585, 3398f06, c37e4f8, 8167f2f, 10441c1, a3d2dfc | reorder manager | build 24 placed groups core reset into `pickable_q` (-130.4 ps), `s4_end_q` into `queue_q` (-128.1 ps), the forwarded context into `a5_held_q` and `a5_first_seq_q` (-127.0, -120.8 ps), the feedback into the block directory (-121.1 ps) and `round_robin_q` into `served` (-106.6 ps); the pick and close flags follow the table's valid bits without a reset term, kept copies of `s4_end_q` and of the forwarded `rcv_nxt` feed the queue entry and stage A, the round-robin order is held in a register a cycle ahead, and the feedback release is tested per entry and block |
+| ba83cf2 | reorder manager | a line-rate connection that reordered kept its replay entry for good, because the three-row replay FIFO ran empty at nearly every read that the store refused for a write on its pair, so the entry stayed about 1,300 bytes short of its stop and never closed; the FIFO holds five rows (cases `swap_neighbour`, `swap_line_rate` with a stored limit of 9) |
+| 18f88f4, 5e2f8b7, 3fd0a77, 9bcdba4 | marker strip, boundary tracker, DDP decoder | build 27 placed groups `s2_marker_base` into `out_marker_target` (-175.5 ps), `pass_cmd` and `snapshot_high` into the decoder's lookup registers (-172.5 to -149.5 ps), `command_hit` into `s1_marker_hit` (-143.6 ps) and `fresh_remaining`, `fresh_load` into the start tests (-139.4 to -122.9 ps); the marker pointer's upper half less one is registered, the command decode and fresh header state are registered for the decoder, the marker hit is selected last, and the start tests read their own copies (not laid out yet) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -283,3 +288,10 @@ The reorder manager cuts of build 24's groups (the row from f1d1585 to a3d2dfc) 
 items) and the latency test (19, 20 and 19 cycles) on their own commit. On the merged tree (768fe89) the sign-off's
 design, bench, coverage and mutation checks passed, and the four-state reset check passed on its synthesized netlist
 (build 28).
+
+ba83cf2 and the four cuts of build 27's groups each passed the bench (18 of 18 items) and the latency test (19, 20
+and 19 cycles in the first three cases) on their own branch, and `swap_neighbour` and `swap_line_rate` failed
+before ba83cf2. On the cuts' branch the sign-off's coverage and mutation checks passed. On the merged tree (8d2e734) the
+sign-off's design, bench, coverage and mutation checks passed, and the latency test gave 19, 20, 19 and 20 cycles in
+`workload`, `reorder_rate`, `swap_settle` and `swap_neighbour`, with its two listed misses. The
+four-state reset check was not run on the merged tree.
