@@ -56,7 +56,7 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | In-order latency, core input register to egress write | 22 core cycles | missed while a replay close holds the row stage: 54 in `close_train` (up to 30 for a line-rate connection that never reorders, behind another connection's close), 52 in `swap_beside`, 56 and 60 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on 8d2e734 |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 28's placement |
-| Floorplan | 1.6:1 at 53% | 1.600:1 at 53.37%, 9 of 9 checks | `tests/check_floorplan.py` on build 28's placement |
+| Floorplan | 1.6:1 at 53% | missed at the head: 54.15% at 1.600:1 for 8d2e734 (open in `signoff/pending`); 53.37% and 9 of 9 checks for build 28 (768fe89) | `tests/check_floorplan.py` on a global placement of 8d2e734 and on build 28's placement |
 | Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 28 placed: -125.9 ps (TNS -95.8 ns), not routed; build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -23.2 ps at its 990th move. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 28's `3_6_clock_slack.rpt`; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
