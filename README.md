@@ -124,6 +124,9 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   ingress room of a close and the strip's per-lane join, placed 40 ps apart, and the placement repair stops at its
   1,000-move bound. No layout of the mended RTL
   has been routed, so every routed and signed-off figure below is that of build 15 (4b72c67).
+- Utilization: the head's netlist (8d2e734) fills 54.15% of the fixed core at global placement, over the 53% +-1
+  band, because the five-row replay FIFO and the register copies of the cuts added about 4,700 cells. The outline
+  (85,815 um2 die) can grow to about 87,600 um2 under the 88,000 um2 limit; it has not been set again.
 - Bench time: the twelve bench runs take 50 to 71 s together on this machine (signoff's guidance is 40 s, which
   keeps the mutant and gate-level runs short).
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
