@@ -516,10 +516,10 @@ not reached.
      - sign25-f8042c8
    * - build 26, ingress room of a close and per-lane join, to the global route
      - c2ad0db
-     - global route (setup repair reached -23.2 ps on global-route parasitics; stopped in the hold repair)
+     - global route (placed figures; after the global route repair -48.9 ps, TNS -4.0 ns, hold +8.0 ps on global-route parasitics)
      - -150.7
      - -168.0
-     - -
+     - 8.0
      - 0
      - -
      - 42,500 synthesis area, 172,543 synthesis cells; 53.15% utilization of the 83,284 um2 core

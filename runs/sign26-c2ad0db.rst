@@ -33,12 +33,20 @@ placement. The placed figure is -150.7 ps for core_clk at SS, TNS -168.0 ns over
 
 The clock tree and the shift hold repair ran. The global route has no overflow and uses 24.06% of the routing
 resources (build 15: 24.39%). On global-route parasitics setup starts at -109.6 ps, 41 ps better than the placed
-estimate, and the repair after global route (to a 20 ps margin, worst tenth of the endpoints) reached -23.2 ps of
-slack at its 990th move. The tree's skew report in ``4_1_cts.log`` gives a core_clk target latency of 364.9 ps at
-one boundary tracker flop (``snapshot_high[105]``), above the 350 ps insertion limit; the project's own clock tree
-check was not run on this database.
+estimate. The repair after global route (setup to a 20 ps margin on the worst tenth, then hold) ended at -23.3 ps of
+setup and +10.0 ps of hold on its estimates, and after the incremental route and the legalization the stage ends
+at:
 
-Not finished: the session ended during the hold repair and the incremental route of that stage, so no figure after
-the setup repair of the global route is kept. Detailed routing and everything after were not run. The RTL has moved
-on (reorder manager cuts, the replay FIFO of five rows, strip and tracker cuts), so this database is a check of the
-floorplan's routability and not a candidate for sign-off.
+.. code-block:: text
+
+   5_1_grt.log:   worst slack max -48.9
+                  worst slack min 8.0
+                  tns max -3978.9
+
+The tree's skew report in ``4_1_cts.log`` gives a core_clk target latency of 364.9 ps at one boundary tracker flop
+(``snapshot_high[105]``), above the 350 ps insertion limit; the project's own clock tree check was not run on this
+database.
+
+Not run: detailed routing and everything after. The RTL has moved on (reorder manager cuts, the replay FIFO of five
+rows, strip and tracker cuts), so this database shows the floorplan's routability and the gap between placed and
+global-route timing, and is not a candidate for sign-off.

@@ -31,7 +31,8 @@ connection.
 The outline was set again for the mended netlist (85,815 um2 die under the 88,000 um2 limit). The latest placement
 of the mended RTL is build 28 (768fe89), which stopped after placement at 53.37% utilization with core_clk at
 -125.9 ps and TNS -95.8 ns (runs: Build 28), as builds 18 to 27 did before it. Build 26 (c2ad0db) went on through the
-clock tree to the global route, with no overflow, and stopped in the repair after it (runs: Build 26). The RTL at the
+clock tree to the global route, with no overflow, and ended that stage at -48.9 ps on global-route parasitics
+(runs: Build 26). The RTL at the
 head adds the replay FIFO of five rows and the strip, tracker and decoder cuts of build 27's groups, which have not
 been laid out. No layout of the mended RTL has been routed, so every routed and signed-off figure below is that of
 build 15 (4b72c67), the RTL before the mends.
@@ -57,7 +58,7 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 28's placement |
 | Floorplan | 1.6:1 at 53% | missed at the head: 54.15% at 1.600:1 for 8d2e734 (open in `signoff/pending`); 53.37% and 9 of 9 checks for build 28 (768fe89) | `tests/check_floorplan.py` on a global placement of 8d2e734 and on build 28's placement |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 28 placed: -125.9 ps (TNS -95.8 ns), not routed; build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -23.2 ps at its 990th move. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 28's `3_6_clock_slack.rpt`; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 28 placed: -125.9 ps (TNS -95.8 ns), not routed; build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -48.9 ps (TNS -4.0 ns) at the end of the stage. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 28's `3_6_clock_slack.rpt`; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
@@ -117,7 +118,7 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 ## Open
 
 - Layout of the mended RTL: builds 18 to 28 were placed, each with further RTL cuts, and each stopped after
-  placement except build 26, which stopped in the repair after global route. Build 28 (768fe89) places at -125.9 ps,
+  placement except build 26, which ended at the global route. Build 28 (768fe89) places at -125.9 ps,
   TNS -95.8 ns (runs: Build 28). Its worst groups are the pick hold from the stage 3 connection into `pickable_q`,
   the replay table's own update (`served`, `read_seq_q` and the table into itself), the table into the row queue and
   the context write-back, and the tracker's fresh count (-125.9 to -94.4 ps). Builds 25 and 26, whose RTL differs only by the
