@@ -48,8 +48,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # (about 25,000 and 18,820 um2 at the floorplan), with a margin of 2 um rounded up to whole sites and
 # rows. It no longer follows the netlist, so the abstract's outline stays the same through closure
 # and any ECO.
-export DIE_AREA = 0 0 369.144 232.470
-export CORE_AREA = 2.052 2.160 367.092 230.310
+export DIE_AREA = 0 0 373.464 235.170
+export CORE_AREA = 2.052 2.160 371.412 233.010
 export PLANNED_UTILIZATION = 53
 export PLANNED_ASPECT_RATIO = 1.6
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_netlist.tcl
