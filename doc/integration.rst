@@ -170,11 +170,11 @@ change with the netlist after the freeze. The die adds a margin of 2 um on each 
 =====  ==================  ====================  ===================  ==========
 Box    Lower left (um)     Upper right (um)      Size (um)            Area (um2)
 =====  ==================  ====================  ===================  ==========
-die    0, 0                369.144, 232.470      369.144 x 232.470    85,815
-core   2.052, 2.160        367.092, 230.310      365.040 x 228.150    83,284
+die    0, 0                373.464, 235.170      373.464 x 235.170    87,828
+core   2.052, 2.160        371.412, 233.010      369.360 x 230.850    85,267
 =====  ==================  ====================  ===================  ==========
 
-The core is 1.600:1, and build 21 filled 52.63% of it at the floorplan. The LEF carries the die box as its outline.
+The core is 1.600:1, and build 29 filled 52.86% of it at the floorplan. The LEF carries the die box as its outline.
 
 The 84 um tall store and region macros form one row along the north edge. The six ingress regfiles stand in a column
 near the west edge and the two egress regfiles in a column at mid height near the east edge. The four context macros

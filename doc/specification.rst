@@ -8,7 +8,7 @@ record per FPDU. The analyzer chip carries eight of these slices. What is seen a
 Taconite-DDP interface; this document gives the internal design that the RTL, the models and the flow follow.
 
 The block is hardened as one flat level, ``taconite_ddp``, in ASAP7. It holds 22 SRAM macros and about 145,000
-standard cells at synthesis, in a die of 369.144 x 232.470 um.
+standard cells at synthesis, in a die of 373.464 x 235.170 um.
 
 Clocks and modes
 ----------------
@@ -1174,12 +1174,13 @@ Outline. The macros take 18,820 um2: ten ``fakeram_256x128`` of 16.72 x 84 um (1
 
 The outline is fixed at RTL freeze and is set in the flow configuration as a die box and a core box, so the abstract
 keeps its outline through timing closure and any ECO. The first freeze sized it for 23,382 um2 of cells. The
-function mends after it added about 1,800 um2, so the outline was set again for the mended netlist, with room for the
-second pass of mends that was then under way, at 25,380 um2 of cells with scan flops once dead logic is removed:
+function mends, the five-row replay FIFO and the register copies of the timing cuts added about 2,900 um2, so the
+outline was set again for that netlist, with about 100 um2 of room for the cuts then under way, at 26,370 um2 of
+cells with scan flops:
 
-* The core takes (25,380 + 18,820) / 0.53 = 83,396 um2, for 53% utilization of cells and macros.
-* Its height at 1.6:1, rounded to whole rows of 0.270 um, is 845 rows or 228.150 um.
-* Its width for that area, rounded to whole sites of 0.054 um, is 6,760 sites or 365.040 um, which gives 83,284 um2.
+* The core takes (26,370 + 18,820) / 0.53 = 85,264 um2, for 53% utilization of cells and macros.
+* Its height at 1.6:1, rounded to whole rows of 0.270 um, is 855 rows or 230.850 um.
+* Its width for that area, rounded to whole sites of 0.054 um, is 6,840 sites or 369.360 um, which gives 85,267 um2.
 * The margin of 2 um is rounded up to whole sites and rows, which gives 2.052 um (38 sites) on the west and east
   sides and 2.160 um (8 rows) on the south and north sides.
 
@@ -1193,18 +1194,17 @@ second pass of mends that was then under way, at 25,380 um2 of cells with scan f
      - Area (um2)
    * - die
      - 0, 0
-     - 369.144, 232.470
-     - 369.144 x 232.470
-     - 85,815
+     - 373.464, 235.170
+     - 373.464 x 235.170
+     - 87,828
    * - core
      - 2.052, 2.160
-     - 367.092, 230.310
-     - 365.040 x 228.150
-     - 83,284
+     - 371.412, 233.010
+     - 369.360 x 230.850
+     - 85,267
 
-The core is 1.600:1. Build 21's floorplan log gives 24,990 um2 of cells (52.60%, and 52.63% with the tie cells that
-the floorplan adds after the area is measured), and that of build 22, with the second pass of mends, 25,165 um2
-(52.81%). The die area of 85,815 um2 is within the goal of 88,000 um2.
+The core is 1.600:1. Build 29's floorplan log (8d2e734) gives 45,073 um2 of cells and macros, 52.86% of the core.
+The die area of 87,828 um2 is within the goal of 88,000 um2.
 
 Floorplan
 ---------

@@ -45,7 +45,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze: 1.6:1 at 53% of the frozen netlist's cells and macros
-# (about 25,000 and 18,820 um2 at the floorplan), with a margin of 2 um rounded up to whole sites and
+# (about 26,370 and 18,820 um2 at the floorplan), with a margin of 2 um rounded up to whole sites and
 # rows. It no longer follows the netlist, so the abstract's outline stays the same through closure
 # and any ECO.
 export DIE_AREA = 0 0 373.464 235.170
