@@ -348,6 +348,18 @@ Bench cases
      - 1,390
      - three nearly sent entries of other connections in a row beside a line-rate connection, closes only with
        ingress room
+   * - ``close_behind``
+     - 110
+     - 1,082
+     - 127
+     - two nearly sent entries closed back to back, the second while the segment let go by the first is still
+       being framed
+   * - ``close_short_fpdus``
+     - 824
+     - 1,756
+     - 994
+     - a close of a replay of 8-byte FPDUs beside a line-rate connection, kept out of the bench runs (Design
+       review, R12)
    * - ``swap_neighbour``
      - 3,132
      - 4,024

@@ -2535,6 +2535,84 @@ def case_close_train():
                   "segment at rcv_nxt behind one segment of 0x40, so that three replays are nearly sent in a row."]
 
 
+# A CLOSE OF A REPLAY OF SHORT FPDUS
+# Connection 0x40 sends 16 segments at line rate from lane 2. Connection 0x41 stores 1,008 bytes of FPDUs shorter
+# than 28 bytes ahead of a 28-byte hole, fills the hole behind segment 6 of 0x40 and sends 224 bytes at rcv_nxt
+# behind segment 7, so that its nearly sent replay is closed. Its rows carry several FPDU ends each, so the hold
+# lasts longer than the ingress room of the close limit covers. Kept out of the bench runs: with 8-byte FPDUs the
+# ingress FIFO overflows during the hold.
+def close_short_case(name, seed, ulpdu_length):
+    count = 16
+    case = Case(name, seed)
+    case.lead_gap = 400
+    rng = case.rng
+    line = Flow(0x40, rng, crc=True, rcv_nxt=(rng.getrandbits(27) << 5) + 2)
+    for number in range(52 * count):
+        line.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    segments = cut_segments(line, count, 1456)
+    closer = Flow(0x41, rng, crc=True, rcv_nxt=rng.getrandbits(27) << 5)
+    while len(closer.sender.stream) < 1400:
+        if ulpdu_length >= 14:
+            closer.add(tagged(RDMA_WRITE, 0x5A5A, 0, ulpdu_length - 14, rng))
+        else:
+            closer.add(bytes(rng.getrandbits(8) for _ in range(ulpdu_length)))
+    fill = closer.cut(28)
+    ahead = closer.cut(1008)
+    tail = closer.cut(224)
+    case.register(line)
+    case.register(closer)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    case.segment(closer, *ahead, gap=40, note="connection 0x41 stored ahead of a hole")
+    for position in range(count):
+        case.segment(line, *segments[position], gap=40 if position == 0 else 0,
+                     note="connection 0x40 segment %d" % position)
+        if position == 6:
+            case.segment(closer, *fill, note="connection 0x41 fills its hole")
+        if position == 7:
+            case.segment(closer, *tail, note="connection 0x41 at rcv_nxt")
+    case.status(0, gap=settle(1456 * 4))
+    case.status(2, gap=100)
+    case.plan["order"] = "connection"
+    return case
+
+
+def case_close_short_fpdus():
+    case = close_short_case("close_short_fpdus", 74, 2)
+    return case, ["Connection 0x40 at line rate beside connection 0x41, whose 8-byte FPDUs (ULPDU length 2) are",
+                  "replayed from a 1,008-byte interval and closed by a segment at rcv_nxt behind one segment of 0x40."]
+
+# TWO CLOSES BACK TO BACK
+# Connections 0x41 and 0x42 each store 1,008 bytes ahead of a 28-byte hole, fill their holes one after the other and
+# then send a segment at rcv_nxt each, 640 bytes for 0x41 and 64 for 0x42. Both nearly sent entries are closed.
+# 0x41's FPDUs are 20 bytes (tagged, no payload), so its released segment is still being framed when the close of
+# 0x42 is decided, and only the rows of 0x42 may wait for the second entry.
+def case_close_behind():
+    case = Case("close_behind", 75)
+    case.lead_gap = 400
+    rng = case.rng
+    closers = []
+    for index, ulpdu_length, tail_length in ((0x41, 14, 640), (0x42, 22, 64)):
+        flow = Flow(index, rng, crc=True, rcv_nxt=rng.getrandbits(27) << 5)
+        while len(flow.sender.stream) < 1800:
+            flow.add(tagged(RDMA_WRITE, 0x5A5A, 0, ulpdu_length - 14, rng))
+        fill = flow.cut(28)
+        ahead = flow.cut(1008)
+        closers.append((flow, fill, ahead, flow.cut(tail_length)))
+    for flow, *_ in closers:
+        case.register(flow)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    for flow, fill, ahead, tail in closers:
+        case.segment(flow, *ahead, gap=40, note="connection 0x%x stored ahead of a hole" % flow.index)
+    for number, (flow, fill, ahead, tail) in enumerate(closers):
+        case.segment(flow, *fill, gap=40 if number == 0 else 0, note="connection 0x%x fills its hole" % flow.index)
+    for flow, fill, ahead, tail in closers:
+        case.segment(flow, *tail, note="connection 0x%x at rcv_nxt" % flow.index)
+    case.status(0, gap=settle(1456 * 4))
+    case.status(2, gap=100)
+    case.plan["order"] = "connection"
+    return case, ["Connections 0x41 and 0x42 each close a nearly sent replay entry, the second while the segment let go",
+                  "by the first is still being framed."]
+
 # A SWAP WITH A SHORT SEGMENT OF ANOTHER CONNECTION BEHIND EVERY FRAME
 # Connection 0x58 sends 60 segments of 1,456 bytes at line rate with segments 10 and 11 swapped, and connection 0x59
 # sends a segment of two 28-byte FPDUs right behind each of them. The stored rows of 0x58 keep the bank pairs busy, so
@@ -2955,6 +3033,8 @@ CASES = {
     "swap_settle": case_swap_settle,
     "swap_beside": case_swap_beside,
     "close_train": case_close_train,
+    "close_short_fpdus": case_close_short_fpdus,
+    "close_behind": case_close_behind,
     "swap_neighbour": case_swap_neighbour,
     "stretch_stamps": case_stretch_stamps,
     "replay_joins": case_replay_joins,
