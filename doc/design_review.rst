@@ -328,3 +328,143 @@ fault state what was checked.
      - simulated: hunts that start 4 and 2 bytes before, on, and 2 and 4 bytes after a leading marker, across the
        wrap of the sequence space, and with the pointer split over two rows (marker at lane 29) and at lanes 28
        and 30. All records equal the model's, and the RTL before the change fails the same cases
+
+Review of the close and the reorder manager cuts
+------------------------------------------------
+
+The close of a nearly sent replay entry (with the wait of the closing connection's rows and the ingress room of a
+close), the replay FIFO of five rows, the pick and close flags without reset, the round-robin order registered a
+cycle ahead, the feedback release tested per entry and block, the kept copies of ``s4_end_q`` and of the forwarded
+``rcv_nxt``, and the next row's first byte joined by a select for each lane were then read by a reviewer who had no
+part in them, with the specification (Reorder rules, Reorder store, Pipeline and latency, Timestamps) and the
+interface (Stream following, Records). The reviewer worked cases through the RTL at 1b520ef and ran them:
+
+* new cases in the bench testbench against the reference model, and in the latency testbench for the ingress fill
+  and the wait behind a close,
+* a testbench of the review's own that forces the core reset from the start of a chosen cycle and then runs
+  ``close_train`` again against its records,
+* checks of the review's own in a copy of the bench testbench, which compare each cut with the logic before it in
+  every core cycle of the 12 bench runs and count how often each mechanism is reached,
+* probe builds with the close turned off and with the connection compare of c030f34 taken out,
+* SAT proofs in Yosys and SymbiYosys of the rewritten round robin, feedback release and joined byte against the
+  logic before them.
+
+Only the two cases named below are kept. Two faults were shown, and both come from the bound of the close's hold,
+which counts one framer cycle for each 28 bytes that the entry has left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12
+     - A connection whose FPDUs are 8 bytes (ULPDU length 2) closes a replay entry with 972 bytes left beside a
+       line-rate connection of 28-byte FPDUs. The ingress FIFO is nearly empty at the try, so the limit of 1,024
+       bytes covers it. Each row holds four FPDU ends and takes four framer cycles, so the hold lasts 106 cycles
+       (``closing_q``) where the specification's bound R/28 + 8 gives 43. The ingress FIFO reaches 64 beats and two
+       frames of the line-rate connection are cut (``ingress_overflow`` 2, ``resyncs`` 1, 346 of 994 records
+       missing). With 12-byte FPDUs the hold is 72 cycles and one frame is cut (34 records missing). The interface
+       admits FPDUs shorter than their DDP header (Records), and the loss falls on a connection that keeps to the
+       line-rate rule. With the close turned off in a probe build both streams pass
+     - medium, not fixed
+     - None yet. The limit R <= 35 x (45 - F) assumes that at most one row in seven takes a second framer cycle,
+       and the entry does not know how many FPDU ends its rows hold
+     - ``close_short_fpdus``, kept out of the bench runs: ``BENCH FAIL`` with 3 errors; latency testbench: ingress
+       peak 64 beats, worst latency 161 cycles. The 12-byte stream was made by the same generator and not kept
+   * - R13
+     - The same stream with 20-byte FPDUs, the shortest tagged FPDU that holds a whole DDP header, passes, but the
+       hold lasts 45 cycles (48 from the lookup) where the bound gives 43, and records behind the close reach the
+       egress FIFO up to 69 cycles after the input register, a wait of 51 cycles over the 18 of the path. The
+       interface (Stream following) says that segments behind a close wait up to about 40 core cycles. With
+       16-byte FPDUs the hold is 56 cycles and the worst latency 85, with an ingress peak of 54 beats
+     - low, not fixed
+     - None yet. The interface's figure and the specification's bound hold only for FPDUs of 28 bytes or more,
+       and neither says so for the wait
+     - bench testbench (all records equal to the model's) and latency testbench on the generator of
+       ``close_short_fpdus`` with ULPDU lengths 14 and 10, not kept
+   * - R14
+     - No fault in the ingress room of a close with FPDUs of 20 bytes or more. Alone and with 28-byte FPDUs, a
+       close of 1,008 bytes held the descriptors for 44 cycles from the lookup, the bound's own figure. A second
+       close 52 cycles after a first one, beside a line-rate connection, was armed at a fill of 32 beats (limit
+       455 bytes) with 448 bytes left, and the ingress peak was 51 beats with 28-byte FPDUs and 54 with 20-byte
+       FPDUs, under the 63 at which a frame is cut. With 1,008 bytes left the limit (420 bytes) refused the same
+       try and the segment was stored behind the replay
+     - none
+     - None needed
+     - cases made by the reviewer, not kept. The fill was taken in the review's reset testbench, whose clocks
+       have the latency testbench's phase. In the bench testbench's phase the second try was not armed, and every
+       record equalled the model's
+   * - R15
+     - No fault in a core reset during a close. The reset was forced from the start of each cycle from the one
+       before the try to the one after the entry's end in ``close_train`` (the try, stage A, the decision, the
+       first and a middle cycle of the hold, the last cycle and the next). In every placement ``pickable_q``,
+       ``closable_q`` and, after a try, ``s4_close_try_q`` stay set until the reset's second edge, as the
+       specification states, ``a5_close_try_q`` and ``closing_q`` clear at the first edge, and a pick made while
+       the reset is in force is cleared with ``serving_q``. After the sweep ``close_train`` ran again with its
+       close and gave all 1,390 records. In the 12 bench runs the flags were clear at each of 82 reset releases
+     - none
+     - None needed
+     - the review's reset testbench at 8 cycles of ``close_train``; the bench checks in the ``resets`` and
+       ``reset_phases`` runs, not kept
+   * - R16
+     - No fault in two closes back to back. A connection whose released segment is still being framed keeps its
+       ``after_replay`` flag while another connection's close holds the row stage, and only the compare with
+       ``close_conn_q`` lets it go on. No earlier case reached this, because the next descriptor is taken only
+       after the parser has passed the released segment. With 20-byte FPDUs in the first connection the released
+       segment is still framed when the second close is decided, for 2 cycles in the bench run (up to 5 with
+       shorter FPDUs). Every record arrives, and without the compare the second connection's rows are held for
+       good (87 of 127 records). A connection cannot meet its own stale flag, because a new entry of it waits on
+       its barrier, and a waiting entry is not closable
+     - none
+     - None needed
+     - bench case ``close_behind``, added to the ``reorder_rate`` run (18 of 18 bench items pass); it fails on the
+       probe build without the compare
+   * - R17
+     - No fault in the replay FIFO of five rows. A read is asked for only while the rows held and the read in
+       flight number fewer than five, and the row that arrives in the cycle a row leaves goes to the register
+       below the count. A feedback of the closed connection other than ``FEEDBACK_RELEASE`` flushes the served
+       copy, and its rows are read again from the entry's next byte, which moves only as rows are sent. In the 12
+       bench runs the FIFO held five rows in 9,100 cycles, the store refused 1,315 reads (237 with three rows or
+       more waiting), and no row arrived at a full FIFO
+     - none
+     - None needed
+     - the bench checks, not kept; bench runs 18 of 18
+   * - R18
+     - No fault in the round-robin order registered a cycle ahead, or in a pick made in the cycle a flag changes.
+       The registered relation equals the order that starts after the last pick, and the pick equals the one made
+       from ``round_robin_q``, for every flag pattern from a reset start (a mutant that starts the order at the
+       pick instead of after it fails). The flags are a cycle late, so 48 picks in the bench found an entry with
+       nothing to read and let it go in the next cycle. A pick of another entry in the cycle of a close try is
+       possible, since the mask applies from the next cycle, but the entry's ``closable_q`` then falls before the
+       decision and the segment is stored behind the replay
+     - none
+     - None needed
+     - k-induction proof (SymbiYosys, depth 4); the bench checks compared 398 picks with the former logic; the pick
+       in a try cycle worked on paper
+   * - R19
+     - No fault in the feedback release tested per entry and block. The result equals the former one whenever at
+       most one entry holds the feedback's connection, and differs otherwise. In the 12 bench runs no two valid
+       entries had one connection, 224 feedbacks were applied, 14 of them freed blocks, and every result equalled
+       the former one. The branch for a replay row that moves the entry's start in the same cycle was not reached
+       by the bench
+     - none
+     - None needed
+     - SAT proof of the two forms under that condition (Yosys); the bench checks, not kept
+   * - R20
+     - No fault in the kept copies. ``s4_end_copy_q`` loads ``s3_end_q`` in every cycle as ``s4_end_q`` does, and
+       ``fwd_rcv_copy_q`` loads through the clock gate of ``fwd_ctx_q``. Each copy equalled its original in every
+       core cycle of the 12 bench runs
+     - none
+     - None needed
+     - the bench checks, not kept
+   * - R21
+     - No fault in the joined byte. The select for each lane gives the same row as the former part-select for all
+       64 values of the count, with and without the join flag, and also after Yosys has written and read the new
+       form back. FPDU starts at every lane of 3 modulo 4 and at lane 31 pass
+     - none
+     - None needed
+     - SAT proofs (Yosys); bench cases ``split_lengths`` and ``last_lane_lengths``
