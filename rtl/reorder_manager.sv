@@ -393,13 +393,16 @@ module reorder_manager
   assign ctx_read_index = s2_conn;
 
   // ENTRY LOOKUP
+  // The connection compares are registered with s3_conn_q (see ENTRY MATCH AHEAD OF S3), so the lookup
+  // and the close try behind it start from flops.
+  logic [ENTRIES-1:0] s3_entry_match_q;               // table_q[i].conn == s3_conn_q while entry i is valid
 
   always_comb begin
     lookup_found = 1'b0;
     lookup_entry = '0;
     lookup_ending = 1'b0;
     for (int i = 0; i < ENTRIES; i++)
-      if (table_q[i].valid && table_q[i].conn == s3_conn_q) begin
+      if (table_q[i].valid && s3_entry_match_q[i]) begin
         lookup_found = 1'b1;
         lookup_entry = 3'(i);
         lookup_ending = entry_ending[i];
@@ -839,6 +842,16 @@ module reorder_manager
     a5_conn_q <= s4_conn_q;
     lost_clear_conn_q <= s4_conn_q;
   end
+
+  // ENTRY MATCH AHEAD OF S3
+  // The compares for the descriptor at s2 are made against the table as it will stand in the next cycle.
+  // Only a decision at stage B opens an entry, and only at a5_slot_q, which is free at that point, so that
+  // slot is compared with a5_conn_q. A slot that the decision leaves closed stays invalid, and its match is
+  // then not read.
+  always_ff @(posedge clk)
+    for (int i = 0; i < ENTRIES; i++)
+      s3_entry_match_q[i] <= (a5_valid_q && a5_slot_ok_q && a5_slot_q == 3'(i)) ? a5_conn_q == s2_conn
+                                                                              : table_q[i].conn == s2_conn;
 
   // ===========================================================================================
   // STAGE B: DECISION AND WRITE-BACK
