@@ -877,17 +877,33 @@ module boundary_tracker
   logic          start_below;
   logic          start_room;
 
-  assign below_fresh = fresh_high_zero && (fresh_test_low < n);
-  assign below_held = (boundary[17:6] == 12'd0) && (boundary[5:0] < n);
+  // The fresh and resume sources only serve a first pass, which counts the incoming row, so they compare with
+  // in_count. The held source is compared with both row counts, and busy_count picks the result, so that it
+  // stays off the compares on the way to the loss decision.
+  logic          held_small;
+  logic          below_held_row;
+  logic          below_held_in;
+  logic          full_held_row;
+  logic          full_held_in;
+  logic          count_nonzero;
+
+  assign held_small = (boundary[17:6] == 12'd0);
+  assign below_held_row = held_small && (boundary[5:0] < row_count);
+  assign below_held_in = held_small && (boundary[5:0] < in_count);
+  assign full_held_row = below_held_row && (6'(boundary[5:0] + 6'd1) < row_room);
+  assign full_held_in = below_held_in && (6'(boundary[5:0] + 6'd1) < in_room);
+  assign below_fresh = fresh_high_zero && (fresh_test_low < in_count);
+  assign below_held = busy_count ? below_held_row : below_held_in;
   assign full_fresh = below_fresh && (fresh_low_plus < in_room);
-  assign full_held = below_held && (6'(boundary[5:0] + 6'd1) < (busy_count ? row_room : in_room));
-  assign start_below = resume ? (n != 6'd0) : (fresh_test ? below_fresh : below_held);
+  assign full_held = busy_count ? full_held_row : full_held_in;
+  assign start_below = resume ? (in_count != 6'd0) : (fresh_test ? below_fresh : below_held);
   assign start_room = resume ? (in_room > 6'd1) : (fresh_test ? full_fresh : full_held);
+  assign count_nonzero = busy_count ? (row_count != 6'd0) : (in_count != 6'd0);
 
   assign at_boundary = framing && !half_eff && start_below;
   assign start_now = at_boundary;
   assign start_full = framing && !half_eff && start_room;
-  assign computes = framing && ((half_eff && (n != 6'd0)) || start_full);
+  assign computes = framing && ((half_eff && count_nonzero) || start_full);
   assign lost_overflow = computes && overflow;
 
   // the sums take the early part (base + 8 - n) and the late length as one prefix addition
@@ -1089,11 +1105,15 @@ module boundary_tracker
   assign end_lane_held = lane_of(6'(held_low - 6'd1), work_first, work_mk_rel, work_mk_len);
   assign end_lane_resume = lane_of(6'h3F, work_first, work_mk_rel, work_mk_len);
 
+  // The loss lane goes to the feedback, so it is found for the held row and for the incoming row apart, and
+  // busy_count picks one last. A second pass never resumes and never starts from a fresh context.
   always_comb begin
     logic [4:0] lose_fresh;
     logic [4:0] lose_held;
-    lose_fresh = lane_of(6'(fresh_low + 6'd1), work_first, work_mk_rel, work_mk_len);
-    lose_held = lane_of(6'(held_low + 6'd1), work_first, work_mk_rel, work_mk_len);
+    logic [4:0] lose_row;
+    logic [4:0] lose_in;
+    lose_fresh = lane_of(6'(fresh_low + 6'd1), in_first_lane, in_mk_rel, in_mk_len);
+    lose_held = lane_of(6'(held_low + 6'd1), in_first_lane, in_mk_rel, in_mk_len);
     if (resume) begin
       end_lane = end_lane_resume;
     end else if (fresh_load) begin
@@ -1102,14 +1122,20 @@ module boundary_tracker
       end_lane = end_lane_held;
     end
     if (half_eff) begin
-      lose_lane = lane_of(6'd0, work_first, work_mk_rel, work_mk_len);
-    end else if (resume) begin
-      lose_lane = lane_of(6'd1, work_first, work_mk_rel, work_mk_len);
-    end else if (fresh_load) begin
-      lose_lane = lose_fresh;
+      lose_row = lane_of(6'd0, row_first_lane, row_mk_rel, row_mk_len);
     end else begin
-      lose_lane = lose_held;
+      lose_row = lane_of(6'(held_low + 6'd1), row_first_lane, row_mk_rel, row_mk_len);
     end
+    if (half_eff) begin
+      lose_in = lane_of(6'd0, in_first_lane, in_mk_rel, in_mk_len);
+    end else if (resume) begin
+      lose_in = lane_of(6'd1, in_first_lane, in_mk_rel, in_mk_len);
+    end else if (fresh_load) begin
+      lose_in = lose_fresh;
+    end else begin
+      lose_in = lose_held;
+    end
+    lose_lane = busy_count ? lose_row : lose_in;
   end
 
   // An end at offset 0 can only be the end left pending by the previous row, so the deferred test needs none of the
