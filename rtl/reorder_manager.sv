@@ -1759,9 +1759,15 @@ module reorder_manager
   logic          read_room;
   logic          read_more;
   logic [15:0]   read_limit;                          // reads stop at the end of the timestamp stretch
-  logic [15:0]   read_remaining;
+  logic [15:0]   read_limit_q;                        // read_limit, formed with the served copy
+  logic          served_stretched_q;                  // served.stretches != 0, formed with the copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]   read_remaining;                      // the sign of the low half is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0]   read_row_next_q;                     // read_seq_q[15:5] + 1
+  logic          read_in_row;                         // the limit lies in the row of read_seq_q, not before it
+  logic          read_to_end;                         // or at the end of that row
   logic          stamp_switch;                        // the reads pass to the later stretch
-  logic [5:0]    read_to_row_end;
   logic [31:0]   read_next;
   logic          read_block_found;
   logic [2:0]    read_block;
@@ -1789,6 +1795,11 @@ module reorder_manager
         match = match | (table_q[i].conn == s4_conn_q);
       end
     served <= copy;
+    served_stretched_q <= stamp_switch ? copy.stretches != 2'd1 : copy.stretches != 2'd0;
+    if (stamp_switch)
+      read_limit_q <= copy.stretches != 2'd1 ? copy.stamp_end[1] : copy.written;
+    else
+      read_limit_q <= copy.stretches != 2'd0 ? copy.stamp_end[0] : copy.written;
     if (stamp_switch) begin
       served.timestamp <= copy.later_timestamp[0];
       for (int k = 0; k < STRETCHES - 1; k++) begin
@@ -1806,23 +1817,25 @@ module reorder_manager
       a5_entry_match_q[i] <= table_q[i].conn == s4_conn_q;
 
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
-  assign read_limit = served.stretches != 2'd0 ? served.stamp_end[0] : served.written;
-  assign read_remaining = read_limit - read_seq_q[15:0];
+  // The limit is selected with the served copy, and the tests against the row of read_seq_q compare row
+  // numbers, so that only the ahead test waits for a carry tree.
+  assign read_limit = read_limit_q;
+  assign read_remaining = prefix_sub({16'b0, read_limit}, {16'b0, read_seq_q[15:0]});
   // The zero test compares the operands, so that it does not wait for the difference.
   assign read_more = serving_q && served.valid && !served.waiting && !read_remaining[15]
                      && read_limit != read_seq_q[15:0];
-  assign read_to_row_end = 6'd32 - {1'b0, read_seq_q[4:0]};
+  assign read_in_row = read_limit[15:5] == read_seq_q[15:5] && read_limit[4:0] >= read_seq_q[4:0];
+  assign read_to_end = read_in_row || (read_limit[15:5] == read_row_next_q && read_limit[4:0] == 5'd0);
 
   // TIMESTAMP STRETCHES
   // A read that ends at the stretch end, or a read pointer that stands there, moves the entry on to its
   // next stretch. The read pointer stands there when the data behind the stretch was written after the reads
   // had caught up, and the switch then costs one cycle.
-  assign stamp_switch = serving_q && served.stretches != 2'd0
-                        && ((store_read_grant && read_remaining <= {10'b0, read_to_row_end})
-                            || read_seq_q[15:0] == served.stamp_end[0]);
+  assign stamp_switch = serving_q && served_stretched_q
+                        && ((store_read_grant && read_to_end) || read_seq_q[15:0] == served.stamp_end[0]);
 
   always_comb begin
-    if (read_remaining < {10'b0, read_to_row_end}) begin
+    if (read_in_row) begin
       read_next = {read_seq_q[31:5], read_limit[4:0]};
     end else begin
       read_next = {read_seq_q[31:5] + 27'd1, 5'b0};
@@ -1970,8 +1983,15 @@ module reorder_manager
     .gclk    (read_seq_clk)
   );
 
-  always_ff @(posedge read_seq_clk)
+  always_ff @(posedge read_seq_clk) begin
     read_seq_q <= serving_q ? read_next : pick_next;
+    if (!serving_q)
+      read_row_next_q <= pick_next[15:5] + 11'd1;
+    else if (read_in_row)
+      read_row_next_q <= read_row_next_q;
+    else
+      read_row_next_q <= read_row_next_q + 11'd1;
+  end
 
   // The read fields load in every cycle and are used only in the cycle after a grant, when the store
   // returns the row, so the grant from the reorder store reaches read_seq_q alone.
