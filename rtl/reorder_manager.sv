@@ -234,6 +234,8 @@ module reorder_manager
   logic         close_try_next;
   logic [ENTRIES-1:0] close_pick_mask;               // entries that the engine may pick in the next cycle
   logic [ENTRIES-1:0] entries_valid;
+  logic         a5_entry_hunt_q;                     // hunt flag of the entry found, as stage B sees it
+  logic         a5_entry_caught_up_q;                // and whether its next has reached its stop
 
   assign block_valid = dir_valid_q;
   assign block_owner = dir_owner_q;
@@ -1054,23 +1056,22 @@ module reorder_manager
     end
 
   // ENTRY FLAGS
-  // The comparisons on the replay entry are made for every entry straight from table_q and only the
-  // results are selected by the one-hot a5_entry_select_q, which keeps the entry select out of the
-  // compares.
+  // The hunt and caught-up flags of the entry come from flops loaded at stage A (ENTRY FLAGS AHEAD OF
+  // STAGE B), so the decision reads no table field. The start is selected by the one-hot
+  // a5_entry_select_q.
   logic [ENTRIES-1:0]        entry_caught_up;         // next has reached stop
   logic                      b_close_ok;              // the segment may pass the entry it found
   logic                      b_entry_hunt;
   logic                      b_entry_caught_up;
   logic [15:0]               b_entry_start;
 
+  assign b_entry_hunt = a5_entry_hunt_q;
+  assign b_entry_caught_up = a5_entry_caught_up_q;
+
   always_comb begin
-    b_entry_hunt = 1'b0;
-    b_entry_caught_up = 1'b0;
     b_entry_start = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_caught_up[i] = table_q[i].next[15:0] == table_q[i].stop;
-      b_entry_hunt = b_entry_hunt | (a5_entry_select_q[i] && table_q[i].hunt);
-      b_entry_caught_up = b_entry_caught_up | (a5_entry_select_q[i] && entry_caught_up[i]);
       b_entry_start = b_entry_start | ({16{a5_entry_select_q[i]}} & table_q[i].start);
     end
     b_close_ok = a5_close_try_q && a5_found_q && !a5_absorb_q && !a5_hunting_q
@@ -2258,6 +2259,35 @@ module reorder_manager
   // decision test.
   assign fb_apply = fb_valid && !a5_valid_q && fb_live;
   assign fb_hunt_apply = fb_apply && !fb_hunt_blocked;
+
+  // ENTRY FLAGS AHEAD OF STAGE B
+  // Stage B reads the hunt flag of its entry and whether the entry's next has reached its stop. Both are
+  // registered at stage A from the table with the feedback and the replay row of that cycle applied. No
+  // decision writes the table in a cycle with a descriptor at stage A, because descriptors are two cycles
+  // apart, and nothing else moves those fields.
+  always_ff @(posedge clk) begin
+    logic [ENTRIES-1:0] hunt_next;
+    logic [ENTRIES-1:0] caught_up_next;
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic synced;
+      synced = fb_apply && fb.kind != FEEDBACK_HUNT && fb_sync && fb_match[i] && table_q[i].hunt
+               && !fb_stale_at[i];
+      hunt_next[i] = table_q[i].hunt;
+      if (fb_hunt_apply && fb.kind == FEEDBACK_HUNT && fb_match[i] && !fb_after_cut
+          && !(closing_q && close_select_q[i]))
+        hunt_next[i] = 1'b1;
+      if (synced)
+        hunt_next[i] = 1'b0;
+      if (synced)
+        caught_up_next[i] = fb.seq[15:0] == table_q[i].stop;
+      else if (fb_row_here[i])
+        caught_up_next[i] = replay_out.next_seq[15:0] == table_q[i].stop;
+      else
+        caught_up_next[i] = entry_caught_up[i];
+    end
+    a5_entry_hunt_q <= hunt_next[a_entry_id];
+    a5_entry_caught_up_q <= caught_up_next[a_entry_id];
+  end
 
   // Whether a feedback still belongs to the current registration of its index is found when it
   // arrives and cleared by a later registration or removal of that index. The take then reads a
