@@ -234,6 +234,8 @@ module reorder_manager
   logic         close_try_next;
   logic [ENTRIES-1:0] close_pick_mask;               // entries that the engine may pick in the next cycle
   logic [ENTRIES-1:0] entries_valid;
+  logic         a5_entry_hunt_q;                     // hunt flag of the entry found, as stage B sees it
+  logic         a5_entry_caught_up_q;                // and whether its next has reached its stop
 
   assign block_valid = dir_valid_q;
   assign block_owner = dir_owner_q;
@@ -393,13 +395,16 @@ module reorder_manager
   assign ctx_read_index = s2_conn;
 
   // ENTRY LOOKUP
+  // The connection compares are registered with s3_conn_q (see ENTRY MATCH AHEAD OF S3), so the lookup
+  // and the close try behind it start from flops.
+  logic [ENTRIES-1:0] s3_entry_match_q;               // table_q[i].conn == s3_conn_q while entry i is valid
 
   always_comb begin
     lookup_found = 1'b0;
     lookup_entry = '0;
     lookup_ending = 1'b0;
     for (int i = 0; i < ENTRIES; i++)
-      if (table_q[i].valid && table_q[i].conn == s3_conn_q) begin
+      if (table_q[i].valid && s3_entry_match_q[i]) begin
         lookup_found = 1'b1;
         lookup_entry = 3'(i);
         lookup_ending = entry_ending[i];
@@ -840,6 +845,16 @@ module reorder_manager
     lost_clear_conn_q <= s4_conn_q;
   end
 
+  // ENTRY MATCH AHEAD OF S3
+  // The compares for the descriptor at s2 are made against the table as it will stand in the next cycle.
+  // Only a decision at stage B opens an entry, and only at a5_slot_q, which is free at that point, so that
+  // slot is compared with a5_conn_q. A slot that the decision leaves closed stays invalid, and its match is
+  // then not read.
+  always_ff @(posedge clk)
+    for (int i = 0; i < ENTRIES; i++)
+      s3_entry_match_q[i] <= (a5_valid_q && a5_slot_ok_q && a5_slot_q == 3'(i)) ? a5_conn_q == s2_conn
+                                                                              : table_q[i].conn == s2_conn;
+
   // ===========================================================================================
   // STAGE B: DECISION AND WRITE-BACK
   // ===========================================================================================
@@ -1041,23 +1056,22 @@ module reorder_manager
     end
 
   // ENTRY FLAGS
-  // The comparisons on the replay entry are made for every entry straight from table_q and only the
-  // results are selected by the one-hot a5_entry_select_q, which keeps the entry select out of the
-  // compares.
+  // The hunt and caught-up flags of the entry come from flops loaded at stage A (ENTRY FLAGS AHEAD OF
+  // STAGE B), so the decision reads no table field. The start is selected by the one-hot
+  // a5_entry_select_q.
   logic [ENTRIES-1:0]        entry_caught_up;         // next has reached stop
   logic                      b_close_ok;              // the segment may pass the entry it found
   logic                      b_entry_hunt;
   logic                      b_entry_caught_up;
   logic [15:0]               b_entry_start;
 
+  assign b_entry_hunt = a5_entry_hunt_q;
+  assign b_entry_caught_up = a5_entry_caught_up_q;
+
   always_comb begin
-    b_entry_hunt = 1'b0;
-    b_entry_caught_up = 1'b0;
     b_entry_start = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_caught_up[i] = table_q[i].next[15:0] == table_q[i].stop;
-      b_entry_hunt = b_entry_hunt | (a5_entry_select_q[i] && table_q[i].hunt);
-      b_entry_caught_up = b_entry_caught_up | (a5_entry_select_q[i] && entry_caught_up[i]);
       b_entry_start = b_entry_start | ({16{a5_entry_select_q[i]}} & table_q[i].start);
     end
     b_close_ok = a5_close_try_q && a5_found_q && !a5_absorb_q && !a5_hunting_q
@@ -1746,9 +1760,15 @@ module reorder_manager
   logic          read_room;
   logic          read_more;
   logic [15:0]   read_limit;                          // reads stop at the end of the timestamp stretch
-  logic [15:0]   read_remaining;
+  logic [15:0]   read_limit_q;                        // read_limit, formed with the served copy
+  logic          served_stretched_q;                  // served.stretches != 0, formed with the copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]   read_remaining;                      // the sign of the low half is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0]   read_row_next_q;                     // read_seq_q[15:5] + 1
+  logic          read_in_row;                         // the limit lies in the row of read_seq_q, not before it
+  logic          read_to_end;                         // or at the end of that row
   logic          stamp_switch;                        // the reads pass to the later stretch
-  logic [5:0]    read_to_row_end;
   logic [31:0]   read_next;
   logic          read_block_found;
   logic [2:0]    read_block;
@@ -1776,6 +1796,11 @@ module reorder_manager
         match = match | (table_q[i].conn == s4_conn_q);
       end
     served <= copy;
+    served_stretched_q <= stamp_switch ? copy.stretches != 2'd1 : copy.stretches != 2'd0;
+    if (stamp_switch)
+      read_limit_q <= copy.stretches != 2'd1 ? copy.stamp_end[1] : copy.written;
+    else
+      read_limit_q <= copy.stretches != 2'd0 ? copy.stamp_end[0] : copy.written;
     if (stamp_switch) begin
       served.timestamp <= copy.later_timestamp[0];
       for (int k = 0; k < STRETCHES - 1; k++) begin
@@ -1793,23 +1818,25 @@ module reorder_manager
       a5_entry_match_q[i] <= table_q[i].conn == s4_conn_q;
 
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
-  assign read_limit = served.stretches != 2'd0 ? served.stamp_end[0] : served.written;
-  assign read_remaining = read_limit - read_seq_q[15:0];
+  // The limit is selected with the served copy, and the tests against the row of read_seq_q compare row
+  // numbers, so that only the ahead test waits for a carry tree.
+  assign read_limit = read_limit_q;
+  assign read_remaining = prefix_sub({16'b0, read_limit}, {16'b0, read_seq_q[15:0]});
   // The zero test compares the operands, so that it does not wait for the difference.
   assign read_more = serving_q && served.valid && !served.waiting && !read_remaining[15]
                      && read_limit != read_seq_q[15:0];
-  assign read_to_row_end = 6'd32 - {1'b0, read_seq_q[4:0]};
+  assign read_in_row = read_limit[15:5] == read_seq_q[15:5] && read_limit[4:0] >= read_seq_q[4:0];
+  assign read_to_end = read_in_row || (read_limit[15:5] == read_row_next_q && read_limit[4:0] == 5'd0);
 
   // TIMESTAMP STRETCHES
   // A read that ends at the stretch end, or a read pointer that stands there, moves the entry on to its
   // next stretch. The read pointer stands there when the data behind the stretch was written after the reads
   // had caught up, and the switch then costs one cycle.
-  assign stamp_switch = serving_q && served.stretches != 2'd0
-                        && ((store_read_grant && read_remaining <= {10'b0, read_to_row_end})
-                            || read_seq_q[15:0] == served.stamp_end[0]);
+  assign stamp_switch = serving_q && served_stretched_q
+                        && ((store_read_grant && read_to_end) || read_seq_q[15:0] == served.stamp_end[0]);
 
   always_comb begin
-    if (read_remaining < {10'b0, read_to_row_end}) begin
+    if (read_in_row) begin
       read_next = {read_seq_q[31:5], read_limit[4:0]};
     end else begin
       read_next = {read_seq_q[31:5] + 27'd1, 5'b0};
@@ -1957,8 +1984,15 @@ module reorder_manager
     .gclk    (read_seq_clk)
   );
 
-  always_ff @(posedge read_seq_clk)
+  always_ff @(posedge read_seq_clk) begin
     read_seq_q <= serving_q ? read_next : pick_next;
+    if (!serving_q)
+      read_row_next_q <= pick_next[15:5] + 11'd1;
+    else if (read_in_row)
+      read_row_next_q <= read_row_next_q;
+    else
+      read_row_next_q <= read_row_next_q + 11'd1;
+  end
 
   // The read fields load in every cycle and are used only in the cycle after a grant, when the store
   // returns the row, so the grant from the reorder store reaches read_seq_q alone.
@@ -2225,6 +2259,35 @@ module reorder_manager
   // decision test.
   assign fb_apply = fb_valid && !a5_valid_q && fb_live;
   assign fb_hunt_apply = fb_apply && !fb_hunt_blocked;
+
+  // ENTRY FLAGS AHEAD OF STAGE B
+  // Stage B reads the hunt flag of its entry and whether the entry's next has reached its stop. Both are
+  // registered at stage A from the table with the feedback and the replay row of that cycle applied. No
+  // decision writes the table in a cycle with a descriptor at stage A, because descriptors are two cycles
+  // apart, and nothing else moves those fields.
+  always_ff @(posedge clk) begin
+    logic [ENTRIES-1:0] hunt_next;
+    logic [ENTRIES-1:0] caught_up_next;
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic synced;
+      synced = fb_apply && fb.kind != FEEDBACK_HUNT && fb_sync && fb_match[i] && table_q[i].hunt
+               && !fb_stale_at[i];
+      hunt_next[i] = table_q[i].hunt;
+      if (fb_hunt_apply && fb.kind == FEEDBACK_HUNT && fb_match[i] && !fb_after_cut
+          && !(closing_q && close_select_q[i]))
+        hunt_next[i] = 1'b1;
+      if (synced)
+        hunt_next[i] = 1'b0;
+      if (synced)
+        caught_up_next[i] = fb.seq[15:0] == table_q[i].stop;
+      else if (fb_row_here[i])
+        caught_up_next[i] = replay_out.next_seq[15:0] == table_q[i].stop;
+      else
+        caught_up_next[i] = entry_caught_up[i];
+    end
+    a5_entry_hunt_q <= hunt_next[a_entry_id];
+    a5_entry_caught_up_q <= caught_up_next[a_entry_id];
+  end
 
   // Whether a feedback still belongs to the current registration of its index is found when it
   // arrives and cleared by a later registration or removal of that index. The take then reads a
