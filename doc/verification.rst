@@ -354,6 +354,17 @@ Bench cases
      - 3,246
      - a line-rate swap with a short segment of another connection behind every frame, replay reads refused by the
        stored rows, the entry closed at a decision
+   * - ``swap_short``
+     - 3,338
+     - 4,100
+     - 3,175
+     - a line-rate swap of 400-byte segments, FPDUs at 1 modulo 4, each segment decided before the rows of the one
+       ahead are written
+   * - ``swap_short_aligned``
+     - 3,338
+     - 4,100
+     - 3,175
+     - as ``swap_short`` with FPDUs at 0 modulo 4
    * - ``stretch_stamps``
      - 787
      - 3,813
@@ -1012,6 +1023,22 @@ counts 6 stored segments, and the latency test times 1,566 records from frame 62
 segment's records take up to 60 cycles and those of the next 12 segments of 0x58 up to 26, which is why the timed
 records start at frame 62 (specification, Main sizes and margins). The case is in the latency test's list.
 
+swap_short and swap_short_aligned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Connection 0x60 (CRC) sends 222 segments of 400 bytes of 28-byte FPDUs back to back, in frames of 15 beats, with
+segments 20 and 21 swapped. Its first byte is f94c9bc1 in ``swap_short`` and ae19cc34 in ``swap_short_aligned``, so
+its FPDUs start at 1 and 0 modulo 4. A frame takes about 19 core cycles, so each segment is looked up while the last
+rows of the segment before it are still on their way to the store. The replay of segment 21 must be closed within a
+few segments all the same. The plan sets ``stored_limit`` to 4 and ``timed_from_segment`` to 40, which is 19
+segments after the swap. The first segment comes 42 idle cycles after the region write, so that the latency test's
+clock phase meets the late rows as well.
+
+While the close test waited for every byte up to the stop to be written, the last row of the segment ahead was
+written after each lookup, so no segment closed the entry. The bench counted 201 stored segments in each case, and
+the latency test found 2,600 replayed records from frame 40 on and none in order. Both cases are in the latency
+test's list.
+
 replay_joins
 ~~~~~~~~~~~~
 
@@ -1504,7 +1531,9 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
 ``reorder_rate`` run and two to the ``aging`` run, which are the runs of the same mechanisms and the shorter ones.
 ``hunt_leading`` adds 6.3 us and ``hunt_fill`` 18.4 us to the ``aging`` run, ``split_lengths`` and
 ``last_lane_lengths`` 7.2 us to the ``reorder_rate`` run, ``swap_pace``, ``swap_catch_up``, ``swap_settle`` and
-``swap_beside`` about 21 us more to it, ``close_train`` 3.6 us more, ``swap_neighbour`` 5.8 us more, and ``register_pairs`` and ``register_data`` 6.6 us to the ``config`` run.
+``swap_beside`` about 21 us more to it, ``close_train`` 3.6 us more, ``swap_neighbour`` 5.8 us more,
+``swap_short`` and ``swap_short_aligned`` 11.7 us more, and ``register_pairs`` and ``register_data`` 6.6 us to the
+``config`` run.
 
 .. list-table::
    :header-rows: 1
@@ -1521,12 +1550,14 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop``
      - reorder, replay_ranges, replay_entries, freed_entry, replay_drop
      - every record, in connection order for replay_entries
-   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-swap_neighbour-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
+   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-swap_neighbour-swap_short-swap_short_aligned-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
      - reorder_rate, short_runs, swap_line_rate, swap_drain, swap_pace, swap_catch_up, swap_settle, swap_beside,
-       close_train, swap_neighbour, replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
+       close_train, swap_neighbour, swap_short, swap_short_aligned, replay_joins, extend_stamps, back_to_back,
+       split_lengths, last_lane_lengths
      - every record, in connection order for the first two, swap_beside, close_train and swap_neighbour, free
-       replayed bits where a replay may drain, at most 4 stored segments in swap_drain, 45 in swap_pace and
-       swap_catch_up, 9 in swap_line_rate, swap_settle and swap_neighbour, and 11 in swap_beside
+       replayed bits where a replay may drain, at most 4 stored segments in swap_drain, swap_short and
+       swap_short_aligned, 45 in swap_pace and swap_catch_up, 9 in swap_line_rate, swap_settle and swap_neighbour,
+       and 11 in swap_beside
    * - ``+test=markers_crc-headers +stall=30 +seed=2``
      - markers_crc, headers
      - every record, with ``rec_tready`` low in 30% of the cycles at random, and the hold rule

@@ -2571,6 +2571,48 @@ def case_swap_neighbour():
                   "and a segment of two 28-byte FPDUs of connection 0x59 behind each of its frames."]
 
 
+# A SWAP OF SHORT SEGMENTS AT LINE RATE
+# One connection sends 222 segments of 400 bytes (15-beat frames) of 28-byte FPDUs back to back, with segments 20
+# and 21 swapped. Each segment is decided while the rows of the one before are still on their way to the store, so
+# a close must count those rows as written, or every segment after the swap goes through the store. The replay of
+# the swapped segment is closed within a few segments, so at most 4 segments are stored, and the latency test times
+# every record from data frame 40 on. The first segment comes 42 idle cycles after the region write, because at that
+# phase the latency test also decides each segment before the last row of the one ahead reaches the store.
+def swap_short_case(name, seed, first_seq):
+    count = 222
+    case = Case(name, seed)
+    case.lead_gap = 400
+    rng = case.rng
+    flow = Flow(0x60, rng, crc=True, rcv_nxt=first_seq)
+    for number in range((400 * count + 27) // 28):
+        flow.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    segments = cut_segments(flow, count, 400)
+    case.register(flow)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    order = list(range(count))
+    order[20], order[21] = order[21], order[20]
+    for position, number in enumerate(order):
+        case.segment(flow, *segments[number], gap=42 if position == 0 else 0,
+                     note="connection 0x60 segment %d%s" % (number, ", swapped" if number != position else ""))
+    case.status(2, gap=settle(400 * 4))
+    case.status(3, gap=100)
+    case.plan["stored_limit"] = 4
+    case.plan["timed_from_segment"] = 40
+    return case
+
+
+def case_swap_short():
+    case = swap_short_case("swap_short", 73, 0xF94C9BC1)
+    return case, ["One connection at line rate, 28-byte FPDUs from lane 1 in 400-byte segments, segments 20 and 21",
+                  "swapped; every record from segment 40 on must be framed as it arrives."]
+
+
+def case_swap_short_aligned():
+    case = swap_short_case("swap_short_aligned", 74, 0xAE19CC34)
+    return case, ["One connection at line rate, 28-byte FPDUs from lane 20 in 400-byte segments, segments 20 and",
+                  "21 swapped; every record from segment 40 on must be framed as it arrives."]
+
+
 # REPLAYS THAT ROWS CONTINUE
 # Segments 0, 1, 2, 4, 3, then 5, 6 and 7, 12 to 20 idle cycles apart. Segment 4 ends inside a row, and 5 to 7
 # arrive while 4 replays, so the row that holds the end of 4 is read again once 5 has been written.
@@ -2956,6 +2998,8 @@ CASES = {
     "swap_beside": case_swap_beside,
     "close_train": case_close_train,
     "swap_neighbour": case_swap_neighbour,
+    "swap_short": case_swap_short,
+    "swap_short_aligned": case_swap_short_aligned,
     "stretch_stamps": case_stretch_stamps,
     "replay_joins": case_replay_joins,
     "extend_stamps": case_extend_stamps,
