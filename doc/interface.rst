@@ -192,13 +192,14 @@ Stream following
 
 For each segment of a registered connection, with sequence number s and payload length n:
 
-* If s equals the connection's next expected byte and nothing is waiting for replay, the payload is framed at once.
-  It can also be framed as it arrives, right behind the connection's stored data, when at most 1,024 bytes of that
-  data remain to be framed and the segment reaches no stored data itself. It then waits for those bytes, and the
-  connection's later segments are framed at once again. A connection that reorders at line rate comes back to in-order
-  framing this way, after about six segments when its FPDUs start at 0 to 2 modulo 4. While the segment waits, so does
-  every segment behind it, whatever its connection, for up to about 40 core cycles, and their records come that much
-  later.
+* If s equals the connection's next expected byte and nothing is waiting for replay, the payload is framed at once. It
+  can also be framed as it arrives, right behind the connection's stored data, when at most 1,024 bytes of that data
+  remain to be framed and the segment reaches no stored data itself. A segment stored just before it counts with all
+  of its bytes, however recently it arrived. The segment then waits for those bytes, and the connection's later
+  segments are framed at once again. A connection that reorders at line rate comes back to in-order framing this way
+  when its FPDUs start at 0 to 2 modulo 4, after about six segments of 1,456 bytes or two of 400 bytes. While the
+  segment waits, so does every segment behind it, whatever its connection, for up to about 40 core cycles, and their
+  records come that much later.
 * If the segment lies wholly before the next expected byte, it is a duplicate and is ignored. If it
   overlaps the next expected byte, the new part is taken.
 * Otherwise the payload is stored in the reorder store and framed later, when the bytes before it have arrived.

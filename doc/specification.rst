@@ -274,9 +274,9 @@ A data descriptor leaves with the segment's first payload beat, so a fault found
 The parser then ends the segment at the fault with ``cut`` set on its last beat, and the aligner sets ``cut`` on the
 last row. The reorder manager treats a cut segment as a dropped one (Reorder rules, last item), after its rows have
 gone on. It sends the ``CMD_RESYNC`` at the segment's end behind the last row, and the connection's stored data and
-replay entry are discarded at its next decision. A ``FEEDBACK_HUNT`` that the framer sends for that ``CMD_RESYNC``
-before the next decision only marks the connection as hunting, so a connection with markers holds its in-order bytes
-from the segment's end.
+replay entry are discarded at its next decision, or at once when the entry is closed (Reorder rules). A
+``FEEDBACK_HUNT`` that the framer sends for that ``CMD_RESYNC`` before the next decision only marks the connection as
+hunting, so a connection with markers holds its in-order bytes from the segment's end.
 
 The payload aligner rotates each payload beat by (seq - first_byte) mod 32 and cuts the bytes into rows, so that byte
 of sequence number s lies in lane s mod 32 of row s div 32. A segment of n bytes at s gives
@@ -507,9 +507,10 @@ discard, hunt or move of the served entry flushes the engine in the cycle in whi
 A pick in that cycle would still copy the entry as it stood before the change, and after a drop its first read would
 find the freed blocks and be taken for a block lost to age. No entry is therefore picked in a cycle in which stage B
 holds a configuration frame or a decision of a connection with a flagged entry, or in which a feedback other than
-``FEEDBACK_RELEASE`` for such a connection is taken. For stage B, each entry's connection is compared with the
-descriptor one stage ahead and the result is registered, so the hold adds no compare behind the decision. A decision
-delays a pick by one cycle at most, because decisions are at least two cycles apart.
+``FEEDBACK_RELEASE`` for such a connection is taken, or in which a closed entry is discarded. For stage B, each
+entry's connection is compared with the descriptor one stage ahead and the result is registered, so the hold adds
+no compare behind the decision. A decision delays a pick by one cycle at most, because decisions are at least two
+cycles apart.
 
 Region table
 ~~~~~~~~~~~~
@@ -547,15 +548,23 @@ replay sends nothing into the framer stream, so its cycles are free for that rep
 soon as the row is written. The replay therefore keeps pace with its own connection's traffic at line rate (Main
 sizes and margins).
 
-An entry is closable when it is not a hunt and not waiting, every byte up to its stop is written, at most 1,024
-bytes remain to send, the ingress FIFO has room for the hold (Main sizes and margins), and the replay engine serves
-it or no entry. The test is registered per entry (``closable_q``) and made at the lookup, where it arms a try, and
-again at the decision. A segment whose entry is not closable is stored behind the replay (rule 5). From the lookup
-of a try until a closed entry has ended, no descriptor is taken and the engine picks no other entry, so no later
-decision of c meets the closed entry and the hold is bounded by the entry's own rows (Main sizes and margins). The
-rows held behind it stop the row stage for that time, the one case in which replay rows go ahead of ready in-order
-rows. A ``FEEDBACK_HUNT`` of c in that time sets c's hunting flag but leaves the closed entry unheld, because the
-rows held behind it are not in the store, and no feedback waits.
+An entry is closable when it is not a hunt and not waiting, at most 1,024 bytes remain to send, the ingress FIFO has
+room for the hold (Main sizes and margins), and the replay engine serves it or no entry. Rows of earlier segments
+that are still on their way to the store count as written. Every byte up to the stop of such an entry was decided
+for the store before the closing segment, so those rows pass the row stage ahead of it, and the entry ends only once
+they are written and sent. The test is registered per entry (``closable_q``) and made at the lookup, where it arms a
+try, and again at the decision. A segment whose entry is not closable is stored behind the replay (rule 5). From the
+lookup of a try until a closed entry has ended, no descriptor is taken and the engine picks no other entry, so no
+later decision of c meets the closed entry and the hold is bounded by the entry's own rows (Main sizes and margins).
+The rows held behind it stop the row stage for that time, the one case in which replay rows go ahead of ready
+in-order rows. A ``FEEDBACK_HUNT`` of c in that time sets c's hunting flag but leaves the closed entry unheld,
+because the rows held behind it are not in the store, and no feedback waits.
+
+A cut in the rows still on their way (Frame parsing) would leave a closed entry short of its stop for good. A cut of
+c that is seen while c's entry is closed therefore discards the entry at once, as c's next decision would, and
+flushes the engine if it serves the entry. The held rows then follow the ``CMD_RESYNC`` at the cut segment's end. A
+cut seen before stage A of the closing segment stops the close there, because that decision finds the cut and no
+entry.
 
 Replay rows go out as runs of several rows while the next row is on hand and nothing that needs the framer stream
 can follow in the next cycle, so that the framer reads and writes the connection's framing half once per run and not
@@ -1008,14 +1017,23 @@ it, and it is about 660 bytes (21 rows) short of its stop at each decision. The 
 first decision that finds at most 1,024 bytes left (Reorder rules, rule 4), and from that segment on the connection
 is framed as it arrives. With idle cycles between frames the entry also ends as soon as the replay has caught up.
 
+Short segments are decided before the segment ahead of them is even in the store. A 400-byte segment comes in a
+frame of 15 beats, about 19 core cycles at line rate, and the next lookup comes while the last rows of that segment
+are still in the aligner or the row FIFO. The close counts them as written (Reorder rules). While it did not, no
+segment of ``swap_short`` or ``swap_short_aligned`` closed the entry, and 201 of their 222 segments went through
+the store.
+
 The close costs a hold of the row stage while the entry sends its last rows. We bound the hold by the R bytes that
 the entry has left to send:
 
 * R bytes span at most R/32 + 2 rows. The framer takes one row a cycle, and with FPDUs of 28 bytes or more at most
   one row in seven takes a second cycle, so the rows take at most R/28 + 4 cycles. Two cycles pass from the lookup
   of the try to the decision and about two in the store read and the replay FIFO, so the hold from the lookup is at
-  most R/28 + 8 cycles, 45 cycles for 1,024 bytes. We measured 37 cycles from the decision to the end of the entry
-  in ``swap_settle`` and 35 in each of the five closes of ``swap_catch_up``.
+  most R/28 + 8 cycles, 45 cycles for 1,024 bytes. Rows still on their way at the lookup are part of the R bytes,
+  and they reach the row stage within a few cycles, because the closing segment's descriptor leaves the parser
+  behind them. We measured 37 cycles from the decision to the end of the entry in ``swap_settle``, 35 in each of
+  the five closes of ``swap_catch_up``, and 19 and 15 cycles in ``swap_short`` and ``swap_short_aligned`` for 497
+  and 400 bytes left at the lookup.
 * No descriptor is taken meanwhile, so the ingress FIFO fills at 0.8 beats a cycle, which is 1/35 of a beat for each
   byte left. A close is therefore armed only while R <= 35 x (45 - F), where F is the FIFO's fill as the core side
   sees it. The FIFO registers F as its synchronized write pointer less its read pointer (``rd_used``), and the
@@ -1037,7 +1055,9 @@ the entry has left to send:
   later segments at most 19. In ``close_train`` the held segment's records took up to 54 cycles and those of the
   line-rate connection up to 30. In ``swap_neighbour``, where a short segment of another connection follows every
   frame, the held segment's records took up to 60 cycles, and those of the next 12 segments of the closed
-  connection 24 to 26, until the rows held by the close had left the ingress FIFO.
+  connection 24 to 26, until the rows held by the close had left the ingress FIFO. In ``swap_short`` and
+  ``swap_short_aligned`` the records before frame 40, the held segment's among them, took up to 39 and 35 cycles,
+  and the ingress FIFO peaked at 20 and 17 beats.
 
 In ``swap_settle`` (FPDUs from lane 2, segments 4 and 5 swapped) the decisions after the fill found 1,456, 1,458,
 1,378, 1,234, 1,122 and 978 bytes left in the latency test, so the sixth segment after the fill closed the entry, and
@@ -1045,7 +1065,10 @@ the swapped segment and the five behind it went through the store (the bench's c
 earlier). In ``swap_neighbour`` the sixth decision after the fill closed the entry as well, and 6 of 60 segments
 went through the store. At FPDU starts of 3 modulo 4, ``swap_pace`` (five swaps in 64 segments) stores
 25 segments, so each of its replays is closed within a few segments. ``swap_line_rate`` (one swap in 56 segments,
-the segments after the fill carrying its timestamp) stores 6 of 56.
+the segments after the fill carrying its timestamp) stores 6 of 56. In ``swap_short`` and ``swap_short_aligned``
+(400-byte segments from lanes 1 and 20, segments 20 and 21 swapped) the first lookup after the fill found the entry
+still waiting for the filling segment's rows. The second found 497 and 400 bytes left and closed the entry, so the
+swapped segment and the one behind it went through the store, in the bench as in the latency test.
 
 Latency. The in-order path is 18 cycles from the core input register to the egress FIFO write. With an average FPDU
 of 26 bytes, 3 of every 13 rows carry two boundaries, and a row waits behind at most 3 such rows in the pipeline, plus

@@ -1036,8 +1036,22 @@ clock phase meets the late rows as well.
 
 While the close test waited for every byte up to the stop to be written, the last row of the segment ahead was
 written after each lookup, so no segment closed the entry. The bench counted 201 stored segments in each case, and
-the latency test found 2,600 replayed records from frame 40 on and none in order. Both cases are in the latency
-test's list.
+the latency test found 2,600 replayed records from frame 40 on and none in order. With the rows on their way
+counted as written, the bench counts 2 stored segments in each case, and the latency test times the 2,600 records
+from frame 40 on at 20 cycles at most. Both cases are in the latency test's list.
+
+No bench case reaches the discard of a closed entry whose rows on their way turn out cut, because the model refuses
+a late fault behind a replay and so gives no reference records. We ran the latency testbench by hand on streams
+built from these two cases:
+
+* With a ``cap_tkeep`` error in one of the last four beats of segment 22 or 23 and the first segment 40 to 47 idle
+  cycles after the region write (128 streams), no cut row was seen while an entry was closed.
+* With segment 22 shortened to 20 to 250 bytes and a ``cap_tkeep`` error in its last or second-last beat (192
+  streams), 12 streams closed the entry before the cut row was seen, and the entry was discarded.
+
+Every stream took each descriptor up to the last status request. With the discard taken out of the RTL, the same 12
+streams kept the entry closed for good, no descriptor was taken after the close, and the ingress FIFO reached 64
+beats.
 
 replay_joins
 ~~~~~~~~~~~~

@@ -229,6 +229,7 @@ module reorder_manager
   logic         s4_close_try_q;                      // stage A may close the entry that it found
   logic         a5_close_try_q;
   logic         closing_q;                           // a closed entry still sends, later rows wait
+  logic         close_discard;                       // a cut in rows of the closed entry, which goes now
   logic [ENTRIES-1:0] close_select_q;                // the entry of the try or of the close
   logic [7:0]   close_conn_q;                        // and its connection
   logic         close_try_next;
@@ -2216,10 +2217,11 @@ module reorder_manager
   assign fb_take = fb_valid && !a5_valid_q && (fb.kind != FEEDBACK_HUNT || !fb_live || !fb_hunt_blocked);
 
   // PICK HOLD
-  // No entry is picked while stage B or a feedback take may change a pickable entry, because the flush of that
-  // cycle misses a new pick, whose copy would then read the freed blocks and take them as lost.
+  // No entry is picked while stage B, a feedback take or a discard of a closed entry may change a pickable entry,
+  // because the flush of that cycle misses a new pick, whose copy would then read the freed blocks and take them
+  // as lost.
   assign pick_hold = (a5_valid_q && (a5_config_q || |(pickable_q & a5_entry_match_q)))
-                     || (fb_take && fb.kind != FEEDBACK_RELEASE && |(pickable_q & fb_match));
+                     || (fb_take && fb.kind != FEEDBACK_RELEASE && |(pickable_q & fb_match)) || close_discard;
 
   // The table writes follow from flops and the entry's own match. Only a FEEDBACK_HUNT waits for the
   // decision test.
@@ -2359,12 +2361,14 @@ module reorder_manager
   end
 
   // CLOSED ENTRIES
-  // A segment at rcv_nxt may close its connection's entry when every byte up to the stop is written, at most
-  // CLOSE_BYTES remain to send and the engine serves that entry or none. From the lookup of the try until the
-  // closed entry has ended, the engine picks no other entry and no descriptor is taken, so the hold of the
-  // segment's rows is bounded by the entry's own rows. A segment that an earlier close let go keeps its flag
-  // and may still be sending, so only rows of the closing connection are held, or the open run would keep the
-  // replay out for good.
+  // A segment at rcv_nxt may close its connection's entry when at most CLOSE_BYTES remain to send and the engine
+  // serves that entry or none. The rows still on their way to the store count as written, because at line rate
+  // the last rows of the segment ahead are written in the cycle of the lookup or later. Every byte up to the stop
+  // of an entry that is neither a hunt nor waiting was decided for the store ahead of the closing segment, so
+  // those rows pass the row stage first. From the lookup of the try until the closed entry has ended, the engine
+  // picks no other entry and no descriptor is taken, so the hold of the segment's rows is bounded by the entry's
+  // own rows. A segment that an earlier close let go keeps its flag and may still be sending, so only rows of the
+  // closing connection are held, or the open run would keep the replay out for good.
   // The try and closable_q take no reset either. A try made in the cycle before the first reset edge sets
   // only s4_close_try_q, for one cycle in which the sweep holds desc_ready low, and a5_close_try_q is cleared.
   always_comb begin
@@ -2382,8 +2386,7 @@ module reorder_manager
       logic [15:0] remaining;
       remaining = table_q[i].stop - table_q[i].next[15:0];
       closable_q[i] <= table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
-                       && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= close_limit_q
-                       && (!serving_q || serve_select_q[i]);
+                       && !remaining[15] && remaining <= close_limit_q && (!serving_q || serve_select_q[i]);
     end
     if (close_try_next) begin
       for (int i = 0; i < ENTRIES; i++)
@@ -2408,6 +2411,12 @@ module reorder_manager
       closing_q <= (b_is[DECIDE_IN_ORDER] && a5_found_q) || (closing_q && |(close_select_q & entries_valid));
   end
 
+  // A cut in the rows still on their way leaves the closed entry short of its stop for good. The entry is then
+  // discarded at once, as the connection's next decision would discard it, so that the held rows can go. A cut
+  // found before stage A of the closing segment stops the close there, so a cut of the closing connection seen
+  // while the entry is closed came later.
+  assign close_discard = closing_q && cut_valid_q && cut_conn_q == close_conn_q;
+
   // The served entry's rows in flight go when the entry is discarded, turned to hunting, or moved by
   // FEEDBACK_SYNC, because its next byte no longer follows them.
   always_comb begin
@@ -2424,6 +2433,8 @@ module reorder_manager
         flush = 1'b1;
       if (read_missing_q)
         flush = 1'b1;
+      if (close_discard && |(serve_select_q & close_select_q))
+        flush = 1'b1;
     end
   end
 
@@ -2432,7 +2443,7 @@ module reorder_manager
   assign flush_possible = serving_q
                           && ((a5_valid_q && (a5_config_q || a5_served_match_q))
                               || (fb_valid && fb.kind != FEEDBACK_RELEASE && fb.conn == served.conn)
-                              || read_missing_q);
+                              || read_missing_q || close_discard);
 
   // LOST FLAG AHEAD OF STAGE A
   // The flag of the connection at s3 is read with this cycle's updates of lost_q, clears after sets as
@@ -2545,6 +2556,12 @@ module reorder_manager
           entries[i].valid = 1'b0;
       lost_q[lost_set_served_q] <= 1'b1;
     end
+
+    // CLOSED ENTRY CUT SHORT
+    if (close_discard)
+      for (int i = 0; i < ENTRIES; i++)
+        if (close_select_q[i])
+          entries[i].valid = 1'b0;
 
     // STORED ROW OR SEGMENT COMPLETE
     // Data stored behind a replay carries the timestamp of its own segment. Its first row opens a later
