@@ -80,7 +80,8 @@ comments, and the beat files carry one before each frame that says what the fram
        digits, bits 255 to 252 first, so frame byte 0 is the last two digits)
    * - ``NAME.records``
      - one expected record, 32 hex digits, bits 127 to 124 first, in output order, optionally followed by a second
-       32-digit value whose ones mark the bits that may take either value
+       32-digit value whose ones mark the bits that may take either value. A stream for the latency test alone has
+       none.
    * - ``NAME.plan``
      - ``KEY VALUE`` lines for the testbench, when the case needs any
 
@@ -365,6 +366,11 @@ Bench cases
      - 4,100
      - 3,175
      - as ``swap_short`` with FPDUs at 0 modulo 4
+   * - ``close_cut``
+     - 902
+     - 1,664
+     - none
+     - a closed entry whose rows on their way are cut, latency test only
    * - ``stretch_stamps``
      - 787
      - 3,813
@@ -1040,9 +1046,8 @@ the latency test found 2,600 replayed records from frame 40 on and none in order
 counted as written, the bench counts 2 stored segments in each case, and the latency test times the 2,600 records
 from frame 40 on at 20 cycles at most. Both cases are in the latency test's list.
 
-No bench case reaches the discard of a closed entry whose rows on their way turn out cut, because the model refuses
-a late fault behind a replay and so gives no reference records. We ran the latency testbench by hand on streams
-built from these two cases:
+The model refuses a late fault behind a replay, so no bench case reaches the discard of a closed entry whose rows
+on their way turn out cut. We ran the latency testbench by hand on streams built from these two cases:
 
 * With a ``cap_tkeep`` error in one of the last four beats of segment 22 or 23 and the first segment 40 to 47 idle
   cycles after the region write (128 streams), no cut row was seen while an entry was closed.
@@ -1051,7 +1056,23 @@ built from these two cases:
 
 Every stream took each descriptor up to the last status request. With the discard taken out of the RTL, the same 12
 streams kept the entry closed for good, no descriptor was taken after the close, and the ingress FIFO reached 64
-beats.
+beats. ``close_cut`` (below) keeps one of them, with shorter segments after the cut.
+
+close_cut
+~~~~~~~~~
+
+The ``swap_short`` stream with segment 22 shortened to 48 bytes and a ``cap_tkeep`` error in its last beat, and 40
+segments of 392 bytes after it, so that every segment from 23 on starts on an FPDU. At the latency test's clock phase
+the cut row of segment 22 leaves the row stage in the cycle after segment 23 is looked up, and segment 23 then
+closes the entry, so the closed entry must be discarded for the held segment to go on. The stream has no records and
+runs in the latency test alone, with ``timed_from_segment`` at 40. With the discard, the held segment follows the
+``CMD_RESYNC`` at the end of segment 22, the connection is synchronized again at its first byte, and the test times
+322 records from frame 40 on at 19 cycles at most. On a copy of the RTL without the discard no descriptor was taken
+after the close, the ingress FIFO reached 64 beats and no record came from frame 40 on.
+
+On the RTL before the close counted rows on their way, segment 23 was stored behind the replay, and the replay sent
+ten rows of bytes before segment 22 into the framer stream after the ``CMD_RESYNC`` at its end. The latency test
+found no record from frame 40 on.
 
 replay_joins
 ~~~~~~~~~~~~

@@ -187,27 +187,30 @@ class Case:
             result.free_bits = {}
         return result, result.run(self.beat_objects())
 
-    def write(self, directory, description):
-        result, records = self.run_model()
-        if result.order_free:
-            self.plan.setdefault("order", "connection")
+    def write_stream(self, directory, description):
         with open(os.path.join(directory, self.name + ".beats"), "w") as handle:
             handle.write(HEADER + "\n")
             for line in description:
                 handle.write("# " + line + "\n")
             for beat in self.beats:
                 handle.write((beat if isinstance(beat, str) else model.format_beat(beat)) + "\n")
+        if self.plan:
+            with open(os.path.join(directory, self.name + ".plan"), "w") as handle:
+                handle.write(HEADER + "\n")
+                for key, value in self.plan.items():
+                    handle.write("%s %s\n" % (key, value))
+
+    def write(self, directory, description):
+        result, records = self.run_model()
+        if result.order_free:
+            self.plan.setdefault("order", "connection")
+        self.write_stream(directory, description)
         with open(os.path.join(directory, self.name + ".records"), "w") as handle:
             handle.write(HEADER + "\n")
             for number, value in enumerate(records):
                 free = result.free_bits.get(number)
                 handle.write(model.format_record(value) + ("" if free is None else " " + model.format_record(free))
                              + "\n")
-        if self.plan:
-            with open(os.path.join(directory, self.name + ".plan"), "w") as handle:
-                handle.write(HEADER + "\n")
-                for key, value in self.plan.items():
-                    handle.write("%s %s\n" % (key, value))
         return len(self.beat_objects()), len(records), result
 
 
@@ -2613,6 +2616,39 @@ def case_swap_short_aligned():
                   "21 swapped; every record from segment 40 on must be framed as it arrives."]
 
 
+# A CUT AHEAD OF A CLOSE
+# The swap_short stream with segment 22 shortened to 48 bytes and a cap_tkeep error in its last beat, and 40 segments
+# of 392 bytes after it. At the latency test's clock phase segment 23 closes the entry while the cut row of segment 22
+# is still on its way, so the closed entry must be discarded for the held segment to go on. Every segment from 23 on
+# starts on an FPDU, so the connection is synchronized again at once, and every record from data frame 40 on is timed. The model takes no late
+# fault behind a replay, so the stream has no records and runs only in the latency test.
+def case_close_cut():
+    case = Case("close_cut", 73)
+    case.lead_gap = 400
+    rng = case.rng
+    flow = Flow(0x60, rng, crc=True, rcv_nxt=0xF94C9BC1)
+    for number in range((400 * 22 + 48 + 392 * 40 + 27) // 28):
+        flow.add(tagged(RDMA_WRITE, 0x5A5A, 8 * number, 8, rng))
+    segments = cut_segments(flow, 22, 400) + [flow.cut(48)] + cut_segments(flow, 40, 392)
+    case.register(flow)
+    case.region(0, 0x5A5A, 0, 0x7FFFFFFF)
+    order = list(range(len(segments)))
+    order[20], order[21] = order[21], order[20]
+    for position, number in enumerate(order):
+        if number == 22:
+            beats = model.frame_beats(flow.frame(*segments[number]), case.user(case.time + 1))
+            beats[-1].keep &= ~(1 << 5)
+            case.send_beats(beats, note="connection 0x60 segment 22, keep error in its last beat")
+            continue
+        case.segment(flow, *segments[number], gap=42 if position == 0 else 0,
+                     note="connection 0x60 segment %d%s" % (number, ", swapped" if number != position else ""))
+    case.status(2, gap=settle(400 * 4))
+    case.status(3, gap=100)
+    case.plan["timed_from_segment"] = 40
+    return case, ["One connection at line rate, 28-byte FPDUs from lane 1 in 400-byte segments, segments 20 and 21",
+                  "swapped, segment 22 of 48 bytes cut by a keep error; latency test only, no records."]
+
+
 # REPLAYS THAT ROWS CONTINUE
 # Segments 0, 1, 2, 4, 3, then 5, 6 and 7, 12 to 20 idle cycles apart. Segment 4 ends inside a row, and 5 to 7
 # arrive while 4 replays, so the row that holds the end of 4 is read again once 5 has been written.
@@ -2955,6 +2991,11 @@ def case_stretch_stamps():
                   "one-FPDU segments of 100 to 160 bytes back to back while the replay is read"]
 
 
+# Streams without reference records, for the latency test alone.
+STREAMS = {
+    "close_cut": case_close_cut,
+}
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -3046,8 +3087,14 @@ def main():
     parser.add_argument("names", nargs="*")
     parser.add_argument("--directory", default=HERE)
     arguments = parser.parse_args()
-    names = arguments.names or list(CASES)
+    names = arguments.names or list(CASES) + list(STREAMS)
     for name in names:
+        if name in STREAMS:
+            case, description = STREAMS[name]()
+            case.write_stream(arguments.directory, description)
+            print("%-14s %6d beats, no records %s" % (name, len(case.beat_objects()),
+                                                       " ".join("%s=%s" % item for item in case.plan.items())))
+            continue
         case, description = CASES[name]()
         beats, records, result = case.write(arguments.directory, description)
         check_round_trip(arguments.directory, case, result.records)

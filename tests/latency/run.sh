@@ -15,7 +15,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 # close_train and swap_beside are listed misses: the hold of a replay close keeps every later record waiting,
 # whatever its connection, so their records reach the egress FIFO more than 22 cycles after the input register.
 status=0
-for name in workload reorder_rate swap_settle swap_neighbour swap_short swap_short_aligned close_train swap_beside; do
+for name in workload reorder_rate swap_settle swap_neighbour swap_short swap_short_aligned close_cut close_train swap_beside; do
   "$out/obj/Vlatency_tb" +case=$name > "$out/$name.log" 2>&1 || true
   grep -E "^case |^FIGURE|ERROR" "$out/$name.log" | head -20
   grep -q "^LATENCY PASS" "$out/$name.log" || status=1
