@@ -128,7 +128,7 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 - Utilization: the head's netlist (8d2e734) fills 54.15% of the fixed core at global placement, over the 53% +-1
   band, because the five-row replay FIFO and the register copies of the cuts added about 4,700 cells. The outline
   (85,815 um2 die) can grow to about 87,600 um2 under the 88,000 um2 limit; it has not been set again.
-- Bench time: the twelve bench runs take 50 to 71 s together on this machine (signoff's guidance is 40 s, which
+- Bench time: the twelve bench runs take 50 to 73 s together on this machine (signoff's guidance is 40 s, which
   keeps the mutant and gate-level runs short).
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
   it refuse one, so that path is not tested.
@@ -257,6 +257,7 @@ are listed here with it.
 | f1d1585, 3398f06, c37e4f8, 8167f2f, 10441c1, a3d2dfc | reorder manager | build 24 placed groups core reset into `pickable_q` (-130.4 ps), `s4_end_q` into `queue_q` (-128.1 ps), the forwarded context into `a5_held_q` and `a5_first_seq_q` (-127.0, -120.8 ps), the feedback into the block directory (-121.1 ps) and `round_robin_q` into `served` (-106.6 ps); the pick and close flags follow the table's valid bits without a reset term, kept copies of `s4_end_q` and of the forwarded `rcv_nxt` feed the queue entry and stage A, the round-robin order is held in a register a cycle ahead, and the feedback release is tested per entry and block |
 | ba83cf2 | reorder manager | a line-rate connection that reordered kept its replay entry for good, because the three-row replay FIFO ran empty at nearly every read that the store refused for a write on its pair, so the entry stayed about 1,300 bytes short of its stop and never closed; the FIFO holds five rows (cases `swap_neighbour`, `swap_line_rate` with a stored limit of 9) |
 | 18f88f4, 5e2f8b7, 3fd0a77, 9bcdba4 | marker strip, boundary tracker, DDP decoder | build 27 placed groups `s2_marker_base` into `out_marker_target` (-175.5 ps), `pass_cmd` and `snapshot_high` into the decoder's lookup registers (-172.5 to -149.5 ps), `command_hit` into `s1_marker_hit` (-143.6 ps) and `fresh_remaining`, `fresh_load` into the start tests (-139.4 to -122.9 ps); the marker pointer's upper half less one is registered, the command decode and fresh header state are registered for the decoder, the marker hit is selected last, and the start tests read their own copies (not laid out yet) |
+| 6d99ad7 | reorder manager | a line-rate connection of 400-byte segments kept its replay entry after a swap, because each segment was looked up before the last row of the segment ahead was written, and the close waited for that row; rows on their way to the store count as written, and a cut in them discards the closed entry (cases `swap_short`, `swap_short_aligned`, `close_cut`) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -299,3 +300,9 @@ before ba83cf2. On the cuts' branch the sign-off's coverage and mutation checks 
 sign-off's design, bench, coverage and mutation checks passed, and the latency test gave 19, 20, 19 and 20 cycles in
 `workload`, `reorder_rate`, `swap_settle` and `swap_neighbour`, with its two listed misses. The
 four-state reset check was not run on the merged tree.
+
+6d99ad7 passed the bench (18 of 18 items) and the sign-off's design check on its own branch, where `swap_short` and
+`swap_short_aligned` stored 201 segments each before it and 2 after it. The latency test gave 19, 20, 19 and 20
+cycles in its first four cases, 20 in both new cases and 19 in `close_cut`, with its two listed misses unchanged
+(54 and 52). The discard of a cut closed entry is reached only by `close_cut`, which has no records and runs in the
+latency test alone. The four-state reset check was not run on it.
