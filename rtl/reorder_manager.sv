@@ -100,7 +100,7 @@ module reorder_manager
   localparam int BLOCKS = 8;
   localparam logic [31:0] SPAN = 32'd28672;
   localparam logic [15:0] CLOSE_BYTES = 16'd1024;     // replay left when a segment at rcv_nxt may pass it
-  localparam logic [6:0] CLOSE_ROOM = 7'd45;          // ingress beats that a close may still fill
+  localparam logic [6:0] CLOSE_ROOM = 7'd30;          // ingress beats left for rows not yet sent
   localparam int SLOTS = OOO_INTERVALS;
   localparam int STRETCHES = 3;                       // later timestamp stretches of a replay entry
 
@@ -229,6 +229,11 @@ module reorder_manager
   logic         s4_close_try_q;                      // stage A may close the entry that it found
   logic         a5_close_try_q;
   logic         closing_q;                           // a closed entry still sends, later rows wait
+  logic [ENTRIES-1:0] committable_q;                 // bytes left fit the hold of the shortest FPDUs
+  logic [8:0]   commit_limit_q;                      // bytes left that the room covers at 8-byte FPDUs
+  logic         close_wait_q;                        // the try waits at stage B for the entry to send
+  logic         close_wait_next;
+  logic         close_commit_q;                      // the try's entry was committable a cycle ago
   logic [ENTRIES-1:0] close_select_q;                // the entry of the try or of the close
   logic [7:0]   close_conn_q;                        // and its connection
   logic         close_try_next;
@@ -790,12 +795,25 @@ module reorder_manager
   logic [2:0]   a5_queue_slot_q;
   pick_t [2:0]  a5_picks_q;
 
+  // A close try that waits keeps every stage A register, and stage B sees no segment meanwhile.
+  logic a5_clk;
+
+  clock_gate u_a5_gate (
+    .clk     (clk),
+    .enable  (!close_wait_q),
+    .scan_en (scan_en),
+    .gclk    (a5_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       a5_valid_q <= 1'b0;
-    end else begin
-      a5_valid_q <= s4_valid_q;
-    end
+    else
+      a5_valid_q <= (s4_valid_q || close_wait_q) && !close_wait_next;
+    a5_queue_slot_q <= close_wait_q ? a5_queue_slot_q - 3'(queue_pop) : push_slot;
+  end
+
+  always_ff @(posedge a5_clk) begin
     a5_config_q <= s4_config_q;
     a5_data_q <= s4_valid_q && !s4_config_q;
     a5_hit_q <= s4_hit_q;
@@ -830,12 +848,11 @@ module reorder_manager
     a5_held_blocks_q <= a_held_blocks;
     a5_decided_q <= a_decided;
     a5_queue_index_q <= push_count_q;
-    a5_queue_slot_q <= push_slot;
     a5_picks_q <= a_picks;
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a5_clk) begin
     a5_conn_q <= s4_conn_q;
     lost_clear_conn_q <= s4_conn_q;
   end
@@ -1061,7 +1078,7 @@ module reorder_manager
       b_entry_start = b_entry_start | ({16{a5_entry_select_q[i]}} & table_q[i].start);
     end
     b_close_ok = a5_close_try_q && a5_found_q && !a5_absorb_q && !a5_hunting_q
-                 && |(closable_q & a5_entry_select_q);
+                 && |(closable_q & a5_entry_select_q) && close_commit_q;
   end
 
   // DECISION
@@ -1198,7 +1215,8 @@ module reorder_manager
     if (rst)
       write_request_q <= 1'b0;
     else
-      write_request_q <= s4_valid_q && (s4_config_q ? config_context_we : s4_hit_q);
+      write_request_q <= ((s4_valid_q && (s4_config_q ? config_context_we : s4_hit_q)) || close_wait_q)
+                         && !close_wait_next;
   end
 
   assign write_index = b_config ? config_index : a5_conn_q;
@@ -1403,7 +1421,8 @@ module reorder_manager
   logic head_pending_q;
 
   always_ff @(posedge clk)
-    head_pending_q <= s4_valid_q && !a_decided && push_slot == 3'd0;
+    head_pending_q <= (s4_valid_q && !a_decided && push_slot == 3'd0)
+                      || (close_wait_q && a5_queue_slot_q == 3'(queue_pop));
 
   // The first byte of the entry matters only for an in-order segment decided here, since stage B
   // rewrites an undecided entry and no other decided entry keeps rows. That segment starts at or before
@@ -1773,7 +1792,7 @@ module reorder_manager
     for (int i = 0; i < ENTRIES; i++)
       if (serving_q ? serve_select_q[i] : pick_select[i]) begin
         copy = copy | table_q[i];
-        match = match | (table_q[i].conn == s4_conn_q);
+        match = match | (table_q[i].conn == (close_wait_q ? a5_conn_q : s4_conn_q));
       end
     served <= copy;
     if (stamp_switch) begin
@@ -1790,7 +1809,7 @@ module reorder_manager
 
   always_ff @(posedge clk)
     for (int i = 0; i < ENTRIES; i++)
-      a5_entry_match_q[i] <= table_q[i].conn == s4_conn_q;
+      a5_entry_match_q[i] <= table_q[i].conn == (close_wait_q ? a5_conn_q : s4_conn_q);
 
   assign read_room = ({1'b0, replay_count_q} + 4'(meta1_q.valid)) < 4'(REPLAY_DEPTH);
   assign read_limit = served.stretches != 2'd0 ? served.stamp_end[0] : served.written;
@@ -1904,7 +1923,8 @@ module reorder_manager
       entry_claims[k] = queue_count_q > 4'(k)
                         && (queue_q[k].config_frame || queue_q[k].resync
                             || (queue_q[k].forward
-                                && !(queue_q[k].after_replay && closing_q && queue_q[k].conn == close_conn_q)));
+                                && !(queue_q[k].after_replay && closing_q && queue_q[k].conn == close_conn_q)))
+                        && !(close_wait_q && a5_queue_slot_q == 3'(k));
 
   assign quiet_next = !(s4_valid_q && queue_count_q <= 4'd1) && !b_config && entry_claims == 2'b00
                       && !cut_done_q && !(row_count_q != 3'd0 && row.eos && row.cut);
@@ -2154,7 +2174,8 @@ module reorder_manager
   // and stage B, so that the decision sees both the flag and the entry as the hunt leaves them.
   always_comb begin
     fb_hunt_blocked = (s3_valid_q && s3_hit_q && s3_conn_q == fb.conn)
-                      || (s4_valid_q && s4_hit_q && s4_conn_q == fb.conn);
+                      || (s4_valid_q && s4_hit_q && s4_conn_q == fb.conn)
+                      || (close_wait_q && close_conn_q == fb.conn);
     fb_after_cut = cut_valid_q && cut_conn_q == fb.conn;
   end
 
@@ -2344,7 +2365,8 @@ module reorder_manager
     for (int i = 0; i < ENTRIES; i++) begin
       logic busy;
       busy = (serving_q && serve_select_q[i] && (replay_count_q != 3'd0 || meta1_q.valid))
-             || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn);
+             || (a5_valid_q && a5_hit_q && a5_conn_q == table_q[i].conn)
+             || (close_wait_q && close_select_q[i]);
       // A hunt entry goes once it holds nothing, and its connection hunts on without one. A queued feedback
       // does not hold it: a FEEDBACK_HUNT would not change it, and a FEEDBACK_SYNC or FEEDBACK_RELEASE names a
       // byte before its stop, which is stale for it and for the connection's next entry.
@@ -2384,6 +2406,7 @@ module reorder_manager
       closable_q[i] <= table_q[i].valid && !table_q[i].hunt && !table_q[i].waiting
                        && table_q[i].written == table_q[i].stop && !remaining[15] && remaining <= close_limit_q
                        && (!serving_q || serve_select_q[i]);
+      committable_q[i] <= !remaining[15] && remaining <= 16'(commit_limit_q);
     end
     if (close_try_next) begin
       for (int i = 0; i < ENTRIES; i++)
@@ -2392,13 +2415,31 @@ module reorder_manager
     end
   end
 
-  // A close stops the descriptors for up to bytes left / 28 + 8 cycles, and the ingress FIFO takes 0.8 beats a
-  // cycle meanwhile, so each byte left needs 1/35 of a beat of room. A try that the room does not cover is not
-  // armed, and the segment is stored behind the replay.
+  // ROOM OF A CLOSE
+  // A try is armed while the entry could send its bytes left at 28 bytes a cycle in the room, and it is
+  // committed only once the rest fits the room at 8-byte FPDUs, four framer cycles a row. Until then the
+  // segment waits at stage B, and it is stored behind the replay if the room runs out first.
   always_ff @(posedge clk) begin
     logic [10:0] covered;
     covered = ingress_used < CLOSE_ROOM ? 11'(CLOSE_ROOM - ingress_used) * 11'd35 : 11'd0;
     close_limit_q <= covered < 11'(CLOSE_BYTES) ? covered : 11'(CLOSE_BYTES);
+    commit_limit_q <= ingress_used < CLOSE_ROOM ? 9'(CLOSE_ROOM - ingress_used) * 9'd10 : 9'd0;
+  end
+
+  // A try waits while its entry is still closable but not committable, and never for a segment that stage
+  // B would not let pass. The wait takes its flags a cycle late, and the decision reads the commit flag of
+  // the same cycle, so the two always agree.
+  always_comb
+    close_wait_next = !rst && ((s4_close_try_q && !s1_valid_q && !s2_valid_q && !s3_valid_q)
+                               || (close_wait_q && a5_found_q && !a5_absorb_q && !a5_hunting_q))
+                      && |(close_select_q & closable_q & ~committable_q);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      close_wait_q <= 1'b0;
+    else
+      close_wait_q <= close_wait_next;
+    close_commit_q <= |(close_select_q & committable_q);
   end
 
   always_ff @(posedge clk) begin
