@@ -84,7 +84,7 @@
       "+test=workload",
       "+test=basic-cut_beat-split_markers-header_table-untagged_splits",
       "+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop",
-      "+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-close_behind-swap_neighbour-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths",
+      "+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-close_behind-close_short_fpdus-close_short_wait-close_short_commit-swap_neighbour-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths",
       "+test=markers_crc-headers +stall=30 +seed=2",
       "+test=config-shared_rows-frame_ends-config_rate-config_data_rate-config_pairs-register_pairs-register_data",
       "+test=aging-aging_hunt-aging_merge-aging_holds-hunt_unheld-hunt_no_block-hunt_leading-hunt_fill",

@@ -2536,12 +2536,12 @@ def case_close_train():
 
 
 # A CLOSE OF A REPLAY OF SHORT FPDUS
-# Connection 0x40 sends 16 segments at line rate from lane 2. Connection 0x41 stores 1,008 bytes of FPDUs shorter
-# than 28 bytes ahead of a 28-byte hole, fills the hole behind segment 6 of 0x40 and sends 224 bytes at rcv_nxt
-# behind segment 7, so that its nearly sent replay is closed. Its rows carry several FPDU ends each, so the hold
-# lasts longer than the ingress room of the close limit covers. Kept out of the bench runs: with 8-byte FPDUs the
-# ingress FIFO overflows during the hold.
-def close_short_case(name, seed, ulpdu_length):
+# Connection 0x40 sends 16 segments at line rate from lane 2. Connection 0x41 stores FPDUs shorter than 28 bytes
+# (1,008 bytes unless told) ahead of a 28-byte hole, fills the hole behind segment 6 of 0x40 and sends 224 bytes at
+# rcv_nxt behind segment 7, so that its nearly sent replay may be closed. Its rows carry several FPDU ends each, so
+# a hold of all the bytes left would last longer than the ingress room covers, and the segment must wait for the
+# replay or be stored behind it.
+def close_short_case(name, seed, ulpdu_length, ahead_length=1008):
     count = 16
     case = Case(name, seed)
     case.lead_gap = 400
@@ -2557,7 +2557,7 @@ def close_short_case(name, seed, ulpdu_length):
         else:
             closer.add(bytes(rng.getrandbits(8) for _ in range(ulpdu_length)))
     fill = closer.cut(28)
-    ahead = closer.cut(1008)
+    ahead = closer.cut(ahead_length)
     tail = closer.cut(224)
     case.register(line)
     case.register(closer)
@@ -2580,6 +2580,18 @@ def case_close_short_fpdus():
     case = close_short_case("close_short_fpdus", 74, 2)
     return case, ["Connection 0x40 at line rate beside connection 0x41, whose 8-byte FPDUs (ULPDU length 2) are",
                   "replayed from a 1,008-byte interval and closed by a segment at rcv_nxt behind one segment of 0x40."]
+
+
+def case_close_short_wait():
+    case = close_short_case("close_short_wait", 76, 6, 640)
+    return case, ["Connection 0x40 at line rate beside connection 0x41, whose 12-byte FPDUs (ULPDU length 6) are",
+                  "replayed from a 640-byte interval; the segment at rcv_nxt waits for the replay and then closes it."]
+
+
+def case_close_short_commit():
+    case = close_short_case("close_short_commit", 77, 10, 320)
+    return case, ["Connection 0x40 at line rate beside connection 0x41, whose 16-byte FPDUs (ULPDU length 10) are",
+                  "replayed from a 320-byte interval, few enough bytes for the segment at rcv_nxt to close it at once."]
 
 # TWO CLOSES BACK TO BACK
 # Connections 0x41 and 0x42 each store 1,008 bytes ahead of a 28-byte hole, fill their holes one after the other and
@@ -3034,6 +3046,8 @@ CASES = {
     "swap_beside": case_swap_beside,
     "close_train": case_close_train,
     "close_short_fpdus": case_close_short_fpdus,
+    "close_short_wait": case_close_short_wait,
+    "close_short_commit": case_close_short_commit,
     "close_behind": case_close_behind,
     "swap_neighbour": case_swap_neighbour,
     "stretch_stamps": case_stretch_stamps,
