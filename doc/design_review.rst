@@ -370,11 +370,15 @@ which counts one framer cycle for each 28 bytes that the entry has left.
        missing). With 12-byte FPDUs the hold is 72 cycles and one frame is cut (34 records missing). The interface
        admits FPDUs shorter than their DDP header (Records), and the loss falls on a connection that keeps to the
        line-rate rule. With the close turned off in a probe build both streams pass
-     - medium, not fixed
-     - None yet. The limit R <= 35 x (45 - F) assumes that at most one row in seven takes a second framer cycle,
-       and the entry does not know how many FPDU ends its rows hold
-     - ``close_short_fpdus``, kept out of the bench runs: ``BENCH FAIL`` with 3 errors; latency testbench: ingress
-       peak 64 beats, worst latency 161 cycles. The 12-byte stream was made by the same generator and not kept
+     - medium
+     - A try is armed while R <= 35 x (30 - F), and the segment passes only once R <= 10 x (30 - F), which covers
+       four framer cycles for every row left. Until then it waits at stage B while the entry sends, and it is
+       stored behind the replay if the arming limit falls below R first. The rule needs no knowledge of the FPDUs
+       in the entry, framed or not (specification, Reorder rules and Main sizes and margins)
+     - ``close_short_fpdus`` (8-byte FPDUs, the segment waits 20 cycles and is stored), ``close_short_wait``
+       (12-byte, waits 35 cycles and closes) and ``close_short_commit`` (16-byte, closes after one cycle), all in
+       the ``reorder_rate`` bench run. On the RTL before the fix ``close_short_fpdus`` missed 346 of 994 records.
+       Latency testbench: ingress peaks of 40, 50 and 21 beats
    * - R13
      - The same stream with 20-byte FPDUs, the shortest tagged FPDU that holds a whole DDP header, passes, but the
        hold lasts 45 cycles (48 from the lookup) where the bound gives 43, and records behind the close reach the

@@ -194,11 +194,13 @@ For each segment of a registered connection, with sequence number s and payload 
 
 * If s equals the connection's next expected byte and nothing is waiting for replay, the payload is framed at once.
   It can also be framed as it arrives, right behind the connection's stored data, when at most 1,024 bytes of that
-  data remain to be framed and the segment reaches no stored data itself. It then waits for those bytes, and the
-  connection's later segments are framed at once again. A connection that reorders at line rate comes back to in-order
-  framing this way, after about six segments when its FPDUs start at 0 to 2 modulo 4. While the segment waits, so does
-  every segment behind it, whatever its connection, for up to about 40 core cycles, and their records come that much
-  later.
+  data remain to be framed, the ingress FIFO has room for them, and the segment reaches no stored data itself. It
+  then waits for those bytes, and the connection's later segments are framed at once again. The room needed grows as
+  the stored FPDUs get shorter, and when it runs out during the wait the segment is stored as below. Which of the two
+  happens depends on the FPDU lengths and the timing, so the replayed bit of the segment's records is not defined. A
+  connection that reorders at line rate comes back to in-order framing this way, after about six segments when its
+  FPDUs start at 0 to 2 modulo 4. While the segment waits, so does every segment behind it, whatever its connection,
+  for up to about 45 core cycles, and their records come that much later. No frame is lost to the wait.
 * If the segment lies wholly before the next expected byte, it is a duplicate and is ignored. If it
   overlaps the next expected byte, the new part is taken.
 * Otherwise the payload is stored in the reorder store and framed later, when the bytes before it have arrived.

@@ -548,14 +548,23 @@ soon as the row is written. The replay therefore keeps pace with its own connect
 sizes and margins).
 
 An entry is closable when it is not a hunt and not waiting, every byte up to its stop is written, at most 1,024
-bytes remain to send, the ingress FIFO has room for the hold (Main sizes and margins), and the replay engine serves
-it or no entry. The test is registered per entry (``closable_q``) and made at the lookup, where it arms a try, and
-again at the decision. A segment whose entry is not closable is stored behind the replay (rule 5). From the lookup
-of a try until a closed entry has ended, no descriptor is taken and the engine picks no other entry, so no later
-decision of c meets the closed entry and the hold is bounded by the entry's own rows (Main sizes and margins). The
-rows held behind it stop the row stage for that time, the one case in which replay rows go ahead of ready in-order
-rows. A ``FEEDBACK_HUNT`` of c in that time sets c's hunting flag but leaves the closed entry unheld, because the
-rows held behind it are not in the store, and no feedback waits.
+bytes remain to send, the ingress FIFO has room to send them at 28 bytes a cycle (Main sizes and margins), and the
+replay engine serves it or no entry. The test is registered per entry (``closable_q``) and made at the lookup,
+where it arms a try. A segment whose entry is not closable is stored behind the replay (rule 5).
+
+A try lets the segment pass only once the bytes left would fit the room even if every row held four FPDU ends,
+which is the case with 8-byte FPDUs, the shortest (``committable_q``, Main sizes and margins). Until then the
+segment waits at stage B (``close_wait_q``) while the engine sends the entry's rows, and stage B decides nothing.
+When the entry becomes committable the decision closes it. When it stops being closable first, because the FIFO
+has filled, the decision stores the segment behind the replay, as without a try. Nothing else is decided in the
+wait, so its only effect on the segment is the delay.
+
+From the lookup of a try until a closed entry has ended, no descriptor is taken and the engine picks no other
+entry, so no later decision of c meets the closed entry and the hold is bounded by the entry's own rows. The rows
+held behind it stop the row stage for that time, the one case in which replay rows go ahead of ready in-order rows.
+Feedback is applied during the wait, except a ``FEEDBACK_HUNT`` of c, which waits for the decision as it does while
+c is at s3 or s4. A ``FEEDBACK_HUNT`` of c after a close sets c's hunting flag but leaves the closed entry unheld,
+because the rows held behind it are not in the store.
 
 Replay rows go out as runs of several rows while the next row is on hand and nothing that needs the framer stream
 can follow in the next cycle, so that the framer reads and writes the connection's framing half once per run and not
@@ -858,7 +867,8 @@ The reorder manager clears its event flops from a flop copy of the core reset (`
 that the reset tree ends at that flop and not behind the decision logic. The events are low from the second reset
 cycle on. The replay engine's pick and close flags (``pickable_q``, ``closable_q``) take no reset either. They follow
 the replay table's valid bits, which the reset clears at its first edge, so they are low from the second reset cycle
-on, well inside the minimum core reset length.
+on, well inside the minimum core reset length. The wait of a try (``close_wait_q``) clears at the first reset edge.
+The stage A registers that it held, ``a5_close_try_q`` among them, then load again at the second edge.
 
 Pipeline and latency
 --------------------
@@ -920,9 +930,9 @@ cycle at most, so it runs for 917 ns or more, and at line rate 358 frames of 64 
 room or the port time for it. Fewer stretches with a rule for the full case do not fit either:
 
 * A hold of the decisions until a stretch is free lasts until the reads pass the end of the stretch being read, which
-  can hold most of the 28,672 bytes. The ingress FIFO has room for a hold only while at most 35 x 45 = 1,575 bytes
-  remain with the FIFO empty (Main sizes and margins), so the stretches would have to cover every frame that
-  arrives while the first 27,100 bytes are read, which is 339 stretches.
+  can hold most of the 28,672 bytes. The ingress FIFO has room for a hold only while at most 35 x 30 = 1,050 bytes
+  of 28-byte FPDUs remain with the FIFO empty (Main sizes and margins), so the stretches would have to cover every
+  frame that arrives while the first 27,622 bytes are read, which is 345 stretches.
 * A drop of the segment that finds every stretch taken discards the connection's stored data and replay (Reorder
   rules, rule 6), so up to 28,672 bytes of the connection would go without records to keep the timestamps of a
   few segments.
@@ -1004,40 +1014,96 @@ traffic and works off the backlog in the cycles that this traffic leaves free:
 
 At line rate the entry does not end by itself, because each segment is decided before the replay has read the last
 rows of the segment before it. Even once the replay keeps pace, it reads each row only after the store has written
-it, and it is about 660 bytes (21 rows) short of its stop at each decision. The entry is therefore closed at the
-first decision that finds at most 1,024 bytes left (Reorder rules, rule 4), and from that segment on the connection
+it, and it is about 660 bytes (21 rows) short of its stop at each decision. The entry is therefore closed by the
+first segment at ``rcv_nxt`` that finds at most 1,024 bytes left and the ingress room for them (Reorder rules), and from that segment on the connection
 is framed as it arrives. With idle cycles between frames the entry also ends as soon as the replay has caught up.
 
-The close costs a hold of the row stage while the entry sends its last rows. We bound the hold by the R bytes that
-the entry has left to send:
+The close costs a stop of the row stage while the entry sends its last rows, and the ingress FIFO fills at 0.8
+beats a cycle meanwhile, since no descriptor is taken. The time depends on the FPDU ends in those rows, which the
+entry cannot know, because its bytes have not been framed yet. A row of 28-byte FPDUs takes at most 8/7 framer
+cycles on average, and a row of 8-byte FPDUs four, one for each FPDU end. We therefore arm a try on the first figure
+and let the segment pass only on the second. With R the bytes that the entry has left to send and F the FIFO's fill
+as the core side sees it:
 
-* R bytes span at most R/32 + 2 rows. The framer takes one row a cycle, and with FPDUs of 28 bytes or more at most
-  one row in seven takes a second cycle, so the rows take at most R/28 + 4 cycles. Two cycles pass from the lookup
-  of the try to the decision and about two in the store read and the replay FIFO, so the hold from the lookup is at
-  most R/28 + 8 cycles, 45 cycles for 1,024 bytes. We measured 37 cycles from the decision to the end of the entry
-  in ``swap_settle`` and 35 in each of the five closes of ``swap_catch_up``.
-* No descriptor is taken meanwhile, so the ingress FIFO fills at 0.8 beats a cycle, which is 1/35 of a beat for each
-  byte left. A close is therefore armed only while R <= 35 x (45 - F), where F is the FIFO's fill as the core side
-  sees it. The FIFO registers F as its synchronized write pointer less its read pointer (``rd_used``), and the
-  reorder manager registers the limit from it (``close_limit_q``), so the entry test reads a flop. Up to F = 15 the
-  limit covers the whole 1,024 bytes.
-* The room of 45 beats leaves 5 beats for the age of F when the try is armed (about 6 core cycles through the
-  synchronizer and the two registers), 2 for the parser's reads around the hold, 3 for the write side, which sees
-  the reads late, and the entry that the capture input keeps for the beat that cuts a frame. With R/35 + F <= 45 the
-  write side sees at most 45 + 0.8 x 8 + 5 + 2 + 3 = 61.4 beats, and it cuts a frame only at 63.
-* The FIFO's peak was 33 beats of 64 in ``swap_settle``, 31 in ``swap_catch_up`` and 36 in ``swap_neighbour``,
-  against 6 in the same streams without a close, and 44 in ``swap_beside``, whose second close follows the first
-  before the FIFO has drained.
-  Every close of these cases is armed. In ``close_train`` three connections in turn find a nearly sent entry beside
-  a line-rate connection, each about 100 cycles after the one before. The room covers only the first close, the
-  other two segments are stored behind their replays, and the peak is 32 beats, where three closes would fill the
-  FIFO.
-* Every row behind the held segment waits as well, whatever its connection. The held segment's records reached the
-  egress FIFO up to 56 cycles after the core input register in ``swap_settle``, and those of the connection's
-  later segments at most 19. In ``close_train`` the held segment's records took up to 54 cycles and those of the
-  line-rate connection up to 30. In ``swap_neighbour``, where a short segment of another connection follows every
-  frame, the held segment's records took up to 60 cycles, and those of the next 12 segments of the closed
-  connection 24 to 26, until the rows held by the close had left the ingress FIFO.
+* A try is armed while R <= 35 x (30 - F), at most 1,024 bytes (``close_limit_q``). Sending R bytes of 28-byte FPDUs
+  takes R/28 cycles, in which the FIFO takes R/35 beats.
+* The segment passes once R <= 10 x (30 - F) (``commit_limit_q``, 300 bytes at most). R bytes span at most R/32 + 2
+  rows, and two rows already sent to the marker strip may still need three framer cycles each. With the store read
+  and the flags, the rest of the hold is at most 4 x (R/32 + 2) + 6 + 4 = R/8 + 18 cycles, in which the FIFO takes
+  R/10 + 14.4 beats, so the fill stays within 44.4 beats. This counts a synchronized connection. A row that ends a
+  CRC candidate while the connection has lost synchronization waits about 5 more cycles for the verdict (Reorder
+  rules, hunt window), and a replay with several such rows is not covered.
+* While the segment waits, R falls by 28 bytes a cycle with 28-byte FPDUs and the pass limit by 8, so a try that was
+  armed reaches its pass before the arming limit falls below R. With short FPDUs R falls more slowly, and the
+  arming limit, which falls by 28 bytes a cycle, ends the wait first. The segment is then stored behind the replay,
+  and the FIFO holds at most 30 beats as the core side sees it.
+* The room of 45 beats leaves 6 beats for the age of F (about 7 core cycles through the synchronizer and the
+  registers up to ``close_commit_q``), 2 for the parser's reads around the stop, 3 for the write side, which sees the
+  reads late, and the entry that the capture input keeps for the beat that cuts a frame. The write side then sees
+  at most 44.4 + 6 + 2 + 3 = 55.4 beats, and it cuts a frame only at 63.
+
+A probe of the latency testbench (not kept) gave these figures for each armed try:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - FPDU bytes
+     - Wait (cycles)
+     - Outcome
+     - Rest of hold (cycles)
+     - Ingress peak (beats)
+   * - ``swap_settle``
+     - 28
+     - 31
+     - closed
+     - 4
+     - 32
+   * - ``swap_neighbour``
+     - 28
+     - 39
+     - closed
+     - 2
+     - 37
+   * - ``close_train``
+     - 28
+     - 30
+     - closed
+     - 3
+     - 31
+   * - ``swap_beside``
+     - 28
+     - 14
+     - closed
+     - 9
+     - 24
+   * - ``close_short_fpdus``
+     - 8
+     - 20
+     - stored
+     - 0
+     - 40
+   * - ``close_short_wait``
+     - 12
+     - 35
+     - closed
+     - 5
+     - 50
+   * - ``close_short_commit``
+     - 16
+     - 1
+     - closed
+     - 12
+     - 21
+
+The peak of ``close_short_wait`` comes mostly after the close, when the released segment of 12-byte FPDUs is framed
+in order beside the line-rate connection, which takes more framer cycles than the beats bring. In ``close_train``
+and ``swap_beside`` only the first try is armed. The others find the FIFO's room taken by the first, and their
+segments are stored behind their replays.
+
+Every row behind the held segment waits as well, whatever its connection. In the latency test the records of the
+held segment reached the egress FIFO up to 55 cycles after the core input register in ``swap_settle`` and 61 in
+``swap_neighbour``. In ``close_train`` every record timed took at most 53 cycles, and in ``swap_beside`` 44.
 
 In ``swap_settle`` (FPDUs from lane 2, segments 4 and 5 swapped) the decisions after the fill found 1,456, 1,458,
 1,378, 1,234, 1,122 and 978 bytes left in the latency test, so the sixth segment after the fill closed the entry, and
@@ -1050,8 +1116,9 @@ the segments after the fill carrying its timestamp) stores 6 of 56.
 Latency. The in-order path is 18 cycles from the core input register to the egress FIFO write. With an average FPDU
 of 26 bytes, 3 of every 13 rows carry two boundaries, and a row waits behind at most 3 such rows in the pipeline, plus
 one cycle for its own second FPDU, so the worst case is 22 cycles. With 28-byte FPDUs one row in seven carries two
-boundaries. The limit is 22 cycles, stalls included. The one exception is the hold of a close (above): the rows that
-wait behind a closed entry, once per reorder of a connection at line rate, are up to about 40 cycles later.
+boundaries. The limit is 22 cycles, stalls included. The one exception is the wait and hold of a close try
+(above): the rows behind the segment that tries, once per reorder of a connection at line rate, are up to about 45
+cycles later.
 
 Connections. The CAM holds 256 connections at any indexes that the host chooses. Two tuples with equal tags cannot both
 be registered. For 256 random tuples this happens with a probability of 256 x 255 / 2 / 2^30, about 3 x 10^-5, and the

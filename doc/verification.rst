@@ -358,8 +358,18 @@ Bench cases
      - 824
      - 1,756
      - 994
-     - a close of a replay of 8-byte FPDUs beside a line-rate connection, kept out of the bench runs (Design
-       review, R12)
+     - a try on a replay of 8-byte FPDUs beside a line-rate connection, which waits and is stored behind the
+       replay (Design review, R12)
+   * - ``close_short_wait``
+     - 812
+     - 1,744
+     - 911
+     - a try on a replay of 12-byte FPDUs, which waits until the bytes left fit the room and then closes
+   * - ``close_short_commit``
+     - 802
+     - 1,734
+     - 872
+     - a try on a replay of 16-byte FPDUs with few enough bytes left to close at once
    * - ``swap_neighbour``
      - 3,132
      - 4,024
@@ -1004,8 +1014,43 @@ may meet a replay are free, so a segment may be closed or stored behind its repl
 When every such segment closed its entry, the three holds (34, 37 and 38 cycles) came one after another, the FIFO
 reached 64 beats and the capture input cut a frame of 0x40, so 33 records were missing and both overflow counters
 stood at 1. With the room test only the first close is armed, 5 segments go through the store, and the latency
-test, run on the case by hand, finds an ingress peak of 32 beats. It also finds the held segment's records up to 54
-cycles after the core input register and those of 0x40 up to 30, so the case is not in the latency test's list.
+test, run on the case by hand, finds an ingress peak of 31 beats since a try waits for its bytes left to fit the
+room (32 before). It also finds records up to 53 cycles after the core input register, so the case is not in the
+latency test's list.
+
+close_short_fpdus, close_short_wait and close_short_commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Connection 0x40 (CRC) sends 16 segments of 1,456 bytes of 28-byte FPDUs from lane 2, back to back. Connection 0x41
+(CRC) first stores FPDUs shorter than 28 bytes ahead of a 28-byte hole, fills the hole behind segment 6 of 0x40 and
+sends 224 bytes at its ``rcv_nxt`` behind segment 7, so that this segment tries to close a nearly sent entry. The
+three cases differ in the FPDUs of 0x41 and the bytes stored ahead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - FPDU bytes
+     - Stored ahead
+     - Try
+   * - ``close_short_fpdus``
+     - 8
+     - 1,008
+     - waits and is stored behind the replay
+   * - ``close_short_wait``
+     - 12
+     - 640
+     - waits until the bytes left fit the room, then closes
+   * - ``close_short_commit``
+     - 16
+     - 320
+     - closes after one cycle
+
+Every record must match the model's and the overflow counters must stay at zero. The records are taken in
+connection order, and the replayed bits of 0x41's last segment are free. Before a try waited, ``close_short_fpdus``
+closed the entry with 972 bytes left, the hold lasted 106 cycles, the ingress FIFO overflowed and 346 of 994 records
+were missing. The two other cases passed on that RTL as well, and they are kept for the wait that ends in a close.
+The latency test, run on them by hand, finds ingress peaks of 40, 50 and 21 beats.
 
 swap_neighbour
 ~~~~~~~~~~~~~~
@@ -1533,10 +1578,12 @@ list of ``design.json`` allows. The six cases from swap_line_rate on add 42 us o
    * - ``+test=reorder-replay_ranges-replay_entries-freed_entry-replay_drop``
      - reorder, replay_ranges, replay_entries, freed_entry, replay_drop
      - every record, in connection order for replay_entries
-   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-swap_neighbour-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
+   * - ``+test=reorder_rate-short_runs-swap_line_rate-swap_drain-swap_pace-swap_catch_up-swap_settle-swap_beside-close_train-close_behind-close_short_fpdus-close_short_wait-close_short_commit-swap_neighbour-replay_joins-extend_stamps-back_to_back-split_lengths-last_lane_lengths``
      - reorder_rate, short_runs, swap_line_rate, swap_drain, swap_pace, swap_catch_up, swap_settle, swap_beside,
-       close_train, swap_neighbour, replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
-     - every record, in connection order for the first two, swap_beside, close_train and swap_neighbour, free
+       close_train, close_behind, close_short_fpdus, close_short_wait, close_short_commit, swap_neighbour,
+       replay_joins, extend_stamps, back_to_back, split_lengths, last_lane_lengths
+     - every record, in connection order for the first two, swap_beside, close_train, the close cases and
+       swap_neighbour, free
        replayed bits where a replay may drain, at most 4 stored segments in swap_drain, 45 in swap_pace and
        swap_catch_up, 9 in swap_line_rate, swap_settle and swap_neighbour, and 11 in swap_beside
    * - ``+test=markers_crc-headers +stall=30 +seed=2``

@@ -54,7 +54,7 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only lock,design,bench,mutants,coverage` on 8d2e734 |
 | Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 8d2e734 |
 | Line and branch coverage | 90% at RTL freeze | 98.82% and 97.75% | `signoff --only coverage` on 8d2e734 (report figures) |
-| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close holds the row stage: 54 in `close_train` (up to 30 for a line-rate connection that never reorders, behind another connection's close), 52 in `swap_beside`, 56 and 60 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on 8d2e734 |
+| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close try holds the row stage: 53 in `close_train`, 44 in `swap_beside`, 55 and 61 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | latency testbench built by hand with -j 2 on 72512db |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 28's placement |
 | Floorplan | 1.6:1 at 53% | missed at the head: 54.15% at 1.600:1 for 8d2e734 (open in `signoff/pending`); 53.37% and 9 of 9 checks for build 28 (768fe89) | `tests/check_floorplan.py` on a global placement of 8d2e734 and on build 28's placement |
@@ -146,19 +146,20 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   further segment joins the last of them, which then carries its timestamp (interface, Records). The case
   `stretch_stamps`, kept out of the bench runs, shows it: 18 of its 327 records carry a later timestamp. Their number
   is bounded only by the store (358 frames of 64 bytes behind a 28,672-byte replay). Keeping each of them would take
-  about 17 Kbit of flops per entry, a hold of the decisions while the stretches are full would need 339 of them to
+  about 17 Kbit of flops per entry, a hold of the decisions while the stretches are full would need 345 of them to
   stay within the ingress FIFO, and a drop would lose the connection's stored data, so this stays an architecture
   limit (specification, Timestamps).
 - The hold of a replay close. A connection whose segments come back to back at line rate does not end its replay
-  entry by itself after a reorder, so a segment at `rcv_nxt` closes the entry once at most 1,024 bytes are left and
-  waits for its last rows (specification, Reorder rules). The replay FIFO of five rows lets the replay reach that
-  point: `swap_line_rate` stores 6 of 56 segments and `swap_neighbour` 6 of 60 (49 and 51 with three rows). The close
-  holds the row stage and the descriptors for about 35 to 40 cycles, so the records behind it, of any connection,
+  entry by itself after a reorder, so a segment at `rcv_nxt` tries to close the entry once at most 1,024 bytes are
+  left, waits until the rest fits the ingress room at 8-byte FPDUs, and then waits for its last rows (specification,
+  Reorder rules). The replay FIFO of five rows lets the replay reach that
+  point: `swap_line_rate` stores 6 of 56 segments and `swap_neighbour` 6 of 60 (49 and 51 with three rows). The try
+  holds the row stage and the descriptors for about 35 to 45 cycles, so the records behind it, of any connection,
   come that much late, and the latency test lists `close_train` and `swap_beside` as misses. Letting other
   connections pass the held segment would need its rows parked outside the row FIFO (about 11.8 Kbit of flops for
-  46 rows) or stored, which is what a segment without a close does. A close is armed only while the entry has at
-  most 35 x (45 - F) bytes left, with F beats in the ingress FIFO, so a chain of closes cannot overflow it
-  (`close_train`).
+  46 rows) or stored, which is what a segment without a close does. A try is armed only while the entry has at
+  most 35 x (30 - F) bytes left, with F beats in the ingress FIFO, and closes only once at most 10 x (30 - F) are
+  left, so neither a chain of closes (`close_train`) nor short FPDUs (`close_short_fpdus`) can overflow it.
 - The bench cases `replays` and `aging_holds` no longer move the replays through every replay table entry, since a
   hunt that holds nothing takes no entry (doc/verification.rst). A drained entry ends without waiting for its
   connection's decisions in flight, a hunt entry that holds nothing ends whatever feedback is queued, and the slot
@@ -257,6 +258,7 @@ are listed here with it.
 | f1d1585, 3398f06, c37e4f8, 8167f2f, 10441c1, a3d2dfc | reorder manager | build 24 placed groups core reset into `pickable_q` (-130.4 ps), `s4_end_q` into `queue_q` (-128.1 ps), the forwarded context into `a5_held_q` and `a5_first_seq_q` (-127.0, -120.8 ps), the feedback into the block directory (-121.1 ps) and `round_robin_q` into `served` (-106.6 ps); the pick and close flags follow the table's valid bits without a reset term, kept copies of `s4_end_q` and of the forwarded `rcv_nxt` feed the queue entry and stage A, the round-robin order is held in a register a cycle ahead, and the feedback release is tested per entry and block |
 | ba83cf2 | reorder manager | a line-rate connection that reordered kept its replay entry for good, because the three-row replay FIFO ran empty at nearly every read that the store refused for a write on its pair, so the entry stayed about 1,300 bytes short of its stop and never closed; the FIFO holds five rows (cases `swap_neighbour`, `swap_line_rate` with a stored limit of 9) |
 | 18f88f4, 5e2f8b7, 3fd0a77, 9bcdba4 | marker strip, boundary tracker, DDP decoder | build 27 placed groups `s2_marker_base` into `out_marker_target` (-175.5 ps), `pass_cmd` and `snapshot_high` into the decoder's lookup registers (-172.5 to -149.5 ps), `command_hit` into `s1_marker_hit` (-143.6 ps) and `fresh_remaining`, `fresh_load` into the start tests (-139.4 to -122.9 ps); the marker pointer's upper half less one is registered, the command decode and fresh header state are registered for the decoder, the marker hit is selected last, and the start tests read their own copies (not laid out yet) |
+| 72512db | reorder manager | a close of a replay of FPDUs shorter than 28 bytes held the row stage for up to four framer cycles a row, longer than the ingress room that armed it covered, and the FIFO overflowed (8-byte FPDUs: a hold of 106 cycles, 346 of 994 records missing); a try now waits at stage B until the bytes left fit the room at four framer cycles a row, or the segment is stored behind the replay (cases `close_short_fpdus`, `close_short_wait`, `close_short_commit`; 19 flops and one clock gate, not laid out yet) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
@@ -299,3 +301,7 @@ before ba83cf2. On the cuts' branch the sign-off's coverage and mutation checks 
 sign-off's design, bench, coverage and mutation checks passed, and the latency test gave 19, 20, 19 and 20 cycles in
 `workload`, `reorder_rate`, `swap_settle` and `swap_neighbour`, with its two listed misses. The
 four-state reset check was not run on the merged tree.
+
+72512db, with the cases of 62d90ea, passed the sign-off's bench check (18 of 18 items, the three close cases in the
+`reorder_rate` run) and the latency test (19, 20, 19 and 20 cycles in its first four cases, 53 and 44 in its two listed
+misses), and `close_short_fpdus` failed before it. Synthesis, coverage, mutants and the four-state reset check were not run on it.
