@@ -258,7 +258,7 @@ are listed here with it.
 | f1d1585, 3398f06, c37e4f8, 8167f2f, 10441c1, a3d2dfc | reorder manager | build 24 placed groups core reset into `pickable_q` (-130.4 ps), `s4_end_q` into `queue_q` (-128.1 ps), the forwarded context into `a5_held_q` and `a5_first_seq_q` (-127.0, -120.8 ps), the feedback into the block directory (-121.1 ps) and `round_robin_q` into `served` (-106.6 ps); the pick and close flags follow the table's valid bits without a reset term, kept copies of `s4_end_q` and of the forwarded `rcv_nxt` feed the queue entry and stage A, the round-robin order is held in a register a cycle ahead, and the feedback release is tested per entry and block |
 | ba83cf2 | reorder manager | a line-rate connection that reordered kept its replay entry for good, because the three-row replay FIFO ran empty at nearly every read that the store refused for a write on its pair, so the entry stayed about 1,300 bytes short of its stop and never closed; the FIFO holds five rows (cases `swap_neighbour`, `swap_line_rate` with a stored limit of 9) |
 | 18f88f4, 5e2f8b7, 3fd0a77, 9bcdba4 | marker strip, boundary tracker, DDP decoder | build 27 placed groups `s2_marker_base` into `out_marker_target` (-175.5 ps), `pass_cmd` and `snapshot_high` into the decoder's lookup registers (-172.5 to -149.5 ps), `command_hit` into `s1_marker_hit` (-143.6 ps) and `fresh_remaining`, `fresh_load` into the start tests (-139.4 to -122.9 ps); the marker pointer's upper half less one is registered, the command decode and fresh header state are registered for the decoder, the marker hit is selected last, and the start tests read their own copies (not laid out yet) |
-| 72512db | reorder manager | a close of a replay of FPDUs shorter than 28 bytes held the row stage for up to four framer cycles a row, longer than the ingress room that armed it covered, and the FIFO overflowed (8-byte FPDUs: a hold of 106 cycles, 346 of 994 records missing); a try now waits at stage B until the bytes left fit the room at four framer cycles a row, or the segment is stored behind the replay (cases `close_short_fpdus`, `close_short_wait`, `close_short_commit`; 19 flops and one clock gate, not laid out yet) |
+| 72512db | reorder manager | a close of a replay of FPDUs shorter than 28 bytes held the row stage for up to four framer cycles a row, longer than the ingress room that armed it covered, and the FIFO overflowed (8-byte FPDUs: a hold of 106 cycles, 346 of 994 records missing); a try now waits at stage B until the bytes left fit the room at four framer cycles a row, or the segment is stored behind the replay (cases `close_short_fpdus`, `close_short_wait`, `close_short_commit`; 18 flops and one clock gate in synthesis, 177,275 cells in all, not laid out yet) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
