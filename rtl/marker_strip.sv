@@ -523,10 +523,18 @@ module marker_strip
   end
 
   // ROTATE TO THE FIRST LANE
+  // The row is rotated in the second stage and the result loads with the third stage. Rotated behind s2_first, the
+  // 32-to-1 selects and the load tree of the five lane flops stood in front of the packing and the joined byte.
+  logic [255:0]  rot_next;
+
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      s2_rot[8*k +: 8] = s2_row.data[8*(5'(k) + s2_first) +: 8];
+      rot_next[8*k +: 8] = s1_row.data[8*(5'(k) + s1_first) +: 8];
     end
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_rot <= rot_next;
   end
 
   // MARKER MASK
