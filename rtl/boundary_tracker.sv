@@ -9,6 +9,8 @@ module boundary_tracker
   // FRAMER STREAM INPUT
   input  logic         frow_valid,
   input  logic         frow_ready,
+  input  logic         frow_ready_free,           // frow_ready for a free marker strip output register
+  input  logic         frow_ready_held,           // and for a held one
   input  framer_cmd_t  frow_cmd,
   input  logic         frow_sos,
   input  logic [7:0]   frow_conn,
@@ -36,6 +38,8 @@ module boundary_tracker
   output logic         s1_markers_on,
   output logic [8:0]   s1_marker_base,
   input  logic         s1_moving,
+  input  logic         s1_moving_free,            // s1_moving for a free marker strip output register
+  input  logic         s1_moving_held,            // and for a held one
   output logic         s1_outside,                // INSTALL or REMOVE of a connection outside the run, see below
   input  logic         s2_valid,
   input  framer_cmd_t  s2_cmd,
@@ -47,6 +51,7 @@ module boundary_tracker
   input  logic [7:0]   s2_first_byte,
 
   input  logic         in_valid,
+  input  logic         in_valid_copy,             // kept copy of in_valid for the compares a cycle ahead
   output logic         in_take,
   input  framer_cmd_t  in_cmd,
   input  logic [7:0]   in_conn,
@@ -458,13 +463,25 @@ module boundary_tracker
 
   // The match is formed for both values of the marker strip ready, which decides the drain, and of s1_load, and
   // the two select at the last gates. The hit flag is reduced for each of the four cases before the same selects.
+  // The ready and s1_load both wait for the strip output register, which is free when it is empty or taken, and
+  // whose valid drives a wide tree. They are taken for a free and for a held register, and the kept valid copy
+  // chooses between the two results in the last gate.
   logic          hit_load_ready;
   logic          hit_load_idle;
   logic          hit_hold_ready;
   logic          hit_hold_idle;
   logic          s1_marker_hit_next;
+  logic          slot_free;                      // the marker strip output register loads in this cycle
+  logic          load_free;                      // s1_load with that register free
+  logic          load_held;                      // and with it held
+
+  assign slot_free = !in_valid_copy || idle;
+  assign load_free = !s1_valid || s1_moving_free;
+  assign load_held = !s1_valid || s1_moving_held;
 
   always_comb begin
+    logic hit_free;
+    logic hit_held;
     hit_load_ready = 1'b0;
     hit_load_idle = 1'b0;
     hit_hold_ready = 1'b0;
@@ -478,6 +495,8 @@ module boundary_tracker
       logic s0_if_idle;
       logic s1_if_ready;
       logic s1_if_idle;
+      logic match_free;
+      logic match_held;
       s0_if_kept = (wb_valid && write_if_kept[entry]) ? wb_is_s0
                    : (buffer_valid[entry] && (buffer_conn[entry] == s0_conn));
       s0_if_drained = (wb_valid && write_if_drained[entry]) ? wb_is_s0
@@ -490,21 +509,21 @@ module boundary_tracker
       s0_if_idle = drain_ready ? s0_if_drained : s0_if_kept;
       s1_if_ready = (drain_ready && !frow_reads) ? s1_if_drained : s1_if_kept;
       s1_if_idle = drain_ready ? s1_if_drained : s1_if_kept;
-      if (s1_load) begin
-        s1_match_next[entry] = frow_ready ? s0_if_ready : s0_if_idle;
-      end else begin
-        s1_match_next[entry] = frow_ready ? s1_if_ready : s1_if_idle;
-      end
+      match_free = load_free ? (frow_ready_free ? s0_if_ready : s0_if_idle)
+                             : (frow_ready_free ? s1_if_ready : s1_if_idle);
+      match_held = load_held ? (frow_ready_held ? s0_if_ready : s0_if_idle)
+                             : (frow_ready_held ? s1_if_ready : s1_if_idle);
+      s1_match_next[entry] = slot_free ? match_free : match_held;
       hit_load_ready = hit_load_ready || s0_if_ready;
       hit_load_idle = hit_load_idle || s0_if_idle;
       hit_hold_ready = hit_hold_ready || s1_if_ready;
       hit_hold_idle = hit_hold_idle || s1_if_idle;
     end
-    if (s1_load) begin
-      s1_marker_hit_next = frow_ready ? hit_load_ready : hit_load_idle;
-    end else begin
-      s1_marker_hit_next = frow_ready ? hit_hold_ready : hit_hold_idle;
-    end
+    hit_free = load_free ? (frow_ready_free ? hit_load_ready : hit_load_idle)
+                         : (frow_ready_free ? hit_hold_ready : hit_hold_idle);
+    hit_held = load_held ? (frow_ready_held ? hit_load_ready : hit_load_idle)
+                         : (frow_ready_held ? hit_hold_ready : hit_hold_idle);
+    s1_marker_hit_next = slot_free ? hit_free : hit_held;
   end
 
   always_ff @(posedge clk) begin
@@ -1901,6 +1920,43 @@ module boundary_tracker
   assign next_conn = next_pass_conn;
   assign next_in_conn = (!in_valid || in_take) ? s2_conn : in_conn;
 
+  // The flight hit and the outside test are formed for both connections that the second stage can hold next and
+  // for both states of the strip output register, and the kept copy of its valid chooses last. A pass enters the
+  // flight line from the tracker's row, or from the strip output when it is valid and the tracker is idle.
+  logic          load_valid;                     // s1_load while the strip output is valid
+  logic          enter_ok;
+  logic          enter_s0;
+  logic          enter_s1;
+  logic          line_s0;
+  logic          line_s1;
+  logic          flight_valid_s0;
+  logic          flight_valid_s1;
+  logic          flight_empty_s0;
+  logic          flight_empty_s1;
+  logic          outside_move;
+  logic          outside_stay;
+
+  assign load_valid = idle ? load_free : load_held;
+  assign enter_ok = (wait_count == 3'd0) && (work_cmd != CMD_REGION) && (work_cmd != CMD_ANSWER);
+  assign enter_s0 = enter_ok && (work_conn == s0_conn);
+  assign enter_s1 = enter_ok && (work_conn == s1_conn);
+
+  always_comb begin
+    line_s0 = 1'b0;
+    line_s1 = 1'b0;
+    for (int stage = 0; stage < 6; stage++) begin
+      line_s0 = line_s0 || (flight_valid[stage] && (flight_conn[stage] == s0_conn));
+      line_s1 = line_s1 || (flight_valid[stage] && (flight_conn[stage] == s1_conn));
+    end
+  end
+
+  assign flight_valid_s0 = line_s0 || (enter_s0 && (idle_pass || busy_pass));
+  assign flight_valid_s1 = line_s1 || (enter_s1 && (idle_pass || busy_pass));
+  assign flight_empty_s0 = line_s0 || (enter_s0 && busy_pass);
+  assign flight_empty_s1 = line_s1 || (enter_s1 && busy_pass);
+  assign outside_move = s1_outside && (s1_conn == s0_conn);
+  assign outside_stay = s2_valid && strip_outside && (s2_conn == (s1_valid ? s1_conn : s0_conn));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_hit <= 1'b0;
@@ -1908,18 +1964,17 @@ module boundary_tracker
       in_same <= 1'b0;
       outside_same <= 1'b0;
     end else begin
-      flight_hit <= flight_enter && (work_conn == next_s1_conn);
-      for (int stage = 0; stage < 6; stage++) begin
-        if (flight_valid[stage] && (flight_conn[stage] == next_s1_conn)) begin
-          flight_hit <= 1'b1;
-        end
+      if (in_valid_copy) begin
+        flight_hit <= load_valid ? flight_valid_s0 : flight_valid_s1;
+      end else begin
+        flight_hit <= load_free ? flight_empty_s0 : flight_empty_s1;
       end
       pass_same <= (next_pass_conn == next_s1_conn);
       in_same <= (next_in_conn == next_s1_conn);
-      if (s1_moving) begin
-        outside_same <= s1_outside && (s1_conn == s0_conn);
+      if (slot_free) begin
+        outside_same <= s1_moving_free && outside_move;
       end else begin
-        outside_same <= s2_valid && !out_free && strip_outside && (s2_conn == next_s1_conn);
+        outside_same <= s1_moving_held ? outside_move : outside_stay;
       end
     end
   end

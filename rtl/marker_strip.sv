@@ -9,6 +9,8 @@ module marker_strip
   input  logic         frow_valid,
   input  framer_row_t  frow,
   output logic         frow_ready,
+  output logic         frow_ready_free,           // frow_ready when the output register is free
+  output logic         frow_ready_held,           // and when it is held
   input  logic         frow_hold,                 // no write-back credit for a new run
 
   output logic         s0_reads,                  // first stage holds a row that read its context
@@ -27,6 +29,8 @@ module marker_strip
   input  logic         s1_markers_on,
   input  logic [8:0]   s1_marker_base,
   output logic         s1_moving,
+  output logic         s1_moving_free,            // s1_moving when the output register is free
+  output logic         s1_moving_held,            // and when it is held
   input  logic         s1_outside,                // INSTALL or REMOVE that leaves the run ahead of it open
 
   // third stage, between the context and the tracker
@@ -40,6 +44,7 @@ module marker_strip
   output logic [7:0]   s2_first_byte,             // its first marker-free byte
 
   output logic         out_valid,
+  output logic         out_valid_copy,            // kept copy of out_valid for the tracker's early compares
   input  logic         out_take,
   output framer_cmd_t  out_cmd,
   output logic [7:0]   out_conn,
@@ -111,6 +116,8 @@ module marker_strip
   assign s2_move = s2v && r2_free;
   assign s1_move = s1v && s1_go && (!s2v || s2_move);
   assign s1_moving = s1_move;
+  assign s1_moving_free = s1v && s1_go;
+  assign s1_moving_held = s1v && s1_go && !s2v;
   assign s2_valid = s2v;
   assign s2_cmd = s2_row.cmd;
   assign s2_conn = s2_row.conn;
@@ -126,6 +133,8 @@ module marker_strip
   assign ready_if_free = (!s0_valid || !s1v || s1_go) && !frow_hold;
   assign ready_if_held = (!s0_valid || !s1v || (s1_go && !s2v)) && !frow_hold;
   assign frow_ready = r2_free ? ready_if_free : ready_if_held;
+  assign frow_ready_free = ready_if_free;
+  assign frow_ready_held = ready_if_held;
   assign s0_reads = s0_valid && (((s0_row.cmd == CMD_ROW) && s0_row.sos) || (s0_row.cmd == CMD_RESYNC));
   assign s0_conn = s0_row.conn;
 
@@ -604,11 +613,23 @@ module marker_strip
   end
 
   // OUTPUT REGISTER
+  // The valid has a copy for the tracker's compares of the next cycle, which select on it last. Both blocks are
+  // kept, because synthesis merges flops with the same input.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else if (r2_free) begin
       out_valid <= s2_move;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_copy <= 1'b0;
+    end else if (r2_free) begin
+      out_valid_copy <= s2_move;
     end
   end
 

@@ -472,6 +472,11 @@ module taconite_ddp
   logic          strip_s1_markers_on;
   logic [8:0]    strip_s1_marker_base;
   logic          strip_s1_moving;
+  logic          strip_s1_moving_free;
+  logic          strip_s1_moving_held;
+  logic          frow_ready_free;
+  logic          frow_ready_held;
+  logic          strip_valid_copy;
   logic          strip_s1_outside;
   logic          strip_s2_valid;
   framer_cmd_t   strip_s2_cmd;
@@ -619,6 +624,8 @@ module taconite_ddp
     .frow_valid      (frow_valid),
     .frow            (frow),
     .frow_ready      (frow_ready),
+    .frow_ready_free (frow_ready_free),
+    .frow_ready_held (frow_ready_held),
     .frow_hold       (frow_hold),
     .s0_reads        (strip_s0_reads),
     .s0_conn         (strip_s0_conn),
@@ -634,6 +641,8 @@ module taconite_ddp
     .s1_markers_on   (strip_s1_markers_on),
     .s1_marker_base  (strip_s1_marker_base),
     .s1_moving       (strip_s1_moving),
+    .s1_moving_free  (strip_s1_moving_free),
+    .s1_moving_held  (strip_s1_moving_held),
     .s1_outside      (strip_s1_outside),
     .s2_valid        (strip_s2_valid),
     .s2_cmd          (strip_s2_cmd),
@@ -644,6 +653,7 @@ module taconite_ddp
     .s2_bytes        (strip_s2_bytes),
     .s2_first_byte   (strip_s2_first_byte),
     .out_valid       (strip_valid),
+    .out_valid_copy  (strip_valid_copy),
     .out_take        (strip_take),
     .out_cmd         (strip_cmd),
     .out_conn        (strip_conn),
@@ -682,6 +692,8 @@ module taconite_ddp
     .scan_en            (scan_en),
     .frow_valid         (frow_valid),
     .frow_ready         (frow_ready),
+    .frow_ready_free    (frow_ready_free),
+    .frow_ready_held    (frow_ready_held),
     .frow_cmd           (frow.cmd),
     .frow_sos           (frow.sos),
     .frow_conn          (frow.conn),
@@ -705,6 +717,8 @@ module taconite_ddp
     .s1_markers_on      (strip_s1_markers_on),
     .s1_marker_base     (strip_s1_marker_base),
     .s1_moving          (strip_s1_moving),
+    .s1_moving_free     (strip_s1_moving_free),
+    .s1_moving_held     (strip_s1_moving_held),
     .s1_outside         (strip_s1_outside),
     .s2_valid           (strip_s2_valid),
     .s2_cmd             (strip_s2_cmd),
@@ -715,6 +729,7 @@ module taconite_ddp
     .s2_bytes           (strip_s2_bytes),
     .s2_first_byte      (strip_s2_first_byte),
     .in_valid           (strip_valid),
+    .in_valid_copy      (strip_valid_copy),
     .in_take            (strip_take),
     .in_cmd             (strip_cmd),
     .in_conn            (strip_conn),
