@@ -544,3 +544,13 @@ not reached.
      - -
      - 42,704 synthesis area, 173,922 synthesis cells; 53.37% utilization of the 83,284 um2 core
      - sign28-768fe89
+   * - build 29, the head's RTL (8d2e734) in the outline set again, to the global route
+     - 8d2e734
+     - global route (placed figures; -89.3 ps after the clock tree, -119.4 ps on global-route parasitics before that stage's repair)
+     - -105.5
+     - -104.1
+     - 10.0
+     - 0
+     - -
+     - 43,297 synthesis area, 178,662 synthesis cells; 52.89% utilization of the 85,267 um2 core
+     - sign29-8d2e734

@@ -28,14 +28,13 @@ items. Some items stay open (below): configuration frames of one beat still over
 a replay are exact for three waiting segments, and the hold of a replay close delays the records of every other
 connection.
 
-The outline was set again for the mended netlist (85,815 um2 die under the 88,000 um2 limit). The latest placement
-of the mended RTL is build 28 (768fe89), which stopped after placement at 53.37% utilization with core_clk at
--125.9 ps and TNS -95.8 ns (runs: Build 28), as builds 18 to 27 did before it. Build 26 (c2ad0db) went on through the
-clock tree to the global route, with no overflow, and ended that stage at -48.9 ps on global-route parasitics
-(runs: Build 26). The RTL at the
-head adds the replay FIFO of five rows and the strip, tracker and decoder cuts of build 27's groups, which have not
-been laid out. No layout of the mended RTL has been routed, so every routed and signed-off figure below is that of
-build 15 (4b72c67), the RTL before the mends.
+The outline was set again for the head's netlist (87,828 um2 die under the 88,000 um2 limit, 52.89% utilization
+at global placement). Build 29 (8d2e734, the head's RTL before this round of mends and cuts) is the furthest layout
+of the mended RTL: it placed at -105.5 ps (TNS -104.1 ns), ran the clock tree and the global route with no overflow,
+and ended there (runs: Build 29). The RTL at the head adds the mends of the close (rows on their way to the store
+count as written, and a try waits until the bytes left fit the room at 8-byte FPDUs) and the timing cuts made from
+builds 28 and 29, which have not been laid out. No layout of the mended RTL has been routed, so every routed and
+signed-off figure below is that of build 15 (4b72c67), the RTL before the mends.
 
 The latest sign-off is that of build 15, on the RTL before the mends (`signoff run --record`, figures in
 `runs/signoff.csv`). It passed 22 checks, among them every check of function, logic, power (202.2 mW), IR drop
@@ -54,15 +53,15 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only lock,design,bench,mutants,coverage` on 8d2e734 |
 | Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 8d2e734 |
 | Line and branch coverage | 90% at RTL freeze | 98.82% and 97.75% | `signoff --only coverage` on 8d2e734 (report figures) |
-| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close try holds the row stage: 53 in `close_train`, 44 in `swap_beside`, 55 and 61 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | latency testbench built by hand with -j 2 on 72512db |
+| In-order latency, core input register to egress write | 22 core cycles | missed while a replay close try holds the row stage: 53 in `close_train`, 44 in `swap_beside`, 55 and 61 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on cb3f333 (also 20 in `swap_short` and `swap_short_aligned`, whose held segments took 39 and 35) |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
-| Die area | at most 88,000 um2 | 85,815 um2 (369.144 x 232.470 um, outline fixed at the mended netlist) | `tests/check_floorplan.py` on build 28's placement |
-| Floorplan | 1.6:1 at 53% | missed at the head: 54.15% at 1.600:1 for 8d2e734 (open in `signoff/pending`); 53.37% and 9 of 9 checks for build 28 (768fe89) | `tests/check_floorplan.py` on a global placement of 8d2e734 and on build 28's placement |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 28 placed: -125.9 ps (TNS -95.8 ns), not routed; build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -48.9 ps (TNS -4.0 ns) at the end of the stage. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 28's `3_6_clock_slack.rpt`; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Die area | at most 88,000 um2 | 87,828 um2 (373.464 x 235.170 um, outline fixed at the head's netlist) | `tests/check_floorplan.py` on build 29's placement |
+| Floorplan | 1.6:1 at 53% | 52.89% at 1.600:1, 9 of 9 checks (build 29, 8d2e734); not measured on the head's later cuts | `tests/check_floorplan.py` on build 29's global placement and placement |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 29 (8d2e734): placed -105.5 ps (TNS -104.1 ns), -89.3 ps after the clock tree's repair, -119.4 ps on global-route parasitics before that stage's repair, GLOBALROUTE_END; build 28 placed: -125.9 ps (TNS -95.8 ns); build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -48.9 ps (TNS -4.0 ns) at the end of the stage. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 29's and 28's `3_6_clock_slack.rpt`, build 29's clock tree and global route logs; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
-| Global route | no overflow | 0 overflow: 24.39% of resources (build 15), 23.67% (build 16) | global route logs |
+| Global route | no overflow | 0 overflow: 24.18% of resources (build 29, mended RTL, after 10 extra iterations), 24.06% (build 26), 24.39% (build 15) | global route logs |
 | Hold buffers | under 10% of cell area | 3.74% (9,850 buffers) at SS, TT and FF | build 15 final database (`tests/signoff/hold_buffers.tcl`, hand-off report) |
 | SLVT share | at most 28% of cells | 4.14% | build 15 final database (`tests/signoff/vt_share.py`) |
 | Static IR drop | 3% per rail | 1.75% at 202.2 mW (workload, TT) | the sign-off's ir and power checks on build 15 |
@@ -117,17 +116,14 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
 
 ## Open
 
-- Layout of the mended RTL: builds 18 to 28 were placed, each with further RTL cuts, and each stopped after
-  placement except build 26, which ended at the global route. Build 28 (768fe89) places at -125.9 ps,
-  TNS -95.8 ns (runs: Build 28). Its worst groups are the pick hold from the stage 3 connection into `pickable_q`,
-  the replay table's own update (`served`, `read_seq_q` and the table into itself), the table into the row queue and
-  the context write-back, and the tracker's fresh count (-125.9 to -94.4 ps). Builds 25 and 26, whose RTL differs only by the
-  ingress room of a close and the strip's per-lane join, placed 40 ps apart, and the placement repair stops at its
-  1,000-move bound. No layout of the mended RTL
-  has been routed, so every routed and signed-off figure below is that of build 15 (4b72c67).
-- Utilization: the head's netlist (8d2e734) fills 54.15% of the fixed core at global placement, over the 53% +-1
-  band, because the five-row replay FIFO and the register copies of the cuts added about 4,700 cells. The outline
-  (85,815 um2 die) can grow to about 87,600 um2 under the 88,000 um2 limit; it has not been set again.
+- Layout of the mended RTL: builds 18 to 29 were placed, each with further RTL cuts. Builds 26 and 29 went on
+  through the clock tree to the global route, and none has been routed in detail, so every routed and signed-off
+  figure is that of build 15 (4b72c67). Build 29 (8d2e734) placed at -105.5 ps, TNS -104.1 ns (runs: Build 29); its
+  worst groups were the strip's next-row first byte into the tracker, the tracker's fresh load, the stage A block
+  test into the row queue and the replay table update. The head holds cuts for some of them (b19317c to 223d5e1,
+  d142d8a, 89b92ff) and the two close mends, none of which is laid out. A build from a clean checkout to the global
+  route takes about 3 h 20 min at 8 threads here, and the detailed route and the repair after it took 6 to 8 hours
+  more on build 17, so a layout through sign-off needs the build folder to survive between sessions of work.
 - Bench time: the twelve bench runs take 50 to 73 s together on this machine (signoff's guidance is 40 s, which
   keeps the mutant and gate-level runs short).
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
@@ -260,6 +256,8 @@ are listed here with it.
 | 18f88f4, 5e2f8b7, 3fd0a77, 9bcdba4 | marker strip, boundary tracker, DDP decoder | build 27 placed groups `s2_marker_base` into `out_marker_target` (-175.5 ps), `pass_cmd` and `snapshot_high` into the decoder's lookup registers (-172.5 to -149.5 ps), `command_hit` into `s1_marker_hit` (-143.6 ps) and `fresh_remaining`, `fresh_load` into the start tests (-139.4 to -122.9 ps); the marker pointer's upper half less one is registered, the command decode and fresh header state are registered for the decoder, the marker hit is selected last, and the start tests read their own copies (not laid out yet) |
 | 6d99ad7 | reorder manager | a line-rate connection of 400-byte segments kept its replay entry after a swap, because each segment was looked up before the last row of the segment ahead was written, and the close waited for that row; rows on their way to the store count as written, and a cut in them discards the closed entry (cases `swap_short`, `swap_short_aligned`, `close_cut`) |
 | 72512db | reorder manager | a close of a replay of FPDUs shorter than 28 bytes held the row stage for up to four framer cycles a row, longer than the ingress room that armed it covered, and the FIFO overflowed (8-byte FPDUs: a hold of 106 cycles, 346 of 994 records missing); a try now waits at stage B until the bytes left fit the room at four framer cycles a row, or the segment is stored behind the replay (cases `close_short_fpdus`, `close_short_wait`, `close_short_commit`; 18 flops and one clock gate in synthesis, 177,275 cells in all, not laid out yet) |
+| b19317c, db05510, a381804, 223d5e1 | reorder manager, boundary tracker | build 28 placed groups `s3_conn_q` into `pickable_q` (-125.9 ps), the tracker's `busy_count` into `feedback` (-122.9 ps), `served` and `read_seq_q` into `table_q` (-122.1, -104.9 ps) |
+| d142d8a, 89b92ff | marker strip, boundary tracker | build 29 placed groups `s2_first` into `pass_cbyte` and `out_cbyte` (-95.8 ps, 208 endpoints) and `out_valid` into `flight_hit` and `s1_marker_hit` (-96.6, -87.8 ps) |
 
 Each of these passed the bench (18 of 18 items), the latency test (19 and 22 cycles) and the four-state reset check on
 the tree it was committed to (for 1ba0983 and ebcf032, reorder manager commits landed during the check); coverage before the last was 98.32% of lines and 97.40% of branches. One new branch of the reorder
