@@ -203,7 +203,11 @@ The connection compares behind that stall test, and those that choose the contex
 strip stage (whether the item ahead has the same connection, and which write-buffer entry holds it), are made one
 cycle ahead for the row that will then be in that stage. They reach the stage as flops (``flight_hit``,
 ``pass_same``, ``in_same``, ``outside_same``, ``command_hit``, ``s1_same`` and ``s1_match``, with its copy for the
-marker fields and their OR, ``s1_marker_hit``).
+marker fields and their OR, ``s1_marker_hit``). The second stage's move and the marker strip ready both depend on
+whether the strip's output register loads, which waits for its valid and that valid's wide load tree. The strip
+therefore also gives both for a free and for a held output register, ``flight_hit``, ``s1_match``,
+``s1_marker_hit`` and ``outside_same`` are formed for each case, and a kept copy of the output valid
+(``out_valid_copy``), with ``idle``, chooses in the last gate.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +726,9 @@ the third stage from the registered marker base, so that only the length and cou
 The start for p mod 512 = 508 is summed beside the plain difference, over bits 15 to 9 only, and chosen after both
 adders, so that the pointer's low bits do not stand in front of the subtraction. The tracker gives the second stage
 the marker fields of a row's context, and the second stage takes those of an INSTALL or REMOVE command from the
-command itself, so the tracker's select needs no decode of these commands.
+command itself, so the tracker's select needs no decode of these commands. The row is rotated to its first lane in
+the second stage and the rotated bytes load with the third stage (``s2_rot``), so the third stage only packs them
+by the marker fields before the output register and the tracker's byte join.
 
 A marker's pointer can be split over rows and over runs. Its first byte then ends a row, and the connection's next
 row must start with the second byte. Each of the 256 connections can have such a byte waiting, so it is kept with
