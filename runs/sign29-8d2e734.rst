@@ -53,3 +53,14 @@ from -95.8 to -104.1 ns at about 4,700 more cells. The worst groups are now the 
 per-lane join of c2ad0db) into the tracker, the tracker's fresh load, and the reorder manager's stage A block test
 into the row queue and the replay table update. Cuts for these groups were made after this build (rows of the RTL
 freeze table from b19317c on) and are not laid out.
+
+The global route stage's own repair (``global_route_repair.tcl``) ran on global-route parasitics:
+
+.. code-block:: text
+
+   5_1_grt.log:  worst slack max -119.4 (before the repair)
+                 final | 1 | 1853 | 114 | 8 | 113 | +0.0% | -41.621 | -3061.8 | -11686.5 | 1852 | ...
+
+It ended its setup repair at -41.6 ps, TNS -3.1 ns (build 26: -48.9 ps, -4.0 ns). Its hold repair was still running
+when this record was written, and the stage's database was not finished in the session, so the detailed route and
+every later stage were not run on this build.
