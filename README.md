@@ -51,8 +51,8 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | Target | Limit | Measured | Where measured |
 | --- | --- | --- | --- |
 | Throughput, in-order 28-byte FPDUs at line rate | 200 Gb/s | 200.00 Gb/s | bench run `test=workload`, `signoff --only lock,design,bench,mutants,coverage` on 8d2e734 |
-| Mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `signoff --only mutants`, default draw, on 8d2e734 |
-| Line and branch coverage | 90% at RTL freeze | 98.82% and 97.75% | `signoff --only coverage` on 8d2e734 (report figures) |
+| Mutants caught, all modules and control logic | 85% and 70% | missed at the head: 83.3% (25 of 30) and 85% (17 of 20) on cb3f333, open in `signoff/pending` (survivor 29, the tracker's marker-hit choice for a held strip output register of 89b92ff, has no case yet); 86.7% (26 of 30) and 85% on 8d2e734 | `signoff --only mutants`, default draw |
+| Line and branch coverage | 90% at RTL freeze | 98.65% and 97.59% | `signoff --only coverage` on cb3f333 (report figures) |
 | In-order latency, core input register to egress write | 22 core cycles | missed while a replay close try holds the row stage: 53 in `close_train`, 44 in `swap_beside`, 55 and 61 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on cb3f333 (also 20 in `swap_short` and `swap_short_aligned`, whose held segments took 39 and 35) |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 87,828 um2 (373.464 x 235.170 um, outline fixed at the head's netlist) | `tests/check_floorplan.py` on build 29's placement |
@@ -128,7 +128,11 @@ ASAP7 kit, Verilator, Icarus Verilog, KLayout, Python 3, Debian's `libjemalloc2`
   keeps the mutant and gate-level runs short).
 - The reorder store refuses a row whose block has changed owner since the write was decided. No bench case makes
   it refuse one, so that path is not tested.
-- Mutant 109 of the control draw (a hunt feedback applied while a decision of its connection is in flight) has no
+- Mutant 29 of the default draw on cb3f333 inverts the choice of the tracker's marker-hit flag between a free and a
+  held strip output register (89b92ff). Every bench run gives the same result with the choice inverted, so no case yet
+  reaches a cycle in which the two choices differ and the flag is used; the draw then catches 25 of 30 (83.3%,
+  under 85%), and `signoff/pending` lists it until a case reaches that choice.
+- Mutant 108 of the control draw on cb3f333 (109 on 8d2e734) (a hunt feedback applied while a decision of its connection is in flight) has no
   test: no case reaches that window, and the reference model has no rule for a segment right behind an FPDU
   length beyond the longest, where the RTL frames the segment unheld and the model holds it. In a trial case the
   model also stopped with a `KeyError` when a marker named a start before the first stored byte.
