@@ -546,10 +546,10 @@ not reached.
      - sign28-768fe89
    * - build 29, the head's RTL (8d2e734) in the outline set again, to the global route
      - 8d2e734
-     - global route (placed figures; -89.3 ps after the clock tree, -119.4 ps on global-route parasitics before that stage's repair)
+     - global route (placed figures; -89.3 ps after the clock tree; on global-route parasitics -119.4 ps before that stage's repair, -40.5 ps, TNS -12.1 ns and hold +9.8 ps at its end)
      - -105.5
      - -104.1
-     - 10.0
+     - 9.8
      - 0
      - -
      - 43,297 synthesis area, 178,662 synthesis cells; 52.89% utilization of the 85,267 um2 core

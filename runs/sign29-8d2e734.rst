@@ -61,6 +61,16 @@ The global route stage's own repair (``global_route_repair.tcl``) ran on global-
    5_1_grt.log:  worst slack max -119.4 (before the repair)
                  final | 1 | 1853 | 114 | 8 | 113 | +0.0% | -41.621 | -3061.8 | -11686.5 | 1852 | ...
 
-It ended its setup repair at -41.6 ps, TNS -3.1 ns (build 26: -48.9 ps, -4.0 ns). Its hold repair was still running
-when this record was written, and the stage's database was not finished in the session, so the detailed route and
-every later stage were not run on this build.
+Its setup pass ended at -41.6 ps (build 26: -48.9 ps at the end of its stage). The hold pass then inserted 580 hold
+buffers, and the stage ended on global-route parasitics at:
+
+.. code-block:: text
+
+   5_1_grt.log:  [INFO RSZ-0032] Inserted 580 hold buffers.
+                 worst slack max -40.5
+                 worst slack min 9.8
+                 tns max -12077.1
+                 Elapsed time: 3:33:18
+
+The stage took 3 h 33 min, 20 minutes of it in pin access and 20 in the route with its extra iterations. The
+detailed route and every later stage were not run on this build.

@@ -31,7 +31,7 @@ connection.
 The outline was set again for the head's netlist (87,828 um2 die under the 88,000 um2 limit, 52.89% utilization
 at global placement). Build 29 (8d2e734, the head's RTL before this round of mends and cuts) is the furthest layout
 of the mended RTL: it placed at -105.5 ps (TNS -104.1 ns), ran the clock tree and the global route with no overflow,
-and ended there (runs: Build 29). The RTL at the head adds the mends of the close (rows on their way to the store
+and ended that stage at -40.5 ps and +9.8 ps of hold on global-route parasitics (runs: Build 29). The RTL at the head adds the mends of the close (rows on their way to the store
 count as written, and a try waits until the bytes left fit the room at 8-byte FPDUs) and the timing cuts made from
 builds 28 and 29, which have not been laid out. No layout of the mended RTL has been routed, so every routed and
 signed-off figure below is that of build 15 (4b72c67), the RTL before the mends.
@@ -57,7 +57,7 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 87,828 um2 (373.464 x 235.170 um, outline fixed at the head's netlist) | `tests/check_floorplan.py` on build 29's placement |
 | Floorplan | 1.6:1 at 53% | 52.89% at 1.600:1, 9 of 9 checks (build 29, 8d2e734); not measured on the head's later cuts | `tests/check_floorplan.py` on build 29's global placement and placement |
-| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 29 (8d2e734): placed -105.5 ps (TNS -104.1 ns), -89.3 ps after the clock tree's repair, -119.4 ps on global-route parasitics before that stage's repair, -41.6 ps (TNS -3.1 ns) after that stage's setup repair, whose hold repair was still running when this was written; build 28 placed: -125.9 ps (TNS -95.8 ns); build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -48.9 ps (TNS -4.0 ns) at the end of the stage. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 29's and 28's `3_6_clock_slack.rpt`, build 29's clock tree and global route logs; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
+| Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 29 (8d2e734): placed -105.5 ps (TNS -104.1 ns), -89.3 ps after the clock tree's repair, -119.4 ps on global-route parasitics before that stage's repair, -40.5 ps (TNS -12.1 ns) and hold +9.8 ps (580 hold buffers) at the end of that stage; build 28 placed: -125.9 ps (TNS -95.8 ns); build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -48.9 ps (TNS -4.0 ns) at the end of the stage. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 29's and 28's `3_6_clock_slack.rpt`, build 29's clock tree and global route logs; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
 | Clock pin slew at TT | 60 ps (the sign-off's ASAP7 bar) | build 15 final: 0 of 31,361 pins over, worst 42.9 ps | the sign-off on build 15 |
