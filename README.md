@@ -56,7 +56,7 @@ before the extraction after that route (runs: Build 16, Build 17). What is open 
 | In-order latency, core input register to egress write | 22 core cycles | missed while a replay close try holds the row stage: 53 in `close_train`, 44 in `swap_beside`, 55 and 61 for the held segment in `swap_settle` and `swap_neighbour`; 19 (workload) and 20 (beside a replay) otherwise | `tests/latency/run.sh` on cb3f333 (also 20 in `swap_short` and `swap_short_aligned`, whose held segments took 39 and 35) |
 | Cells | about 145,000 synthesized, corrected from the requirement's estimate of 50,000 placed (size bar 290,000) | 155,910 synthesized (14a7a27, build 22); 153,760 for 749b3bb; 143,785 synthesized and 171,250 placed before the mends | `signoff --only size` on those netlists; size and layout figures of build 14 |
 | Die area | at most 88,000 um2 | 87,828 um2 (373.464 x 235.170 um, outline fixed at the head's netlist) | `tests/check_floorplan.py` on build 29's placement |
-| Floorplan | 1.6:1 at 53% | 52.89% at 1.600:1, 9 of 9 checks (build 29, 8d2e734); not measured on the head's later cuts | `tests/check_floorplan.py` on build 29's global placement and placement |
+| Floorplan | 1.6:1 at 53% | 53.05% at 1.600:1, 9 of 9 checks, at the head's RTL (cb3f333); 52.89% for build 29 (8d2e734) | `tests/check_floorplan.py` on a global placement of cb3f333 (`make ci-flow`, clean clone) and on build 29's placements |
 | Setup at SS with 5% OCV | 0 ps signed off (placed: within 5% of each period, core_clk -51 ps) | mended RTL, build 29 (8d2e734): placed -105.5 ps (TNS -104.1 ns), -89.3 ps after the clock tree's repair, -119.4 ps on global-route parasitics before that stage's repair, -40.5 ps (TNS -12.1 ns) and hold +9.8 ps (580 hold buffers) at the end of that stage; build 28 placed: -125.9 ps (TNS -95.8 ns); build 26 after the clock tree, on global-route parasitics: -109.6 ps before the repair, -48.9 ps (TNS -4.0 ns) at the end of the stage. Before the mends, build 15 final: -38.9 ps (41 endpoints, -0.70 ns); -65.3 ps on its first route and -59.7 ps after the repair's route, extracted. Placed: -99.3 ps on build 15, -68.5 ps on build 16 (new layer RC); build 16 +19.5 ps on its estimate after the global route repair with a 20 ps margin, -14.9 ps (6 endpoints) on the extraction of its first route | build 29's and 28's `3_6_clock_slack.rpt`, build 29's clock tree and global route logs; build 26's global route log; the sign-off on build 15; `eco_report.tcl`; build 16's global route log |
 | Hold at SS, TT and FF | 0 ps slack | build 15 final: func met at every corner (+23.1, +12.1, +3.0 ps); shift -22.9, -15.2, -13.5 ps on one chain head fed by `scan_in[6]` (2 endpoints) | the sign-off and the hand-off hold report on build 15 |
 | Clock insertion and skew | 350 ps, 80 ps | build 15 final: at most 327.8 ps (core_clk, shift, SS), skew at most 71.9 ps, both modes at SS, TT and FF (TT run on the same database after the check gained it) | `tests/signoff/clock_tree.tcl` on build 15's final database |
